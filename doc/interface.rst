@@ -1,0 +1,372 @@
+Interface specification
+=======================
+
+The packet scheduler subsystem serves four egress ports (port 0 to 3) of the traffic manager.
+For each port the queue manager reports the head packet of each of 256 flows on an event stream.
+The subsystem gives every such flow a finish tag, files it in a calendar of 2,048 buckets, and sends
+one decision (the flow whose head packet goes next) for every transmit credit that the port's egress
+MAC returns. Configuration packets travel on the same event streams and are answered on the
+decision streams.
+
+Everything runs on one clock, ``core_clk``, at 892.9 MHz (period 1,119.9 ps). All streams are
+valid/ready: a transfer happens in a cycle in which both valid and ready are high at the rising
+edge. The finish-tag width is ``TAG_WIDTH`` bits (24 as built, see the plan).
+
+
+Top-level ports
+---------------
+
+``p`` is the port number, 0 to 3. Every output is driven from a flop.
+
+=====================  =========  =====  ====  ============================================
+port                   direction  width  edge  use
+=====================  =========  =====  ====  ============================================
+``core_clk``           in         1      SW    the clock
+``core_rst_n``         in         1      S     reset, active low, synchronous
+``event<p>_valid``     in         1      W     event word offered
+``event<p>_data``      in         32     W     event word
+``event<p>_ready``     out        1      W     event word accepted
+``decision<p>_valid``  out        1      W     decision or response offered
+``decision<p>_data``   out        16     W     decision or response word
+``decision<p>_ready``  in         1      W     queue manager takes the word
+``credit<p>_valid``    in         1      E     one transmit credit
+``credit<p>_ready``    out        1      E     credit accepted
+``scan_enable``        in         1      S     scan shift
+``scan_in``            in         12     S     scan chain inputs
+``scan_out``           out        12     S     scan chain outputs
+=====================  =========  =====  ====  ============================================
+
+A valid output never falls, and its data never changes, until the transfer happens.
+An input stream may drop valid or change data while ready is low.
+
+
+Event word
+----------
+
+==========  ==========  ==================================================================
+bits        field       meaning
+==========  ==========  ==================================================================
+[31:30]     kind        0 flow event, 1 configuration write, 2 configuration read, 3 reserved
+==========  ==========  ==================================================================
+
+Flow event (kind 0):
+
+==========  ==========  ==================================================================
+bits        field       meaning
+==========  ==========  ==================================================================
+[29:22]     flow        flow number, 0 to 255
+[21:8]      length      head-packet length in bytes, 0 to 16,383
+[7]         backlog     1: the flow has a head packet to schedule; 0: the flow is empty
+[6:0]       reserved    ignored
+==========  ==========  ==================================================================
+
+Configuration write (kind 1) and read (kind 2):
+
+==========  ==========  ==================================================================
+bits        field       meaning
+==========  ==========  ==================================================================
+[29:26]     register    register number, see the register map
+[25:18]     index       flow number for ``WEIGHT``, otherwise ignored
+[17:16]     reserved    ignored
+[15:0]      data        write data; ignored by a read
+==========  ==========  ==================================================================
+
+A word of kind 3 is consumed, answered with an error response and counted as a configuration error.
+
+The backlog flag
+~~~~~~~~~~~~~~~~
+
+A flow event with the backlog flag set reports a new head packet for a flow that is not in the
+calendar: a packet that arrives at an empty flow, or the next packet of a flow after that flow's
+decision. The tag engine computes the finish tag, stores it as the flow's last tag and files the
+flow. A flow event with the flag clear reports that the flow has become empty. It is counted, and it
+changes no state and files nothing, so the flow keeps its last tag for its next packet.
+
+The queue manager must not send a flow event with the flag set for a flow that is already in the
+calendar, that is, between that flow's previous flow event with the flag set and its decision.
+The subsystem does not detect this. Such a flow would be filed twice and sent twice.
+
+
+Decision word
+-------------
+
+==========  ==========  ==================================================================
+bits        field       meaning
+==========  ==========  ==================================================================
+[15]        response    0: decision
+[14:8]      bucket      bits [6:0] of the bucket from which the flow was sent
+[7:0]       flow        flow number
+==========  ==========  ==================================================================
+
+==========  ==========  ==================================================================
+bits        field       meaning
+==========  ==========  ==================================================================
+[15]        response    1: configuration response
+[14]        error       1: the request was refused and changed nothing
+[13:0]      data        read data; zero for a write and for an error
+==========  ==========  ==================================================================
+
+
+Register map
+------------
+
+Every port has its own registers. A configuration packet acts on the registers of the port whose
+event stream carries it, and exactly one response returns on that port's decision stream.
+
+========  ==================  ======  ==========  ================================================
+register  name                access  reset       contents
+========  ==================  ======  ==========  ================================================
+0         ``WEIGHT``          W       1           inverse weight of flow ``index``, 16 bits
+1         ``SHIFT``           RW      4           bucket shift, 0 to ``TAG_WIDTH`` - 12
+2         ``HORIZON``         RW      2047        largest bucket offset, 0 to 2,047
+4         ``EVENT_COUNT``     R       0           flow events accepted, bits [13:0]
+5         ``DECISION_COUNT``  R       0           decisions sent, bits [13:0]
+6         ``CREDIT_COUNT``    R       0           credits accepted, bits [13:0]
+7         ``ERROR_COUNT``     R       0           configuration errors, bits [13:0]
+8         ``COUNT_HIGH``      R       0           bits [27:14] of the counter last read
+========  ==================  ======  ==========  ================================================
+
+Registers 3 and 9 to 15 do not exist. A request is refused, with the error bit set in its response,
+when it reads or writes a register that does not exist, writes a read-only register, reads
+``WEIGHT``, writes ``SHIFT`` with a value above ``TAG_WIDTH`` - 12, writes ``HORIZON`` with a value
+above 2,047, or writes ``SHIFT`` or ``HORIZON`` while the port is busy (see below). Each refused
+request, and each word of kind 3, increments ``ERROR_COUNT`` by one.
+
+A read of ``SHIFT`` or ``HORIZON`` returns the value in bits [4:0] or [10:0] of the data field.
+
+The counters are 28 bits wide and wrap. A read of register 4 to 7 returns bits [13:0] of that
+counter and copies bits [27:14] of the same value into ``COUNT_HIGH``, so that a following read of
+``COUNT_HIGH`` completes a consistent 28-bit value. ``EVENT_COUNT`` counts flow events of both
+backlog values when they are accepted at the port. ``CREDIT_COUNT`` counts credit transfers at the
+port. ``DECISION_COUNT`` counts decisions (not responses) when they leave the port.
+
+A counter read returns the count as it stands when the request is decoded. Every flow event that
+the same port accepted before the read packet is included. Whether a decision or a credit that
+crosses its port within a few cycles of the read is included is free.
+
+Weights, shift and horizon apply from the next flow event of the port after the write's response
+has been sent.
+
+Shift and horizon writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of ``SHIFT`` or ``HORIZON`` stalls the port's event stream (``event<p>_ready`` low) for a
+fixed settling time of 16 cycles, so that every earlier flow event of the port has reached the
+calendar. The port is idle when its lane holds no event and its calendar holds no flow. If the port
+is idle, the write is applied and acknowledged. Otherwise it is refused with an error response and
+the register keeps its value.
+
+When ``SHIFT`` is applied, the port's virtual time keeps its bucket number and is rescaled to the new
+shift (the new virtual time is the 12-bit bucket number shifted left by the new shift), and the last
+tags of all 256 flows of the port are marked old. This keeps the bucket numbering of the tag engine
+and the port scheduler equal across the change.
+
+Response ordering
+~~~~~~~~~~~~~~~~~
+
+Responses leave each port in the order of their requests. A port holds at most one response that
+has not left yet. A further configuration packet waits at the event input until that response has
+left, and it also stalls the flow events behind it. Decisions and responses share the decision
+stream. When both are waiting, they leave in turn, one each, so neither can hold the other back.
+
+
+Scheduling
+----------
+
+Finish tags
+~~~~~~~~~~~
+
+Each port has a virtual time ``V``, a ``TAG_WIDTH``-bit tag, which is zero after reset. Each flow has
+a state: its last tag ``L``, whether ``L`` is valid, and its inverse weight ``w``. Tags compare
+modulo 2^TAG_WIDTH: ``L`` is ahead of ``V`` when (``L`` - ``V``) mod 2^TAG_WIDTH is below
+2^(TAG_WIDTH-1). For a flow event with the backlog flag set, flow ``f`` and length ``n``:
+
+1. ``start`` = ``L`` if ``L`` is valid and ahead of ``V``, otherwise ``V``.
+2. ``product`` = ``n`` x ``w``, saturated at 2^(TAG_WIDTH-1) - 1.
+3. ``lead`` = (``start`` - ``V`` mod 2^TAG_WIDTH) + ``product``, exact (``TAG_WIDTH`` + 1 bits).
+4. ``offset`` = min(``lead`` >> ``SHIFT``, ``HORIZON``).
+5. ``bucket`` = ((``V`` >> ``SHIFT``) + ``offset``) mod 4,096.
+6. The new last tag is ``V`` + ``lead`` when ``lead`` >> ``SHIFT`` is at most ``HORIZON``,
+   otherwise ``V`` + (``HORIZON`` << ``SHIFT``), modulo 2^TAG_WIDTH. It is marked valid.
+
+The bucket is 12 bits wide: bits [10:0] select one of the 2,048 buckets, and bit 11 counts laps of
+the calendar. The clamp comes before the modulo, so a flow can never fold back into the near
+calendar, and no valid last tag lies more than the calendar's span ahead of ``V``.
+
+Old last tags
+~~~~~~~~~~~~~
+
+A tag's quarter is its top two bits. When ``V`` moves from quarter ``a`` to quarter ``b``, every
+quarter from ``a`` + 1 to ``b`` counts as entered (modulo 4), including quarters passed over in one
+step. For each quarter ``q`` entered, every flow of the port whose last tag lies in quarter
+``q`` - 2 (modulo 4) is marked old. A flow with an old last tag starts at ``V``. Reset marks every
+flow old, and so does an applied ``SHIFT`` write (for its port).
+
+Virtual time
+~~~~~~~~~~~~
+
+Each decision with bucket ``d`` sets the port's virtual time to ``d`` expanded to a tag: bits
+[``SHIFT``-1:0] are zero, bits [``SHIFT``+11:``SHIFT``] are ``d``, and the bits above are those of
+the previous ``V``, plus one when ``d`` is below the previous ``V``'s 12-bit bucket number (the
+calendar has wrapped). A decision reaches the tag engine a few cycles after it leaves the port
+scheduler. Which flow events it affects, among those already in flight, is free.
+
+Calendar order
+~~~~~~~~~~~~~~
+
+The port scheduler has a current bucket ``C``, the bucket of its last decision, zero after reset.
+A flow that arrives with bucket ``b`` behind ``C`` (``b`` - ``C`` mod 4,096 is 2,048 or more) is
+filed in ``C`` instead. This bucket is its effective bucket. For each port:
+
+- Decisions leave in nondecreasing order of effective bucket, counted with laps.
+- Within one bucket, flows leave in the order in which their flow events were accepted.
+- No flow is sent twice, and every filed flow is sent once enough credits arrive.
+- A flow is sent ahead of a flow with a lower effective bucket only if that flow's event was
+  accepted fewer than 32 cycles before the decision appears at the port with
+  ``decision<p>_ready`` high (the reordering bound). This covers the inserts that reach the
+  calendar behind its successor search.
+
+The decision's bucket field carries bits [6:0] of the effective bucket.
+
+
+Flow control
+------------
+
+Credits
+~~~~~~~
+
+Each accepted credit allows one decision. Credits that arrive with an empty calendar are kept.
+The port scheduler counts at most 16 credits and lowers ``credit<p>_ready`` once it holds 10 or
+more, so that the credits already on their way in are never lost. A credit is never dropped once
+accepted.
+
+With an empty decision path, a flow in the calendar and ``decision<p>_ready`` high, a credit
+accepted in cycle ``t`` gives a decision at the port by cycle ``t`` + 12.
+
+Decisions
+~~~~~~~~~
+
+Decisions wait in an eight-entry FIFO at the west edge. The port scheduler sends a decision only
+when it holds a free entry for it, counted by the entries that the FIFO returns, so no decision is
+lost however long ``decision<p>_ready`` stays low. Configuration responses wait in a register of
+their own beside the FIFO and never take one of its entries.
+
+Throughput
+~~~~~~~~~~
+
+Each port takes one event per cycle and sends one decision per cycle, so a port with enough
+credits, ``decision<p>_ready`` high and a calendar that does not run empty sends 1,000 decisions
+per 1,000 cycles.
+
+
+Requests that meet
+------------------
+
+==============================================  ===========================================================
+case                                            outcome
+==============================================  ===========================================================
+insert and dequeue on one bucket, same cycle    the inserted flow joins the bucket's tail; if the dequeue
+                                                empties the bucket in that cycle, the flow is filed in a
+                                                reopened bucket of that number and is sent next
+insert into a bucket that closed one or two     as above: the bucket is reopened with the flow as its head
+cycles before                                   and takes its place ahead of later buckets
+two events of one flow back to back             both use the flow's state as the first left it (the second
+                                                sees the first's last tag); the order of inserts is the order
+                                                of events
+weight write while an event of that flow is     the write takes effect for events accepted after it; an
+in flight                                       event accepted before it uses the old weight
+shift or horizon write with flows present       refused with an error response and counted
+counter read while counting                     see the register map; the read value is consistent with
+                                                ``COUNT_HIGH``
+credits while 10 or more are held               ``credit<p>_ready`` is low; up to 16 are kept
+decision_ready low                              decisions wait in the FIFO; the scheduler stops when its
+                                                free-entry count is zero; nothing is lost
+late insert (behind the search)                 filed in its own bucket in order (see calendar order)
+virtual time at a calendar wrap                 the expansion adds one to the bits above the bucket
+configuration packet behind a response          waits at the input until the response has left
+==============================================  ===========================================================
+
+
+Reset
+-----
+
+``core_rst_n`` is active low and synchronous to ``core_clk``. It resets the whole subsystem, since
+there is one clock domain. The top registers it twice and gives each partition a registered copy,
+so all levels leave reset on the same cycle. While reset is asserted, and until the logic behind
+each port is ready, no port accepts a transfer: ``event<p>_ready`` and ``credit<p>_ready`` are low,
+and ``decision<p>_valid`` is low.
+
+After reset each tag engine lane writes the default state (last tag old, inverse weight 1) to all
+256 flows in 128 cycles. ``event<p>_ready`` rises when this is done, at most 160 cycles after
+``core_rst_n`` rises. ``credit<p>_ready`` rises within 8 cycles after ``core_rst_n`` rises.
+A reset in mid-traffic discards every flow in the calendar, every held credit, decision and
+response, and returns every register to its reset value. A transfer in the first cycle after
+each ready rises is accepted normally.
+
+
+Partition ports
+---------------
+
+Every partition output comes from a flop and every partition input goes to a flop. The top places
+one register stage (a bus station) between each pair of partition ports, and between each
+partition and the top's edge logic.
+
+Tag engine (``tag_engine``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Buses carry one field per lane, lane 0 in the low bits.
+
+======================  =========  ======  =================================================
+port                    direction  width   use
+======================  =========  ======  =================================================
+``core_clk``            in         1       clock
+``rst_n``               in         1       registered reset from the top
+``scan_enable``         in         1       scan shift
+``scan_in``             in         2       scan chain inputs
+``scan_out``            out        2       scan chain outputs
+``event_valid``         in         4       flow event with backlog set, one per lane
+``event_flow``          in         4 x 8   flow
+``event_length``        in         4 x 14  head-packet length
+``event_ready``         out        4       lane initialized; low in reset and initialization
+``event_idle``          out        4       lane holds no event
+``config_valid``        in         4       weight write, never in a cycle with ``event_valid``
+``config_flow``         in         4 x 8   flow of the weight write
+``config_weight``       in         4 x 16  inverse weight
+``config_shift``        in         4 x 5   bucket shift
+``config_horizon``      in         4 x 11  horizon
+``config_apply``        in         4       pulse: a new shift is applied from this cycle
+``vtime_valid``         in         4       decision of the port
+``vtime_bucket``        in         4 x 12  its effective bucket
+``insert_valid``        out        4       file a flow
+``insert_flow``         out        4 x 8   flow
+``insert_bucket``       out        4 x 12  bucket, with lap bit
+======================  =========  ======  =================================================
+
+Port scheduler (``port_scheduler``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  =========  ======  =================================================
+port                    direction  width   use
+======================  =========  ======  =================================================
+``core_clk``            in         1       clock
+``rst_n``               in         1       registered reset from the top
+``scan_enable``         in         1       scan shift
+``scan_in``             in         2       scan chain inputs
+``scan_out``            out        2       scan chain outputs
+``insert_valid``        in         1       file a flow, one per cycle at most
+``insert_flow``         in         8       flow
+``insert_bucket``       in         12      bucket, with lap bit
+``credit_valid``        in         1       one transmit credit
+``credit_ready``        out        1       fewer than 10 credits held; low in reset
+``decision_valid``      out        1       one decision
+``decision_flow``       out        8       flow
+``decision_bucket``     out        12      effective bucket, with lap bit
+``decision_free``       in         1       one decision FIFO entry freed
+``vtime_valid``         out        1       same decision, toward the tag engine
+``vtime_bucket``        out        12      its effective bucket
+``status_empty``        out        1       calendar and insert pipeline empty
+======================  =========  ======  =================================================
+
+``credit_valid`` is a pulse per credit with no handshake: the top offers a credit only as the
+result of a transfer that ``credit_ready`` allowed. The port scheduler starts with eight free
+decision entries after reset.
