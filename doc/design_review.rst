@@ -1,0 +1,148 @@
+Design review
+=============
+
+Before design work began, the plan was given with the requirements, and nothing else, to reviewers
+who had no part in it, and every fault that they could show with a failing case was fixed in the
+plan. Each later change to the architecture goes through the same review, and its cases are added
+to this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Bucket 40 holds only flow a. An insert of g reads tail a, and in the cycle that it links g
+       behind a, the dequeue sends a, finds no successor and closes the bucket. Flow g is never
+       sent.
+     - critical
+     - Both insert stages compare the bucket with the current bucket and the lookahead queue. If
+       the old tail is the flow being sent, g becomes the next head. If the bucket has closed, it
+       is reopened (see S3).
+     - bench run r1
+   * - R2
+     - Credits are slow and the current bucket 40 holds a, b and c. The walk restarts at the
+       virtual-time bucket, which is still 40, and bucket 40 enters the lookahead queue a second
+       time with head a, so a is sent twice.
+     - critical
+     - The walk restarts at the virtual-time bucket only after reset and when the calendar turns
+       nonempty. The leaf stage drops a bucket equal to the current one or to one in the queue.
+     - bench run r2
+   * - R3
+     - A flow idle for more than half the tag range comes back with a last tag that compares as
+       ahead of ``V`` and is filed up to a horizon late. A reset in mid-traffic does the same at
+       once, and the first read after reset returns a word never written.
+     - major
+     - Each lane keeps a valid bit and the top two bits of every last tag in flops, and clears the
+       flows two quarters behind each quarter that ``V`` enters. Reset clears every valid bit, and
+       each lane writes every flow's state before ``event_ready`` rises.
+     - bench runs r3 and r4, four-state reset simulation
+   * - R4
+     - Shift 4, horizon 1,024, ``V`` = 0 and a product of 33,000 give finish >> 4 = 2,062, which
+       modulo 2,048 is 14 and passes the clamp. The flow is filed 2,048 buckets early. A long
+       packet with a large inverse weight also overflows the tag.
+     - major
+     - The lead is computed from ``V`` in ``TAG_WIDTH`` + 1 bits and clamped before the modulo.
+       The product saturates below 2^(``TAG_WIDTH`` - 1), the shift is limited to ``TAG_WIDTH``
+       - 12, and the stored last tag is the clamped finish tag.
+     - bench run r5
+   * - R5
+     - With a horizon of 1,024 or more, an 11-bit bucket cannot tell a late insert from a far one
+       (bucket 52 with the frontier at 600). Expanding ``V`` with the old high bits loses a lap at
+       every wrap of the calendar.
+     - major
+     - Buckets carry a lap bit (12 bits), every search frontier counts its laps, and the
+       expansion of ``V`` adds one when the bucket has wrapped.
+     - bench run r6
+   * - R6
+     - An insert into an empty leaf word that the middle stage has already passed (bucket 220
+       while the middle stage holds word 15) is found only after a full lap. Middle words behind
+       the root stage behave the same.
+     - major
+     - Such an insert is late and is placed in the lookahead queue (see S1). The Interface
+       specification bounds the reordering at 32 cycles.
+     - bench run r7
+   * - R7
+     - ``decision<p>_ready`` falls for one cycle while decisions flow. The low level needs three
+       cycles to reach the port scheduler, and up to five decisions held in single registers are
+       overwritten. Credits offered every cycle into a full counter are lost the same way.
+     - critical
+     - An eight-entry decision FIFO at the west edge, which the port scheduler fills only against
+       returned free entries. The credit counter holds 16 and lowers ready at 10.
+     - bench run r8
+   * - R8
+     - A shift change from 5 to 4 with flows in the calendar rescales ``V`` at the next decision
+       (32,000 becomes 16,016), and every backlogged flow is pushed to the horizon.
+     - minor
+     - Shift and horizon writes apply only while the port is idle, and are otherwise refused with
+       an error response and counted.
+     - bench run r9
+   * - R9
+     - The port scheduler's five macros stacked with their pins toward the logic are 162 um tall
+       against a 70 um partition, because the pins lie on one long edge and the far side is
+       obstructed on M1 to M4. The tag engine's eight macros in one column are 269 um against
+       166 um.
+     - major
+     - Port scheduler macros stand in one row along the outer edge, in MY and R0 pairs whose pins
+       share a channel. Tag engine macros stand in two columns of four, both MY, with a channel
+       between them and each lane's pair in its own band.
+     - floorplan check in CI, global route with no overflow at the macro channels
+   * - R10
+     - The kit's macro Liberty charges 1.345 pJ on every clock edge, and sign-off adds the macro
+       estimate to it, so a 128x64 macro counts 6.9 mW instead of 2.0 mW. The top's IR would read
+       3% to 6% against its 2% share.
+     - major
+     - make derives run-time copies of the macro views without internal power and leakage, with
+       timing unchanged, so each macro counts its estimate.
+     - power run of each level (macro power per instance, IR within the level's share)
+   * - S1
+     - With few backlogged flows, each flow's next event reaches the calendar behind the walk and
+       joins the newest bucket in the lookahead queue. Two flows with inverse weights 1 and 8 are
+       then sent in turn, and their weights have no effect.
+     - major
+     - A late insert into an empty bucket keeps its own bucket and is placed in sorted order in
+       the lookahead queue. An entry displaced from a full queue restarts the walk at its bucket.
+     - bench run r10
+   * - S2
+     - The decision FIFO has one free entry, and the port scheduler has already sent the
+       decision that will take it. A configuration response enters the FIFO first, and the
+       decision arrives at a full FIFO and is lost.
+     - critical
+     - Responses wait in a register of their own beside the FIFO, and take the pin register in
+       turn with decisions. A configuration packet waits at the event input while a response of
+       its port is pending.
+     - bench run r11
+   * - S3
+     - A flow is inserted into bucket 40 one cycle after its last decision closed it. The walk
+       has moved on, so the flow waits a whole lap of the calendar.
+     - major
+     - An insert into a bucket that has just closed reopens it at the front of the lookahead
+       queue, with the flow as its head.
+     - bench run r1
+   * - S4
+     - One decision moves ``V`` by more than a quarter of the tag range. The quarter passed over
+       is never entered, so flows whose last tags lie two quarters behind it stay valid, and
+       later compare as ahead of ``V``.
+     - major
+     - Every quarter entered or passed over in one step is cleared.
+     - bench run r3
+   * - S5
+     - After traffic, ``V`` is in bucket 700 at shift 4. An applied shift of 3 makes the lane
+       compute ``V``'s bucket as 1,400, while the port scheduler's current bucket stays 700, so
+       the next inserts are filed 700 buckets away from the search.
+     - major
+     - An applied shift rescales ``V`` to its 12-bit bucket at the new shift, and marks every last
+       tag of the port old.
+     - bench run r9
+   * - S6
+     - The backlog flag had no defined meaning. An event with the flag clear could be taken as
+       a new packet and file an empty flow, or be ignored without a count.
+     - major
+     - Settled: clear means the flow is empty. The event is counted and changes no state. This
+       meaning is to be confirmed with the queue manager's owner (Design plan, Integration
+       notes).
+     - bench run r12

@@ -1,0 +1,527 @@
+Design plan
+===========
+
+The packet scheduler subsystem schedules four egress ports of the traffic manager. The tag engine
+turns each flow event from the queue manager into a finish tag and a calendar bucket, and the port
+scheduler of that port files the flow in a calendar of 2,048 buckets. Each transmit credit lets a
+port scheduler send one decision back to the queue manager, and each decision returns its bucket
+to the tag engine as the port's virtual time. Ports, words, registers and scheduling rules are
+fixed in the Interface specification. This plan gives the structure behind them, and the sizes and
+margins that the implementation is built to.
+
+Everything runs on one clock, ``core_clk``, at 892.9 MHz (1,119.9 ps) in the ASAP7 kit of the
+installed flow. The finish-tag width ``TAG_WIDTH`` is the one sizing parameter.
+
+
+Levels
+------
+
+===============  ====================  ========================  ============  ============================
+level            module                instances                 cells (est.)  macros
+===============  ====================  ========================  ============  ============================
+top              ``packet_scheduler``  1                         10,000 own    none of its own
+tag engine       ``tag_engine``        ``u_tag_engine``          20,000        8 x ``fakeregfile_128x64``
+port scheduler   ``port_scheduler``    ``u_port_scheduler_0``    21,000 each   4 x ``fakeregfile_128x64``
+                                       to ``_3``                               and 1 x ``fakeregfile_64x64``
+subsystem                                                        114,000       28
+===============  ====================  ========================  ============  ============================
+
+Both partitions are hardened and placed at the top as abstracts, the port scheduler four times.
+Every macro sits behind its wrapper (``sram_128x64_1r1w`` or ``sram_64x64_1r1w``), and both of its
+clock pins take ``core_clk``. The cell counts are estimates until the first synthesis, and the
+partition sizes below are derived from them.
+
+
+From event to decision
+----------------------
+
+A flow event enters at the west edge, crosses the tag engine lane of its port, and reaches the
+port scheduler as an insert (flow and 12-bit bucket). A credit enters at the east edge and lets
+the port scheduler send the head of its current bucket. The decision leaves at the west edge, and
+a copy of its bucket goes back to the lane as virtual time. Every bus between two partitions, or
+between a partition and the edge logic, is registered at both partition ports and once on the
+top between them (a bus station).
+
+Top
+~~~
+
+- Event input per port: a pin register and a two-entry skid buffer, so that ``event<p>_ready``
+  comes from a flop.
+- Steering: a flow event with the backlog flag set goes to lane p. A flow event with the flag
+  clear is counted and goes nowhere. Configuration packets go to the configuration decode.
+- Configuration decode per port: ``SHIFT`` and ``HORIZON``, the counters, weight writes passed to
+  the lane in the event's slot, and the 16-cycle settling time with the idle check before a shift
+  or horizon write.
+- Decision output per port: an eight-entry decision FIFO, a response register of its own beside
+  it, and the pin register. When both a decision and a response wait, they take the pin register
+  in turn. A configuration packet waits at the event input while a response of its port has not
+  left, and the flow events behind it wait too.
+- Credit input per port at the east edge: a pin register.
+- Bus stations in the channels, and the reset registers.
+
+Tag engine
+~~~~~~~~~~
+
+Four lanes, one per port, each owning 256 flows. A flow's state word (last tag, inverse weight,
+head length) lives in one of the lane's two ``fakeregfile_128x64`` macros, chosen by flow bit 7.
+A lane accepts one event per cycle.
+
+====  ==================================================================================
+step  work
+====  ==================================================================================
+1     Read the flow's state word.
+2     Take the word, forwarded from any update of the same flow still in steps 3 to 5.
+3     Start tag: the larger of ``V`` and the last tag (modulo comparison), or ``V`` when the
+      last tag is old. First half of length x inverse weight.
+4     Second half of the product, saturated below 2^(``TAG_WIDTH`` - 1).
+5     Lead and finish tag, clamped to the horizon. Write the state word back.
+6     Bucket offset = lead >> shift, clamped to ``HORIZON``, plus ``V``'s bucket, as 12 bits.
+      Drive the insert bus.
+====  ==================================================================================
+
+Weight writes ride the same pipeline in the slot of an event, so the macro's write port never sees
+two writers. Each lane also keeps, in flops, a valid bit and the top two bits of every flow's last
+tag (768 flops). When ``V`` moves into a new quarter of the tag range, every quarter entered or
+passed over in that step is cleared, which marks old every flow whose last tag lies two quarters
+behind it. An applied shift rescales ``V`` to its 12-bit bucket at the new shift and marks every
+last tag of the port old, so that the lane and the port scheduler keep the same bucket numbers.
+After reset each lane writes the default state word to all 256 flows (both macros at once, 128
+cycles) before its ``event_ready`` rises.
+
+The Tag engine note gives the stage registers, the forwarding paths and the flag logic.
+
+Port scheduler
+~~~~~~~~~~~~~~
+
+The calendar is a bitmap tree of radix 8, 16 and 16 (root 8 bits, middle 8 x 16, leaf 128 x 16),
+all in flops, because the leaf takes a set and a clear in every cycle. The bucket lists live in
+the macros: heads and tails (two ``fakeregfile_128x64`` each, eight 8-bit pointers to a word) and
+the next pointer of each flow (``fakeregfile_64x64``). A successor bit per flow (256 flops) tells
+whether a flow has a next entry.
+
+- Insert, two stages. The first reads the bucket's tail and compares the bucket with the current
+  bucket and the lookahead queue. The second writes head and tail (empty bucket) or the old
+  tail's next pointer and the tail, sets the old tail's successor bit and sets the leaf bit, with
+  the parents on a change from empty. If the old tail is the flow being sent in that cycle, the
+  inserted flow becomes the next head directly.
+- Search, three stages. The root, middle and leaf stages each walk their own level and hand one
+  word or bucket a cycle to the next, wrapping past bucket 2,047. Nonempty buckets leave the leaf
+  stage into a short lookahead queue, and each bucket's head pointer is read as it enters. Each
+  stage's frontier is 12 bits wide and counts its laps. The walk starts at the virtual-time
+  bucket after reset and when the calendar turns nonempty, and otherwise continues from its
+  frontier. A bucket equal to the current one, or to one in the queue, is dropped at the leaf
+  stage.
+- Dequeue. The credit counter arms it, and the current bucket's head waits in a register. Each
+  decision sends that flow. If its successor bit is set, the next head is the next pointer, read
+  the cycle before. Otherwise the bucket closes, its leaf bit is cleared (parents on a change to
+  empty), and the next bucket and its head come from the lookahead queue. This gives one decision
+  per cycle, also through a run of one-entry buckets.
+
+Inserts that miss the walk are handled as follows.
+
+- An insert into an empty bucket that the search has already passed keeps its own bucket. It is
+  placed in sorted order in the lookahead queue. If the queue is full, its last entry is displaced
+  and the walk restarts from that entry's bucket, so the displaced bucket is found again.
+- An insert into a bucket that has just closed reopens it at the front of the queue, with the new
+  flow as its head.
+- An insert behind the current bucket ``C`` is filed in ``C`` (Interface specification, Calendar
+  order).
+
+Virtual time sent back to the lane is the decision's effective bucket (12 bits). The lane expands
+it to a tag, adding one to the bits above the bucket when the bucket has wrapped. The macros have
+no room for each entry's full tag.
+
+The Port scheduler note gives the forwarding between the tree levels and the stage registers.
+
+
+Memories
+--------
+
+==============  ======================  =========  ===============  =================================  =================================
+memory          macro                   count      words x bits     read port, per cycle               write port, per cycle
+==============  ======================  =========  ===============  =================================  =================================
+flow state      ``fakeregfile_128x64``  2 a lane   128 x 64         step 1 of one event                step 5 of one event or weight
+                                                                                                       write, or one initialization word
+bucket heads    ``fakeregfile_128x64``  2 a port   128 x 64         one bucket entering the            one insert into an empty bucket
+                                                                    lookahead queue
+bucket tails    ``fakeregfile_128x64``  2 a port   128 x 64         insert, first stage                insert, second stage
+next pointers   ``fakeregfile_64x64``   1 a port   64 x 64          dequeue, the cycle before the      insert into a nonempty bucket
+                                                                    head's decision                    (the old tail's entry)
+==============  ======================  =========  ===============  =================================  =================================
+
+Each macro therefore sees at most one read and one write in a cycle. A read and a write of one
+address in one cycle return the old word, and the RTL forwards the new one. The counts fill the
+macros exactly where the sizes allow:
+
+- Heads: 2,048 buckets x 8 bits = 16,384 bits = 2 x 128 x 64. Tails the same.
+- Next pointers: 256 flows x 16 bits = 4,096 bits = 64 x 64, with 8 bits a flow spare.
+- Flow state: 256 flows x 64 bits = 2 x 128 x 64. The tag takes bits [31:0] (``TAG_WIDTH``
+  bits used), the weight bits [47:32] and the length bits [61:48].
+
+A late insert or a reopened bucket needs no head read, because its head is the inserted flow.
+
+
+Latency and throughput
+----------------------
+
+Credit to decision
+~~~~~~~~~~~~~~~~~~
+
+The specification allows 12 cycles from a credit accepted at the east edge to its decision at the
+west edge, with a flow in the calendar and an empty decision path. A decision that finds the FIFO
+empty goes straight to the pin register. The registers on the path:
+
+===  ======================================  ======================
+no.  register                                place
+===  ======================================  ======================
+1    credit pin register                     east strip
+2    bus station                             channel
+3    ``credit_valid`` port register          port scheduler
+4    credit counter, arms the dequeue        port scheduler
+5    decision register (held head sent)      port scheduler
+6    ``decision_valid`` port register        port scheduler
+7    bus station                             channel
+8    decision pin register                   west strip
+===  ======================================  ======================
+
+Eight registers put the decision at the pin in cycle t + 8 for a credit accepted in cycle t, four
+cycles inside the limit, so the port scheduler could add up to four stages between its credit
+input and its decision output. The testbench measures the figure.
+
+Decisions per 1,000 cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every stage on both paths takes one item a cycle, so a port with credits, ``decision<p>_ready``
+high and a calendar that does not run empty sends 1,000 decisions per 1,000 cycles. Three loops
+could stall it, and each is covered:
+
+- Free FIFO entries. A decision leaves the port scheduler's output register in cycle k, reaches the
+  FIFO or the pin register at k + 1, and its freed entry is registered at k + 2, passes the
+  station at k + 3 and the port scheduler's input register at k + 4, and is counted at k + 5. Six
+  cycles of decisions in flight fit the eight entries.
+- Credits. The counter holds 16 and lowers ``credit_ready`` at 10. The low level takes two
+  registers to the pin, and three credits are already in the input path, so at most six more
+  arrive (10 + 6 = 16). With credits offered every cycle the counter never runs dry.
+- Event input. ``event<p>_ready`` comes from a flop, and the two-entry skid buffer holds the word
+  in the pin register and the one accepted in the cycle ready falls.
+
+The sustained workload of the testbench reports the lowest figure over the four ports. The target
+is 1,000.
+
+Reordering bound
+~~~~~~~~~~~~~~~~
+
+A flow can be sent behind a flow with a higher effective bucket only when its insert reaches the
+calendar after that decision has left the dequeue. The bound of 32 cycles covers this window:
+
+- Event to calendar: pin register, station, lane input register, steps 1 to 6 (the last one is
+  the insert port register), station, port scheduler input register, two insert stages. That is
+  13 cycles.
+- Dequeue to the pin: decision register, output port register, station, then the FIFO. With
+  ``decision<p>_ready`` high the FIFO drains one entry a cycle while one arrives, so a decision
+  waits behind at most eight. That is 11 cycles.
+
+13 + 11 = 24 cycles, eight inside the bound. A late insert that still finds its place in the
+lookahead queue is not reordered at all.
+
+
+Clock, reset and modes
+----------------------
+
+- ``core_clk`` enters at the southwest corner. The modes are ``func`` (892.9 MHz) and ``shift``
+  (scan shift at 100 MHz on the same tree, ``scan_enable`` = 1). Capture is timed in ``func``.
+- ``core_rst_n`` is synchronous and active low. The top registers it twice and gives every level
+  its own copy of the second register, so the top and all five partitions leave reset on one
+  cycle. Each partition registers its ``rst_n`` at the port like every other input.
+- While reset is asserted every ready and valid output is low. The edge stations also drop ready
+  on the first low cycle of the raw pin, before the registered copy arrives. ``credit<p>_ready``
+  rises within 8 cycles after ``core_rst_n`` rises. ``event<p>_ready`` waits for the 128-cycle
+  initialization of its lane and rises within 160 cycles.
+- Scan is full scan with location-ordered chains, two per partition and two at the top, twelve in
+  all (``scan_in[11:0]``, ``scan_out[11:0]``). A chain never leaves its level.
+- Register banks with an enable are clocked through ``clock_gate`` (the kit ICG), whose test
+  enable is tied to ``scan_enable``.
+
+
+Floorplan
+---------
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+Each partition is sized for 53% utilization, counted as standard-cell area over the partition's
+area less its macros and the channels between them, which stay free of cells. Cell areas come from
+the kit's cell LEF. A scan flop (``SDFHx1``) is 1.35 x 0.27 = 0.365 um². Other cells average an
+estimated 0.10 um² (a ``NAND2x1`` is 0.087 um² and an ``AOI22x1`` 0.146 um², and the flow does not
+use the smaller cells). The macros are 8.36 x 33.6 = 280.9 um² (128x64) and 8.36 x 28.0 = 234.1 um²
+(64x64), from the kit's macro LEF.
+
+================================  ==========================  ==========================
+item                              tag engine                  port scheduler
+================================  ==========================  ==========================
+flops (estimate)                  5,300                       2,800
+other cells (estimate)            14,700                      18,200
+cell area                         1,935 + 1,470 = 3,405 um²   1,022 + 1,820 = 2,842 um²
+area at 53%                       6,424 um²                   5,362 um²
+macros                            8 x 280.9 = 2,247 um²       4 x 280.9 + 234.1 = 1,358 um²
+macro channels                    5 x 166 = 830 um²           2 x 9 x 33.6 = 605 um²
+total                             9,501 um²                   7,325 um²
+size                              57 x 166 um                 96 x 76 um
+utilization at that size          53.3%                       53.3%
+================================  ==========================  ==========================
+
+The port scheduler's flops are mostly the tree (2,184) and the successor bits (256). The tag
+engine's are mostly the flags (4 x 768) and the lane pipelines. The top's 10,000 cells, about
+2,200 of them flops, come to 803 + 780 = 1,583 um², which needs 2,987 um² at 53%. The strips and
+channels offer 292 x 176 - 9,462 - 4 x 7,296 = 12,746 um². The west strip alone (14 x 176 =
+2,464 um²) takes the per-port edge logic, about 1,720 flops and 1,080 um² of cells, which needs
+2,034 um² at 53%.
+
+Every size is reset from the synthesized area at the first placement.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    north  +----+--------+--+------------------+--+------------------+---+
+           |    |        |  | port sched 2 MX  |  | port sched 3 MX  |   |
+           | W  |  tag   |  |  (macros north)  |  |  (macros north)  | E |
+           |    | engine |A +------ middle channel, H-tree bar ------+   |
+           |    | lanes  |  | port sched 0 R0  |B | port sched 1 R0  |   |
+           |    |  3..0  |  |  (macros south)  |  |  (macros south)  |   |
+           +----+--------+--+------------------+--+------------------+---+
+           clk   south channel (clock lead, reset, scan, decision buses)
+
+The outline is 292 x 176 um (1.66:1):
+
+- Across: west strip 14, tag engine 57, channel A 10, port scheduler 96, channel B 10, port
+  scheduler 96, east strip 9. That is 292 um.
+- Up: south channel 5, tag engine 166, north strip 5. That is 176 um. The port scheduler array
+  (2 x 76 + 12 = 164 um) is centred on the tag engine's centre line, which leaves 6 um south and
+  north of it.
+
+==================  ===========  ==============================================================
+channel             width (um)   use
+==================  ===========  ==============================================================
+south channel       5 to 6       clock lead on M6, reset and scan, decisions of ports 0 and 1
+                                 toward the west strip under the tag engine
+north strip         5 to 6       decisions of ports 2 and 3 toward the west strip over the tag
+                                 engine
+channel A           10           lane 0 and lane 2 buses, decision buses between the middle
+                                 channel and the south channel or the north strip
+channel B           10           clock lead on M7 up to the root
+middle channel      12           H-tree bar, lane 1 and lane 3 buses, port scheduler pins,
+                                 stations
+east strip          9            credit inputs
+west strip          14           edge logic (a placement strip at the outline, not a channel)
+==================  ===========  ==============================================================
+
+Every plain channel is 12 um or less. The top has no horizontal layer above a partition (M7 is
+vertical), so no top signal crosses the tag engine sideways. The decision buses (21 bits a port,
+with ``status_empty`` and ``decision_free``, 23 in all) therefore run around it, ports 0 and 1
+through the south channel and ports 2 and 3 through the north strip. That is 46 bits in a 5 um
+channel, which offers 78 M6 and 104 M4 tracks (pitches 0.064 and 0.048 um) less the grid and the
+clock lead. Channel widths are set by station placement and the top's grid rather than by tracks.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros' signal pins lie on M4 along the long west edge (210 pins on the 128x64, 208 on the
+64x64, at x = 0 in the kit's LEF). The whole macro is obstructed on M1 to M3, and on M4 apart from
+0.1 um at each long edge, so a pin must face a channel or logic, never another macro. M5 and M6
+are free over the macros. Orientations are R0 (pins west) and MY (pins east).
+
+- Port scheduler: one row along the outer horizontal edge, in the order MY 128x64, channel,
+  R0 128x64 (head pair), MY 128x64, channel, R0 128x64 (tail pair), MY 64x64 with its pins facing
+  the logic. The row is 5 x 8.36 + 2 x 9 = 59.8 um wide and 33.6 um tall, and the logic lies
+  between it and the middle channel. The south row is placed R0 and the north row MX, so the same
+  abstract keeps its macro row on the outer edge.
+- Tag engine: two columns of four on the west side, both MY, with a 5 um channel between them.
+  Each lane's pair stands side by side in its own band of 166 / 4 = 41.5 um, lane 0 at the south.
+  The inner column's pins face the logic, and the outer column's face the channel.
+
+The shared channel of a port scheduler pair is derived from the pins:
+
+- Signals leave toward the logic, which lies north or south of the row, so they run on vertical
+  M5 (pitch 0.048 um), either in the channel or over a macro after a hop on M6 (pitch 0.064 um).
+- Over a macro there are 8.36 / 0.048 = 174 M5 tracks. We count on three quarters of them (130)
+  for signals, the rest going to the M5 straps and the vias down from M6 (estimate).
+- M6 over a macro offers 33.6 / 0.064 = 525 tracks for the hops, against 210 pins.
+- Each macro of the pair thus sends 210 - 130 = 80 signals up the channel, 160 in all, which need
+  160 x 0.048 = 7.7 um. With 0.6 um on each side for pin access and the M4 to M5 vias, the
+  channel is 9 um.
+
+In the tag engine the outer column's signals cross the inner column on M6 (525 tracks over a
+macro against its 210 pins), so its channel needs only pin access and short M5 jogs to the M6
+tracks. The pins stand 0.144 um apart and the M6 tracks 0.064 um, so every pin has a track of its
+own within 0.032 um of its height. We keep the channel at 5 um so that it also holds a pair of M5
+straps. The global route confirms both channels (no overflow at the
+macro channels).
+
+Pins
+~~~~
+
+- West edge: 208 stream pins on M4, each port in its own quarter (44 um), port 0 at the south, in
+  the queue manager's order (``event<p>_valid``, ``event<p>_data[31:0]``, ``event<p>_ready``,
+  ``decision<p>_valid``, ``decision<p>_data[15:0]``, ``decision<p>_ready``). The 52 pins of a port
+  span 51 x 0.768 = 39.2 um of their quarter.
+- East edge: ``credit<p>_valid`` and ``credit<p>_ready`` on M4, in the middle of each quarter.
+- South edge, from the southwest corner eastward on M5: ``core_clk``, ``core_rst_n``,
+  ``scan_enable``, then the ``scan_in`` and ``scan_out`` pairs (27 pins).
+- Tag engine: lane buses from the west strip on its west edge, each in its lane's band. Inserts
+  out and virtual time in on its east edge. Its clock pin on the east edge, in the middle
+  channel's line.
+- Port scheduler: every bus on the edge that faces the middle channel. The clock pin is an M6
+  pin at the centre.
+
+Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, with M8 and M9 for power.
+The Floorplan note gives the scripts' coordinates and keep-outs.
+
+
+Clock tree
+----------
+
+The H-tree is a script that make reruns, with vertical segments on M7 (also over partitions) and
+horizontal segments on M6, only in channels.
+
+- Lead: from the pin at the southwest corner east along the south channel on M6 to channel B
+  (181 um), then north on M7 to the root at the centre of the port scheduler array (85 um), 266
+  um in all.
+- H: the bar runs along the middle channel on M6, 53 um to each column's centre, and M7 drops of
+  44 um reach each port scheduler's centre pin, so each arm is 97 um. The tag engine's pin lies on
+  its east edge in the bar's line, 111 um from the root.
+- Taps: one per partition, five in all. The top's own registers hang on a sixth branch that clock
+  tree synthesis builds and balances to the partitions' flops.
+- Macro clock pins hang on the register tree after clock tree synthesis, not on a tree of their
+  own.
+
+Latency budget at SS. A repeated M7 or M6 segment costs about 0.40 ps/um (``BUFx12f`` every 100 um
+driving 15 fF of wire, from the kit's SS Liberty and the flow's layer RC, estimate).
+
+=======================================  ==========================================
+item                                     figure
+=======================================  ==========================================
+longest pin-to-tap wire                  266 + 111 = 377 um
+repeated wire                            377 x 0.40 = 151 ps
+root split and tap drivers               2 x 30 = 60 ps
+lead and H-tree                          about 210 ps (estimate)
+left for the partition trees             595 - 210 = 385 ps
+common partition target latency          250 ps (estimate, set by the tag engine)
+insertion delay                          about 460 ps against 595 ps
+=======================================  ==========================================
+
+The tag engine's tree starts at an edge pin and spans 166 um, so its own latency is the longer
+one. The port scheduler trees are built to the same target latency so that the skew across the
+subsystem stays in budget.
+
+- Tap spread, at most 25 ps at SS and FF. The four port scheduler arms are equal. The tag engine
+  arm is 14 um longer (about 6 ps), and its driver is sized to match. 5% OCV on the uncommon arms
+  (about 75 ps of wire and driver) adds about 4 ps.
+- Skew, at most 100 ps at any pair of flops. The tap spread takes 25 ps, each partition tree's own
+  skew 40 ps, and a partition's distance from the common target 35 ps.
+
+
+Partition port budgets
+----------------------
+
+Every partition port is registered. In ``func`` each partition is timed with 700 ps of input and
+output delay, so a port path has 1,119.9 - 700 = 420 ps inside the partition. With the 35 ps
+setup uncertainty that leaves 385 ps for the port register's clock to output (about 100 ps at SS)
+and the wire to the pin, which any register in the partition meets. We still place port registers
+near their pins, for hold.
+
+The top owns the other 700 ps, between a partition pin and a station.
+
+- Partition output to station: 700 ps, less the station's setup (30 ps) and the clock difference
+  between the two registers (25 ps tap spread and 25 ps inside the partition), is 620 ps, or 590
+  ps after 5% OCV.
+- Station to partition input: 700 ps, less the station's clock to output (100 ps) and the same
+  50 ps of clock difference, is 550 ps, or 524 ps after OCV.
+
+A repeated signal wire on M5 to M7 costs about 0.75 ps/um at SS (``BUFx4`` every 200 um, estimate),
+so a leg reaches about 524 / 0.75 = 700 um. The longest bus in the floorplan, a decision from port
+scheduler 3 to the west strip, runs about 270 um, 135 um on each side of its station. One station
+per bus is therefore enough everywhere. The margin goes to hold, detours and the repeaters' slew.
+The budgets count from the mean clock arrival at the registers.
+
+
+Power
+-----
+
+- Partitions: M1 rails, M5 straps over the cells and over the macros (whose supply pins are on M4),
+  M6 straps, and M6 power pins.
+- Top: M1 and M2 rails and M5 and M6 straps in the strips and channels, M7 straps over everything
+  landing on the partitions' M6 pins, and an M8 and M9 mesh. The feed points are on M9, at the
+  pitch of the chip's bump array.
+- IR drop is limited to 3% per rail, and the drops of the two levels add, so the limit is shared
+  out as 1% inside each partition and 2% at the top. At 0.63 V that is 6.3 mV and 12.6 mV.
+- Macro power for the analysis is 2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per
+  ``fakeregfile_64x64`` (estimates). A port scheduler's macros draw 4 x 2.0 + 1.2 = 9.2 mW, the
+  tag engine's 8 x 2.0 = 16 mW, and all 28 macros 4 x 9.2 + 16 = 52.8 mW.
+- The kit's macro Liberty charges 1.345 pJ on each edge of both clock pins, which is
+  4 x 1.345 pJ x 892.9 MHz = 4.8 mW, plus 0.13 mW of leakage, per macro. Sign-off adds the
+  estimate to that, so make derives run-time copies of the macro views with internal power and
+  leakage removed and timing unchanged. Each macro then counts exactly its estimate.
+
+
+Timing plan
+-----------
+
+=================  =========================  ==================================================
+check              corner                     margins
+=================  =========================  ==================================================
+setup              SS, 0.63 V, 100 C          5% OCV on cells and nets, 35 ps uncertainty
+hold               SS, and FF 0.77 V 0 C      5% OCV on cells and nets, 10 ps uncertainty
+macros             typical view only          10% derate at every corner
+=================  =========================  ==================================================
+
+The kit's macro Liberty gives a read of 218 ps and a setup and hold of 50 ps on every input, so
+with the derate a read takes 240 ps and an input needs 55 ps. The tightest macro loop is the next
+pointer (read data to the next read address), which leaves 1,119.9 - 240 - 55 - 35 = 790 ps for
+about 300 ps of logic.
+
+For logic between flops the cycle leaves about 1,119.9 - 35 - 100 - 30 = 955 ps, or about 910 ps
+after OCV, which is 16 to 20 gate levels of 45 to 57 ps. The tag engine multiplier takes two stages and the
+bucket mapping one.
+
+Hold is the known risk on the buses between neighbours, and hold buffers must stay under 8% of
+cell area at each level.
+
+- A station's clock to output at FF is about 42 ps (``DFFHQNx1``). Against 10 ps uncertainty, the
+  flop's hold and up to 45 ps of clock difference, a short leg needs two to four ``BUFx2`` (about
+  17 ps each at FF) a bit. At the top about 400 bits can see a later capture clock, which at three
+  buffers of 0.073 um² is 88 um², 5.5% of the top's 1,583 um².
+- A macro input needs 55 ps of hold at every corner, because its view does not speed up at FF.
+  A driving flop gives about 42 ps, so each input pin needs one or two buffers. The tag engine has
+  8 x 144 = 1,152 such pins, which at 1.5 buffers is 126 um², 3.7% of its cell area. A port
+  scheduler has 4 x 144 + 142 = 718, which is 79 um² or 2.8%. If the first clock tree run shows
+  more, the macro clock pins take an earlier point of the tree.
+- SLVT is limited to 25% of cells at each level, checked by the project's own script.
+
+
+Sizing parameter
+----------------
+
+``TAG_WIDTH`` is 24 until the first synthesis, and 20 to 28 is accepted. It is set once in
+``scheduler_pkg``, and no hardened block overrides it.
+
+- The shift is limited to ``TAG_WIDTH`` - 12, so a full calendar (2^11 buckets of 2^shift) spans
+  at most 2^(``TAG_WIDTH`` - 1), half the tag range, which the modulo comparison needs.
+- The tag field of the state word is 32 bits, so every accepted width fits.
+- The width moves only the tag engine: ``V``, the start, finish and lead registers and their
+  adders and comparators in each lane. Insert and virtual-time buses stay 12 bits, the port
+  scheduler does not change, and neither does throughput.
+
+
+Integration notes
+-----------------
+
+- The backlog flag is read as follows. Set, it reports a head packet for a flow that is not in
+  the calendar. Clear, it reports that the flow is empty, which is counted and changes no state
+  and files nothing. This meaning must be confirmed with the queue manager's owner before the
+  queue manager relies on it.
+- The queue manager must not report a flow with the flag set while that flow is in the calendar.
+  The subsystem does not detect it, and the flow would be sent twice.
+- The west edge follows the queue manager's pin order with port 0 at the south. The clock comes
+  from the chip's distribution at the southwest corner.
