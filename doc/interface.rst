@@ -84,7 +84,8 @@ changes no state and files nothing, so the flow keeps its last tag for its next 
 
 The queue manager must not send a flow event with the flag set for a flow that is already in the
 calendar, that is, between that flow's previous flow event with the flag set and its decision.
-The subsystem does not detect this. Such a flow would be filed twice and sent twice.
+The subsystem does not detect this, and the port's calendar is undefined from then until reset,
+because a flow has one next pointer.
 
 
 Decision word
@@ -141,17 +142,19 @@ backlog values when they are accepted at the port. ``CREDIT_COUNT`` counts credi
 port. ``DECISION_COUNT`` counts decisions (not responses) when they leave the port.
 
 A counter read returns the count as it stands when the request is decoded. Every flow event that
-the same port accepted before the read packet is included. Whether a decision or a credit that
-crosses its port within a few cycles of the read is included is free.
+the same port accepted before the read packet is included, and none accepted after it. Whether a
+decision or a credit that crosses its port within 8 cycles before or after the read packet is
+accepted is included is free.
 
-Weights, shift and horizon apply from the next flow event of the port after the write's response
-has been sent.
+A write of ``WEIGHT``, ``SHIFT`` or ``HORIZON`` applies to every flow event of the port accepted
+after the write packet, and to none accepted before it.
 
 Shift and horizon writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write of ``SHIFT`` or ``HORIZON`` stalls the port's event stream (``event<p>_ready`` low) for a
-fixed settling time of 16 cycles, so that every earlier flow event of the port has reached the
+fixed settling time of 16 cycles, counted from the cycle in which the write packet is accepted, so
+that every earlier flow event of the port has reached the
 calendar. The port is idle when its lane holds no event and its calendar holds no flow. If the port
 is idle, the write is applied and acknowledged. Otherwise it is refused with an error response and
 the register keeps its value.
@@ -168,6 +171,7 @@ Responses leave each port in the order of their requests. A port holds at most o
 has not left yet. A further configuration packet waits at the event input until that response has
 left, and it also stalls the flow events behind it. Decisions and responses share the decision
 stream. When both are waiting, they leave in turn, one each, so neither can hold the other back.
+A stream of configuration reads therefore takes up to half of the decision stream's slots.
 
 
 Scheduling
@@ -202,29 +206,39 @@ step. For each quarter ``q`` entered, every flow of the port whose last tag lies
 ``q`` - 2 (modulo 4) is marked old. A flow with an old last tag starts at ``V``. Reset marks every
 flow old, and so does an applied ``SHIFT`` write (for its port).
 
+The marking also applies to the last tag of a flow whose event is in flight in the lane, so the
+start tag is always judged against a ``V`` under which the tag it reads is still valid. A new last
+tag that is not ahead of the ``V`` in force when it is stored is stored as old. Both cases arise
+when a decision moves ``V`` while an event of the flow is in the lane. Neither changes a start tag,
+because a tag behind ``V`` starts at ``V`` anyway.
+
 Virtual time
 ~~~~~~~~~~~~
 
 Each decision with bucket ``d`` sets the port's virtual time to ``d`` expanded to a tag: bits
 [``SHIFT``-1:0] are zero, bits [``SHIFT``+11:``SHIFT``] are ``d``, and the bits above are those of
 the previous ``V``, plus one when ``d`` is below the previous ``V``'s 12-bit bucket number (the
-calendar has wrapped). A decision reaches the tag engine a few cycles after it leaves the port
+calendar has wrapped). A bucket ``d`` behind the previous ``V``'s bucket ((``d`` - ``Vb``) mod 4,096
+of 2,048 or more) leaves ``V`` unchanged, so virtual time never moves back. A decision reaches the tag engine a few cycles after it leaves the port
 scheduler. Which flow events it affects, among those already in flight, is free.
 
 Calendar order
 ~~~~~~~~~~~~~~
 
 The port scheduler has a current bucket ``C``, the bucket of its last decision, zero after reset.
-A flow that arrives with bucket ``b`` behind ``C`` (``b`` - ``C`` mod 4,096 is 2,048 or more) is
-filed in ``C`` instead. This bucket is its effective bucket. For each port:
+A flow whose bucket ``b`` is behind ``C`` (``b`` - ``C`` mod 4,096 is 2,048 or more) when it is
+filed is filed in ``C`` instead. This bucket is its effective bucket, and it is the bucket that the
+decision reports. For each port:
 
 - Decisions leave in nondecreasing order of effective bucket, counted with laps.
 - Within one bucket, flows leave in the order in which their flow events were accepted.
 - No flow is sent twice, and every filed flow is sent once enough credits arrive.
 - A flow is sent ahead of a flow with a lower effective bucket only if that flow's event was
-  accepted fewer than 32 cycles before the decision appears at the port with
-  ``decision<p>_ready`` high (the reordering bound). This covers the inserts that reach the
-  calendar behind its successor search.
+  accepted fewer than 40 cycles before the decision's transfer at the port, not counting the
+  cycles in which ``decision<p>_valid`` is high and ``decision<p>_ready`` low (the reordering
+  bound). The bound covers the inserts that reach the calendar behind its successor search (about
+  30 cycles from the event port through the port scheduler) and the eight FIFO entries ahead of a
+  decision.
 
 The decision's bucket field carries bits [6:0] of the effective bucket.
 
@@ -248,15 +262,18 @@ Decisions
 
 Decisions wait in an eight-entry FIFO at the west edge. The port scheduler sends a decision only
 when it holds a free entry for it, counted by the entries that the FIFO returns, so no decision is
-lost however long ``decision<p>_ready`` stays low. Configuration responses wait in a register of
+lost however long ``decision<p>_ready`` stays low. The loop from a decision leaving the port
+scheduler to its freed entry being counted there again spans at most 8 cycles, so eight entries
+keep one decision per cycle with ``decision<p>_ready`` high. Configuration responses wait in a register of
 their own beside the FIFO and never take one of its entries.
 
 Throughput
 ~~~~~~~~~~
 
 Each port takes one event per cycle and sends one decision per cycle, so a port with enough
-credits, ``decision<p>_ready`` high and a calendar that does not run empty sends 1,000 decisions
-per 1,000 cycles.
+credits, ``decision<p>_ready`` high, no configuration packet and a calendar that does not run
+empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets and
+through late inserts.
 
 
 Requests that meet
@@ -268,13 +285,12 @@ case                                            outcome
 insert and dequeue on one bucket, same cycle    the inserted flow joins the bucket's tail; if the dequeue
                                                 empties the bucket in that cycle, the flow is filed in a
                                                 reopened bucket of that number and is sent next
-insert into a bucket that closed one or two     as above: the bucket is reopened with the flow as its head
-cycles before                                   and takes its place ahead of later buckets
-two events of one flow back to back             both use the flow's state as the first left it (the second
-                                                sees the first's last tag); the order of inserts is the order
-                                                of events
-weight write while an event of that flow is     the write takes effect for events accepted after it; an
-in flight                                       event accepted before it uses the old weight
+insert into a bucket that closed one or two     the bucket is reopened with the flow as its head ahead of
+cycles before                                   later buckets; if a later bucket has been sent meanwhile,
+                                                the flow is filed in the current bucket instead
+weight write followed by an event of that flow  the event uses the new weight, also back to back
+weight write while an event of that flow is     the event accepted before the write uses the old weight
+in flight
 shift or horizon write with flows present       refused with an error response and counted
 counter read while counting                     see the register map; the read value is consistent with
                                                 ``COUNT_HIGH``
@@ -292,9 +308,13 @@ Reset
 
 ``core_rst_n`` is active low and synchronous to ``core_clk``. It resets the whole subsystem, since
 there is one clock domain. The top registers it twice and gives each partition a registered copy,
-so all levels leave reset on the same cycle. While reset is asserted, and until the logic behind
+so all levels leave reset on the same cycle. While reset is in force, and until the logic behind
 each port is ready, no port accepts a transfer: ``event<p>_ready`` and ``credit<p>_ready`` are low,
-and ``decision<p>_valid`` is low.
+and ``decision<p>_valid`` is low. Reset takes effect 3 cycles after ``core_rst_n`` falls (the two
+input registers and the partition copy), so the ready and valid outputs fall within 4 cycles.
+Transfers in those cycles are discarded by the reset, and a decision offered then is withdrawn
+without a transfer. This is the one exception to the rule that a valid output holds until its
+transfer.
 
 After reset each tag engine lane writes the default state (last tag old, inverse weight 1) to all
 256 flows in 128 cycles. ``event<p>_ready`` rises when this is done, at most 160 cycles after
