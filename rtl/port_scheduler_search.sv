@@ -1,0 +1,294 @@
+// Successor search: root, middle and leaf stages that walk the tree in bucket order.
+module port_scheduler_search (
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic [7:0]   root_bits,
+  input  logic [127:0] middle_bits,
+  output logic [6:0]   load_word,
+  input  logic [15:0]  load_bits,
+  input  logic         set_valid,
+  input  logic [10:0]  set_bucket,
+  input  logic         clear_valid,
+  input  logic [10:0]  clear_bucket,
+  input  logic [11:0]  current,             // current bucket C, bounds the walk at C + 2048
+  input  logic         hand_enable,         // the lookahead queue takes a bucket next cycle
+  input  logic         restart,
+  input  logic [11:0]  restart_bucket,
+  output logic [11:0]  leaf_front,
+  output logic [11:0]  middle_front,
+  output logic [11:0]  root_front,
+  output logic         leaf_word_valid,
+  output logic [7:0]   leaf_word,
+  output logic         buffer_word_valid,
+  output logic [7:0]   buffer_word,
+  output logic         middle_word_valid,
+  output logic         found_valid,
+  output logic [11:0]  found_bucket
+);
+
+  // First set bit of a 16-bit vector, and whether a second one exists.
+  function automatic logic [3:0] first_set(input logic [15:0] bits);
+    first_set = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i]) begin
+        first_set = 4'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [15:0] range_mask(input logic [3:0] low, input logic [3:0] high);
+    range_mask = (16'hFFFF << low) & (16'hFFFF >> (4'd15 - high));
+  endfunction
+
+  // STAGE REGISTERS
+  logic [11:0] root_position;
+
+  logic        middle_valid;                // item of the middle stage
+  logic [11:0] middle_position;
+  logic [7:0]  middle_last;
+  logic [11:0] middle_idle_position;
+
+  logic        buffer_valid;                // leaf word handed on, waiting for the leaf stage
+  logic [11:0] buffer_position;
+  logic [3:0]  buffer_last;
+
+  logic        leaf_valid;                  // item of the leaf stage
+  logic [11:0] leaf_position;
+  logic [3:0]  leaf_last;
+  logic [15:0] leaf_bits;
+  logic [11:0] leaf_idle_position;
+
+  logic        out_valid;
+  logic [11:0] out_bucket;
+
+  // LEAF STAGE
+  logic [15:0] leaf_vector;
+  logic [15:0] leaf_candidates;
+  logic [3:0]  leaf_hit;
+  logic        leaf_any;
+  logic        leaf_more;
+  logic        leaf_hand;
+  logic        leaf_done;
+  logic        leaf_load;
+
+  always_comb begin
+    leaf_vector = leaf_bits;
+    if (set_valid && set_bucket[10:4] == leaf_position[10:4]) begin
+      leaf_vector[set_bucket[3:0]] = 1'b1;
+    end
+  end
+
+  assign leaf_candidates = leaf_vector & range_mask(leaf_position[3:0], leaf_last);
+  assign leaf_hit = first_set(leaf_candidates);
+  assign leaf_any = |leaf_candidates;
+  assign leaf_more = |(leaf_candidates & (leaf_candidates - 16'd1));
+  assign leaf_hand = leaf_valid && leaf_any && hand_enable;
+  assign leaf_done = leaf_valid && (!leaf_any || (hand_enable && !leaf_more));
+  assign leaf_load = buffer_valid && (!leaf_valid || leaf_done);
+
+  // The copy of the next word is read from the flops and takes this cycle's updates.
+  logic [15:0] leaf_load_bits;
+  logic [15:0] leaf_keep_bits;
+
+  assign load_word = buffer_position[10:4];
+
+  always_comb begin
+    leaf_load_bits = load_bits;
+    if (clear_valid && clear_bucket[10:4] == buffer_position[10:4]) begin
+      leaf_load_bits[clear_bucket[3:0]] = 1'b0;
+    end
+    if (set_valid && set_bucket[10:4] == buffer_position[10:4]) begin
+      leaf_load_bits[set_bucket[3:0]] = 1'b1;
+    end
+    leaf_keep_bits = leaf_bits;
+    if (clear_valid && clear_bucket[10:4] == leaf_position[10:4]) begin
+      leaf_keep_bits[clear_bucket[3:0]] = 1'b0;
+    end
+    if (set_valid && set_bucket[10:4] == leaf_position[10:4]) begin
+      leaf_keep_bits[set_bucket[3:0]] = 1'b1;
+    end
+  end
+
+  // MIDDLE STAGE
+  logic [15:0] middle_vector;
+  logic [15:0] middle_candidates;
+  logic [3:0]  middle_hit;
+  logic        middle_any;
+  logic        middle_more;
+  logic        buffer_free;
+  logic        middle_hand;
+  logic        middle_done;
+  logic        middle_free;
+
+  always_comb begin
+    middle_vector = middle_bits[middle_position[10:8] * 16 +: 16];
+    if (set_valid && set_bucket[10:8] == middle_position[10:8]) begin
+      middle_vector[set_bucket[7:4]] = 1'b1;
+    end
+  end
+
+  assign middle_candidates = middle_vector & range_mask(middle_position[7:4], middle_last[7:4]);
+  assign middle_hit = first_set(middle_candidates);
+  assign middle_any = |middle_candidates;
+  assign middle_more = |(middle_candidates & (middle_candidates - 16'd1));
+  assign buffer_free = !buffer_valid || leaf_load;
+  assign middle_hand = middle_valid && middle_any && buffer_free;
+  assign middle_done = middle_valid && (!middle_any || (buffer_free && !middle_more));
+  assign middle_free = !middle_valid || middle_done;
+
+  // ROOT STAGE
+  // Candidates are the middle words from the frontier's word up to the one that holds C + 2048,
+  // nine at most, the ninth being the frontier's own word one lap later.
+  logic [7:0] root_vector;
+  logic [3:0] root_word;
+  logic [3:0] limit_word;
+  logic [3:0] span;
+  logic [8:0] root_candidates;
+  logic [3:0] root_step;
+  logic       root_any;
+  logic       root_hand;
+  logic [3:0] hand_word;
+  logic       hand_at_limit;
+
+  assign root_word = root_position[11:8];
+  assign limit_word = {~current[11], current[10:8]};
+  assign span = limit_word - root_word;
+
+  always_comb begin
+    root_vector = root_bits;
+    if (set_valid) begin
+      root_vector[set_bucket[10:8]] = 1'b1;
+    end
+    for (int d = 0; d < 9; d++) begin
+      if (4'(d) < span) begin
+        root_candidates[d] = root_vector[3'(root_word[2:0] + 3'(d))];
+      end else if (4'(d) == span) begin
+        if (span == 4'd0) begin
+          root_candidates[d] = root_vector[root_word[2:0]] && root_position[7:0] < current[7:0];
+        end else begin
+          root_candidates[d] = root_vector[3'(root_word[2:0] + 3'(d))] && current[7:0] != 8'd0;
+        end
+      end else begin
+        root_candidates[d] = 1'b0;
+      end
+    end
+    root_step = 4'd0;
+    for (int d = 8; d >= 0; d--) begin
+      if (root_candidates[d]) begin
+        root_step = 4'(d);
+      end
+    end
+  end
+
+  assign root_any = |root_candidates;
+  assign root_hand = root_any && middle_free;
+  assign hand_word = root_word + root_step;
+  assign hand_at_limit = root_step == span;
+
+  // NEXT STATE
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      root_position <= '0;
+      middle_valid <= 1'b0;
+      middle_idle_position <= '0;
+      buffer_valid <= 1'b0;
+      leaf_valid <= 1'b0;
+      leaf_idle_position <= '0;
+      out_valid <= 1'b0;
+    end else if (restart) begin
+      root_position <= restart_bucket;
+      middle_valid <= 1'b0;
+      middle_idle_position <= restart_bucket;
+      buffer_valid <= 1'b0;
+      leaf_valid <= 1'b0;
+      leaf_idle_position <= restart_bucket;
+      out_valid <= 1'b0;
+    end else begin
+      // root
+      if (root_hand) begin
+        root_position <= hand_at_limit ? {hand_word, current[7:0]} : {hand_word + 4'd1, 8'h00};
+      end
+
+      // middle
+      if (root_hand) begin
+        middle_valid <= 1'b1;
+      end else if (middle_done) begin
+        middle_valid <= 1'b0;
+      end
+      if (middle_done) begin
+        middle_idle_position <= {middle_position[11:8], middle_last} + 12'd1;
+      end
+
+      // buffer
+      if (middle_hand) begin
+        buffer_valid <= 1'b1;
+      end else if (leaf_load) begin
+        buffer_valid <= 1'b0;
+      end
+
+      // leaf
+      if (leaf_load) begin
+        leaf_valid <= 1'b1;
+      end else if (leaf_done) begin
+        leaf_valid <= 1'b0;
+      end
+      if (leaf_done) begin
+        leaf_idle_position <= {leaf_position[11:4], leaf_last} + 12'd1;
+      end
+
+      out_valid <= leaf_hand;
+    end
+  end
+
+  // Datapath registers follow their valid bits and need no reset.
+  always_ff @(posedge core_clk) begin
+    if (root_hand) begin
+      middle_position <= (root_step == 4'd0) ? root_position : {hand_word, 8'h00};
+      middle_last <= hand_at_limit ? current[7:0] - 8'd1 : 8'hFF;
+    end else if (middle_hand) begin
+      middle_position <= {middle_position[11:8], middle_hit + 4'd1, 4'h0};
+    end
+
+    if (middle_hand) begin
+      buffer_position <= (middle_hit == middle_position[7:4])
+                       ? middle_position
+                       : {middle_position[11:8], middle_hit, 4'h0};
+      buffer_last <= (middle_hit == middle_last[7:4]) ? middle_last[3:0] : 4'hF;
+    end
+
+    if (leaf_load) begin
+      leaf_position <= buffer_position;
+      leaf_last <= buffer_last;
+      leaf_bits <= leaf_load_bits;
+    end else begin
+      if (leaf_hand) begin
+        leaf_position <= {leaf_position[11:4], leaf_hit} + 12'd1;
+      end
+      leaf_bits <= leaf_keep_bits;
+    end
+
+    if (leaf_hand) begin
+      out_bucket <= {leaf_position[11:4], leaf_hit};
+    end
+  end
+
+  // FRONTIERS
+  assign leaf_front = leaf_valid ? leaf_position : leaf_idle_position;
+  assign middle_front = middle_valid ? middle_position : middle_idle_position;
+  assign root_front = root_position;
+  assign leaf_word_valid = leaf_valid;
+  assign leaf_word = leaf_position[11:4];
+  assign buffer_word_valid = buffer_valid;
+  assign buffer_word = buffer_position[11:4];
+  assign middle_word_valid = middle_valid;
+  assign found_valid = out_valid;
+  assign found_bucket = out_bucket;
+
+  // CHECKS
+  // The walk never runs a full lap ahead of C.
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    out_valid |-> 12'(out_bucket - current) < 12'd2048);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    12'(root_position - current) <= 12'd2048);
+
+endmodule
