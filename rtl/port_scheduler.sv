@@ -96,12 +96,14 @@ module port_scheduler
   logic [127:0] middle_bits;
   logic [11:0] leaf_front;
   logic [11:0] middle_front;
-  logic [11:0] root_front;
-  logic        leaf_word_valid;
-  logic [7:0]  leaf_word;
-  logic        buffer_word_valid;
-  logic [7:0]  buffer_word;
-  logic        middle_word_valid;
+  logic        leaf_item_valid;
+  logic [11:0] leaf_item_position;
+  logic [3:0]  leaf_item_last;
+  logic        buffer_item_valid;
+  logic [11:0] buffer_item_position;
+  logic [3:0]  buffer_item_last;
+  logic        hand;
+  logic [10:0] hand_bucket;
   logic        found_valid;
   logic [11:0] found_bucket;
 
@@ -155,12 +157,14 @@ module port_scheduler
     .restart_bucket   (restart_bucket),
     .leaf_front       (leaf_front),
     .middle_front     (middle_front),
-    .root_front       (root_front),
-    .leaf_word_valid  (leaf_word_valid),
-    .leaf_word        (leaf_word),
-    .buffer_word_valid(buffer_word_valid),
-    .buffer_word      (buffer_word),
-    .middle_word_valid(middle_word_valid),
+    .leaf_item_valid     (leaf_item_valid),
+    .leaf_item_position  (leaf_item_position),
+    .leaf_item_last      (leaf_item_last),
+    .buffer_item_valid   (buffer_item_valid),
+    .buffer_item_position(buffer_item_position),
+    .buffer_item_last    (buffer_item_last),
+    .hand             (hand),
+    .hand_bucket      (hand_bucket),
     .found_valid      (found_valid),
     .found_bucket     (found_bucket)
   );
@@ -176,16 +180,18 @@ module port_scheduler
     .stage_old_tail     (stage_old_tail),
     .probe_bit          (probe_bit),
     .root_bits          (root_bits),
+    .hand               (hand),
+    .hand_bucket        (hand_bucket),
     .found_valid        (found_valid),
     .found_bucket       (found_bucket),
     .leaf_front         (leaf_front),
     .middle_front       (middle_front),
-    .root_front         (root_front),
-    .leaf_word_valid    (leaf_word_valid),
-    .leaf_word          (leaf_word),
-    .buffer_word_valid  (buffer_word_valid),
-    .buffer_word        (buffer_word),
-    .middle_word_valid  (middle_word_valid),
+    .leaf_item_valid     (leaf_item_valid),
+    .leaf_item_position  (leaf_item_position),
+    .leaf_item_last      (leaf_item_last),
+    .buffer_item_valid   (buffer_item_valid),
+    .buffer_item_position(buffer_item_position),
+    .buffer_item_last    (buffer_item_last),
     .send               (send),
     .send_flow          (send_flow),
     .send_bucket        (send_bucket),

@@ -10,16 +10,18 @@ module port_scheduler_dequeue (
   input  logic [7:0]  stage_old_tail,
   input  logic        probe_bit,            // leaf bit of the insert's bucket
   input  logic [7:0]  root_bits,
-  input  logic        found_valid,          // bucket handed on by the search
+  input  logic        hand,                 // bucket found by the search this cycle
+  input  logic [10:0] hand_bucket,
+  input  logic        found_valid,          // the same bucket, one cycle later
   input  logic [11:0] found_bucket,
   input  logic [11:0] leaf_front,
   input  logic [11:0] middle_front,
-  input  logic [11:0] root_front,
-  input  logic        leaf_word_valid,
-  input  logic [7:0]  leaf_word,
-  input  logic        buffer_word_valid,
-  input  logic [7:0]  buffer_word,
-  input  logic        middle_word_valid,
+  input  logic        leaf_item_valid,
+  input  logic [11:0] leaf_item_position,
+  input  logic [3:0]  leaf_item_last,
+  input  logic        buffer_item_valid,
+  input  logic [11:0] buffer_item_position,
+  input  logic [3:0]  buffer_item_last,
   output logic        send,
   output logic [7:0]  send_flow,
   output logic [11:0] send_bucket,
@@ -35,6 +37,8 @@ module port_scheduler_dequeue (
 );
 
   localparam int DEPTH = 4;
+  localparam int SLOTS = DEPTH + 2;          // queue after a found bucket and an insert join it
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
   // Lap-counted order of two buckets less than half the range apart.
   function automatic logic earlier(input logic [11:0] a, input logic [11:0] b);
@@ -47,10 +51,10 @@ module port_scheduler_dequeue (
   logic [DEPTH-1:0] queue_valid;
   logic [11:0]      queue_bucket [DEPTH];
   logic [7:0]       queue_head [DEPTH];
-  logic [DEPTH-1:0] queue_known;            // head pointer has arrived
-  logic             head_pending;           // head read issued last cycle
   logic             head_read_select;
   logic [2:0]       head_read_byte;
+  logic             head_forward_valid;
+  logic [7:0]       head_forward_flow;
   logic             prefetch_ok;            // next pointer of the next sender was read
   logic             forward_valid;
   logic [7:0]       forward_flow;
@@ -64,11 +68,12 @@ module port_scheduler_dequeue (
   logic        next_read;
   logic [7:0]  candidate_next;
 
+  // The head of a found bucket is read in the cycle the leaf stage finds it.
   for (genvar i = 0; i < 2; i++) begin : g_head
     sram_128x64_1r1w u_head (
       .core_clk     (core_clk),
-      .read_enable  (found_valid && found_bucket[10] == 1'(i)),
-      .read_address (found_bucket[9:3]),
+      .read_enable  (hand && hand_bucket[10] == 1'(i)),
+      .read_address (hand_bucket[9:3]),
       .read_data    (head_data[i]),
       .write_enable (head_write && stage_bucket[10] == 1'(i)),
       .write_address(stage_bucket[9:3]),
@@ -109,9 +114,26 @@ module port_scheduler_dequeue (
   // Behind the leaf frontier every nonempty bucket is C, a queue entry or the found bucket.
   assign occupied = equal_current ? current_open : (|equal_queue || equal_found || (!late && probe_bit));
 
-  assign front_first = queue_valid[0] ? earlier(stage_bucket, queue_bucket[0])
-                                      : (!found_valid || earlier(stage_bucket, found_bucket));
+  assign front_first = (!queue_valid[0] || earlier(stage_bucket, queue_bucket[0]))
+                    && (!found_valid || earlier(stage_bucket, found_bucket));
   assign front_insert = stage_valid && !current_open && !occupied && (equal_current || (late && front_first));
+
+  // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
+  // never found by the walk. It joins the queue like a late insert.
+  // A word can be handed on in two items at the walk limit, so the bit range counts too.
+  logic in_leaf_item;
+  logic in_buffer_item;
+  logic passed;
+
+  assign in_leaf_item = leaf_item_valid
+                     && stage_bucket[11:4] == leaf_item_position[11:4]
+                     && stage_bucket[3:0] >= leaf_item_position[3:0]
+                     && stage_bucket[3:0] <= leaf_item_last;
+  assign in_buffer_item = buffer_item_valid
+                       && stage_bucket[11:4] == buffer_item_position[11:4]
+                       && stage_bucket[3:0] >= buffer_item_position[3:0]
+                       && stage_bucket[3:0] <= buffer_item_last;
+  assign passed = earlier(stage_bucket, middle_front) && !in_leaf_item && !in_buffer_item;
 
   // SEND
   logic       queue_ready;
@@ -121,7 +143,13 @@ module port_scheduler_dequeue (
   logic       from_list;
   logic       emptied;
 
-  assign queue_ready = queue_valid[0] && prefetch_ok;
+  // An entry that the walk has not yet passed waits, since the walk may still find a bucket
+  // before it. So does the queue when the found bucket sorts first, as its next pointer is unread.
+  logic front_behind_walk;
+
+  assign front_behind_walk = earlier(queue_bucket[0], leaf_front);
+  assign queue_ready = queue_valid[0] && prefetch_ok && front_behind_walk
+                    && !(found_valid && earlier(found_bucket, queue_bucket[0]));
   assign send = armed && (current_open || front_insert || queue_ready);
   assign from_list = current_open || !front_insert;
   assign send_flow = current_open ? head : (front_insert ? stage_flow : queue_head[0]);
@@ -141,7 +169,6 @@ module port_scheduler_dequeue (
   logic direct;
   logic restore;
   logic to_queue;
-  logic to_tree;
   logic pop;
 
   assign hits_sent = occupied && (current_open ? equal_current : equal_queue[0]);
@@ -149,8 +176,7 @@ module port_scheduler_dequeue (
   assign append = stage_valid && occupied && !reopen;
   assign direct = send && !current_open && front_insert;
   assign restore = front_insert && equal_current && !send;
-  assign to_queue = stage_valid && !occupied && !equal_current && late && !direct;
-  assign to_tree = stage_valid && !occupied && !equal_current && !late;
+  assign to_queue = stage_valid && !occupied && !equal_current && (late || passed) && !direct;
   assign pop = send && !current_open && !front_insert;
 
   assign head_write = stage_valid && !append;
@@ -194,17 +220,17 @@ module port_scheduler_dequeue (
   end
 
   // LOOKAHEAD QUEUE
-  // The entries after this cycle are built in three steps: the found bucket is appended, the
-  // front is popped, and a late insert takes its sorted place. Whatever sorts fifth leaves the
-  // queue, and the walk restarts at its bucket.
-  logic [7:0]  head_read;
-  logic        drop;
-  logic        append_found;
-  logic [2:0]  count;
-  logic [63:0] head_word;
+  // The entries after this cycle are built in three steps: the front is popped, the found bucket
+  // takes its sorted place, and so does an insert that missed the walk. Whatever sorts past the
+  // last entry leaves the queue, and the walk restarts at its bucket.
+  logic [7:0]            found_head;
+  logic                  drop;
+  logic                  append_found;
+  logic [COUNT_BITS-1:0] count;
+  logic [63:0]           head_word;
 
   assign head_word = head_data[head_read_select];
-  assign head_read = head_word[{head_read_byte, 3'b000} +: 8];
+  assign found_head = head_forward_valid ? head_forward_flow : head_word[{head_read_byte, 3'b000} +: 8];
 
   always_comb begin
     drop = found_bucket == current;
@@ -213,94 +239,90 @@ module port_scheduler_dequeue (
     end
     count = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      count = count + 3'(queue_valid[i]);
+      count = count + COUNT_BITS'(queue_valid[i]);
     end
   end
 
   assign append_found = found_valid && !drop;
-  assign hand_enable = 4'(count) + 4'(found_valid) <= 4'd3;
+  // The walk hands on into a full queue when the front waits for it, and the overflow restart
+  // then lets the walk pass the front.
+  assign hand_enable = count + COUNT_BITS'(found_valid) < COUNT_BITS'(DEPTH)
+                    || (queue_valid[0] && !front_behind_walk);
 
-  logic [5:0]  list_valid;
-  logic [11:0] list_bucket [6];
-  logic [7:0]  list_head [6];
-  logic [5:0]  list_known;
-  logic [5:0]  list_below;
+  logic [SLOTS-1:0] pop_valid;
+  logic [11:0]      pop_bucket [SLOTS];
+  logic [7:0]       pop_head [SLOTS];
+  logic [SLOTS-1:0] pop_below_found;
+  logic [SLOTS-1:0] pop_below_insert;
 
-  logic [5:0]  step_valid;
-  logic [11:0] step_bucket [6];
-  logic [7:0]  step_head [6];
-  logic [5:0]  step_known;
-  logic [5:0]  step_below;
+  logic [SLOTS-1:0] join_valid;
+  logic [11:0]      join_bucket [SLOTS];
+  logic [7:0]       join_head [SLOTS];
+  logic [SLOTS-1:0] join_below_insert;
 
-  logic [5:0]  final_valid;
-  logic [11:0] final_bucket [6];
-  logic [7:0]  final_head [6];
-  logic [5:0]  final_known;
+  logic [SLOTS-1:0] final_valid;
+  logic [11:0]      final_bucket [SLOTS];
+  logic [7:0]       final_head [SLOTS];
 
   always_comb begin
-    // fill and append
-    for (int i = 0; i < 6; i++) begin
-      list_valid[i] = 1'b0;
-      list_bucket[i] = found_bucket;
-      list_head[i] = head_read;
-      list_known[i] = 1'b0;
-      list_below[i] = earlier(found_bucket, stage_bucket);
+    // pop
+    for (int i = 0; i < SLOTS; i++) begin
+      pop_valid[i] = 1'b0;
+      pop_bucket[i] = found_bucket;
+      pop_head[i] = found_head;
+      pop_below_found[i] = 1'b0;
+      pop_below_insert[i] = 1'b0;
     end
     for (int i = 0; i < DEPTH; i++) begin
-      if (queue_valid[i]) begin
-        list_valid[i] = 1'b1;
-        list_bucket[i] = queue_bucket[i];
-        list_head[i] = queue_known[i] ? queue_head[i] : head_read;
-        list_known[i] = queue_known[i] || head_pending;
-        list_below[i] = earlier(queue_bucket[i], stage_bucket);
-      end else if (append_found && 3'(i) == count) begin
-        list_valid[i] = 1'b1;
+      if (!pop) begin
+        pop_valid[i] = queue_valid[i];
+        pop_bucket[i] = queue_bucket[i];
+        pop_head[i] = queue_head[i];
+        pop_below_found[i] = earlier(queue_bucket[i], found_bucket);
+        pop_below_insert[i] = earlier(queue_bucket[i], stage_bucket);
+      end else if (i < DEPTH - 1) begin
+        pop_valid[i] = queue_valid[i + 1];
+        pop_bucket[i] = queue_bucket[i + 1];
+        pop_head[i] = queue_head[i + 1];
+        pop_below_found[i] = earlier(queue_bucket[i + 1], found_bucket);
+        pop_below_insert[i] = earlier(queue_bucket[i + 1], stage_bucket);
       end
     end
-    if (append_found && count == 3'd4) begin
-      list_valid[4] = 1'b1;
-    end
 
-    // pop
-    for (int i = 0; i < 6; i++) begin
-      if (pop && i < 5) begin
-        step_valid[i] = list_valid[i + 1];
-        step_bucket[i] = list_bucket[i + 1];
-        step_head[i] = list_head[i + 1];
-        step_known[i] = list_known[i + 1];
-        step_below[i] = list_below[i + 1];
-      end else if (pop) begin
-        step_valid[i] = 1'b0;
-        step_bucket[i] = list_bucket[i];
-        step_head[i] = list_head[i];
-        step_known[i] = list_known[i];
-        step_below[i] = 1'b0;
+    // found bucket
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!append_found || (pop_valid[i] && pop_below_found[i])) begin
+        join_valid[i] = pop_valid[i];
+        join_bucket[i] = pop_bucket[i];
+        join_head[i] = pop_head[i];
+        join_below_insert[i] = pop_below_insert[i];
+      end else if (i == 0 || (pop_valid[i - 1] && pop_below_found[i - 1])) begin
+        join_valid[i] = 1'b1;
+        join_bucket[i] = found_bucket;
+        join_head[i] = found_head;
+        join_below_insert[i] = earlier(found_bucket, stage_bucket);
       end else begin
-        step_valid[i] = list_valid[i];
-        step_bucket[i] = list_bucket[i];
-        step_head[i] = list_head[i];
-        step_known[i] = list_known[i];
-        step_below[i] = list_below[i];
+        join_valid[i] = pop_valid[i - 1];
+        join_bucket[i] = pop_bucket[i - 1];
+        join_head[i] = pop_head[i - 1];
+        join_below_insert[i] = pop_below_insert[i - 1];
       end
     end
 
-    // sorted insert
-    for (int i = 0; i < 6; i++) begin
-      if (!to_queue || (step_valid[i] && step_below[i])) begin
-        final_valid[i] = step_valid[i];
-        final_bucket[i] = step_bucket[i];
-        final_head[i] = step_head[i];
-        final_known[i] = step_known[i];
-      end else if (i == 0 || (step_valid[i - 1] && step_below[i - 1])) begin
+    // insert
+    for (int i = 0; i < SLOTS; i++) begin
+      if (!to_queue || (join_valid[i] && join_below_insert[i])) begin
+        final_valid[i] = join_valid[i];
+        final_bucket[i] = join_bucket[i];
+        final_head[i] = join_head[i];
+      end else if (i == 0 || (join_valid[i - 1] && join_below_insert[i - 1])) begin
         final_valid[i] = 1'b1;
         final_bucket[i] = stage_bucket;
         final_head[i] = stage_flow;
-        final_known[i] = 1'b1;
       end else begin
-        final_valid[i] = step_valid[i - 1];
-        final_bucket[i] = step_bucket[i - 1];
-        final_head[i] = step_head[i - 1];
-        final_known[i] = step_known[i - 1];
+        final_valid[i] = join_valid[i - 1];
+        final_bucket[i] = join_bucket[i - 1];
+        final_head[i] = join_head[i - 1];
       end
     end
   end
@@ -308,18 +330,25 @@ module port_scheduler_dequeue (
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       queue_valid <= '0;
-      head_pending <= 1'b0;
     end else begin
       queue_valid <= final_valid[DEPTH-1:0];
-      head_pending <= append_found;
     end
     for (int i = 0; i < DEPTH; i++) begin
       queue_bucket[i] <= final_bucket[i];
       queue_head[i] <= final_head[i];
-      queue_known[i] <= final_known[i];
     end
-    head_read_select <= found_bucket[10];
-    head_read_byte <= found_bucket[2:0];
+  end
+
+  // The head read returns the old word when the insert writes that bucket in the same cycle.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      head_forward_valid <= 1'b0;
+    end else begin
+      head_forward_valid <= hand && head_write && hand_bucket[10:0] == stage_bucket[10:0];
+    end
+    head_forward_flow <= stage_flow;
+    head_read_select <= hand_bucket[10];
+    head_read_byte <= hand_bucket[2:0];
   end
 
   // NEXT POINTER PREFETCH
@@ -327,7 +356,7 @@ module port_scheduler_dequeue (
   // the same cycle to that flow is forwarded, because the macro returns the old word.
   logic known_next;
 
-  assign known_next = open_next || (final_valid[0] && final_known[0]);
+  assign known_next = open_next || final_valid[0];
   assign candidate_next = open_next ? head_next : final_head[0];
   assign next_read = known_next;
 
@@ -375,27 +404,19 @@ module port_scheduler_dequeue (
   end
 
   // WALK RESTART
-  // The walk parks at C while the calendar is empty. An insert that makes a word nonempty behind
-  // an upstream stage, but ahead of the leaf stage, restarts it at the leaf frontier.
-  logic in_leaf_word;
-  logic in_buffer_word;
-  logic passed;
+  // The walk parks at C while the calendar is empty. A displaced entry is found again by
+  // restarting at its bucket, or at the leaf frontier when the entry lies beyond it.
   logic park;
   logic overflow;
 
-  assign in_leaf_word = leaf_word_valid && stage_bucket[11:4] == leaf_word;
-  assign in_buffer_word = buffer_word_valid && stage_bucket[11:4] == buffer_word;
-  assign passed = to_tree
-               && ((earlier(stage_bucket, middle_front) && !in_leaf_word && !in_buffer_word)
-                || (!earlier(stage_bucket, middle_front) && earlier(stage_bucket, root_front) && !middle_word_valid));
   assign park = root_bits == '0;
   assign overflow = final_valid[DEPTH];
-  assign restart = park || overflow || passed;
+  assign restart = park || overflow;
 
   always_comb begin
     if (park) begin
-      restart_bucket = current;
-    end else if (overflow) begin
+      restart_bucket = current_advance ? send_bucket : current;
+    end else if (earlier(final_bucket[DEPTH], leaf_front)) begin
       restart_bucket = final_bucket[DEPTH];
     end else begin
       restart_bucket = leaf_front;
@@ -413,15 +434,12 @@ module port_scheduler_dequeue (
       queue_valid[i] |-> earlier(current, queue_bucket[i]));
   end
 
-  // No bucket is handed on twice: a found bucket that survives the drop lies beyond every entry.
+  // No bucket is handed on twice: the walk finds no bucket that is C or queued, except after a
+  // restart, and the drop keeps it out of the queue.
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    append_found |-> (count == 3'd0 || earlier(queue_bucket[2'(count - 3'd1)], found_bucket)) && earlier(current, found_bucket));
+    append_found |-> earlier(current, found_bucket));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !(append && send && from_list && stage_old_tail == list_flow));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
-    !(head_write && append_found && stage_bucket[10:0] == found_bucket[10:0]));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
-    head_pending || &(queue_known | ~queue_valid));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     12'(leaf_front - current) <= 12'd2048);
 

@@ -14,14 +14,16 @@ module port_scheduler_search (
   input  logic         hand_enable,         // the lookahead queue takes a bucket next cycle
   input  logic         restart,
   input  logic [11:0]  restart_bucket,
-  output logic [11:0]  leaf_front,
-  output logic [11:0]  middle_front,
-  output logic [11:0]  root_front,
-  output logic         leaf_word_valid,
-  output logic [7:0]   leaf_word,
-  output logic         buffer_word_valid,
-  output logic [7:0]   buffer_word,
-  output logic         middle_word_valid,
+  output logic [11:0]  leaf_front,          // no bucket below it is still to be handed on
+  output logic [11:0]  middle_front,        // no word below it is still to be handed on
+  output logic         leaf_item_valid,     // leaf item, word and bit range
+  output logic [11:0]  leaf_item_position,
+  output logic [3:0]   leaf_item_last,
+  output logic         buffer_item_valid,   // buffered item, word and bit range
+  output logic [11:0]  buffer_item_position,
+  output logic [3:0]   buffer_item_last,
+  output logic         hand,                // bucket found this cycle
+  output logic [10:0]  hand_bucket,
   output logic         found_valid,
   output logic [11:0]  found_bucket
 );
@@ -46,7 +48,6 @@ module port_scheduler_search (
   logic        middle_valid;                // item of the middle stage
   logic [11:0] middle_position;
   logic [7:0]  middle_last;
-  logic [11:0] middle_idle_position;
 
   logic        buffer_valid;                // leaf word handed on, waiting for the leaf stage
   logic [11:0] buffer_position;
@@ -56,7 +57,6 @@ module port_scheduler_search (
   logic [11:0] leaf_position;
   logic [3:0]  leaf_last;
   logic [15:0] leaf_bits;
-  logic [11:0] leaf_idle_position;
 
   logic        out_valid;
   logic [11:0] out_bucket;
@@ -190,18 +190,14 @@ module port_scheduler_search (
     if (!rst_n) begin
       root_position <= '0;
       middle_valid <= 1'b0;
-      middle_idle_position <= '0;
       buffer_valid <= 1'b0;
       leaf_valid <= 1'b0;
-      leaf_idle_position <= '0;
       out_valid <= 1'b0;
     end else if (restart) begin
       root_position <= restart_bucket;
       middle_valid <= 1'b0;
-      middle_idle_position <= restart_bucket;
       buffer_valid <= 1'b0;
       leaf_valid <= 1'b0;
-      leaf_idle_position <= restart_bucket;
       out_valid <= 1'b0;
     end else begin
       // root
@@ -214,9 +210,6 @@ module port_scheduler_search (
         middle_valid <= 1'b1;
       end else if (middle_done) begin
         middle_valid <= 1'b0;
-      end
-      if (middle_done) begin
-        middle_idle_position <= {middle_position[11:8], middle_last} + 12'd1;
       end
 
       // buffer
@@ -231,9 +224,6 @@ module port_scheduler_search (
         leaf_valid <= 1'b1;
       end else if (leaf_done) begin
         leaf_valid <= 1'b0;
-      end
-      if (leaf_done) begin
-        leaf_idle_position <= {leaf_position[11:4], leaf_last} + 12'd1;
       end
 
       out_valid <= leaf_hand;
@@ -273,14 +263,28 @@ module port_scheduler_search (
   end
 
   // FRONTIERS
-  assign leaf_front = leaf_valid ? leaf_position : leaf_idle_position;
-  assign middle_front = middle_valid ? middle_position : middle_idle_position;
-  assign root_front = root_position;
-  assign leaf_word_valid = leaf_valid;
-  assign leaf_word = leaf_position[11:4];
-  assign buffer_word_valid = buffer_valid;
-  assign buffer_word = buffer_position[11:4];
-  assign middle_word_valid = middle_valid;
+  // Between the stages' items every word was found empty, so the item positions bound the walk.
+  always_comb begin
+    if (leaf_valid) begin
+      leaf_front = leaf_position;
+    end else if (buffer_valid) begin
+      leaf_front = buffer_position;
+    end else if (middle_valid) begin
+      leaf_front = middle_position;
+    end else begin
+      leaf_front = root_position;
+    end
+  end
+
+  assign middle_front = middle_valid ? middle_position : root_position;
+  assign leaf_item_valid = leaf_valid;
+  assign leaf_item_position = leaf_position;
+  assign leaf_item_last = leaf_last;
+  assign buffer_item_valid = buffer_valid;
+  assign buffer_item_position = buffer_position;
+  assign buffer_item_last = buffer_last;
+  assign hand = leaf_hand;
+  assign hand_bucket = {leaf_position[10:4], leaf_hit};
   assign found_valid = out_valid;
   assign found_bucket = out_bucket;
 
