@@ -1,0 +1,125 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+PYTHON := python3
+OPENROAD := openroad
+
+PARTITIONS := port_scheduler tag_engine
+
+# Each partition runs on four cores of its own, so both can run side by side (make -j2).
+NUM_CORES := 4
+CPUS.port_scheduler ?= 0-3
+CPUS.tag_engine ?= 4-7
+
+# The platform assigns DONT_USE_CELLS itself, so only the command line can extend it. DFFHQx4 has
+# no scan twin, and the scan swap needs every flop to be a DFFHQN.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+VIEWS := $(MACROS:%=build/views/%.lib)
+
+orfs = taskset -c $(CPUS.$1) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1 PROJECT_ROOT=$(CURDIR) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+results = build/$1/results/asap7/$1/base
+stamps = build/$1/stamps
+reports = build/$1/reports/asap7/$1/base
+
+.PHONY: all partitions views FORCE
+all: partitions
+
+partitions: $(PARTITIONS:%=%-timing)
+
+# MACRO VIEWS
+# Rewritten only when their content changes, so their dates follow their content.
+views: $(VIEWS)
+$(VIEWS) &: FORCE
+	@$(PYTHON) scripts/macro_views.py --out build/views $(MACROS:%=$(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib)
+
+# STAGES
+# A stage reruns when the key of its inputs changes: the content of the results it starts from,
+# of its scripts and views, and the values of the flow variables it reads.
+STAGES := synth floorplan macros taps grid stitch global_place resize detail_place
+
+steps.synth := do-yosys-canonicalize do-yosys do-1_synth
+steps.floorplan := do-2_1_floorplan
+steps.macros := do-2_2_floorplan_macro
+steps.taps := do-2_3_floorplan_tapcell
+steps.grid := do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+steps.stitch := do-3_1_place_gp_skip_io do-3_2_place_iop
+steps.global_place := do-3_3_place_gp
+steps.resize := do-3_4_place_resized
+steps.detail_place := do-3_5_place_dp do-3_place do-3_place.sdc
+
+previous.synth :=
+previous.floorplan := synth
+previous.macros := floorplan
+previous.taps := macros
+previous.grid := taps
+previous.stitch := grid
+previous.global_place := stitch
+previous.resize := global_place
+previous.detail_place := resize
+previous.timing := detail_place
+
+stamp = $(PYTHON) scripts/flow_stamp.py --stage $2 --vars $(call stamps,$1)/vars.sh \
+  --results $(call results,$1) --root $(CURDIR) --out $(call stamps,$1)/$2.key
+
+define partition_rules
+.PHONY: $1 $1-vars $(STAGES:%=$1-%) $1-timing $1-check $1-image $1-size $1-clean
+
+$1: $1-timing
+
+$(call stamps,$1)/vars.sh: $(VIEWS) FORCE
+	@mkdir -p $(call stamps,$1)
+	@$(call orfs,$1) vars >/dev/null
+	@cmp -s build/$1/objects/asap7/$1/base/vars.sh $$@ || cp build/$1/objects/asap7/$1/base/vars.sh $$@
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$1,$(stage))))
+
+$(call stamps,$1)/timing.key: $(call stamps,$1)/vars.sh FORCE | $(call stamps,$1)/detail_place.done
+	@$(call stamp,$1,timing)
+
+$(call stamps,$1)/timing.done: $(call stamps,$1)/timing.key
+	$(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placement.tcl RUN_LOG_NAME_STEM=placement_report
+	@touch $$@
+
+$1-timing: $(call stamps,$1)/timing.done
+	@cat $(call reports,$1)/placement_summary.txt
+
+$1-check: $(call stamps,$1)/timing.done
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --partition $1 \
+	  --floorplan $(call results,$1)/2_floorplan.odb --placed $(call results,$1)/3_place.odb \
+	  --vars $(call stamps,$1)/vars.sh
+
+$1-image: $(call stamps,$1)/timing.done
+	cd build/$1 && QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/build/$1/$1_placed.png \
+	  ODB=$(CURDIR)/$(call results,$1)/3_place.odb $(OPENROAD) -no_init -gui \
+	  $(CURDIR)/flow/common/save_image.tcl >/dev/null
+	@ls -l build/$1/$1_placed.png
+
+$1-size: $(call stamps,$1)/synth.done
+	$(PYTHON) scripts/partition_size.py --partition $1 --report build/$1/reports/asap7/$1/base/synth_stat.txt
+
+$1-clean:
+	rm -rf build/$1
+endef
+
+define stage_rules
+$(call stamps,$1)/$2.key: $(call stamps,$1)/vars.sh FORCE $(if $(previous.$2),| $(call stamps,$1)/$(previous.$2).done)
+	@$(call stamp,$1,$2)
+
+$(call stamps,$1)/$2.done: $(call stamps,$1)/$2.key
+	$(call orfs,$1) $(steps.$2)
+	@touch $$@
+
+$1-$2: $(call stamps,$1)/$2.done
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
+
+FORCE:
+
+# TOP LEVEL
+-include flow/packet_scheduler/rules.mk

@@ -1,0 +1,33 @@
+# CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_enable]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files come with a typical view only, so they carry 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# PORT ELECTRICAL
+set_input_transition 30 [all_inputs]
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 2000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

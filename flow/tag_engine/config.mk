@@ -1,0 +1,25 @@
+export DESIGN_NAME = tag_engine
+export DESIGN_DIR = $(PROJECT_ROOT)/flow/tag_engine
+export MACROS = fakeregfile_128x64
+
+include $(PROJECT_ROOT)/flow/common/config.mk
+
+# SYNTHESIS
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/tag_*.sv)) \
+  $(PROJECT_ROOT)/rtl/sram_128x64_1r1w.sv $(PROJECT_ROOT)/rtl/clock_gate.sv
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tag_engine.flow.sdc
+
+# FLOORPLAN
+# Outline derived in doc/flow.rst from the synthesized area at 53% utilization.
+export DIE_AREA = 0 0 83.808 166.320
+export CORE_AREA = 1.296 2.160 82.512 164.160
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_CHANNEL = 5.184
+export LANE_MACROS = g_lane?\[%d?\].*
+# Rows are cut this far around each macro, which empties the channels of rows.
+export MACRO_ROWS_HALO_X = 2.7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60

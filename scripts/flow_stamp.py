@@ -1,0 +1,134 @@
+#!/usr/bin/env python3
+# Content key of one flow stage: make reruns a stage only when its key changes.
+
+import argparse
+import glob
+import hashlib
+import os
+import pathlib
+import re
+import shlex
+import sys
+
+# Stage, the results it starts from, and the flow variables that it reads. A variable whose value
+# names a file counts by that file's content.
+STAGES = {
+    "synth": ([], [
+        "DESIGN_NAME", "VERILOG_FILES", "SDC_FILE", "SYNTH_HDL_FRONTEND", "SYNTH_SLANG_ARGS",
+        "SYNTH_ARGS", "SYNTH_HIERARCHICAL", "SYNTH_MEMORY_MAX_BITS", "SYNTH_BLACKBOXES",
+        "SYNTH_INSBUF", "ABC_AREA", "ABC_CLOCK_PERIOD_IN_PS", "ABC_DRIVER_CELL", "ABC_LOAD_IN_FF",
+        "ADDER_MAP_FILE", "LATCH_MAP_FILE", "CLKGATE_MAP_FILE", "TIEHI_CELL_AND_PORT",
+        "TIELO_CELL_AND_PORT", "MIN_BUF_CELL_AND_PORTS", "LIB_FILES", "CORNER", "PRE_SYNTH_TCL",
+        "POST_SYNTH_TCL",
+    ]),
+    "floorplan": (["1_synth.odb", "1_synth.sdc"], [
+        "DIE_AREA", "CORE_AREA", "PLACE_SITE", "MAKE_TRACKS", "FASTROUTE_TCL", "FOOTPRINT_TCL",
+        "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "IO_PLACER_H", "IO_PLACER_V",
+        "REMOVE_ABC_BUFFERS", "TIE_SEPARATION", "SETUP_SLACK_MARGIN", "PRE_FLOORPLAN_TCL",
+        "POST_FLOORPLAN_TCL",
+    ]),
+    "macros": (["2_1_floorplan.odb", "2_1_floorplan.sdc"], [
+        "MACRO_PLACEMENT_TCL", "MACRO_PLACE_HALO", "MACRO_BLOCKAGE_HALO", "PRE_MACRO_PLACE_TCL",
+        "MACRO_CHANNEL", "HEAD_MACROS", "TAIL_MACROS", "LANE_MACROS",
+        "POST_MACRO_PLACE_TCL", "RTLMP_ARGS",
+    ]),
+    "taps": (["2_2_floorplan_macro.odb"], [
+        "TAPCELL_TCL", "TAP_CELL_NAME", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+        "PRE_TAPCELL_TCL", "POST_TAPCELL_TCL",
+    ]),
+    "grid": (["2_3_floorplan_tapcell.odb"], [
+        "PDN_TCL", "PRE_PDN_TCL", "POST_PDN_TCL", "MACROS",
+    ]),
+    "stitch": (["2_floorplan.odb", "2_floorplan.sdc"], [
+        "PLACE_DENSITY", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
+        "PRE_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL",
+    ]),
+    "global_place": (["3_2_place_iop.odb"], [
+        "PLACE_DENSITY", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
+        "GLOBAL_PLACEMENT_ARGS", "GPL_TIMING_DRIVEN", "GPL_ROUTABILITY_DRIVEN",
+        "DONT_BUFFER_PORTS", "BUFFER_PORTS_ARGS", "MIN_PLACE_STEP_COEF", "MAX_PLACE_STEP_COEF",
+        "ROUTING_LAYER_ADJUSTMENT", "PRE_GLOBAL_PLACE_TCL", "POST_GLOBAL_PLACE_TCL",
+    ]),
+    "resize": (["3_3_place_gp.odb"], [
+        "CAP_MARGIN", "SLEW_MARGIN", "EARLY_SIZING_CAP_RATIO", "PRE_RESIZE_TCL", "POST_RESIZE_TCL",
+    ]),
+    "detail_place": (["3_4_place_resized.odb"], [
+        "CELL_PAD_IN_SITES_DETAIL_PLACEMENT", "DETAIL_PLACEMENT_ARGS", "ENABLE_DPO",
+        "DPO_MAX_DISPLACEMENT", "PRE_DETAIL_PLACE_TCL", "POST_DETAIL_PLACE_TCL",
+    ]),
+    "timing": (["3_place.odb"], [
+        "TIMING_SDC_FILES", "TIMING_REPORT_TCL",
+    ]),
+}
+
+# Read by every stage.
+COMMON = [
+    "PLATFORM", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "ADDITIONAL_LIBS", "CORNERS",
+    "SLOW_LIB_FILES", "FAST_LIB_FILES", "DONT_USE_CELLS", "ASAP7_USE_VT", "SET_RC_TCL",
+    "PLATFORM_TCL",
+]
+
+
+def read_vars(path):
+    values = {}
+    for line in pathlib.Path(path).read_text().splitlines():
+        match = re.match(r'export (\w+)="(.*)"$', line)
+        if match:
+            values[match.group(1)] = match.group(2)
+    return values
+
+
+def expand(value, flow_home):
+    return value.replace("${FLOW_HOME}", flow_home)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--stage", required=True, choices=STAGES)
+    parser.add_argument("--vars", required=True, help="the flow's variables, from 'make vars'")
+    parser.add_argument("--results", required=True, help="the partition's results folder")
+    parser.add_argument("--root", required=True, help="the project's root, left out of the key")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--show", action="store_true", help="print what goes into the key")
+    arguments = parser.parse_args()
+
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    root = os.path.realpath(arguments.root)
+    values = read_vars(arguments.vars)
+    previous, names = STAGES[arguments.stage]
+
+    digest = hashlib.sha256()
+
+    def add(label, data):
+        digest.update(label.encode() + b"\0" + data + b"\0")
+        if arguments.show:
+            print(f"{label}: {hashlib.sha256(data).hexdigest()[:12]}")
+
+    for name in previous:
+        path = pathlib.Path(arguments.results, name)
+        if not path.exists():
+            sys.exit(f"flow_stamp: {path} is missing, so stage {arguments.stage} has nothing to start from")
+        add(name, path.read_bytes())
+
+    # Hook scripts source the shared library, so its content counts after synthesis.
+    if arguments.stage != "synth":
+        for path in sorted(glob.glob(os.path.join(root, "flow/common/*.tcl"))):
+            add(os.path.relpath(path, root), pathlib.Path(path).read_bytes())
+
+    for name in COMMON + names:
+        value = expand(values.get(name, ""), flow_home)
+        add(name, value.replace(root, "<root>").encode())
+        for word in shlex.split(value):
+            if os.path.isfile(word):
+                add(f"{name}:{os.path.basename(word)}", pathlib.Path(word).read_bytes())
+
+    key = digest.hexdigest() + "\n"
+    out = pathlib.Path(arguments.out)
+    if not out.exists() or out.read_text() != key:
+        out.parent.mkdir(parents=True, exist_ok=True)
+        out.write_text(key)
+        print(f"{arguments.stage}: inputs changed")
+
+
+if __name__ == "__main__":
+    main()
