@@ -1,0 +1,1215 @@
+module packet_scheduler_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int PORTS = 4;
+  localparam int FLOWS = 256;
+  localparam int PROGRAM_WORDS = 65536;
+  localparam int REORDER_BOUND = 32;      // cycles, calendar order rule
+  localparam int LATENCY_LIMIT = 12;
+  localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
+  localparam int CREDIT_READY_LIMIT = 8;
+  localparam int RESET_ALLOWANCE = 4;     // two reset register stages and the output flop
+  localparam int CREDIT_HOLD_LOW = 10;
+  localparam int CREDIT_HOLD_HIGH = 16;
+  localparam int SHIFT_SETTLE = 16;
+  localparam int NO_BUCKET = -(1 << 30);
+
+  // COMMAND CODES
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_EVENT = 8'h01;
+  localparam logic [7:0] OP_CREDIT = 8'h02;
+  localparam logic [7:0] OP_EXPECT = 8'h03;
+  localparam logic [7:0] OP_CONFIG = 8'h04;
+  localparam logic [7:0] OP_WAIT = 8'h05;
+  localparam logic [7:0] OP_SETTLE = 8'h06;
+  localparam logic [7:0] OP_READY = 8'h07;
+  localparam logic [7:0] OP_RESET = 8'h08;
+  localparam logic [7:0] OP_RANDOM = 8'h09;
+  localparam logic [7:0] OP_QUIESCE = 8'h0A;
+  localparam logic [7:0] OP_MARK = 8'h0B;
+  localparam logic [7:0] OP_COUNT = 8'h0C;
+  localparam logic [7:0] OP_RATIO = 8'h0D;
+  localparam logic [7:0] OP_ORDER = 8'h0E;
+  localparam logic [7:0] OP_EXACT = 8'h0F;
+  localparam logic [7:0] OP_PHASE = 8'h10;
+  localparam logic [7:0] OP_RESPONSE_WITHIN = 8'h11;
+  localparam logic [7:0] OP_AUDIT = 8'h12;
+  localparam logic [7:0] OP_RACE = 8'h14;
+  localparam logic [7:0] OP_RACE_END = 8'h15;
+
+  // READY MODES AND TRAFFIC PROFILES
+  localparam int READY_LOW = 0;
+  localparam int READY_HIGH = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTY = 3;
+  localparam int PROFILE_CONFIG = 1;
+  localparam int PROFILE_READY = 2;
+  localparam int PROFILE_VALID = 4;
+
+  // REGISTERS
+  localparam int REG_WEIGHT = 0;
+  localparam int REG_SHIFT = 1;
+  localparam int REG_HORIZON = 2;
+  localparam int REG_EVENT_COUNT = 4;
+  localparam int REG_DECISION_COUNT = 5;
+  localparam int REG_CREDIT_COUNT = 6;
+  localparam int REG_ERROR_COUNT = 7;
+  localparam int REG_COUNT_HIGH = 8;
+  localparam int MAX_SHIFT = 12;
+
+  // CLOCK
+  real period_ns;
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.1199;
+    end
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // DESIGN PORTS
+  logic        event_valid [PORTS];
+  logic [31:0] event_data [PORTS];
+  logic        event_ready [PORTS];
+  logic        decision_valid [PORTS];
+  logic [15:0] decision_data [PORTS];
+  logic        decision_ready [PORTS];
+  logic        credit_valid [PORTS];
+  logic        credit_ready [PORTS];
+  logic        scan_enable = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  packet_scheduler dut (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .event0_valid     (event_valid[0]),
+    .event0_data      (event_data[0]),
+    .event0_ready     (event_ready[0]),
+    .decision0_valid  (decision_valid[0]),
+    .decision0_data   (decision_data[0]),
+    .decision0_ready  (decision_ready[0]),
+    .credit0_valid    (credit_valid[0]),
+    .credit0_ready    (credit_ready[0]),
+    .event1_valid     (event_valid[1]),
+    .event1_data      (event_data[1]),
+    .event1_ready     (event_ready[1]),
+    .decision1_valid  (decision_valid[1]),
+    .decision1_data   (decision_data[1]),
+    .decision1_ready  (decision_ready[1]),
+    .credit1_valid    (credit_valid[1]),
+    .credit1_ready    (credit_ready[1]),
+    .event2_valid     (event_valid[2]),
+    .event2_data      (event_data[2]),
+    .event2_ready     (event_ready[2]),
+    .decision2_valid  (decision_valid[2]),
+    .decision2_data   (decision_data[2]),
+    .decision2_ready  (decision_ready[2]),
+    .credit2_valid    (credit_valid[2]),
+    .credit2_ready    (credit_ready[2]),
+    .event3_valid     (event_valid[3]),
+    .event3_data      (event_data[3]),
+    .event3_ready     (event_ready[3]),
+    .decision3_valid  (decision_valid[3]),
+    .decision3_data   (decision_data[3]),
+    .decision3_ready  (decision_ready[3]),
+    .credit3_valid    (credit_valid[3]),
+    .credit3_ready    (credit_ready[3]),
+    .scan_enable      (scan_enable),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // RUN STATE
+  string test_name;
+  int unsigned seed;
+  int unsigned random_state;
+  longint cycle = 0;
+  longint cycle_limit;
+  int errors = 0;
+  int phase = 0;
+  bit verbose = 0;
+  logic [63:0] program_memory [PROGRAM_WORDS];
+
+  // reset bookkeeping
+  int reset_cycles_left = 0;
+  longint reset_assert_cycle = 0;
+  longint reset_release_cycle = 0;
+  bit awaiting_event_ready [PORTS];
+  bit awaiting_credit_ready [PORTS];
+
+  // stimulus
+  logic [31:0] event_words [PORTS][$];
+  int          event_repeats [PORTS][$];
+  bit          config_exact [PORTS][$];
+  logic [15:0] config_expected [PORTS][$];
+  bit          offer_random [PORTS];
+  int          credit_owed [PORTS];
+  bit          credit_flood [PORTS];
+  int          ready_mode [PORTS];
+  int          ready_parameter [PORTS];
+  int          ready_hold [PORTS];
+  bit          random_on [PORTS];
+  int          random_profile;
+  int          event_rate [PORTS];
+  int          credit_rate [PORTS];
+  int          config_rate [PORTS];
+  int          flow_low [PORTS];
+  int          flow_high [PORTS];
+  int          length_limit [PORTS];
+  bit          workload_on = 0;
+  int          workload_flows = 192;
+  int          idle_flows [PORTS][$];
+
+  // scoreboard
+  int          filed_count [PORTS][FLOWS];
+  longint      accept_cycle [PORTS][FLOWS];
+  longint      accept_sequence [PORTS][FLOWS];
+  int          max_after [PORTS][FLOWS];
+  int          flow_decisions [PORTS][FLOWS];
+  longint      sequence_counter = 0;
+  int          pending_flows [PORTS];
+  longint      events_accepted [PORTS];
+  longint      flow_filings [PORTS];
+  longint      credits_accepted [PORTS];
+  longint      decisions_seen [PORTS];
+  longint      responses_seen [PORTS];
+  longint      errors_seen [PORTS];
+  longint      exact_matches [PORTS];
+  longint      marked_decisions [PORTS];
+  longint      decision_ring [PORTS][64];
+  longint      credit_ring [PORTS][64];
+  logic [15:0] expect_queue [PORTS][$];
+  bit          exact_on [PORTS];
+  bit          order_on [PORTS];
+  bit          have_last_bucket [PORTS];
+  int          last_bucket [PORTS];
+  longint      last_sequence [PORTS];
+  longint      order_checks [PORTS];
+  int          history [PORTS][8];
+  int          words_since_ready [PORTS];
+  int          response_limit [PORTS];
+  int          shift_value [PORTS];
+  int          horizon_value [PORTS];
+  bit          have_count [PORTS];
+  longint      count_low [PORTS];
+  longint      count_high [PORTS];
+  int          count_bits [PORTS];
+  int          low_run [PORTS];
+  longint      stall_reached [PORTS];
+  logic [31:0] race_pattern [PORTS];
+  int          race_cases [PORTS];
+  int          race_first [PORTS];
+
+  // outstanding configuration requests, oldest first
+  typedef struct packed {
+    logic [31:0] word;
+    logic        exact;
+    logic [15:0] expected;
+    logic [63:0] accepted;
+    logic [63:0] events_before;
+    logic [63:0] decisions_low;
+    logic [63:0] credits_low;
+  } request_t;
+  request_t requests [PORTS][$];
+
+  // monitor history
+  logic        last_decision_valid [PORTS];
+  logic        last_decision_ready [PORTS];
+  logic [15:0] last_decision_data [PORTS];
+  bit          last_sample_in_reset = 1;
+
+  // measurement
+  bit          measure_latency [PORTS];
+  longint      latency_credit_cycle [PORTS];
+  int          latency_max = 0;
+  int          latency_samples = 0;
+  bit          window_on = 0;
+  longint      window_decisions [PORTS];
+
+  // ERRORS AND RANDOM NUMBERS
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d phase %0d: %s", cycle, phase, message);
+    if (errors >= 25) begin
+      $display("too many errors");
+      finish_run();
+    end
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned pick(int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic logic [31:0] flow_event_word(int flow, int length, bit backlog);
+    return {2'd0, 8'(flow), 14'(length), backlog, 7'd0};
+  endfunction
+
+  function automatic logic [31:0] config_request(int kind, int register, int index, int data);
+    return {2'(kind), 4'(register), 8'(index), 2'd0, 16'(data)};
+  endfunction
+
+  // SCOREBOARD RESET
+  function automatic void clear_state();
+    for (int p = 0; p < PORTS; p++) begin
+      event_words[p].delete();
+      event_repeats[p].delete();
+      config_exact[p].delete();
+      config_expected[p].delete();
+      expect_queue[p].delete();
+      requests[p].delete();
+      offer_random[p] = 0;
+      credit_owed[p] = 0;
+      credit_flood[p] = 0;
+      random_on[p] = 0;
+      pending_flows[p] = 0;
+      events_accepted[p] = 0;
+      credits_accepted[p] = 0;
+      decisions_seen[p] = 0;
+      errors_seen[p] = 0;
+      marked_decisions[p] = 0;
+      have_last_bucket[p] = 0;
+      words_since_ready[p] = 0;
+      response_limit[p] = 0;
+      shift_value[p] = 4;
+      horizon_value[p] = 2047;
+      have_count[p] = 0;
+      count_bits[p] = 0;
+      measure_latency[p] = 0;
+      idle_flows[p].delete();
+      for (int i = 0; i < 64; i++) begin
+        decision_ring[p][i] = 0;
+        credit_ring[p][i] = 0;
+      end
+      for (int i = 0; i < 8; i++) begin
+        history[p][i] = -1;
+      end
+      for (int f = 0; f < FLOWS; f++) begin
+        filed_count[p][f] = 0;
+        flow_decisions[p][f] = 0;
+      end
+    end
+    workload_on = 0;
+  endfunction
+
+  // FLOW EVENTS AND CREDITS AT THE PORT
+  function automatic void file_flow(int p, int flow);
+    if (filed_count[p][flow] == 0) begin
+      accept_cycle[p][flow] = cycle;
+      accept_sequence[p][flow] = sequence_counter;
+      max_after[p][flow] = NO_BUCKET;
+    end
+    sequence_counter++;
+    filed_count[p][flow]++;
+    pending_flows[p]++;
+    flow_filings[p]++;
+  endfunction
+
+  function automatic void accept_event(int p, logic [31:0] word, bit from_queue);
+    request_t request;
+    if (word[31:30] == 2'd0) begin
+      events_accepted[p]++;
+      if (word[7]) begin
+        file_flow(p, int'(word[29:22]));
+      end
+      return;
+    end
+    request.word = word;
+    request.exact = 0;
+    request.expected = '0;
+    if (from_queue) begin
+      if (config_exact[p].size() == 0) begin
+        fail($sformatf("port %0d: configuration word %h has no expectation", p, word));
+      end else begin
+        request.exact = config_exact[p].pop_front();
+        request.expected = config_expected[p].pop_front();
+      end
+    end
+    request.accepted = 64'(cycle);
+    request.events_before = 64'(events_accepted[p]);
+    request.decisions_low = 64'(decision_ring[p][(cycle - 8) & 63]);
+    request.credits_low = 64'(credit_ring[p][(cycle - 8) & 63]);
+    requests[p].push_back(request);
+  endfunction
+
+  // CONFIGURATION RESPONSES
+  function automatic void check_counter(int p, logic [15:0] word, longint low, longint high, string name);
+    longint value;
+    value = (low & ~longint'(16'h3FFF)) | longint'(word[13:0]);
+    if (value < low) begin
+      value += 16384;
+    end
+    if (value > high) begin
+      fail($sformatf("port %0d: %s reads %0d (low bits), expected a count from %0d to %0d",
+                     p, name, word[13:0], low, high));
+    end
+    have_count[p] = 1;
+    count_low[p] = low;
+    count_high[p] = high;
+    count_bits[p] = int'(word[13:0]);
+  endfunction
+
+  function automatic void check_response(int p, logic [15:0] word);
+    request_t request;
+    logic [1:0] kind;
+    int register;
+    int data;
+    bit ok;
+    bit refused;
+    responses_seen[p]++;
+    if (response_limit[p] != 0) begin
+      if (words_since_ready[p] >= response_limit[p]) begin
+        fail($sformatf("port %0d: response left as word %0d after decision_ready rose, limit %0d",
+                       p, words_since_ready[p] + 1, response_limit[p]));
+      end
+      response_limit[p] = 0;
+    end
+    if (requests[p].size() == 0) begin
+      fail($sformatf("port %0d: response %h without a request", p, word));
+      return;
+    end
+    request = requests[p].pop_front();
+    kind = request.word[31:30];
+    register = int'(request.word[29:26]);
+    data = int'(request.word[15:0]);
+    refused = word[14];
+    if (request.exact && word != request.expected) begin
+      fail($sformatf("port %0d: request %h answered %h, model expects %h", p, request.word, word,
+                     request.expected));
+    end
+    if (refused && word[13:0] != 0) begin
+      fail($sformatf("port %0d: refused request %h carries data %h", p, request.word, word));
+    end
+    ok = 1;
+    if (kind == 2'd3) begin
+      ok = refused;
+    end else if (kind == 2'd1) begin
+      if (register == REG_SHIFT || register == REG_HORIZON) begin
+        if (register == REG_SHIFT && data > MAX_SHIFT) ok = refused;
+        if (register == REG_HORIZON && data > 2047) ok = refused;
+        if (!refused) begin
+          if (word[13:0] != 0) ok = 0;
+          if (register == REG_SHIFT) shift_value[p] = data;
+          else horizon_value[p] = data;
+        end
+        if ((register == REG_SHIFT ? data <= MAX_SHIFT : data <= 2047)
+            && stall_reached[p] <= longint'(request.accepted)) begin
+          fail($sformatf("port %0d: write %h was answered without %0d cycles of event_ready low",
+                         p, request.word, SHIFT_SETTLE));
+        end
+      end else if (register == REG_WEIGHT) begin
+        ok = (word == 16'h8000);
+      end else begin
+        ok = refused;
+      end
+    end else begin
+      case (register)
+        REG_SHIFT: ok = (word == (16'h8000 | 16'(shift_value[p])));
+        REG_HORIZON: ok = (word == (16'h8000 | 16'(horizon_value[p])));
+        REG_EVENT_COUNT, REG_DECISION_COUNT, REG_CREDIT_COUNT, REG_ERROR_COUNT: begin
+          ok = !refused;
+          if (ok) begin
+            case (register)
+              REG_EVENT_COUNT:
+                check_counter(p, word, longint'(request.events_before), events_accepted[p], "EVENT_COUNT");
+              REG_DECISION_COUNT:
+                check_counter(p, word, longint'(request.decisions_low), decisions_seen[p], "DECISION_COUNT");
+              REG_CREDIT_COUNT:
+                check_counter(p, word, longint'(request.credits_low), credits_accepted[p], "CREDIT_COUNT");
+              default:
+                check_counter(p, word, errors_seen[p], errors_seen[p], "ERROR_COUNT");
+            endcase
+          end
+        end
+        REG_COUNT_HIGH: begin
+          ok = !refused;
+          if (ok && have_count[p]) begin
+            longint value = (longint'(word[13:0]) << 14) | longint'(count_bits[p]);
+            if (value < count_low[p] || value > count_high[p]) begin
+              fail($sformatf("port %0d: COUNT_HIGH %0d gives %0d, expected %0d to %0d", p, word[13:0], value,
+                             count_low[p], count_high[p]));
+            end
+          end else if (ok && word[13:0] != 0) begin
+            fail($sformatf("port %0d: COUNT_HIGH %0d before any counter read", p, word[13:0]));
+          end
+        end
+        default: ok = refused;
+      endcase
+    end
+    if (!ok) begin
+      fail($sformatf("port %0d: request %h answered %h against the register map", p, request.word, word));
+    end
+    if (refused) begin
+      errors_seen[p]++;
+    end
+  endfunction
+
+  // DECISIONS
+  function automatic void check_order(int p, int flow, logic [6:0] bucket);
+    int unwrapped;
+    int delta;
+    if (!have_last_bucket[p]) begin
+      unwrapped = 4096 + int'(bucket);
+    end else begin
+      delta = int'(bucket) - (last_bucket[p] & 127);
+      if (delta >= 64) delta -= 128;
+      if (delta < -64) delta += 128;
+      unwrapped = last_bucket[p] + delta;
+    end
+    order_checks[p]++;
+    if (unwrapped < max_after[p][flow]) begin
+      fail($sformatf("port %0d: flow %0d (bucket %0d) sent after bucket %0d although accepted %0d cycles earlier",
+                     p, flow, unwrapped, max_after[p][flow], cycle - accept_cycle[p][flow]));
+    end
+    if (have_last_bucket[p] && unwrapped == last_bucket[p] && accept_sequence[p][flow] < last_sequence[p]) begin
+      fail($sformatf("port %0d: flow %0d left bucket %0d ahead of an earlier event", p, flow, unwrapped));
+    end
+    have_last_bucket[p] = 1;
+    last_bucket[p] = unwrapped;
+    last_sequence[p] = accept_sequence[p][flow];
+    for (int f = 0; f < FLOWS; f++) begin
+      if (filed_count[p][f] != 0 && cycle >= accept_cycle[p][f] + REORDER_BOUND && unwrapped > max_after[p][f]) begin
+        max_after[p][f] = unwrapped;
+      end
+    end
+  endfunction
+
+  function automatic void accept_decision(int p, logic [15:0] word);
+    int flow;
+    logic [15:0] wanted;
+    flow = int'(word[7:0]);
+    decisions_seen[p]++;
+    if (window_on) begin
+      window_decisions[p]++;
+    end
+    if (decisions_seen[p] > credits_accepted[p]) begin
+      fail($sformatf("port %0d: decision %0d without a credit (%0d credits accepted)", p, decisions_seen[p],
+                     credits_accepted[p]));
+    end
+    if (expect_queue[p].size() != 0) begin
+      wanted = expect_queue[p].pop_front();
+      if (wanted != word) begin
+        fail($sformatf("port %0d: decision flow %0d bucket %0d, model expects flow %0d bucket %0d", p, word[7:0],
+                       word[14:8], wanted[7:0], wanted[14:8]));
+      end else begin
+        exact_matches[p]++;
+      end
+    end else if (exact_on[p]) begin
+      fail($sformatf("port %0d: decision flow %0d bucket %0d not expected by the model", p, word[7:0], word[14:8]));
+    end
+    if (filed_count[p][flow] == 0) begin
+      fail($sformatf("port %0d: decision for flow %0d, which is not in the calendar", p, flow));
+      return;
+    end
+    if (order_on[p]) begin
+      check_order(p, flow, word[14:8]);
+    end
+    filed_count[p][flow]--;
+    pending_flows[p]--;
+    flow_decisions[p][flow]++;
+    for (int i = 7; i > 0; i--) begin
+      history[p][i] = history[p][i - 1];
+    end
+    history[p][0] = flow;
+    if (measure_latency[p]) begin
+      int latency = int'(cycle - latency_credit_cycle[p]);
+      measure_latency[p] = 0;
+      latency_samples++;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > LATENCY_LIMIT) begin
+        fail($sformatf("port %0d: credit to decision took %0d cycles", p, latency));
+      end
+    end
+    if (workload_on) begin
+      workload_next(p, flow);
+    end
+  endfunction
+
+  // WORKLOAD TRAFFIC
+  function automatic int workload_weight(int flow);
+    case (flow % 6)
+      0, 1: return 1;
+      2, 3: return 2;
+      4: return 4;
+      default: return 8;
+    endcase
+  endfunction
+
+  function automatic int workload_length();
+    int draw = int'(pick(100));
+    if (draw < 40) return 64;
+    if (draw < 55) return 64 + int'(pick(512));
+    if (draw < 70) return 576;
+    if (draw < 95) return 1500;
+    return 9000;
+  endfunction
+
+  function automatic void queue_event(int p, logic [31:0] word, int repeats);
+    event_words[p].push_back(word);
+    event_repeats[p].push_back(repeats);
+  endfunction
+
+  // Each decision gives exactly one flow event, so the event stream keeps pace with the decisions.
+  // Now and then the flow just sent goes idle and an idle flow takes its place.
+  function automatic void workload_next(int p, int flow);
+    int returning;
+    if (idle_flows[p].size() != 0 && chance(3)) begin
+      returning = idle_flows[p].pop_front();
+      idle_flows[p].push_back(flow);
+      queue_event(p, flow_event_word(returning, workload_length(), 1), 1);
+    end else begin
+      queue_event(p, flow_event_word(flow, workload_length(), 1), 1);
+    end
+  endfunction
+
+  // RANDOM TRAFFIC
+  function automatic logic [31:0] random_config(int p);
+    int draw = int'(pick(100));
+    int register;
+    if (draw < 30) return config_request(2, REG_EVENT_COUNT + int'(pick(4)), 0, 0);
+    if (draw < 40) return config_request(2, REG_COUNT_HIGH, 0, 0);
+    if (draw < 50) return config_request(2, REG_SHIFT + int'(pick(2)), 0, 0);
+    if (draw < 68) return config_request(1, REG_WEIGHT, flow_low[p] + int'(pick(flow_high[p] - flow_low[p] + 1)),
+                                         1 + int'(pick(6)));
+    if (draw < 74) begin
+      register = int'(pick(8));
+      register = (register == 0) ? 3 : 8 + register;
+      return config_request(1 + int'(pick(2)), register, int'(pick(256)), int'(pick(65536)));
+    end
+    if (draw < 76) return config_request(2, REG_WEIGHT, int'(pick(256)), 0);
+    if (draw < 78) return config_request(1, REG_EVENT_COUNT + int'(pick(5)), 0, int'(pick(65536)));
+    if (draw < 81) return config_request(3, int'(pick(16)), int'(pick(256)), int'(pick(65536)));
+    if (draw < 86) return config_request(1, REG_SHIFT, 0, int'(pick(16)));
+    if (draw < 91) return config_request(1, REG_HORIZON, 0, chance(70) ? 1 + int'(pick(63)) : 2048 + int'(pick(60000)));
+    return config_request(2, REG_ERROR_COUNT, 0, 0);
+  endfunction
+
+  function automatic bit random_word(int p, output logic [31:0] word);
+    int flow;
+    if ((random_profile & PROFILE_CONFIG) != 0 && chance(config_rate[p])) begin
+      word = random_config(p);
+      return 1;
+    end
+    for (int tries = 0; tries < 8; tries++) begin
+      flow = flow_low[p] + int'(pick(flow_high[p] - flow_low[p] + 1));
+      if (filed_count[p][flow] == 0) begin
+        word = flow_event_word(flow, int'(pick(length_limit[p] + 1)), !chance(8));
+        return 1;
+      end
+    end
+    word = '0;
+    return 0;
+  endfunction
+
+  // PER-CYCLE MONITOR
+  function automatic void monitor();
+    bit in_reset = !core_rst_n;
+    bit settled_reset = in_reset && (cycle - reset_assert_cycle >= RESET_ALLOWANCE);
+    for (int p = 0; p < PORTS; p++) begin
+      if (settled_reset) begin
+        if (event_ready[p]) fail($sformatf("port %0d: event_ready high in reset", p));
+        if (credit_ready[p]) fail($sformatf("port %0d: credit_ready high in reset", p));
+        if (decision_valid[p]) fail($sformatf("port %0d: decision_valid high in reset", p));
+      end
+      if (!in_reset && !last_sample_in_reset && last_decision_valid[p] && !last_decision_ready[p]) begin
+        if (!decision_valid[p]) fail($sformatf("port %0d: decision_valid fell before its transfer", p));
+        else if (decision_data[p] != last_decision_data[p])
+          fail($sformatf("port %0d: decision_data changed before its transfer", p));
+      end
+      last_decision_valid[p] = decision_valid[p];
+      last_decision_ready[p] = decision_ready[p];
+      last_decision_data[p] = decision_data[p];
+      if (in_reset) continue;
+
+      // ready timing after reset
+      if (awaiting_event_ready[p]) begin
+        if (event_ready[p]) awaiting_event_ready[p] = 0;
+        else if (cycle - reset_release_cycle > EVENT_READY_LIMIT) begin
+          fail($sformatf("port %0d: event_ready still low %0d cycles after reset", p, EVENT_READY_LIMIT));
+          awaiting_event_ready[p] = 0;
+        end
+      end
+      if (awaiting_credit_ready[p]) begin
+        if (credit_ready[p]) awaiting_credit_ready[p] = 0;
+        else if (cycle - reset_release_cycle > CREDIT_READY_LIMIT) begin
+          fail($sformatf("port %0d: credit_ready still low %0d cycles after reset", p, CREDIT_READY_LIMIT));
+          awaiting_credit_ready[p] = 0;
+        end
+      end
+      if (event_ready[p]) begin
+        low_run[p] = 0;
+      end else begin
+        low_run[p]++;
+        if (low_run[p] == SHIFT_SETTLE) stall_reached[p] = cycle;
+      end
+
+      // transfers
+      if (event_valid[p] && event_ready[p]) begin
+        accept_event(p, event_data[p], !offer_random[p]);
+        if (!offer_random[p]) begin
+          if (event_repeats[p][0] > 1) begin
+            event_repeats[p][0]--;
+          end else begin
+            void'(event_words[p].pop_front());
+            void'(event_repeats[p].pop_front());
+          end
+        end
+        offer_random[p] = 0;
+      end
+      if (credit_valid[p] && credit_ready[p]) begin
+        credits_accepted[p]++;
+        if (credit_owed[p] > 0) credit_owed[p]--;
+        if (measure_latency[p]) latency_credit_cycle[p] = cycle;
+      end
+      if (decision_valid[p] && decision_ready[p]) begin
+        if (decision_data[p][15]) check_response(p, decision_data[p]);
+        else accept_decision(p, decision_data[p]);
+        words_since_ready[p]++;
+      end
+      decision_ring[p][cycle & 63] = decisions_seen[p];
+      credit_ring[p][cycle & 63] = credits_accepted[p];
+    end
+    last_sample_in_reset = in_reset;
+  endfunction
+
+  // PER-CYCLE STIMULUS
+  function automatic void drive();
+    logic [31:0] word;
+    for (int p = 0; p < PORTS; p++) begin
+      // event stream
+      if (event_words[p].size() != 0 && !(offer_random[p] && event_valid[p])) begin
+        event_valid[p] <= 1'b1;
+        event_data[p] <= event_words[p][0];
+        offer_random[p] = 0;
+      end else if (random_on[p] && core_rst_n) begin
+        if (offer_random[p]) begin
+          if ((random_profile & PROFILE_VALID) != 0 && chance(6)) begin
+            if (chance(50)) begin
+              event_valid[p] <= 1'b0;
+              offer_random[p] = 0;
+            end else if (random_word(p, word)) begin
+              event_data[p] <= word;
+            end
+          end
+        end else if (chance(event_rate[p]) && random_word(p, word)) begin
+          event_valid[p] <= 1'b1;
+          event_data[p] <= word;
+          offer_random[p] = 1;
+        end else begin
+          event_valid[p] <= 1'b0;
+        end
+      end else begin
+        event_valid[p] <= 1'b0;
+        offer_random[p] = 0;
+      end
+
+      // credits
+      credit_valid[p] <= (credit_owed[p] > 0) || credit_flood[p] || (random_on[p] && chance(credit_rate[p]));
+
+      // decision ready
+      case (ready_mode[p])
+        READY_LOW: decision_ready[p] <= 1'b0;
+        READY_HIGH: decision_ready[p] <= 1'b1;
+        READY_RANDOM: decision_ready[p] <= chance(ready_parameter[p]);
+        default: begin
+          if (ready_hold[p] > 0) begin
+            ready_hold[p]--;
+          end else if (decision_ready[p]) begin
+            decision_ready[p] <= 1'b0;
+            if (chance(ready_parameter[p])) ready_hold[p] = 200 + int'(pick(800));
+            else if (chance(75)) ready_hold[p] = int'(pick(8));
+            else ready_hold[p] = 8 + int'(pick(60));
+          end else begin
+            decision_ready[p] <= 1'b1;
+            ready_hold[p] = int'(pick(120));
+          end
+        end
+      endcase
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    cycle++;
+    monitor();
+    drive();
+    if (reset_cycles_left > 0) begin
+      reset_cycles_left--;
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // SEQUENCER PRIMITIVES (run on the falling edge, away from the monitor)
+  task automatic wait_cycles(longint count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic bit quiet();
+    for (int p = 0; p < PORTS; p++) begin
+      if (event_words[p].size() != 0 || credit_owed[p] != 0 || expect_queue[p].size() != 0
+          || requests[p].size() != 0 || event_valid[p]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic void report_stuck(string where);
+    for (int p = 0; p < PORTS; p++) begin
+      fail($sformatf("%s: port %0d has %0d events queued, %0d credits owed, %0d decisions expected, %0d responses due, %0d flows in the calendar, event_ready %0b, credit_ready %0b",
+                     where, p, event_words[p].size(), credit_owed[p], expect_queue[p].size(), requests[p].size(),
+                     pending_flows[p], event_ready[p], credit_ready[p]));
+    end
+  endfunction
+
+  task automatic settle(longint extra);
+    longint started = cycle;
+    while (!quiet()) begin
+      @(negedge core_clk);
+      if (cycle - started > 60000) begin
+        report_stuck("settle timed out");
+        finish_run();
+      end
+    end
+    wait_cycles(extra);
+  endtask
+
+  task automatic start_reset(int length);
+    core_rst_n = 1'b0;
+    clear_state();
+    reset_assert_cycle = cycle + 1;
+    @(negedge core_clk);
+    fork
+      begin
+        wait_cycles(length - 1);
+        core_rst_n = 1'b1;
+        reset_release_cycle = cycle + 1;
+        for (int p = 0; p < PORTS; p++) begin
+          awaiting_event_ready[p] = 1;
+          awaiting_credit_ready[p] = 1;
+          low_run[p] = 0;
+        end
+      end
+    join_none
+  endtask
+
+  task automatic quiesce();
+    longint started = cycle;
+    longint total;
+    for (int p = 0; p < PORTS; p++) begin
+      random_on[p] = 0;
+      ready_mode[p] = READY_HIGH;
+    end
+    workload_on = 0;
+    @(negedge core_clk);
+    forever begin
+      bit busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        longint held = credits_accepted[p] - decisions_seen[p];
+        if (pending_flows[p] > held + credit_owed[p]) begin
+          credit_owed[p] = int'(longint'(pending_flows[p]) - held);
+        end
+        if (pending_flows[p] != 0) busy = 1;
+      end
+      if (!busy && quiet()) break;
+      @(negedge core_clk);
+      if (cycle - started > 40000) begin
+        report_stuck("flows never sent");
+        finish_run();
+      end
+    end
+    total = decisions_seen[0] + decisions_seen[1] + decisions_seen[2] + decisions_seen[3];
+    wait_cycles(40);
+    if (decisions_seen[0] + decisions_seen[1] + decisions_seen[2] + decisions_seen[3] != total) begin
+      fail("decisions left an empty calendar");
+    end
+  endtask
+
+  // Credits offered every cycle into an empty calendar must be kept, 10 to 16 of them, and each must
+  // give exactly one decision once flows arrive.
+  task automatic audit();
+    longint held [PORTS];
+    bit saved_exact [PORTS];
+    int flow;
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = credits_accepted[p] - decisions_seen[p];
+      if (held[p] < 0 || held[p] > CREDIT_HOLD_HIGH) begin
+        fail($sformatf("port %0d: %0d credits held after the calendar ran empty", p, held[p]));
+      end
+      credit_flood[p] = 1;
+    end
+    wait_cycles(60);
+    for (int p = 0; p < PORTS; p++) begin
+      credit_flood[p] = 0;
+    end
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      held[p] = credits_accepted[p] - decisions_seen[p];
+      if (held[p] < CREDIT_HOLD_LOW || held[p] > CREDIT_HOLD_HIGH) begin
+        fail($sformatf("port %0d: %0d credits accepted into an empty calendar, expected %0d to %0d", p, held[p],
+                       CREDIT_HOLD_LOW, CREDIT_HOLD_HIGH));
+      end
+      saved_exact[p] = exact_on[p];
+      exact_on[p] = 0;
+      marked_decisions[p] = decisions_seen[p];
+      flow = 0;
+      for (int i = 0; i < 20; i++) begin
+        while (filed_count[p][flow] != 0) flow++;
+        queue_event(p, flow_event_word(flow, 0, 1), 1);
+        flow++;
+      end
+    end
+    settle(200);
+    for (int p = 0; p < PORTS; p++) begin
+      if (decisions_seen[p] - marked_decisions[p] != held[p]) begin
+        fail($sformatf("port %0d: %0d held credits gave %0d decisions", p, held[p],
+                       decisions_seen[p] - marked_decisions[p]));
+      end
+    end
+    quiesce();
+    for (int p = 0; p < PORTS; p++) begin
+      exact_on[p] = saved_exact[p];
+    end
+  endtask
+
+  task automatic queue_config(int p, logic [31:0] word, bit exact, logic [15:0] expected);
+    queue_event(p, word, 1);
+    config_exact[p].push_back(exact);
+    config_expected[p].push_back(expected);
+  endtask
+
+  task automatic set_ready(int p, int mode, int setting);
+    ready_mode[p] = mode;
+    ready_parameter[p] = setting;
+    ready_hold[p] = 0;
+    words_since_ready[p] = 0;
+  endtask
+
+  task automatic start_random(int ports, int profile);
+    random_profile = profile;
+    for (int p = 0; p < PORTS; p++) begin
+      if ((ports >> p & 1) == 0) continue;
+      random_on[p] = 1;
+      if (event_rate[p] == 0) begin
+        event_rate[p] = 50 + int'(pick(50));
+        credit_rate[p] = 30 + int'(pick(70));
+        config_rate[p] = 2 + int'(pick(4));
+        flow_low[p] = 0;
+        flow_high[p] = (p == 3) ? 11 : 255;
+        length_limit[p] = ((horizon_value[p] + 4) << shift_value[p]) > 16383 ? 16383
+                          : ((horizon_value[p] + 4) << shift_value[p]);
+      end
+      if ((profile & PROFILE_READY) != 0) set_ready(p, READY_BURSTY, 3);
+    end
+  endtask
+
+  // VECTOR PROGRAMS
+  task automatic race_record(int p, int offset, logic [31:0] flows);
+    int first = -1;
+    for (int i = 2; i >= 0; i--) begin
+      if (history[p][i] == int'(flows[7:0]) && first < 0) first = 0;
+      if (history[p][i] == int'(flows[15:8]) && first < 0) first = 1;
+    end
+    if (race_cases[p] == 0) race_first[p] = offset;
+    race_pattern[p] = {race_pattern[p][30:0], first == 1};
+    race_cases[p]++;
+  endtask
+
+  task automatic run_program(string name);
+    string path = {"tb/vectors/", name, ".hex"};
+    logic [63:0] command;
+    logic [7:0] op;
+    int p;
+    int aux;
+    int a16;
+    logic [31:0] a32;
+    int pc = 0;
+    for (int i = 0; i < PROGRAM_WORDS; i++) program_memory[i] = '0;
+    $readmemh(path, program_memory);
+    if (program_memory[0] == 64'd0) begin
+      fail({"cannot read ", path});
+      finish_run();
+    end
+    forever begin
+      command = program_memory[pc];
+      pc++;
+      op = command[63:56];
+      p = int'(command[55:52]) % PORTS;
+      aux = int'(command[51:48]);
+      a16 = int'(command[47:32]);
+      a32 = command[31:0];
+      case (op)
+        OP_END: break;
+        OP_EVENT: queue_event(p, a32, a16 + 1);
+        OP_CREDIT: credit_owed[p] += a16;
+        OP_EXPECT: expect_queue[p].push_back(a32[15:0]);
+        OP_CONFIG: queue_config(p, a32, aux == 0, 16'(a16));
+        OP_WAIT: wait_cycles(longint'(a32));
+        OP_SETTLE: settle(longint'(a32));
+        OP_READY: set_ready(p, aux, int'(a32));
+        OP_RESET: start_reset(int'(a32));
+        OP_RANDOM: begin
+          start_random(a16, aux);
+          wait_cycles(longint'(a32));
+        end
+        OP_QUIESCE: quiesce();
+        OP_MARK: begin
+          marked_decisions[p] = decisions_seen[p];
+          for (int f = 0; f < FLOWS; f++) flow_decisions[p][f] = 0;
+        end
+        OP_COUNT: begin
+          if (decisions_seen[p] - marked_decisions[p] != longint'(a32))
+            fail($sformatf("port %0d: %0d decisions, expected %0d", p, decisions_seen[p] - marked_decisions[p], a32));
+        end
+        OP_RATIO: begin
+          int count_a = flow_decisions[p][a32[7:0]];
+          int count_b = flow_decisions[p][a32[15:8]];
+          int numerator = int'(a32[31:24]);
+          int denominator = int'(a32[23:16]);
+          int distance = count_a * denominator - count_b * numerator;
+          if (distance < 0) distance = -distance;
+          $display("port %0d: flow %0d sent %0d times, flow %0d %0d times, weights ask for %0d:%0d", p, a32[7:0],
+                   count_a, a32[15:8], count_b, numerator, denominator);
+          if (count_b == 0 || distance > numerator + denominator) begin
+            fail($sformatf("port %0d: decision ratio %0d:%0d does not follow the weights (%0d:%0d)", p, count_a,
+                           count_b, numerator, denominator));
+          end
+        end
+        OP_ORDER: begin
+          order_on[p] = (aux != 0);
+          have_last_bucket[p] = 0;
+          for (int f = 0; f < FLOWS; f++) max_after[p][f] = NO_BUCKET;
+        end
+        OP_EXACT: exact_on[p] = (aux != 0);
+        OP_PHASE: begin
+          phase = int'(a32);
+          if (verbose) $display("phase %0d at cycle %0d", phase, cycle);
+        end
+        OP_RESPONSE_WITHIN: response_limit[p] = int'(a32);
+        OP_AUDIT: audit();
+        OP_RACE: race_record(p, int'($signed(16'(a16))), a32);
+        OP_RACE_END: begin
+          $display("port %0d: later bucket first for offsets %0d to %0d: %b", p, race_first[p],
+                   race_first[p] + race_cases[p] - 1, race_pattern[p][31:0]);
+        end
+        default: begin
+          fail($sformatf("unknown command %h at word %0d", command, pc - 1));
+          finish_run();
+        end
+      endcase
+    end
+    settle(40);
+    quiesce();
+  endtask
+
+  // CONFIGURATION THROUGH THE EVENT STREAM
+  task automatic configure(int p, int register, int index, int data);
+    queue_config(p, config_request(1, register, index, data), 0, '0);
+  endtask
+
+  task automatic reset_design();
+    start_reset(10);
+    wait_cycles(12);
+    for (int p = 0; p < PORTS; p++) begin
+      set_ready(p, READY_HIGH, 0);
+    end
+  endtask
+
+  // SUSTAINED WORKLOAD
+  task automatic run_workload();
+    longint window_start;
+    longint window_length = 16384;
+    int lowest = 1000000;
+    longint low_events;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, REG_SHIFT, 0, 8);
+      configure(p, REG_HORIZON, 0, 63);
+      for (int flow = 0; flow < workload_flows; flow++) begin
+        if (workload_weight(flow) != 1) configure(p, REG_WEIGHT, flow, workload_weight(flow));
+      end
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      order_on[p] = 1;
+      have_last_bucket[p] = 0;
+      for (int flow = 0; flow < workload_flows; flow++) begin
+        queue_event(p, flow_event_word(flow, workload_length(), 1), 1);
+      end
+      for (int flow = workload_flows; flow < FLOWS; flow++) begin
+        queue_event(p, flow_event_word(flow, 0, 0), 1);
+        idle_flows[p].push_back(flow);
+      end
+    end
+    settle(24);
+    workload_on = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      credit_flood[p] = 1;
+    end
+    wait_cycles(500);
+
+    // steady window
+    window_start = cycle;
+    for (int p = 0; p < PORTS; p++) window_decisions[p] = 0;
+    window_on = 1;
+    wait_cycles(window_length);
+    window_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int rate = int'((window_decisions[p] * 1000) / (cycle - window_start));
+      $display("port %0d: %0d decisions in %0d cycles", p, window_decisions[p], cycle - window_start);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE decisions_per_kcycle %0d", lowest);
+    if (lowest < 1000) begin
+      fail($sformatf("sustained rate %0d decisions per 1000 cycles, expected 1000", lowest));
+    end
+
+    // credit to decision latency, one credit at a time on an otherwise quiet port
+    for (int p = 0; p < PORTS; p++) credit_flood[p] = 0;
+    wait_cycles(80);
+    for (int trial = 0; trial < 6; trial++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (pending_flows[p] == 0 || credits_accepted[p] != decisions_seen[p]) begin
+          fail($sformatf("port %0d: not ready for a latency trial (%0d flows, %0d credits held)", p,
+                         pending_flows[p], credits_accepted[p] - decisions_seen[p]));
+          continue;
+        end
+        measure_latency[p] = 1;
+        credit_owed[p] = 1;
+        wait_cycles(40);
+        if (measure_latency[p]) begin
+          fail($sformatf("port %0d: no decision 40 cycles after a credit", p));
+          measure_latency[p] = 0;
+        end
+      end
+    end
+    $display("FIGURE credit_to_decision_cycles %0d", latency_max);
+
+    // counters past 14 bits
+    workload_on = 0;
+    settle(40);
+    low_events = events_accepted[0];
+    for (int p = 0; p < PORTS; p++) begin
+      if (events_accepted[p] < low_events) low_events = events_accepted[p];
+      for (int register = REG_EVENT_COUNT; register <= REG_ERROR_COUNT; register++) begin
+        queue_config(p, config_request(2, register, 0, 0), 0, '0);
+        queue_config(p, config_request(2, REG_COUNT_HIGH, 0, 0), 0, '0);
+      end
+    end
+    settle(24);
+    if (low_events < 16384) begin
+      fail($sformatf("the workload accepted only %0d events on a port, so COUNT_HIGH stayed zero", low_events));
+    end
+    quiesce();
+    audit();
+  endtask
+
+  // RANDOM TRAFFIC ON EVERY STREAM
+  task automatic run_random(int rounds, int length, int profile, int long_lows);
+    for (int p = 0; p < PORTS; p++) begin
+      int shift = int'(pick(MAX_SHIFT + 1));
+      int horizon = 1 + int'(pick(63));
+      configure(p, REG_SHIFT, 0, shift);
+      configure(p, REG_HORIZON, 0, horizon);
+      for (int flow = 0; flow < 24; flow++) configure(p, REG_WEIGHT, int'(pick(256)), 1 + int'(pick(4)));
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      order_on[p] = 1;
+      have_last_bucket[p] = 0;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      phase = round + 1;
+      start_random(4'hF, profile);
+      for (int p = 0; p < PORTS; p++) begin
+        if (long_lows != 0) set_ready(p, READY_BURSTY, long_lows);
+        if (round % 2 == 1) credit_rate[p] = 100;
+      end
+      wait_cycles(length);
+      quiesce();
+      audit();
+      for (int p = 0; p < PORTS; p++) begin
+        event_rate[p] = 0;
+        for (int register = 0; register < 16; register++) begin
+          queue_config(p, config_request(2, register, 0, 0), 0, '0);
+        end
+      end
+      settle(24);
+    end
+  endtask
+
+  // SUMMARY AND VERDICT
+  function automatic void finish_run();
+    $display("run %s: %0d cycles", test_name, cycle);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d events, %0d filings, %0d credits, %0d decisions, %0d matched the model, %0d order checks, %0d responses, %0d refused",
+               p, events_accepted[p], flow_filings[p], credits_accepted[p], decisions_seen[p], exact_matches[p],
+               order_checks[p], responses_seen[p], errors_seen[p]);
+    end
+    if (latency_samples != 0) $display("credit to decision: %0d trials, at most %0d cycles", latency_samples, latency_max);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0) random_state = 1;
+    cycle_limit = 400000;
+    for (int p = 0; p < PORTS; p++) begin
+      event_valid[p] = 1'b0;
+      event_data[p] = '0;
+      credit_valid[p] = 1'b0;
+      decision_ready[p] = 1'b0;
+      exact_on[p] = 0;
+      order_on[p] = 0;
+      ready_mode[p] = READY_HIGH;
+      event_rate[p] = 0;
+      flow_filings[p] = 0;
+      responses_seen[p] = 0;
+      exact_matches[p] = 0;
+      order_checks[p] = 0;
+      stall_reached[p] = 0;
+      race_cases[p] = 0;
+      race_pattern[p] = '0;
+      last_decision_valid[p] = 0;
+      awaiting_event_ready[p] = 0;
+      awaiting_credit_ready[p] = 0;
+    end
+    clear_state();
+    reset_design();
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random(3, 5000, PROFILE_CONFIG | PROFILE_READY | PROFILE_VALID, 0);
+      "backpressure": run_random(3, 4000, PROFILE_VALID, 25);
+      default: begin
+        for (int p = 0; p < PORTS; p++) exact_on[p] = 1;
+        run_program(test_name);
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
