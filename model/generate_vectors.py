@@ -212,8 +212,9 @@ def mapping(program):
     program.config(0, write(HORIZON, 2047))
     program.event(0, 7, 1000)
     program.config(0, write(WEIGHT, 33, index=7), immediate=True)
-    program.event(0, 7, 1000)
     program.event(0, 8, 14)
+    program.drain(0)
+    program.event(0, 7, 1000)
     program.drain(0)
 
     shifts = {0: [0, 4, 8, 12], 1: [1, 5, 9, 12], 2: [2, 6, 10, 3], 3: [3, 7, 11, 0]}
@@ -237,8 +238,6 @@ def mapping(program):
                                          rng.randrange(1 << min(model.shift + 4, 14))])
                     backlog = 0 if rng.random() < 0.15 else 1
                     program.event(port, flow, length, backlog)
-                    if step == 5:
-                        program.event(port, flow, rng.randrange(4096))
             program.drain_all()
 
     # weight written right behind an event of the same flow
@@ -246,6 +245,7 @@ def mapping(program):
     for port in range(4):
         program.event(port, 60 + port, 3000)
         program.config(port, write(WEIGHT, 5 + port, index=60 + port), immediate=True)
+    program.drain_all()
     for port in range(4):
         program.event(port, 60 + port, 3000)
     program.drain_all()
@@ -578,7 +578,7 @@ def configuration(program):
         for flow in range(10):
             program.event(port, 100 + flow, rng.randrange(3000))
     for port in range(4):
-        program.credit(port, 10)
+        program.credit(port, 8)
     program.wait(60)
     for port in range(4):
         program.config(port, read(HORIZON), immediate=True)

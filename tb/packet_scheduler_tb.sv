@@ -132,6 +132,7 @@ module packet_scheduler_tb;
   int errors = 0;
   int phase = 0;
   bit verbose = 0;
+  bit finished = 0;
   logic [63:0] program_memory [PROGRAM_WORDS];
 
   // reset bookkeeping
@@ -200,7 +201,7 @@ module packet_scheduler_tb;
   int          count_bits [PORTS];
   int          low_run [PORTS];
   longint      stall_reached [PORTS];
-  logic [31:0] race_pattern [PORTS];
+  logic [63:0] race_pattern [PORTS];
   int          race_cases [PORTS];
   int          race_first [PORTS];
 
@@ -232,12 +233,11 @@ module packet_scheduler_tb;
 
   // ERRORS AND RANDOM NUMBERS
   function automatic void fail(string message);
+    if (finished) return;
     errors++;
-    $display("ERROR cycle %0d phase %0d: %s", cycle, phase, message);
-    if (errors >= 25) begin
-      $display("too many errors");
-      finish_run();
-    end
+    if (errors <= 40) $display("ERROR cycle %0d phase %0d: %s", cycle, phase, message);
+    if (errors == 40) $display("further errors are counted, not printed");
+    if (errors >= 2000) finish_run();
   endfunction
 
   function automatic int unsigned next_random();
@@ -493,6 +493,7 @@ module packet_scheduler_tb;
     logic [15:0] wanted;
     flow = int'(word[7:0]);
     decisions_seen[p]++;
+    if (verbose) $display("cycle %0d port %0d: decision flow %0d bucket %0d", cycle, p, word[7:0], word[14:8]);
     if (window_on) begin
       window_decisions[p]++;
     end
@@ -927,7 +928,7 @@ module packet_scheduler_tb;
       if (history[p][i] == int'(flows[15:8]) && first < 0) first = 1;
     end
     if (race_cases[p] == 0) race_first[p] = offset;
-    race_pattern[p] = {race_pattern[p][30:0], first == 1};
+    race_pattern[p] = {race_pattern[p][62:0], first == 1};
     race_cases[p]++;
   endtask
 
@@ -1005,8 +1006,10 @@ module packet_scheduler_tb;
         OP_AUDIT: audit();
         OP_RACE: race_record(p, int'($signed(16'(a16))), a32);
         OP_RACE_END: begin
-          $display("port %0d: later bucket first for offsets %0d to %0d: %b", p, race_first[p],
-                   race_first[p] + race_cases[p] - 1, race_pattern[p][31:0]);
+          string pattern = "";
+          for (int i = race_cases[p] - 1; i >= 0; i--) pattern = {pattern, race_pattern[p][i] ? "z" : "g"};
+          $display("port %0d: order of the inserted flow (g) and the later bucket (z), offsets %0d to %0d: %s", p,
+                   race_first[p], race_first[p] + race_cases[p] - 1, pattern);
         end
         default: begin
           fail($sformatf("unknown command %h at word %0d", command, pc - 1));
@@ -1155,6 +1158,8 @@ module packet_scheduler_tb;
 
   // SUMMARY AND VERDICT
   function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
     $display("run %s: %0d cycles", test_name, cycle);
     for (int p = 0; p < PORTS; p++) begin
       $display("port %0d: %0d events, %0d filings, %0d credits, %0d decisions, %0d matched the model, %0d order checks, %0d responses, %0d refused",
