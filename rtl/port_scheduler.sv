@@ -56,9 +56,11 @@ module port_scheduler
   logic [4:0] credit_count_next;
   logic [3:0] free_count;
   logic       armed;
+  logic [4:0] credit_held;
 
   assign armed = credit_count != '0 && free_count != '0;
-  assign credit_count_next = credit_count + 5'(credit_in) - 5'(send);
+  assign credit_held = credit_count + 5'(credit_in);
+  assign credit_count_next = credit_held - 5'(send);
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
@@ -68,7 +70,7 @@ module port_scheduler
     end else begin
       credit_count <= credit_count_next;
       free_count <= free_count + 4'(free_in) - 4'(send);
-      credit_ready <= credit_count_next < 5'(CREDIT_READY_BELOW);
+      credit_ready <= send ? credit_held <= 5'(CREDIT_READY_BELOW) : credit_held < 5'(CREDIT_READY_BELOW);
     end
   end
 
@@ -77,6 +79,7 @@ module port_scheduler
   logic [11:0] stage_bucket;
   logic [7:0]  stage_flow;
   logic [7:0]  stage_old_tail;
+  logic        stage_occupied;
   logic        insert_busy;
   logic [11:0] current;
   logic        current_advance;
@@ -91,17 +94,12 @@ module port_scheduler
   logic [11:0] restart_bucket;
   logic [6:0]  load_word;
   logic [15:0] load_bits;
-  logic        probe_bit;
+  logic [6:0]  probe_word;
+  logic [15:0] probe_bits;
   logic [7:0]  root_bits;
   logic [127:0] middle_bits;
   logic [11:0] leaf_front;
-  logic [11:0] middle_front;
-  logic        leaf_item_valid;
-  logic [11:0] leaf_item_position;
-  logic [3:0]  leaf_item_last;
-  logic        buffer_item_valid;
-  logic [11:0] buffer_item_position;
-  logic [3:0]  buffer_item_last;
+  logic        insert_covered;
   logic        hand;
   logic [10:0] hand_bucket;
   logic        found_valid;
@@ -117,10 +115,15 @@ module port_scheduler
     .current_advance    (current_advance),
     .current_from_insert(current_from_insert),
     .queue_front        (queue_front),
+    .probe_word         (probe_word),
+    .probe_bits         (probe_bits),
+    .clear_valid        (clear_valid),
+    .clear_bucket       (clear_bucket),
     .stage_valid        (stage_valid),
     .stage_bucket       (stage_bucket),
     .stage_flow         (stage_flow),
     .stage_old_tail     (stage_old_tail),
+    .stage_occupied     (stage_occupied),
     .busy               (insert_busy)
   );
 
@@ -134,8 +137,8 @@ module port_scheduler
     .clear_bucket(clear_bucket),
     .load_word   (load_word),
     .load_bits   (load_bits),
-    .probe_bucket(stage_bucket[10:0]),
-    .probe_bit   (probe_bit),
+    .probe_word  (probe_word),
+    .probe_bits  (probe_bits),
     .root_bits   (root_bits),
     .middle_bits (middle_bits)
   );
@@ -156,13 +159,8 @@ module port_scheduler
     .restart          (restart),
     .restart_bucket   (restart_bucket),
     .leaf_front       (leaf_front),
-    .middle_front     (middle_front),
-    .leaf_item_valid     (leaf_item_valid),
-    .leaf_item_position  (leaf_item_position),
-    .leaf_item_last      (leaf_item_last),
-    .buffer_item_valid   (buffer_item_valid),
-    .buffer_item_position(buffer_item_position),
-    .buffer_item_last    (buffer_item_last),
+    .insert_bucket    (stage_bucket),
+    .insert_covered   (insert_covered),
     .hand             (hand),
     .hand_bucket      (hand_bucket),
     .found_valid      (found_valid),
@@ -178,20 +176,14 @@ module port_scheduler
     .stage_bucket       (stage_bucket),
     .stage_flow         (stage_flow),
     .stage_old_tail     (stage_old_tail),
-    .probe_bit          (probe_bit),
+    .stage_occupied     (stage_occupied),
     .root_bits          (root_bits),
     .hand               (hand),
     .hand_bucket        (hand_bucket),
     .found_valid        (found_valid),
     .found_bucket       (found_bucket),
     .leaf_front         (leaf_front),
-    .middle_front       (middle_front),
-    .leaf_item_valid     (leaf_item_valid),
-    .leaf_item_position  (leaf_item_position),
-    .leaf_item_last      (leaf_item_last),
-    .buffer_item_valid   (buffer_item_valid),
-    .buffer_item_position(buffer_item_position),
-    .buffer_item_last    (buffer_item_last),
+    .insert_covered     (insert_covered),
     .send               (send),
     .send_flow          (send_flow),
     .send_bucket        (send_bucket),

@@ -8,20 +8,14 @@ module port_scheduler_dequeue (
   input  logic [11:0] stage_bucket,
   input  logic [7:0]  stage_flow,
   input  logic [7:0]  stage_old_tail,
-  input  logic        probe_bit,            // leaf bit of the insert's bucket
+  input  logic        stage_occupied,       // leaf bit of the insert's bucket
   input  logic [7:0]  root_bits,
   input  logic        hand,                 // bucket found by the search this cycle
   input  logic [10:0] hand_bucket,
   input  logic        found_valid,          // the same bucket, one cycle later
   input  logic [11:0] found_bucket,
   input  logic [11:0] leaf_front,
-  input  logic [11:0] middle_front,
-  input  logic        leaf_item_valid,
-  input  logic [11:0] leaf_item_position,
-  input  logic [3:0]  leaf_item_last,
-  input  logic        buffer_item_valid,
-  input  logic [11:0] buffer_item_position,
-  input  logic [3:0]  buffer_item_last,
+  input  logic        insert_covered,       // the walk will still find the insert's bucket
   output logic        send,
   output logic [7:0]  send_flow,
   output logic [11:0] send_bucket,
@@ -56,8 +50,9 @@ module port_scheduler_dequeue (
   logic             head_forward_valid;
   logic [7:0]       head_forward_flow;
   logic             prefetch_ok;            // next pointer of the next sender was read
-  logic             forward_valid;
-  logic [7:0]       forward_flow;
+  logic             link_valid;             // next pointer written last cycle
+  logic [7:0]       link_target;
+  logic [7:0]       link_flow;
   logic [255:0]     successor;
 
   // MACROS
@@ -66,7 +61,7 @@ module port_scheduler_dequeue (
   logic        head_write;
   logic        next_write;
   logic        next_read;
-  logic [7:0]  candidate_next;
+  logic [7:2]  candidate_next;
 
   // The head of a found bucket is read in the cycle the leaf stage finds it.
   for (genvar i = 0; i < 2; i++) begin : g_head
@@ -85,7 +80,7 @@ module port_scheduler_dequeue (
   sram_64x64_1r1w u_next (
     .core_clk     (core_clk),
     .read_enable  (next_read),
-    .read_address (candidate_next[7:2]),
+    .read_address (candidate_next),
     .read_data    (next_data),
     .write_enable (next_write),
     .write_address(stage_old_tail[7:2]),
@@ -112,28 +107,18 @@ module port_scheduler_dequeue (
   assign late = earlier(stage_bucket, leaf_front);
 
   // Behind the leaf frontier every nonempty bucket is C, a queue entry or the found bucket.
-  assign occupied = equal_current ? current_open : (|equal_queue || equal_found || (!late && probe_bit));
+  assign occupied = equal_current ? current_open : (|equal_queue || equal_found || (!late && stage_occupied));
 
   assign front_first = (!queue_valid[0] || earlier(stage_bucket, queue_bucket[0]))
                     && (!found_valid || earlier(stage_bucket, found_bucket));
-  assign front_insert = stage_valid && !current_open && !occupied && (equal_current || (late && front_first));
+  // A late bucket that sorts first is neither queued nor found, so it is empty.
+  assign front_insert = stage_valid && !current_open && (equal_current || (late && front_first));
 
   // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
   // never found by the walk. It joins the queue like a late insert.
-  // A word can be handed on in two items at the walk limit, so the bit range counts too.
-  logic in_leaf_item;
-  logic in_buffer_item;
   logic passed;
 
-  assign in_leaf_item = leaf_item_valid
-                     && stage_bucket[11:4] == leaf_item_position[11:4]
-                     && stage_bucket[3:0] >= leaf_item_position[3:0]
-                     && stage_bucket[3:0] <= leaf_item_last;
-  assign in_buffer_item = buffer_item_valid
-                       && stage_bucket[11:4] == buffer_item_position[11:4]
-                       && stage_bucket[3:0] >= buffer_item_position[3:0]
-                       && stage_bucket[3:0] <= buffer_item_last;
-  assign passed = earlier(stage_bucket, middle_front) && !in_leaf_item && !in_buffer_item;
+  assign passed = !insert_covered;
 
   // SEND
   logic       queue_ready;
@@ -157,7 +142,11 @@ module port_scheduler_dequeue (
 
   assign list_flow = current_open ? head : queue_head[0];
   assign list_successor = successor[list_flow];
-  assign list_next = forward_valid ? forward_flow : next_data[{list_flow[1:0], 4'b0000} +: 8];
+  // The read of the last cycle missed a link written in the same cycle to the same flow.
+  logic forward;
+
+  assign forward = link_valid && link_target == list_flow;
+  assign list_next = forward ? link_flow : next_data[{list_flow[1:0], 4'b0000} +: 8];
   assign emptied = send && from_list && !list_successor;
 
   // COMMIT CASES
@@ -245,9 +234,18 @@ module port_scheduler_dequeue (
 
   assign append_found = found_valid && !drop;
   // The walk hands on into a full queue when the front waits for it, and the overflow restart
-  // then lets the walk pass the front.
-  assign hand_enable = count + COUNT_BITS'(found_valid) < COUNT_BITS'(DEPTH)
-                    || (queue_valid[0] && !front_behind_walk);
+  // then lets the walk pass the front. The wait is taken a cycle late, which only delays that.
+  logic front_waits;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      front_waits <= 1'b0;
+    end else begin
+      front_waits <= queue_valid[0] && !front_behind_walk;
+    end
+  end
+
+  assign hand_enable = count + COUNT_BITS'(found_valid) < COUNT_BITS'(DEPTH) || front_waits;
 
   logic [SLOTS-1:0] pop_valid;
   logic [11:0]      pop_bucket [SLOTS];
@@ -352,23 +350,23 @@ module port_scheduler_dequeue (
   end
 
   // NEXT POINTER PREFETCH
-  // The next pointer of whichever flow will be sent next cycle is read now. A link written in
-  // the same cycle to that flow is forwarded, because the macro returns the old word.
+  // The next pointer of whichever flow will be sent next cycle is read now.
   logic known_next;
 
   assign known_next = open_next || final_valid[0];
-  assign candidate_next = open_next ? head_next : final_head[0];
+  assign candidate_next = open_next ? head_next[7:2] : final_head[0][7:2];
   assign next_read = known_next;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       prefetch_ok <= 1'b0;
-      forward_valid <= 1'b0;
+      link_valid <= 1'b0;
     end else begin
       prefetch_ok <= known_next;
-      forward_valid <= append && stage_old_tail == candidate_next;
+      link_valid <= append;
     end
-    forward_flow <= stage_flow;
+    link_target <= stage_old_tail;
+    link_flow <= stage_flow;
   end
 
   // SUCCESSOR BITS

@@ -9,10 +9,15 @@ module port_scheduler_insert (
   input  logic        current_advance,
   input  logic        current_from_insert,
   input  logic [11:0] queue_front,
+  output logic [6:0]  probe_word,           // leaf word of the insert's own bucket
+  input  logic [15:0] probe_bits,
+  input  logic        clear_valid,          // leaf bit cleared in this cycle
+  input  logic [10:0] clear_bucket,
   output logic        stage_valid,          // second stage, to the calendar logic
   output logic [11:0] stage_bucket,
   output logic [7:0]  stage_flow,
   output logic [7:0]  stage_old_tail,
+  output logic        stage_occupied,       // leaf bit of the stage bucket, unless it is C
   output logic        busy
 );
 
@@ -24,31 +29,38 @@ module port_scheduler_insert (
   // FIRST STAGE
   // The effective bucket is taken against C as it will stand when this insert reaches the
   // second stage, so that an insert never lands behind a bucket that the dequeue has just left.
-  logic        behind_current;
-  logic        behind_front;
-  logic        behind_insert;
+  // Compares against each candidate for C are made in parallel and selected late.
   logic        behind;
   logic [11:0] current_next;
   logic [11:0] effective;
-
-  assign behind_current = earlier(insert_bucket, current);
-  assign behind_front = earlier(insert_bucket, queue_front);
-  assign behind_insert = earlier(insert_bucket, stage_bucket);
+  logic        same_current;                // candidate for C equals the stage bucket
+  logic        same_insert;                 // own bucket equals the stage bucket
+  logic        clear_current;               // candidate for C equals the cleared bucket
+  logic        clear_insert;
 
   always_comb begin
     if (!current_advance) begin
       current_next = current;
-      behind = behind_current;
+      behind = earlier(insert_bucket, current);
+      same_current = current == stage_bucket;
+      clear_current = current[10:0] == clear_bucket;
     end else if (current_from_insert) begin
       current_next = stage_bucket;
-      behind = behind_insert;
+      behind = earlier(insert_bucket, stage_bucket);
+      same_current = 1'b1;
+      clear_current = stage_bucket[10:0] == clear_bucket;
     end else begin
       current_next = queue_front;
-      behind = behind_front;
+      behind = earlier(insert_bucket, queue_front);
+      same_current = queue_front == stage_bucket;
+      clear_current = queue_front[10:0] == clear_bucket;
     end
   end
 
   assign effective = behind ? current_next : insert_bucket;
+  assign same_insert = insert_bucket == stage_bucket;
+  assign clear_insert = insert_bucket[10:0] == clear_bucket;
+  assign probe_word = insert_bucket[10:4];
 
   // TAIL MACROS
   logic [63:0] tail_data [2];
@@ -72,9 +84,14 @@ module port_scheduler_insert (
   end
 
   // SECOND STAGE
-  // The tail written in the cycle of the read is forwarded from the insert ahead.
-  logic       follows;
-  logic [7:0] ahead_flow;
+  // The tail written in the cycle of the read is forwarded from the insert ahead. The leaf word
+  // is read with the insert's own bucket, which differs from the effective one only when that is
+  // C, and the bit is corrected for the set and clear of that cycle.
+  logic        follows;
+  logic [7:0]  ahead_flow;
+  logic [15:0] probe;
+  logic [3:0]  probe_index;
+  logic        cleared;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -84,9 +101,14 @@ module port_scheduler_insert (
     end
     stage_bucket <= effective;
     stage_flow <= insert_flow;
-    follows <= stage_valid && effective == stage_bucket;
+    follows <= stage_valid && (behind ? same_current : same_insert);
     ahead_flow <= stage_flow;
+    probe <= probe_bits;
+    probe_index <= insert_bucket[3:0];
+    cleared <= clear_valid && (behind ? clear_current : clear_insert);
   end
+
+  assign stage_occupied = (probe[probe_index] && !cleared) || follows;
 
   logic [63:0] tail_word;
 

@@ -15,20 +15,15 @@ module port_scheduler_search (
   input  logic         restart,
   input  logic [11:0]  restart_bucket,
   output logic [11:0]  leaf_front,          // no bucket below it is still to be handed on
-  output logic [11:0]  middle_front,        // no word below it is still to be handed on
-  output logic         leaf_item_valid,     // leaf item, word and bit range
-  output logic [11:0]  leaf_item_position,
-  output logic [3:0]   leaf_item_last,
-  output logic         buffer_item_valid,   // buffered item, word and bit range
-  output logic [11:0]  buffer_item_position,
-  output logic [3:0]   buffer_item_last,
+  input  logic [11:0]  insert_bucket,
+  output logic         insert_covered,      // the walk will still find this bucket
   output logic         hand,                // bucket found this cycle
   output logic [10:0]  hand_bucket,
   output logic         found_valid,
   output logic [11:0]  found_bucket
 );
 
-  // First set bit of a 16-bit vector, and whether a second one exists.
+  // First set bit of a 16-bit vector.
   function automatic logic [3:0] first_set(input logic [15:0] bits);
     first_set = 4'd0;
     for (int i = 15; i >= 0; i--) begin
@@ -38,20 +33,45 @@ module port_scheduler_search (
     end
   endfunction
 
+  // Two or more bits set, as a tree of pairs.
+  function automatic logic several(input logic [15:0] bits);
+    logic [7:0] any2;
+    logic [7:0] two2;
+    logic [3:0] any4;
+    logic [3:0] two4;
+    logic [1:0] any8;
+    logic [1:0] two8;
+    for (int i = 0; i < 8; i++) begin
+      any2[i] = bits[2 * i] | bits[2 * i + 1];
+      two2[i] = bits[2 * i] & bits[2 * i + 1];
+    end
+    for (int i = 0; i < 4; i++) begin
+      any4[i] = any2[2 * i] | any2[2 * i + 1];
+      two4[i] = two2[2 * i] | two2[2 * i + 1] | (any2[2 * i] & any2[2 * i + 1]);
+    end
+    for (int i = 0; i < 2; i++) begin
+      any8[i] = any4[2 * i] | any4[2 * i + 1];
+      two8[i] = two4[2 * i] | two4[2 * i + 1] | (any4[2 * i] & any4[2 * i + 1]);
+    end
+    several = two8[0] | two8[1] | (any8[0] & any8[1]);
+  endfunction
+
   function automatic logic [15:0] range_mask(input logic [3:0] low, input logic [3:0] high);
     range_mask = (16'hFFFF << low) & (16'hFFFF >> (4'd15 - high));
   endfunction
 
   // STAGE REGISTERS
+  // Two-entry queues sit between the stages, so each stage moves on its own registered room
+  // and one item a cycle still flows through.
   logic [11:0] root_position;
 
-  logic        middle_valid;                // item of the middle stage
-  logic [11:0] middle_position;
-  logic [7:0]  middle_last;
+  logic [1:0]  middle_valid;                // items for the middle stage, the first in work
+  logic [11:0] middle_position [2];
+  logic [7:0]  middle_last [2];
 
-  logic        buffer_valid;                // leaf word handed on, waiting for the leaf stage
-  logic [11:0] buffer_position;
-  logic [3:0]  buffer_last;
+  logic [1:0]  buffer_valid;                // leaf words for the leaf stage
+  logic [11:0] buffer_position [2];
+  logic [3:0]  buffer_last [2];
 
   logic        leaf_valid;                  // item of the leaf stage
   logic [11:0] leaf_position;
@@ -66,7 +86,6 @@ module port_scheduler_search (
   logic [15:0] leaf_candidates;
   logic [3:0]  leaf_hit;
   logic        leaf_any;
-  logic        leaf_more;
   logic        leaf_hand;
   logic        leaf_done;
   logic        leaf_load;
@@ -81,23 +100,22 @@ module port_scheduler_search (
   assign leaf_candidates = leaf_vector & range_mask(leaf_position[3:0], leaf_last);
   assign leaf_hit = first_set(leaf_candidates);
   assign leaf_any = |leaf_candidates;
-  assign leaf_more = |(leaf_candidates & (leaf_candidates - 16'd1));
   assign leaf_hand = leaf_valid && leaf_any && hand_enable;
-  assign leaf_done = leaf_valid && (!leaf_any || (hand_enable && !leaf_more));
-  assign leaf_load = buffer_valid && (!leaf_valid || leaf_done);
+  assign leaf_done = leaf_valid && (!leaf_any || (hand_enable && !several(leaf_candidates)));
+  assign leaf_load = buffer_valid[0] && (!leaf_valid || leaf_done);
 
   // The copy of the next word is read from the flops and takes this cycle's updates.
   logic [15:0] leaf_load_bits;
   logic [15:0] leaf_keep_bits;
 
-  assign load_word = buffer_position[10:4];
+  assign load_word = buffer_position[0][10:4];
 
   always_comb begin
     leaf_load_bits = load_bits;
-    if (clear_valid && clear_bucket[10:4] == buffer_position[10:4]) begin
+    if (clear_valid && clear_bucket[10:4] == buffer_position[0][10:4]) begin
       leaf_load_bits[clear_bucket[3:0]] = 1'b0;
     end
-    if (set_valid && set_bucket[10:4] == buffer_position[10:4]) begin
+    if (set_valid && set_bucket[10:4] == buffer_position[0][10:4]) begin
       leaf_load_bits[set_bucket[3:0]] = 1'b1;
     end
     leaf_keep_bits = leaf_bits;
@@ -114,27 +132,21 @@ module port_scheduler_search (
   logic [15:0] middle_candidates;
   logic [3:0]  middle_hit;
   logic        middle_any;
-  logic        middle_more;
-  logic        buffer_free;
   logic        middle_hand;
   logic        middle_done;
-  logic        middle_free;
 
   always_comb begin
-    middle_vector = middle_bits[middle_position[10:8] * 16 +: 16];
-    if (set_valid && set_bucket[10:8] == middle_position[10:8]) begin
+    middle_vector = middle_bits[middle_position[0][10:8] * 16 +: 16];
+    if (set_valid && set_bucket[10:8] == middle_position[0][10:8]) begin
       middle_vector[set_bucket[7:4]] = 1'b1;
     end
   end
 
-  assign middle_candidates = middle_vector & range_mask(middle_position[7:4], middle_last[7:4]);
+  assign middle_candidates = middle_vector & range_mask(middle_position[0][7:4], middle_last[0][7:4]);
   assign middle_hit = first_set(middle_candidates);
   assign middle_any = |middle_candidates;
-  assign middle_more = |(middle_candidates & (middle_candidates - 16'd1));
-  assign buffer_free = !buffer_valid || leaf_load;
-  assign middle_hand = middle_valid && middle_any && buffer_free;
-  assign middle_done = middle_valid && (!middle_any || (buffer_free && !middle_more));
-  assign middle_free = !middle_valid || middle_done;
+  assign middle_hand = middle_valid[0] && middle_any && !buffer_valid[1];
+  assign middle_done = middle_valid[0] && (!middle_any || (!buffer_valid[1] && !several(middle_candidates)));
 
   // ROOT STAGE
   // Candidates are the middle words from the frontier's word up to the one that holds C + 2048,
@@ -145,7 +157,6 @@ module port_scheduler_search (
   logic [3:0] span;
   logic [8:0] root_candidates;
   logic [3:0] root_step;
-  logic       root_any;
   logic       root_hand;
   logic [3:0] hand_word;
   logic       hand_at_limit;
@@ -180,46 +191,54 @@ module port_scheduler_search (
     end
   end
 
-  assign root_any = |root_candidates;
-  assign root_hand = root_any && middle_free;
+  assign root_hand = |root_candidates && !middle_valid[1];
   assign hand_word = root_word + root_step;
   assign hand_at_limit = root_step == span;
+
+  // ITEMS HANDED ON
+  logic [11:0] root_item_position;
+  logic [7:0]  root_item_last;
+  logic [11:0] middle_item_position;
+  logic [3:0]  middle_item_last;
+
+  assign root_item_position = (root_step == 4'd0) ? root_position : {hand_word, 8'h00};
+  assign root_item_last = hand_at_limit ? current[7:0] - 8'd1 : 8'hFF;
+  assign middle_item_position = (middle_hit == middle_position[0][7:4])
+                              ? middle_position[0]
+                              : {middle_position[0][11:8], middle_hit, 4'h0};
+  assign middle_item_last = (middle_hit == middle_last[0][7:4]) ? middle_last[0][3:0] : 4'hF;
 
   // NEXT STATE
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       root_position <= '0;
-      middle_valid <= 1'b0;
-      buffer_valid <= 1'b0;
+      middle_valid <= '0;
+      buffer_valid <= '0;
       leaf_valid <= 1'b0;
       out_valid <= 1'b0;
     end else if (restart) begin
       root_position <= restart_bucket;
-      middle_valid <= 1'b0;
-      buffer_valid <= 1'b0;
+      middle_valid <= '0;
+      buffer_valid <= '0;
       leaf_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      // root
       if (root_hand) begin
         root_position <= hand_at_limit ? {hand_word, current[7:0]} : {hand_word + 4'd1, 8'h00};
       end
 
-      // middle
-      if (root_hand) begin
-        middle_valid <= 1'b1;
-      end else if (middle_done) begin
-        middle_valid <= 1'b0;
+      if (middle_done) begin
+        middle_valid <= {1'b0, middle_valid[1] || root_hand};
+      end else if (root_hand) begin
+        middle_valid <= {middle_valid[0], 1'b1};
       end
 
-      // buffer
-      if (middle_hand) begin
-        buffer_valid <= 1'b1;
-      end else if (leaf_load) begin
-        buffer_valid <= 1'b0;
+      if (leaf_load) begin
+        buffer_valid <= {1'b0, buffer_valid[1] || middle_hand};
+      end else if (middle_hand) begin
+        buffer_valid <= {buffer_valid[0], 1'b1};
       end
 
-      // leaf
       if (leaf_load) begin
         leaf_valid <= 1'b1;
       end else if (leaf_done) begin
@@ -232,23 +251,43 @@ module port_scheduler_search (
 
   // Datapath registers follow their valid bits and need no reset.
   always_ff @(posedge core_clk) begin
-    if (root_hand) begin
-      middle_position <= (root_step == 4'd0) ? root_position : {hand_word, 8'h00};
-      middle_last <= hand_at_limit ? current[7:0] - 8'd1 : 8'hFF;
-    end else if (middle_hand) begin
-      middle_position <= {middle_position[11:8], middle_hit + 4'd1, 4'h0};
+    // middle queue
+    if (middle_done) begin
+      middle_position[0] <= middle_valid[1] ? middle_position[1] : root_item_position;
+      middle_last[0] <= middle_valid[1] ? middle_last[1] : root_item_last;
+      middle_position[1] <= root_item_position;
+      middle_last[1] <= root_item_last;
+    end else if (!middle_valid[0]) begin
+      middle_position[0] <= root_item_position;
+      middle_last[0] <= root_item_last;
+    end else begin
+      if (middle_hand) begin
+        middle_position[0] <= {middle_position[0][11:8], middle_hit + 4'd1, 4'h0};
+      end
+      if (!middle_valid[1]) begin
+        middle_position[1] <= root_item_position;
+        middle_last[1] <= root_item_last;
+      end
     end
 
-    if (middle_hand) begin
-      buffer_position <= (middle_hit == middle_position[7:4])
-                       ? middle_position
-                       : {middle_position[11:8], middle_hit, 4'h0};
-      buffer_last <= (middle_hit == middle_last[7:4]) ? middle_last[3:0] : 4'hF;
-    end
-
+    // buffer queue
     if (leaf_load) begin
-      leaf_position <= buffer_position;
-      leaf_last <= buffer_last;
+      buffer_position[0] <= buffer_valid[1] ? buffer_position[1] : middle_item_position;
+      buffer_last[0] <= buffer_valid[1] ? buffer_last[1] : middle_item_last;
+      buffer_position[1] <= middle_item_position;
+      buffer_last[1] <= middle_item_last;
+    end else if (!buffer_valid[0]) begin
+      buffer_position[0] <= middle_item_position;
+      buffer_last[0] <= middle_item_last;
+    end else if (!buffer_valid[1]) begin
+      buffer_position[1] <= middle_item_position;
+      buffer_last[1] <= middle_item_last;
+    end
+
+    // leaf item
+    if (leaf_load) begin
+      leaf_position <= buffer_position[0];
+      leaf_last <= buffer_last[0];
       leaf_bits <= leaf_load_bits;
     end else begin
       if (leaf_hand) begin
@@ -267,22 +306,39 @@ module port_scheduler_search (
   always_comb begin
     if (leaf_valid) begin
       leaf_front = leaf_position;
-    end else if (buffer_valid) begin
-      leaf_front = buffer_position;
-    end else if (middle_valid) begin
-      leaf_front = middle_position;
+    end else if (buffer_valid[0]) begin
+      leaf_front = buffer_position[0];
+    end else if (middle_valid[0]) begin
+      leaf_front = middle_position[0];
     end else begin
       leaf_front = root_position;
     end
   end
 
-  assign middle_front = middle_valid ? middle_position : root_position;
-  assign leaf_item_valid = leaf_valid;
-  assign leaf_item_position = leaf_position;
-  assign leaf_item_last = leaf_last;
-  assign buffer_item_valid = buffer_valid;
-  assign buffer_item_position = buffer_position;
-  assign buffer_item_last = buffer_last;
+  // A bucket ahead of the leaf frontier is found if it lies in an item that a stage still holds
+  // or beyond the root frontier. Other words there were passed as empty.
+  logic       in_leaf_item;
+  logic [1:0] in_buffer_item;
+  logic [1:0] in_middle_item;
+
+  assign in_leaf_item = leaf_valid
+                     && insert_bucket[11:4] == leaf_position[11:4]
+                     && insert_bucket[3:0] >= leaf_position[3:0]
+                     && insert_bucket[3:0] <= leaf_last;
+
+  for (genvar i = 0; i < 2; i++) begin : g_cover
+    assign in_buffer_item[i] = buffer_valid[i]
+                            && insert_bucket[11:4] == buffer_position[i][11:4]
+                            && insert_bucket[3:0] >= buffer_position[i][3:0]
+                            && insert_bucket[3:0] <= buffer_last[i];
+    assign in_middle_item[i] = middle_valid[i]
+                            && insert_bucket[11:8] == middle_position[i][11:8]
+                            && insert_bucket[7:0] >= middle_position[i][7:0]
+                            && insert_bucket[7:0] <= middle_last[i];
+  end
+
+  assign insert_covered = in_leaf_item || in_buffer_item != '0 || in_middle_item != '0
+                       || 12'(insert_bucket - root_position) < 12'd2048;
   assign hand = leaf_hand;
   assign hand_bucket = {leaf_position[10:4], leaf_hit};
   assign found_valid = out_valid;

@@ -9,8 +9,8 @@ module port_scheduler_tree (
   input  logic [10:0]  clear_bucket,
   input  logic [6:0]   load_word,
   output logic [15:0]  load_bits,
-  input  logic [10:0]  probe_bucket,
-  output logic         probe_bit,
+  input  logic [6:0]   probe_word,
+  output logic [15:0]  probe_bits,
   output logic [7:0]   root_bits,
   output logic [127:0] middle_bits
 );
@@ -79,7 +79,17 @@ module port_scheduler_tree (
   logic [6:0] middle_clear_word;
   logic       leaf_word_empty;
 
-  assign leaf_word_empty = leaf_next[clear_bucket[10:4]] == '0;
+  // The word is read from the flops and this cycle's set and clear are applied to it.
+  logic [15:0] clear_word_bits;
+
+  always_comb begin
+    clear_word_bits = leaf[clear_bucket[10:4]] & ~clear_mask;
+    if (set_valid && set_bucket[10:4] == clear_bucket[10:4]) begin
+      clear_word_bits = clear_word_bits | set_mask;
+    end
+  end
+
+  assign leaf_word_empty = clear_word_bits == '0;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -121,7 +131,16 @@ module port_scheduler_tree (
   logic [2:0] root_clear_word;
   logic       middle_word_empty;
 
-  assign middle_word_empty = middle_next[middle_clear_word[6:4]] == '0;
+  logic [15:0] middle_clear_bits;
+
+  always_comb begin
+    middle_clear_bits = middle[middle_clear_word[6:4]] & ~(16'b1 << middle_clear_word[3:0]);
+    if (set_valid && set_bucket[10:8] == middle_clear_word[6:4]) begin
+      middle_clear_bits = middle_clear_bits | (16'b1 << set_bucket[7:4]);
+    end
+  end
+
+  assign middle_word_empty = middle_clear_bits == '0;
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -154,7 +173,7 @@ module port_scheduler_tree (
 
   // READ PORTS
   assign load_bits = leaf[load_word];
-  assign probe_bit = leaf[probe_bucket[10:4]][probe_bucket[3:0]];
+  assign probe_bits = leaf[probe_word];
   assign root_bits = root;
 
   for (genvar m = 0; m < 8; m++) begin : g_middle_out
