@@ -90,8 +90,7 @@ module port_scheduler_dequeue (
 
   // INSERT AGAINST CURRENT BUCKET AND QUEUE
   logic             equal_current;
-  logic [DEPTH-1:0] equal_queue;
-  logic             equal_found;
+  logic             equal_front;
   logic             late;
   logic             occupied;
   logic             front_first;
@@ -99,20 +98,21 @@ module port_scheduler_dequeue (
 
   assign equal_current = stage_bucket == current;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_equal
-    assign equal_queue[i] = queue_valid[i] && stage_bucket == queue_bucket[i];
-  end
+  assign equal_front = queue_valid[0] && stage_bucket == queue_bucket[0];
 
-  assign equal_found = found_valid && stage_bucket == found_bucket;
   assign late = earlier(stage_bucket, leaf_front);
 
-  // Behind the leaf frontier every nonempty bucket is C, a queue entry or the found bucket.
-  assign occupied = equal_current ? current_open : (|equal_queue || equal_found || (!late && stage_occupied));
+  // The leaf bit is exact for every bucket but C, whose clear may still be on its way.
+  assign occupied = equal_current ? current_open : stage_occupied;
 
   assign front_first = (!queue_valid[0] || earlier(stage_bucket, queue_bucket[0]))
                     && (!found_valid || earlier(stage_bucket, found_bucket));
-  // A late bucket that sorts first is neither queued nor found, so it is empty.
-  assign front_insert = stage_valid && !current_open && (equal_current || (late && front_first));
+  // A late bucket that sorts first is neither queued nor found, so it is empty. While the walk
+  // parks at C it is queued instead of sent, so that C does not move past the walk.
+  logic park;
+
+  assign park = root_bits == '0;
+  assign front_insert = stage_valid && !current_open && (equal_current || (late && front_first && !park));
 
   // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
   // never found by the walk. It joins the queue like a late insert.
@@ -141,12 +141,12 @@ module port_scheduler_dequeue (
   assign send_bucket = current_open ? current : (front_insert ? stage_bucket : queue_bucket[0]);
 
   assign list_flow = current_open ? head : queue_head[0];
-  assign list_successor = successor[list_flow];
   // The read of the last cycle missed a link written in the same cycle to the same flow.
   logic forward;
 
   assign forward = link_valid && link_target == list_flow;
   assign list_next = forward ? link_flow : next_data[{list_flow[1:0], 4'b0000} +: 8];
+  assign list_successor = successor[list_flow] || forward;
   assign emptied = send && from_list && !list_successor;
 
   // COMMIT CASES
@@ -160,7 +160,7 @@ module port_scheduler_dequeue (
   logic to_queue;
   logic pop;
 
-  assign hits_sent = occupied && (current_open ? equal_current : equal_queue[0]);
+  assign hits_sent = occupied && (current_open ? equal_current : equal_front);
   assign reopen = stage_valid && emptied && hits_sent;
   assign append = stage_valid && occupied && !reopen;
   assign direct = send && !current_open && front_insert;
@@ -353,8 +353,24 @@ module port_scheduler_dequeue (
   // The next pointer of whichever flow will be sent next cycle is read now.
   logic known_next;
 
-  assign known_next = open_next || final_valid[0];
-  assign candidate_next = open_next ? head_next[7:2] : final_head[0][7:2];
+  // The new front is worked out directly rather than through the whole queue update.
+  logic       rest_valid;
+  logic [7:0] rest_head;
+  logic       found_first;
+  logic       insert_first;
+  logic       front_valid_next;
+  logic [7:2] front_word_next;             // next-pointer word of the new front's head
+
+  assign rest_valid = pop ? queue_valid[1] : queue_valid[0];
+  assign rest_head = pop ? queue_head[1] : queue_head[0];
+  assign found_first = append_found && (!rest_valid || (pop ? pop_below_found[0] == 1'b0 : !pop_below_found[0]));
+  assign insert_first = to_queue && (!rest_valid || !pop_below_insert[0])
+                     && (!append_found || !earlier(found_bucket, stage_bucket));
+  assign front_valid_next = rest_valid || append_found || to_queue;
+  assign front_word_next = insert_first ? stage_flow[7:2] : (found_first ? found_head[7:2] : rest_head[7:2]);
+
+  assign known_next = open_next || front_valid_next;
+  assign candidate_next = open_next ? head_next[7:2] : front_word_next;
   assign next_read = known_next;
 
   always_ff @(posedge core_clk) begin
@@ -370,19 +386,32 @@ module port_scheduler_dequeue (
   end
 
   // SUCCESSOR BITS
+  // Updates land a cycle late. The pending set is the link, which the dequeue already forwards,
+  // and a flow that was just sent is not sent again within a cycle.
   logic         successor_enable;
   logic         successor_clk;
   logic [255:0] successor_next;
+  logic         unlink_valid;
+  logic [7:0]   unlink_flow;
 
-  assign successor_enable = !rst_n || append || (send && from_list);
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      unlink_valid <= 1'b0;
+    end else begin
+      unlink_valid <= send && from_list;
+    end
+    unlink_flow <= list_flow;
+  end
+
+  assign successor_enable = !rst_n || link_valid || unlink_valid;
 
   always_comb begin
     successor_next = successor;
-    if (send && from_list) begin
-      successor_next[list_flow] = 1'b0;
+    if (unlink_valid) begin
+      successor_next[unlink_flow] = 1'b0;
     end
-    if (append) begin
-      successor_next[stage_old_tail] = 1'b1;
+    if (link_valid) begin
+      successor_next[link_target] = 1'b1;
     end
   end
 
@@ -403,19 +432,27 @@ module port_scheduler_dequeue (
 
   // WALK RESTART
   // The walk parks at C while the calendar is empty. A displaced entry is found again by
-  // restarting at its bucket, or at the leaf frontier when the entry lies beyond it.
-  logic park;
-  logic overflow;
+  // restarting at its bucket one cycle later, or at the leaf frontier if that is lower by then.
+  // Until then no entry beyond it can be sent, since the four kept entries sort before it.
+  logic        overflow;
+  logic [11:0] overflow_bucket;
 
-  assign park = root_bits == '0;
-  assign overflow = final_valid[DEPTH];
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= final_valid[DEPTH];
+    end
+    overflow_bucket <= final_bucket[DEPTH];
+  end
+
   assign restart = park || overflow;
 
   always_comb begin
     if (park) begin
-      restart_bucket = current_advance ? send_bucket : current;
-    end else if (earlier(final_bucket[DEPTH], leaf_front)) begin
-      restart_bucket = final_bucket[DEPTH];
+      restart_bucket = current;
+    end else if (earlier(overflow_bucket, leaf_front)) begin
+      restart_bucket = overflow_bucket;
     end else begin
       restart_bucket = leaf_front;
     end
@@ -438,6 +475,10 @@ module port_scheduler_dequeue (
     append_found |-> earlier(current, found_bucket));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !(append && send && from_list && stage_old_tail == list_flow));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    !(link_valid && unlink_valid && link_target == unlink_flow));
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+    unlink_valid |-> unlink_flow != list_flow || !(send && from_list));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     12'(leaf_front - current) <= 12'd2048);
 
