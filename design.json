@@ -1,0 +1,88 @@
+{
+  "top": "packet_scheduler",
+  "files": [
+    "rtl/scheduler_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_128x64_1r1w.sv",
+    "rtl/sram_64x64_1r1w.sv",
+    "rtl/port_scheduler_tree.sv",
+    "rtl/port_scheduler_search.sv",
+    "rtl/port_scheduler_insert.sv",
+    "rtl/port_scheduler_dequeue.sv",
+    "rtl/port_scheduler.sv",
+    "rtl/tag_multiplier.sv",
+    "rtl/tag_flow_flags.sv",
+    "rtl/tag_virtual_time.sv",
+    "rtl/tag_lane.sv",
+    "rtl/tag_engine.sv",
+    "rtl/bus_station.sv",
+    "rtl/statistics_counter.sv",
+    "rtl/event_input.sv",
+    "rtl/event_steering.sv",
+    "rtl/config_decode.sv",
+    "rtl/decision_output.sv",
+    "rtl/credit_input.sv",
+    "rtl/packet_scheduler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.1199,
+      "target_ns": 1.1199
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "packet_scheduler_tb",
+    "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/packet_scheduler_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=insert_race",
+      "+test=search",
+      "+test=laps",
+      "+test=mapping",
+      "+test=weights",
+      "+test=config",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/scheduler_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "tag_engine",
+    "port_scheduler"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/packet_scheduler/config.mk",
+    "sdc": [
+      "constraints/packet_scheduler.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,45 @@
+include = "signoff/packet_scheduler.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/packet_scheduler/results/asap7/packet_scheduler/base/1_synth.v"
+odb = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.odb"
+gds = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/packet_scheduler.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/packet_scheduler.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/views/fakeregfile_64x64.lib" }
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tag_engine"
+lef = "build/abstracts/tag_engine.lef"
+gds = "build/tag_engine/results/asap7/tag_engine/base/6_final.gds"
+lib = { slow = "build/abstracts/tag_engine_slow.lib", typical = "build/abstracts/tag_engine_typical.lib", fast = "build/abstracts/tag_engine_fast.lib" }
+
+[[macro]]
+name = "port_scheduler"
+lef = "build/abstracts/port_scheduler.lef"
+gds = "build/port_scheduler/results/asap7/port_scheduler/base/6_final.gds"
+lib = { slow = "build/abstracts/port_scheduler_slow.lib", typical = "build/abstracts/port_scheduler_typical.lib", fast = "build/abstracts/port_scheduler_fast.lib" }
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"

@@ -1,0 +1,41 @@
+include = "signoff/tag_engine.limits.toml"
+design = "designs/tag_engine.json"
+
+[files]
+synth = "build/tag_engine/results/asap7/tag_engine/base/1_synth.v"
+odb = "build/tag_engine/results/asap7/tag_engine/base/6_final.odb"
+gds = "build/tag_engine/results/asap7/tag_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tag_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tag_engine.shift.sdc"]
+
+# Partition port budgets: every port is registered inside, and a bus station at the top drives
+# or takes it, so 420 ps of the period are left inside for the port path.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/views/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
