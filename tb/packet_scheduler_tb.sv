@@ -9,7 +9,7 @@ module packet_scheduler_tb;
   localparam int LATENCY_LIMIT = 12;
   localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
   localparam int CREDIT_READY_LIMIT = 8;
-  localparam int RESET_ALLOWANCE = 4;     // two reset register stages and the output flop
+  localparam int RESET_ALLOWANCE = 1;     // an output flop shows reset from the edge after the one that samples it
   localparam int CREDIT_HOLD_LOW = 10;
   localparam int CREDIT_HOLD_HIGH = 16;
   localparam int SHIFT_SETTLE = 16;

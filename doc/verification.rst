@@ -1,0 +1,308 @@
+Verification
+============
+
+We verify ``packet_scheduler`` at its top-level ports, from the Interface specification alone. A
+reference model in Python predicts every decision and response of the directed phases, and the
+self-checking testbench (``tb/packet_scheduler_tb.sv``) drives all twelve streams and applies the
+rules that hold for any traffic. The RTL is never looked into: every check reads a port.
+
+
+Reference model
+---------------
+
+``model/scheduler_model.py`` keeps one port model per port. It follows the steps of the
+specification (Scheduling) literally:
+
+- finish tags: start at the last tag when it is valid and ahead of ``V``, product saturated at
+  2^(``TAG_WIDTH``-1) - 1, lead in ``TAG_WIDTH`` + 1 bits, clamp to ``HORIZON`` before the modulo,
+  stored last tag clamped with it
+- old last tags: every quarter that ``V`` enters or passes over marks the flows two quarters
+  behind it old, and reset and an applied ``SHIFT`` mark every flow old
+- buckets: 12 bits with the lap bit, effective bucket ``C`` for a bucket behind ``C``, calendar
+  order by effective bucket counted with laps and then by acceptance
+- virtual time: the decision's bucket expanded to a tag, plus one above the bucket when it wraps,
+  and the rescale of ``V`` when a shift is applied
+- credits, registers, refused requests, the four counters and ``COUNT_HIGH``
+
+The model also runs with one deliberate fault at a time (fold before the clamp, no lap carry, no
+old marking). The scenario generator uses these to show that a scenario's expected words depend on
+the rule it is written for.
+
+
+Directed scenarios
+------------------
+
+``model/generate_vectors.py`` builds each directed scenario against the model and writes it to
+``tb/vectors/NAME.hex``, which the bench reads with ``$readmemh``. The files are regenerated with
+``python3 model/generate_vectors.py`` after any change of the model or of a scenario, and are
+committed with it. The generator stops with an error when a fault variant leaves the expected words
+of its scenario unchanged.
+
+Each line is one 64-bit command: bits [63:56] the command, [55:52] the port, [51:48] a mode,
+[47:32] a count or expected response, [31:0] a word or a number of cycles.
+
+================  ==============================================================================
+command           action
+================  ==============================================================================
+``EVENT``         queue an event-stream word on a port, repeated a given number of times
+``CREDIT``        queue credits on a port
+``EXPECT``        the next decision of the port must equal this word
+``CONFIG``        queue a configuration packet and its expected response, or let the bench judge it
+``WAIT``          let a number of cycles pass
+``SETTLE``        wait until every queued word is taken and every expected word seen, then wait on
+``READY``         set ``decision<p>_ready`` low, high, random, or random with long low periods
+``RESET``         hold ``core_rst_n`` low for a number of cycles, while the next commands queue words
+``RANDOM``        start random traffic on some ports for a number of cycles
+``QUIESCE``       stop random traffic and give credits until every filed flow is sent
+``AUDIT``         credit audit, described below
+``ORDER``         turn the calendar order check of a port on or off
+``EXACT``         make a decision without an expected word an error, or allow it
+``MARK``, ``COUNT``, ``RATIO``  count decisions per flow and check their number or ratio
+``RACE``          record whether the inserted flow left before the later bucket (insert races)
+================  ==============================================================================
+
+Phases whose order is exact are built so that no event meets a decision in flight: the generator
+settles (every word taken, every expected word seen, then 24 more cycles) before credits that follow
+events and before events that follow decisions, and it refuses to queue a flow event while the model
+still owes a decision. The insert-race and random phases are the exceptions, and there the general
+rules below apply. No scenario files a flow that is already in the calendar, since the backlog rule
+forbids it.
+
+
+Testbench
+---------
+
+The clock period comes from ``+period_ns`` (1.1199 ns as applied by the sign-off command, 1.120 ns
+after rounding to the 1 ps precision). Every run starts with ``core_rst_n`` low for ten cycles,
+and holds ``scan_enable`` low and ``scan_in`` at zero. One process on the rising edge samples every
+stream, decides the transfers and drives the next inputs with nonblocking assignments. The test
+sequence runs on the falling edge, so it never races the monitor. The bench writes no file, uses no
+DPI and overrides no parameter.
+
+Checks applied in every run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - check
+     - rule
+   * - model sequence
+     - In directed phases each decision word (flow and bucket bits [6:0]) and each response word
+       equals the model's, in order. With exact mode on, a decision that the model does not expect
+       fails.
+   * - exactly once
+     - Each accepted flow event with the backlog flag set is answered by one decision of its flow.
+       A decision of a flow that is not in the calendar fails. Every run ends by giving credits
+       until all filed flows are sent, and fails if any is left after 40,000 cycles.
+   * - credits
+     - A port never sends more decisions than it accepted credits. The credit audit runs after the
+       calendar is empty: at most 16 credits are held, credits offered every cycle for 60 cycles
+       leave 10 to 16 held, and 20 new flows then get exactly that many decisions and no more.
+   * - calendar order
+     - With ``HORIZON`` at most 63 the 7-bit bucket field can be unwrapped into a lap-counted
+       bucket. A decision fails when a decision of a higher bucket appeared 32 or more cycles after
+       the event of this flow was accepted. Within one bucket, flows leave in acceptance order.
+   * - responses
+     - Responses come in request order, one per request, with zero data when refused. Refusals
+       follow the register map. ``SHIFT`` and ``HORIZON`` reads return the last applied value. A
+       counter read lies between the count eight cycles before the request was accepted and the
+       count when its response leaves (exact for ``EVENT_COUNT`` at its lower end and for
+       ``ERROR_COUNT``), and ``COUNT_HIGH`` completes the same 28-bit value.
+   * - shift settling
+     - Between an in-range ``SHIFT`` or ``HORIZON`` write and its response, ``event<p>_ready`` is
+       low for 16 consecutive cycles.
+   * - response turns
+     - Where a response waits beside a full decision FIFO, it leaves within the first two words
+       after ``decision<p>_ready`` rises.
+   * - stream rule
+     - ``decision<p>_valid`` never falls and ``decision<p>_data`` never changes before the
+       transfer.
+   * - reset
+     - While ``core_rst_n`` is low, from the second sampling edge on, ``event<p>_ready`` and
+       ``credit<p>_ready`` are low and ``decision<p>_valid`` is low. ``event<p>_ready`` rises within
+       160 cycles and ``credit<p>_ready`` within 8 cycles after ``core_rst_n`` rises.
+
+The bench counts every error, prints the first 40, and ends with a summary per port (events,
+filings, credits, decisions, matches with the model, order checks, responses, refusals) and then
+``BENCH PASS`` or ``BENCH FAIL``. A run that passes 400,000 cycles, or a wait that passes 60,000
+cycles, ends with ``BENCH FAIL``.
+
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - run (plusargs)
+     - drives
+     - checks beyond the common ones
+     - review cases
+   * - ``+test=workload``
+     - All four ports, 192 backlogged flows each out of 256, inverse weights 1, 2, 4 and 8,
+       lengths from 64 to 9,000 bytes, shift 8 and horizon 63. Each decision gives one flow event,
+       and now and then an idle flow takes the place of the one just sent. Credits every cycle,
+       ``decision<p>_ready`` high. A steady window of 16,384 cycles, then six single-credit trials
+       per port, then all counters read past 14 bits.
+     - ``FIGURE decisions_per_kcycle`` (lowest port, must be 1,000), ``FIGURE
+       credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH`` nonzero
+     - throughput, latency
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random shift and horizon (1 to 63) per port, random weights, then three rounds of random
+       traffic: valid, credits and ready random on every stream, valid dropped or data changed while
+       ready is low, backlog-clear events, configuration packets of every kind in traffic. Every
+       other round offers credits every cycle. Each round ends with a credit audit and a read of all
+       16 registers.
+     - order bound and FIFO order under random traffic
+     - R7, S2, S6
+   * - ``+test=backpressure +seed=3``
+     - As random, without configuration packets, and with long ``decision<p>_ready`` low periods
+       (200 to 1,000 cycles) in a quarter of the low periods. Credit audits after each round offer
+       credits every cycle into an empty calendar.
+     - nothing lost with the FIFO full for long periods
+     - R7
+   * - ``+test=mapping``
+     - Every shift from 0 to 12 over the four ports, horizons 0 to 2,047, inverse weights 0 to
+       65,535, lengths 0 to 16,383, backlog-clear events, the product of 33,000 at shift 4 with
+       horizon 1,024, a weight write right behind an event of its flow.
+     - exact tags and buckets; fails with the fold-before-clamp fault
+     - R4, S6
+   * - ``+test=laps``
+     - Horizons 1,500 and 2,047 at shifts 0, 4, 7 and 10 through 16 rounds of about 2,000 buckets
+       each, then shift 12 with a flow of saturated product that moves ``V`` by 2,047 buckets (two
+       quarters) per decision, and idle flows that return after one to several quarters.
+     - exact; fails with the no-lap-carry and no-old-marking faults
+     - R3, R5, S4
+   * - ``+test=search``
+     - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
+       of three flows, with inserts into it and behind it. Three geometries of inserts behind the
+       leaf, middle and root stages while the search has run ahead, then late inserts while
+       decisions stream at horizon 63.
+     - exact order for the settled inserts, order bound while streaming
+     - R2, R6, S1
+   * - ``+test=insert_race``
+     - The current bucket holds its last flow. Its credit and an insert into the same bucket are
+       applied at every offset from 20 cycles before to 14 cycles after one another (35 cases),
+       first with no later bucket (exact), then with a flow in a later bucket (order bound).
+     - exactly once, order of inserted flow and later bucket printed per offset
+     - R1, S3
+   * - ``+test=config``
+     - Every register read and written on every port, every refusal, kind 3, shift and horizon
+       writes with flows present and with flow events just ahead of them, shift changes after
+       traffic that has run into the second lap (to 9, 0, 12 and 1), 16,500 events to carry the
+       counters past 14 bits, a response while the FIFO is full and ``decision<p>_ready`` low,
+       requests behind a waiting response, and 6,000 cycles of random traffic with requests.
+     - exact responses, bucket numbering kept across shift changes
+     - R8, S2, S5
+   * - ``+test=reset``
+     - Reset in mid-traffic three times, while a shift write settles, and again during the
+       initialization after reset. An event and a credit are offered through reset and taken in
+       the first cycle their ready is high, and the decision waits for ``decision<p>_ready`` to
+       rise. Every register is read back, and flows that had tags far ahead before reset are filed
+       again.
+     - reset values, tags from ``V`` = 0 after reset
+     - R3
+   * - ``+test=weights``
+     - Two backlogged flows per port with inverse weights 1:16, 2:9, 3:1 with 64 against 1,500
+       bytes, and 5:1, one credit every 100 cycles for 120 decisions.
+     - exact, and the decision ratio within one packet of the weights
+     - S1
+
+The reset behaviour of unknown values is checked apart from the testbench in Icarus, below.
+
+
+Results
+-------
+
+Results on the RTL of the working tree at the time of writing, Verilator 5.046, one run each:
+
+=======================  =======  ======  =======  =======================================
+run                      cycles   result  seconds  notes
+=======================  =======  ======  =======  =======================================
+workload                 19,462   pass    0.62     1,000 decisions per 1,000 cycles, 7 cycles
+random, seed 1           16,982   pass    0.42
+random, seed 2           17,288   pass    0.38
+backpressure, seed 3     14,390   pass    0.27
+mapping                  2,319    pass    0.05
+laps                     4,160    pass    0.08
+search                   3,415    pass    0.06
+insert_race              8,203    pass    0.13     inserted flow first at every offset
+config                   26,209   pass    0.43
+reset                    5,549    pass    0.08
+weights                  11,996   pass    0.11
+total                    129,973          2.6
+=======================  =======  ======  =======  =======================================
+
+The credit-to-decision latency is 7 cycles in every trial, against the limit of 12. An event with a
+credit already held gives its decision 15 cycles after it is accepted, so the insert-race offsets
+cover inserts from about 12 cycles before to 22 cycles after the dequeue they race.
+
+The settling check failed in six runs on an earlier version of the RTL, which kept
+``event<p>_ready`` high through the settling time whenever no word followed the write (mapping run:
+a ``HORIZON`` write accepted in cycle 253 on port 0, its response in cycle 272, ready never low).
+The current RTL passes it.
+
+
+Showing that the checks fail
+----------------------------
+
+- The generator builds the mapping and laps scenarios again with each fault of the model, and
+  stops unless the expected words change.
+- The bench was run against a behavioural model of the top with one fault planted at a time. Each
+  fault failed at least the runs listed.
+
+  ====================================================  ==========================================
+  planted fault                                         runs that failed
+  ====================================================  ==========================================
+  no lap carry in the virtual time                      mapping, laps, search, config
+  one decision in 500 lost                              workload, random, backpressure, config,
+                                                        weights
+  one credit in 300 lost                                workload, random, backpressure, laps,
+                                                        config
+  last in, first out within a bucket                    every run
+  ``EVENT_COUNT`` one high                              workload, random, backpressure, config,
+                                                        reset
+  no old marking                                        laps
+  decision word replaced before its transfer            random, config, reset
+  ``credit_ready`` high in reset                        every run
+  decisions 7 cycles slower                             workload
+  insert into the current bucket filed behind later     mapping, laps, search, config
+  buckets
+  shift applied while flows are present                 config
+  ====================================================  ==========================================
+
+
+Reset check in four-state simulation
+------------------------------------
+
+``tb/reset_x_check.py`` compiles the RTL, the macro models and the kit's sequential cell models
+(read in place from the installed flow) with ``tb/reset_x_check.sv`` in Icarus, holds
+``core_rst_n`` low for ten cycles with every input defined, and fails if any ``event<p>_ready``,
+``decision<p>_valid`` or ``credit<p>_ready`` is unknown in the 300 cycles after reset. Icarus does
+not parse concurrent assertions, so the script removes them from a copy of the RTL under
+``build/bench/reset_x/``. They drive no output.
+
+::
+
+   python3 tb/reset_x_check.py                # RESET X CHECK PASS, exit 0
+   python3 tb/reset_x_check.py --bad-input    # reset never asserted: RESET X CHECK FAIL, exit 1
+
+The second form leaves ``core_rst_n`` high from the start. On the current RTL it reports 298 cycles
+with unknown outputs, which shows that the check can fail.
+
+
+What is not checked
+-------------------
+
+- In random traffic the bench knows no tags, so it checks the rules above but not the buckets.
+  Exact buckets are checked only in the directed phases, and only bits [6:0], which the decision
+  word carries. The lap count of the order check is inferred from those seven bits, which is why
+  the order check runs only with ``HORIZON`` at most 63.
+- The outcome of an insert that races a bucket's last decision is free within the order bound, so
+  the insert race checks only exactly-once delivery and the bound, and prints the order it saw.
+- That ``credit<p>_ready`` falls exactly when 10 credits are held is not visible at the port; the
+  audit checks 10 to 16 held.
+- The 28-bit wrap of the counters, the scan chains and the gate-level behaviour are left to other
+  checks.
