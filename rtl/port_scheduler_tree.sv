@@ -74,30 +74,42 @@ module port_scheduler_tree (
     end
   end
 
-  // MIDDLE CLEAR, ONE CYCLE AFTER THE LEAF
-  logic       middle_clear_valid;
-  logic [6:0] middle_clear_word;
-  logic       leaf_word_empty;
-
-  // The word is read from the flops and this cycle's set and clear are applied to it.
+  // MIDDLE CLEAR, TWO CYCLES AFTER THE LEAF
+  // The word of the cleared bucket is read in the cycle of the clear and judged empty in the
+  // next, counting the sets of both cycles. Until then the middle bit stays set, which the search
+  // tolerates: an empty word handed on is found empty by the leaf stage.
+  logic        clear_check;
+  logic [6:0]  clear_word;
+  logic [3:0]  clear_bit;
   logic [15:0] clear_word_bits;
+  logic        clear_word_set;
+  logic        middle_clear_valid;
+  logic [6:0]  middle_clear_word;
+  logic        leaf_word_empty;
 
-  always_comb begin
-    clear_word_bits = leaf[clear_bucket[10:4]] & ~clear_mask;
-    if (set_valid && set_bucket[10:4] == clear_bucket[10:4]) begin
-      clear_word_bits = clear_word_bits | set_mask;
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      clear_check <= 1'b0;
+    end else begin
+      clear_check <= clear_valid;
     end
+    clear_word <= clear_bucket[10:4];
+    clear_bit <= clear_bucket[3:0];
+    clear_word_bits <= leaf[clear_bucket[10:4]];
+    clear_word_set <= set_valid && set_bucket[10:4] == clear_bucket[10:4];
   end
 
-  assign leaf_word_empty = clear_word_bits == '0;
+  assign leaf_word_empty = (clear_word_bits & ~(16'b1 << clear_bit)) == '0
+                        && !clear_word_set
+                        && !(set_valid && set_bucket[10:4] == clear_word);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       middle_clear_valid <= 1'b0;
     end else begin
-      middle_clear_valid <= clear_valid && leaf_word_empty;
+      middle_clear_valid <= clear_check && leaf_word_empty;
     end
-    middle_clear_word <= clear_bucket[10:4];
+    middle_clear_word <= clear_word;
   end
 
   logic [15:0] middle_next [8];
