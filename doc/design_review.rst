@@ -23,7 +23,7 @@ to this table.
      - Both insert stages compare the bucket with the current bucket and the lookahead queue. If
        the old tail is the flow being sent, g becomes the next head. If the bucket has closed, it
        is reopened (see S3).
-     - bench run r1
+     - bench run ``insert_race``
    * - R2
      - Credits are slow and the current bucket 40 holds a, b and c. The walk restarts at the
        virtual-time bucket, which is still 40, and bucket 40 enters the lookahead queue a second
@@ -31,7 +31,7 @@ to this table.
      - critical
      - The walk restarts at the virtual-time bucket only after reset and when the calendar turns
        nonempty. The leaf stage drops a bucket equal to the current one or to one in the queue.
-     - bench run r2
+     - bench run ``search``
    * - R3
      - A flow idle for more than half the tag range comes back with a last tag that compares as
        ahead of ``V`` and is filed up to a horizon late. A reset in mid-traffic does the same at
@@ -40,7 +40,7 @@ to this table.
      - Each lane keeps a valid bit and the top two bits of every last tag in flops, and clears the
        flows two quarters behind each quarter that ``V`` enters. Reset clears every valid bit, and
        each lane writes every flow's state before ``event_ready`` rises.
-     - bench runs r3 and r4, four-state reset simulation
+     - bench runs ``laps`` and ``reset``, four-state reset check
    * - R4
      - Shift 4, horizon 1,024, ``V`` = 0 and a product of 33,000 give finish >> 4 = 2,062, which
        modulo 2,048 is 14 and passes the clamp. The flow is filed 2,048 buckets early. A long
@@ -49,7 +49,7 @@ to this table.
      - The lead is computed from ``V`` in ``TAG_WIDTH`` + 1 bits and clamped before the modulo.
        The product saturates below 2^(``TAG_WIDTH`` - 1), the shift is limited to ``TAG_WIDTH``
        - 12, and the stored last tag is the clamped finish tag.
-     - bench run r5
+     - bench run ``mapping``
    * - R5
      - With a horizon of 1,024 or more, an 11-bit bucket cannot tell a late insert from a far one
        (bucket 52 with the frontier at 600). Expanding ``V`` with the old high bits loses a lap at
@@ -57,7 +57,7 @@ to this table.
      - major
      - Buckets carry a lap bit (12 bits), every search frontier counts its laps, and the
        expansion of ``V`` adds one when the bucket has wrapped.
-     - bench run r6
+     - bench run ``laps``
    * - R6
      - An insert into an empty leaf word that the middle stage has already passed (bucket 220
        while the middle stage holds word 15) is found only after a full lap. Middle words behind
@@ -65,7 +65,7 @@ to this table.
      - major
      - Such an insert is late and is placed in the lookahead queue (see S1). The Interface
        specification bounds the reordering at 32 cycles.
-     - bench run r7
+     - bench run ``search``
    * - R7
      - ``decision<p>_ready`` falls for one cycle while decisions flow. The low level needs three
        cycles to reach the port scheduler, and up to five decisions held in single registers are
@@ -73,14 +73,14 @@ to this table.
      - critical
      - An eight-entry decision FIFO at the west edge, which the port scheduler fills only against
        returned free entries. The credit counter holds 16 and lowers ready at 10.
-     - bench run r8
+     - bench runs ``random`` and ``backpressure``
    * - R8
      - A shift change from 5 to 4 with flows in the calendar rescales ``V`` at the next decision
        (32,000 becomes 16,016), and every backlogged flow is pushed to the horizon.
      - minor
      - Shift and horizon writes apply only while the port is idle, and are otherwise refused with
        an error response and counted.
-     - bench run r9
+     - bench run ``config``
    * - R9
      - The port scheduler's five macros stacked with their pins toward the logic are 162 um tall
        against a 70 um partition, because the pins lie on one long edge and the far side is
@@ -106,7 +106,7 @@ to this table.
      - major
      - A late insert into an empty bucket keeps its own bucket and is placed in sorted order in
        the lookahead queue. An entry displaced from a full queue restarts the walk at its bucket.
-     - bench run r10
+     - bench runs ``search`` and ``weights``
    * - S2
      - The decision FIFO has one free entry, and the port scheduler has already sent the
        decision that will take it. A configuration response enters the FIFO first, and the
@@ -115,21 +115,21 @@ to this table.
      - Responses wait in a register of their own beside the FIFO, and take the pin register in
        turn with decisions. A configuration packet waits at the event input while a response of
        its port is pending.
-     - bench run r11
+     - bench runs ``random`` and ``config``
    * - S3
      - A flow is inserted into bucket 40 one cycle after its last decision closed it. The walk
        has moved on, so the flow waits a whole lap of the calendar.
      - major
      - An insert into a bucket that has just closed reopens it at the front of the lookahead
        queue, with the flow as its head.
-     - bench run r1
+     - bench run ``insert_race``
    * - S4
      - One decision moves ``V`` by more than a quarter of the tag range. The quarter passed over
        is never entered, so flows whose last tags lie two quarters behind it stay valid, and
        later compare as ahead of ``V``.
      - major
      - Every quarter entered or passed over in one step is cleared.
-     - bench run r3
+     - bench run ``laps``
    * - S5
      - After traffic, ``V`` is in bucket 700 at shift 4. An applied shift of 3 makes the lane
        compute ``V``'s bucket as 1,400, while the port scheduler's current bucket stays 700, so
@@ -137,7 +137,7 @@ to this table.
      - major
      - An applied shift rescales ``V`` to its 12-bit bucket at the new shift, and marks every last
        tag of the port old.
-     - bench run r9
+     - bench run ``config``
    * - S6
      - The backlog flag had no defined meaning. An event with the flag clear could be taken as
        a new packet and file an empty flow, or be ignored without a count.
@@ -145,4 +145,4 @@ to this table.
      - Settled: clear means the flow is empty. The event is counted and changes no state. This
        meaning is to be confirmed with the queue manager's owner (Design plan, Integration
        notes).
-     - bench run r12
+     - bench runs ``random`` and ``mapping``

@@ -7,3 +7,4 @@ Packet scheduler subsystem
    Interface specification <interface>
    Design plan <plan>
    Design review <design_review>
+   Verification <verification>

@@ -168,8 +168,10 @@ Credit to decision
 ~~~~~~~~~~~~~~~~~~
 
 The specification allows 12 cycles from a credit accepted at the east edge to its decision at the
-west edge, with a flow in the calendar and an empty decision path. A decision that finds the FIFO
-empty goes straight to the pin register. The registers on the path:
+west edge, with a flow in the calendar and an empty decision path. Inside the port scheduler the
+credit counter arms the dequeue, and the held head of the current bucket goes straight to the
+output register. A decision that finds the FIFO empty goes straight to the pin register. The
+registers on the path are these.
 
 ===  ======================================  ======================
 no.  register                                place
@@ -177,16 +179,14 @@ no.  register                                place
 1    credit pin register                     east strip
 2    bus station                             channel
 3    ``credit_valid`` port register          port scheduler
-4    credit counter, arms the dequeue        port scheduler
-5    decision register (held head sent)      port scheduler
-6    ``decision_valid`` port register        port scheduler
-7    bus station                             channel
-8    decision pin register                   west strip
+4    credit counter                          port scheduler
+5    ``decision_valid`` port register        port scheduler
+6    bus station                             channel
+7    decision pin register                   west strip
 ===  ======================================  ======================
 
-Eight registers put the decision at the pin in cycle t + 8 for a credit accepted in cycle t, four
-cycles inside the limit, so the port scheduler could add up to four stages between its credit
-input and its decision output. The testbench measures the figure.
+Seven registers put the decision at the pin in cycle t + 7 for a credit accepted in cycle t, five
+cycles inside the limit. The testbench measures the figure.
 
 Decisions per 1,000 cycles
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -195,13 +195,15 @@ Every stage on both paths takes one item a cycle, so a port with credits, ``deci
 high and a calendar that does not run empty sends 1,000 decisions per 1,000 cycles. Three loops
 could stall it, and each is covered:
 
-- Free FIFO entries. A decision leaves the port scheduler's output register in cycle k, reaches the
-  FIFO or the pin register at k + 1, and its freed entry is registered at k + 2, passes the
-  station at k + 3 and the port scheduler's input register at k + 4, and is counted at k + 5. Six
-  cycles of decisions in flight fit the eight entries.
-- Credits. The counter holds 16 and lowers ``credit_ready`` at 10. The low level takes two
-  registers to the pin, and three credits are already in the input path, so at most six more
-  arrive (10 + 6 = 16). With credits offered every cycle the counter never runs dry.
+- Free FIFO entries. A decision is sent at edge k (the port scheduler's output register), passes
+  the station at k + 1, and frees its entry when it takes the pin register, which is registered
+  at k + 2. The freed entry passes the station at k + 3 and the port scheduler's input register
+  at k + 4, and is counted at k + 5. Five decisions in flight fit the eight entries, within the
+  8-cycle loop that the specification allows.
+- Credits. The counter holds 16 and lowers ``credit_ready`` once it reaches 10. At that edge three
+  credits are still in the input path (pin register, station, port register), and the low level
+  needs two more edges through the station and the pin register, so at most five more arrive
+  (10 + 5 = 15, within 16). With credits offered every cycle the counter never runs dry.
 - Event input. ``event<p>_ready`` comes from a flop, and the two-entry skid buffer holds the word
   in the pin register and the one accepted in the cycle ready falls.
 
@@ -211,18 +213,20 @@ is 1,000.
 Reordering bound
 ~~~~~~~~~~~~~~~~
 
-A flow can be sent behind a flow with a higher effective bucket only when its insert reaches the
-calendar after that decision has left the dequeue. The bound of 32 cycles covers this window:
+A flow can be sent behind a flow with a higher effective bucket only when its insert is committed
+after that decision has left the dequeue. Until then a late insert still takes its sorted place in
+the lookahead queue. The specification bounds the window at 40 cycles from the event's acceptance
+to the overtaking decision's transfer, not counting cycles in which the decision waits with
+``decision<p>_ready`` low.
 
-- Event to calendar: pin register, station, lane input register, steps 1 to 6 (the last one is
-  the insert port register), station, port scheduler input register, two insert stages. That is
-  13 cycles.
-- Dequeue to the pin: decision register, output port register, station, then the FIFO. With
-  ``decision<p>_ready`` high the FIFO drains one entry a cycle while one arrives, so a decision
-  waits behind at most eight. That is 11 cycles.
+- Event to commit: pin register, station, lane input register, steps 1 to 6 (the last one is the
+  insert port register), station, port scheduler input register, two insert stages. That is 13
+  cycles.
+- Send to transfer: output port register, station, pin register, and at most eight decisions
+  ahead in the FIFO. That is 11 cycles.
 
-13 + 11 = 24 cycles, eight inside the bound. A late insert that still finds its place in the
-lookahead queue is not reordered at all.
+13 + 11 = 24 cycles, 16 inside the bound. The margin covers an event that waits in the skid
+buffer behind a configuration packet.
 
 
 Clock, reset and modes
@@ -232,9 +236,9 @@ Clock, reset and modes
   (scan shift at 100 MHz on the same tree, ``scan_enable`` = 1). Capture is timed in ``func``.
 - ``core_rst_n`` is synchronous and active low. The top registers it twice and gives every level
   its own copy of the second register, so the top and all five partitions leave reset on one
-  cycle. Each partition registers its ``rst_n`` at the port like every other input.
-- While reset is asserted every ready and valid output is low. The edge stations also drop ready
-  on the first low cycle of the raw pin, before the registered copy arrives. ``credit<p>_ready``
+  cycle. The ready and valid outputs at the edge also follow the raw pin, so they fall in the
+  first cycle after ``core_rst_n`` falls.
+- While reset is in force every ready and valid output is low. ``credit<p>_ready``
   rises within 8 cycles after ``core_rst_n`` rises. ``event<p>_ready`` waits for the 128-cycle
   initialization of its lane and rises within 160 cycles.
 - Scan is full scan with location-ordered chains, two per partition and two at the top, twelve in
