@@ -147,7 +147,8 @@ Runs
        ``decision<p>_ready`` high. A steady window of 16,384 cycles, then six single-credit trials
        per port, then all counters read past 14 bits.
      - ``FIGURE decisions_per_kcycle`` (lowest port, must be 1,000), ``FIGURE
-       credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH`` nonzero
+       credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH`` nonzero. The
+       window is printed as ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the power run.
      - throughput, latency
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random shift and horizon (1 to 63) per port, random weights, then three rounds of random

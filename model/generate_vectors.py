@@ -521,7 +521,7 @@ def configuration(program):
         for port in range(4):
             for flow in range(8):
                 program.event(port, 50 + flow, rng.randrange(16384))
-            program.event(port, 49, 16383 * 2 // 2)
+            program.event(port, 49, 16383)
         program.drain_all()
     for new_shift in (9, 0, MAX_SHIFT, 1):
         program.phase(4 + new_shift)

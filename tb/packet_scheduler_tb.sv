@@ -1070,8 +1070,10 @@ module packet_scheduler_tb;
     window_start = cycle;
     for (int p = 0; p < PORTS; p++) window_decisions[p] = 0;
     window_on = 1;
+    $display("FIGURE steady_start_ns %0d", longint'($realtime));
     wait_cycles(window_length);
     window_on = 0;
+    $display("FIGURE steady_end_ns %0d", longint'($realtime));
     for (int p = 0; p < PORTS; p++) begin
       int rate = int'((window_decisions[p] * 1000) / (cycle - window_start));
       $display("port %0d: %0d decisions in %0d cycles", p, window_decisions[p], cycle - window_start);
