@@ -219,6 +219,6 @@ module port_scheduler
   assert property (@(posedge core_clk) disable iff (!reset_n)
     credit_count <= 5'(CREDIT_LIMIT) && free_count <= 4'(FREE_ENTRIES));
   assert property (@(posedge core_clk) disable iff (!reset_n)
-    send |-> credit_count != '0 && free_count != '0);
+    !send || (credit_count != '0 && free_count != '0));
 
 endmodule

@@ -355,19 +355,19 @@ module port_scheduler_dequeue (
 
   // The new front is worked out directly rather than through the whole queue update.
   logic       rest_valid;
-  logic [7:0] rest_head;
+  logic [7:2] rest_word;
   logic       found_first;
   logic       insert_first;
   logic       front_valid_next;
   logic [7:2] front_word_next;             // next-pointer word of the new front's head
 
   assign rest_valid = pop ? queue_valid[1] : queue_valid[0];
-  assign rest_head = pop ? queue_head[1] : queue_head[0];
+  assign rest_word = pop ? queue_head[1][7:2] : queue_head[0][7:2];
   assign found_first = append_found && (!rest_valid || (pop ? pop_below_found[0] == 1'b0 : !pop_below_found[0]));
   assign insert_first = to_queue && (!rest_valid || !pop_below_insert[0])
                      && (!append_found || !earlier(found_bucket, stage_bucket));
   assign front_valid_next = rest_valid || append_found || to_queue;
-  assign front_word_next = insert_first ? stage_flow[7:2] : (found_first ? found_head[7:2] : rest_head[7:2]);
+  assign front_word_next = insert_first ? stage_flow[7:2] : (found_first ? found_head[7:2] : rest_word);
 
   assign known_next = open_next || front_valid_next;
   assign candidate_next = open_next ? head_next[7:2] : front_word_next;
@@ -461,24 +461,24 @@ module port_scheduler_dequeue (
   // CHECKS
   for (genvar i = 0; i < DEPTH - 1; i++) begin : g_sorted
     assert property (@(posedge core_clk) disable iff (!rst_n)
-      queue_valid[i + 1] |-> queue_valid[i] && earlier(queue_bucket[i], queue_bucket[i + 1]));
+      !queue_valid[i + 1] || (queue_valid[i] && earlier(queue_bucket[i], queue_bucket[i + 1])));
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ahead
     assert property (@(posedge core_clk) disable iff (!rst_n)
-      queue_valid[i] |-> earlier(current, queue_bucket[i]));
+      !queue_valid[i] || earlier(current, queue_bucket[i]));
   end
 
   // No bucket is handed on twice: the walk finds no bucket that is C or queued, except after a
   // restart, and the drop keeps it out of the queue.
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    append_found |-> earlier(current, found_bucket));
+    !append_found || earlier(current, found_bucket));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !(append && send && from_list && stage_old_tail == list_flow));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     !(link_valid && unlink_valid && link_target == unlink_flow));
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    unlink_valid |-> unlink_flow != list_flow || !(send && from_list));
+    !unlink_valid || (unlink_flow != list_flow || !(send && from_list)));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     12'(leaf_front - current) <= 12'd2048);
 

@@ -347,7 +347,7 @@ module port_scheduler_search (
   // CHECKS
   // The walk never runs a full lap ahead of C.
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    out_valid |-> 12'(out_bucket - current) < 12'd2048);
+    !out_valid || (12'(out_bucket - current) < 12'd2048));
   assert property (@(posedge core_clk) disable iff (!rst_n)
     12'(root_position - current) <= 12'd2048);
 

@@ -194,6 +194,6 @@ module port_scheduler_tree (
 
   // CHECKS
   assert property (@(posedge core_clk) disable iff (!rst_n)
-    root_clear_valid |-> middle[root_clear_word] == '0 || (set_valid && set_bucket[10:8] == root_clear_word));
+    !root_clear_valid || (middle[root_clear_word] == '0 || (set_valid && set_bucket[10:8] == root_clear_word)));
 
 endmodule
