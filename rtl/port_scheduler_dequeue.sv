@@ -107,18 +107,13 @@ module port_scheduler_dequeue (
 
   assign front_first = (!queue_valid[0] || earlier(stage_bucket, queue_bucket[0]))
                     && (!found_valid || earlier(stage_bucket, found_bucket));
+
   // A late bucket that sorts first is neither queued nor found, so it is empty. While the walk
   // parks at C it is queued instead of sent, so that C does not move past the walk.
   logic park;
 
   assign park = root_bits == '0;
   assign front_insert = stage_valid && !current_open && (equal_current || (late && front_first && !park));
-
-  // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
-  // never found by the walk. It joins the queue like a late insert.
-  logic passed;
-
-  assign passed = !insert_covered;
 
   // SEND
   logic       queue_ready;
@@ -141,6 +136,7 @@ module port_scheduler_dequeue (
   assign send_bucket = current_open ? current : (front_insert ? stage_bucket : queue_bucket[0]);
 
   assign list_flow = current_open ? head : queue_head[0];
+
   // The read of the last cycle missed a link written in the same cycle to the same flow.
   logic forward;
 
@@ -165,7 +161,9 @@ module port_scheduler_dequeue (
   assign append = stage_valid && occupied && !reopen;
   assign direct = send && !current_open && front_insert;
   assign restore = front_insert && equal_current && !send;
-  assign to_queue = stage_valid && !occupied && !equal_current && (late || passed) && !direct;
+  // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
+  // never found by the walk. It joins the queue like a late insert.
+  assign to_queue = stage_valid && !occupied && !equal_current && (late || !insert_covered) && !direct;
   assign pop = send && !current_open && !front_insert;
 
   assign head_write = stage_valid && !append;
@@ -233,6 +231,7 @@ module port_scheduler_dequeue (
   end
 
   assign append_found = found_valid && !drop;
+
   // The walk hands on into a full queue when the front waits for it, and the overflow restart
   // then lets the walk pass the front. The wait is taken a cycle late, which only delays that.
   logic front_waits;
@@ -350,10 +349,9 @@ module port_scheduler_dequeue (
   end
 
   // NEXT POINTER PREFETCH
-  // The next pointer of whichever flow will be sent next cycle is read now.
-  logic known_next;
-
-  // The new front is worked out directly rather than through the whole queue update.
+  // The next pointer of whichever flow will be sent next cycle is read now. The new queue front is
+  // worked out directly rather than through the whole queue update.
+  logic       known_next;
   logic       rest_valid;
   logic [7:2] rest_word;
   logic       found_first;
@@ -363,7 +361,7 @@ module port_scheduler_dequeue (
 
   assign rest_valid = pop ? queue_valid[1] : queue_valid[0];
   assign rest_word = pop ? queue_head[1][7:2] : queue_head[0][7:2];
-  assign found_first = append_found && (!rest_valid || (pop ? pop_below_found[0] == 1'b0 : !pop_below_found[0]));
+  assign found_first = append_found && (!rest_valid || !pop_below_found[0]);
   assign insert_first = to_queue && (!rest_valid || !pop_below_insert[0])
                      && (!append_found || !earlier(found_bucket, stage_bucket));
   assign front_valid_next = rest_valid || append_found || to_queue;
