@@ -1,0 +1,127 @@
+// Event input station of one port: pin register and a two-entry skid buffer.
+module event_input (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        core_rst_n,          // raw reset pin, drops ready on its first low edge
+  input  logic        enable,              // tag engine lane initialized
+
+  // STREAM PINS
+  input  logic        event_valid,
+  input  logic [31:0] event_data,
+  output logic        event_ready,
+
+  // COUNTS SAMPLED AT ACCEPTANCE
+  input  logic [27:0] decision_count,
+  input  logic [27:0] credit_count,
+  output logic        settle_accepted,     // a shift or horizon write is accepted
+
+  // HEAD OF THE BUFFER
+  output logic        head_valid,
+  output logic [31:0] head_data,
+  output logic [27:0] head_count,
+  input  logic        head_accept
+);
+
+  logic        input_valid;
+  logic [31:0] input_data;
+  logic [27:0] input_count;
+  logic [1:0]  skid_count;
+  logic [31:0] skid_first;
+  logic [31:0] skid_second;
+  logic [27:0] skid_first_count;
+  logic [27:0] skid_second_count;
+  logic        settle_held;
+
+  logic        input_valid_next;
+  logic        skid_pop;
+  logic        input_to_skid;
+  logic        write_second;
+  logic [1:0]  skid_count_next;
+  logic        room_next;
+  logic        head_settle_write;
+  logic        settle_held_next;
+
+  // PIN REGISTER
+  // Each word carries the decision or credit count of its acceptance, so that a read of
+  // DECISION_COUNT or CREDIT_COUNT that waits in the buffer still returns the count of that cycle.
+  assign input_valid_next = event_valid & event_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    input_data <= event_data;
+    input_count <= event_data[27] ? credit_count : decision_count;
+  end
+
+  // HEAD SELECT
+  assign head_valid = (skid_count != 2'd0) | input_valid;
+  assign head_data = (skid_count != 2'd0) ? skid_first : input_data;
+  assign head_count = (skid_count != 2'd0) ? skid_first_count : input_count;
+
+  // SKID BUFFER
+  assign skid_pop = head_accept & (skid_count != 2'd0);
+  assign input_to_skid = input_valid & ((skid_count != 2'd0) | !head_accept);
+  assign write_second = (skid_count == 2'd2) | ((skid_count == 2'd1) & !skid_pop);
+  assign skid_count_next = skid_count + {1'b0, input_to_skid} - {1'b0, skid_pop};
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      skid_count <= 2'd0;
+    end else begin
+      skid_count <= skid_count_next;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (skid_pop & (skid_count == 2'd2)) begin
+      skid_first <= skid_second;
+      skid_first_count <= skid_second_count;
+    end else if (input_to_skid & !write_second) begin
+      skid_first <= input_data;
+      skid_first_count <= input_count;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (input_to_skid & write_second) begin
+      skid_second <= input_data;
+      skid_second_count <= input_count;
+    end
+  end
+
+  // SETTLE HOLD
+  // Ready stays low from the acceptance of a shift or horizon write until it is decoded.
+  assign settle_accepted = input_valid_next & (event_data[31:30] == 2'd1)
+                         & ((event_data[29:26] == 4'd1) | (event_data[29:26] == 4'd2));
+  assign head_settle_write = (head_data[31:30] == 2'd1)
+                           & ((head_data[29:26] == 4'd1) | (head_data[29:26] == 4'd2));
+  assign settle_held_next = settle_accepted | (settle_held & !(head_accept & head_settle_write));
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      settle_held <= 1'b0;
+    end else begin
+      settle_held <= settle_held_next;
+    end
+  end
+
+  // READY
+  // Ready is offered only while the buffer can take the word in the pin register and one
+  // more, because a word accepted in the cycle ready falls still arrives.
+  assign room_next = (skid_count_next == 2'd0) | ((skid_count_next == 2'd1) & !input_valid_next);
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      event_ready <= 1'b0;
+    end else begin
+      event_ready <= core_rst_n & enable & room_next & !settle_held_next;
+    end
+  end
+
+endmodule
