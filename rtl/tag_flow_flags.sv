@@ -1,0 +1,56 @@
+// Per-flow valid bit and last-tag quarter of one lane, cleared a quarter at a time.
+module tag_flow_flags
+  import scheduler_pkg::*;
+(
+  input  logic                 core_clk,
+  input  logic                 rst_n,
+  input  logic                 scan_enable,
+  input  logic [FLOW_BITS-1:0] read_flow,
+  output logic                 read_valid,
+  input  logic                 write_enable,
+  input  logic [FLOW_BITS-1:0] write_flow,
+  input  logic [1:0]           write_quarter,
+  input  logic [3:0]           clear           // one bit per quarter of the tag range
+);
+
+  localparam int FLOWS = 1 << FLOW_BITS;
+
+  logic [FLOWS-1:0] valid;
+  logic [1:0]       quarter [FLOWS];
+
+  // CLOCK GATE
+  logic flags_clk;
+
+  clock_gate u_flags_gate (
+    .core_clk   (core_clk),
+    .enable     (write_enable | (|clear) | ~rst_n),
+    .test_enable(scan_enable),
+    .gated_clk  (flags_clk)
+  );
+
+  // FLAGS
+  // A flow written in a cycle that clears its new quarter must come out old, because the
+  // clear belongs to a move of virtual time made after the tag was computed.
+  always_ff @(posedge flags_clk) begin
+    for (int i = 0; i < FLOWS; i++) begin
+      if (!rst_n) begin
+        valid[i] <= 1'b0;
+      end else if (write_enable && write_flow == FLOW_BITS'(i)) begin
+        valid[i] <= ~clear[write_quarter];
+      end else if (clear[quarter[i]]) begin
+        valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge flags_clk) begin
+    for (int i = 0; i < FLOWS; i++) begin
+      if (write_enable && write_flow == FLOW_BITS'(i)) begin
+        quarter[i] <= write_quarter;
+      end
+    end
+  end
+
+  assign read_valid = valid[read_flow];
+
+endmodule
