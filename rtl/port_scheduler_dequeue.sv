@@ -43,8 +43,8 @@ module port_scheduler_dequeue (
   logic             current_open;
   logic [7:0]       head;                   // head flow of C while it is open
   logic [DEPTH-1:0] queue_valid;
-  logic [11:0]      queue_bucket [DEPTH];
-  logic [7:0]       queue_head [DEPTH];
+  logic [DEPTH-1:0][11:0] queue_bucket;
+  logic [DEPTH-1:0][7:0]  queue_head;
   logic             head_read_select;
   logic [2:0]       head_read_byte;
   logic             head_forward_valid;

@@ -16,7 +16,7 @@ module port_scheduler_tree (
 );
 
   logic [15:0] leaf [128];
-  logic [15:0] middle [8];
+  logic [7:0][15:0] middle;
   logic [7:0]  root;
 
   // LEAF UPDATE
@@ -112,7 +112,7 @@ module port_scheduler_tree (
     middle_clear_word <= clear_word;
   end
 
-  logic [15:0] middle_next [8];
+  logic [7:0][15:0] middle_next;
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
