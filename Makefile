@@ -18,7 +18,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 MACROS := fakeregfile_128x64 fakeregfile_64x64
 VIEWS := $(MACROS:%=build/views/%.lib)
 
-orfs = taskset -c $(CPUS.$1) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# A lock per partition keeps two make runs from working in one build folder at once.
+orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1 PROJECT_ROOT=$(CURDIR) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 

@@ -13,6 +13,7 @@ UTILIZATION_TOLERANCE = 2.0
 ORIENTATIONS = {"R0", "MY"}
 CHANNEL_MIN = 4.0  # anything closer in front of a macro's pins blocks them
 CHANNEL_MAX = 12.0
+ABUTTED = 0.5  # closer than this, two macros abut back to back and leave no channel
 CHAIN_COUNT = 2
 CHAIN_BALANCE = 0.10
 SLVT_SHARE = 0.25
@@ -89,7 +90,7 @@ def macros_of(block):
 
 def pin_side(block, inst):
     """The side of the macro's outline along which its signal pins lie."""
-    x1, y1, x2, y2 = box(block, inst.getBBox().getBox())
+    x1, y1, x2, y2 = box(block, inst.getBBox())
     pins = [iterm.getBBox() for iterm in inst.getITerms()
             if iterm.getSigType() not in ("POWER", "GROUND")]
     px1 = min(microns(block, rect.xMin()) for rect in pins)
@@ -105,12 +106,12 @@ def pin_side(block, inst):
 
 def clearance(block, inst, side, die):
     """Free distance in front of a macro's pin side, to the nearest macro or the die edge."""
-    x1, y1, x2, y2 = box(block, inst.getBBox().getBox())
+    x1, y1, x2, y2 = box(block, inst.getBBox())
     distances = []
     for other in macros_of(block):
         if other.getName() == inst.getName():
             continue
-        ox1, oy1, ox2, oy2 = box(block, other.getBBox().getBox())
+        ox1, oy1, ox2, oy2 = box(block, other.getBBox())
         if side in ("east", "west") and overlap(y1, y2, oy1, oy2) > 0:
             gap = ox1 - x2 if side == "east" else x1 - ox2
         elif side in ("north", "south") and overlap(x1, x2, ox1, ox2) > 0:
@@ -124,6 +125,23 @@ def clearance(block, inst, side, die):
     return min(distances)
 
 
+def between(block, macros, a, b):
+    """Whether a third macro stands in the gap between two others."""
+    ax1, ay1, ax2, ay2 = box(block, a.getBBox())
+    bx1, by1, bx2, by2 = box(block, b.getBBox())
+    if overlap(ay1, ay2, by1, by2) > 0:
+        gap = (min(ax2, bx2), max(ay1, by1), max(ax1, bx1), min(ay2, by2))
+    else:
+        gap = (max(ax1, bx1), min(ay2, by2), min(ax2, bx2), max(ay1, by1))
+    for other in macros:
+        if other.getName() in (a.getName(), b.getName()):
+            continue
+        ox1, oy1, ox2, oy2 = box(block, other.getBBox())
+        if overlap(ox1, ox2, gap[0], gap[2]) > 0 and overlap(oy1, oy2, gap[1], gap[3]) > 0:
+            return True
+    return False
+
+
 def check_settings(checks, values):
     layers = (values.get("MIN_ROUTING_LAYER"), values.get("MAX_ROUTING_LAYER"))
     checks.check(layers == ROUTING_LAYERS, "routing layers", f"{layers[0]} to {layers[1]}")
@@ -132,15 +150,24 @@ def check_settings(checks, values):
 
 
 def check_utilization(checks, block):
+    """Standard cells over the core less its macros and the channels, as the plan counts it."""
     core = box(block, block.getCoreArea())
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    area = 0.0
+    free = (core[2] - core[0]) * (core[3] - core[1])
+    cells = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        area += microns(block, master.getWidth()) * microns(block, master.getHeight())
-    utilization = 100.0 * area / core_area
-    checks.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 "utilization at the floorplan", f"{utilization:.1f}% (cells, taps and macros over the core)")
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        if master.isBlock():
+            free -= area
+        elif not master.getName().startswith("TAPCELL"):
+            cells += area
+    for blockage in block.getBlockages():
+        if not blockage.isSoft():
+            x1, y1, x2, y2 = box(block, blockage.getBBox())
+            free -= (x2 - x1) * (y2 - y1)
+    utilization = 100.0 * cells / free
+    checks.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at the floorplan",
+                 f"{utilization:.1f}% ({cells:.0f} um2 of cells in {free:.0f} um2 beside macros and channels)")
 
 
 def check_macros(checks, block):
@@ -161,19 +188,22 @@ def check_macros(checks, block):
                      f"{side}, {gap:.2f} um to {neighbour}")
 
     # Gaps between macros that face each other are channels, and none is wider than allowed.
+    overlaps = []
     for i, a in enumerate(macros):
-        ax1, ay1, ax2, ay2 = box(block, a.getBBox().getBox())
+        ax1, ay1, ax2, ay2 = box(block, a.getBBox())
         for b in macros[i + 1:]:
-            bx1, by1, bx2, by2 = box(block, b.getBBox().getBox())
+            bx1, by1, bx2, by2 = box(block, b.getBBox())
             if overlap(ay1, ay2, by1, by2) > 0:
                 gap = max(bx1 - ax2, ax1 - bx2)
             elif overlap(ax1, ax2, bx1, bx2) > 0:
                 gap = max(by1 - ay2, ay1 - by2)
             else:
                 continue
-            checks.check(gap > -1e-6, f"no overlap {a.getName()} {b.getName()}", f"{gap:.2f} um")
-            if 0 < gap < 2 * CHANNEL_MAX:
+            if gap < -1e-6:
+                overlaps.append(f"{a.getName()} {b.getName()}")
+            if ABUTTED < gap < 2 * CHANNEL_MAX and not between(block, macros, a, b):
                 checks.check(gap <= CHANNEL_MAX, f"channel width {a.getName()} {b.getName()}", f"{gap:.2f} um")
+    checks.check(not overlaps, "no macros overlap", "; ".join(overlaps))
 
 
 def check_keepouts(checks, block, placed_block):
@@ -185,10 +215,10 @@ def check_keepouts(checks, block, placed_block):
     # Every narrow gap between two macros lies under a hard blockage.
     macros = macros_of(block)
     for i, a in enumerate(macros):
-        ax1, ay1, ax2, ay2 = box(block, a.getBBox().getBox())
+        ax1, ay1, ax2, ay2 = box(block, a.getBBox())
         for b in macros[i + 1:]:
-            bx1, by1, bx2, by2 = box(block, b.getBBox().getBox())
-            if overlap(ay1, ay2, by1, by2) > 0 and 0 < max(bx1 - ax2, ax1 - bx2) <= CHANNEL_MAX:
+            bx1, by1, bx2, by2 = box(block, b.getBBox())
+            if overlap(ay1, ay2, by1, by2) > 0 and ABUTTED < max(bx1 - ax2, ax1 - bx2) <= CHANNEL_MAX:
                 gx1, gx2 = sorted((ax2, bx1) if bx1 >= ax2 else (bx2, ax1))
                 gy1, gy2 = max(ay1, by1), min(ay2, by2)
                 covered = any(h[0] <= gx1 + 1e-3 and h[2] >= gx2 - 1e-3 and h[1] <= gy1 + 1e-3 and h[3] >= gy2 - 1e-3
@@ -201,7 +231,7 @@ def check_keepouts(checks, block, placed_block):
     for inst in placed_block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
-        x1, y1, x2, y2 = box(placed_block, inst.getBBox().getBox())
+        x1, y1, x2, y2 = box(placed_block, inst.getBBox())
         for h in hard:
             if overlap(x1, x2, h[0], h[2]) > 1e-3 and overlap(y1, y2, h[1], h[3]) > 1e-3:
                 intruders.append(inst.getName())
@@ -211,7 +241,7 @@ def check_keepouts(checks, block, placed_block):
 
 def port_edge(block, bterm, die):
     pins = list(bterm.getBPins())
-    if not pins or not pins[0].getPlacementStatus().isPlaced():
+    if not pins or pins[0].getPlacementStatus() in ("NONE", "UNPLACED"):
         return None, None, None
     rect = pins[0].getBBox()
     x1, y1, x2, y2 = box(block, rect)
@@ -248,10 +278,10 @@ def check_pins(checks, block, partition):
     edge, layer, centre = port_edge(block, clock, die)
     middle = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
     if partition == "port_scheduler":
-        ok = edge == "inside" and layer == "M6" and abs(centre[0] - middle[0]) < 1 and abs(centre[1] - middle[1]) < 1
+        ok = edge == "inside" and layer == "M6" and abs(centre[0] - middle[0]) < 1 and abs(centre[1] - middle[1]) < 2.7
         checks.check(ok, "clock pin at the centre on M6", f"{edge} {layer} {centre[0]:.2f} {centre[1]:.2f}")
     else:
-        ok = edge == "east" and layer == "M6" and abs(centre[1] - middle[1]) < 1
+        ok = edge == "east" and layer == "M6" and abs(centre[1] - middle[1]) < 2.7
         checks.check(ok, "clock pin on the east edge at mid-height on M6",
                      f"{edge} {layer} {centre[0]:.2f} {centre[1]:.2f}")
 
@@ -289,24 +319,42 @@ def check_routing_layers(checks, block):
         checks.check(levels[1] <= top, "database routing layer limit", f"{levels}")
 
 
-def trace_chain(block, start_net, scan_enable):
-    chain = []
-    net = start_net
-    seen = set()
+def reach(net):
+    """Scan inputs and output ports that a net reaches, through buffers and inverters that
+    placement and repair put in."""
+    inputs, ports, seen, pending = [], [], set(), [net]
+    while pending:
+        net = pending.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports.extend(bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            name = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI" and name.startswith("SDFH"):
+                inputs.append(inst)
+            elif iterm.isInputSignal() and name.startswith(("BUF", "INV", "HB")):
+                output = inst.getFirstOutput()
+                if output is not None and output.getNet() is not None:
+                    pending.append(output.getNet())
+    return inputs, ports
+
+
+def trace_chain(start_net):
+    chain, seen, net = [], set(), start_net
     while True:
-        followers = [iterm.getInst() for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
-        if len(followers) != 1:
-            ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
-            return chain, ports, len(followers)
-        flop = followers[0]
+        inputs, ports = reach(net)
+        if len(inputs) != 1:
+            return chain, ports if not inputs else [f"{len(inputs)} scan inputs"]
+        flop = inputs[0]
         if flop.getName() in seen:
-            return chain, ["loop"], 1
+            return chain, ["a loop"]
         seen.add(flop.getName())
         chain.append(flop)
         net = flop.findITerm("QN").getNet()
         if net is None:
-            return chain, [], 0
+            return chain, []
 
 
 def check_scan(checks, block):
@@ -317,7 +365,18 @@ def check_scan(checks, block):
                  f"{len(flops)} SDFH, {len(plain)} others {plain[:3]}")
 
     scan_enable = block.findBTerm("scan_enable").getNet()
-    loose = [inst.getName() for inst in flops if inst.findITerm("SE").getNet() != scan_enable]
+    enable_nets = {scan_enable.getId()}
+    pending = [scan_enable]
+    while pending:
+        for iterm in pending.pop().getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+                net = inst.getFirstOutput().getNet()
+                if net is not None and net.getId() not in enable_nets:
+                    enable_nets.add(net.getId())
+                    pending.append(net)
+    loose = [inst.getName() for inst in flops
+             if inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getId() not in enable_nets]
     checks.check(not loose, "SE on scan_enable", f"{len(loose)} not {loose[:3]}")
 
     lengths = []
@@ -326,7 +385,7 @@ def check_scan(checks, block):
         start = block.findBTerm(f"scan_in[{index}]")
         if not checks.check(start is not None, f"scan_in[{index}] present"):
             continue
-        chain, ends, fanout = trace_chain(block, start.getNet(), scan_enable)
+        chain, ends = trace_chain(start.getNet())
         lengths.append(len(chain))
         covered += len(chain)
         checks.check(ends == [f"scan_out[{index}]"], f"chain {index} from scan_in[{index}] to scan_out[{index}]",

@@ -2,7 +2,6 @@
 # Content key of one flow stage: make reruns a stage only when its key changes.
 
 import argparse
-import glob
 import hashlib
 import os
 import pathlib
@@ -110,10 +109,9 @@ def main():
             sys.exit(f"flow_stamp: {path} is missing, so stage {arguments.stage} has nothing to start from")
         add(name, path.read_bytes())
 
-    # Hook scripts source the shared library, so its content counts after synthesis.
+    # Hook scripts source the shared procs, so their content counts after synthesis.
     if arguments.stage != "synth":
-        for path in sorted(glob.glob(os.path.join(root, "flow/common/*.tcl"))):
-            add(os.path.relpath(path, root), pathlib.Path(path).read_bytes())
+        add("procs.tcl", pathlib.Path(root, "flow/common/procs.tcl").read_bytes())
 
     for name in COMMON + names:
         value = expand(values.get(name, ""), flow_home)

@@ -17,9 +17,9 @@ source $::env(SET_RC_TCL)
 estimate_parasitics -placement
 
 # CONSTRAINTS
-set checks [open $reports/placement_check_setup.rpt w]
-puts $checks [check_setup -verbose]
-close $checks
+# check_setup lists unconstrained endpoints, unclocked registers and loops, and returns 1 when
+# there are none.
+set constrained [check_setup -verbose > $reports/placement_check_setup.rpt]
 
 # WORST PATHS
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
@@ -76,10 +76,19 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
+# The RTL that this run synthesized, as committed, and whether the work tree differed.
+set sources $::env(VERILOG_FILES)
+set rtl [exec git -C $::env(PROJECT_ROOT) log -1 --format=%h -- {*}$sources]
+if {[exec git -C $::env(PROJECT_ROOT) status --porcelain -- {*}$sources] ne ""} {
+  append rtl " (work tree differs)"
+}
+
 # SUMMARY
 set summary [open $reports/placement_summary.txt w]
 foreach {label value} [list \
   partition $partition \
+  rtl $rtl \
+  check_setup [expr {$constrained ? "clean" : "see placement_check_setup.rpt"}] \
   wns_ps [format %.1f [worst_slack -max]] \
   tns_ps [format %.1f [total_negative_slack -max]] \
   hold_wns_ps [format %.1f [worst_slack -min]] \

@@ -13,8 +13,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/port_scheduler.flow.sdc
 
 # FLOORPLAN
 # Outline derived in doc/flow.rst from the synthesized area at 53% utilization.
-export DIE_AREA = 0 0 103.248 84.240
-export CORE_AREA = 1.296 2.160 101.952 82.080
+export DIE_AREA = 0 0 105.408 86.400
+export CORE_AREA = 1.296 2.160 104.112 84.240
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_CHANNEL = 9.072

@@ -28,6 +28,6 @@ foreach pair [list $heads $tails] {
   place_blockage $channel_x1 $core_y1 $channel_x2 $top
   place_blockage [expr {$channel_x1 - 2}] $top [expr {$channel_x2 + 2}] [expr {$top + 4}] soft
 
-  set x [snap_up [expr {$channel_x2 + [macro_width $east]}] $::macro_grid_x]
+  set x [expr {$channel_x2 + [macro_width $east]}]
 }
 place_fixed_macro $next $x $core_y1 MY
