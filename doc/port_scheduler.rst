@@ -160,6 +160,10 @@ search items             121                  invalid    root position, two midd
                                                          items, leaf item and its word copy
 found register           1 + 12               invalid    bucket found in the cycle before
 insert stage 2           1 + 12 + 8 + 30      invalid    bucket, flow, forwarded tail, leaf word
+forwarding               54                   invalid    link and successor clear of the last cycle,
+                                                         head forward, pending restart
+clear pipeline           53                   invalid    cleared bucket, its word, middle and root
+                                                         clears
 credit count             5                    0          at most 16
 free entries             4                    8          free decision FIFO entries
 =======================  ===================  =========  =============================================
