@@ -227,7 +227,8 @@ Calendar order
 
 The port scheduler has a current bucket ``C``, the bucket of its last decision, zero after reset.
 A flow whose bucket ``b`` is behind ``C`` (``b`` - ``C`` mod 4,096 is 2,048 or more) when it is
-filed is filed in ``C`` instead. This bucket is its effective bucket, and it is the bucket that the
+filed is filed in ``C`` instead. A flow is filed within 2 cycles after its insert reaches the
+port scheduler, and which decisions of those cycles count toward ``C`` is free. This bucket is its effective bucket, and it is the bucket that the
 decision reports. For each port:
 
 - Decisions leave in nondecreasing order of effective bucket, counted with laps.
@@ -272,8 +273,9 @@ Throughput
 
 Each port takes one event per cycle and sends one decision per cycle, so a port with enough
 credits, ``decision<p>_ready`` high, no configuration packet and a calendar that does not run
-empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets and
-through late inserts.
+empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets. An
+insert that reaches the calendar behind its successor search can cost a cycle when it must wait
+for the search to pass it, so sparse traffic with many late inserts may stay slightly below.
 
 
 Requests that meet
