@@ -26,16 +26,15 @@ module event_input (
   logic [31:0] input_data;
   logic [27:0] input_count;
   logic [1:0]  skid_count;
-  logic [31:0] skid_first;
-  logic [31:0] skid_second;
-  logic [27:0] skid_first_count;
-  logic [27:0] skid_second_count;
+  logic        read_pointer;
+  logic        write_pointer;
+  logic [31:0] skid_data [2];
+  logic [27:0] skid_sample [2];
   logic        settle_held;
 
   logic        input_valid_next;
   logic        skid_pop;
   logic        input_to_skid;
-  logic        write_second;
   logic [1:0]  skid_count_next;
   logic        room_next;
   logic        head_settle_write;
@@ -61,37 +60,39 @@ module event_input (
 
   // HEAD SELECT
   assign head_valid = (skid_count != 2'd0) | input_valid;
-  assign head_data = (skid_count != 2'd0) ? skid_first : input_data;
-  assign head_count = (skid_count != 2'd0) ? skid_first_count : input_count;
+  assign head_data = (skid_count != 2'd0) ? skid_data[read_pointer] : input_data;
+  assign head_count = (skid_count != 2'd0) ? skid_sample[read_pointer] : input_count;
 
   // SKID BUFFER
   assign skid_pop = head_accept & (skid_count != 2'd0);
   assign input_to_skid = input_valid & ((skid_count != 2'd0) | !head_accept);
-  assign write_second = (skid_count == 2'd2) | ((skid_count == 2'd1) & !skid_pop);
   assign skid_count_next = skid_count + {1'b0, input_to_skid} - {1'b0, skid_pop};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       skid_count <= 2'd0;
+      read_pointer <= 1'b0;
+      write_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
+      if (skid_pop) begin
+        read_pointer <= !read_pointer;
+      end
+      if (input_to_skid) begin
+        write_pointer <= !write_pointer;
+      end
     end
   end
 
+  // The pin register word is written at the write pointer whether or not the head takes it,
+  // which keeps the head handshake off the 60-bit entry enables. A full buffer never meets a
+  // valid pin register, so the write always lands in a free entry.
   always_ff @(posedge core_clk) begin
-    if (skid_pop & (skid_count == 2'd2)) begin
-      skid_first <= skid_second;
-      skid_first_count <= skid_second_count;
-    end else if (input_to_skid & !write_second) begin
-      skid_first <= input_data;
-      skid_first_count <= input_count;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (input_to_skid & write_second) begin
-      skid_second <= input_data;
-      skid_second_count <= input_count;
+    for (int i = 0; i < 2; i++) begin
+      if (input_valid & (write_pointer == 1'(i))) begin
+        skid_data[i] <= input_data;
+        skid_sample[i] <= input_count;
+      end
     end
   end
 
