@@ -141,10 +141,11 @@ counter and copies bits [27:14] of the same value into ``COUNT_HIGH``, so that a
 backlog values when they are accepted at the port. ``CREDIT_COUNT`` counts credit transfers at the
 port. ``DECISION_COUNT`` counts decisions (not responses) when they leave the port.
 
-A counter read returns the count as it stands when the request is decoded. Every flow event that
-the same port accepted before the read packet is included, and none accepted after it. Whether a
-decision or a credit that crosses its port within 8 cycles before or after the read packet is
-accepted is included is free.
+A counter read returns the count as it stood when the read packet was accepted at the port, even
+when the packet then waits behind a pending response. Every flow event and every error of a
+request that the same port accepted before the read packet is included, and none accepted after
+it. Whether a decision or a credit that crosses its port within 8 cycles before or after the read
+packet is accepted is included is free.
 
 A write of ``WEIGHT``, ``SHIFT`` or ``HORIZON`` applies to every flow event of the port accepted
 after the write packet, and to none accepted before it.
@@ -152,10 +153,12 @@ after the write packet, and to none accepted before it.
 Shift and horizon writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of ``SHIFT`` or ``HORIZON`` stalls the port's event stream (``event<p>_ready`` low) for a
-fixed settling time of 16 cycles, counted from the cycle in which the write packet is accepted, so
-that every earlier flow event of the port has reached the
-calendar. The port is idle when its lane holds no event and its calendar holds no flow. If the port
+A write of ``SHIFT`` or ``HORIZON`` stalls the port's event stream (``event<p>_ready`` low) from
+the cycle after its acceptance until it is decided. It is decided after a settling time of 16
+cycles, counted from the later of the cycle in which the write packet is accepted and the cycle in
+which the port's last earlier flow event left the top for the tag engine, so that every earlier
+flow event of the port has reached the calendar. With no packet waiting ahead of the write,
+``event<p>_ready`` is low for exactly 16 cycles. The port is idle when its lane holds no event and its calendar holds no flow. If the port
 is idle, the write is applied and acknowledged. Otherwise it is refused with an error response and
 the register keeps its value.
 
