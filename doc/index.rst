@@ -7,4 +7,7 @@ Packet scheduler subsystem
    Interface specification <interface>
    Design plan <plan>
    Design review <design_review>
+   Top level <top>
+   Port scheduler <port_scheduler>
+   Partition flow <flow>
    Verification <verification>

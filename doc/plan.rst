@@ -16,20 +16,26 @@ installed flow. The finish-tag width ``TAG_WIDTH`` is the one sizing parameter.
 Levels
 ------
 
-===============  ====================  ========================  ============  ============================
-level            module                instances                 cells (est.)  macros
-===============  ====================  ========================  ============  ============================
-top              ``packet_scheduler``  1                         10,000 own    none of its own
-tag engine       ``tag_engine``        ``u_tag_engine``          20,000        8 x ``fakeregfile_128x64``
-port scheduler   ``port_scheduler``    ``u_port_scheduler_0``    21,000 each   4 x ``fakeregfile_128x64``
-                                       to ``_3``                               and 1 x ``fakeregfile_64x64``
-subsystem                                                        114,000       28
-===============  ====================  ========================  ============  ============================
+===============  ====================  ========================  ==========  =================  ============================
+level            module                instances                 cells,      cells, first       macros
+                                                                 plan        synthesis
+===============  ====================  ========================  ==========  =================  ============================
+top              ``packet_scheduler``  1                         10,000      9,110              none of its own
+tag engine       ``tag_engine``        ``u_tag_engine``          20,000      40,467             8 x ``fakeregfile_128x64``
+port scheduler   ``port_scheduler``    ``u_port_scheduler_0``    21,000      29,041             4 x ``fakeregfile_128x64``
+                                       to ``_3``                 each        each               and 1 x ``fakeregfile_64x64``
+subsystem                                                        114,000     about 166,000      28
+===============  ====================  ========================  ==========  =================  ============================
 
 Both partitions are hardened and placed at the top as abstracts, the port scheduler four times.
 Every macro sits behind its wrapper (``sram_128x64_1r1w`` or ``sram_64x64_1r1w``), and both of its
-clock pins take ``core_clk``. The cell counts are estimates until the first synthesis, and the
-partition sizes below are derived from them.
+clock pins take ``core_clk``.
+
+The first synthesis (slow corner, before scan) is well above the plan's cell counts, the tag engine
+by a factor of two. Its 5,456 flops are close to the 5,300 planned, so the growth lies in the
+combinational logic. The port scheduler has 2,837 flops against 2,800 planned. The top figure comes from a synthesis of the
+top alone with the partitions as black boxes (Top level, Size). The partition outlines below
+follow the synthesized areas.
 
 
 From event to decision
@@ -105,14 +111,14 @@ whether a flow has a next entry.
   the parents on a change from empty. If the old tail is the flow being sent in that cycle, the
   inserted flow becomes the next head directly.
 - Search, three stages. The root, middle and leaf stages each walk their own level and hand one
-  word or bucket a cycle to the next, wrapping past bucket 2,047. Nonempty buckets leave the leaf
-  stage into a short lookahead queue, and each bucket's head pointer is read as it enters. Each
-  stage's frontier is 12 bits wide and counts its laps. The walk starts at the virtual-time
-  bucket after reset and when the calendar turns nonempty, and otherwise continues from its
-  frontier. A bucket equal to the current one, or to one in the queue, is dropped at the leaf
-  stage.
-- Dequeue. The credit counter arms it, and the current bucket's head waits in a register. Each
-  decision sends that flow. If its successor bit is set, the next head is the next pointer, read
+  word or bucket a cycle to the next through two-entry queues, wrapping past bucket 2,047 but
+  never running beyond ``C`` + 2,048. The leaf stage reads a found bucket's head pointer in the
+  same cycle, and the bucket joins a lookahead queue of four entries with its head known. Each
+  frontier is 12 bits wide and counts its laps. The walk parks at ``C`` while the calendar is
+  empty and otherwise continues from its frontier. A bucket equal to ``C``, or to one in the
+  queue, is dropped before it joins.
+- Dequeue. A decision is armed while the port scheduler holds a credit and a free decision
+  entry, and the current bucket's head waits in a register. Each decision sends that flow. If its successor bit is set, the next head is the next pointer, read
   the cycle before. Otherwise the bucket closes, its leaf bit is cleared (parents on a change to
   empty), and the next bucket and its head come from the lookahead queue. This gives one decision
   per cycle, also through a run of one-entry buckets.
@@ -142,11 +148,11 @@ memory          macro                   count      words x bits     read port, p
 ==============  ======================  =========  ===============  =================================  =================================
 flow state      ``fakeregfile_128x64``  2 a lane   128 x 64         step 1 of one event                step 5 of one event or weight
                                                                                                        write, or one initialization word
-bucket heads    ``fakeregfile_128x64``  2 a port   128 x 64         one bucket entering the            one insert into an empty bucket
-                                                                    lookahead queue
+bucket heads    ``fakeregfile_128x64``  2 a port   128 x 64         the bucket that the leaf stage     one insert into an empty or
+                                                                    finds                              emptied bucket
 bucket tails    ``fakeregfile_128x64``  2 a port   128 x 64         insert, first stage                insert, second stage
-next pointers   ``fakeregfile_64x64``   1 a port   64 x 64          dequeue, the cycle before the      insert into a nonempty bucket
-                                                                    head's decision                    (the old tail's entry)
+next pointers   ``fakeregfile_64x64``   1 a port   64 x 64          the flow sent in the next cycle    one insert into an occupied
+                                                                                                       bucket (the old tail's entry)
 ==============  ======================  =========  ===============  =================================  =================================
 
 Each macro therefore sees at most one read and one write in a cycle. A read and a write of one
@@ -154,7 +160,8 @@ address in one cycle return the old word, and the RTL forwards the new one. The 
 macros exactly where the sizes allow:
 
 - Heads: 2,048 buckets x 8 bits = 16,384 bits = 2 x 128 x 64. Tails the same.
-- Next pointers: 256 flows x 16 bits = 4,096 bits = 64 x 64, with 8 bits a flow spare.
+- Next pointers: 256 flows x 16 bits = 4,096 bits = 64 x 64, four flows to a word, with 8 bits
+  a flow spare.
 - Flow state: 256 flows x 64 bits = 2 x 128 x 64. The tag takes bits [31:0] (``TAG_WIDTH``
   bits used), the weight bits [47:32] and the length bits [61:48].
 
@@ -207,8 +214,10 @@ could stall it, and each is covered:
 - Event input. ``event<p>_ready`` comes from a flop, and the two-entry skid buffer holds the word
   in the pin register and the one accepted in the cycle ready falls.
 
-The sustained workload of the testbench reports the lowest figure over the four ports. The target
-is 1,000.
+A late insert that must wait for the walk to pass its bucket can cost one cycle, so sparse
+traffic with many late inserts may stay slightly below 1,000. A backlogged port is not affected.
+The sustained workload of the testbench reports the lowest figure over the four ports, and the
+target is 1,000.
 
 Reordering bound
 ~~~~~~~~~~~~~~~~
@@ -253,175 +262,178 @@ Floorplan
 Partition sizes
 ~~~~~~~~~~~~~~~
 
-Each partition is sized for 53% utilization, counted as standard-cell area over the partition's
-area less its macros and the channels between them, which stay free of cells. Cell areas come from
-the kit's cell LEF. A scan flop (``SDFHx1``) is 1.35 x 0.27 = 0.365 um². Other cells average an
-estimated 0.10 um² (a ``NAND2x1`` is 0.087 um² and an ``AOI22x1`` 0.146 um², and the flow does not
-use the smaller cells). The macros are 8.36 x 33.6 = 280.9 um² (128x64) and 8.36 x 28.0 = 234.1 um²
-(64x64), from the kit's macro LEF.
+Each partition is sized for 53% utilization, counted as standard-cell area (scan flops included,
+tap cells not) over the core less its macros and the channels between them, which stay free of
+cells. The outline is the synthesized cell area, with 0.073 um² for each flop's scan twin
+(``SDFHx1`` is 1.35 x 0.27 um against 1.08 x 0.27 um for ``DFFHQNx1``), over 0.53, plus the macros
+and the channels (Partition flow, Floorplan). The macros are 8.36 x 33.6 = 280.9 um² (128x64) and
+8.36 x 28.0 = 234.1 um² (64x64). The die adds 1.3 um on the east and west and 2.2 um on the south
+and north.
 
-================================  ==========================  ==========================
-item                              tag engine                  port scheduler
-================================  ==========================  ==========================
-flops (estimate)                  5,300                       2,800
-other cells (estimate)            14,700                      18,200
-cell area                         1,935 + 1,470 = 3,405 um²   1,022 + 1,820 = 2,842 um²
-area at 53%                       6,424 um²                   5,362 um²
-macros                            8 x 280.9 = 2,247 um²       4 x 280.9 + 234.1 = 1,358 um²
-macro channels                    5 x 166 = 830 um²           2 x 9 x 33.6 = 605 um²
-total                             9,501 um²                   7,325 um²
-size                              57 x 166 um                 96 x 76 um
-utilization at that size          53.3%                       53.3%
-================================  ==========================  ==========================
+===============================  ===============================  ===============================
+item                             tag engine                       port scheduler
+===============================  ===============================  ===============================
+cells with scan flops            5,413 um²                        3,221 um²
+placement area at 53%            10,213 um²                       6,077 um²
+macros                           8 x 280.9 = 2,247 um²            4 x 280.9 + 234.1 = 1,358 um²
+macro channels                   4 x 5.18 x 33.6 = 697 um²        2 x 9.07 x 33.6 = 610 um²
+core                             13,157 um², 81.2 x 162.0 um      8,044 um², 100.7 x 79.9 um
+die                              83.8 x 166.3 um                  103.2 x 84.2 um
+===============================  ===============================  ===============================
 
-The port scheduler's flops are mostly the tree (2,184) and the successor bits (256). The tag
-engine's are mostly the flags (4 x 768) and the lane pipelines. The top's 10,000 cells, about
-2,200 of them flops, come to 803 + 780 = 1,583 um², which needs 2,987 um² at 53%. The strips and
-channels offer 292 x 176 - 9,462 - 4 x 7,296 = 12,746 um². The west strip alone (14 x 176 =
-2,464 um²) takes the per-port edge logic, about 1,720 flops and 1,080 um² of cells, which needs
-2,034 um² at 53%.
+The port scheduler keeps the plan's shape (96 by 76). The tag engine keeps the height that the
+outline allows and takes the width that it needs. Before synthesis we had estimated 57 x 166 um
+and 96 x 76 um, from the planned flops at 0.365 um² and other cells at 0.10 um² each. The tag
+engine's logic came out more than twice that estimate.
 
-Every size is reset from the synthesized area at the first placement.
+The top's own cells come to 1,531 um² (Top level, Size), which needs 2,889 um² at 53%. The strips
+and channels offer 323.1 x 190.1 - 13,939 - 4 x 8,698 = 12,692 um², of which the west strip
+(14.0 x 190.1 = 2,669 um²) takes the edge logic of the four ports.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 ::
 
-    north  +----+--------+--+------------------+--+------------------+---+
-           |    |        |  | port sched 2 MX  |  | port sched 3 MX  |   |
-           | W  |  tag   |  |  (macros north)  |  |  (macros north)  | E |
-           |    | engine |A +------ middle channel, H-tree bar ------+   |
-           |    | lanes  |  | port sched 0 R0  |B | port sched 1 R0  |   |
-           |    |  3..0  |  |  (macros south)  |  |  (macros south)  |   |
-           +----+--------+--+------------------+--+------------------+---+
-           clk   south channel (clock lead, reset, scan, decision buses)
+    north  +----+--------+--+------------------+--+------------------+--+
+           |    |        |  | port sched 2 MX  |  | port sched 3 MX  |  |
+           | W  |  tag   |  |  (macros north)  |  |  (macros north)  |E |
+           |    | engine |A +------ middle channel, H-tree bar ------+  |
+           |    | lanes  |  | port sched 0 R0  |B | port sched 1 R0  |  |
+           |    |  3..0  |  |  (macros south)  |  |  (macros south)  |  |
+           +----+--------+--+------------------+--+------------------+--+
+           clk   south channel (clock lead, reset, scan)
 
-The outline is 292 x 176 um (1.66:1):
+The outline is 323.1 x 190.1 um (1.70:1), set by the partitions and the channels between them.
 
-- Across: west strip 14, tag engine 57, channel A 10, port scheduler 96, channel B 10, port
-  scheduler 96, east strip 9. That is 292 um.
-- Up: south channel 5, tag engine 166, north strip 5. That is 176 um. The port scheduler array
-  (2 x 76 + 12 = 164 um) is centred on the tag engine's centre line, which leaves 6 um south and
-  north of it.
+- Across: west strip 14.0, tag engine 83.8, channel A 7.0, port scheduler 103.2, channel B 6.0,
+  port scheduler 103.2, east strip 5.8. That is 323.1 um.
+- Up: south of the array 4.8, port scheduler 84.2, middle channel 12.0, port scheduler 84.2, north
+  of the array 4.8. That is 190.1 um. The tag engine is centred on the middle channel's line,
+  which leaves 11.9 um under it and 11.9 um over it.
 
 ==================  ===========  ==============================================================
 channel             width (um)   use
 ==================  ===========  ==============================================================
-south channel       5 to 6       clock lead on M6, reset and scan, decisions of ports 0 and 1
-                                 toward the west strip under the tag engine
-north strip         5 to 6       decisions of ports 2 and 3 toward the west strip over the tag
-                                 engine
-channel A           10           lane 0 and lane 2 buses, decision buses between the middle
-                                 channel and the south channel or the north strip
-channel B           10           clock lead on M7 up to the root
-middle channel      12           H-tree bar, lane 1 and lane 3 buses, port scheduler pins,
+west strip          14.0         edge logic of the four ports (a placement strip at the outline,
+                                 not a channel)
+south channel       11.9         clock lead on M6, reset and scan, under the tag engine
+north strip         11.9         over the tag engine
+channel A           7.0          lane buses into port schedulers 0 and 2, decision buses between
+                                 the middle channel and the south channel or north strip
+channel B           6.0          clock lead on M7 up to the root
+middle channel      12.0         H-tree bar, lane 1 and lane 3 buses, port scheduler pins,
                                  stations
-east strip          9            credit inputs
-west strip          14           edge logic (a placement strip at the outline, not a channel)
+south and north     4.8          the top's grid and the clock lead under the array
+of the array
+east strip          5.8          credit inputs
 ==================  ===========  ==============================================================
 
 Every plain channel is 12 um or less. The top has no horizontal layer above a partition (M7 is
-vertical), so no top signal crosses the tag engine sideways. The decision buses (21 bits a port,
-with ``status_empty`` and ``decision_free``, 23 in all) therefore run around it, ports 0 and 1
-through the south channel and ports 2 and 3 through the north strip. That is 46 bits in a 5 um
-channel, which offers 78 M6 and 104 M4 tracks (pitches 0.064 and 0.048 um) less the grid and the
-clock lead. Channel widths are set by station placement and the top's grid rather than by tracks.
+vertical), so no top signal crosses the tag engine sideways. The decision buses (17 bits a port
+after the station, with ``decision_free`` back) therefore run around it, through the south
+channel or the north strip. Two ports' buses are 36 bits, against 186 M6 and 248 M4 tracks in an
+11.9 um channel (pitches 0.064 and 0.048 um) less the grid and the clock lead. Channel widths are
+set by station placement and the top's grid rather than by tracks. The Floorplan note places the
+stations and derives the channels.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 The macros' signal pins lie on M4 along the long west edge (210 pins on the 128x64, 208 on the
-64x64, at x = 0 in the kit's LEF). The whole macro is obstructed on M1 to M3, and on M4 apart from
-0.1 um at each long edge, so a pin must face a channel or logic, never another macro. M5 and M6
-are free over the macros. Orientations are R0 (pins west) and MY (pins east).
+64x64, at x = 0 in the kit's LEF). The macro is obstructed on M1 to M3, and on M4 except 0.1 um at
+each long edge, so a pin must face a channel or logic, never another macro. M5 and M6 are free
+over the macros. Orientations are R0 (pins west) and MY (pins east).
 
-- Port scheduler: one row along the outer horizontal edge, in the order MY 128x64, channel,
+- Port scheduler: one row along the south edge of the abstract, west to east MY 128x64, channel,
   R0 128x64 (head pair), MY 128x64, channel, R0 128x64 (tail pair), MY 64x64 with its pins facing
-  the logic. The row is 5 x 8.36 + 2 x 9 = 59.8 um wide and 33.6 um tall, and the logic lies
-  between it and the middle channel. The south row is placed R0 and the north row MX, so the same
-  abstract keeps its macro row on the outer edge.
-- Tag engine: two columns of four on the west side, both MY, with a 5 um channel between them.
-  Each lane's pair stands side by side in its own band of 166 / 4 = 41.5 um, lane 0 at the south.
-  The inner column's pins face the logic, and the outer column's face the channel.
+  the logic. The row is 5 x 8.36 + 2 x 9.07 = 59.9 um wide and 33.6 um tall, and the logic lies
+  between it and the middle channel. The south row of the array is placed R0 and the north row
+  MX, so every port scheduler keeps its macro row on the outer edge.
+- Tag engine: two columns of four on the west side, both MY, with a 5.18 um channel between them.
+  Each lane's pair stands side by side in its own band of 166.3 / 4 = 41.6 um, lane 0 at the
+  south. The inner column's pins face the logic, and the outer column's face the channel.
 
 The shared channel of a port scheduler pair is derived from the pins:
 
-- Signals leave toward the logic, which lies north or south of the row, so they run on vertical
-  M5 (pitch 0.048 um), either in the channel or over a macro after a hop on M6 (pitch 0.064 um).
+- Signals leave toward the logic, which lies north of the row, so they run on vertical M5 (pitch
+  0.048 um), either in the channel or over a macro after a hop on M6 (pitch 0.064 um).
 - Over a macro there are 8.36 / 0.048 = 174 M5 tracks. We count on three quarters of them (130)
-  for signals, the rest going to the M5 straps and the vias down from M6 (estimate).
+  for signals. The rest go to the M5 straps over the macro (pairs at a 2.7 um pitch) and to the
+  vias down from M6 (estimate).
 - M6 over a macro offers 33.6 / 0.064 = 525 tracks for the hops, against 210 pins.
 - Each macro of the pair thus sends 210 - 130 = 80 signals up the channel, 160 in all, which need
   160 x 0.048 = 7.7 um. With 0.6 um on each side for pin access and the M4 to M5 vias, the
-  channel is 9 um.
+  channel is 9 um (9.07 on the placement grid).
 
 In the tag engine the outer column's signals cross the inner column on M6 (525 tracks over a
 macro against its 210 pins), so its channel needs only pin access and short M5 jogs to the M6
 tracks. The pins stand 0.144 um apart and the M6 tracks 0.064 um, so every pin has a track of its
-own within 0.032 um of its height. We keep the channel at 5 um so that it also holds a pair of M5
-straps. The global route confirms both channels (no overflow at the
-macro channels).
+own within 0.032 um of its height. We keep the channel at about 5 um (5.18 on the grid) so that it
+also holds a pair of M5 straps. The global route confirms both channels (no overflow at the macro
+channels).
 
 Pins
 ~~~~
 
-- West edge: 208 stream pins on M4, each port in its own quarter (44 um), port 0 at the south, in
-  the queue manager's order (``event<p>_valid``, ``event<p>_data[31:0]``, ``event<p>_ready``,
+- West edge: 208 stream pins on M4, each port in its own quarter (47.5 um), port 0 at the south,
+  in the queue manager's order (``event<p>_valid``, ``event<p>_data[31:0]``, ``event<p>_ready``,
   ``decision<p>_valid``, ``decision<p>_data[15:0]``, ``decision<p>_ready``). The 52 pins of a port
   span 51 x 0.768 = 39.2 um of their quarter.
 - East edge: ``credit<p>_valid`` and ``credit<p>_ready`` on M4, in the middle of each quarter.
 - South edge, from the southwest corner eastward on M5: ``core_clk``, ``core_rst_n``,
   ``scan_enable``, then the ``scan_in`` and ``scan_out`` pairs (27 pins).
-- Tag engine: lane buses from the west strip on its west edge, each in its lane's band. Inserts
-  out and virtual time in on its east edge. Its clock pin on the east edge, in the middle
-  channel's line.
-- Port scheduler: every bus on the edge that faces the middle channel. The clock pin is an M6
-  pin at the centre.
+- Tag engine: event and configuration inputs on the west edge beside their lane's band, inserts
+  out and virtual time in on the east edge around the middle channel's line, and its clock pin on
+  the east edge in that line.
+- Port scheduler (as placed R0): inserts and virtual time on the west edge above the macro row,
+  decisions, credits and ``status_empty`` on the north edge toward the middle channel, reset and
+  scan on the south edge east of the row, and the clock pin on M6 at the centre.
 
-Routing layers are M1 to M6 in the partitions and M1 to M7 at the top, with M8 and M9 for power.
-The Floorplan note gives the scripts' coordinates and keep-outs.
+Routing layers are M2 to M6 in the partitions and up to M7 at the top, with M8 and M9 for power.
+The Partition flow note gives the pin groups.
 
 
 Clock tree
 ----------
 
-The H-tree is a script that make reruns, with vertical segments on M7 (also over partitions) and
+The H-tree is a script that make reruns. Vertical segments run on M7 (also over partitions), and
 horizontal segments on M6, only in channels.
 
 - Lead: from the pin at the southwest corner east along the south channel on M6 to channel B
-  (181 um), then north on M7 to the root at the centre of the port scheduler array (85 um), 266
-  um in all.
-- H: the bar runs along the middle channel on M6, 53 um to each column's centre, and M7 drops of
-  44 um reach each port scheduler's centre pin, so each arm is 97 um. The tag engine's pin lies on
-  its east edge in the bar's line, 111 um from the root.
+  (210 um), then north on M7 to the root at the centre of the port scheduler array (93 um), 303 um
+  in all.
+- H: the bar runs along the middle channel on M6, 54.6 um to each column's centre, and M7 drops of
+  48.1 um reach each port scheduler's centre pin, so each arm is 102.7 um. The tag engine's pin lies
+  on its east edge in the bar's line, 113.2 um from the root.
 - Taps: one per partition, five in all. The top's own registers hang on a sixth branch that clock
   tree synthesis builds and balances to the partitions' flops.
 - Macro clock pins hang on the register tree after clock tree synthesis, not on a tree of their
   own.
 
-Latency budget at SS. A repeated M7 or M6 segment costs about 0.40 ps/um (``BUFx12f`` every 100 um
-driving 15 fF of wire, from the kit's SS Liberty and the flow's layer RC, estimate).
+A repeated M7 or M6 segment costs about 0.40 ps/um at SS (``BUFx12f`` every 100 um driving 15 fF
+of wire, from the kit's SS Liberty and the flow's layer RC). The budget below is an estimate until
+the first clock tree run.
 
 =======================================  ==========================================
 item                                     figure
 =======================================  ==========================================
-longest pin-to-tap wire                  266 + 111 = 377 um
-repeated wire                            377 x 0.40 = 151 ps
+longest pin-to-tap wire                  303 + 113 = 416 um
+repeated wire                            416 x 0.40 = 166 ps
 root split and tap drivers               2 x 30 = 60 ps
-lead and H-tree                          about 210 ps (estimate)
-left for the partition trees             595 - 210 = 385 ps
-common partition target latency          250 ps (estimate, set by the tag engine)
-insertion delay                          about 460 ps against 595 ps
+lead and H-tree                          about 225 ps
+left for the partition trees             595 - 225 = 370 ps
+common partition target latency          about 260 ps, set by the tag engine
+insertion delay                          about 485 ps against 595 ps
 =======================================  ==========================================
 
-The tag engine's tree starts at an edge pin and spans 166 um, so its own latency is the longer
-one. The port scheduler trees are built to the same target latency so that the skew across the
-subsystem stays in budget.
+The tag engine's tree starts at an edge pin and reaches flops up to 167 um away, so its own
+latency is the longer one. The port scheduler trees are built to the same target latency so that
+the skew across the subsystem stays in budget.
 
 - Tap spread, at most 25 ps at SS and FF. The four port scheduler arms are equal. The tag engine
-  arm is 14 um longer (about 6 ps), and its driver is sized to match. 5% OCV on the uncommon arms
-  (about 75 ps of wire and driver) adds about 4 ps.
+  arm is 10.5 um longer (about 4 ps), and its driver is sized to match. 5% OCV on the uncommon
+  arms (about 75 ps of wire and driver) adds about 4 ps.
 - Skew, at most 100 ps at any pair of flops. The tap spread takes 25 ps, each partition tree's own
   skew 40 ps, and a partition's distance from the common target 35 ps.
 
@@ -445,9 +457,9 @@ The top owns the other 700 ps, between a partition pin and a station.
 
 A repeated signal wire on M5 to M7 costs about 0.75 ps/um at SS (``BUFx4`` every 200 um, estimate),
 so a leg reaches about 524 / 0.75 = 700 um. The longest bus in the floorplan, a decision from port
-scheduler 3 to the west strip, runs about 270 um, 135 um on each side of its station. One station
-per bus is therefore enough everywhere. The margin goes to hold, detours and the repeaters' slew.
-The budgets count from the mean clock arrival at the registers.
+scheduler 3 around the tag engine to the west strip, runs about 340 um, 170 um on each side of its
+station. One station per bus is therefore enough everywhere, and the margin goes to hold, detours
+and the repeaters' slew. The budgets count from the mean clock arrival at the registers.
 
 
 Power
@@ -494,12 +506,13 @@ cell area at each level.
 
 - A station's clock to output at FF is about 42 ps (``DFFHQNx1``). Against 10 ps uncertainty, the
   flop's hold and up to 45 ps of clock difference, a short leg needs two to four ``BUFx2`` (about
-  17 ps each at FF) a bit. At the top about 400 bits can see a later capture clock, which at three
-  buffers of 0.073 um² is 88 um², 5.5% of the top's 1,583 um².
+  17 ps each at FF) a bit. At the top about 370 bits enter a partition from a station (70 a lane
+  and 23 a port scheduler), which at three buffers of 0.073 um² is 81 um², 5.3% of the top's
+  1,531 um².
 - A macro input needs 55 ps of hold at every corner, because its view does not speed up at FF.
   A driving flop gives about 42 ps, so each input pin needs one or two buffers. The tag engine has
-  8 x 144 = 1,152 such pins, which at 1.5 buffers is 126 um², 3.7% of its cell area. A port
-  scheduler has 4 x 144 + 142 = 718, which is 79 um² or 2.8%. If the first clock tree run shows
+  8 x 144 = 1,152 such pins, which at 1.5 buffers is 126 um², 2.3% of its cell area. A port
+  scheduler has 4 x 144 + 142 = 718, which is 79 um² or 2.5%. If the first clock tree run shows
   more, the macro clock pins take an earlier point of the tree.
 - SLVT is limited to 25% of cells at each level, checked by the project's own script.
 
