@@ -1,0 +1,47 @@
+export DESIGN_NAME = packet_scheduler
+export DESIGN_DIR = $(PROJECT_ROOT)/flow/packet_scheduler
+export MACROS = fakeregfile_128x64 fakeregfile_64x64
+
+include $(PROJECT_ROOT)/flow/common/config.mk
+
+# PARTITION ABSTRACTS
+# The partitions enter as hardened blocks: their LEF, and a Liberty view per corner written from
+# the placed partition (make abstracts). Synthesis keeps them as black boxes.
+export ABSTRACT_DIR = $(PROJECT_ROOT)/build/abstracts
+export PARTITIONS = tag_engine port_scheduler
+export MACRO_VIEWS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro).lib)
+
+export ADDITIONAL_LEFS += $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef)
+export ADDITIONAL_LIBS = $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_fast.lib)
+
+# Cell lists for the abstracts' own sessions, one corner each.
+export ABSTRACT_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+export ABSTRACT_TYPICAL_LIBS = $(TC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+export ABSTRACT_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
+
+# SYNTHESIS
+# The partitions' RTL stays out: their instances bind to the abstracts' Liberty cells, since the
+# slang frontend reports the RTL's local parameters on a black box, which the cells lack.
+export PARTITION_RTL = $(wildcard $(PROJECT_ROOT)/rtl/tag_*.sv $(PROJECT_ROOT)/rtl/port_scheduler*.sv \
+  $(PROJECT_ROOT)/rtl/sram_*.sv)
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \
+  $(filter-out $(PROJECT_ROOT)/rtl/scheduler_pkg.sv $(PARTITION_RTL),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/packet_scheduler.flow.sdc
+
+# FLOORPLAN
+# Outline and channels are derived in the Floorplan note from the partitions' outlines.
+export DIE_AREA = 0 0 323.136 190.08
+export CORE_AREA = 1.08 1.08 322.056 189.0
+export MAX_ROUTING_LAYER = M7
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/partitions.tcl
+export POST_TAPCELL_TCL = $(DESIGN_DIR)/stations.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/release.tcl
