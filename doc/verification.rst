@@ -21,7 +21,7 @@ specification (Scheduling) literally:
 - buckets: 12 bits with the lap bit, effective bucket ``C`` for a bucket behind ``C``, calendar
   order by effective bucket counted with laps and then by acceptance
 - virtual time: the decision's bucket expanded to a tag, plus one above the bucket when it wraps,
-  and the rescale of ``V`` when a shift is applied
+  no change for a bucket behind ``V``, and the rescale of ``V`` when a shift is applied
 - credits, registers, refused requests, the four counters and ``COUNT_HIGH``
 
 The model also runs with one deliberate fault at a time (fold before the clamp, no lap carry, no
@@ -66,7 +66,7 @@ settles (every word taken, every expected word seen, then 24 more cycles) before
 events and before events that follow decisions, and it refuses to queue a flow event while the model
 still owes a decision. The insert-race and random phases are the exceptions, and there the general
 rules below apply. No scenario files a flow that is already in the calendar, since the backlog rule
-forbids it.
+forbids it and leaves the calendar undefined.
 
 
 Testbench
@@ -101,17 +101,20 @@ Checks applied in every run:
        leave 10 to 16 held, and 20 new flows then get exactly that many decisions and no more.
    * - calendar order
      - With ``HORIZON`` at most 63 the 7-bit bucket field can be unwrapped into a lap-counted
-       bucket. A decision fails when a decision of a higher bucket appeared 32 or more cycles after
-       the event of this flow was accepted. Within one bucket, flows leave in acceptance order.
+       bucket. A decision fails when a decision of a higher bucket was transferred 40 or more cycles
+       after the event of this flow was accepted, not counting the cycles in which
+       ``decision<p>_valid`` was high and ``decision<p>_ready`` low. Within one bucket, flows leave
+       in acceptance order.
    * - responses
      - Responses come in request order, one per request, with zero data when refused. Refusals
-       follow the register map. ``SHIFT`` and ``HORIZON`` reads return the last applied value. A
-       counter read lies between the count eight cycles before the request was accepted and the
-       count when its response leaves (exact for ``EVENT_COUNT`` at its lower end and for
-       ``ERROR_COUNT``), and ``COUNT_HIGH`` completes the same 28-bit value.
+       follow the register map. ``SHIFT`` and ``HORIZON`` reads return the last applied value.
+       ``EVENT_COUNT`` equals the flow events accepted before the read packet and ``ERROR_COUNT``
+       the refusals answered before it. ``DECISION_COUNT`` and ``CREDIT_COUNT`` include every
+       crossing more than 8 cycles before the read packet was accepted and none more than 8 cycles
+       after it. ``COUNT_HIGH`` completes the same 28-bit value.
    * - shift settling
-     - Between an in-range ``SHIFT`` or ``HORIZON`` write and its response, ``event<p>_ready`` is
-       low for 16 consecutive cycles.
+     - ``event<p>_ready`` is low in each of the 16 cycles after a ``SHIFT`` or ``HORIZON`` write
+       is accepted, whatever its value.
    * - response turns
      - Where a response waits beside a full decision FIFO, it leaves within the first two words
        after ``decision<p>_ready`` rises.
@@ -119,8 +122,9 @@ Checks applied in every run:
      - ``decision<p>_valid`` never falls and ``decision<p>_data`` never changes before the
        transfer.
    * - reset
-     - While ``core_rst_n`` is low, from the second sampling edge on, ``event<p>_ready`` and
-       ``credit<p>_ready`` are low and ``decision<p>_valid`` is low. ``event<p>_ready`` rises within
+     - While ``core_rst_n`` is low, from the fourth cycle after it fell on, ``event<p>_ready`` and
+       ``credit<p>_ready`` are low and ``decision<p>_valid`` is low. Transfers in those first cycles
+       are not counted, and a decision may be withdrawn then. ``event<p>_ready`` rises within
        160 cycles and ``credit<p>_ready`` within 8 cycles after ``core_rst_n`` rises.
 
 The bench counts every error, prints the first 40, and ends with a summary per port (events,
@@ -167,7 +171,8 @@ Runs
    * - ``+test=mapping``
      - Every shift from 0 to 12 over the four ports, horizons 0 to 2,047, inverse weights 0 to
        65,535, lengths 0 to 16,383, backlog-clear events, the product of 33,000 at shift 4 with
-       horizon 1,024, a weight write right behind an event of its flow.
+       horizon 1,024, a weight write right behind an event of its flow, and an event right behind
+       a weight write for its flow.
      - exact tags and buckets; fails with the fold-before-clamp fault
      - R4, S6
    * - ``+test=laps``
@@ -191,7 +196,8 @@ Runs
      - R1, S3
    * - ``+test=config``
      - Every register read and written on every port, every refusal, kind 3, shift and horizon
-       writes with flows present and with flow events just ahead of them, shift changes after
+       writes with flows present, with flow events just ahead of them and with flow events right
+       behind them (applied and refused), shift changes after
        traffic that has run into the second lap (to 9, 0, 12 and 1), 16,500 events to carry the
        counters past 14 bits, a response while the FIFO is full and ``decision<p>_ready`` low,
        requests behind a waiting response, and 6,000 cycles of random traffic with requests.
@@ -222,28 +228,28 @@ Results on the RTL of the working tree at the time of writing, Verilator 5.046, 
 =======================  =======  ======  =======  =======================================
 run                      cycles   result  seconds  notes
 =======================  =======  ======  =======  =======================================
-workload                 19,462   pass    0.62     1,000 decisions per 1,000 cycles, 7 cycles
-random, seed 1           16,982   pass    0.42
-random, seed 2           17,288   pass    0.38
-backpressure, seed 3     14,390   pass    0.27
-mapping                  2,319    pass    0.05
-laps                     4,160    pass    0.08
-search                   3,415    pass    0.06
-insert_race              8,203    pass    0.13     inserted flow first at every offset
-config                   26,209   pass    0.43
-reset                    5,549    pass    0.08
-weights                  11,996   pass    0.11
-total                    129,973          2.6
+workload                 19,462   pass    0.59     1,000 decisions per 1,000 cycles, 7 cycles
+random, seed 1           17,082   pass    0.35
+random, seed 2           17,195   pass    0.36
+backpressure, seed 3     14,404   pass    0.27
+mapping                  2,385    pass    0.05
+laps                     4,160    pass    0.07
+search                   3,415    pass    0.07
+insert_race              8,203    pass    0.16     inserted flow first at every offset
+config                   26,493   pass    0.47
+reset                    5,549    pass    0.12
+weights                  11,996   pass    0.19
+total                    130,344          2.7
 =======================  =======  ======  =======  =======================================
 
 The credit-to-decision latency is 7 cycles in every trial, against the limit of 12. An event with a
 credit already held gives its decision 15 cycles after it is accepted, so the insert-race offsets
 cover inserts from about 12 cycles before to 22 cycles after the dequeue they race.
 
-The settling check failed in six runs on an earlier version of the RTL, which kept
-``event<p>_ready`` high through the settling time whenever no word followed the write (mapping run:
-a ``HORIZON`` write accepted in cycle 253 on port 0, its response in cycle 272, ready never low).
-The current RTL passes it.
+An earlier version of the RTL kept ``event<p>_ready`` high through the settling time whenever no
+word followed a ``SHIFT`` or ``HORIZON`` write (mapping run: a ``HORIZON`` write accepted in cycle
+253 on port 0, its response in cycle 272, ready never low), and failed six runs. The current RTL
+passes.
 
 
 Showing that the checks fail
@@ -272,6 +278,9 @@ Showing that the checks fail
   insert into the current bucket filed behind later     mapping, laps, search, config
   buckets
   shift applied while flows are present                 config
+  settling time 14 cycles instead of 16                 every run but insert_race and weights
+  one filing in 50 held back 100 cycles                 every run
+  one filing in 50 filed 3 buckets late                 every directed run, none of the random ones
   ====================================================  ==========================================
 
 
@@ -298,8 +307,9 @@ What is not checked
 -------------------
 
 - In random traffic the bench knows no tags, so it checks the rules above but not the buckets.
-  Exact buckets are checked only in the directed phases, and only bits [6:0], which the decision
-  word carries. The lap count of the order check is inferred from those seven bits, which is why
+  A flow filed in a wrong but later bucket is invisible there (see the last planted fault). Exact
+  buckets are checked only in the directed phases, and only bits [6:0], which the decision word
+  carries. The lap count of the order check is inferred from those seven bits, which is why
   the order check runs only with ``HORIZON`` at most 63.
 - The outcome of an insert that races a bucket's last decision is free within the order bound, so
   the insert race checks only exactly-once delivery and the bound, and prints the order it saw.

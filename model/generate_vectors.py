@@ -89,8 +89,8 @@ class Program:
         self.emit(PHASE, a32=number)
 
     # FLOW EVENTS
-    def event(self, port, flow, length, backlog=1, repeat=1):
-        if self.pending_decisions or self.pending_config:
+    def event(self, port, flow, length, backlog=1, repeat=1, immediate=False):
+        if self.pending_decisions or (self.pending_config and not immediate):
             self.settle()
         return self.raw_event(port, flow, length, backlog, repeat)
 
@@ -248,6 +248,15 @@ def mapping(program):
     program.drain_all()
     for port in range(4):
         program.event(port, 60 + port, 3000)
+    program.drain_all()
+
+    # weight write with an event of its flow right behind it
+    program.phase(21)
+    for port in range(4):
+        program.config(port, write(WEIGHT, 40 + port, index=70 + port))
+        program.event(port, 70 + port, 2000, immediate=True)
+        program.config(port, write(WEIGHT, 1, index=71 + port))
+        program.event(port, 71 + port, 2000, immediate=True)
     program.drain_all()
     program.settle()
 
@@ -510,6 +519,28 @@ def configuration(program):
         program.config(port, write(HORIZON, 100))
         program.config(port, read(HORIZON))
         program.config(port, read(ERROR_COUNT))
+
+    # flow events right behind a write take the new value, or the old one when it is refused
+    for port in range(4):
+        program.drain(port)
+    for port in range(4):
+        program.config(port, write(SHIFT, 6))
+        for flow in range(4):
+            program.event(port, 44 + flow, rng.randrange(6000), immediate=True)
+        program.config(port, write(SHIFT, 2), immediate=True)
+        program.event(port, 48, rng.randrange(6000), immediate=True)
+        program.config(port, write(HORIZON, 20), immediate=True)
+        program.event(port, 49, 4000, immediate=True)
+    for port in range(4):
+        program.drain(port)
+    for port in range(4):
+        program.config(port, write(HORIZON, 40))
+        program.event(port, 50, 6000, immediate=True)
+        program.event(port, 51, 100, immediate=True)
+    for port in range(4):
+        program.drain(port)
+    for port in range(4):
+        program.config(port, write(HORIZON, 100))
 
     # shift change after traffic: the calendar and virtual time keep one bucket numbering
     program.phase(3)

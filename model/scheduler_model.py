@@ -124,7 +124,7 @@ class PortModel:
         start, product, lead, offset, finish, bucket = self.compute(flow, length)
         state = self.flows[flow]
         state.last_tag = finish
-        state.valid = True
+        state.valid = is_ahead(finish, self.vtime)
         filing = Filing(flow=flow, sequence=self.sequence, bucket=bucket,
                         effective=self.effective_bucket(bucket), start=start,
                         product=product, lead=lead, offset=offset, finish=finish)
@@ -160,6 +160,8 @@ class PortModel:
         shift = self.shift
         old = self.vtime
         old_bucket = (old >> shift) & BUCKET_MASK
+        if ((bucket - old_bucket) & BUCKET_MASK) >= BUCKETS:
+            return
         high = old >> (shift + 12)
         if bucket < old_bucket and "no_lap_carry" not in self.faults:
             high += 1

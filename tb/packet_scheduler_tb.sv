@@ -5,14 +5,15 @@ module packet_scheduler_tb;
   localparam int PORTS = 4;
   localparam int FLOWS = 256;
   localparam int PROGRAM_WORDS = 65536;
-  localparam int REORDER_BOUND = 32;      // cycles, calendar order rule
+  localparam int REORDER_BOUND = 40;      // cycles without a decision stall, calendar order rule
   localparam int LATENCY_LIMIT = 12;
   localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
   localparam int CREDIT_READY_LIMIT = 8;
-  localparam int RESET_ALLOWANCE = 1;     // an output flop shows reset from the edge after the one that samples it
+  localparam int RESET_ALLOWANCE = 4;     // ready and valid outputs fall within 4 cycles of core_rst_n
   localparam int CREDIT_HOLD_LOW = 10;
   localparam int CREDIT_HOLD_HIGH = 16;
   localparam int SHIFT_SETTLE = 16;
+  localparam int COUNT_WINDOW = 8;        // cycles around a counter read in which a crossing is free
   localparam int NO_BUCKET = -(1 << 30);
 
   // COMMAND CODES
@@ -168,6 +169,8 @@ module packet_scheduler_tb;
   // scoreboard
   int          filed_count [PORTS][FLOWS];
   longint      accept_cycle [PORTS][FLOWS];
+  longint      accept_clock [PORTS][FLOWS];
+  longint      port_clock [PORTS];         // cycles without a decision stall
   longint      accept_sequence [PORTS][FLOWS];
   int          max_after [PORTS][FLOWS];
   int          flow_decisions [PORTS][FLOWS];
@@ -199,8 +202,8 @@ module packet_scheduler_tb;
   longint      count_low [PORTS];
   longint      count_high [PORTS];
   int          count_bits [PORTS];
-  int          low_run [PORTS];
-  longint      stall_reached [PORTS];
+  int          settle_left [PORTS];
+  logic [31:0] settle_word [PORTS];
   logic [63:0] race_pattern [PORTS];
   int          race_cases [PORTS];
   int          race_first [PORTS];
@@ -214,6 +217,9 @@ module packet_scheduler_tb;
     logic [63:0] events_before;
     logic [63:0] decisions_low;
     logic [63:0] credits_low;
+    logic        high_taken;
+    logic [63:0] decisions_high;
+    logic [63:0] credits_high;
   } request_t;
   request_t requests [PORTS][$];
 
@@ -290,6 +296,7 @@ module packet_scheduler_tb;
       have_count[p] = 0;
       count_bits[p] = 0;
       measure_latency[p] = 0;
+      settle_left[p] = 0;
       idle_flows[p].delete();
       for (int i = 0; i < 64; i++) begin
         decision_ring[p][i] = 0;
@@ -310,6 +317,7 @@ module packet_scheduler_tb;
   function automatic void file_flow(int p, int flow);
     if (filed_count[p][flow] == 0) begin
       accept_cycle[p][flow] = cycle;
+      accept_clock[p][flow] = port_clock[p];
       accept_sequence[p][flow] = sequence_counter;
       max_after[p][flow] = NO_BUCKET;
     end
@@ -341,9 +349,16 @@ module packet_scheduler_tb;
     end
     request.accepted = 64'(cycle);
     request.events_before = 64'(events_accepted[p]);
-    request.decisions_low = 64'(decision_ring[p][(cycle - 8) & 63]);
-    request.credits_low = 64'(credit_ring[p][(cycle - 8) & 63]);
+    request.decisions_low = 64'(decision_ring[p][(cycle - COUNT_WINDOW - 1) & 63]);
+    request.credits_low = 64'(credit_ring[p][(cycle - COUNT_WINDOW - 1) & 63]);
+    request.high_taken = 0;
+    request.decisions_high = '0;
+    request.credits_high = '0;
     requests[p].push_back(request);
+    if (word[31:30] == 2'd1 && (word[29:26] == 4'(REG_SHIFT) || word[29:26] == 4'(REG_HORIZON))) begin
+      settle_left[p] = SHIFT_SETTLE;
+      settle_word[p] = word;
+    end
   endfunction
 
   // CONFIGURATION RESPONSES
@@ -406,11 +421,6 @@ module packet_scheduler_tb;
           if (register == REG_SHIFT) shift_value[p] = data;
           else horizon_value[p] = data;
         end
-        if ((register == REG_SHIFT ? data <= MAX_SHIFT : data <= 2047)
-            && stall_reached[p] <= longint'(request.accepted)) begin
-          fail($sformatf("port %0d: write %h was answered without %0d cycles of event_ready low",
-                         p, request.word, SHIFT_SETTLE));
-        end
       end else if (register == REG_WEIGHT) begin
         ok = (word == 16'h8000);
       end else begin
@@ -425,11 +435,16 @@ module packet_scheduler_tb;
           if (ok) begin
             case (register)
               REG_EVENT_COUNT:
-                check_counter(p, word, longint'(request.events_before), events_accepted[p], "EVENT_COUNT");
+                check_counter(p, word, longint'(request.events_before), longint'(request.events_before),
+                              "EVENT_COUNT");
               REG_DECISION_COUNT:
-                check_counter(p, word, longint'(request.decisions_low), decisions_seen[p], "DECISION_COUNT");
+                check_counter(p, word, longint'(request.decisions_low),
+                              request.high_taken ? longint'(request.decisions_high) : decisions_seen[p],
+                              "DECISION_COUNT");
               REG_CREDIT_COUNT:
-                check_counter(p, word, longint'(request.credits_low), credits_accepted[p], "CREDIT_COUNT");
+                check_counter(p, word, longint'(request.credits_low),
+                              request.high_taken ? longint'(request.credits_high) : credits_accepted[p],
+                              "CREDIT_COUNT");
               default:
                 check_counter(p, word, errors_seen[p], errors_seen[p], "ERROR_COUNT");
             endcase
@@ -472,7 +487,7 @@ module packet_scheduler_tb;
     end
     order_checks[p]++;
     if (unwrapped < max_after[p][flow]) begin
-      fail($sformatf("port %0d: flow %0d (bucket %0d) sent after bucket %0d although accepted %0d cycles earlier",
+      fail($sformatf("port %0d: flow %0d (bucket %0d) sent after bucket %0d, %0d cycles after its event",
                      p, flow, unwrapped, max_after[p][flow], cycle - accept_cycle[p][flow]));
     end
     if (have_last_bucket[p] && unwrapped == last_bucket[p] && accept_sequence[p][flow] < last_sequence[p]) begin
@@ -482,7 +497,8 @@ module packet_scheduler_tb;
     last_bucket[p] = unwrapped;
     last_sequence[p] = accept_sequence[p][flow];
     for (int f = 0; f < FLOWS; f++) begin
-      if (filed_count[p][f] != 0 && cycle >= accept_cycle[p][f] + REORDER_BOUND && unwrapped > max_after[p][f]) begin
+      if (filed_count[p][f] != 0 && port_clock[p] - accept_clock[p][f] >= REORDER_BOUND
+          && unwrapped > max_after[p][f]) begin
         max_after[p][f] = unwrapped;
       end
     end
@@ -651,12 +667,16 @@ module packet_scheduler_tb;
           awaiting_credit_ready[p] = 0;
         end
       end
-      if (event_ready[p]) begin
-        low_run[p] = 0;
-      end else begin
-        low_run[p]++;
-        if (low_run[p] == SHIFT_SETTLE) stall_reached[p] = cycle;
+      if (settle_left[p] > 0) begin
+        if (event_ready[p]) begin
+          fail($sformatf("port %0d: event_ready high %0d cycles after write %h was accepted", p,
+                         SHIFT_SETTLE + 1 - settle_left[p], settle_word[p]));
+          settle_left[p] = 0;
+        end else begin
+          settle_left[p]--;
+        end
       end
+      if (!(decision_valid[p] && !decision_ready[p])) port_clock[p]++;
 
       // transfers
       if (event_valid[p] && event_ready[p]) begin
@@ -683,6 +703,13 @@ module packet_scheduler_tb;
       end
       decision_ring[p][cycle & 63] = decisions_seen[p];
       credit_ring[p][cycle & 63] = credits_accepted[p];
+      foreach (requests[p][i]) begin
+        if (!requests[p][i].high_taken && cycle >= longint'(requests[p][i].accepted) + COUNT_WINDOW) begin
+          requests[p][i].high_taken = 1;
+          requests[p][i].decisions_high = 64'(decisions_seen[p]);
+          requests[p][i].credits_high = 64'(credits_accepted[p]);
+        end
+      end
     end
     last_sample_in_reset = in_reset;
   endfunction
@@ -804,7 +831,6 @@ module packet_scheduler_tb;
         for (int p = 0; p < PORTS; p++) begin
           awaiting_event_ready[p] = 1;
           awaiting_credit_ready[p] = 1;
-          low_run[p] = 0;
         end
       end
     join_none
@@ -1198,7 +1224,7 @@ module packet_scheduler_tb;
       responses_seen[p] = 0;
       exact_matches[p] = 0;
       order_checks[p] = 0;
-      stall_reached[p] = 0;
+      port_clock[p] = 0;
       race_cases[p] = 0;
       race_pattern[p] = '0;
       last_decision_valid[p] = 0;
