@@ -41,25 +41,25 @@ of its scenario unchanged.
 Each line is one 64-bit command: bits [63:56] the command, [55:52] the port, [51:48] a mode,
 [47:32] a count or expected response, [31:0] a word or a number of cycles.
 
-================  ==============================================================================
-command           action
-================  ==============================================================================
-``EVENT``         queue an event-stream word on a port, repeated a given number of times
-``CREDIT``        queue credits on a port
-``EXPECT``        the next decision of the port must equal this word
-``CONFIG``        queue a configuration packet and its expected response, or let the bench judge it
-``WAIT``          let a number of cycles pass
-``SETTLE``        wait until every queued word is taken and every expected word seen, then wait on
-``READY``         set ``decision<p>_ready`` low, high, random, or random with long low periods
-``RESET``         hold ``core_rst_n`` low for a number of cycles, while the next commands queue words
-``RANDOM``        start random traffic on some ports for a number of cycles
-``QUIESCE``       stop random traffic and give credits until every filed flow is sent
-``AUDIT``         credit audit, described below
-``ORDER``         turn the calendar order check of a port on or off
-``EXACT``         make a decision without an expected word an error, or allow it
-``MARK``, ``COUNT``, ``RATIO``  count decisions per flow and check their number or ratio
-``RACE``          record whether the inserted flow left before the later bucket (insert races)
-================  ==============================================================================
+===============================  ==================================================================
+command                          action
+===============================  ==================================================================
+``EVENT``                        queue an event-stream word on a port, repeated a given number of times
+``CREDIT``                       queue credits on a port
+``EXPECT``                       the next decision of the port must equal this word
+``CONFIG``                       queue a configuration packet with its expected response, or for the bench to judge
+``WAIT``                         let a number of cycles pass
+``SETTLE``                       wait until every queued word is taken and every expected word seen, then wait on
+``READY``                        set ``decision<p>_ready`` low, high, random, or random with long low periods
+``RESET``                        hold ``core_rst_n`` low for some cycles while the next commands queue words
+``RANDOM``                       start random traffic on some ports for a number of cycles
+``QUIESCE``                      stop random traffic and give credits until every filed flow is sent
+``AUDIT``                        credit audit, described below
+``ORDER``                        turn the calendar order check of a port on or off
+``EXACT``                        make a decision without an expected word an error, or allow it
+``MARK``, ``COUNT``, ``RATIO``   count decisions per flow and check their number or ratio
+``RACE``                         record whether the inserted flow left before the later bucket
+===============================  ==================================================================
 
 Phases whose order is exact are built so that no event meets a decision in flight: the generator
 settles (every word taken, every expected word seen, then 24 more cycles) before credits that follow
