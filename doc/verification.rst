@@ -44,16 +44,16 @@ Each line is one 64-bit command: bits [63:56] the command, [55:52] the port, [51
 ===============================  ==================================================================
 command                          action
 ===============================  ==================================================================
-``EVENT``                        queue an event-stream word on a port, repeated a given number of times
+``EVENT``                        queue an event-stream word on a port, repeated a number of times
 ``CREDIT``                       queue credits on a port
 ``EXPECT``                       the next decision of the port must equal this word
-``CONFIG``                       queue a configuration packet with its expected response, or for the bench to judge
+``CONFIG``                       queue a configuration packet with its expected response
 ``WAIT``                         let a number of cycles pass
-``SETTLE``                       wait until every queued word is taken and every expected word seen, then wait on
-``READY``                        set ``decision<p>_ready`` low, high, random, or random with long low periods
-``RESET``                        hold ``core_rst_n`` low for some cycles while the next commands queue words
+``SETTLE``                       wait until every word is taken and every expected word seen
+``READY``                        set ``decision<p>_ready`` low, high, random, or random with long lows
+``RESET``                        hold ``core_rst_n`` low while the next commands queue words
 ``RANDOM``                       start random traffic on some ports for a number of cycles
-``QUIESCE``                      stop random traffic and give credits until every filed flow is sent
+``QUIESCE``                      stop random traffic, give credits until every filed flow is sent
 ``AUDIT``                        credit audit, described below
 ``ORDER``                        turn the calendar order check of a port on or off
 ``EXACT``                        make a decision without an expected word an error, or allow it
