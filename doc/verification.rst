@@ -290,9 +290,9 @@ Reset check in four-state simulation
 ``tb/reset_x_check.py`` compiles the RTL, the macro models and the kit's sequential cell models
 (read in place from the installed flow) with ``tb/reset_x_check.sv`` in Icarus, holds
 ``core_rst_n`` low for ten cycles with every input defined, and fails if any ``event<p>_ready``,
-``decision<p>_valid`` or ``credit<p>_ready`` is unknown in the 300 cycles after reset. Icarus does
-not parse concurrent assertions, so the script removes them from a copy of the RTL under
-``build/bench/reset_x/``. They drive no output.
+``decision<p>_valid`` or ``credit<p>_ready`` is unknown in the 300 cycles after reset. Icarus reads
+the RTL with its assertions switched off (``-gno-assertions``), and the script keeps its build and
+logs in ``build/bench/reset_x/``.
 
 ::
 

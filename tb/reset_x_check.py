@@ -2,57 +2,12 @@
 import argparse
 import os
 import pathlib
-import re
 import shutil
 import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CELL_FILES = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v"]
-
-
-ASSERTION = re.compile(r"(\b\w+\s*:\s*)?\b(assert|assume|cover)\s+property\b")
-BLOCK = re.compile(r"\b(property|sequence)\b.*?\bend\1\b", re.S)
-
-
-def closing(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "(":
-            depth += 1
-        elif text[index] == ")":
-            depth -= 1
-            if depth == 0:
-                return index + 1
-    raise ValueError("unbalanced parentheses in an assertion")
-
-
-def statement_end(text, start):
-    depth = 0
-    for index in range(start, len(text)):
-        if text[index] == "(":
-            depth += 1
-        elif text[index] == ")":
-            depth -= 1
-        elif text[index] == ";" and depth == 0:
-            return index + 1
-    raise ValueError("assertion without a closing semicolon")
-
-
-# Icarus does not parse concurrent assertions, so they are cut from a copy of the sources. They drive no
-# output, so the reset behaviour under test is unchanged.
-def without_assertions(text):
-    text = BLOCK.sub("", text)
-    removed = 0
-    while True:
-        match = ASSERTION.search(text)
-        if match is None:
-            return text, removed
-        end = closing(text, text.index("(", match.end()))
-        tail = text[end:].lstrip()
-        end = statement_end(text, end) if tail.startswith("else") else end + text[end:].index(";") + 1
-        text = text[:match.start()] + text[end:]
-        removed += 1
 
 
 def main():
@@ -77,18 +32,7 @@ def main():
     sources += sorted((ROOT / "tb" / "models").glob("*.sv")) + cell_files + [ROOT / "tb" / "reset_x_check.sv"]
 
     out = pathlib.Path(arguments.out)
-    (out / "rtl").mkdir(parents=True, exist_ok=True)
-    copies = []
-    removed = 0
-    for path in sources:
-        if path.parent == ROOT / "rtl":
-            text, count = without_assertions(path.read_text())
-            removed += count
-            path = out / "rtl" / path.name
-            path.write_text(text)
-        copies.append(path)
-    sources = copies
-    print(f"{removed} concurrent assertions left out of the Icarus copy")
+    out.mkdir(parents=True, exist_ok=True)
     binary = out / "reset_x_check.vvp"
     compile_command = ["iverilog", "-g2012", "-gno-assertions", "-s", "reset_x_check", "-o", str(binary)] + [str(path) for path in sources]
     result = subprocess.run(compile_command, cwd=ROOT, capture_output=True, text=True, timeout=600)
