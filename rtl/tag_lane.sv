@@ -34,6 +34,12 @@ module tag_lane
     return valid & ~clear[quarter];
   endfunction
 
+  // Carry of a carry-save add, dropped from the top bit because the sum is taken modulo 2^TAG_WIDTH.
+  function automatic logic [TAG_WIDTH-2:0] majority(logic [TAG_WIDTH-2:0] a, logic [TAG_WIDTH-2:0] b,
+                                                   logic [TAG_WIDTH-2:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
   logic                   init_active;
   logic [3:0]             clear;
   logic [TAG_WIDTH-1:0]   vtime;
@@ -90,11 +96,11 @@ module tag_lane
 
   // CLAMP LIMITS
   logic [TAG_WIDTH-1:0] horizon_lead;            // horizon << shift
-  logic [TAG_WIDTH-1:0] clamp_lead;              // (horizon + 1) << shift, smallest clamped lead
+  logic [TAG_WIDTH-1:0] largest_lead;            // largest lead that is not clamped
 
   always_ff @(posedge core_clk) begin
     horizon_lead <= TAG_WIDTH'(horizon) << shift;
-    clamp_lead <= TAG_WIDTH'({1'b0, horizon} + 12'd1) << shift;
+    largest_lead <= (TAG_WIDTH'(horizon) << shift) | ~({TAG_WIDTH{1'b1}} << shift);
   end
 
   // VIRTUAL TIME
@@ -399,12 +405,18 @@ module tag_lane
 
   // FINISH TAG AND CLAMP
   // Every operand is a register, and the candidates are formed side by side. The clamp test
-  // needs only the sign of (last - V + product - clamp_lead) mod 2^TAG_WIDTH, which is exact
-  // because an ahead tag lies within half the range of V and the product is below clamp_lead.
+  // needs only the sign of (last - V + product - largest_lead - 1) mod 2^TAG_WIDTH, which is
+  // exact because an ahead tag lies within half the range of V and the product is at most
+  // largest_lead. The three operands that do not depend on the forwarded tag are compressed
+  // first, so that tag meets one carry-save level and one carry chain.
   logic [TAG_WIDTH-1:0] last_tag;
   logic                 last_valid;
   logic [TAG_WIDTH-1:0] product;
   logic [TAG_WIDTH-1:0] distance;
+  logic [TAG_WIDTH-1:0] bound_sum;
+  logic [TAG_WIDTH-1:0] bound_carry;
+  logic [TAG_WIDTH-1:0] excess_sum;
+  logic [TAG_WIDTH-1:0] excess_carry;
   logic [TAG_WIDTH-1:0] excess;
   logic                 ahead;
   logic                 clamp_behind;
@@ -415,9 +427,16 @@ module tag_lane
   assign last_valid = still_valid(finish_forward | finish_tag_valid, last_tag[TAG_WIDTH-1-:2], clear);
   assign product = TAG_WIDTH'(finish_product);
   assign distance = last_tag - vtime;
-  assign excess = last_tag - vtime + product - clamp_lead;
+
+  // ~vtime + product + ~largest_lead, with the +1 of the negated vtime in the free carry bit
+  assign bound_sum = ~vtime ^ product ^ ~largest_lead;
+  assign bound_carry = {majority(~vtime[TAG_WIDTH-2:0], product[TAG_WIDTH-2:0], ~largest_lead[TAG_WIDTH-2:0]), 1'b1};
+  assign excess_sum = last_tag ^ bound_sum ^ bound_carry;
+  assign excess_carry = {majority(last_tag[TAG_WIDTH-2:0], bound_sum[TAG_WIDTH-2:0], bound_carry[TAG_WIDTH-2:0]), 1'b0};
+  assign excess = excess_sum + excess_carry;
+
   assign ahead = last_valid & ~distance[TAG_WIDTH-1];
-  assign clamp_behind = product >= clamp_lead;
+  assign clamp_behind = product > largest_lead;
   assign clamped = clamp_behind | (ahead & ~excess[TAG_WIDTH-1]);
 
   always_comb begin

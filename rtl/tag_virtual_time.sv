@@ -15,6 +15,7 @@ module tag_virtual_time
 
   logic [BUCKET_BITS-1:0] bucket;              // bucket of the last decision, one cycle ahead of vtime
   logic                   advance_valid;
+  logic                   rescale;               // advance holds the whole new vtime
   logic [TAG_WIDTH-1:0]   advance;
   logic [TAG_WIDTH-1:0]   vtime_next;
 
@@ -23,14 +24,19 @@ module tag_virtual_time
 
   clock_gate u_vtime_gate (
     .core_clk   (core_clk),
-    .enable     (step_valid | advance_valid | apply | ~rst_n),
+    .enable     (step_valid | apply | advance_valid | rescale | ~rst_n),
     .test_enable(scan_enable),
     .gated_clk  (vtime_clk)
   );
 
   // ADVANCE
   // The bucket difference modulo 4,096 carries into the bits above the bucket when the
-  // calendar wraps, and the low shift bits of vtime stay zero.
+  // calendar wraps, and the low shift bits of vtime stay zero. The same shifter scales the
+  // bucket itself when a new shift is applied.
+  logic [TAG_WIDTH-1:0] scale_operand;
+
+  assign scale_operand = apply ? TAG_WIDTH'(bucket) : TAG_WIDTH'(BUCKET_BITS'(step_bucket - bucket));
+
   always_ff @(posedge vtime_clk) begin
     if (!rst_n) begin
       bucket <= '0;
@@ -40,16 +46,18 @@ module tag_virtual_time
   end
 
   always_ff @(posedge vtime_clk) begin
-    if (step_valid) begin
-      advance <= TAG_WIDTH'(BUCKET_BITS'(step_bucket - bucket)) << shift;
+    if (step_valid || apply) begin
+      advance <= scale_operand << shift;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       advance_valid <= 1'b0;
+      rescale <= 1'b0;
     end else begin
       advance_valid <= step_valid & ~apply;
+      rescale <= apply;
     end
   end
 
@@ -59,8 +67,8 @@ module tag_virtual_time
   always_ff @(posedge vtime_clk) begin
     if (!rst_n) begin
       vtime <= '0;
-    end else if (apply) begin
-      vtime <= TAG_WIDTH'(bucket) << shift;
+    end else if (rescale) begin
+      vtime <= advance;
     end else if (advance_valid) begin
       vtime <= vtime_next;
     end
@@ -83,7 +91,7 @@ module tag_virtual_time
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       clear <= '0;
-    end else if (apply) begin
+    end else if (rescale) begin
       clear <= '1;
     end else if (advance_valid) begin
       clear <= old_quarters(vtime[TAG_WIDTH-1-:2], vtime_next[TAG_WIDTH-1-:2]);
@@ -95,6 +103,6 @@ module tag_virtual_time
   // ASSERTIONS
   assert property (@(posedge core_clk) disable iff (!rst_n) !(step_valid && apply));
   assert property (@(posedge core_clk) disable iff (!rst_n) shift <= SHIFT_BITS'(MAX_SHIFT));
-  assert property (@(posedge core_clk) disable iff (!rst_n) apply || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
+  assert property (@(posedge core_clk) disable iff (!rst_n) apply || rescale || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
 
 endmodule
