@@ -34,8 +34,9 @@ module tag_lane
     return valid & ~clear[quarter];
   endfunction
 
-  // Carry of a carry-save add, dropped from the top bit because the sum is taken modulo 2^TAG_WIDTH.
-  function automatic logic [TAG_WIDTH-2:0] majority(logic [TAG_WIDTH-2:0] a, logic [TAG_WIDTH-2:0] b,
+  // Carry row of a carry-save add, without the top bit: the sum is taken modulo 2^TAG_WIDTH.
+  function automatic logic [TAG_WIDTH-2:0] majority(logic [TAG_WIDTH-2:0] a,
+                                                   logic [TAG_WIDTH-2:0] b,
                                                    logic [TAG_WIDTH-2:0] c);
     return (a & b) | (a & c) | (b & c);
   endfunction
@@ -276,16 +277,24 @@ module tag_lane
   assign state_tag_next = state_tag_hit ? write_tag : read_base_tag;
 
   // Newest weight write of the flow wins, and a weight write carries its own weight.
+  logic [WEIGHT_BITS-1:0] stored_weight;
+  logic [WEIGHT_BITS-1:0] multiply_weight;
+  logic [WEIGHT_BITS-1:0] finish_weight;
+
+  assign stored_weight = read_weight_hit ? read_weight : read_word[STATE_WEIGHT_LSB+:WEIGHT_BITS];
+  assign multiply_weight = multiply_tag[WEIGHT_BITS-1:0];
+  assign finish_weight = finish_tag[WEIGHT_BITS-1:0];
+
   always_comb begin
-    state_weight_next = read_weight_hit ? read_weight : read_word[STATE_WEIGHT_LSB+:WEIGHT_BITS];
+    state_weight_next = stored_weight;
     if (write_config && write_flow == read_flow) begin
       state_weight_next = write_weight;
     end
     if (finish_config && finish_flow == read_flow) begin
-      state_weight_next = finish_tag[WEIGHT_BITS-1:0];
+      state_weight_next = finish_weight;
     end
     if (multiply_config && multiply_flow == read_flow) begin
-      state_weight_next = multiply_tag[WEIGHT_BITS-1:0];
+      state_weight_next = multiply_weight;
     end
     if (state_config && state_flow == read_flow) begin
       state_weight_next = state_weight;
@@ -318,7 +327,8 @@ module tag_lane
     state_length <= read_length;
     state_weight <= state_weight_next;
     state_tag <= state_tag_next;
-    state_tag_valid <= still_valid(state_tag_hit | read_base_valid, state_tag_next[TAG_WIDTH-1-:2], clear);
+    state_tag_valid <= still_valid(state_tag_hit | read_base_valid, state_tag_next[TAG_WIDTH-1-:2],
+                                   clear);
   end
 
   // MULTIPLY STAGE
@@ -365,7 +375,8 @@ module tag_lane
     multiply_flow <= state_flow;
     multiply_length <= state_length;
     multiply_tag <= multiply_tag_next;
-    multiply_tag_valid <= still_valid(multiply_tag_hit | state_tag_valid, multiply_tag_next[TAG_WIDTH-1-:2], clear);
+    multiply_tag_valid <= still_valid(multiply_tag_hit | state_tag_valid,
+                                      multiply_tag_next[TAG_WIDTH-1-:2], clear);
   end
 
   // FINISH STAGE
@@ -398,7 +409,8 @@ module tag_lane
     finish_flow <= multiply_flow;
     finish_length <= multiply_length;
     finish_tag <= finish_tag_next;
-    finish_tag_valid <= still_valid(finish_tag_hit | multiply_tag_valid, finish_tag_next[TAG_WIDTH-1-:2], clear);
+    finish_tag_valid <= still_valid(finish_tag_hit | multiply_tag_valid,
+                                    finish_tag_next[TAG_WIDTH-1-:2], clear);
     finish_forward <= multiply_event & finish_event & (finish_flow == multiply_flow);
     finish_product <= multiply_product;
   end
@@ -424,15 +436,18 @@ module tag_lane
   logic [TAG_WIDTH-1:0] write_tag_next;
 
   assign last_tag = finish_forward ? write_tag : finish_tag;
-  assign last_valid = still_valid(finish_forward | finish_tag_valid, last_tag[TAG_WIDTH-1-:2], clear);
+  assign last_valid = still_valid(finish_forward | finish_tag_valid, last_tag[TAG_WIDTH-1-:2],
+                                  clear);
   assign product = TAG_WIDTH'(finish_product);
   assign distance = last_tag - vtime;
 
   // ~vtime + product + ~largest_lead, with the +1 of the negated vtime in the free carry bit
   assign bound_sum = ~vtime ^ product ^ ~largest_lead;
-  assign bound_carry = {majority(~vtime[TAG_WIDTH-2:0], product[TAG_WIDTH-2:0], ~largest_lead[TAG_WIDTH-2:0]), 1'b1};
+  assign bound_carry = {majority(~vtime[TAG_WIDTH-2:0], product[TAG_WIDTH-2:0],
+                                 ~largest_lead[TAG_WIDTH-2:0]), 1'b1};
   assign excess_sum = last_tag ^ bound_sum ^ bound_carry;
-  assign excess_carry = {majority(last_tag[TAG_WIDTH-2:0], bound_sum[TAG_WIDTH-2:0], bound_carry[TAG_WIDTH-2:0]), 1'b0};
+  assign excess_carry = {majority(last_tag[TAG_WIDTH-2:0], bound_sum[TAG_WIDTH-2:0],
+                                  bound_carry[TAG_WIDTH-2:0]), 1'b0};
   assign excess = excess_sum + excess_carry;
 
   assign ahead = last_valid & ~distance[TAG_WIDTH-1];
@@ -472,7 +487,7 @@ module tag_lane
   always_ff @(posedge write_clk) begin
     write_flow <= finish_flow;
     write_length <= finish_length;
-    write_weight <= finish_tag[WEIGHT_BITS-1:0];
+    write_weight <= finish_weight;
     write_tag <= write_tag_next;
   end
 
@@ -529,7 +544,8 @@ module tag_lane
 
   // ASSERTIONS
   assert property (@(posedge core_clk) disable iff (!rst_n) !(event_valid && config_valid));
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(event_valid || config_valid) || event_ready);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   !(event_valid || config_valid) || event_ready);
   assert property (@(posedge core_clk) disable iff (!rst_n) config_shift == shift || config_apply);
   assert property (@(posedge core_clk) disable iff (!rst_n) !(config_apply && !event_idle));
 

@@ -13,7 +13,7 @@ module tag_virtual_time
   output logic [3:0]             clear         // quarters whose last tags turn old this cycle
 );
 
-  logic [BUCKET_BITS-1:0] bucket;              // bucket of the last decision, one cycle ahead of vtime
+  logic [BUCKET_BITS-1:0] bucket;              // last decision, one cycle ahead of vtime
   logic                   advance_valid;
   logic                   rescale;               // advance holds the whole new vtime
   logic [TAG_WIDTH-1:0]   advance;
@@ -33,9 +33,11 @@ module tag_virtual_time
   // The bucket difference modulo 4,096 carries into the bits above the bucket when the
   // calendar wraps, and the low shift bits of vtime stay zero. The same shifter scales the
   // bucket itself when a new shift is applied.
-  logic [TAG_WIDTH-1:0] scale_operand;
+  logic [TAG_WIDTH-1:0]   scale_operand;
+  logic [BUCKET_BITS-1:0] step_difference;
 
-  assign scale_operand = apply ? TAG_WIDTH'(bucket) : TAG_WIDTH'(BUCKET_BITS'(step_bucket - bucket));
+  assign step_difference = step_bucket - bucket;
+  assign scale_operand = apply ? TAG_WIDTH'(bucket) : TAG_WIDTH'(step_difference);
 
   always_ff @(posedge vtime_clk) begin
     if (!rst_n) begin
@@ -103,6 +105,7 @@ module tag_virtual_time
   // ASSERTIONS
   assert property (@(posedge core_clk) disable iff (!rst_n) !(step_valid && apply));
   assert property (@(posedge core_clk) disable iff (!rst_n) shift <= SHIFT_BITS'(MAX_SHIFT));
-  assert property (@(posedge core_clk) disable iff (!rst_n) apply || rescale || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
+  assert property (@(posedge core_clk) disable iff (!rst_n)
+                   apply || rescale || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
 
 endmodule
