@@ -2,7 +2,7 @@ include = "signoff/packet_scheduler.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/packet_scheduler/results/asap7/packet_scheduler/base/1_synth.v"
+synth = "build/packet_scheduler/results/asap7/packet_scheduler/base/1_2_yosys.v"
 odb = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.odb"
 gds = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/port_scheduler.limits.toml"
 design = "designs/port_scheduler.json"
 
 [files]
-synth = "build/port_scheduler/results/asap7/port_scheduler/base/1_synth.v"
+synth = "build/port_scheduler/results/asap7/port_scheduler/base/1_2_yosys.v"
 odb = "build/port_scheduler/results/asap7/port_scheduler/base/6_final.odb"
 gds = "build/port_scheduler/results/asap7/port_scheduler/base/6_final.gds"
 

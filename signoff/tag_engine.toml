@@ -2,7 +2,7 @@ include = "signoff/tag_engine.limits.toml"
 design = "designs/tag_engine.json"
 
 [files]
-synth = "build/tag_engine/results/asap7/tag_engine/base/1_synth.v"
+synth = "build/tag_engine/results/asap7/tag_engine/base/1_2_yosys.v"
 odb = "build/tag_engine/results/asap7/tag_engine/base/6_final.odb"
 gds = "build/tag_engine/results/asap7/tag_engine/base/6_final.gds"
 

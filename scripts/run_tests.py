@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+import filecmp
+import pathlib
+import subprocess
+import sys
+import tempfile
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def run(command):
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    tail = (result.stdout + result.stderr).strip().splitlines()[-3:]
+    return result.returncode, tail
+
+
+def vectors_current():
+    # The committed scenario files must be exactly what the model writes now.
+    with tempfile.TemporaryDirectory() as folder:
+        code, tail = run([sys.executable, "model/generate_vectors.py", "--out", folder])
+        if code:
+            return False, tail
+        committed = sorted(path.name for path in (ROOT / "tb/vectors").glob("*.hex"))
+        fresh = sorted(path.name for path in pathlib.Path(folder).glob("*.hex"))
+        if committed != fresh:
+            return False, [f"files differ: {committed} against {fresh}"]
+        stale = [name for name in fresh
+                 if not filecmp.cmp(ROOT / "tb/vectors" / name, pathlib.Path(folder) / name, shallow=False)]
+        return not stale, [f"stale: {stale}"] if stale else ["all current"]
+
+
+def reset_check():
+    code, tail = run([sys.executable, "tb/reset_x_check.py", "--out", "build/tests/reset_x"])
+    return code == 0, tail
+
+
+def reset_check_rejects_bad_input():
+    code, tail = run([sys.executable, "tb/reset_x_check.py", "--out", "build/tests/reset_x_bad", "--bad-input"])
+    return code != 0, tail
+
+
+def main():
+    checks = [
+        ("scenario files match the model", vectors_current),
+        ("no unknown control output after reset", reset_check),
+        ("reset check rejects a design held in reset", reset_check_rejects_bad_input),
+    ]
+    passed = 0
+    failed = 0
+    for name, check in checks:
+        try:
+            good, lines = check()
+        except Exception as error:  # a check that cannot run fails
+            good, lines = False, [repr(error)]
+        print(f"{'PASS' if good else 'FAIL'}  {name}")
+        for line in lines:
+            print(f"      {line}")
+        passed += good
+        failed += not good
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
