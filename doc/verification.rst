@@ -114,7 +114,8 @@ Checks applied in every run:
        after it. ``COUNT_HIGH`` completes the same 28-bit value.
    * - shift settling
      - ``event<p>_ready`` is low in each of the 16 cycles after a ``SHIFT`` or ``HORIZON`` write
-       is accepted, whatever its value.
+       is accepted, whatever its value. When no word was accepted in the 8 cycles before the write
+       and no request was outstanding, it is high again in the 17th.
    * - response turns
      - Where a response waits beside a full decision FIFO, it leaves within the first two words
        after ``decision<p>_ready`` rises.
@@ -279,6 +280,7 @@ Showing that the checks fail
   buckets
   shift applied while flows are present                 config
   settling time 14 cycles instead of 16                 every run but insert_race and weights
+  ``event_ready`` low one cycle past the settling time  every run but insert_race and weights
   one filing in 50 held back 100 cycles                 every run
   one filing in 50 filed 3 buckets late                 every directed run, none of the random ones
   ====================================================  ==========================================

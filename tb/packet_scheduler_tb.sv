@@ -204,6 +204,8 @@ module packet_scheduler_tb;
   int          count_bits [PORTS];
   int          settle_left [PORTS];
   logic [31:0] settle_word [PORTS];
+  bit          settle_exact [PORTS];       // nothing waited ahead of the write, so ready rises after 16
+  longint      last_word_cycle [PORTS];
   logic [63:0] race_pattern [PORTS];
   int          race_cases [PORTS];
   int          race_first [PORTS];
@@ -297,6 +299,8 @@ module packet_scheduler_tb;
       count_bits[p] = 0;
       measure_latency[p] = 0;
       settle_left[p] = 0;
+      settle_exact[p] = 0;
+      last_word_cycle[p] = 0;
       idle_flows[p].delete();
       for (int i = 0; i < 64; i++) begin
         decision_ring[p][i] = 0;
@@ -329,6 +333,8 @@ module packet_scheduler_tb;
 
   function automatic void accept_event(int p, logic [31:0] word, bit from_queue);
     request_t request;
+    longint previous_word = last_word_cycle[p];
+    last_word_cycle[p] = cycle;
     if (word[31:30] == 2'd0) begin
       events_accepted[p]++;
       if (word[7]) begin
@@ -358,6 +364,7 @@ module packet_scheduler_tb;
     if (word[31:30] == 2'd1 && (word[29:26] == 4'(REG_SHIFT) || word[29:26] == 4'(REG_HORIZON))) begin
       settle_left[p] = SHIFT_SETTLE;
       settle_word[p] = word;
+      settle_exact[p] = (requests[p].size() == 1) && (cycle - previous_word > COUNT_WINDOW);
     end
   endfunction
 
@@ -672,9 +679,16 @@ module packet_scheduler_tb;
           fail($sformatf("port %0d: event_ready high %0d cycles after write %h was accepted", p,
                          SHIFT_SETTLE + 1 - settle_left[p], settle_word[p]));
           settle_left[p] = 0;
+          settle_exact[p] = 0;
         end else begin
           settle_left[p]--;
         end
+      end else if (settle_exact[p]) begin
+        if (!event_ready[p]) begin
+          fail($sformatf("port %0d: event_ready still low %0d cycles after write %h, with nothing ahead of it",
+                         p, SHIFT_SETTLE + 1, settle_word[p]));
+        end
+        settle_exact[p] = 0;
       end
       if (!(decision_valid[p] && !decision_ready[p])) port_clock[p]++;
 
