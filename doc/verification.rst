@@ -79,7 +79,7 @@ stream, decides the transfers and drives the next inputs with nonblocking assign
 sequence runs on the falling edge, so it never races the monitor. The bench writes no file, uses no
 DPI and overrides no parameter.
 
-Checks applied in every run:
+The checks:
 
 .. list-table::
    :header-rows: 1
