@@ -56,7 +56,8 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=random +seed=2",
+      "+test=backpressure +seed=3",
       "+test=insert_race",
       "+test=search",
       "+test=laps",

@@ -153,7 +153,7 @@ after the write packet, and to none accepted before it.
 Shift and horizon writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of ``SHIFT`` or ``HORIZON`` stalls the port's event stream (``event<p>_ready`` low) from
+A write of ``SHIFT`` or ``HORIZON``, with a legal value or not, stalls the port's event stream (``event<p>_ready`` low) from
 the cycle after its acceptance until it is decided. It is decided after a settling time of 16
 cycles, counted from the later of the cycle in which the write packet is accepted and the cycle in
 which the port's last earlier flow event left the top for the tag engine, so that every earlier
@@ -237,7 +237,7 @@ decision reports. For each port:
 - Decisions leave in nondecreasing order of effective bucket, counted with laps.
 - Within one bucket, flows leave in the order in which their flow events were accepted.
 - No flow is sent twice, and every filed flow is sent once enough credits arrive.
-- A flow is sent ahead of a flow with a lower effective bucket only if that flow's event was
+- A flow A is sent ahead of a flow B with a lower effective bucket only if B's event was
   accepted fewer than 40 cycles before the decision's transfer at the port, not counting the
   cycles in which ``decision<p>_valid`` is high and ``decision<p>_ready`` low (the reordering
   bound). The bound covers the inserts that reach the calendar behind its successor search (about
