@@ -10,10 +10,10 @@ proc size_of {name} {
 # CHANNELS
 # Widths from the die edge or between partitions, in um; the Floorplan note derives them.
 set west_strip 14.04
-set tag_channel 7.0
-set column_channel 6.0
+set tag_channel 6.0
+set column_channel 4.0
 set middle_channel 11.952
-set array_south 4.8
+set array_south 2.64
 set widest_channel 12.0
 
 lassign [size_of u_tag_engine] tag_width tag_height

@@ -1,14 +1,15 @@
 TOP := packet_scheduler
 CPUS.$(TOP) ?= 8-11
 
-.PHONY: $(TOP) abstracts $(STAGES:%=$(TOP)-%) $(TOP)-timing $(TOP)-image $(TOP)-clean
+.PHONY: $(TOP) abstracts $(STAGES:%=$(TOP)-%) $(TOP)-timing $(TOP)-drop $(TOP)-image $(TOP)-clean
 
 $(TOP): $(TOP)-timing
 
 # PARTITION ABSTRACTS
 # A LEF and a Liberty view per corner of each partition, from its placed database, or from its
 # floorplan while it has none. Each view is written in a session of its own: with several corners
-# loaded, every view takes the slow corner's clock to output.
+# loaded, every view takes the slow corner's clock to output. The partition's lock keeps its
+# flow from rewriting the database while a view is written.
 ABSTRACT_DIR := build/abstracts
 ABSTRACT_CORNERS := slow typical fast
 abstract_source = $(call results,$1)/$(if $(wildcard $(call results,$1)/3_place.odb),3_place,2_floorplan).odb
@@ -21,7 +22,7 @@ define abstract_rules
 $(ABSTRACT_DIR)/$1.lef: $(call abstract_source,$1) flow/$(TOP)/abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR)
 	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$$< VIEW=lef ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
-	  $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
+	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_lef
 
 # The partition's flow SDC leaves scan_enable free, so the views keep the shift arcs. It must
@@ -31,7 +32,7 @@ $(ABSTRACT_DIR)/$1_%.lib: $(call abstract_source,$1) constraints/$1.flow.sdc flo
 	@! grep -n set_driving_cell constraints/$1.flow.sdc
 	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$$< PARTITION_SDC=$(CURDIR)/constraints/$1.flow.sdc \
 	  VIEW=$$* ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
-	  $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
+	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_$$*
 endef
 
@@ -57,6 +58,10 @@ $(call stamps,$(TOP))/timing.done: $(call stamps,$(TOP))/timing.key
 
 $(TOP)-timing: $(call stamps,$(TOP))/timing.done
 	@cat $(call reports,$(TOP))/placement_summary.txt
+
+# Static drop at placement, from the top's own cells only (estimate).
+$(TOP)-drop: $(call stamps,$(TOP))/detail_place.done
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/drop.tcl RUN_LOG_NAME_STEM=drop
 
 # The picture for runs/ is drawn from the database, since the GUI cannot write images here.
 $(TOP)-image: $(call stamps,$(TOP))/timing.done

@@ -1,0 +1,265 @@
+Floorplan note
+==============
+
+The top level ``packet_scheduler`` holds five hardened partitions and the logic between them.
+The tag engine stands as a tall strip next to the west edge, and the four port schedulers form a
+2 x 2 array east of it. The top's own cells (edge stations, event steering, configuration decode,
+decision FIFOs, credit stations and bus stations) sit in a strip along the west edge, in the
+channels between the partitions and in a narrow strip along the east edge. The partitions enter
+the top as abstracts: a LEF and a Liberty view per corner, written from each partition's placed
+database.
+
+This note gives the coordinates that the scripts in ``flow/packet_scheduler`` produce and derives
+the sizes behind them. All figures are in um unless stated, with the origin at the southwest
+corner of the die.
+
+
+Outline
+-------
+
+The outline follows from the partitions' outlines and the channels between them. The partitions
+came out of their own flow at these sizes:
+
+==================  ==================  ==================================================
+partition           outline             note
+==================  ==================  ==================================================
+``tag_engine``      83.808 x 166.320    four lanes, eight 128x64 macros in two columns
+``port_scheduler``  105.408 x 86.400    placed four times, five macros in one row
+==================  ==================  ==================================================
+
+Across, the west strip, the tag engine, a channel, two port schedulers with a channel between
+them and the east strip add up to 14.064 + 83.808 + 6.000 + 105.408 + 3.984 + 105.408 + 4.464 =
+323.136. Up, the array is 2.640 + 86.400 + 11.976 + 86.400 + 2.664 = 190.080, and the tag engine,
+centred on the middle channel, leaves 11.856 under it and 11.904 over it. The die is therefore
+323.136 x 190.080 (1.700:1), with the core 1.08 inside it on every side, on whole sites (0.054)
+and rows (0.27).
+
+The aspect ratio is what set the narrow channels. The tag engine came out 27 wider than the
+57 planned, and the port schedulers 10 taller than the planned 76, so the first plan's channels
+(10, 10 and an east strip of 9) would have given 337.6 across and 1.78:1. We kept the middle channel and the strips around the tag engine near the
+12 um limit, because they carry the most wires, and took the width back from the tag channel, the
+column channel and the east strip.
+
+The array is taller than the tag engine by 2 x 86.400 + 11.976 - 166.320 = 18.456. Centring the
+tag engine on the middle channel puts half of that under and half over it, so the strips around
+the tag engine stay within 12 only while the gaps south and north of the array are 2.64 or less.
+A tag engine about 4 taller (and correspondingly narrower) would give the array its gaps of 4.8
+back and the top some width.
+
+
+Partitions
+----------
+
+``flow/packet_scheduler/partitions.tcl`` finds each partition by instance name, places it from
+the channel widths with ``place_macro`` and fixes it. The placer snaps each partition so that its
+pins sit on the top's tracks, which moves it by up to 0.048, so the script reads the outlines back
+and fails if a partition leaves the die or a plain channel is wider than 12.
+
+======================  ===========  ==================  ======================================
+instance                orientation  lower left          role
+======================  ===========  ==================  ======================================
+``u_tag_engine``        R0           14.064, 11.856      lanes 0 to 3 from south to north
+``u_port_scheduler_0``  R0           103.872, 2.640      southwest, macro row on the south edge
+``u_port_scheduler_1``  R0           213.264, 2.640      southeast
+``u_port_scheduler_2``  MX           103.872, 101.016    northwest, macro row on the north edge
+``u_port_scheduler_3``  MX           213.264, 101.016    northeast
+======================  ===========  ==================  ======================================
+
+The north row is mirrored about the x axis, so every port scheduler has its macro row on the
+outer edge and its logic and bus pins toward the middle channel. The abstract LEF allows this
+(``SYMMETRY X Y``). It obstructs M1 to M6 over the whole outline, so the top crosses a partition
+on M7 only. The writer obstructs only the extent of the partition's shapes, which left the port
+scheduler's east margin open to the top's grid, so make widens every obstruction to the outline.
+
+
+Channels
+--------
+
+==================  ======  ==================================================================
+channel             width   use
+==================  ======  ==================================================================
+west strip          14.064  edge logic of the four ports, lane stations (a placement strip at
+                            the outline, not a channel)
+south channel       11.856  clock lead on M6, reset and scan pins, decisions of ports 0 and 1
+                            around the tag engine
+north strip         11.904  decisions of ports 2 and 3 around the tag engine
+tag channel         6.000   lane 0 and lane 2 buses, decision buses between the middle channel
+                            and the south channel or north strip, their stations
+column channel      3.984   lane 1 and lane 3 buses into the west edges of port schedulers 1
+                            and 3, clock lead on M7 up to the root
+middle channel      11.976  H-tree bar, lane 1 and lane 3 stations, credit stations of ports 0
+                            and 2, the port schedulers' bus pins
+south of the array  2.640   top grid, clock lead on M6, the port schedulers' reset and scan pins
+north of the array  2.664   top grid
+east strip          4.464   credit pins and credit input registers
+==================  ======  ==================================================================
+
+The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9 carry power),
+so no top signal crosses the tag engine sideways. Decisions reach the west strip around it. Rows
+end 1.0 from a partition's side and 1.08 from its top or bottom (``MACRO_ROWS_HALO_X`` and
+``_Y``), which leaves 7,646 um² of rows. The top's own cells take 1,736 um² after placement and the
+tap cells 163 um², 25% of the rows. The west strip is full, so part of the edge logic spreads into
+the south channel and the north strip.
+
+
+Bus stations
+------------
+
+Every bus between two partitions, or between a partition and the edge logic, passes one station.
+``flow/packet_scheduler/stations.tcl`` finds the station flops by instance name
+(``g_port[p].u_<bus>_station``) and places the stations of one link (both directions between the
+same two ends) together:
+
+- The ends are the partition pins and top ports that the link joins, and the target is the
+  midpoint of their centres.
+- The box holds the flops at 40% density, at least 3 x 3. It goes to the point of a channel
+  nearest the target, squeezed to the channel's width where needed, and clear of the boxes placed
+  before it.
+- The flops take free sites in the box's rows, nearest its centre row first, and are fixed there
+  for both global placements. Before legalization they are released (``release.tcl``), since
+  repair may have upsized one in place.
+
+Boxes as placed (x1, y1, x2, y2):
+
+====  =============================  ================  ===============================
+port  link                           channel           box
+====  =============================  ================  ===============================
+0     lane and lane status           west strip        3.7, 19.6, 10.5, 26.4
+0     insert and virtual time        tag channel       98.9, 66.3, 102.9, 74.0
+0     decision and free entry        tag channel       98.9, 60.9, 102.9, 65.0
+0     credit and credit ready        middle channel    261.4, 90.1, 264.4, 93.1
+1     lane and lane status           west strip        3.7, 63.0, 10.5, 69.8
+1     insert and virtual time        middle channel    152.8, 90.1, 158.4, 95.7
+1     decision and free entry        middle channel    127.8, 90.1, 131.9, 94.2
+1     credit ready                   east strip        319.7, 78.4, 322.1, 82.2
+2     lane and lane status           west strip        3.7, 104.0, 10.5, 110.8
+2     insert and virtual time        tag channel       98.9, 114.1, 102.9, 121.8
+2     decision and free entry        tag channel       98.9, 109.9, 102.9, 114.0
+2     credit and credit ready        middle channel    261.4, 96.9, 264.4, 99.9
+3     lane and lane status           west strip        3.7, 148.5, 10.5, 155.3
+3     insert and virtual time        middle channel    146.8, 94.4, 152.4, 99.9
+3     decision and free entry        tag channel       98.9, 138.2, 102.9, 142.3
+3     credit and credit ready        east strip        319.7, 132.0, 322.1, 135.8
+====  =============================  ================  ===============================
+
+Synthesis merges a station with an equal register. The credit station of port 1 became the
+credit counter's input register (``g_port[1].u_config_decode.credit_counted``), and the placer
+puts it between the credit input and both its loads. The six reset copies (``reset_top_n``,
+``reset_tag_engine_n``, ``reset_scheduler_n``) became one register that drives every partition's
+``rst_n``. Both need a keep attribute in the RTL if the plan's structure is to hold.
+
+
+Pins
+----
+
+- West edge, M4: each port takes a quarter of the edge (47.52), port 0 at the south end, in the
+  queue manager's order: ``event<p>_valid``, ``event<p>_data[31:0]`` (bit 31 first),
+  ``event<p>_ready``, ``decision<p>_valid``, ``decision<p>_data[15:0]``, ``decision<p>_ready``.
+  The 52 pins stand 0.768 apart (16 M4 tracks) and span 39.2, centred in the quarter.
+- East edge, M4: ``credit<p>_valid`` and ``credit<p>_ready``, 0.768 apart, at the middle of
+  quarter p.
+- South edge, M5: ``core_clk`` westmost at x = 1.212, then ``core_rst_n``, ``scan_enable`` and the
+  ``scan_in[i]`` and ``scan_out[i]`` pairs, 0.96 apart, ending at x = 26.172.
+
+Every pin is 0.192 long and on a track. ``pins.tcl`` runs with the floorplan, so the flow skips
+its own pin placement.
+
+
+Power grid
+----------
+
+The partitions bring their grids up to M6 pins (straps of 0.288 at a 5.4 pitch per net). The top
+lands M7 straps on them and carries an M8 and M9 mesh above, whose M9 straps are the top's supply
+pins. In the strips and channels the top has its own rails and M5 and M6 straps.
+
+=====  =========  ==============  =========================  ======================================
+layer  width      pitch per net   share of the layer         role
+=====  =========  ==============  =========================  ======================================
+M1     0.018      0.54            rails                      standard cell rails
+M2     0.018      0.54            rails                      rails doubled, as the kit's grid does
+M5     0.12       5.4             4.4%                       straps in the strips and channels
+M6     0.288      5.4             10.7%                      straps in the strips and channels
+M7     0.544      10.8            10.1%                      over everything, onto the M6 pins
+M8     1.6        21.6            14.8%                      mesh
+M9     1.6        50.4            6.3%                       mesh and supply pins
+=====  =========  ==============  =========================  ======================================
+
+VDD and VSS alternate at half the pitch per net on M7, M8 and M9. The M9 pitch matches a bump
+array of 50.4 per rail, so each bump lands on a strap. M7 gives up a tenth of its tracks, which
+the top can spare because its signals use M7 only for long vertical runs and the clock's drops.
+
+The vias follow the closing notes of the sign-off tool. The V6 arrays between M6 and M7, both in
+the channels and on the partitions' pins, use a cut pitch of 0.078, because the default arrays
+stand 34 nm apart against a 45 nm rule. The V8 arrays between M8 and M9 use 0.114. The platform
+gives M8 and M9 no resistance, so ``layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm/um for the drop
+analysis and before the final report. After the grid, ``grid_check.tcl`` runs ``check_power_grid``
+on both nets and stops the flow on any unconnected shape or pin, the partitions' M6 pins included.
+
+``make packet_scheduler-drop`` estimates the static drop at placement, at the slow corner with
+the default activity, fed over the M9 straps. The abstracts carry no power, so only the top's own
+cells draw current (8.9 mW). The worst drop is 9.0 mV (1.42%) on VDD and 5.4 mV (0.86%) on VSS, at
+the dense edge logic in the west strip, against the top's share of 2%. The partitions' current
+passes the same M7 to M9 mesh, so the grid must be checked with their power, and probably made
+denser on M8 and M9, before it is frozen (estimate).
+
+
+Clock
+-----
+
+The H-tree is later work. The pin, the channels for its lead and the places of its root and taps
+are set now:
+
+- Lead: from ``core_clk`` at 1.212, 0.096 east along the south edge on M6 (under the tag engine,
+  then in the 2.64 gap under port schedulers 0 and 1) to the column channel at x = 211.272, then
+  north on M7 to the root. That is 210.1 + 94.9 = 305.
+- Root: 211.272, 95.028, the centre of the array, where the column channel meets the middle
+  channel.
+- H: the bar runs along the middle channel on M6, 54.696 to each column's centre, and M7 drops
+  of 48.852 reach each port scheduler's clock pin, so each of these arms is 103.5.
+- The tag engine's arm runs west along the middle channel to its east-edge pin, 113.6 across and
+  1.9 down, 115.5 in all, 12.0 longer than the port schedulers' arms.
+
+================  =========================  =====================  ===========
+tap               pin                        place                  arm from root
+================  =========================  =====================  ===========
+tag engine        M6, east edge              97.632, 93.152         115.5
+port scheduler 0  M6, centre                 156.576, 46.176        103.5
+port scheduler 1  M6, centre                 265.968, 46.176        103.5
+port scheduler 2  M6, centre (mirrored)      156.576, 143.880       103.5
+port scheduler 3  M6, centre (mirrored)      265.968, 143.880       103.5
+================  =========================  =====================  ===========
+
+The mirrored port schedulers' pins lie as far above the bar as the others lie below it, so the
+four arms are equal. The longest wire from the pin to a tap is 305 + 115.5 = 420.5. The top's own
+registers hang on a sixth branch that clock tree synthesis builds.
+
+
+Flow
+----
+
+==========================================  ===============================================
+file                                        contents
+==========================================  ===============================================
+``flow/packet_scheduler/config.mk``         sources, abstracts, outline, hooks, by stage
+``flow/packet_scheduler/rules.mk``          make targets, included by the root Makefile
+``flow/packet_scheduler/abstract.tcl``      one partition view per session (LEF or a corner)
+``flow/packet_scheduler/pins.tcl``          pin placement
+``flow/packet_scheduler/partitions.tcl``    partition placement and channel checks
+``flow/packet_scheduler/stations.tcl``      station placement
+``flow/packet_scheduler/release.tcl``       stations released before legalization
+``flow/packet_scheduler/pdn.tcl``           power grid
+``flow/packet_scheduler/grid_check.tcl``    supply connectivity, after the grid
+``flow/packet_scheduler/drop.tcl``          static drop estimate at placement
+``flow/packet_scheduler/layer_rc.tcl``      M8 and M9 resistance for the final report
+``flow/packet_scheduler/picture.py``        picture of the placed top for runs/
+``constraints/packet_scheduler.func.sdc``   functional mode (sign-off)
+``constraints/packet_scheduler.shift.sdc``  scan shift mode (sign-off)
+``constraints/packet_scheduler.flow.sdc``   what the flow reads: functional, scan enable free
+==========================================  ===============================================
+
+``make abstracts`` writes ``build/abstracts/NAME.lef`` and ``NAME_slow.lib``, ``_typical.lib``
+and ``_fast.lib`` for both partitions, each in an OpenROAD session of its own, from the
+partition's placed database (its floorplan while it has none) and its flow SDC, which sets no
+driving cell. ``make packet_scheduler`` runs the top from synthesis through detailed placement
+and reports timing at the slow corner in functional mode. ``make packet_scheduler-STAGE`` stops
+after a stage, and ``make packet_scheduler-image`` draws ``runs/packet_scheduler_placed.png``.
