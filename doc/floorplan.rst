@@ -117,7 +117,7 @@ same two ends) together:
   before it.
 - The flops take free sites in the box's rows, nearest its centre row first, and are fixed there
   for both global placements. Before legalization they are released (``release.tcl``), since
-  repair may have upsized one in place.
+  repair may have upsized one in place. A few then move out of their box, by 1.33 at most.
 
 Boxes as placed (x1, y1, x2, y2):
 
