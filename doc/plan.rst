@@ -33,7 +33,8 @@ clock pins take ``core_clk``.
 
 The first synthesis (slow corner, before scan) is well above the plan's cell counts, the tag engine
 by a factor of two. Its 5,456 flops are close to the 5,300 planned, so the growth lies in the
-combinational logic. The port scheduler has 2,837 flops against 2,800 planned. The top figure comes from a synthesis of the
+combinational logic, about half of it in the old-tag flags (Tag engine, Size and timing). The port
+scheduler has 2,837 flops against 2,800 planned. The top figure comes from a synthesis of the
 top alone with the partitions as black boxes (Top level, Size). The partition outlines below
 follow the synthesized areas.
 
@@ -70,20 +71,26 @@ Tag engine
 
 Four lanes, one per port, each owning 256 flows. A flow's state word (last tag, inverse weight,
 head length) lives in one of the lane's two ``fakeregfile_128x64`` macros, chosen by flow bit 7.
-A lane accepts one event per cycle.
+A lane accepts one event per cycle and never stalls. After the lane's input register the event
+takes six steps.
 
-====  ==================================================================================
-step  work
-====  ==================================================================================
-1     Read the flow's state word.
-2     Take the word, forwarded from any update of the same flow still in steps 3 to 5.
-3     Start tag: the larger of ``V`` and the last tag (modulo comparison), or ``V`` when the
-      last tag is old. First half of length x inverse weight.
-4     Second half of the product, saturated below 2^(``TAG_WIDTH`` - 1).
-5     Lead and finish tag, clamped to the horizon. Write the state word back.
-6     Bucket offset = lead >> shift, clamped to ``HORIZON``, plus ``V``'s bucket, as 12 bits.
-      Drive the insert bus.
-====  ==================================================================================
+====  ========  ==================================================================================
+step  stage     work
+====  ========  ==================================================================================
+1     read      The state word arrives from the macro, and the last tag and weight are replaced by
+                any newer value still in the pipeline.
+2     state     First half of length x inverse weight.
+3     multiply  Second half, saturated at 2^(``TAG_WIDTH`` - 1) - 1.
+4     finish    Start tag (the last tag if valid and ahead of ``V``, otherwise ``V``), clamp to the
+                horizon, finish tag.
+5     write     State word and flags written. The bucket is the new last tag shifted right by
+                ``SHIFT``, 12 bits with the lap bit.
+6     insert    Insert bus driven from flops.
+====  ========  ==================================================================================
+
+Since ``V`` keeps its low ``SHIFT`` bits at zero, the bucket read off the stored tag equals
+``V``'s bucket plus the clamped offset, so no separate adder is needed. The start tag is formed in
+the finish stage, where two back-to-back events of one flow still see each other's tag.
 
 Weight writes ride the same pipeline in the slot of an event, so the macro's write port never sees
 two writers. Each lane also keeps, in flops, a valid bit and the top two bits of every flow's last
@@ -273,12 +280,12 @@ and north.
 ===============================  ===============================  ===============================
 item                             tag engine                       port scheduler
 ===============================  ===============================  ===============================
-cells with scan flops            5,413 um²                        3,221 um²
-placement area at 53%            10,213 um²                       6,077 um²
+cells with scan flops            5,413 um²                        3,430 um²
+placement area at 53%            10,213 um²                       6,471 um²
 macros                           8 x 280.9 = 2,247 um²            4 x 280.9 + 234.1 = 1,358 um²
 macro channels                   4 x 5.18 x 33.6 = 697 um²        2 x 9.07 x 33.6 = 610 um²
-core                             13,157 um², 81.2 x 162.0 um      8,044 um², 100.7 x 79.9 um
-die                              83.8 x 166.3 um                  103.2 x 84.2 um
+core                             13,157 um², 81.2 x 162.0 um      8,439 um², 102.8 x 82.1 um
+die                              83.8 x 166.3 um                  105.4 x 86.4 um
 ===============================  ===============================  ===============================
 
 The port scheduler keeps the plan's shape (96 by 76). The tag engine keeps the height that the
@@ -286,56 +293,63 @@ outline allows and takes the width that it needs. Before synthesis we had estima
 and 96 x 76 um, from the planned flops at 0.365 um² and other cells at 0.10 um² each. The tag
 engine's logic came out more than twice that estimate.
 
-The top's own cells come to 1,531 um² (Top level, Size), which needs 2,889 um² at 53%. The strips
-and channels offer 323.1 x 190.1 - 13,939 - 4 x 8,698 = 12,692 um², of which the west strip
-(14.0 x 190.1 = 2,669 um²) takes the edge logic of the four ports.
+The top's own cells come to 1,531 um² at synthesis (Top level, Size), which needs 2,889 um² at
+53%. The strips and channels hold 7,646 um² of rows (Floorplan note, Channels), so the top is
+well inside its space, but the west strip fills up and part of the edge logic spreads into the
+south channel and the north strip.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
 
 ::
 
-    north  +----+--------+--+------------------+--+------------------+--+
-           |    |        |  | port sched 2 MX  |  | port sched 3 MX  |  |
-           | W  |  tag   |  |  (macros north)  |  |  (macros north)  |E |
-           |    | engine |A +------ middle channel, H-tree bar ------+  |
-           |    | lanes  |  | port sched 0 R0  |B | port sched 1 R0  |  |
-           |    |  3..0  |  |  (macros south)  |  |  (macros south)  |  |
-           +----+--------+--+------------------+--+------------------+--+
+    north  +----+--------+-+------------------+-+------------------++
+           |    |        | | port sched 2 MX  | | port sched 3 MX  ||
+           | W  |  tag   | |  (macros north)  | |  (macros north)  |E
+           |    | engine |A+------ middle channel, H-tree bar -----+|
+           |    | lanes  | | port sched 0 R0  |B| port sched 1 R0  ||
+           |    |  3..0  | |  (macros south)  | |  (macros south)  ||
+           +----+--------+-+------------------+-+------------------++
            clk   south channel (clock lead, reset, scan)
 
-The outline is 323.1 x 190.1 um (1.70:1), set by the partitions and the channels between them.
+The outline is 323.1 x 190.1 um (1.70:1), set by the partitions and the channels between them
+(Floorplan note, Outline).
 
-- Across: west strip 14.0, tag engine 83.8, channel A 7.0, port scheduler 103.2, channel B 6.0,
-  port scheduler 103.2, east strip 5.8. That is 323.1 um.
-- Up: south of the array 4.8, port scheduler 84.2, middle channel 12.0, port scheduler 84.2, north
-  of the array 4.8. That is 190.1 um. The tag engine is centred on the middle channel's line,
-  which leaves 11.9 um under it and 11.9 um over it.
+- Across: west strip 14.1, tag engine 83.8, tag channel 6.0, port scheduler 105.4, column channel
+  4.0, port scheduler 105.4, east strip 4.5. That is 323.1 um.
+- Up: south of the array 2.6, port scheduler 86.4, middle channel 12.0, port scheduler 86.4,
+  north of the array 2.7. That is 190.1 um. The tag engine is centred on the middle channel's
+  line, which leaves 11.9 um under it and 11.9 um over it.
+
+The outline is wider than the 1.6:1 of the requirements because the tag engine came out 27 um
+wider than planned. We keep the channels that carry the most wires near the 12 um limit and take
+the width back from the tag channel, the column channel and the east strip.
 
 ==================  ===========  ==============================================================
 channel             width (um)   use
 ==================  ===========  ==============================================================
-west strip          14.0         edge logic of the four ports (a placement strip at the outline,
-                                 not a channel)
-south channel       11.9         clock lead on M6, reset and scan, under the tag engine
-north strip         11.9         over the tag engine
-channel A           7.0          lane buses into port schedulers 0 and 2, decision buses between
-                                 the middle channel and the south channel or north strip
-channel B           6.0          clock lead on M7 up to the root
-middle channel      12.0         H-tree bar, lane 1 and lane 3 buses, port scheduler pins,
-                                 stations
-south and north     4.8          the top's grid and the clock lead under the array
-of the array
-east strip          5.8          credit inputs
+west strip          14.1         edge logic of the four ports and the lane stations (a placement
+                                 strip at the outline, not a channel)
+south channel       11.9         clock lead on M6, reset and scan pins, decisions of ports 0 and
+                                 1 around the tag engine
+north strip         11.9         decisions of ports 2 and 3 around the tag engine
+tag channel         6.0          lane 0 and lane 2 buses, decision buses between the middle
+                                 channel and the south channel or north strip, their stations
+column channel      4.0          lane 1 and lane 3 buses into port schedulers 1 and 3, clock
+                                 lead on M7 up to the root
+middle channel      12.0         H-tree bar, lane 1 and lane 3 stations, credit stations, the
+                                 port schedulers' bus pins
+south and north     2.6, 2.7     the top's grid, the clock lead under the array, reset and scan
+of the array                     pins of the port schedulers
+east strip          4.5          credit pins and credit input registers
 ==================  ===========  ==============================================================
 
-Every plain channel is 12 um or less. The top has no horizontal layer above a partition (M7 is
-vertical), so no top signal crosses the tag engine sideways. The decision buses (17 bits a port
-after the station, with ``decision_free`` back) therefore run around it, through the south
-channel or the north strip. Two ports' buses are 36 bits, against 186 M6 and 248 M4 tracks in an
-11.9 um channel (pitches 0.064 and 0.048 um) less the grid and the clock lead. Channel widths are
-set by station placement and the top's grid rather than by tracks. The Floorplan note places the
-stations and derives the channels.
+Every plain channel is 12 um or less. The top has no horizontal signal layer above a partition (M7
+is vertical), so no top signal crosses the tag engine sideways. The decision buses (17 bits a port
+after the station, with ``decision_free`` back) therefore run around it, ports 0 and 1 through the
+south channel and ports 2 and 3 through the north strip. That is 36 bits in a channel of 11.9 um,
+which offers 186 M6 and 248 M4 tracks (pitches 0.064 and 0.048 um) less the grid and the clock
+lead. Channel widths are set by station placement and the top's grid rather than by tracks.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -400,12 +414,12 @@ Clock tree
 The H-tree is a script that make reruns. Vertical segments run on M7 (also over partitions), and
 horizontal segments on M6, only in channels.
 
-- Lead: from the pin at the southwest corner east along the south channel on M6 to channel B
-  (210 um), then north on M7 to the root at the centre of the port scheduler array (93 um), 303 um
-  in all.
-- H: the bar runs along the middle channel on M6, 54.6 um to each column's centre, and M7 drops of
-  48.1 um reach each port scheduler's centre pin, so each arm is 102.7 um. The tag engine's pin lies
-  on its east edge in the bar's line, 113.2 um from the root.
+- Lead: from the pin at the southwest corner east along the south edge on M6 to the column
+  channel (210.1 um), then north on M7 to the root at the centre of the port scheduler array
+  (94.9 um), 305 um in all.
+- H: the bar runs along the middle channel on M6, 54.7 um to each column's centre, and M7 drops
+  of 48.9 um reach each port scheduler's centre pin, so each arm is 103.5 um. The tag engine's pin
+  lies on its east edge near the bar's line, 115.5 um from the root.
 - Taps: one per partition, five in all. The top's own registers hang on a sixth branch that clock
   tree synthesis builds and balances to the partitions' flops.
 - Macro clock pins hang on the register tree after clock tree synthesis, not on a tree of their
@@ -418,13 +432,13 @@ the first clock tree run.
 =======================================  ==========================================
 item                                     figure
 =======================================  ==========================================
-longest pin-to-tap wire                  303 + 113 = 416 um
-repeated wire                            416 x 0.40 = 166 ps
+longest pin-to-tap wire                  305 + 115.5 = 420.5 um
+repeated wire                            420.5 x 0.40 = 168 ps
 root split and tap drivers               2 x 30 = 60 ps
-lead and H-tree                          about 225 ps
-left for the partition trees             595 - 225 = 370 ps
+lead and H-tree                          about 230 ps
+left for the partition trees             595 - 230 = 365 ps
 common partition target latency          about 260 ps, set by the tag engine
-insertion delay                          about 485 ps against 595 ps
+insertion delay                          about 490 ps against 595 ps
 =======================================  ==========================================
 
 The tag engine's tree starts at an edge pin and reaches flops up to 167 um away, so its own
@@ -432,7 +446,7 @@ latency is the longer one. The port scheduler trees are built to the same target
 the skew across the subsystem stays in budget.
 
 - Tap spread, at most 25 ps at SS and FF. The four port scheduler arms are equal. The tag engine
-  arm is 10.5 um longer (about 4 ps), and its driver is sized to match. 5% OCV on the uncommon
+  arm is 12.0 um longer (about 5 ps), and its driver is sized to match. 5% OCV on the uncommon
   arms (about 75 ps of wire and driver) adds about 4 ps.
 - Skew, at most 100 ps at any pair of flops. The tap spread takes 25 ps, each partition tree's own
   skew 40 ps, and a partition's distance from the common target 35 ps.
@@ -457,8 +471,8 @@ The top owns the other 700 ps, between a partition pin and a station.
 
 A repeated signal wire on M5 to M7 costs about 0.75 ps/um at SS (``BUFx4`` every 200 um, estimate),
 so a leg reaches about 524 / 0.75 = 700 um. The longest bus in the floorplan, a decision from port
-scheduler 3 around the tag engine to the west strip, runs about 340 um, 170 um on each side of its
-station. One station per bus is therefore enough everywhere, and the margin goes to hold, detours
+scheduler 3 around the tag engine to the west strip, runs about 340 um, 185 um before its
+station in the tag channel and 155 um after it. One station per bus is therefore enough everywhere, and the margin goes to hold, detours
 and the repeaters' slew. The budgets count from the mean clock arrival at the registers.
 
 
@@ -468,13 +482,14 @@ Power
 - Partitions: M1 rails, M5 straps over the cells and over the macros (whose supply pins are on M4),
   M6 straps, and M6 power pins.
 - Top: M1 and M2 rails and M5 and M6 straps in the strips and channels, M7 straps over everything
-  landing on the partitions' M6 pins, and an M8 and M9 mesh. The feed points are on M9, at the
-  pitch of the chip's bump array.
+  landing on the partitions' M6 pins, and an M8 and M9 mesh. The feed points are on M9, whose
+  straps stand at the bump pitch of 50.4 um per rail, so every bump lands on a strap.
 - IR drop is limited to 3% per rail, and the drops of the two levels add, so the limit is shared
   out as 1% inside each partition and 2% at the top. At 0.63 V that is 6.3 mV and 12.6 mV.
 - Macro power for the analysis is 2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per
   ``fakeregfile_64x64`` (estimates). A port scheduler's macros draw 4 x 2.0 + 1.2 = 9.2 mW, the
-  tag engine's 8 x 2.0 = 16 mW, and all 28 macros 4 x 9.2 + 16 = 52.8 mW.
+  tag engine's 8 x 2.0 = 16 mW, and all 28 macros 4 x 9.2 + 16 = 52.8 mW, which is 84 mA at
+  0.63 V through the top's mesh before any standard cell.
 - The kit's macro Liberty charges 1.345 pJ on each edge of both clock pins, which is
   4 x 1.345 pJ x 892.9 MHz = 4.8 mW, plus 0.13 mW of leakage, per macro. Sign-off adds the
   estimate to that, so make derives run-time copies of the macro views with internal power and
@@ -498,8 +513,9 @@ pointer (read data to the next read address), which leaves 1,119.9 - 240 - 55 - 
 about 300 ps of logic.
 
 For logic between flops the cycle leaves about 1,119.9 - 35 - 100 - 30 = 955 ps, or about 910 ps
-after OCV, which is 16 to 20 gate levels of 45 to 57 ps. The tag engine multiplier takes two stages and the
-bucket mapping one.
+after OCV, which is 16 to 20 gate levels of 45 to 57 ps. The tag engine's multiplier takes two
+stages, and the start, clamp and finish tag one. That stage's forwarding loop is the tightest path
+of the tag engine (Tag engine, Size and timing).
 
 Hold is the known risk on the buses between neighbours, and hold buffers must stay under 8% of
 cell area at each level.
@@ -512,7 +528,7 @@ cell area at each level.
 - A macro input needs 55 ps of hold at every corner, because its view does not speed up at FF.
   A driving flop gives about 42 ps, so each input pin needs one or two buffers. The tag engine has
   8 x 144 = 1,152 such pins, which at 1.5 buffers is 126 um², 2.3% of its cell area. A port
-  scheduler has 4 x 144 + 142 = 718, which is 79 um² or 2.5%. If the first clock tree run shows
+  scheduler has 4 x 144 + 142 = 718, which is 79 um² or 2.3%. If the first clock tree run shows
   more, the macro clock pins take an earlier point of the tree.
 - SLVT is limited to 25% of cells at each level, checked by the project's own script.
 
@@ -520,15 +536,19 @@ cell area at each level.
 Sizing parameter
 ----------------
 
-``TAG_WIDTH`` is 24 until the first synthesis, and 20 to 28 is accepted. It is set once in
-``scheduler_pkg``, and no hardened block overrides it.
+``TAG_WIDTH`` is 24 until the first synthesis has been judged, and 20 to 28 is accepted. It is set
+once in ``scheduler_pkg``, and no hardened block overrides it.
 
 - The shift is limited to ``TAG_WIDTH`` - 12, so a full calendar (2^11 buckets of 2^shift) spans
   at most 2^(``TAG_WIDTH`` - 1), half the tag range, which the modulo comparison needs.
 - The tag field of the state word is 32 bits, so every accepted width fits.
-- The width moves only the tag engine: ``V``, the start, finish and lead registers and their
-  adders and comparators in each lane. Insert and virtual-time buses stay 12 bits, the port
-  scheduler does not change, and neither does throughput.
+- The width moves only the tag engine (``V``, the tag registers of each stage, and their adders
+  and comparators). Insert and virtual-time buses stay 12 bits, the port scheduler does not
+  change, and neither does throughput.
+- Synthesis at 20, 24 and 28 bits gives 36,935, 38,502 and 39,651 tag engine cells and 5,300,
+  5,460 and 5,620 flops (Tag engine, Size and timing). Each bit thus costs about
+  (39,651 - 36,935) / 8 = 340 cells and 40 flops, so 20 bits would save about 1,570 cells, 4% of
+  the tag engine and 1% of the subsystem.
 
 
 Integration notes
@@ -539,6 +559,6 @@ Integration notes
   and files nothing. This meaning must be confirmed with the queue manager's owner before the
   queue manager relies on it.
 - The queue manager must not report a flow with the flag set while that flow is in the calendar.
-  The subsystem does not detect it, and the flow would be sent twice.
+  The subsystem does not detect it, and the port's calendar is undefined from then until reset.
 - The west edge follows the queue manager's pin order with port 0 at the south. The clock comes
   from the chip's distribution at the southwest corner.
