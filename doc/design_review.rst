@@ -64,7 +64,7 @@ to this table.
        the root stage behave the same.
      - major
      - Such an insert is late and is placed in the lookahead queue (see S1). The Interface
-       specification bounds the reordering at 32 cycles.
+       specification bounds the reordering at 40 cycles.
      - bench run ``search``
    * - R7
      - ``decision<p>_ready`` falls for one cycle while decisions flow. The low level needs three
@@ -120,8 +120,8 @@ to this table.
      - A flow is inserted into bucket 40 one cycle after its last decision closed it. The walk
        has moved on, so the flow waits a whole lap of the calendar.
      - major
-     - An insert into a bucket that has just closed reopens it at the front of the lookahead
-       queue, with the flow as its head.
+     - An insert into a bucket that has just closed reopens it as the current bucket, ahead of
+       the lookahead queue, with the flow as its head.
      - bench run ``insert_race``
    * - S4
      - One decision moves ``V`` by more than a quarter of the tag range. The quarter passed over

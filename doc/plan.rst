@@ -52,19 +52,22 @@ top between them (a bus station).
 Top
 ~~~
 
-- Event input per port: a pin register and a two-entry skid buffer, so that ``event<p>_ready``
+The edge logic of each port sits in the west strip, apart from the credit input in the east
+strip. The Top level note gives its modules.
+
+- The event input holds a pin register and a two-entry skid buffer, so that ``event<p>_ready``
   comes from a flop.
-- Steering: a flow event with the backlog flag set goes to lane p. A flow event with the flag
-  clear is counted and goes nowhere. Configuration packets go to the configuration decode.
-- Configuration decode per port: ``SHIFT`` and ``HORIZON``, the counters, weight writes passed to
-  the lane in the event's slot, and the 16-cycle settling time with the idle check before a shift
-  or horizon write.
-- Decision output per port: an eight-entry decision FIFO, a response register of its own beside
-  it, and the pin register. When both a decision and a response wait, they take the pin register
+- The steering sends a flow event with the backlog flag set to lane p. A flow event with the flag
+  clear is counted and goes nowhere, and configuration packets go to the configuration decode.
+- The configuration decode keeps ``SHIFT``, ``HORIZON`` and the counters of its port, passes
+  weight writes to the lane in the slot of an event, and holds a shift or horizon write for the
+  16-cycle settling time and the idle check.
+- The decision output holds an eight-entry decision FIFO, a response register of its own beside
+  it, and the pin register. When a decision and a response both wait, they take the pin register
   in turn. A configuration packet waits at the event input while a response of its port has not
   left, and the flow events behind it wait too.
-- Credit input per port at the east edge: a pin register.
-- Bus stations in the channels, and the reset registers.
+- The credit input at the east edge is a pin register.
+- Bus stations stand in the channels, and the reset registers near the south edge.
 
 Tag engine
 ~~~~~~~~~~
@@ -112,11 +115,12 @@ the macros: heads and tails (two ``fakeregfile_128x64`` each, eight 8-bit pointe
 the next pointer of each flow (``fakeregfile_64x64``). A successor bit per flow (256 flops) tells
 whether a flow has a next entry.
 
-- Insert, two stages. The first reads the bucket's tail and compares the bucket with the current
-  bucket and the lookahead queue. The second writes head and tail (empty bucket) or the old
-  tail's next pointer and the tail, sets the old tail's successor bit and sets the leaf bit, with
-  the parents on a change from empty. If the old tail is the flow being sent in that cycle, the
-  inserted flow becomes the next head directly.
+- Insert, two stages. The first takes the effective bucket (``C`` when the bucket is behind it,
+  with ``C`` as it will stand after this cycle's decision) and reads the bucket's tail and leaf
+  word. The second commits the insert after this cycle's decision. It links the flow behind the
+  old tail (next pointer, successor bit, tail) or opens the bucket (head and tail), and sets the
+  leaf, middle and root bits. If the decision of that cycle empties the bucket, the bucket is
+  reopened with the inserted flow as its head.
 - Search, three stages. The root, middle and leaf stages each walk their own level and hand one
   word or bucket a cycle to the next through two-entry queues, wrapping past bucket 2,047 but
   never running beyond ``C`` + 2,048. The leaf stage reads a found bucket's head pointer in the
@@ -124,19 +128,19 @@ whether a flow has a next entry.
   frontier is 12 bits wide and counts its laps. The walk parks at ``C`` while the calendar is
   empty and otherwise continues from its frontier. A bucket equal to ``C``, or to one in the
   queue, is dropped before it joins.
-- Dequeue. A decision is armed while the port scheduler holds a credit and a free decision
-  entry, and the current bucket's head waits in a register. Each decision sends that flow. If its successor bit is set, the next head is the next pointer, read
-  the cycle before. Otherwise the bucket closes, its leaf bit is cleared (parents on a change to
-  empty), and the next bucket and its head come from the lookahead queue. This gives one decision
-  per cycle, also through a run of one-entry buckets.
+- Dequeue. A decision is armed while the port scheduler holds a credit and a free decision entry.
+  It sends the head of ``C``, which waits in a register. If the flow has a successor, the next
+  head is its next pointer, read the cycle before. Otherwise ``C`` closes, its leaf bit is
+  cleared (the parents follow when their words empty), and the next bucket and its head come from
+  the lookahead queue. This gives one decision a cycle, also through a run of one-entry buckets.
 
 Inserts that miss the walk are handled as follows.
 
 - An insert into an empty bucket that the search has already passed keeps its own bucket. It is
   placed in sorted order in the lookahead queue. If the queue is full, its last entry is displaced
   and the walk restarts from that entry's bucket, so the displaced bucket is found again.
-- An insert into a bucket that has just closed reopens it at the front of the queue, with the new
-  flow as its head.
+- An insert into a bucket that has just closed reopens it as the current bucket, ahead of the
+  queue, with the new flow as its head.
 - An insert behind the current bucket ``C`` is filed in ``C`` (Interface specification, Calendar
   order).
 
@@ -254,9 +258,9 @@ Clock, reset and modes
   its own copy of the second register, so the top and all five partitions leave reset on one
   cycle. The ready and valid outputs at the edge also follow the raw pin, so they fall in the
   first cycle after ``core_rst_n`` falls.
-- While reset is in force every ready and valid output is low. ``credit<p>_ready``
-  rises within 8 cycles after ``core_rst_n`` rises. ``event<p>_ready`` waits for the 128-cycle
-  initialization of its lane and rises within 160 cycles.
+- While reset is in force every ready and valid output is low. ``credit<p>_ready`` rises within
+  8 cycles after ``core_rst_n`` rises. ``event<p>_ready`` waits for the 128-cycle initialization
+  of its lane and rises within 160 cycles.
 - Scan is full scan with location-ordered chains, two per partition and two at the top, twelve in
   all (``scan_in[11:0]``, ``scan_out[11:0]``). A chain never leaves its level.
 - Register banks with an enable are clocked through ``clock_gate`` (the kit ICG), whose test
