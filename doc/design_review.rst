@@ -1,10 +1,9 @@
 Design review
 =============
 
-Before design work began, the plan was given with the requirements, and nothing else, to reviewers
-who had no part in it, and every fault that they could show with a failing case was fixed in the
-plan. Each later change to the architecture goes through the same review, and its cases are added
-to this table.
+Before design work began, the plan was reviewed against the requirements alone by reviewers who
+had no part in it, and every fault shown with a failing case was fixed in the plan. Each later
+change to the architecture goes through the same review, and its cases are added to this table.
 
 .. list-table::
    :header-rows: 1

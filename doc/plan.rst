@@ -483,11 +483,11 @@ and the repeaters' slew. The budgets count from the mean clock arrival at the re
 Power
 -----
 
-- Partitions: M1 rails, M5 straps over the cells and over the macros (whose supply pins are on M4),
-  M6 straps, and M6 power pins.
-- Top: M1 and M2 rails and M5 and M6 straps in the strips and channels, M7 straps over everything
-  landing on the partitions' M6 pins, and an M8 and M9 mesh. The feed points are on M9, whose
-  straps stand at the bump pitch of 50.4 um per rail, so every bump lands on a strap.
+- Each partition has M1 rails doubled on M2, M5 straps over the cells and over the macros (whose
+  supply bars are on M4), and M6 straps that are also its power pins.
+- The top has M1 and M2 rails and M5 and M6 straps in the strips and channels, M7 straps over
+  everything that land on the partitions' M6 pins, and an M8 and M9 mesh. The feed points are on
+  M9, whose straps stand at the bump pitch of 50.4 um per rail, so every bump lands on a strap.
 - IR drop is limited to 3% per rail, and the drops of the two levels add, so the limit is shared
   out as 1% inside each partition and 2% at the top. At 0.63 V that is 6.3 mV and 12.6 mV.
 - Macro power for the analysis is 2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per
