@@ -89,7 +89,8 @@ change to the architecture goes through the same review, and its cases are added
      - Port scheduler macros stand in one row along the outer edge, in MY and R0 pairs whose pins
        share a channel. Tag engine macros stand in two columns of four, both MY, with a channel
        between them and each lane's pair in its own band.
-     - floorplan check in CI, global route with no overflow at the macro channels
+     - floorplan check of each partition in CI (``make NAME-check``), global route with no
+       overflow at the macro channels
    * - R10
      - The kit's macro Liberty charges 1.345 pJ on every clock edge, and sign-off adds the macro
        estimate to it, so a 128x64 macro counts 6.9 mW instead of 2.0 mW. The top's IR would read
@@ -97,7 +98,8 @@ change to the architecture goes through the same review, and its cases are added
      - major
      - make derives run-time copies of the macro views without internal power and leakage, with
        timing unchanged, so each macro counts its estimate.
-     - power run of each level (macro power per instance, IR within the level's share)
+     - sign-off power and IR check of each level with the derived macro views (2.0 and 1.2 mW
+       per instance, IR within the level's share)
    * - S1
      - With few backlogged flows, each flow's next event reaches the calendar behind the walk and
        joins the newest bucket in the lookahead queue. Two flows with inverse weights 1 and 8 are
