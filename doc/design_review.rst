@@ -147,3 +147,66 @@ change to the architecture goes through the same review, and its cases are added
        meaning is to be confirmed with the queue manager's owner (Design plan, Integration
        notes).
      - bench runs ``random`` and ``mapping``
+   * - D1
+     - Shift 12 at a tag width of 24. Flow f has a valid last tag in bucket 1 and its event is in
+       the lane when a decision moves ``V`` from 2,046 to 2,050. Quarter 0 is cleared in the flop
+       array but not in the copy in flight, so (1 - 2,050) mod 4,096 = 2,047 compares as ahead
+       and f is filed a horizon late. A tag stored after such a move can also be stored valid in
+       a quarter that was just cleared.
+     - major
+     - Quarter clears apply to the valid bits held in every lane stage, and a new last tag that
+       is not ahead of ``V`` when it is stored is stored as old.
+     - bench run ``laps``; tag engine unit notes
+   * - D2
+     - Buckets 41 {x} and 42 {y}. x is sent and 41 closes, y is sent next, and an insert of g
+       into 41 arrives one cycle later. Reopening 41 would send g after 42 and make ``V`` read a
+       whole lap forward.
+     - major
+     - A flow is filed in the current bucket when its bucket is behind it at filing time, and a
+       decision behind ``V``'s bucket leaves ``V`` unchanged.
+     - bench run ``insert_race``
+   * - D3
+     - The 32-cycle reordering bound counted cycles in which ``decision<p>_ready`` was low, so a
+       correct design failed it under backpressure.
+     - major
+     - The bound is 40 cycles and leaves out the cycles in which a decision waits for ready.
+     - bench run ``backpressure``
+   * - D4
+     - The free-entry loop of the eight-entry decision FIFO has no margin if it spans more than
+       8 registers, and each extra register costs one eighth of the throughput.
+     - major
+     - The loop is bounded at 8 cycles in the interface specification and counted in the top
+       unit notes (7 as built).
+     - bench run ``workload`` (1,000 decisions per 1,000 cycles)
+   * - D5
+     - The cycle from which a weight write applies was given two ways (after its response, or
+       for events accepted after it), with bucket offsets of 50 or 6 for the same event.
+     - major
+     - One rule: a write applies to every flow event of the port accepted after the write packet.
+     - bench run ``config``
+   * - D6
+     - The ready outputs stayed high for up to 3 cycles after ``core_rst_n`` fell, and a
+       decision on offer was withdrawn without a transfer.
+     - minor
+     - The ready and valid output flops take ``core_rst_n`` itself, and the interface states the
+       window and names reset as the one exception to the valid rule.
+     - bench run ``reset``
+   * - D7
+     - A second flow event with the backlog flag set for a flow already in the calendar makes its
+       next pointer point to itself, and the flow takes every credit.
+     - minor
+     - None in hardware. The queue manager must not send it, and the interface states that the
+       calendar is undefined until reset.
+     - none (forbidden input)
+   * - D8
+     - A stream of counter reads halves the decision stream, which the throughput statement did
+       not exclude.
+     - minor
+     - The throughput statement excludes configuration packets.
+     - none (statement only)
+   * - D9
+     - The window in which a counter read may or may not include a crossing decision or credit
+       had no number, and a read waiting behind a pending response could see a later count.
+     - minor
+     - Counts are taken when the read packet is accepted, and the window is 8 cycles.
+     - bench run ``config``
