@@ -18,12 +18,21 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 MACROS := fakeregfile_128x64 fakeregfile_64x64
 VIEWS := $(MACROS:%=build/views/%.lib)
 
-# A lock per partition keeps two make runs from working in one build folder at once.
-orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# A lock per partition keeps two make runs from working in one build folder at once, and the
+# flow's steps run one at a time even under make -j, because a stage's copy steps (2_floorplan.odb,
+# 3_place.odb) must follow the step they copy.
+orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1 PROJECT_ROOT=$(CURDIR) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = build/$1/results/asap7/$1/base
+
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEFS.port_scheduler := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(LEF_DIR)/%.lef)
+LEFS.tag_engine := $(LEFS.port_scheduler)
+IMAGE_WIDTH.port_scheduler := 560
+IMAGE_WIDTH.tag_engine := 300
 stamps = build/$1/stamps
 reports = build/$1/reports/asap7/$1/base
 
@@ -95,9 +104,9 @@ $1-check: $(call stamps,$1)/timing.done
 	  --vars $(call stamps,$1)/vars.sh
 
 $1-image: $(call stamps,$1)/timing.done
-	cd build/$1 && QT_QPA_PLATFORM=offscreen IMAGE=$(CURDIR)/build/$1/$1_placed.png \
-	  ODB=$(CURDIR)/$(call results,$1)/3_place.odb $(OPENROAD) -no_init -gui \
-	  $(CURDIR)/flow/common/save_image.tcl >/dev/null
+	$(call orfs,$1) 3_place.odb.def
+	LEFS="$(LEFS.$1)" DEF=$(call results,$1)/3_place.odb.def IMAGE=build/$1/$1_placed.png WIDTH=$(IMAGE_WIDTH.$1) \
+	  klayout -zz -r scripts/layout_image.py
 	@ls -l build/$1/$1_placed.png
 
 $1-size: $(call stamps,$1)/synth.done

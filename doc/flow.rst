@@ -10,29 +10,29 @@ adds its own targets through ``flow/packet_scheduler/rules.mk``.
 Files
 -----
 
-=================================  ==============================================================
-file                               contents
-=================================  ==============================================================
-``Makefile``                       stages, keys, targets
-``flow/common/config.mk``          settings shared by both partitions, by stage
-``flow/common/procs.tcl``          procs for repeated work: finding macros and ports, placing
-                                   macros and blockages, pin groups, snapping to the grids
-``flow/common/scan_swap.tcl``      scan flops after the floorplan
-``flow/common/scan_stitch.tcl``    first placement and the two scan chains
-``flow/common/pdn.tcl``            power grid of both partitions
-``flow/common/report_placement.tcl``  timing, cells and area after placement
-``flow/common/save_image.tcl``     picture of a placed partition
-``flow/NAME/config.mk``            a partition's sources, outline, pins, macros
-``flow/NAME/pins.tcl``             pin placement
-``flow/NAME/macros.tcl``           macro placement and keep-outs
-``constraints/NAME.func.sdc``      functional mode (sign-off)
-``constraints/NAME.shift.sdc``     scan shift mode (sign-off)
-``constraints/NAME.flow.sdc``      what the flow reads: functional, ``scan_enable`` free
-``scripts/macro_views.py``         macro Liberty views without power
-``scripts/flow_stamp.py``          content key of a stage
-``scripts/partition_size.py``      outline from the synthesis report
-``scripts/check_floorplan.py``     floorplan and scan check of a placed partition
-=================================  ==============================================================
+======================================  ==============================================================
+file                                    contents
+======================================  ==============================================================
+``Makefile``                            stages, keys, targets
+``flow/common/config.mk``               settings shared by both partitions, by stage
+``flow/common/procs.tcl``               procs for repeated work: finding macros and ports, placing
+                                        macros and blockages, pin groups, snapping to the grids
+``flow/common/scan_swap.tcl``           scan flops after the floorplan
+``flow/common/scan_stitch.tcl``         first placement and the two scan chains
+``flow/common/pdn.tcl``                 power grid of both partitions
+``flow/common/report_placement.tcl``    timing, cells and area after placement
+``flow/NAME/config.mk``                 a partition's sources, outline, pins, macros
+``flow/NAME/pins.tcl``                  pin placement
+``flow/NAME/macros.tcl``                macro placement and keep-outs
+``constraints/NAME.func.sdc``           functional mode (sign-off)
+``constraints/NAME.shift.sdc``          scan shift mode (sign-off)
+``constraints/NAME.flow.sdc``           what the flow reads: functional, ``scan_enable`` free
+``scripts/macro_views.py``              macro Liberty views without power
+``scripts/flow_stamp.py``               content key of a stage
+``scripts/partition_size.py``           outline from the synthesis report
+``scripts/check_floorplan.py``          floorplan and scan check of a placed partition
+``scripts/layout_image.py``             picture of a placed partition (KLayout)
+======================================  ==============================================================
 
 Running it
 ----------
@@ -57,7 +57,7 @@ target                 flow steps                       saved database
 ``NAME-detail_place``  legal placement                  ``3_place.odb``
 ``NAME-timing``        placement report                 ``reports/.../placement_*``
 ``NAME-check``         floorplan and scan check         (none)
-``NAME-image``         picture                          ``build/NAME/NAME_placed.png``
+``NAME-image``         picture (KLayout)                ``build/NAME/NAME_placed.png``
 ``NAME-size``          outline for 53% from synthesis   (none)
 ``views``              macro views without power        ``build/views/*.lib``
 =====================  ===============================  =====================================
@@ -206,7 +206,10 @@ or when an input is missing. It holds the partition to:
   each other in length
 - SLVT at most 25% of cells
 
-The check was seen to fail on a damaged input, as recorded in runs/.
+The check was seen to fail once on damaged inputs in ``build/port_scheduler/damaged/``: the
+flow's variables with ``MAX_ROUTING_LAYER`` set to M7, and the placed database with the
+next-pointer macro turned to R180 and unfixed. It reported three misses (routing layers,
+orientation, fixed status) and exited with 1. The run records keep the commands and output.
 
 Early sign-off check
 --------------------

@@ -7,6 +7,7 @@ import os
 import pathlib
 import re
 import shlex
+import subprocess
 import sys
 
 # Stage, the results it starts from, and the flow variables that it reads. A variable whose value
@@ -126,6 +127,18 @@ def main():
         out.parent.mkdir(parents=True, exist_ok=True)
         out.write_text(key)
         print(f"{arguments.stage}: inputs changed")
+
+        # The RTL that synthesis is about to read: its last commit, and whether the work tree
+        # differs from it. The placement summary quotes it.
+        if arguments.stage == "synth":
+            sources = shlex.split(values.get("VERILOG_FILES", ""))
+            git = ["git", "-C", root]
+            commit = subprocess.run(git + ["log", "-1", "--format=%h", "--"] + sources,
+                                    capture_output=True, text=True).stdout.strip()
+            changed = subprocess.run(git + ["status", "--porcelain", "--"] + sources,
+                                     capture_output=True, text=True).stdout.strip()
+            note = " (work tree differs)" if changed else ""
+            out.with_name("rtl.txt").write_text(f"{commit or 'uncommitted'}{note}\n")
 
 
 if __name__ == "__main__":

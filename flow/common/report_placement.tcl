@@ -25,9 +25,9 @@ set constrained [check_setup -verbose > $reports/placement_check_setup.rpt]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {fanout cap slew} -digits 1 > $reports/placement_worst_paths.rpt
 
-set table [open $reports/placement_paths.rpt w]
-puts $table [format "%-8s %-6s %-8s %-60s %s" slack levels delay start end]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+# One line for a path: slack, logic levels, data delay, start and end. The launching register's
+# output is not counted as a level.
+proc path_line {path_end} {
   set points [get_property $path_end points]
   set outputs 0
   foreach point $points {
@@ -39,9 +39,27 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
   set start [get_full_name [get_property [lindex $points 0] pin]]
   set end [get_full_name [get_property [lindex $points end] pin]]
   set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-  # The launching register's output is not a logic level.
-  puts $table [format "%-8.1f %-6d %-8.1f %-60s %s" [get_property $path_end slack] \
+  return [format "%-8.1f %-6d %-8.1f %-60s %s" [get_property $path_end slack] \
     [expr {max(0, $outputs - 1)}] $delay $start $end]
+}
+
+set table [open $reports/placement_paths.rpt w]
+puts $table [format "%-8s %-6s %-8s %-60s %s" slack levels delay start end]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  puts $table [path_line $path_end]
+}
+
+# The worst path of each class, so that one class can't hide another.
+puts $table ""
+set registers [all_registers -edge_triggered]
+foreach {class from to} [list \
+  "inputs to registers" [all_inputs -no_clocks] $registers \
+  "registers to registers" $registers $registers \
+  "registers to outputs" $registers [all_outputs]] {
+  set worst [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
+  if {[llength $worst]} {
+    puts $table "$class: [path_line [lindex $worst 0]]"
+  }
 }
 close $table
 
@@ -76,12 +94,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 
-# The RTL that this run synthesized, as committed, and whether the work tree differed.
-set sources $::env(VERILOG_FILES)
-set rtl [exec git -C $::env(PROJECT_ROOT) log -1 --format=%h -- {*}$sources]
-if {[exec git -C $::env(PROJECT_ROOT) status --porcelain -- {*}$sources] ne ""} {
-  append rtl " (work tree differs)"
-}
+# The RTL that this run synthesized, as the synthesis key noted it.
+set file [open $::env(WORK_HOME)/stamps/rtl.txt]
+set rtl [string trim [read $file]]
+close $file
 
 # SUMMARY
 set summary [open $reports/placement_summary.txt w]
