@@ -97,7 +97,7 @@ east strip          4.464   credit pins and credit input registers
 The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9 carry power),
 so no top signal crosses the tag engine sideways. Decisions reach the west strip around it. Rows
 end 1.0 from a partition's side and 1.08 from its top or bottom (``MACRO_ROWS_HALO_X`` and
-``_Y``), which leaves 7,646 um² of rows. The top's own cells take 1,736 um² after placement and the
+``_Y``), which leaves 7,646 um² of rows. The top's own cells take 1,735 um² after placement and the
 tap cells 163 um², 25% of the rows. The west strip is full, so part of the edge logic spreads into
 the south channel and the north strip.
 
@@ -197,7 +197,7 @@ on both nets and stops the flow on any unconnected shape or pin, the partitions'
 
 ``make packet_scheduler-drop`` estimates the static drop at placement, at the slow corner with
 the default activity, fed over the M9 straps. The abstracts carry no power, so only the top's own
-cells draw current (8.9 mW). The worst drop is 9.0 mV (1.42%) on VDD and 5.4 mV (0.86%) on VSS, at
+cells draw current (8.9 mW). The worst drop is 8.9 mV (1.42%) on VDD and 5.0 mV (0.79%) on VSS, at
 the dense edge logic in the west strip, against the top's share of 2%. The partitions' current
 passes the same M7 to M9 mesh, so the grid must be checked with their power, and probably made
 denser on M8 and M9, before it is frozen (estimate).

@@ -19,35 +19,40 @@ Result
 figure                       value
 ===========================  ================================
 stage reached                detailed placement (``3_place``)
-setup WNS, SS, ``func``      +80.5 ps
-setup TNS                    0
-hold WNS, SS, ideal clocks   +14.5 ps
+setup WNS, SS, ``func``      -13.8 ps
+setup TNS                    -29.6 ps (3 endpoints)
+hold WNS, SS, ideal clocks   +14.6 ps
 hold WNS, FF, ideal clocks   -0.02 ps (scan input to a flop)
-cells (no taps)              11,510, 2,459 of them scan flops
-cell area                    1,736 um²
+cells (no taps)              11,499, 2,459 of them scan flops
+cell area                    1,735 um²
 outline                      323.1 x 190.1 um (1.70:1)
 ===========================  ================================
 
-The worst paths, with their causes:
+The target is a WNS no worse than -56 ps, which the run meets. The worst paths, with their
+causes:
 
 - ``decision0_ready`` into the port 0 decision FIFO's output register (``decision_data``),
-  +80.5 ps. The ready pin arrives 450 ps into the cycle and feeds the FIFO's pop logic through a
-  32-load enable buffer, six levels in all. One ``AOI21x1`` drives 13.9 fF of wire (220 ps,
-  252 ps of slew), because the FIFO's cells spread from the west strip toward the decision
-  station in the tag channel. The placement stage runs only ``repair_design``, so the gate is not
-  yet upsized. The other ports' FIFOs follow at +81 to +120 ps.
-- ``scan_in[10]`` and ``[11]`` into port scheduler 3, +96.6 and +118.6 ps in ``func`` (2 ns in
-  ``shift``). The pins stand at the southwest corner, and the port scheduler's scan pins on its
-  outer edge at the northeast, about 470 um away. The last buffer drives 35 fF, and the partition
-  pin sees 302 ps of slew, which raises its setup to 115 ps.
-- ``core_rst_n`` into the credit input registers at the east edge, +120 ps, for the same reason
-  (the reset pin is at the southwest corner).
+  -13.8 ps, and two more bits of it below zero. The ready pin arrives 450 ps into the cycle and
+  feeds the FIFO's pop logic, which fans out to 34 loads through three buffers, eight levels in
+  all. One ``AO21x1`` then drives 19.1 fF of wire (184 ps, 301 ps of slew), because the FIFO's
+  cells spread from the west strip toward the decision station in the tag channel while the output
+  register stays at the pins. The placement stage runs only ``repair_design``, so the gate is not
+  yet upsized. The other ports' FIFOs have positive slack.
+- ``scan_in[10]`` into port scheduler 3, +90.6 ps in ``func`` (2 ns in ``shift``). The pin stands
+  at the southwest corner, and the port scheduler's scan pins on its outer edge at the northeast,
+  about 470 um away. The last buffer drives 35 fF, and the partition pin sees about 300 ps of
+  slew, which raises its setup to 115 ps.
+- The merged reset register (see below) into the decision outputs, +72.1 ps. It drives every
+  top register and every partition's ``rst_n`` from the tag channel.
 
-By class, the top's own register-to-register paths have +221 ps, paths into partitions +391 ps
-(the merged reset register, see below), paths out of partitions +855 ps, and outputs +280 ps. No
-path runs from one partition to another without a station.
+By class, paths into partitions have +360 ps, paths out of partitions +889 ps, and outputs
++281 ps. No path runs from one partition to another without a station.
 
-Global placement in its routability mode ended at a weighted congestion of 1.076 ("could not reach
+The same RTL gave +80.5 ps in run 6 with the partitions' previous views. The FIFO path is the
+worst in both, and its slack moves with the way the FIFO spreads, so a region for each port's
+decision FIFO beside its pins, or timing repair after the tree, should settle it.
+
+Global placement in its routability mode ended at a weighted congestion of 1.075 ("could not reach
 target"), so some hot spots may overflow at global route, which was not run.
 
 
@@ -63,6 +68,7 @@ run  stage reached                  WNS     TNS  hold    change after it
 4    placement report               +13.3   0    +15.4   none (port schedulers 103.2 x 84.2)
 5    macro placement, failed        n/a     n/a  n/a     channels derived again for 105.4 x 86.4
 6    placement report               +80.5   0    +14.5   none
+7    placement report, clean build  -13.8   -30  +14.6   none (new partition views)
 ===  =============================  ======  ===  ======  ============================================
 
 Times are in ps, at SS in ``func`` with ideal clocks.
@@ -79,7 +85,7 @@ region is left for the placer.
 
 In run 3 repair had upsized four fixed station flops in place (``SDFHx1`` to ``SDFHx2``), and the
 legalizer found them overlapping their neighbours (``[ERROR DPL-0033] detailed placement checks
-failed``). The stations are now released just before legalization. In run 6, 41 of the 419
+failed``). The stations are now released just before legalization. In run 7, 42 of the 419
 station flops ended up outside their boxes, by 1.33 um at most.
 
 Run 4 was the first complete run, with the port schedulers at 103.2 x 84.2. Its worst path was
@@ -87,7 +93,9 @@ Run 4 was the first complete run, with the port schedulers at 103.2 x 84.2. Its 
 schedulers grew to 105.4 x 86.4, and ``[ERROR MPL-0034] Cannot place u_port_scheduler_2 at
 (104.848, 103.152) (210.256, 189.552), outside of the core`` followed. The channels were derived
 again (Floorplan note, Outline) with the die unchanged. Run 6 also had the event input's rewritten
-skid buffer, and the FIFO path came down to 530.7 ps.
+skid buffer, and the FIFO path came down to 530.7 ps. Run 7 rebuilt the top from a clean build
+folder with views of the partitions' latest placements, and the FIFO path went back up to 612.3 ps
+(see Result).
 
 The supply check after the grid was seen to fail on a bad input: with the partitions' connection
 left out of the grid, it stopped with ``[ERROR PSM-0069] Check connectivity failed on VDD`` after
@@ -109,4 +117,5 @@ Not checked, and open points
   ``build/packet_scheduler/results/asap7/packet_scheduler/base/3_place.odb`` with
   ``constraints/packet_scheduler.func.sdc`` and ``constraints/packet_scheduler.shift.sdc``.
 - Global route, the drop with the partitions' power, the H-tree and the clock tree were not run.
-  The drop estimate from the top's own cells alone is 1.42% on VDD (Floorplan note, Power grid).
+  The drop estimate from the top's own cells alone is 1.42% on VDD and 0.79% on VSS (Floorplan
+  note, Power grid).

@@ -11,10 +11,13 @@ export ABSTRACT_DIR = $(PROJECT_ROOT)/build/abstracts
 export PARTITIONS = tag_engine port_scheduler
 export MACRO_VIEWS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro).lib)
 
+SLOW_ABSTRACTS = $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_slow.lib)
+FAST_ABSTRACTS = $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_fast.lib)
+
 export ADDITIONAL_LEFS += $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef)
-export ADDITIONAL_LIBS = $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_slow.lib)
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition)_fast.lib)
+export ADDITIONAL_LIBS = $(MACRO_VIEWS) $(SLOW_ABSTRACTS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(SLOW_ABSTRACTS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS) $(FAST_ABSTRACTS)
 
 # Cell lists for the abstracts' own sessions, one corner each.
 export ABSTRACT_SLOW_LIBS = $(WC_NLDM_LIB_FILES) $(MACRO_VIEWS)
@@ -24,10 +27,10 @@ export ABSTRACT_FAST_LIBS = $(BC_NLDM_LIB_FILES) $(MACRO_VIEWS)
 # SYNTHESIS
 # The partitions' RTL stays out: their instances bind to the abstracts' Liberty cells, since the
 # slang frontend reports the RTL's local parameters on a black box, which the cells lack.
-export PARTITION_RTL = $(wildcard $(PROJECT_ROOT)/rtl/tag_*.sv $(PROJECT_ROOT)/rtl/port_scheduler*.sv \
-  $(PROJECT_ROOT)/rtl/sram_*.sv)
-export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \
-  $(filter-out $(PROJECT_ROOT)/rtl/scheduler_pkg.sv $(PARTITION_RTL),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+RTL = $(PROJECT_ROOT)/rtl
+PARTITION_RTL = $(wildcard $(RTL)/tag_*.sv $(RTL)/port_scheduler*.sv $(RTL)/sram_*.sv)
+export VERILOG_FILES = $(RTL)/scheduler_pkg.sv \
+  $(filter-out $(RTL)/scheduler_pkg.sv $(PARTITION_RTL),$(sort $(wildcard $(RTL)/*.sv)))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/packet_scheduler.flow.sdc
 
 # FLOORPLAN

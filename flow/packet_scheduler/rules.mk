@@ -6,32 +6,33 @@ CPUS.$(TOP) ?= 8-11
 $(TOP): $(TOP)-timing
 
 # PARTITION ABSTRACTS
-# A LEF and a Liberty view per corner of each partition, from its placed database, or from its
-# floorplan while it has none. Each view is written in a session of its own: with several corners
-# loaded, every view takes the slow corner's clock to output. The partition's lock keeps its
-# flow from rewriting the database while a view is written.
+# A LEF and a Liberty view per corner of each partition, from its placed database, which the
+# partition's own stages build first. Each view is written in a session of its own: with several
+# corners loaded, every view takes the slow corner's clock to output. The partition's lock keeps
+# its flow from rewriting the database while a view is written.
 ABSTRACT_DIR := build/abstracts
 ABSTRACT_CORNERS := slow typical fast
-abstract_source = $(call results,$1)/$(if $(wildcard $(call results,$1)/3_place.odb),3_place,2_floorplan).odb
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef \
   $(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.lib))
 
 abstracts: $(ABSTRACTS)
 
 define abstract_rules
-$(ABSTRACT_DIR)/$1.lef: $(call abstract_source,$1) flow/$(TOP)/abstract.tcl
-	@mkdir -p $(ABSTRACT_DIR)
-	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$$< VIEW=lef ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
+$(ABSTRACT_DIR)/$1.lef: $(call stamps,$1)/detail_place.done flow/$(TOP)/abstract.tcl
+	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
+	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call results,$1)/3_place.odb VIEW=lef \
+	  ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
 	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_lef
 
 # The partition's flow SDC leaves scan_enable free, so the views keep the shift arcs. It must
 # set no driving cell, which write_timing_model would count into every arc.
-$(ABSTRACT_DIR)/$1_%.lib: $(call abstract_source,$1) constraints/$1.flow.sdc flow/$(TOP)/abstract.tcl $(VIEWS)
-	@mkdir -p $(ABSTRACT_DIR)
+$(ABSTRACT_DIR)/$1_%.lib: $(call stamps,$1)/detail_place.done constraints/$1.flow.sdc \
+  flow/$(TOP)/abstract.tcl $(VIEWS)
+	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
 	@! grep -n set_driving_cell constraints/$1.flow.sdc
-	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$$< PARTITION_SDC=$(CURDIR)/constraints/$1.flow.sdc \
-	  VIEW=$$* ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
+	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call results,$1)/3_place.odb \
+	  PARTITION_SDC=$(CURDIR)/constraints/$1.flow.sdc VIEW=$$* ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
 	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_$$*
 endef
@@ -43,13 +44,15 @@ $(foreach partition,$(PARTITIONS),$(eval $(call abstract_rules,$(partition))))
 $(call stamps,$(TOP))/vars.sh: $(VIEWS) $(ABSTRACTS) FORCE
 	@mkdir -p $(call stamps,$(TOP))
 	@$(call orfs,$(TOP)) vars >/dev/null
-	@cmp -s build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@ || cp build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@
+	@cmp -s build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@ \
+	  || cp build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(stage))))
 
 # PLACEMENT REPORT
 # Slow corner, functional mode, partitions by their slow views.
-$(call stamps,$(TOP))/timing.key: $(call stamps,$(TOP))/vars.sh FORCE | $(call stamps,$(TOP))/detail_place.done
+$(call stamps,$(TOP))/timing.key: $(call stamps,$(TOP))/vars.sh FORCE \
+  | $(call stamps,$(TOP))/detail_place.done
 	@$(call stamp,$(TOP),timing)
 
 $(call stamps,$(TOP))/timing.done: $(call stamps,$(TOP))/timing.key

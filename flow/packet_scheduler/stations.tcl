@@ -93,8 +93,10 @@ proc station_box {x y area} {
     set lengthwise [expr {$x2 - $x1 > $y2 - $y1}]
     for {set step 0} {$step < 200} {incr step} {
       set offset [expr {($step % 2 ? -0.5 : 0.5) * (($step + 1) / 2)}]
-      set cx [expr {min(max($x + ($lengthwise ? $offset : 0), $x1 + $width / 2), $x2 - $width / 2)}]
-      set cy [expr {min(max($y + ($lengthwise ? 0 : $offset), $y1 + $height / 2), $y2 - $height / 2)}]
+      set px [expr {$x + ($lengthwise ? $offset : 0)}]
+      set py [expr {$y + ($lengthwise ? 0 : $offset)}]
+      set cx [expr {min(max($px, $x1 + $width / 2), $x2 - $width / 2)}]
+      set cy [expr {min(max($py, $y1 + $height / 2), $y2 - $height / 2)}]
       set box [list [expr {$cx - $width / 2}] [expr {$cy - $height / 2}] \
         [expr {$cx + $width / 2}] [expr {$cy + $height / 2}]]
       if {[free_of_boxes {*}$box]} {
@@ -185,14 +187,15 @@ proc place_link {port kinds from to} {
     # Synthesis merges a station with an equal register elsewhere (the credit station with the
     # credit counter's input register, for example), which then keeps the other name.
     if {![llength $own]} {
-      utl::warn FLW 20 "station $kind of port $port has no flops of its own name; left to the placer"
+      utl::warn FLW 20 "station $kind of port $port has no flops of its own name, left to the placer"
     }
     lappend flops {*}$own
   }
   set area 0.0
   foreach flop $flops {
     set master [$flop getMaster]
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set area [expr {$area + $width * [ord::dbu_to_microns [$master getHeight]]}]
   }
   lassign [centre $from] from_x from_y
   lassign [centre $to] to_x to_y
