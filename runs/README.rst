@@ -17,6 +17,13 @@ ps3    port_scheduler  near ``513ddb0``      placement, mixed     +14.5     0   
 te2    tag_engine      ``63536c3``           placement            -19.5     -642.8      +20.8    n/a        n/a    5,374        39,846
 ps4    port_scheduler  ``87e5c42``           placement            +61.6     0           +21.3    0.099      n/a    3,337        27,409
 te3    tag_engine      ``cccceec``           placement            -52.5     -5,000.3    +23.7    0.0996     n/a    5,226        38,477
+top1   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top2   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top3   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top4   top             moving                placement            +13.3     0           +15.4    n/a        n/a    1,732        11,483
+top5   top             ``c5247bf``           floorplan, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top6   top             ``c5247bf``           placement            +80.5     0           +14.5    n/a        n/a    1,736        11,510
+top7   top             ``c5247bf``           placement            -13.8     -29.6       +14.6    0.0997     n/a    1,735        11,499
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records:

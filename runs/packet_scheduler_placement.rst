@@ -48,7 +48,7 @@ causes:
 By class, paths into partitions have +360 ps, paths out of partitions +889 ps, and outputs
 +281 ps. No path runs from one partition to another without a station.
 
-The same RTL gave +80.5 ps in run 6 with the partitions' previous views. The FIFO path is the
+The same RTL gave +80.5 ps in top6 with the partitions' previous views. The FIFO path is the
 worst in both, and its slack moves with the way the FIFO spreads, so a region for each port's
 decision FIFO beside its pins, or timing repair after the tree, should settle it.
 
@@ -59,45 +59,46 @@ target"), so some hot spots may overflow at global route, which was not run.
 Runs that decided something
 ---------------------------
 
-===  =============================  ======  ===  ======  ============================================
-run  stage reached                  WNS     TNS  hold    change after it
-===  =============================  ======  ===  ======  ============================================
-1    detailed placement, failed     n/a     n/a  n/a     one station box per link, none overlapping
-2    first placement, failed        n/a     n/a  n/a     stations fixed on free sites, no regions
-3    detailed placement, failed     n/a     n/a  n/a     stations released before legalization
-4    placement report               +13.3   0    +15.4   none (port schedulers 103.2 x 84.2)
-5    macro placement, failed        n/a     n/a  n/a     channels derived again for 105.4 x 86.4
-6    placement report               +80.5   0    +14.5   none
-7    placement report, clean build  -13.8   -30  +14.6   none (new partition views)
-===  =============================  ======  ===  ======  ============================================
+====  =============================  ======  ===  ======  ============================================
+run   stage reached                  WNS     TNS  hold    change after it
+====  =============================  ======  ===  ======  ============================================
+top1  detailed placement, failed     n/a     n/a  n/a     one station box per link, none overlapping
+top2  first placement, failed        n/a     n/a  n/a     stations fixed on free sites, no regions
+top3  detailed placement, failed     n/a     n/a  n/a     stations released before legalization
+top4  placement report               +13.3   0    +15.4   none (port schedulers 103.2 x 84.2)
+top5  macro placement, failed        n/a     n/a  n/a     channels derived again for 105.4 x 86.4
+top6  placement report               +80.5   0    +14.5   none
+top7  placement report, clean build  -13.8   -30  +14.6   none (new partition views)
+====  =============================  ======  ===  ======  ============================================
 
-Times are in ps, at SS in ``func`` with ideal clocks.
+Times are in ps, at SS in ``func`` with ideal clocks. The runs are rows top1 to top7 of the
+runs table.
 
-Run 1 gave each station its own placement region, and the regions of one link overlapped. The
+Run top1 gave each station its own placement region, and the regions of one link overlapped. The
 legalizer stopped with ``[ERROR DPL-0017] cannot place instance
 g_port\[0\].u_free_station.bus_out$_SDFF_PN0_``. The stations of one link now share one region,
 clear of the others.
 
-In run 2 the first global placement, which the scan stitch runs, kept its overflow at 0.997 with
+In top2 the first global placement, which the scan stitch runs, kept its overflow at 0.997 with
 17 small regions and stopped with ``[ERROR GPL-0305] RePlAce diverged during gradient descent
 calculation``. The stations are now placed by script on free sites of their box and fixed, so no
 region is left for the placer.
 
-In run 3 repair had upsized four fixed station flops in place (``SDFHx1`` to ``SDFHx2``), and the
+In top3 repair had upsized four fixed station flops in place (``SDFHx1`` to ``SDFHx2``), and the
 legalizer found them overlapping their neighbours (``[ERROR DPL-0033] detailed placement checks
-failed``). The stations are now released just before legalization. In run 7, 42 of the 419
+failed``). The stations are now released just before legalization. In top7, 42 of the 419
 station flops ended up outside their boxes, by 1.33 um at most.
 
-Run 4 was the first complete run, with the port schedulers at 103.2 x 84.2. Its worst path was
-``decision0_ready`` into the decision FIFO, 597.7 ps inside the top. Before run 5 the port
+Top4 was the first complete run, with the port schedulers at 103.2 x 84.2. Its worst path was
+``decision0_ready`` into the decision FIFO, 597.7 ps inside the top. Before top5 the port
 schedulers grew to 105.4 x 86.4, and ``[ERROR MPL-0034] Cannot place u_port_scheduler_2 at
 (104.848, 103.152) (210.256, 189.552), outside of the core`` followed. The channels were derived
-again (Floorplan note, Outline) with the die unchanged. Run 6 also had the event input's rewritten
-skid buffer, and the FIFO path came down to 530.7 ps. Run 7 rebuilt the top from a clean build
+again (Floorplan note, Outline) with the die unchanged. Top6 also had the event input's rewritten
+skid buffer, and the FIFO path came down to 530.7 ps. Top7 rebuilt the top from a clean build
 folder with views of the partitions' latest placements, and the FIFO path went back up to 612.3 ps
 (see Result).
 
-The supply check after the grid was seen to fail on a bad input: with the partitions' connection
+The supply check after the grid was seen to fail on a bad input. With the partitions' connection
 left out of the grid, it stopped with ``[ERROR PSM-0069] Check connectivity failed on VDD`` after
 ``Unconnected instance u_tag_engine/VDD`` and the same for each port scheduler.
 
@@ -108,8 +109,9 @@ Not checked, and open points
 - Clocks are ideal. The abstracts come from placed partitions without clock trees, so their views
   hold no insertion delay, and the top has no tree yet. Hold at FF is -0.02 ps before any repair.
   All figures rest on the abstracts and on typical-only macro views (estimates).
-- In ``shift``, OpenSTA leaves 1,048 endpoints behind clock gates unconstrained, since an ICG held
-  open by ``scan_enable`` passes no edge in OpenSTA. Sign-off times them.
+- Read on the placed database, the ``shift`` SDC leaves 1,048 endpoints unconstrained in OpenSTA,
+  behind clock gates that ``scan_enable`` holds open, since such an ICG passes no edge there.
+  Sign-off times them.
 - Synthesis merged the credit station of port 1 into the credit counter's input register, and the
   six reset copies into one register that drives every partition's ``rst_n``. Both still work,
   but the plan wants them apart, which needs a keep attribute in the RTL.
