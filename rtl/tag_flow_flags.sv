@@ -3,14 +3,13 @@ module tag_flow_flags
   import scheduler_pkg::*;
 (
   input  logic                 core_clk,
-  input  logic                 rst_n,
   input  logic                 scan_enable,
   input  logic [FLOW_BITS-1:0] read_flow,
   output logic                 read_valid,
   input  logic                 write_enable,
   input  logic [FLOW_BITS-1:0] write_flow,
   input  logic [1:0]           write_quarter,
-  input  logic [3:0]           clear           // one bit per quarter of the tag range
+  input  logic [3:0]           clear           // one bit per quarter, all set in reset
 );
 
   localparam int FLOWS = 1 << FLOW_BITS;
@@ -23,21 +22,23 @@ module tag_flow_flags
 
   clock_gate u_flags_gate (
     .core_clk   (core_clk),
-    .enable     (write_enable | (|clear) | ~rst_n),
+    .enable     (write_enable | (|clear)),
     .test_enable(scan_enable),
     .gated_clk  (flags_clk)
   );
 
   // FLAGS
-  // A flow written in a cycle that clears its new quarter must come out old, because the
-  // clear belongs to a move of virtual time made after the tag was computed.
+  // Reset reaches the flags through the clear mask, which reset holds at all ones, so the reset
+  // input does not fan out to every flag. A full mask is tested first, because the quarter of a
+  // flow that was never written is unknown in simulation.
+  //
+  // A flow written in a cycle that clears its new quarter must come out old, because the clear
+  // belongs to a move of virtual time made after the tag was computed.
   always_ff @(posedge flags_clk) begin
     for (int i = 0; i < FLOWS; i++) begin
-      if (!rst_n) begin
-        valid[i] <= 1'b0;
-      end else if (write_enable && write_flow == FLOW_BITS'(i)) begin
+      if (write_enable && write_flow == FLOW_BITS'(i)) begin
         valid[i] <= ~clear[write_quarter];
-      end else if (clear[quarter[i]]) begin
+      end else if (&clear || clear[quarter[i]]) begin
         valid[i] <= 1'b0;
       end
     end

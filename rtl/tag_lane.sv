@@ -176,7 +176,6 @@ module tag_lane
   // FLOW FLAGS
   tag_flow_flags u_flow_flags (
     .core_clk     (core_clk),
-    .rst_n        (rst_n),
     .scan_enable  (scan_enable),
     .read_flow    (input_event_flow),
     .read_valid   (flag_valid),

@@ -90,9 +90,10 @@ module tag_virtual_time
     return mask;
   endfunction
 
+  // Reset marks every flow old through a full mask.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      clear <= '0;
+      clear <= '1;
     end else if (rescale) begin
       clear <= '1;
     end else if (advance_valid) begin
