@@ -432,6 +432,9 @@ module tag_lane
   logic                 ahead;
   logic                 clamp_behind;
   logic                 clamped;
+  logic [TAG_WIDTH-1:0] clamped_tag;
+  logic [TAG_WIDTH-1:0] ahead_tag;
+  logic [TAG_WIDTH-1:0] behind_tag;
   logic [TAG_WIDTH-1:0] write_tag_next;
 
   assign last_tag = finish_forward ? write_tag : finish_tag;
@@ -453,15 +456,14 @@ module tag_lane
   assign clamp_behind = product > largest_lead;
   assign clamped = clamp_behind | (ahead & ~excess[TAG_WIDTH-1]);
 
-  always_comb begin
-    if (clamped) begin
-      write_tag_next = vtime + horizon_lead;
-    end else if (ahead) begin
-      write_tag_next = last_tag + product;
-    end else begin
-      write_tag_next = vtime + product;
-    end
-  end
+  // The candidates are chosen by an AND-OR rather than a multiplexer, because Yosys shares the
+  // adders behind a multiplexer and so moves one carry chain after the clamp decision.
+  assign clamped_tag = vtime + horizon_lead;
+  assign ahead_tag = last_tag + product;
+  assign behind_tag = vtime + product;
+  assign write_tag_next = ({TAG_WIDTH{clamped}} & clamped_tag)
+                          | ({TAG_WIDTH{~clamped & ahead}} & ahead_tag)
+                          | ({TAG_WIDTH{~clamped & ~ahead}} & behind_tag);
 
   // WRITE STAGE
   logic write_clk;
