@@ -204,18 +204,22 @@ def mapping(program):
 
     # clamp before modulo at shift 4: product 33,000 is 2,062 buckets
     program.phase(1)
-    program.config(0, write(HORIZON, 1024))
-    program.config(0, write(WEIGHT, 33, index=5))
-    program.event(0, 5, 1000)
-    program.event(0, 6, 0)
-    program.drain(0)
-    program.config(0, write(HORIZON, 2047))
-    program.event(0, 7, 1000)
-    program.config(0, write(WEIGHT, 33, index=7), immediate=True)
-    program.event(0, 8, 14)
-    program.drain(0)
-    program.event(0, 7, 1000)
-    program.drain(0)
+    for port in range(4):
+        program.config(port, write(HORIZON, 1024))
+        program.config(port, write(WEIGHT, 33, index=5))
+    for port in range(4):
+        program.event(port, 5, 1000)
+        program.event(port, 6, 0)
+    program.drain_all()
+    for port in range(4):
+        program.config(port, write(HORIZON, 2047))
+        program.event(port, 7, 1000)
+        program.config(port, write(WEIGHT, 33, index=7), immediate=True)
+        program.event(port, 8, 14)
+    program.drain_all()
+    for port in range(4):
+        program.event(port, 7, 1000)
+    program.drain_all()
 
     shifts = {0: [0, 4, 8, 12], 1: [1, 5, 9, 12], 2: [2, 6, 10, 3], 3: [3, 7, 11, 0]}
     for round_number in range(4):
@@ -258,6 +262,62 @@ def mapping(program):
         program.config(port, write(WEIGHT, 1, index=71 + port))
         program.event(port, 71 + port, 2000, immediate=True)
     program.drain_all()
+
+    # events of two flows that differ only in bit 7, 1 to 8 cycles apart, then a weight write of
+    # one and an event of the other, 0 to 12 cycles apart
+    program.phase(22)
+    filler = 250
+    for port in range(4):
+        program.config(port, write(SHIFT, 4))
+        program.config(port, write(HORIZON, 2047))
+    for gap in range(1, 9):
+        for order in range(2):
+            first = 80 + gap + 128 * order
+            second = first ^ 0x80
+            for port in range(4):
+                program.config(port, write(WEIGHT, 1000, index=first))
+                program.config(port, write(WEIGHT, 1, index=second))
+            for port in range(4):
+                program.event(port, first, 3000)
+                if gap > 1:
+                    program.event(port, filler, 0, backlog=0, repeat=gap - 1)
+                program.event(port, second, 100)
+            program.drain_all()
+    program.phase(23)
+    for gap in range(13):
+        for order in range(2):
+            first = 100 + gap + 128 * order
+            second = first ^ 0x80
+            for port in range(4):
+                program.config(port, write(WEIGHT, 1, index=second))
+            program.settle()
+            for port in range(4):
+                program.config(port, write(WEIGHT, 9, index=first), immediate=True)
+                if gap > 0:
+                    program.event(port, filler, 0, backlog=0, repeat=gap, immediate=True)
+                program.event(port, second, 1600, immediate=True)
+            program.drain_all()
+
+    # a weight write leaves the stored last tag alone: its low bits decide the next bucket
+    program.phase(24)
+    combinations = [(low, weight) for low in (15, 14) for weight in (1, 17, 33)]
+    cases = [(base + index, low, weight) for base in (128, 200, 250, 40)
+             for index, (low, weight) in enumerate(combinations)]
+    for round_number in range(2):
+        for port in range(4):
+            for flow, low, weight in cases:
+                program.config(port, write(WEIGHT, 1, index=flow))
+        for port in range(4):
+            for flow, low, weight in cases:
+                program.event(port, flow, 16 * (40 + 9 * round_number) + low)
+        program.drain_all()
+        for port in range(4):
+            for flow, low, weight in cases:
+                program.config(port, write(WEIGHT, weight, index=flow))
+        for port in range(4):
+            for flow, low, weight in cases:
+                program.event(port, flow, 1)
+        program.drain_all()
     program.settle()
 
 
@@ -309,6 +369,39 @@ def laps(program):
                     if flow not in {filing.flow for filing in model.calendar}:
                         program.event(port, flow, rng.choice([64, 1500, 9000, 16383]))
             program.event(port, helper, rng.choice([16383, 16383, 8000, 2000]))
+        program.drain_all()
+
+    # A decision moves V two quarters on while an event of another flow is in the lane, at 16
+    # offsets. Computed under the old V, the racing tag lies in the quarter that the move marks
+    # old, so when the flow returns three quarters on it must start at V.
+    program.phase(70)
+    mover, jumper, racer, runner = 240, 241, 242, 243
+    for port in range(4):
+        program.config(port, write(HORIZON, 2047))
+        for flow in (mover, jumper, racer, runner):
+            program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=flow))
+    for offset in range(16):
+        program.phase(71 + offset)
+        for port in range(4):
+            model = program.port(port)
+            step = (512 - (model.vtime >> MAX_SHIFT)) % 1024
+            if step:
+                program.event(port, mover, step)
+        program.drain_all()
+        for port in range(4):
+            program.event(port, jumper, 1600)
+        program.settle()
+        for port in range(4):
+            program.raw_credit(port, 1)
+        program.wait(offset)
+        for port in range(4):
+            program.raw_event(port, racer, 0, race=True)
+        program.drain_all()
+        for port in range(4):
+            program.event(port, runner, 1000)
+        program.drain_all()
+        for port in range(4):
+            program.event(port, racer, 5)
         program.drain_all()
     program.settle()
 
