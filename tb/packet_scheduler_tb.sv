@@ -1074,6 +1074,68 @@ module packet_scheduler_tb;
     end
   endtask
 
+  // RUNS OF ONE-ENTRY BUCKETS
+  // Each middle word holds one bucket in each of its leaf words 0 to last_word, so the search hands
+  // on one leaf word per decision, and each port and round ends its middle words at a different
+  // leaf word (1, 3, ... 15). V is zero after reset, so the flows are placed by absolute bucket. The
+  // second round uses middle words 0 to 6 of the next lap, which lie within the horizon of the
+  // last bucket of the first.
+  task automatic run_bucket_runs();
+    int placed [PORTS];
+    int last_bucket [PORTS];
+    int last_word;
+    int target;
+    longint first_decision [PORTS];
+    longint last_decision [PORTS];
+    longint start_count [PORTS];
+    longint span;
+    bit busy;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, REG_SHIFT, 0, 0);
+      last_bucket[p] = 0;
+    end
+    settle(24);
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        last_word = 2 * (4 * round + p) + 1;
+        placed[p] = 0;
+        for (int m = 0; m < 8 - round; m++) begin
+          for (int w = 0; w <= last_word; w++) begin
+            target = 2048 * round + 16 * (16 * m + w) + 8;
+            queue_event(p, flow_event_word(placed[p], target - last_bucket[p], 1), 1);
+            placed[p]++;
+          end
+        end
+        last_bucket[p] = target;
+      end
+      settle(24);
+      for (int p = 0; p < PORTS; p++) begin
+        start_count[p] = decisions_seen[p];
+        first_decision[p] = -1;
+        last_decision[p] = -1;
+        credit_owed[p] = placed[p];
+      end
+      do begin
+        @(negedge core_clk);
+        busy = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          if (first_decision[p] < 0 && decisions_seen[p] != start_count[p]) first_decision[p] = cycle;
+          if (decisions_seen[p] - start_count[p] == placed[p] && last_decision[p] < 0) last_decision[p] = cycle;
+          if (pending_flows[p] != 0) busy = 1;
+        end
+      end while (busy);
+      for (int p = 0; p < PORTS; p++) begin
+        span = last_decision[p] - first_decision[p] + 1;
+        $display("port %0d: %0d decisions through one-entry buckets in %0d cycles", p, placed[p], span);
+        if (span != placed[p]) begin
+          fail($sformatf("port %0d: %0d decisions through one-entry buckets took %0d cycles, expected one per cycle",
+                         p, placed[p], span));
+        end
+      end
+      settle(24);
+    end
+  endtask
+
   // SUSTAINED WORKLOAD
   task automatic run_workload();
     longint window_start;
@@ -1248,7 +1310,10 @@ module packet_scheduler_tb;
     clear_state();
     reset_design();
     case (test_name)
-      "workload": run_workload();
+      "workload": begin
+        run_bucket_runs();
+        run_workload();
+      end
       "random": run_random(3, 5000, PROFILE_CONFIG | PROFILE_READY | PROFILE_VALID, 0);
       "backpressure": run_random(3, 4000, PROFILE_VALID, 25);
       default: begin
