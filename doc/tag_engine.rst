@@ -101,8 +101,10 @@ holds the bucket of V shifted by the new shift from the third cycle after the pu
 ``tag_flow_flags`` holds, per flow, the valid bit and the top two bits of the last tag (768 flops
 a lane). Every move of V registers a four-bit mask of quarters whose tags turn old, one bit for
 each quarter ``q`` - 2 with ``q`` entered or passed over. In the next cycle every flow whose
-quarter is in the mask loses its valid bit. A shift rescale sets all four bits. Reset clears every
-valid bit directly.
+quarter is in the mask loses its valid bit. A shift rescale sets all four bits, and so does reset,
+which holds the mask register at all ones. The flags have no reset of their own, so ``rst_n``
+drives about 100 flops a lane rather than 1,100. In the cycle after reset the mask is still full,
+which clears anything that the write stage wrote in the first cycle of reset.
 
 An event is ordered between two moves of V: it uses the V of the cycle in which it is in the
 finish stage, and its new tag is subject to every mask that follows. So the pipeline copies of the
@@ -113,7 +115,7 @@ the current cycle.
 Initialization and idle
 -----------------------
 
-Reset clears the pipeline valid bits, V and the flags. The lane then writes the default word
+Reset clears the pipeline valid bits and V, and marks every flow old. The lane then writes the default word
 (weight 1, length 0, tag 0) to all 128 words of both macros at once, and ``event_ready`` rises
 128 cycles after ``rst_n``. No macro word is read before it is written, because reads only come
 from events and no event is accepted before ``event_ready``.
@@ -140,12 +142,12 @@ Per lane, at TAG_WIDTH = 24.
 name                               bits          reset       contents
 =================================  ============  ==========  ==================================================
 ``u_state_low``, ``u_state_high``  2 x 128 x 64  none        flow state words, written during initialization
-``u_flow_flags.valid``             256           0           last tag valid
+``u_flow_flags.valid``             256           0 by mask   last tag valid
 ``u_flow_flags.quarter``           256 x 2       none        top two bits of the last tag
 ``u_virtual_time.vtime``           24            0           V
 ``u_virtual_time.bucket``          12            0           bucket of the last decision
 ``u_virtual_time.advance``         24            none        pending move of V, or the rescaled V
-``u_virtual_time.clear``           4             0           quarters whose tags turn old this cycle
+``u_virtual_time.clear``           4             all ones    quarters whose tags turn old this cycle
 ``shift``, ``horizon``             5, 11         none        configuration levels from the top
 ``horizon_lead``                   24            none        HORIZON << SHIFT
 ``largest_lead``                   24            none        ((HORIZON + 1) << SHIFT) - 1
@@ -166,22 +168,36 @@ Size and timing
 ---------------
 
 A Yosys synthesis of the partition (``synth -flatten``, macros as black boxes, assertions left
-out) gives the counts below. The ASAP7 column maps the same netlist to RVT cells at the slow
-corner with the flow's ABC speed script and no placement, so it is an estimate.
+out) gives the generic counts below. The ASAP7 column maps the same design to RVT cells at the
+slow corner with the flow's ABC speed script, before placement.
 
 ============  ==============  ===========  =======
 TAG_WIDTH     generic cells   ASAP7 cells  flops
 ============  ==============  ===========  =======
-20            27,432          36,935       5,300
-24            28,565          38,502       5,460
-28            29,820          39,651       5,620
+20            27,142          36,738       5,300
+24            28,454          38,066       5,460
+28            29,693          39,676       5,620
 ============  ==============  ===========  =======
 
 The flags take about half of the ASAP7 count (about 5,000 cells a lane): 768 flops, a load
 multiplexer on each quarter bit, the quarter match on each valid bit and the 256-to-1 read
 multiplexer. The multiplier takes about 1,300 cells a lane.
 
-In the same unplaced estimate with ideal clocks, the finish-stage loop (``finish_forward`` and
-``write_tag`` to ``write_tag``) is the worst path. It misses the cycle by 40 to 120 ps with RVT
-cells only, depending on how ABC maps its carry chains. The multiplier's second stage and the V
-adder come next, within 60 ps of the cycle.
+A placement with the partition's own flow settings (TAG_WIDTH = 24, ideal clocks, slow corner,
+functional mode) gives the figures below. The finish-stage loop is the worst register path in
+every run.
+
+=====================================================  ==========  ===========  =======
+RTL                                                    worst path  reg to reg   cells
+=====================================================  ==========  ===========  =======
+first version, mux-selected candidates                 -19.5 ps    -19.5 ps     39,846
+carry-save clamp test                                  -47.6 ps    +12.5 ps     not kept
+flags reset through the clear mask                     -23.6 ps    -23.6 ps     37,857
+candidates chosen by AND-OR                            +28.1 ps    +198.5 ps    38,477
+=====================================================  ==========  ===========  =======
+
+In the second row the worst path was ``rst_n`` into the 1,024 valid flags, which the third row
+removes. In the first three rows Yosys shared the two adders on V behind the final multiplexer,
+which put a carry chain after the clamp decision (25 levels). The AND-OR leaves the three adders
+side by side, and the loop drops to 16 levels. The worst path of the last run is ``rst_n`` into the virtual time
+bank, within its 420 ps port budget. Hold is met by 14.4 ps before the clock tree.
