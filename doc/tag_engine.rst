@@ -64,7 +64,7 @@ back-to-back events of one flow must see each other's tag: the second is in the 
 the first is in the write stage, and its tag is taken from the write stage register. This loop is
 the longest path of the partition. The three operands that do not depend on the forwarded tag are
 compressed first, so the forwarded tag meets one carry-save level and one carry chain before the
-final multiplexer.
+final selection.
 
 
 Forwarding
@@ -103,7 +103,7 @@ a lane). Every move of V registers a four-bit mask of quarters whose tags turn o
 each quarter ``q`` - 2 with ``q`` entered or passed over. In the next cycle every flow whose
 quarter is in the mask loses its valid bit. A shift rescale sets all four bits, and so does reset,
 which holds the mask register at all ones. The flags have no reset of their own, so ``rst_n``
-drives about 100 flops a lane rather than 1,100. In the cycle after reset the mask is still full,
+drives about 70 flops a lane instead of about 320. In the cycle after reset the mask is still full,
 which clears anything that the write stage wrote in the first cycle of reset.
 
 An event is ordered between two moves of V: it uses the V of the cycle in which it is in the
@@ -115,9 +115,9 @@ the current cycle.
 Initialization and idle
 -----------------------
 
-Reset clears the pipeline valid bits and V, and marks every flow old. The lane then writes the default word
-(weight 1, length 0, tag 0) to all 128 words of both macros at once, and ``event_ready`` rises
-128 cycles after ``rst_n``. No macro word is read before it is written, because reads only come
+Reset clears the pipeline valid bits and V, and marks every flow old. The lane then writes the
+default word (weight 1, length 0, tag 0) to all 128 words of both macros at once, and
+``event_ready`` rises 128 cycles after ``rst_n``. No macro word is read before it is written, because reads only come
 from events and no event is accepted before ``event_ready``.
 
 ``event_idle`` is high when no event or weight write is in the input register, the pipeline or the
@@ -127,9 +127,10 @@ insert register, and none is at the lane port.
 Clock gating
 ------------
 
-Nine ``clock_gate`` instances a lane clock the data registers of each stage on the valid bits of the
-stage before it (input, read, state, multiply, finish, write, insert), the flags on a write or a
-nonzero mask, and the virtual time bank on a decision, a rescale or reset. Valid bits, the
+Each lane has nine ``clock_gate`` instances. Seven clock the data registers of a stage on the valid
+bits of the stage before it (input, read, state, multiply, finish, write, insert), one clocks the
+flags on a write or a nonzero mask, and one clocks the virtual time bank on a decision, a rescale
+or reset. Valid bits, the
 configuration levels and the clamp limits run on ``core_clk``.
 
 
