@@ -14,6 +14,9 @@ module packet_scheduler_tb;
   localparam int CREDIT_HOLD_HIGH = 16;
   localparam int SHIFT_SETTLE = 16;
   localparam int COUNT_WINDOW = 8;        // cycles around a counter read in which a crossing is free
+  localparam int QUIET_BEFORE = 16;       // cycles without a decision due, before and after an event
+  localparam int QUIET_AFTER = 24;        // whose bucket is predicted
+  localparam longint PRODUCT_LIMIT = (64'd1 << 23) - 1;
   localparam int NO_BUCKET = -(1 << 30);
 
   // COMMAND CODES
@@ -58,6 +61,11 @@ module packet_scheduler_tb;
   localparam int REG_ERROR_COUNT = 7;
   localparam int REG_COUNT_HIGH = 8;
   localparam int MAX_SHIFT = 12;
+
+  // LAST TAG STATES OF THE BUCKET MODEL
+  localparam int TAG_KNOWN = 0;           // exact, with its valid bit
+  localparam int TAG_BOUNDED = 1;         // unknown, not beyond the bucket it was last sent from
+  localparam int TAG_OPEN = 2;            // event accepted, not yet known to be predictable
 
   // CLOCK
   real period_ns;
@@ -158,6 +166,7 @@ module packet_scheduler_tb;
   int          random_profile;
   int          event_rate [PORTS];
   int          credit_rate [PORTS];
+  bit          credit_pause [PORTS];       // random credits held back, so that events meet no decision
   int          config_rate [PORTS];
   int          flow_low [PORTS];
   int          flow_high [PORTS];
@@ -209,6 +218,25 @@ module packet_scheduler_tb;
   logic [63:0] race_pattern [PORTS];
   int          race_cases [PORTS];
   int          race_first [PORTS];
+
+  // bucket model, in absolute buckets and tags (no wrap), which the old marking makes equivalent
+  longint      model_vtime_bucket [PORTS];
+  longint      model_current [PORTS];
+  int          tag_state [PORTS][FLOWS];
+  longint      last_tag [PORTS][FLOWS];
+  bit          last_tag_valid [PORTS][FLOWS];
+  longint      sent_bucket [PORTS][FLOWS];
+  int          flow_weight [PORTS][FLOWS];
+  longint      predicted_bucket [PORTS][FLOWS];   // -1 when not predicted
+  longint      predicted_tag [PORTS][FLOWS];
+  longint      event_cycle [PORTS][FLOWS];
+  longint      quiet_mark [PORTS][FLOWS];
+  int          verdict_flows [PORTS][$];          // events waiting for the end of their quiet window
+  longint      verdict_cycles [PORTS][$];
+  longint      busy_count [PORTS];                // cycles with a decision due or a shift or horizon write open
+  longint      busy_ring [PORTS][64];
+  longint      bucket_checks [PORTS];
+  bit          model_lost [PORTS];                // an unpredicted decision came with HORIZON above 63
 
   // outstanding configuration requests, oldest first
   typedef struct packed {
@@ -312,7 +340,19 @@ module packet_scheduler_tb;
       for (int f = 0; f < FLOWS; f++) begin
         filed_count[p][f] = 0;
         flow_decisions[p][f] = 0;
+        tag_state[p][f] = TAG_KNOWN;
+        last_tag_valid[p][f] = 0;
+        flow_weight[p][f] = 1;
+        predicted_bucket[p][f] = -1;
+        event_cycle[p][f] = 0;
       end
+      model_vtime_bucket[p] = 0;
+      model_current[p] = 0;
+      model_lost[p] = 0;
+      verdict_flows[p].delete();
+      verdict_cycles[p].delete();
+      busy_count[p] = 0;
+      for (int i = 0; i < 64; i++) busy_ring[p][i] = 0;
     end
     workload_on = 0;
   endfunction
@@ -331,6 +371,116 @@ module packet_scheduler_tb;
     flow_filings[p]++;
   endfunction
 
+  // BUCKET MODEL
+  // An event is predicted when no decision was due in the 16 cycles before its acceptance and none
+  // is due in the 24 after, and no shift or horizon write is open, so that V and C are those of the
+  // model. A last tag of an unpredicted event is bounded by the bucket its flow was sent from, which
+  // is enough once V has moved past that bucket (or reached it at shift 0). The 7-bit bucket of a
+  // decision is unwrapped against C, which needs HORIZON at most 63 unless the model predicted it.
+  function automatic bit geometry_open(int p);
+    foreach (requests[p][i]) begin
+      if (requests[p][i].word[31:30] == 2'd1
+          && (requests[p][i].word[29:26] == 4'(REG_SHIFT) || requests[p][i].word[29:26] == 4'(REG_HORIZON))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void model_event(int p, int flow, int length);
+    longint vtime = model_vtime_bucket[p] << shift_value[p];
+    longint start;
+    longint product;
+    longint lead;
+    longint offset;
+    bit start_known = 0;
+    event_cycle[p][flow] = cycle;
+    predicted_bucket[p][flow] = -1;
+    if (tag_state[p][flow] == TAG_KNOWN) begin
+      start = (last_tag_valid[p][flow] && last_tag[p][flow] >= vtime) ? last_tag[p][flow] : vtime;
+      start_known = 1;
+    end else if (tag_state[p][flow] == TAG_BOUNDED && (model_vtime_bucket[p] > sent_bucket[p][flow]
+               || (shift_value[p] == 0 && model_vtime_bucket[p] == sent_bucket[p][flow]))) begin
+      start = vtime;
+      start_known = 1;
+    end
+    tag_state[p][flow] = TAG_OPEN;
+    if (!start_known || model_lost[p] || geometry_open(p)
+        || busy_count[p] != busy_ring[p][(cycle - QUIET_BEFORE - 1) & 63]) begin
+      return;
+    end
+    product = longint'(length) * longint'(flow_weight[p][flow]);
+    if (product > PRODUCT_LIMIT) product = PRODUCT_LIMIT;
+    lead = start - vtime + product;
+    offset = lead >> shift_value[p];
+    if (offset > longint'(horizon_value[p])) begin
+      offset = longint'(horizon_value[p]);
+      predicted_tag[p][flow] = vtime + (offset << shift_value[p]);
+    end else begin
+      predicted_tag[p][flow] = vtime + lead;
+    end
+    predicted_bucket[p][flow] = model_vtime_bucket[p] + offset;
+    quiet_mark[p][flow] = busy_ring[p][(cycle - QUIET_BEFORE - 1) & 63];
+    verdict_flows[p].push_back(flow);
+    verdict_cycles[p].push_back(cycle + QUIET_AFTER);
+  endfunction
+
+  // end of the cycle: count a busy cycle and settle the events whose quiet window closed
+  function automatic void model_cycle(int p);
+    int flow;
+    if (credits_accepted[p] != decisions_seen[p] || geometry_open(p)) busy_count[p]++;
+    busy_ring[p][cycle & 63] = busy_count[p];
+    while (verdict_cycles[p].size() != 0 && verdict_cycles[p][0] <= cycle) begin
+      flow = verdict_flows[p].pop_front();
+      void'(verdict_cycles[p].pop_front());
+      if (tag_state[p][flow] != TAG_OPEN || predicted_bucket[p][flow] < 0) continue;
+      if (busy_count[p] == quiet_mark[p][flow]) begin
+        tag_state[p][flow] = TAG_KNOWN;
+        last_tag[p][flow] = predicted_tag[p][flow];
+        last_tag_valid[p][flow] = 1;
+      end else begin
+        predicted_bucket[p][flow] = -1;
+      end
+    end
+  endfunction
+
+  function automatic void model_decision(int p, int flow, logic [6:0] bits);
+    int delta = (int'(bits) - int'(model_current[p] & 127)) & 127;
+    longint bucket;
+    if (delta >= 64) delta -= 128;
+    bucket = model_current[p] + delta;
+    if (tag_state[p][flow] == TAG_KNOWN && predicted_bucket[p][flow] >= 0
+        && (predicted_bucket[p][flow] & 127) == longint'(bits)) begin
+      bucket = predicted_bucket[p][flow];
+    end else if (horizon_value[p] > 63) begin
+      model_lost[p] = 1;
+    end
+    model_current[p] = bucket;
+    if (bucket > model_vtime_bucket[p]) model_vtime_bucket[p] = bucket;
+    if (tag_state[p][flow] == TAG_KNOWN && predicted_bucket[p][flow] >= 0) begin
+      bucket_checks[p]++;
+      if (bucket != predicted_bucket[p][flow]) begin
+        fail($sformatf("port %0d: flow %0d sent from bucket %0d, its event was filed for bucket %0d", p, flow,
+                       bucket & 127, predicted_bucket[p][flow] & 127));
+      end
+      predicted_bucket[p][flow] = -1;
+    end else if (tag_state[p][flow] != TAG_KNOWN) begin
+      tag_state[p][flow] = TAG_BOUNDED;
+      sent_bucket[p][flow] = bucket;
+      predicted_bucket[p][flow] = -1;
+    end
+  endfunction
+
+  // An applied shift marks every last tag old; events accepted after the write were not predicted.
+  function automatic void model_shift_applied(int p, longint write_cycle);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (event_cycle[p][f] <= write_cycle) begin
+        tag_state[p][f] = TAG_KNOWN;
+        last_tag_valid[p][f] = 0;
+      end
+    end
+  endfunction
+
   function automatic void accept_event(int p, logic [31:0] word, bit from_queue);
     request_t request;
     longint previous_word = last_word_cycle[p];
@@ -339,8 +489,12 @@ module packet_scheduler_tb;
       events_accepted[p]++;
       if (word[7]) begin
         file_flow(p, int'(word[29:22]));
+        model_event(p, int'(word[29:22]), int'(word[21:8]));
       end
       return;
+    end
+    if (word[31:30] == 2'd1 && word[29:26] == 4'(REG_WEIGHT)) begin
+      flow_weight[p][int'(word[25:18])] = int'(word[15:0]);
     end
     request.word = word;
     request.exact = 0;
@@ -425,8 +579,12 @@ module packet_scheduler_tb;
         if (register == REG_HORIZON && data > 2047) ok = refused;
         if (!refused) begin
           if (word[13:0] != 0) ok = 0;
-          if (register == REG_SHIFT) shift_value[p] = data;
-          else horizon_value[p] = data;
+          if (register == REG_SHIFT) begin
+            shift_value[p] = data;
+            model_shift_applied(p, longint'(request.accepted));
+          end else begin
+            horizon_value[p] = data;
+          end
         end
       end else if (register == REG_WEIGHT) begin
         ok = (word == 16'h8000);
@@ -539,6 +697,7 @@ module packet_scheduler_tb;
       fail($sformatf("port %0d: decision for flow %0d, which is not in the calendar", p, flow));
       return;
     end
+    model_decision(p, flow, word[14:8]);
     if (order_on[p]) begin
       check_order(p, flow, word[14:8]);
     end
@@ -717,6 +876,7 @@ module packet_scheduler_tb;
       end
       decision_ring[p][cycle & 63] = decisions_seen[p];
       credit_ring[p][cycle & 63] = credits_accepted[p];
+      model_cycle(p);
       foreach (requests[p][i]) begin
         if (!requests[p][i].high_taken && cycle >= longint'(requests[p][i].accepted) + COUNT_WINDOW) begin
           requests[p][i].high_taken = 1;
@@ -760,7 +920,8 @@ module packet_scheduler_tb;
       end
 
       // credits
-      credit_valid[p] <= (credit_owed[p] > 0) || credit_flood[p] || (random_on[p] && chance(credit_rate[p]));
+      credit_valid[p] <= (credit_owed[p] > 0) || credit_flood[p]
+                         || (random_on[p] && !credit_pause[p] && chance(credit_rate[p]));
 
       // decision ready
       case (ready_mode[p])
@@ -1247,7 +1408,14 @@ module packet_scheduler_tb;
         if (long_lows != 0) set_ready(p, READY_BURSTY, long_lows);
         if (round % 2 == 1) credit_rate[p] = 100;
       end
-      wait_cycles(length);
+      // credits held back in every other stretch of 500 cycles, so that events are filed with no
+      // decision due and their buckets can be predicted
+      for (int stretch = 0; stretch < length / 500; stretch++) begin
+        for (int p = 0; p < PORTS; p++) credit_pause[p] = stretch % 2;
+        wait_cycles(500);
+      end
+      for (int p = 0; p < PORTS; p++) credit_pause[p] = 0;
+      wait_cycles(length % 500);
       quiesce();
       audit();
       for (int p = 0; p < PORTS; p++) begin
@@ -1266,9 +1434,9 @@ module packet_scheduler_tb;
     finished = 1;
     $display("run %s: %0d cycles", test_name, cycle);
     for (int p = 0; p < PORTS; p++) begin
-      $display("port %0d: %0d events, %0d filings, %0d credits, %0d decisions, %0d matched the model, %0d order checks, %0d responses, %0d refused",
+      $display("port %0d: %0d events, %0d filings, %0d credits, %0d decisions, %0d matched the model, %0d order checks, %0d buckets predicted, %0d responses, %0d refused",
                p, events_accepted[p], flow_filings[p], credits_accepted[p], decisions_seen[p], exact_matches[p],
-               order_checks[p], responses_seen[p], errors_seen[p]);
+               order_checks[p], bucket_checks[p], responses_seen[p], errors_seen[p]);
     end
     if (latency_samples != 0) $display("credit to decision: %0d trials, at most %0d cycles", latency_samples, latency_max);
     if (errors == 0) begin
@@ -1300,6 +1468,8 @@ module packet_scheduler_tb;
       responses_seen[p] = 0;
       exact_matches[p] = 0;
       order_checks[p] = 0;
+      bucket_checks[p] = 0;
+      credit_pause[p] = 0;
       port_clock[p] = 0;
       race_cases[p] = 0;
       race_pattern[p] = '0;
