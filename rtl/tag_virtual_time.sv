@@ -15,7 +15,7 @@ module tag_virtual_time
 
   logic [BUCKET_BITS-1:0] bucket;              // last decision, one cycle ahead of vtime
   logic                   advance_valid;
-  logic                   rescale;               // advance holds the whole new vtime
+  logic                   rescale;             // advance holds the whole new vtime
   logic [TAG_WIDTH-1:0]   advance;
   logic [TAG_WIDTH-1:0]   vtime_next;
 
