@@ -315,8 +315,9 @@ Reset
 there is one clock domain. The top registers it twice and gives each partition a registered copy,
 so all levels leave reset on the same cycle. While reset is in force, and until the logic behind
 each port is ready, no port accepts a transfer: ``event<p>_ready`` and ``credit<p>_ready`` are low,
-and ``decision<p>_valid`` is low. Reset takes effect 3 cycles after ``core_rst_n`` falls (the two
-input registers and the partition copy), so the ready and valid outputs fall within 4 cycles.
+and ``decision<p>_valid`` is low. Reset takes effect in every level 4 cycles after ``core_rst_n`` falls (the two
+input registers, the copy for each level and one register at each level's input), and the ready
+and valid output registers also take ``core_rst_n`` itself, so they fall in the next cycle.
 Transfers in those cycles are discarded by the reset, and a decision offered then is withdrawn
 without a transfer. This is the one exception to the rule that a valid output holds until its
 transfer.
@@ -353,13 +354,14 @@ port                    direction  width   use
 ``event_flow``          in         4 x 8   flow
 ``event_length``        in         4 x 14  head-packet length
 ``event_ready``         out        4       lane initialized; low in reset and initialization
-``event_idle``          out        4       lane holds no event
+``event_idle``          out        4       lane holds no event and no weight write
 ``config_valid``        in         4       weight write, never in a cycle with ``event_valid``
 ``config_flow``         in         4 x 8   flow of the weight write
 ``config_weight``       in         4 x 16  inverse weight
 ``config_shift``        in         4 x 5   bucket shift
 ``config_horizon``      in         4 x 11  horizon
-``config_apply``        in         4       pulse: a new shift is applied from this cycle
+``config_apply``        in         4       pulse: a new shift is applied from this cycle;
+                                           ``config_shift`` carries it in the same cycle
 ``vtime_valid``         in         4       decision of the port
 ``vtime_bucket``        in         4 x 12  its effective bucket
 ``insert_valid``        out        4       file a flow

@@ -10,6 +10,9 @@ module bus_station #(
 );
 
   // CONTROL BITS
+  // Kept, so that synthesis never merges a station with an equal register elsewhere: each station
+  // is placed in a channel of its own.
+  (* keep *)
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       bus_out[CONTROL_WIDTH-1:0] <= '0;
@@ -20,6 +23,7 @@ module bus_station #(
 
   // DATA BITS
   if (WIDTH > CONTROL_WIDTH) begin : g_data
+    (* keep *)
     always_ff @(posedge core_clk) begin
       bus_out[WIDTH-1:CONTROL_WIDTH] <= bus_in[WIDTH-1:CONTROL_WIDTH];
     end

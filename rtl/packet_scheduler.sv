@@ -107,19 +107,27 @@ module packet_scheduler
   assign credit3_ready = credit_ready_pin[3];
 
   // RESET REGISTERS
-  // Every level takes its reset from a copy of the second register, so the top and all five
-  // partitions leave reset on the same cycle.
+  // Every level takes its reset from a copy of the second register. The port schedulers register
+  // their copy once more at their input, so the top's own copy and the tag engine's pass one more
+  // register here, and the top and all five partitions leave reset on the same cycle. The copies
+  // are kept apart, because synthesis would otherwise merge them into one register that cannot
+  // sit near every partition.
   logic reset_first;
   logic reset_second;
+  logic reset_top_copy_n;
   logic reset_top_n;
+  logic reset_tag_engine_copy_n;
   logic reset_tag_engine_n;
   logic reset_scheduler_n [PORTS];
 
+  (* keep *)
   always_ff @(posedge core_clk) begin
     reset_first <= core_rst_n;
     reset_second <= reset_first;
-    reset_top_n <= reset_second;
-    reset_tag_engine_n <= reset_second;
+    reset_top_copy_n <= reset_second;
+    reset_top_n <= reset_top_copy_n;
+    reset_tag_engine_copy_n <= reset_second;
+    reset_tag_engine_n <= reset_tag_engine_copy_n;
     for (int p = 0; p < PORTS; p++) begin
       reset_scheduler_n[p] <= reset_second;
     end
