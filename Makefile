@@ -26,13 +26,6 @@ orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directo
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = build/$1/results/asap7/$1/base
-
-LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-LEFS.port_scheduler := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(LEF_DIR)/%.lef)
-LEFS.tag_engine := $(LEFS.port_scheduler)
-IMAGE_WIDTH.port_scheduler := 560
-IMAGE_WIDTH.tag_engine := 300
 stamps = build/$1/stamps
 reports = build/$1/reports/asap7/$1/base
 
@@ -76,8 +69,17 @@ previous.timing := detail_place
 stamp = $(PYTHON) scripts/flow_stamp.py --stage $2 --vars $(call stamps,$1)/vars.sh \
   --results $(call results,$1) --root $(CURDIR) --out $(call stamps,$1)/$2.key
 
+# PICTURES
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LEFS.port_scheduler := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(MACROS:%=$(LEF_DIR)/%.lef)
+LEFS.tag_engine := $(LEFS.port_scheduler)
+IMAGE_WIDTH.port_scheduler := 560
+IMAGE_WIDTH.tag_engine := 300
+
+# TARGETS BY PARTITION
 define partition_rules
-.PHONY: $1 $1-vars $(STAGES:%=$1-%) $1-timing $1-check $1-image $1-size $1-clean
+.PHONY: $1 $(STAGES:%=$1-%) $1-timing $1-check $1-image $1-size $1-clean
 
 $1: $1-timing
 
@@ -103,7 +105,9 @@ $1-check: $(call stamps,$1)/timing.done
 	  --floorplan $(call results,$1)/2_floorplan.odb --placed $(call results,$1)/3_place.odb \
 	  --vars $(call stamps,$1)/vars.sh
 
+# The flow writes a DEF only when none is there, so the old one goes first.
 $1-image: $(call stamps,$1)/timing.done
+	rm -f $(call results,$1)/3_place.odb.def
 	$(call orfs,$1) 3_place.odb.def
 	LEFS="$(LEFS.$1)" DEF=$(call results,$1)/3_place.odb.def IMAGE=build/$1/$1_placed.png WIDTH=$(IMAGE_WIDTH.$1) \
 	  klayout -zz -r scripts/layout_image.py

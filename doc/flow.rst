@@ -76,7 +76,9 @@ Constraints
 The SDC is in ps and fF. ``core_clk`` has a period of 1,119.9 ps in ``func`` and 10 ns in
 ``shift``, a setup uncertainty of 35 ps and a hold uncertainty of 10 ps. Cells and nets carry 5%
 early and late derates, and the register files 10%, because the kit gives them a typical view
-only. ``scan_enable`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis.
+only. ``scan_enable`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis. Every input,
+the clock included, is driven by a ``BUFx4f_ASAP7_75t_R`` (a station's buffer at the top), and
+every output drives 4 fF (a station's input and about 20 um of wire).
 
 Every partition input enters a flop and every output leaves one, with a bus station between the
 partitions, so each side gets 700 ps of input or output delay in ``func`` and keeps 420 ps inside.
@@ -182,9 +184,11 @@ Global placement is timing-driven and routability-driven at a target density of 
 buffers, ``repair_design`` and legal placement follow. No ``repair_timing`` runs at this stage.
 The report reads the ``func`` sign-off SDC at the slow corner alone (SS, 0.63 V, 100 C), estimates
 parasitics from the placement, and gives WNS, TNS, the hold slack with ideal clocks, the 30 worst
-endpoints with their start, end, logic levels and delay (``placement_paths.rpt``), full reports of
-the ten worst paths, ``check_setup``, cell and flop counts, the SLVT share, cell area and
-utilization. The target at this stage is a WNS no worse than -56 ps.
+endpoints with their start, end, logic levels and delay, and the worst path of each class (inputs
+to registers, registers to registers, registers to outputs) in ``placement_paths.rpt``, full
+reports of the ten worst paths, ``check_setup``, cell and flop counts, the SLVT share, cell area
+and utilization. The summary also names the RTL commit that synthesis read. The target at this
+stage is a WNS no worse than -56 ps.
 
 Floorplan check
 ---------------
@@ -217,4 +221,7 @@ Early sign-off check
 ``signoff run signoff/NAME.toml --early`` should name the placed database
 ``build/NAME/results/asap7/NAME/base/3_place.odb``, which holds the stitched scan chains, with the
 modes ``func`` (``constraints/NAME.func.sdc``) and ``shift`` (``constraints/NAME.shift.sdc``). The
-flow SDC is for the flow only.
+flow SDC is for the flow only. The configuration's ``[[timing.port]]`` entries must give the SDC's port driver and
+load (``driver = "BUFx4f_ASAP7_75t_R"``, ``load_ff = 4``), or the check ``sdc`` fails on them. With
+those two keys added, an early run on the port scheduler's placed database passed lock, placement
+(taps), constrained, exceptions and sdc, for SIGNOFF PARTIAL.

@@ -3,8 +3,8 @@ Runs
 
 One row per run that decided something, failed runs included. Timing is at SS (0.63 V, 100 C) in
 ``func`` with 5% OCV and 35 ps of setup uncertainty, clocks ideal before the tree. Hold is at SS
-with ideal clocks. Overflow is global placement's final density overflow, and no run has reached
-routing, so there is no DRC count yet. Area is standard-cell area without taps, cells are counted
+with ideal clocks. Overflow is global placement's final density overflow. No run has reached
+routing, so there is no DRC count yet. Area is standard-cell area and cells are counted, both
 without taps.
 
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
@@ -15,23 +15,20 @@ te1    tag_engine      ``63536c3``           synthesis            n/a       n/a 
 ps2    port_scheduler  moving                placement, mixed     -39.3     -3,074.8    +17.2    n/a        n/a    3,284        27,384
 ps3    port_scheduler  near ``513ddb0``      placement, mixed     +14.5     0           +17.6    n/a        n/a    3,342        27,464
 te2    tag_engine      ``63536c3``           placement            -19.5     -642.8      +20.8    n/a        n/a    5,374        39,846
-ps4    port_scheduler  ``87e5c42``           placement            +61.6     0           +21.3    0.099      n/a    3,337        27,409
+ps4    port_scheduler  near ``87e5c42``      placement            +61.6     0           +21.3    0.099      n/a    3,337        27,409
 te3    tag_engine      ``cccceec``           placement            -52.5     -5,000.3    +23.7    0.0996     n/a    5,226        38,477
-top1   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
-top2   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
-top3   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
-top4   top             moving                placement            +13.3     0           +15.4    n/a        n/a    1,732        11,483
-top5   top             ``c5247bf``           floorplan, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
-top6   top             ``c5247bf``           placement            +80.5     0           +14.5    n/a        n/a    1,736        11,510
-top7   top             ``c5247bf``           placement            -13.8     -29.6       +14.6    0.0997     n/a    1,735        11,499
+te4    tag_engine      ``3b14e06``           placement, failed    -23.6     -69.2       +17.1    n/a        n/a    n/a          n/a
+                                             floorplan check
+te5    tag_engine      ``3b14e06``           placement            +3.6      0           +14.5    n/a        n/a    5,128        37,737
+ps5    port_scheduler  ``87e5c42``           placement            +55.7     0           +10.9    0.0997     n/a    3,344        27,420
+te6    tag_engine      ``3df1ad4``           placement            +28.1     0           +14.4    0.0988     n/a    5,262        38,477
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
-Records:
+Records, by title:
 
-- ps1, te1: ``partition_synthesis.rst`` (cell counts against the estimates, outlines)
-- ps2, ps3: ``flow_races.rst`` (databases that mixed stages of different RTL and outlines; failed
-  the floorplan check, rerun as ps4)
-- ps4: ``port_scheduler_placement.rst``
-- te2, te3: ``tag_engine_placement.rst``
-- the floorplan check on damaged inputs: ``floorplan_check_damaged.rst``
-- the top: ``packet_scheduler_placement.rst``
+- ps1, te1: First synthesis of the partitions (cell counts against the estimates, outlines)
+- ps2, ps3: Flow runs that mixed their stages (failed the floorplan check, rerun as ps4)
+- ps4, ps5: Port scheduler through placement
+- te2 to te6: Tag engine through placement
+- the floorplan check seen failing: Floorplan check on a damaged input
+- the top: Top level through placement

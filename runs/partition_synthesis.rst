@@ -10,20 +10,22 @@ removes them and ``repair_design`` puts back what the placement needs.
 Counts
 ------
 
-==================  ===========  =======  ======  =======  ==========  ======  ==========
-partition           RTL          cells    flops   buffers  cell area   gates   estimate
-==================  ===========  =======  ======  =======  ==========  ======  ==========
-port scheduler      ``7d5ccb7``  26,174   2,775   2,766    3,009 um²   9       21,000
-port scheduler      ``87e5c42``  29,041   2,837   2,939    3,216 um²   9       21,000
-tag engine          ``63536c3``  40,467   5,456   2,928    4,992 um²   36      20,000
-tag engine          ``cccceec``  39,301   5,460   2,712    4,858 um²   36      20,000
-==================  ===========  =======  ======  =======  ==========  ======  ==========
+==================  ===================  =======  ======  =======  ==========  ======  ==========
+partition           RTL                  cells    flops   buffers  cell area   gates   estimate
+==================  ===================  =======  ======  =======  ==========  ======  ==========
+port scheduler      ``7d5ccb7``          26,174   2,775   2,766    3,009 um²   9       21,000
+port scheduler      near ``87e5c42``     29,041   2,837   2,939    3,216 um²   9       21,000
+port scheduler      ``87e5c42``          29,087   2,866   2,997    3,223 um²   9       21,000
+tag engine          ``63536c3``          40,467   5,456   2,928    4,992 um²   36      20,000
+tag engine          ``cccceec``          39,301   5,460   2,712    4,858 um²   36      20,000
+tag engine          ``3df1ad4``          39,576   5,460   2,625    4,922 um²   36      20,000
+==================  ===================  =======  ======  =======  ==========  ======  ==========
 
 Cell areas are the standard cells' alone; the macros add 1,358 um² (port scheduler) and
 2,247 um² (tag engine) of outline.
 
 Without the mapping buffers the port scheduler has 26,100 cells, 24% over its estimate, and the
-tag engine 36,600, 83% over its. The plan's estimate for the tag engine's flops (5,300) held; the
+tag engine 37,000, 85% over its (the latest commits of each). The plan's estimate for the tag engine's flops (5,300) held; the
 logic around them is larger than planned. In the tag engine, 3,072 of the flops are the
 old-tag flags with their per-flow update logic, and the four lanes' 24-bit adders, comparators
 and two-stage multipliers make up most of the rest. ``TAG_WIDTH`` moves only the lanes' tag
@@ -42,10 +44,13 @@ partition           RTL           core (um)            die (um)             plan
 port scheduler      ``7d5ccb7``   100.7 x 79.9         103.2 x 84.2         96 x 76
 port scheduler      ``87e5c42``   102.8 x 82.1         105.4 x 86.4         96 x 76
 tag engine          ``63536c3``   81.2 x 162.0         83.8 x 166.3         57 x 166
+tag engine          ``cccceec``   79.5 x 162.0         82.1 x 166.3         57 x 166
 ==================  ============  ===================  ===================  ==================
 
-The tag engine keeps the plan's height and grows from 57 to 83.8 um across. The port scheduler
-keeps the plan's shape and grows to 105.4 x 86.4 um. Both are kept for the ``cccceec`` tag engine,
-at 51.5% utilization, within the 2 points that the floorplan check allows. The top outline of
-292 x 176 um cannot hold them: across, 14 + 83.8 + 10 + 2 x 105.4 + 10 + 9 = 337.6 um, and up,
+The tag engine keeps the plan's height and grows from 57 to 82.1 um across. Its outline was reset
+once, from the synthesis of ``cccceec``, when the floorplan check found 50.6% after commit
+``3b14e06`` took cells out. The
+port scheduler keeps the plan's shape and grows to 105.4 x 86.4 um. At the latest commits the
+floorplans hold 53.1% (port scheduler) and 53.6% (tag engine). The top outline of 292 x 176 um
+cannot hold them: across, 14 + 82.1 + 10 + 2 x 105.4 + 10 + 9 = 335.9 um, and up,
 2 x 86.4 + 12 plus the south channel and north strip. The outline is the top's to reset.

@@ -150,7 +150,7 @@ def check_settings(checks, values):
 
 
 def check_utilization(checks, block):
-    """Standard cells over the core less its macros and the channels, as the plan counts it."""
+    """Standard cells over the core less its macros and the channels, which stay free of cells."""
     core = box(block, block.getCoreArea())
     free = (core[2] - core[0]) * (core[3] - core[1])
     cells = 0.0

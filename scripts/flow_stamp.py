@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Content key of one flow stage: make reruns a stage only when its key changes.
 
 import argparse
 import hashlib

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Sign-off adds each macro's power estimate to its Liberty power, so the views that the flow and
-# sign-off read must charge nothing themselves.
 
 import argparse
 import pathlib
@@ -34,6 +32,7 @@ def strip_groups(text, group):
         position = index
 
 
+# Sign-off adds each macro's power estimate to its Liberty power, so the views must charge nothing.
 def powerless(text):
     text = strip_groups(text, "internal_power")
     text = strip_groups(text, "leakage_power")

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-# Prints a partition's outline for 53% utilization from its synthesis report, on the grids that
-# keep macros, rows and tracks aligned. The result goes into the partition's config.mk by hand.
 
 import argparse
 import math
@@ -17,7 +15,7 @@ Y_MARGIN = 2.16  # keeps the outer rails and their vias inside the die
 MACRO_OUTLINE = {"fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
 
 # Utilization counts standard cells over the core less its macros and the channels between
-# them, which stay free of cells. The port scheduler keeps the plan's shape; the tag engine keeps
+# them, which stay free of cells. The port scheduler keeps a 96:76 shape; the tag engine keeps
 # its height, which the outline fixes, and takes the width that it needs.
 SHAPE = {
     "port_scheduler": {"aspect": 96.0 / 76.0, "channels": 2 * 9.072 * 33.6},
@@ -58,6 +56,7 @@ def main():
     print(f"cells {count}, flops {flops}")
     print(f"standard cells {standard:.1f} um2, {scanned:.1f} with scan; macros {macros:.1f}, channels {shape['channels']:.1f}")
     print(f"core {width:.3f} x {height:.3f} um, utilization {100 * utilization:.1f}%")
+    # For the partition's config.mk, by hand.
     print(f"export DIE_AREA = 0 0 {width + 2 * X_MARGIN:.3f} {height + 2 * Y_MARGIN:.3f}")
     print(f"export CORE_AREA = {X_MARGIN:.3f} {Y_MARGIN:.3f} {X_MARGIN + width:.3f} {Y_MARGIN + height:.3f}")
 

@@ -51,11 +51,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 30 -endpoi
 
 # The worst path of each class, so that one class can't hide another.
 puts $table ""
-set registers [all_registers -edge_triggered]
+set launch [all_registers -edge_triggered -clock_pins]
+set capture [all_registers -edge_triggered -data_pins]
 foreach {class from to} [list \
-  "inputs to registers" [all_inputs -no_clocks] $registers \
-  "registers to registers" $registers $registers \
-  "registers to outputs" $registers [all_outputs]] {
+  "inputs to registers" [all_inputs -no_clocks] $capture \
+  "registers to registers" $launch $capture \
+  "registers to outputs" $launch [all_outputs]] {
   set worst [find_timing_paths -path_delay max -from $from -to $to -group_path_count 1]
   if {[llength $worst]} {
     puts $table "$class: [path_line [lindex $worst 0]]"

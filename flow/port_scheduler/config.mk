@@ -12,7 +12,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/port_scheduler.flow.sdc
 
 # FLOORPLAN
-# Outline derived in doc/flow.rst from the synthesized area at 53% utilization.
+# Outline for 53% utilization from the synthesized area (make NAME-size).
 export DIE_AREA = 0 0 105.408 86.400
 export CORE_AREA = 1.296 2.160 104.112 84.240
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

@@ -9,8 +9,8 @@ set next [find_macros_by fakeregfile_64x64 *]
 # ROW ALONG THE SOUTH EDGE
 # The macros stand flush with the south edge, west to east: the head pair, the tail pair and the
 # next-pointer macro. Each pair faces its pins (MY east, R0 west) into a shared channel, the
-# pairs' backs abut, and the next-pointer macro faces the logic to its east. The plan derives
-# the channel width from the pins that must leave it.
+# pairs' backs abut, and the next-pointer macro faces the logic to its east. The channel
+# (MACRO_CHANNEL) is as wide as the M5 tracks that the pins leaving it need.
 set channel $::env(MACRO_CHANNEL)
 lassign [core_box] core_x1 core_y1 core_x2 core_y2
 

@@ -11,9 +11,9 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tag_engine.flow.sdc
 
 # FLOORPLAN
-# Outline derived in doc/flow.rst from the synthesized area at 53% utilization.
-export DIE_AREA = 0 0 83.808 166.320
-export CORE_AREA = 1.296 2.160 82.512 164.160
+# Outline for 53% utilization from the synthesized area (make NAME-size).
+export DIE_AREA = 0 0 82.080 166.320
+export CORE_AREA = 1.296 2.160 80.784 164.160
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_CHANNEL = 5.184
