@@ -66,7 +66,9 @@ A stage reruns when its key changes, whatever the files' dates. The key
 (``build/NAME/stamps/STAGE.key``) is a hash of the content of the database that the stage starts
 from, of the scripts and views it reads, of the shared Tcl library, and of the values of the flow
 variables it reads, taken from the flow's own ``make vars``. ``flow_stamp.py --show`` prints what
-went in. A stage whose rerun gives the same database leaves the next one alone. Note that the
+went in. A stage whose rerun gives the same database leaves the next one alone: a comment changed
+in the port scheduler's ``macros.tcl`` reran the macro step (13 s), which wrote the same database,
+and no later stage ran. Note that the
 flow reads the RTL in the work tree, so an edit to a partition's RTL reruns it from synthesis, and
 the placement summary names the last commit of those files and whether the work tree differed.
 
