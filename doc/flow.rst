@@ -225,5 +225,5 @@ Early sign-off check
 modes ``func`` (``constraints/NAME.func.sdc``) and ``shift`` (``constraints/NAME.shift.sdc``). The
 flow SDC is for the flow only. The configuration's ``[[timing.port]]`` entries must give the SDC's port driver and
 load (``driver = "BUFx4f_ASAP7_75t_R"``, ``load_ff = 4``), or the check ``sdc`` fails on them. With
-those two keys added, an early run on the port scheduler's placed database passed lock, placement
+those two keys added, an early run on each partition's placed database passed lock, placement
 (taps), constrained, exceptions and sdc, for SIGNOFF PARTIAL.
