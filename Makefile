@@ -137,3 +137,10 @@ FORCE:
 
 # TOP LEVEL
 -include flow/packet_scheduler/rules.mk
+
+# PROJECT CHECKS
+.PHONY: test
+test:
+	$(PYTHON) scripts/run_tests.py
+
+-include scripts/checks.mk
