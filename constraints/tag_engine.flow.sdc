@@ -18,9 +18,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # PORT ELECTRICAL
-# A bus station's buffer drives each input, and the clock is taken as driven alike. Each output
-# sees a station's input and about 20 um of wire.
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
+# Each output sees a station's input and about 20 um of wire. The inputs get a transition in
+# place of the station's buffer, because the top's timing views are written from this file and
+# write_timing_model would add the driving cell's delay into every arc.
+set_input_transition 30 [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

@@ -21,12 +21,16 @@ name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4
 
 [[macro]]
 name = "fakeregfile_128x64"
