@@ -1,0 +1,74 @@
+import pathlib
+import subprocess
+import sys
+import traceback
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+
+# The kit's clock gate has no function in Liberty. Its latch is open while the clock is low.
+ICG_MODEL = """module {name} (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
+  reg enabled;
+  always @(CLK or ENA or SE)
+    if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+"""
+
+
+def results(level):
+    return ROOT / "build" / level / "results/asap7" / level / "base"
+
+
+def level_database(level, placed="3_place.odb"):
+    # The routed database once it exists, the given earlier stage until then.
+    for name, stage in (("6_final.odb", "routed"), (placed, "placed" if placed == "3_place.odb" else placed)):
+        path = results(level) / name
+        if path.exists():
+            return path, stage
+    return None, f"neither 6_final.odb nor {placed} in {results(level).relative_to(ROOT)}"
+
+
+def run(command, log=None, cwd=ROOT):
+    try:
+        result = subprocess.run(command, cwd=cwd, capture_output=True, text=True)
+    except FileNotFoundError as error:
+        return 127, [str(error)]
+    text = result.stdout + result.stderr
+    if log is not None:
+        pathlib.Path(log).write_text(text)
+    return result.returncode, text.strip().splitlines()
+
+
+class Checks:
+    def __init__(self, name):
+        self.name = name
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, label, detail=""):
+        print(f"{'PASS' if ok else 'FAIL'} {label}" + (f": {detail}" if detail else ""))
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+        return ok
+
+    def fail(self, label, detail=""):
+        return self.check(False, label, detail)
+
+    def finish(self):
+        # A check that judged nothing has not passed.
+        if not self.passed and not self.failed:
+            self.fail(self.name, "nothing was judged")
+        print(f"{self.name}: {self.passed} passed, {self.failed} failed")
+        return 1 if self.failed else 0
+
+
+def guard(main):
+    # A crash is a failure, never a pass.
+    try:
+        return main()
+    except Exception:
+        traceback.print_exc()
+        print("FAIL the check could not run to its end")
+        return 1
