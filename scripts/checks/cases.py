@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "scripts/checks"))
+from common import run  # noqa: E402
+
+LEF = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+KIT_LEFS = [f"--lef={LEF / name}" for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                                                "asap7sc7p5t_28_SL_1x_220121a.lef")]
+SCRIPTS = "scripts/checks"
+OUT = "build/checks/cases"
+OPENROAD = ["openroad", "-python", "-no_splash", "-exit"]
+
+
+def cases(threads):
+    # (case, commands, FAIL lines that the last command must print)
+    return [
+        ("scan: a clock gate shut in shift",
+         [["python3", f"{SCRIPTS}/scan_shift.py", "--netlist", "tests/cases/scan/scan_gate_off.v",
+           "--top", "scan_gate_off", "--out", f"{OUT}/scan", "--threads", str(threads)]],
+         [r"scan_gate_off chain 1 shifts the pattern through"]),
+        ("scan: chains of four and six flops",
+         [["python3", f"{SCRIPTS}/scan_shift.py", "--netlist", "tests/cases/scan/scan_uneven.v",
+           "--top", "scan_uneven", "--out", f"{OUT}/scan", "--threads", str(threads)]],
+         [r"scan_uneven own chains balanced"]),
+        ("flat timing: a partition clocked late",
+         [["python3", f"{SCRIPTS}/flat_timing.py", "--run", "--case", "tests/cases/flat_timing/case.json",
+           "--out", f"{OUT}/flat_timing"],
+          ["python3", f"{SCRIPTS}/flat_timing.py", "--case", "tests/cases/flat_timing/case.json",
+           "--out", f"{OUT}/flat_timing"]],
+         [r"func SS worst hold slack", r"func FF worst hold slack"]),
+        ("clock: a partition clocked late",
+         [["python3", f"{SCRIPTS}/clock_targets.py", "--out", f"{OUT}/flat_timing"]],
+         [r"SS skew across the subsystem", r"SS tap arrival spread", r"FF tap arrival spread"]),
+        ("cell mix: hold buffers and SLVT cells",
+         [OPENROAD + [f"{SCRIPTS}/cell_mix.py", "--netlist", "tests/cases/cell_mix/case.v", "--top", "case_mix",
+                      *KIT_LEFS]],
+         [r"case_mix hold buffers under 8%", r"case_mix SLVT at most 25%"]),
+        ("floorplan: a sparse partition and wide channels",
+         [OPENROAD + [f"{SCRIPTS}/floorplan_targets.py",
+                      "--partition", "case_partition=tests/cases/floorplan/partition.def",
+                      "--top", "tests/cases/floorplan/top.def", *KIT_LEFS, "--lef=tests/cases/floorplan/case.lef"]],
+         [r"case_partition starting utilization", r"case_top channel u_east to u_west",
+          r"case_top channel u_north to u_west"]),
+        ("latency: a decision 14 cycles after its credit",
+         [["python3", f"{SCRIPTS}/latency.py", "--log", "tests/cases/latency/slow_decision.log"]],
+         [r"credit to decision at most 12 cycles"]),
+        ("latency: a run cut short",
+         [["python3", f"{SCRIPTS}/latency.py", "--log", "tests/cases/latency/cut_short.log"]],
+         [r"the workload run passed", r"credit-to-decision figure"]),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    (ROOT / OUT).mkdir(parents=True, exist_ok=True)
+    misses = 0
+    for name, commands, expected in cases(args.threads):
+        for command in commands[:-1]:
+            run(command)
+        code, lines = run(commands[-1])
+        failed = [line for line in lines if line.startswith("FAIL ")]
+        crashed = any("could not run" in line for line in lines)
+        missing = [pattern for pattern in expected if not any(re.match(f"FAIL {pattern}", line) for line in failed)]
+        good = code == 1 and not missing and not crashed
+        misses += not good
+        print(f"{'PASS' if good else 'FAIL'} {name}: exit {code}, {len(failed)} misses reported")
+        for line in failed:
+            print(f"      {line}")
+        for pattern in missing:
+            print(f"      expected and not seen: FAIL {pattern}")
+    print(f"bad-input cases: {len(cases(args.threads)) - misses} failed as they should, {misses} did not")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
