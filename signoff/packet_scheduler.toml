@@ -14,6 +14,20 @@ sdc = ["constraints/packet_scheduler.func.sdc"]
 name = "shift"
 sdc = ["constraints/packet_scheduler.shift.sdc"]
 
+# Port drivers and loads of the sign-off SDCs: a station's buffer drives every input, the clock
+# included, and every output drives a station's input and about 20 um of wire.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
