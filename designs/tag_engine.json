@@ -61,6 +61,7 @@
       "+test=insert_race",
       "+test=search",
       "+test=laps",
+      "+test=old_tags",
       "+test=mapping",
       "+test=weights",
       "+test=config",

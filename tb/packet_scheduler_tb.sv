@@ -1141,6 +1141,7 @@ module packet_scheduler_tb;
     int aux;
     int a16;
     logic [31:0] a32;
+    bit every;                              // port field 15: the command applies to all four ports
     int pc = 0;
     for (int i = 0; i < PROGRAM_WORDS; i++) program_memory[i] = '0;
     $readmemh(path, program_memory);
@@ -1153,15 +1154,16 @@ module packet_scheduler_tb;
       pc++;
       op = command[63:56];
       p = int'(command[55:52]) % PORTS;
+      every = (command[55:52] == 4'hF);
       aux = int'(command[51:48]);
       a16 = int'(command[47:32]);
       a32 = command[31:0];
       case (op)
         OP_END: break;
-        OP_EVENT: queue_event(p, a32, a16 + 1);
-        OP_CREDIT: credit_owed[p] += a16;
-        OP_EXPECT: expect_queue[p].push_back(a32[15:0]);
-        OP_CONFIG: queue_config(p, a32, aux == 0, 16'(a16));
+        OP_EVENT: for (int q = 0; q < PORTS; q++) if (every || q == p) queue_event(q, a32, a16 + 1);
+        OP_CREDIT: for (int q = 0; q < PORTS; q++) if (every || q == p) credit_owed[q] += a16;
+        OP_EXPECT: for (int q = 0; q < PORTS; q++) if (every || q == p) expect_queue[q].push_back(a32[15:0]);
+        OP_CONFIG: for (int q = 0; q < PORTS; q++) if (every || q == p) queue_config(q, a32, aux == 0, 16'(a16));
         OP_WAIT: wait_cycles(longint'(a32));
         OP_SETTLE: settle(longint'(a32));
         OP_READY: set_ready(p, aux, int'(a32));
@@ -1237,15 +1239,15 @@ module packet_scheduler_tb;
 
   // RUNS OF ONE-ENTRY BUCKETS
   // Each middle word holds one bucket in each of its leaf words 0 to last_word, so the search hands
-  // on one leaf word per decision, and each port and round ends its middle words at a different
-  // leaf word (1, 3, ... 15). V is zero after reset, so the flows are placed by absolute bucket. The
-  // second round uses middle words 0 to 6 of the next lap, which lie within the horizon of the
-  // last bucket of the first.
+  // on one leaf word per decision. Round r ends every middle word at leaf word 2r + 1, on every
+  // port. V is zero after reset and then the last bucket of each round, so the flows are placed by
+  // absolute bucket, in the seven middle words that follow the one of V (all within the horizon).
   task automatic run_bucket_runs();
-    int placed [PORTS];
-    int last_bucket [PORTS];
+    int placed;
     int last_word;
+    int first_word;
     int target;
+    int vtime_bucket = 0;
     longint first_decision [PORTS];
     longint last_decision [PORTS];
     longint start_count [PORTS];
@@ -1253,46 +1255,46 @@ module packet_scheduler_tb;
     bit busy;
     for (int p = 0; p < PORTS; p++) begin
       configure(p, REG_SHIFT, 0, 0);
-      last_bucket[p] = 0;
     end
     settle(24);
-    for (int round = 0; round < 2; round++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        last_word = 2 * (4 * round + p) + 1;
-        placed[p] = 0;
-        for (int m = 0; m < 8 - round; m++) begin
-          for (int w = 0; w <= last_word; w++) begin
-            target = 2048 * round + 16 * (16 * m + w) + 8;
-            queue_event(p, flow_event_word(placed[p], target - last_bucket[p], 1), 1);
-            placed[p]++;
+    for (int round = 0; round < 8; round++) begin
+      last_word = 2 * round + 1;
+      first_word = vtime_bucket / 256 + 1;
+      placed = 0;
+      for (int m = first_word; m < first_word + 7; m++) begin
+        for (int w = 0; w <= last_word; w++) begin
+          target = 256 * m + 16 * w + 8;
+          for (int p = 0; p < PORTS; p++) begin
+            queue_event(p, flow_event_word(placed, target - vtime_bucket, 1), 1);
           end
+          placed++;
         end
-        last_bucket[p] = target;
       end
+      vtime_bucket = target;
       settle(24);
       for (int p = 0; p < PORTS; p++) begin
         start_count[p] = decisions_seen[p];
         first_decision[p] = -1;
         last_decision[p] = -1;
-        credit_owed[p] = placed[p];
+        credit_owed[p] = placed;
       end
       do begin
         @(negedge core_clk);
         busy = 0;
         for (int p = 0; p < PORTS; p++) begin
           if (first_decision[p] < 0 && decisions_seen[p] != start_count[p]) first_decision[p] = cycle;
-          if (decisions_seen[p] - start_count[p] == placed[p] && last_decision[p] < 0) last_decision[p] = cycle;
+          if (decisions_seen[p] - start_count[p] == placed && last_decision[p] < 0) last_decision[p] = cycle;
           if (pending_flows[p] != 0) busy = 1;
         end
       end while (busy);
       for (int p = 0; p < PORTS; p++) begin
         span = last_decision[p] - first_decision[p] + 1;
-        $display("port %0d: %0d decisions through one-entry buckets in %0d cycles", p, placed[p], span);
-        if (span != placed[p]) begin
-          fail($sformatf("port %0d: %0d decisions through one-entry buckets took %0d cycles, expected one per cycle",
-                         p, placed[p], span));
+        if (span != placed) begin
+          fail($sformatf("port %0d: %0d decisions through one-entry buckets ending at leaf word %0d took %0d cycles, expected one per cycle",
+                         p, placed, last_word, span));
         end
       end
+      $display("%0d decisions per port through one-entry buckets ending at leaf word %0d", placed, last_word);
       settle(24);
     end
   endtask
