@@ -28,6 +28,7 @@ orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directo
 results = build/$1/results/asap7/$1/base
 stamps = build/$1/stamps
 reports = build/$1/reports/asap7/$1/base
+logs = build/$1/logs/asap7/$1/base
 
 .PHONY: all partitions views FORCE
 all: partitions
@@ -43,7 +44,8 @@ $(VIEWS) &: FORCE
 # STAGES
 # A stage reruns when the key of its inputs changes: the content of the results it starts from,
 # of its scripts and views, and the values of the flow variables it reads.
-STAGES := synth floorplan macros taps grid stitch global_place resize detail_place
+STAGES := synth floorplan macros taps grid stitch global_place resize detail_place cts global_route \
+  route finish
 
 steps.synth := do-yosys-canonicalize do-yosys do-1_synth
 steps.floorplan := do-2_1_floorplan
@@ -54,6 +56,10 @@ steps.stitch := do-3_1_place_gp_skip_io do-3_2_place_iop
 steps.global_place := do-3_3_place_gp
 steps.resize := do-3_4_place_resized
 steps.detail_place := do-3_5_place_dp do-3_place do-3_place.sdc
+steps.cts := do-4_1_cts do-4_cts
+steps.global_route := do-5_1_grt
+steps.route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+steps.finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 previous.synth :=
 previous.floorplan := synth
@@ -64,10 +70,23 @@ previous.stitch := grid
 previous.global_place := stitch
 previous.resize := global_place
 previous.detail_place := resize
+previous.cts := detail_place
+previous.global_route := cts
+previous.route := global_route
+previous.finish := route
 previous.timing := detail_place
 
 stamp = $(PYTHON) scripts/flow_stamp.py --stage $2 --vars $(call stamps,$1)/vars.sh \
   --results $(call results,$1) --root $(CURDIR) --out $(call stamps,$1)/$2.key
+
+# STAGE REPORTS
+# Timing at SS and FF in func with the sign-off SDC, clock arrivals, hold buffers and cells, after
+# the tree (placement parasitics), after global routing (the router's estimate) and at the end
+# (extracted). Each reruns when its database or the report changes.
+REPORTS := cts global_route final
+report_stage.cts := cts
+report_stage.global_route := global_route
+report_stage.final := finish
 
 # PICTURES
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
@@ -79,7 +98,7 @@ IMAGE_WIDTH.tag_engine := 300
 
 # TARGETS BY PARTITION
 define partition_rules
-.PHONY: $1 $(STAGES:%=$1-%) $1-timing $1-check $1-image $1-size $1-clean
+.PHONY: $1 $(STAGES:%=$1-%) $1-timing $1-check $1-image $1-size $1-signoff $1-clean
 
 $1: $1-timing
 
@@ -100,6 +119,21 @@ $(call stamps,$1)/timing.done: $(call stamps,$1)/timing.key
 $1-timing: $(call stamps,$1)/timing.done
 	@cat $(call reports,$1)/placement_summary.txt
 
+$(foreach report,$(REPORTS),$(eval $(call report_rules,$1,$(report))))
+
+$1-cts $1-global_route: $1-%: $(call stamps,$1)/%_timing.done
+	@cat $(call reports,$1)/$$*_summary.txt
+
+$1-route:
+	@grep -h 'Number of violations' $(call logs,$1)/5_2_route.log | tail -1
+
+$1-finish: $(call stamps,$1)/final_timing.done
+	@cat $(call reports,$1)/final_summary.txt
+
+# Sign-off of the final database takes the better part of an hour, so start it in the background.
+$1-signoff: $(call stamps,$1)/finish.done
+	signoff run signoff/$1.toml -j 4 --out build/signoff_$1
+
 $1-check: $(call stamps,$1)/timing.done
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py --partition $1 \
 	  --floorplan $(call results,$1)/2_floorplan.odb --placed $(call results,$1)/3_place.odb \
@@ -118,6 +152,16 @@ $1-size: $(call stamps,$1)/synth.done
 
 $1-clean:
 	rm -rf build/$1
+endef
+
+define report_rules
+$(call stamps,$1)/$2_timing.key: $(call stamps,$1)/vars.sh FORCE | $(call stamps,$1)/$(report_stage.$2).done
+	@$(call stamp,$1,$2_timing)
+
+$(call stamps,$1)/$2_timing.done: $(call stamps,$1)/$2_timing.key
+	REPORT_STAGE=$2 $(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
+	  RUN_LOG_NAME_STEM=$2_report
+	@touch $$@
 endef
 
 define stage_rules

@@ -9,6 +9,13 @@ import shlex
 import subprocess
 import sys
 
+# Read by every stage that repairs timing.
+REPAIR = [
+    "HOLD_SLACK_MARGIN", "SETUP_SLACK_MARGIN", "TNS_END_PERCENT", "SETUP_MOVE_SEQUENCE",
+    "SKIP_PIN_SWAP", "SKIP_GATE_CLONING", "SKIP_BUFFER_REMOVAL", "SKIP_LAST_GASP", "SKIP_VT_SWAP",
+    "SKIP_CRIT_VT_SWAP", "MATCH_CELL_FOOTPRINT", "MAX_REPAIR_TIMING_ITER", "HOLD_BUF_CELL",
+]
+
 # Stage, the results it starts from, and the flow variables that it reads. A variable whose value
 # names a file counts by that file's content.
 STAGES = {
@@ -58,6 +65,37 @@ STAGES = {
     "timing": (["3_place.odb"], [
         "TIMING_SDC_FILES", "TIMING_REPORT_TCL",
     ]),
+    "cts": (["3_place.odb", "3_place.sdc"], [
+        "CTS_ARGS", "CTS_BUF_LIST", "CTS_BUF_DISTANCE", "CTS_CLUSTER_SIZE", "CTS_CLUSTER_DIAMETER",
+        "CTS_LIB_NAME", "PRE_CTS_TCL", "POST_CTS_TCL", "SKIP_CTS_REPAIR_TIMING", "REPAIR_SDC_FILE",
+        "CLOCK_TARGET_PS", "CLOCK_DELAY_CELL", "CELL_PAD_IN_SITES_DETAIL_PLACEMENT",
+    ] + REPAIR),
+    "global_route": (["4_cts.odb", "4_cts.sdc"], [
+        "FASTROUTE_TCL", "PRE_GLOBAL_ROUTE_TCL", "POST_GLOBAL_ROUTE_TCL", "GLOBAL_ROUTE_ARGS",
+        "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MIN_CLK_ROUTING_LAYER",
+        "ROUTING_LAYER_ADJUSTMENT", "SKIP_INCREMENTAL_REPAIR", "CAP_MARGIN", "SLEW_MARGIN",
+        "RECOVER_POWER", "SKIP_ANTENNA_REPAIR", "MAX_REPAIR_ANTENNAS_ITER_GRT",
+        "ENABLE_RESISTANCE_AWARE", "VIA_IN_PIN_MIN_LAYER", "VIA_IN_PIN_MAX_LAYER",
+        "CELL_PAD_IN_SITES_DETAIL_PLACEMENT",
+    ] + REPAIR),
+    "route": (["5_1_grt.odb", "5_1_grt.sdc"], [
+        "DETAILED_ROUTE_ARGS", "DETAILED_ROUTE_END_ITERATION", "PRE_DETAIL_ROUTE_TCL",
+        "POST_DETAIL_ROUTE_TCL", "SKIP_ANTENNA_REPAIR_POST_DRT", "MAX_REPAIR_ANTENNAS_ITER_DRT",
+        "OR_SEED", "OR_K", "DISABLE_VIA_GEN", "REPAIR_PDN_VIA_LAYER", "VIA_IN_PIN_MIN_LAYER",
+        "VIA_IN_PIN_MAX_LAYER", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "FILL_CELLS",
+        "PRE_FILLCELL_TCL", "POST_FILLCELL_TCL",
+    ]),
+    "finish": (["5_route.odb", "5_route.sdc"], [
+        "USE_FILL", "FILL_CONFIG", "PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL",
+        "PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL", "RCX_RULES", "PWR_NETS_VOLTAGES",
+        "GND_NETS_VOLTAGES", "GDS_FILES", "GDS_ALLOW_EMPTY", "ADDITIONAL_GDS",
+        "KLAYOUT_TECH_FILE", "GDS_LAYER_MAP", "SEAL_GDS",
+    ]),
+    "cts_timing": (["4_cts.odb"], ["STAGE_REPORT_TCL", "TIMING_SDC_FILES"]),
+    "global_route_timing": (["5_1_grt.odb", "5_1_grt_slow.spef", "5_1_grt_fast.spef"], [
+        "STAGE_REPORT_TCL", "TIMING_SDC_FILES",
+    ]),
+    "final_timing": (["6_final.odb"], ["STAGE_REPORT_TCL", "TIMING_SDC_FILES", "RCX_RULES"]),
 }
 
 # Read by every stage.

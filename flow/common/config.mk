@@ -5,7 +5,7 @@ export COMMON_DIR = $(PROJECT_ROOT)/flow/common
 # Liberty copies without macro power (make views), timing unchanged.
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PROJECT_ROOT)/build/views/$(macro).lib)
-export GDS_ALLOW_EMPTY = fakeregfile.*
+export GDS_ALLOW_EMPTY = fake.*
 
 # CORNERS
 # Synthesis maps at the slow corner; repair sees slow and fast.

@@ -170,3 +170,77 @@ proc clock_pin_y {near} {
   set y [expr {$core_y1 + $gap + round(($near - $core_y1 - $gap) / 5.4) * 5.4}]
   return [expr {0.016 + round(($y - 0.016) / 0.064) * 0.064}]
 }
+
+# CLOCK TREE
+
+proc clock_port_net {} {
+  return [[[ord::get_db_block] findBTerm core_clk] getNet]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_buffer_or_inverter {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}]
+}
+
+# The tree's buffers that drive register clock pins, reached from the clock port through buffers
+# and inverters alone, so that none lies behind a clock gate.
+proc ungated_leaf_buffers {} {
+  set leaves {}
+  set nets [list [clock_port_net]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set drives_registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+        continue
+      }
+      if {[is_buffer_or_inverter $inst]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } else {
+        set drives_registers 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$drives_registers && $driver ne "NULL" && [is_buffer_or_inverter [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc nearest_inst {insts x y} {
+  set best ""
+  set best_distance inf
+  foreach inst $insts {
+    lassign [inst_center $inst] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}

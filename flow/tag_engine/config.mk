@@ -3,6 +3,7 @@ export DESIGN_DIR = $(PROJECT_ROOT)/flow/tag_engine
 export MACROS = fakeregfile_128x64
 
 include $(PROJECT_ROOT)/flow/common/config.mk
+include $(PROJECT_ROOT)/flow/common/partition.mk
 
 # SYNTHESIS
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/scheduler_pkg.sv \

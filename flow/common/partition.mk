@@ -1,0 +1,22 @@
+# CLOCK TREE
+# A tree of BUFx12f, estimated on M5. The register files' clock pins are taken off before the
+# tree and given buffers of their own after it. Repair follows the tree in POST_CTS_TCL, once the
+# flow SDC is read again with the tree built.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(COMMON_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(COMMON_DIR)/cts_after.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE = $(SDC_FILE)
+export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+
+# GLOBAL ROUTE
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_after.tcl
+
+# DETAILED ROUTE
+# Rows are filled after routing with plain fillers. Decap cells carry M1 shapes of their own,
+# which can break spacing to the routed wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# STAGE REPORTS
+export STAGE_REPORT_TCL = $(COMMON_DIR)/report_stage.tcl
