@@ -8,9 +8,8 @@ import sys
 
 import odb
 
-ROOT = pathlib.Path(__file__).resolve().parents[2]
-sys.path.insert(0, str(ROOT / "scripts/checks"))
-from common import Checks, guard, results  # noqa: E402
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+from common import ROOT, Checks, guard, level_database  # noqa: E402
 
 HOLD_AREA_SHARE = 0.08
 SLVT_SHARE = 0.25
@@ -20,8 +19,6 @@ DECAP = re.compile(r"^DECAP")
 # repair_timing -hold names each buffer it inserts hold<N> (seen in OpenROAD's own runs).
 HOLD_BUFFER = re.compile(r"(^|/)hold\d+$")
 
-# Hold repair runs with the clock tree, so a database from before it cannot show its cost.
-STAGES = [("6_final.odb", "routed"), ("5_route.odb", "routed"), ("4_cts.odb", "after the tree")]
 
 
 def load_database(path):
@@ -89,17 +86,14 @@ def main():
         return checks.finish()
 
     for level in ("tag_engine", "port_scheduler", "packet_scheduler"):
-        found = [(results(level) / file, stage) for file, stage in STAGES if (results(level) / file).exists()]
-        if found:
-            path, stage = found[0]
-        else:
-            path, stage = results(level) / "3_place.odb", None
-        if not path.exists():
-            checks.fail(f"{level} database", f"{path.relative_to(ROOT)} is missing")
+        path, stage = level_database(level)
+        if path is None:
+            checks.fail(f"{level} database", stage)
             continue
-        print(f"{level}: {path.relative_to(ROOT)}")
+        print(f"{level}: {path.relative_to(ROOT)} ({stage})")
         db = load_database(path)
-        judge(checks, level, db.getChip().getBlock(), stage)
+        # Hold repair runs with the clock tree, so a placed database cannot show its cost.
+        judge(checks, level, db.getChip().getBlock(), None if stage == "placed" else stage)
     return checks.finish()
 
 

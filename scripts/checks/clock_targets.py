@@ -52,8 +52,11 @@ def main():
         return checks.finish()
     inputs = json.loads(recorded.read_text())
     if not inputs.get("tree_built", 1):
-        checks.fail("clock tree", f"the sessions ran on the {inputs['stage']} netlists, which have no clock tree yet")
+        stages = ", ".join(f"{level} {stage}" for level, stage in inputs.get("databases", {}).items())
+        checks.fail("clock tree", f"not every level has its clock tree yet ({stages})")
         return checks.finish()
+    if inputs["stage"] == "placed estimate":
+        checks.fail("final files", "the sessions ran on estimated parasitics; the figures below are estimates")
 
     for corner in CORNERS:
         folder = out / f"func_{corner}"

@@ -19,13 +19,23 @@ def results(level):
     return ROOT / "build" / level / "results/asap7" / level / "base"
 
 
-def level_database(level, placed="3_place.odb"):
-    # The routed database once it exists, the given earlier stage until then.
-    for name, stage in (("6_final.odb", "routed"), (placed, "placed" if placed == "3_place.odb" else placed)):
-        path = results(level) / name
-        if path.exists():
+# Databases of the flow, most advanced first.
+STAGES = [("6_final.odb", "routed"), ("5_route.odb", "routed"), ("5_1_grt.odb", "globally routed"),
+          ("4_cts.odb", "after the clock tree"), ("3_place.odb", "placed")]
+
+
+def level_database(level, earliest="3_place.odb"):
+    # The most advanced database of the current run: one older than the placed database is left
+    # over from an earlier run.
+    folder = results(level)
+    stages = STAGES[:[name for name, _ in STAGES].index(earliest) + 1]
+    placed = folder / "3_place.odb"
+    since = placed.stat().st_mtime if placed.exists() else 0
+    for name, stage in stages:
+        path = folder / name
+        if path.exists() and path.stat().st_mtime >= since:
             return path, stage
-    return None, f"neither 6_final.odb nor {placed} in {results(level).relative_to(ROOT)}"
+    return None, f"no {' or '.join(name for name, _ in stages)} in {folder.relative_to(ROOT)}"
 
 
 def run(command, log=None, cwd=ROOT):

@@ -9,7 +9,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts/checks"))
-from common import Checks, guard, results, run  # noqa: E402
+from common import Checks, guard, level_database, run  # noqa: E402
 
 TOP = "packet_scheduler"
 PARTITIONS = {"u_tag_engine": "tag_engine", **{f"u_port_scheduler_{p}": "port_scheduler" for p in range(4)}}
@@ -59,16 +59,21 @@ write_verilog -remove_cells {{TAPCELL* FILLER* DECAP*}} {netlist}
 
 
 def placed_inputs(out):
-    # Placed databases, with parasitics estimated from the placement and ideal clocks (estimate).
+    # The latest database of each level, with parasitics estimated from the placement (estimate).
+    # Clocks stay ideal unless every level has its tree.
     inputs = {"stage": "placed estimate", "top": TOP, "netlists": [], "spefs": {corner: [] for corner in CORNERS},
-              "sdc": MODES, "partitions": list(PARTITIONS), "tree_built": 0}
+              "sdc": MODES, "partitions": list(PARTITIONS), "tree_built": 1, "databases": {}}
     folder = out / "placed"
     folder.mkdir(parents=True, exist_ok=True)
     abstracts = sorted((ROOT / "build/abstracts").glob("*_slow.lib"))
     for level in ("tag_engine", "port_scheduler", TOP):
-        database = results(level) / "3_place.odb"
-        if not database.exists():
-            raise RuntimeError(f"no placed database {database}")
+        database, stage = level_database(level)
+        if database is None:
+            raise RuntimeError(stage)
+        print(f"{level}: {database.relative_to(ROOT)} ({stage})")
+        inputs["databases"][level] = stage
+        if stage == "placed":
+            inputs["tree_built"] = 0
         netlist, spef = folder / f"{level}.v", folder / f"{level}.spef"
         libs = [str(path) for path in kit_libraries("SS")] + [str(path) for path in abstracts if level == TOP]
         script = folder / f"{level}.tcl"
@@ -174,7 +179,9 @@ def main():
             checks.fail("final file present", str(path.relative_to(ROOT)))
     estimate = inputs["stage"] == "placed estimate"
     if estimate:
-        print("figures below are from placed netlists, placement parasitics and ideal clocks (estimate)")
+        clocks = "propagated clocks" if inputs["tree_built"] else "ideal clocks"
+        stages = ", ".join(f"{level} {stage}" for level, stage in inputs.get("databases", {}).items())
+        print(f"figures below are estimates: parasitics from the placement, {clocks}, databases {stages}")
     excerpts = []
     for mode in inputs["sdc"]:
         for corner in CORNERS:

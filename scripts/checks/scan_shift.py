@@ -215,6 +215,12 @@ def main():
                 parity ^= partition.get("parity", 0)
         expected[index] = (length, parity)
     print("chain lengths: " + ", ".join(f"[{index}] {length}" for index, (length, _) in sorted(expected.items())))
+    if top is not None:
+        # Balance is judged within each level, whose chains are stitched together. At the top pins
+        # the tag engine's chains set the shift length.
+        lengths = [length for length, _ in expected.values()]
+        print(f"NOTE at the top pins the chains hold {min(lengths)} to {max(lengths)} flops, "
+              f"{(max(lengths) - min(lengths)) / max(lengths):.0%} apart, so a shift takes {max(lengths)} cycles")
     if any("error" in chain for trace in traces.values() for chain in trace["chains"]):
         print("no simulation of a broken chain")
         return checks.finish()
