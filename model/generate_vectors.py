@@ -281,39 +281,45 @@ def mapping(program):
         program.event(port, 71 + port, 2000, immediate=True)
     program.drain_all()
 
-    # events of two flows that differ only in bit 7, 1 to 8 cycles apart, then a weight write of
-    # one and an event of the other, 0 to 12 cycles apart
+    # Events of two flows that differ in one bit, 1 to 8 cycles apart, then a weight write of one
+    # and an event of the other, 0 to 12 cycles apart. One pair per flow bit in each stream, with
+    # eight words between pairs, so only the pair meets in the lane.
     program.phase(22)
     filler = 250
+    bases = [0x15, 0x2A, 0x43, 0x5C, 0x61, 0x8E, 0xB7, 0xD9]
+    pairs = [(base, base ^ (1 << bit)) for bit, base in enumerate(bases)]
+    assert len({flow for pair in pairs for flow in pair} | {filler}) == 17
     for port in range(4):
         program.config(port, write(SHIFT, 4))
         program.config(port, write(HORIZON, 2047))
     for gap in range(1, 9):
         for order in range(2):
-            first = 80 + gap + 128 * order
-            second = first ^ 0x80
             for port in range(4):
-                program.config(port, write(WEIGHT, 1000, index=first))
-                program.config(port, write(WEIGHT, 1, index=second))
+                for pair in pairs:
+                    program.config(port, write(WEIGHT, 1000, index=pair[order]))
+                    program.config(port, write(WEIGHT, 1, index=pair[1 - order]))
             for port in range(4):
-                program.event(port, first, 3000)
-                if gap > 1:
-                    program.event(port, filler, 0, backlog=0, repeat=gap - 1)
-                program.event(port, second, 100)
+                for pair in pairs:
+                    program.event(port, pair[order], 3000)
+                    if gap > 1:
+                        program.event(port, filler, 0, backlog=0, repeat=gap - 1)
+                    program.event(port, pair[1 - order], 100)
+                    program.event(port, filler, 0, backlog=0, repeat=8)
             program.drain_all()
     program.phase(23)
     for gap in range(13):
         for order in range(2):
-            first = 100 + gap + 128 * order
-            second = first ^ 0x80
             for port in range(4):
-                program.config(port, write(WEIGHT, 1, index=second))
+                for pair in pairs:
+                    program.config(port, write(WEIGHT, 1, index=pair[1 - order]))
             program.settle()
             for port in range(4):
-                program.config(port, write(WEIGHT, 9, index=first), immediate=True)
-                if gap > 0:
-                    program.event(port, filler, 0, backlog=0, repeat=gap, immediate=True)
-                program.event(port, second, 1600, immediate=True)
+                for pair in pairs:
+                    program.config(port, write(WEIGHT, 9, index=pair[order]), immediate=True)
+                    if gap > 0:
+                        program.event(port, filler, 0, backlog=0, repeat=gap, immediate=True)
+                    program.event(port, pair[1 - order], 1600, immediate=True)
+                    program.event(port, filler, 0, backlog=0, repeat=8, immediate=True)
             program.drain_all()
 
     # a weight write leaves the stored last tag alone: its low bits decide the next bucket
@@ -336,6 +342,43 @@ def mapping(program):
             for flow, low, weight in cases:
                 program.event(port, flow, 1)
         program.drain_all()
+
+    # The same at shift 12, where the last tag lies a fraction of a bucket ahead of V: with all 12
+    # low bits set and a product of 1, or none set and a product of 4,095, any bit of the tag that
+    # a weight write changes moves the next bucket. V is then moved to the complement of its bucket,
+    # so the upper tag bits take the other value.
+    program.phase(25)
+    mover = 120
+    combinations = [(0xFFF, 1, 1), (0, 1, 4095), (0, 4095, 1), (0x800, 3, 0x2AB), (0x7FF, 1, 0x801)]
+    cases = [(base + index, low, weight, length) for base in (20, 160)
+             for index, (low, weight, length) in enumerate(combinations)]
+    for port in range(4):
+        program.config(port, write(SHIFT, MAX_SHIFT))
+        program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=mover))
+    for round_number in range(2):
+        for port in range(4):
+            for flow, low, weight, length in cases:
+                program.config(port, write(WEIGHT, 1, index=flow))
+        for port in range(4):
+            for flow, low, weight, length in cases:
+                filing = program.event(port, flow, low)
+                assert filing.offset == 0
+        program.drain_all()
+        for port in range(4):
+            for flow, low, weight, length in cases:
+                program.config(port, write(WEIGHT, weight, index=flow))
+        for port in range(4):
+            for flow, low, weight, length in cases:
+                filing = program.event(port, flow, length)
+                assert filing.lead == low + weight * length
+        program.drain_all()
+        for port in range(4):
+            model = program.port(port)
+            distance = (0xFFF - 2 * (model.vtime >> MAX_SHIFT)) % 4096
+            for step in (distance // 2, distance - distance // 2):
+                if step:
+                    program.event(port, mover, step)
+                    program.drain(port)
     program.settle()
 
 
