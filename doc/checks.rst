@@ -1,0 +1,224 @@
+Project checks
+==============
+
+The sign-off command judges most targets of the subsystem at each level. Six short scripts of our
+own cover the rest: a scan shift simulation through every chain, flat timing across both levels,
+the clock targets, hold buffers and SLVT, the floorplan targets, and the credit-to-decision
+latency. Each script prints one ``PASS`` or ``FAIL`` line per item and exits with 1 on any miss.
+A missing file, a line it cannot parse and a crash are failures too, never a pass, and a check
+that judged nothing fails.
+
+=====================================  ==================================  ================================
+target                                 make target                         script (``scripts/checks/``)
+=====================================  ==================================  ================================
+scan shift through every chain         ``check-scan``                      ``scan_shift.py``, ``scan_trace.py``
+flat setup and hold, both levels       ``check-flat-timing``               ``flat_timing.py``, ``flat_timing.tcl``
+insertion, skew, tap spread            ``check-clock``                     ``clock_targets.py``
+hold-buffer area, SLVT share           ``check-cell-mix``                  ``cell_mix.py``
+starting utilization, plain channels   ``check-floorplan-targets``         ``floorplan_targets.py``
+credit to decision                     ``check-latency``                   ``latency.py``
+=====================================  ==================================  ================================
+
+``make own-checks`` runs all six with ``make -k``, so every check runs even after a miss, and
+fails if any of them failed. ``make own-checks-cases`` runs each check on its bad inputs in
+``tests/cases/`` and passes only when each one fails, and fails for the item that the case was
+built for (``scripts/checks/cases.py``). Everything is built in ``build/checks/`` with at most
+four threads.
+
+Decisions per 1,000 cycles is a goal of the top's sign-off configuration and is judged there. The
+latency check only prints the figure.
+
+
+Inputs
+------
+
+Until the levels are routed, the checks read the most advanced database of the current run of
+each level. In order of preference that is ``6_final.odb``, ``5_route.odb``, ``5_1_grt.odb``,
+``4_cts.odb`` and ``3_place.odb`` in ``build/LEVEL/results/asap7/LEVEL/base/``. A database
+older than the level's ``3_place.odb`` is left over from an earlier run and is skipped. Each check
+names the database it read.
+
+Flat timing reads what sign-off leaves after a whole run of each level:
+``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/SS.spef`` and
+``FF.spef``.
+
+
+Scan shift
+----------
+
+``scan_trace.py`` runs in OpenROAD on a level's database. It writes the netlist (physical cells
+left out) and follows each chain from ``scan_in[i]`` through buffers and inverters to the ``SI``
+pin of the next scan flop, and on from its ``QN``, until it reaches ``scan_out[i]``. It counts the
+flops and the inversions. At the top, a chain may pass a partition instance from its
+``scan_in[j]`` to its ``scan_out[j]``, and the partition's own trace supplies that part.
+
+``scan_shift.py`` judges the trace and then simulates:
+
+- every chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no fork, loop or open output
+- the chains of a level hold each of its scan flops exactly once, and no flop is left outside scan
+- the two chains of each level are within 10% of each other in length
+- at the top, chains [1:0] are the top's own, [3:2] pass ``u_tag_engine`` and chains 4 + 2p + j
+  pass ``u_port_scheduler_p`` at its chain j
+- a random pattern of twice the longest chain plus 16 bits is shifted in at ``scan_in`` with
+  ``scan_enable`` high, and every bit that leaves ``scan_out`` after the chain's length must equal
+  the bit that went in, inverted when the chain holds an odd number of inversions
+
+``SDFH`` has only ``QN``, so every flop inverts, and the expected polarity comes from the trace.
+The simulation runs in Verilator with cell models that Yosys writes from the slow corner's Liberty
+of all three thresholds. The kit's clock gate has no function in Liberty, so the script writes its
+model (a latch open while the clock is low, on ``ENA`` or ``SE``). The register files take the
+testbench's models. The partitions are simulated alone, and the top flat, with the partitions'
+netlists linked under it. When a bit is wrong the check also reports whether the output fits any
+other delay, which tells a miscounted chain from a broken one.
+
+The simulation has no delays, so it proves the connections and the clock gates' test enable, not
+shift timing, which sign-off times in the ``shift`` mode. Balance is judged within each level,
+since each level stitches its own chains. At the top pins the twelve chains differ by far more
+(the tag engine's chains are twice a port scheduler's), and the check prints that spread.
+
+Bad inputs:
+
+- ``tests/cases/scan/scan_gate_off.v``: chain 1 is clocked through a kit ICG whose enable and
+  test enable are tied low. The trace is clean, and the simulation fails on chain 1 (8 of 20 bits
+  wrong, fits no delay).
+- ``tests/cases/scan/scan_uneven.v``: chains of four and six flops, with an inverter inside the
+  short one. The simulation passes with the inverted polarity, and the balance fails at 33%.
+
+
+Flat timing
+-----------
+
+``flat_timing.py --run`` starts one OpenSTA session for each mode and corner (``func`` and
+``shift`` at SS and FF, four in parallel). Each session (``flat_timing.tcl``) reads the kit's
+Liberty of all three thresholds at its corner and the register files' views, reads the netlists
+of the three levels, links ``packet_scheduler``, and reads the top's SPEF and each partition's
+SPEF with ``-path`` for each of its instances (``u_tag_engine``, ``u_port_scheduler_0`` to
+``_3``). It then sets ``clock_tree_built`` and reads the sign-off SDC of the top for the mode. The
+port budgets thus count from the mean clock arrival over the registers of all levels.
+
+``flat_timing.py`` then judges, for each mode and corner:
+
+- worst setup slack and worst hold slack at least 0 ps
+- at most 1% of the nets without parasitics. A SPEF read under the wrong path leaves most of a
+  level bare, which would time it optimistically
+- every final file present
+
+It writes ``build/checks/flat/excerpts.txt`` (start, end and slack of the three worst setup and
+hold paths of each session), and each session's folder keeps full reports, ``check_setup`` and the
+annotation report.
+
+While any final file is missing, the check fails on each one, and the sessions run on the latest
+database of each level instead, with parasitics estimated from the placement (OpenROAD's
+``estimate_parasitics -placement``). Clocks are propagated only when every level has its tree.
+Those figures are printed as estimates and are not judged.
+
+Bad input: ``tests/cases/flat_timing/``. The top ``case_top`` holds a launch flop and two copies of
+``part``, one flop behind a clock buffer each. The far copy's clock pin hangs behind eight
+``BUFx2`` in the top, so it captures the launch flop's data late. The SPEF of every net is written
+by ``make_spef.py``. Hold fails by 203.3 ps at SS and 106.1 ps at FF, and setup passes.
+
+
+Clock targets
+-------------
+
+``clock_targets.py`` reads the ``func`` sessions at SS and FF. Each session lists the rise arrival,
+early and late, at the clock pin of every flop (clock gates and macros left out), and at the loads
+of each partition's clock port inside the partition, which stand for its tap.
+
+=========================  ==================================================  ==========
+target                     measured as                                         limit
+=========================  ==================================================  ==========
+insertion delay            latest late arrival at any flop                     595 ps
+skew across the subsystem  spread of the flops' arrivals over all levels       100 ps
+tap arrival spread         spread of the five partitions' tap arrivals         25 ps
+=========================  ==================================================  ==========
+
+Skew and tap spread take the middle of early and late arrival, so the 5% derate does not count
+twice. The check fails when the sessions ran without a clock tree in every level, and marks the
+figures as estimates when they ran on estimated parasitics.
+
+Bad input: the flat timing case. The far partition's tap is 227.0 ps after the near one at SS and
+109.7 ps at FF, and the skew is 258.0 ps and 124.4 ps. Insertion passes.
+
+
+Hold buffers and SLVT
+---------------------
+
+``cell_mix.py`` runs in OpenROAD on each level's database. It counts standard cells, leaving out
+macros, partitions, tap, filler and decap cells. ``repair_timing -hold`` names every buffer it
+inserts ``hold<N>``. On the port scheduler after global routing, all 520 new data buffers carried
+that name, and the rest of the new cells were the clock tree's.
+
+- Hold buffers under 8% of cell area at each level. A placed database cannot show it, because
+  hold repair runs with the clock tree, so the check fails on a level that has no database from
+  after the tree.
+- SLVT (cells ending in ``_SL``) at most 25% of cells at each level.
+
+Bad input: ``tests/cases/cell_mix/case.v``, twelve cells with three ``hold<N>`` buffers (13.3% of
+the area) and four SLVT cells (33.3%). A fourth buffer named ``u_holder`` shows that only the
+repair's names count. Both items fail.
+
+
+Floorplan targets
+-----------------
+
+``floorplan_targets.py`` runs in OpenROAD.
+
+- Starting utilization of each partition, from ``2_floorplan.odb``: standard-cell area (scan flops
+  and tie cells included, tap cells not) over the core less the union of macros and hard placement
+  blockages, which cover the macro channels. The limit is 53% within 1 point, since the outlines
+  are snapped to sites and rows.
+- Plain channels at the top, from the top's latest database: the gap between each pair of
+  partition outlines that face each other with no partition between them, and from each
+  partition to the core edge where no partition stands between. The limit is 12 um.
+
+The gap from the tag engine to the west core edge is the edge-logic strip of the Design plan
+(Floorplan, Outline and channels), not a plain channel, so it is printed and not judged. The
+east strip is judged with the channels.
+
+Bad input: ``tests/cases/floorplan/``, written by ``make_case.py``. A partition with 40 flops
+beside a macro and a hard blockage (4.5%), and a top whose partitions leave channels of 15 and
+14 um. Both fail.
+
+
+Credit to decision
+------------------
+
+``latency.py`` builds the testbench and the RTL of ``design.json`` in Verilator, runs
+``+test=workload`` at the period of ``design.json`` and reads the log. The run must end in
+``BENCH PASS``, since a figure from a failing run is not trusted, and the single line
+``FIGURE credit_to_decision_cycles N`` must give at most 12 cycles. ``--log`` judges a given log
+instead.
+
+Bad inputs: ``tests/cases/latency/slow_decision.log`` (14 cycles) fails the limit, and
+``cut_short.log``, a run that stopped before its figures, fails both items.
+
+
+Results
+-------
+
+We ran ``make own-checks`` on the databases of the current flow runs, before any level was routed.
+The port scheduler had reached global routing, and the tag engine and the top placement.
+
+=====================  ==============  ===================================================================
+check                  result          figures
+=====================  ==============  ===================================================================
+scan shift             pass            port scheduler 2 x 1,433 flops (globally routed), tag engine
+                                       2 x 2,730 (placed), top's own 2 x 1,247 (placed). All twelve
+                                       chains at the top pins shift the pattern through the flat top
+flat timing            fail            no sign-off netlist or SPEF of any level yet. Estimate with
+                                       ideal clocks in ``func``: setup +73.9 ps at SS, hold -0.0 ps at
+                                       FF (event inputs of the top, repaired to the margin)
+clock targets          cannot run      the tag engine and the top have no clock tree yet
+hold buffers, SLVT     fail            port scheduler 520 hold buffers, 1.10% of 3,457 um2. The tag
+                                       engine and the top have no database from after the tree. SLVT
+                                       0% at every level
+floorplan targets      pass            utilization 53.63% (tag engine) and 53.06% (port scheduler),
+                                       widest plain channel 11.976 um (middle channel). The west strip
+                                       (12.984 um) is not judged
+credit to decision     pass            7 cycles over 24 trials
+=====================  ==============  ===================================================================
+
+A check that cannot run fails, so ``make own-checks`` fails today on flat timing, the clock targets
+and the hold buffers. Every bad input of ``tests/cases/`` fails as it should
+(``make own-checks-cases``, 8 of 8).
