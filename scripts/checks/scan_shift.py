@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import pathlib
 import random
 import re
-import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -35,8 +35,7 @@ def liberty_models(out):
     models = out / "cells.v"
     if models.exists():
         return models
-    library = pathlib.Path(subprocess.run(["bash", "-c", "echo $FLOW_HOME"], capture_output=True, text=True)
-                           .stdout.strip() or "/opt/orfs/flow") / "platforms/asap7/lib/NLDM"
+    library = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
     files = sorted(path for path in library.glob("asap7sc7p5t_*_SS_nldm_*.lib*")
                    if "SRAM" not in path.name and "FAKE" not in path.name and "250407" not in path.name)
     if not files:
