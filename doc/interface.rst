@@ -330,6 +330,28 @@ response, and returns every register to its reset value. A transfer in the first
 each ready rises is accepted normally.
 
 
+Scan
+----
+
+Scan shift runs at up to 100 MHz on ``core_clk`` with ``scan_enable`` high, which also opens every
+clock gate. Each level has two chains, stitched by placement, and the top's pins reach them as
+follows.
+
+=====================  ==============================================
+scan pins              chains
+=====================  ==============================================
+``scan_in[1:0]``       the top's own registers
+``scan_in[3:2]``       tag engine
+``scan_in[5:4]``       port scheduler 0
+``scan_in[7:6]``       port scheduler 1
+``scan_in[9:8]``       port scheduler 2
+``scan_in[11:10]``     port scheduler 3
+=====================  ==============================================
+
+``scan_out`` uses the same numbering. The chain lengths, and whether a chain inverts (the kit's scan
+flop has an inverted output), follow the netlist and are reported by the scan check (Own checks).
+
+
 Partition ports
 ---------------
 
