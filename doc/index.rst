@@ -15,5 +15,5 @@ Port scheduler           calendar tree, search, dequeue and their hazards
 Partition flow           how the partitions are built through placement
 Floorplan note           the top's outline, partitions, stations, pins, grid and clock taps
 Verification             reference model, testbench, runs and results
-Own checks               the project's checks of the targets that sign-off does not measure
+Project checks           the project's checks of the targets that sign-off does not measure
 =======================  ====================================================================

@@ -349,7 +349,7 @@ scan pins              chains
 =====================  ==============================================
 
 ``scan_out`` uses the same numbering. The chain lengths, and whether a chain inverts (the kit's scan
-flop has an inverted output), follow the netlist and are reported by the scan check (Own checks).
+flop has an inverted output), follow the netlist and are reported by the scan check (Project checks).
 
 
 Partition ports
