@@ -39,7 +39,10 @@ committed with it. The generator stops with an error when a fault variant leaves
 of its scenario unchanged.
 
 Each line is one 64-bit command: bits [63:56] the command, [55:52] the port, [51:48] a mode,
-[47:32] a count or expected response, [31:0] a word or a number of cycles.
+[47:32] a count or expected response, [31:0] a word or a number of cycles. Port 15 applies an
+``EVENT``, ``CREDIT``, ``EXPECT`` or ``CONFIG`` command to all four ports. The generator writes a
+run of such commands once with port 15 where the four ports get the same run between two timed
+commands, since the bench queues them all in the same cycle.
 
 ===============================  ==================================================================
 command                          action
@@ -65,8 +68,9 @@ Phases whose order is exact are built so that no event meets a decision in fligh
 settles (every word taken, every expected word seen, then 24 more cycles) before credits that follow
 events and before events that follow decisions, and it refuses to queue a flow event while the model
 still owes a decision. The insert-race and random phases are the exceptions, and there the general
-rules below apply. No scenario files a flow that is already in the calendar, since the backlog rule
-forbids it and leaves the calendar undefined.
+rules below apply. The racing phases of ``old_tags`` are built so that either outcome that the
+specification leaves free gives the same expected words. No scenario files a flow that is already in
+the calendar, since the backlog rule forbids it and leaves the calendar undefined.
 
 
 Testbench
@@ -122,6 +126,17 @@ The checks:
    * - stream rule
      - ``decision<p>_valid`` never falls and ``decision<p>_data`` never changes before the
        transfer.
+   * - buckets in any traffic
+     - A model in the bench follows V and C from the decisions and each flow's last tag from its
+       events (absolute tags, which the old marking makes equal to the modulo rules). An event
+       whose port had no decision due in the 16 cycles before its acceptance and has none in the
+       24 after, with no ``SHIFT`` or ``HORIZON`` write open, gets its bucket predicted, and its
+       decision must carry it. A last tag that was not predicted counts only as lying at or before
+       the bucket its flow was last sent from. The model stops predicting on a port where a
+       decision that it did not predict arrives with ``HORIZON`` above 63.
+   * - one decision per cycle
+     - Through runs of one-entry buckets with credits enough and ``decision<p>_ready`` high, the
+       decisions of a run leave in as many cycles as there are flows.
    * - reset
      - While ``core_rst_n`` is low, from the fourth cycle after it fell on, ``event<p>_ready`` and
        ``credit<p>_ready`` are low and ``decision<p>_valid`` is low. Transfers in those first cycles
@@ -146,22 +161,27 @@ Runs
      - checks beyond the common ones
      - review cases
    * - ``+test=workload``
-     - All four ports, 192 backlogged flows each out of 256, inverse weights 1, 2, 4 and 8,
-       lengths from 64 to 9,000 bytes, shift 8 and horizon 63. Each decision gives one flow event,
-       and now and then an idle flow takes the place of the one just sent. Credits every cycle,
-       ``decision<p>_ready`` high. A steady window of 16,384 cycles, then six single-credit trials
-       per port, then all counters read past 14 bits.
-     - ``FIGURE decisions_per_kcycle`` (lowest port, must be 1,000), ``FIGURE
-       credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH`` nonzero. The
-       window is printed as ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the power run.
+     - First, at shift 0 right after reset, eight rounds of one-entry buckets on all four ports:
+       seven middle words with one bucket in each of their leaf words 0 to 2r + 1 in round r,
+       credits given only after every flow is filed. Then all four ports, 192 backlogged flows each
+       out of 256, inverse weights 1, 2, 4 and 8, lengths from 64 to 9,000 bytes, shift 8 and
+       horizon 63. Each decision gives one flow event, and now and then an idle flow takes the
+       place of the one just sent. Credits every cycle, ``decision<p>_ready`` high. A steady window
+       of 16,384 cycles, then six single-credit trials per port, then all counters read past 14
+       bits.
+     - one decision per cycle in every round, ``FIGURE decisions_per_kcycle`` (lowest port, must be
+       1,000), ``FIGURE credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH``
+       nonzero. The window is printed as ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the
+       power run.
      - throughput, latency
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random shift and horizon (1 to 63) per port, random weights, then three rounds of random
        traffic: valid, credits and ready random on every stream, valid dropped or data changed while
        ready is low, backlog-clear events, configuration packets of every kind in traffic. Every
-       other round offers credits every cycle. Each round ends with a credit audit and a read of all
-       16 registers.
-     - order bound and FIFO order under random traffic
+       other round offers credits every cycle. Random credits pause in every other stretch of 500
+       cycles, so that events are filed with no decision due. Each round ends with a credit audit
+       and a read of all 16 registers.
+     - order bound, FIFO order and predicted buckets under random traffic
      - R7, S2, S6
    * - ``+test=backpressure +seed=3``
      - As random, without configuration packets, and with long ``decision<p>_ready`` low periods
@@ -173,7 +193,11 @@ Runs
      - Every shift from 0 to 12 over the four ports, horizons 0 to 2,047, inverse weights 0 to
        65,535, lengths 0 to 16,383, backlog-clear events, the product of 33,000 at shift 4 with
        horizon 1,024, a weight write right behind an event of its flow, and an event right behind
-       a weight write for its flow.
+       a weight write for its flow. Events of two flows that differ in one bit (each of the eight
+       bits), 1 to 8 cycles apart, and a weight write of one 0 to 12 cycles ahead of an event of
+       the other. Weight writes to flows whose last tag lies a fraction of a bucket ahead of V, at
+       shift 4 and at shift 12 (all 12 low tag bits set or clear, both values of the upper bits),
+       in both flow-state macros.
      - exact tags and buckets; fails with the fold-before-clamp fault
      - R4, S6
    * - ``+test=laps``
@@ -182,6 +206,15 @@ Runs
        quarters) per decision, and idle flows that return after one to several quarters.
      - exact; fails with the no-lap-carry and no-old-marking faults
      - R3, R5, S4
+   * - ``+test=old_tags``
+     - Every flow of every port: a last tag ahead of V by its low bits, kept through the writes
+       of the other 255 flows (shift 4), and a last tag left two and a half quarters behind V by
+       a helper flow (shift 12, two rounds with different helpers). Then 256 cases in which a
+       decision moves V two quarters while a train of 16 events (one per cycle, product 0) runs
+       through the lane; every flow takes every place in a train. The train returns three quarters
+       on with a product of 5 buckets.
+     - exact; a last tag stored under the old V in the cycle of the move must come out old
+     - R5
    * - ``+test=search``
      - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
        of three flows, with inserts into it and behind it. Three geometries of inserts behind the
@@ -229,19 +262,23 @@ Results on the RTL of the working tree at the time of writing, Verilator 5.046, 
 =======================  =======  ======  =======  =======================================
 run                      cycles   result  seconds  notes
 =======================  =======  ======  =======  =======================================
-workload                 19,462   pass    0.59     1,000 decisions per 1,000 cycles, 7 cycles
-random, seed 1           17,082   pass    0.35
-random, seed 2           17,195   pass    0.36
-backpressure, seed 3     14,404   pass    0.27
-mapping                  2,385    pass    0.05
-laps                     4,160    pass    0.07
-search                   3,415    pass    0.07
-insert_race              8,203    pass    0.16     inserted flow first at every offset
-config                   26,493   pass    0.47
-reset                    5,549    pass    0.12
-weights                  11,996   pass    0.19
-total                    130,344          2.7
+workload                 20,971   pass    0.40     1,000 decisions per 1,000 cycles, 7 cycles
+random, seed 1           17,430   pass    0.29     4,245 buckets predicted
+random, seed 2           17,430   pass    0.33     2,963 buckets predicted
+backpressure, seed 3     14,430   pass    0.16     456 buckets predicted
+mapping                  15,350   pass    0.23
+laps                     4,161    pass    0.04
+old_tags                 72,941   pass    0.69
+search                   3,416    pass    0.03
+insert_race              8,204    pass    0.10     inserted flow first at every offset
+config                   26,494   pass    0.36
+reset                    5,551    pass    0.09
+weights                  11,997   pass    0.11
+total                    218,375          2.8
 =======================  =======  ======  =======  =======================================
+
+Every run of one-entry buckets in the workload run leaves one decision per cycle (14 to 112
+decisions per port and round).
 
 The credit-to-decision latency is 7 cycles in every trial, against the limit of 12. An event with a
 credit already held gives its decision 15 cycles after it is accepted, so the insert-race offsets
@@ -282,8 +319,49 @@ Showing that the checks fail
   settling time 14 cycles instead of 16                 every run but insert_race and weights
   ``event_ready`` low one cycle past the settling time  every run but insert_race and weights
   one filing in 50 held back 100 cycles                 every run
-  one filing in 50 filed 3 buckets late                 every directed run, none of the random ones
+  one filing in 50 filed 3 buckets late                 every run
   ====================================================  ==========================================
+
+  The last fault was run again on a copy of the RTL whose lane adds 3 to the bucket of one insert
+  in 50, once the random runs predicted buckets. Before that it failed every directed run and none
+  of the random ones.
+
+- The sign-off mutant check (``signoff run signoff/packet_scheduler.toml --only mutants``) left five
+  survivors with the earlier bench. Each now fails a run, except one:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 34 26
+
+     * - survivor (draw as it stood)
+       - what it changes at the ports
+       - caught by
+     * - lane 1, flow 81: a tag written in the cycle that marks its quarter old stays valid
+       - the flow's next start after a two-quarter move of V
+       - ``old_tags``, event trains
+     * - lane 0, upper state macro: a weight write also writes tag bit 0
+       - the next bucket of a flow whose last tag is a fraction of a bucket ahead of V
+       - ``mapping``, phase 24
+     * - lane 3: forwarding compare with bit 7 of the write-stage flow stuck at 1
+       - the start of an event five cycles behind an event of a flow one bit away
+       - ``mapping``, phase 22
+     * - port scheduler 1: the leaf stage takes the stale set bucket as set
+       - one or two cycles on one decision (see below)
+       - not caught
+     * - port scheduler 1: the middle stage stays a cycle on a last leaf word 8 or 9
+       - a gap in a run of one-entry buckets
+       - ``workload``, round 4
+
+  Changes to the RTL between the runs moved two more mutants into the draw, both in the per-flow
+  old marking of lanes 0 and 2 (flow never marked old, flow's valid bit cleared by any write). The
+  all-flow phases of ``old_tags`` catch them.
+
+  ==============================  ===============  ===============
+  mutant check                    before           after
+  ==============================  ===============  ===============
+  all modules (bar 26 of 30)      26 of 30         29 of 30
+  control logic (bar 14 of 20)    19 of 20         20 of 20
+  ==============================  ===============  ===============
 
 
 Reset check in four-state simulation
@@ -308,11 +386,19 @@ with unknown outputs, which shows that the check can fail.
 What is not checked
 -------------------
 
-- In random traffic the bench knows no tags, so it checks the rules above but not the buckets.
-  A flow filed in a wrong but later bucket is invisible there (see the last planted fault). Exact
-  buckets are checked only in the directed phases, and only bits [6:0], which the decision word
-  carries. The lap count of the order check is inferred from those seven bits, which is why
-  the order check runs only with ``HORIZON`` at most 63.
+- In random traffic the bench predicts only the buckets of events that meet no decision (18 and
+  22% of the filings in the random runs, 7% in the backpressure run, where decisions wait in the
+  FIFO for long periods, and none on port 3, whose twelve flows are all filed before its held
+  credits run out). Buckets of events that race a decision are free within the
+  order bound and are not checked. Exact buckets are checked only in bits [6:0], which the
+  decision word carries. The lap count of the order check and of the bucket model is inferred from
+  those seven bits, which is why both need ``HORIZON`` at most 63.
+- The remaining mutant survivor makes the leaf stage hand on the current bucket again when the
+  walk restarts after the calendar ran empty and the last insert went into that bucket. The
+  bucket is dropped as equal to C, but the found slot is taken for a cycle, so an insert that
+  arrives then joins the lookahead queue instead of being sent at once, and its decision leaves
+  one or two cycles later. The specification bounds neither the time from an event to its
+  decision nor the rate with an empty calendar, so no check at the ports can tell.
 - The outcome of an insert that races a bucket's last decision is free within the order bound, so
   the insert race checks only exactly-once delivery and the bound, and prints the order it saw.
 - That ``credit<p>_ready`` falls exactly when 10 credits are held is not visible at the port; the
