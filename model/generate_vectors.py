@@ -343,13 +343,16 @@ def mapping(program):
                 program.event(port, flow, 1)
         program.drain_all()
 
-    # The same at shift 12, where the last tag lies a fraction of a bucket ahead of V: with all 12
-    # low bits set and a product of 1, or none set and a product of 4,095, any bit of the tag that
-    # a weight write changes moves the next bucket. V is then moved to the complement of its bucket,
-    # so the upper tag bits take the other value.
+    # The same at the largest shift, where the last tag lies a fraction of a bucket ahead of V: with
+    # all low bits set and a product of 1, or none set and the largest product below a bucket, any
+    # bit of the tag that a weight write changes moves the next bucket. V is then moved to the
+    # complement of its bucket, so the upper tag bits take the other value.
     program.phase(25)
     mover = 120
-    combinations = [(0xFFF, 1, 1), (0, 1, 4095), (0, 4095, 1), (0x800, 3, 0x2AB), (0x7FF, 1, 0x801)]
+    low_mask = (1 << MAX_SHIFT) - 1
+    half = 1 << (MAX_SHIFT - 1)
+    combinations = [(low_mask, 1, 1), (0, 1, low_mask), (0, low_mask, 1), (half, 3, (half + 1) // 3),
+                    (half - 1, 1, half + 1)]
     cases = [(base + index, low, weight, length) for base in (20, 160)
              for index, (low, weight, length) in enumerate(combinations)]
     for port in range(4):

@@ -1,4 +1,9 @@
-TAG_WIDTH = 24
+import pathlib
+import re
+
+# The finish-tag width is the design's sizing parameter, read from the RTL package.
+PACKAGE = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "scheduler_pkg.sv"
+TAG_WIDTH = int(re.search(r"localparam int TAG_WIDTH = (\d+);", PACKAGE.read_text()).group(1))
 TAG_MASK = (1 << TAG_WIDTH) - 1
 HALF_RANGE = 1 << (TAG_WIDTH - 1)
 PRODUCT_LIMIT = HALF_RANGE - 1

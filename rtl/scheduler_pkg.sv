@@ -2,7 +2,7 @@
 package scheduler_pkg;
 
   // SIZING
-  localparam int TAG_WIDTH = 24;          // finish-tag width, 20 to 28
+  localparam int TAG_WIDTH = 20;          // finish-tag width, 20 to 28
   localparam int PORTS = 4;
   localparam int FLOW_BITS = 8;           // 256 flows per port
   localparam int LENGTH_BITS = 14;

@@ -16,7 +16,7 @@ module packet_scheduler_tb;
   localparam int COUNT_WINDOW = 8;        // cycles around a counter read in which a crossing is free
   localparam int QUIET_BEFORE = 16;       // cycles without a decision due, before and after an event
   localparam int QUIET_AFTER = 24;        // whose bucket is predicted
-  localparam longint PRODUCT_LIMIT = (64'd1 << 23) - 1;
+  localparam longint PRODUCT_LIMIT = (64'd1 << (scheduler_pkg::TAG_WIDTH - 1)) - 1;
   localparam int NO_BUCKET = -(1 << 30);
 
   // COMMAND CODES
@@ -60,7 +60,7 @@ module packet_scheduler_tb;
   localparam int REG_CREDIT_COUNT = 6;
   localparam int REG_ERROR_COUNT = 7;
   localparam int REG_COUNT_HIGH = 8;
-  localparam int MAX_SHIFT = 12;
+  localparam int MAX_SHIFT = scheduler_pkg::MAX_SHIFT;
 
   // LAST TAG STATES OF THE BUCKET MODEL
   localparam int TAG_KNOWN = 0;           // exact, with its valid bit
@@ -377,6 +377,10 @@ module packet_scheduler_tb;
   // model. A last tag of an unpredicted event is bounded by the bucket its flow was sent from, which
   // is enough once V has moved past that bucket (or reached it at shift 0). The 7-bit bucket of a
   // decision is unwrapped against C, which needs HORIZON at most 63 unless the model predicted it.
+  //
+  // An event accepted behind a request that waits for an earlier response to leave is not
+  // predicted. It stays at the event input for as long as decision_ready keeps that response
+  // back, and decisions made meanwhile may move V and C before it reaches the tag engine.
   function automatic bit geometry_open(int p);
     foreach (requests[p][i]) begin
       if (requests[p][i].word[31:30] == 2'd1
@@ -405,7 +409,7 @@ module packet_scheduler_tb;
       start_known = 1;
     end
     tag_state[p][flow] = TAG_OPEN;
-    if (!start_known || model_lost[p] || geometry_open(p)
+    if (!start_known || model_lost[p] || geometry_open(p) || requests[p].size() > 1
         || busy_count[p] != busy_ring[p][(cycle - QUIET_BEFORE - 1) & 63]) begin
       return;
     end
