@@ -10,7 +10,7 @@ decision streams.
 
 Everything runs on one clock, ``core_clk``, at 892.9 MHz (period 1,119.9 ps). All streams are
 valid/ready: a transfer happens in a cycle in which both valid and ready are high at the rising
-edge. The finish-tag width is ``TAG_WIDTH`` bits (24 as built, see the plan).
+edge. The finish-tag width is ``TAG_WIDTH`` bits (20 as built, see the plan).
 
 
 Top-level ports
@@ -221,7 +221,8 @@ Virtual time
 Each decision with bucket ``d`` sets the port's virtual time to ``d`` expanded to a tag: bits
 [``SHIFT``-1:0] are zero, bits [``SHIFT``+11:``SHIFT``] are ``d``, and the bits above are those of
 the previous ``V``, plus one when ``d`` is below the previous ``V``'s 12-bit bucket number (the
-calendar has wrapped). A bucket ``d`` behind the previous ``V``'s bucket ((``d`` - ``Vb``) mod 4,096
+calendar has wrapped). A flow event uses the ``V`` in force when it reaches the tag engine, which
+can be long after its acceptance when it waits behind a configuration packet. A bucket ``d`` behind the previous ``V``'s bucket ((``d`` - ``Vb``) mod 4,096
 of 2,048 or more) leaves ``V`` unchanged, so virtual time never moves back. A decision reaches the tag engine a few cycles after it leaves the port
 scheduler. Which flow events it affects, among those already in flight, is free.
 

@@ -540,8 +540,11 @@ cell area at each level.
 Sizing parameter
 ----------------
 
-``TAG_WIDTH`` is 24 until the first synthesis has been judged, and 20 to 28 is accepted. It is set
-once in ``scheduler_pkg``, and no hardened block overrides it.
+``TAG_WIDTH`` is 20, set after the first synthesis from the accepted range of 20 to 28. It is set
+once in ``scheduler_pkg``, and no hardened block overrides it. Every level came out above its
+estimate at the first synthesis (about 158,000 cells for the subsystem at 20 bits, against
+114,000 planned), so the smallest width comes nearest the planned size. The port scheduler and
+the top do not depend on it.
 
 - The shift is limited to ``TAG_WIDTH`` - 12, so a full calendar (2^11 buckets of 2^shift) spans
   at most 2^(``TAG_WIDTH`` - 1), half the tag range, which the modulo comparison needs.
@@ -551,8 +554,8 @@ once in ``scheduler_pkg``, and no hardened block overrides it.
   change, and neither does throughput.
 - Synthesis at 20, 24 and 28 bits gives 36,935, 38,502 and 39,651 tag engine cells and 5,300,
   5,460 and 5,620 flops (Tag engine, Size and timing). Each bit thus costs about
-  (39,651 - 36,935) / 8 = 340 cells and 40 flops, so 20 bits would save about 1,570 cells, 4% of
-  the tag engine and 1% of the subsystem.
+  (39,651 - 36,935) / 8 = 340 cells and 40 flops, so 20 bits save about 1,570 cells against 24,
+  4% of the tag engine and 1% of the subsystem.
 
 
 Integration notes
