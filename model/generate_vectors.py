@@ -240,6 +240,7 @@ def mapping(program):
     program.drain_all()
 
     shifts = {0: [0, 4, 8, 12], 1: [1, 5, 9, 12], 2: [2, 6, 10, 3], 3: [3, 7, 11, 0]}
+    shifts = {port: [min(shift, MAX_SHIFT) for shift in values] for port, values in shifts.items()}
     for round_number in range(4):
         program.phase(10 + round_number)
         for port in range(4):
@@ -388,7 +389,7 @@ def mapping(program):
 # CALENDAR LAPS AND OLD TAGS
 def laps(program):
     rng = random.Random(5)
-    settings = {0: (4, 2047), 1: (0, 2047), 2: (7, 1500), 3: (10, 2047)}
+    settings = {0: (4, 2047), 1: (0, 2047), 2: (7, 1500), 3: (min(10, MAX_SHIFT), 2047)}
     backlogged = range(0, 4)
     pool = range(16, 200)
 
@@ -760,7 +761,7 @@ def configuration(program):
                 program.event(port, 50 + flow, rng.randrange(16384))
             program.event(port, 49, 16383)
         program.drain_all()
-    for new_shift in (9, 0, MAX_SHIFT, 1):
+    for new_shift in (MAX_SHIFT - 3, 0, MAX_SHIFT, 1):
         program.phase(4 + new_shift)
         for port in range(4):
             program.config(port, write(SHIFT, new_shift))
