@@ -190,26 +190,27 @@ Runs
      - nothing lost with the FIFO full for long periods
      - R7
    * - ``+test=mapping``
-     - Every shift from 0 to 12 over the four ports, horizons 0 to 2,047, inverse weights 0 to
-       65,535, lengths 0 to 16,383, backlog-clear events, the product of 33,000 at shift 4 with
-       horizon 1,024, a weight write right behind an event of its flow, and an event right behind
-       a weight write for its flow. Events of two flows that differ in one bit (each of the eight
-       bits), 1 to 8 cycles apart, and a weight write of one 0 to 12 cycles ahead of an event of
-       the other. Weight writes to flows whose last tag lies a fraction of a bucket ahead of V, at
-       shift 4 and at shift 12 (all 12 low tag bits set or clear, both values of the upper bits),
-       in both flow-state macros.
+     - Every shift from 0 to ``TAG_WIDTH`` - 12 (8 as built) over the four ports, horizons 0 to
+       2,047, inverse weights 0 to 65,535, lengths 0 to 16,383, backlog-clear events, the product
+       of 33,000 at shift 4 with horizon 1,024, a weight write right behind an event of its flow,
+       and an event right behind a weight write for its flow. Events of two flows that differ in
+       one bit (each of the eight bits), 1 to 8 cycles apart, and a weight write of one 0 to 12
+       cycles ahead of an event of the other. Weight writes to flows whose last tag lies a
+       fraction of a bucket ahead of V, at shift 4 and at the largest shift (all low tag bits set
+       or clear, both values of the upper bits), in both flow-state macros.
      - exact tags and buckets; fails with the fold-before-clamp fault
      - R4, S6
    * - ``+test=laps``
      - Horizons 1,500 and 2,047 at shifts 0, 4, 7 and 10 through 16 rounds of about 2,000 buckets
-       each, then shift 12 with a flow of saturated product that moves ``V`` by 2,047 buckets (two
-       quarters) per decision, and idle flows that return after one to several quarters.
+       each (shift 10 becomes the largest shift where that is lower), then the largest shift with a
+       flow of saturated product that moves ``V`` by 2,047 buckets (two quarters) per decision,
+       and idle flows that return after one to several quarters.
      - exact; fails with the no-lap-carry and no-old-marking faults
      - R3, R5, S4
    * - ``+test=old_tags``
      - Every flow of every port: a last tag ahead of V by its low bits, kept through the writes
        of the other 255 flows (shift 4), and a last tag left two and a half quarters behind V by
-       a helper flow (shift 12, two rounds with different helpers). Then 256 cases in which a
+       a helper flow (largest shift, two rounds with different helpers). Then 256 cases in which a
        decision moves V two quarters while a train of 16 events (one per cycle, product 0) runs
        through the lane; every flow takes every place in a train. The train returns three quarters
        on with a product of 5 buckets.
@@ -231,8 +232,8 @@ Runs
    * - ``+test=config``
      - Every register read and written on every port, every refusal, kind 3, shift and horizon
        writes with flows present, with flow events just ahead of them and with flow events right
-       behind them (applied and refused), shift changes after
-       traffic that has run into the second lap (to 9, 0, 12 and 1), 16,500 events to carry the
+       behind them (applied and refused), shift changes after traffic that has run into the
+       second lap (to the largest shift less 3, 0, the largest and 1), 16,500 events to carry the
        counters past 14 bits, a response while the FIFO is full and ``decision<p>_ready`` low,
        requests behind a waiting response, and 6,000 cycles of random traffic with requests.
      - exact responses, bucket numbering kept across shift changes
@@ -257,24 +258,25 @@ The reset behaviour of unknown values is checked apart from the testbench in Ica
 Results
 -------
 
-Results on the RTL of the working tree at the time of writing, Verilator 5.046, one run each:
+Results on the RTL of the working tree at the time of writing (``TAG_WIDTH`` 20), Verilator 5.046,
+one run each:
 
 =======================  =======  ======  =======  =======================================
 run                      cycles   result  seconds  notes
 =======================  =======  ======  =======  =======================================
-workload                 20,971   pass    0.40     1,000 decisions per 1,000 cycles, 7 cycles
-random, seed 1           17,430   pass    0.29     4,245 buckets predicted
-random, seed 2           17,430   pass    0.33     2,963 buckets predicted
-backpressure, seed 3     14,430   pass    0.16     456 buckets predicted
-mapping                  15,350   pass    0.23
-laps                     4,161    pass    0.04
-old_tags                 72,941   pass    0.69
-search                   3,416    pass    0.03
-insert_race              8,204    pass    0.10     inserted flow first at every offset
-config                   26,494   pass    0.36
-reset                    5,551    pass    0.09
-weights                  11,997   pass    0.11
-total                    218,375          2.8
+workload                 20,971   pass    0.55     1,000 decisions per 1,000 cycles, 7 cycles
+random, seed 1           17,430   pass    0.39     3,555 buckets predicted
+random, seed 2           17,430   pass    0.35     2,371 buckets predicted
+backpressure, seed 3     14,430   pass    0.20     778 buckets predicted
+mapping                  15,350   pass    0.16
+laps                     4,161    pass    0.05
+old_tags                 72,941   pass    0.80
+search                   3,416    pass    0.05
+insert_race              8,204    pass    0.11     inserted flow first at every offset
+config                   26,492   pass    0.48
+reset                    5,551    pass    0.10
+weights                  11,997   pass    0.15
+total                    218,373          3.4
 =======================  =======  ======  =======  =======================================
 
 Every run of one-entry buckets in the workload run leaves one decision per cycle (14 to 112
@@ -354,7 +356,8 @@ Showing that the checks fail
 
   Changes to the RTL between the runs moved two more mutants into the draw, both in the per-flow
   old marking of lanes 0 and 2 (flow never marked old, flow's valid bit cleared by any write). The
-  all-flow phases of ``old_tags`` catch them.
+  all-flow phases of ``old_tags`` catch them. The figures after are from a run at ``TAG_WIDTH`` 20
+  (554 to 569 seconds at four threads).
 
   ==============================  ===============  ===============
   mutant check                    before           after
@@ -386,10 +389,11 @@ with unknown outputs, which shows that the check can fail.
 What is not checked
 -------------------
 
-- In random traffic the bench predicts only the buckets of events that meet no decision (18 and
-  22% of the filings in the random runs, 7% in the backpressure run, where decisions wait in the
+- In random traffic the bench predicts only the buckets of events that meet no decision (17 and
+  22% of the filings in the random runs, 10% in the backpressure run, where decisions wait in the
   FIFO for long periods, and none on port 3, whose twelve flows are all filed before its held
-  credits run out). Buckets of events that race a decision are free within the
+  credits run out). An event accepted behind a request that waits for an earlier response is not
+  predicted either, because it stays at the event input while decisions may move V and C. Buckets of events that race a decision are free within the
   order bound and are not checked. Exact buckets are checked only in bits [6:0], which the
   decision word carries. The lap count of the order check and of the bucket model is inferred from
   those seven bits, which is why both need ``HORIZON`` at most 63.
