@@ -357,7 +357,7 @@ Showing that the checks fail
   Changes to the RTL between the runs moved two more mutants into the draw, both in the per-flow
   old marking of lanes 0 and 2 (flow never marked old, flow's valid bit cleared by any write). The
   all-flow phases of ``old_tags`` catch them. The figures after are from a run at ``TAG_WIDTH`` 20
-  (554 to 569 seconds at four threads).
+  (526 seconds at four threads).
 
   ==============================  ===============  ===============
   mutant check                    before           after
