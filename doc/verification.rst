@@ -210,10 +210,10 @@ Runs
    * - ``+test=old_tags``
      - Every flow of every port: a last tag ahead of V by its low bits, kept through the writes
        of the other 255 flows (shift 4), and a last tag left two and a half quarters behind V by
-       a helper flow (largest shift, two rounds with different helpers). Then 256 cases in which a
-       decision moves V two quarters while a train of 16 events (one per cycle, product 0) runs
-       through the lane; every flow takes every place in a train. The train returns three quarters
-       on with a product of 5 buckets.
+       one flow that moves V (largest shift, two rounds with different movers). Then 256 cases in
+       which a decision moves V two quarters while a train of 16 events (one per cycle, product 0)
+       runs through the lane; every flow takes every place in a train. The train returns three
+       quarters on with a product of 5 buckets.
      - exact; a last tag stored under the old V in the cycle of the move must come out old
      - R5
    * - ``+test=search``

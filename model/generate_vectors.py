@@ -457,30 +457,30 @@ def old_tags(program):
             program.event(port, flow, 1)
     program.drain_all()
 
-    # every last tag left two and a half quarters behind V is old; a helper moves V, and a second
-    # round with another helper covers the first one
+    # every last tag left two and a half quarters behind V is old; one flow moves V, and a second
+    # round with another mover covers the first one
     program.phase(2)
     for port in range(4):
         program.config(port, write(SHIFT, MAX_SHIFT))
-    for helper in (255, 0):
+    for mover in (255, 0):
         for port in range(4):
-            program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=helper))
+            program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=mover))
         for port in range(4):
             for flow in everyone:
-                if flow != helper:
+                if flow != mover:
                     program.event(port, flow, 0)
         program.drain_all()
         for step in range(2):
             for port in range(4):
-                program.event(port, helper, 1300)
+                program.event(port, mover, 1300)
             program.drain_all()
         for port in range(4):
             for flow in everyone:
-                if flow != helper:
+                if flow != mover:
                     program.event(port, flow, 16383)
         program.drain_all()
         for port in range(4):
-            program.config(port, write(WEIGHT, 1, index=helper))
+            program.config(port, write(WEIGHT, 1, index=mover))
 
     # A decision moves V two quarters on while a train of 16 events, one per cycle, runs through
     # the lane. A train event computed under the old V lies in the quarter that the move marks old,
