@@ -262,6 +262,10 @@ accepted.
 With an empty decision path, a flow in the calendar and ``decision<p>_ready`` high, a credit
 accepted in cycle ``t`` gives a decision at the port by cycle ``t`` + 12.
 
+With an empty calendar, at least one credit held, an empty decision path and ``decision<p>_ready``
+high, a flow event with the backlog flag set accepted in cycle ``t``, with no other event of the
+port accepted from ``t`` - 32 to ``t``, gives its decision at the port by cycle ``t`` + 15.
+
 Decisions
 ~~~~~~~~~
 
