@@ -134,6 +134,12 @@ The checks:
        decision must carry it. A last tag that was not predicted counts only as lying at or before
        the bucket its flow was last sent from. The model stops predicting on a port where a
        decision that it did not predict arrives with ``HORIZON`` above 63.
+   * - event to decision
+     - On an idle port (empty calendar, no flow owed a decision, one or more credits held, no
+       response due, ``decision<p>_ready`` high, no word accepted in the 32 cycles before), a flow
+       event with the backlog flag set must give its decision within 15 cycles of its acceptance.
+       A trial whose port misses one of these conditions is itself an error, so no trial is
+       skipped.
    * - one decision per cycle
      - Through runs of one-entry buckets with credits enough and ``decision<p>_ready`` high, the
        decisions of a run leave in as many cycles as there are flows.
@@ -168,11 +174,17 @@ Runs
        horizon 63. Each decision gives one flow event, and now and then an idle flow takes the
        place of the one just sent. Credits every cycle, ``decision<p>_ready`` high. A steady window
        of 16,384 cycles, then six single-credit trials per port, then all counters read past 14
-       bits.
+       bits. Last, 48 idle-port event trials on every port with flows of weight 1: bucket offsets
+       of 0, 1, 14, 17, 33, 48 and 63 from C carry C over leaf word, middle word and calendar ends
+       through more than a lap, one to three credits are held, and the previous word lies 33 to
+       120 cycles back. In every fourth trial a flow is first filed with no credit held and sent by
+       one of two credits, and the trial event follows its decision within 0 to 5 cycles, so that it
+       meets the walk soon after the calendar has run empty.
      - one decision per cycle in every round, ``FIGURE decisions_per_kcycle`` (lowest port, must be
-       1,000), ``FIGURE credit_to_decision_cycles`` (largest trial, at most 12), ``COUNT_HIGH``
-       nonzero. The window is printed as ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the
-       power run.
+       1,000), ``FIGURE credit_to_decision_cycles`` (largest trial, at most 12),
+       ``FIGURE event_to_decision_cycles`` (largest trial, at most 15), ``COUNT_HIGH`` nonzero, C
+       moved by at least 2,048 buckets in the event trials. The window is printed as
+       ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the power run.
      - throughput, latency
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random shift and horizon (1 to 63) per port, random weights, then three rounds of random
@@ -264,7 +276,8 @@ one run each:
 =======================  =======  ======  =======  =======================================
 run                      cycles   result  seconds  notes
 =======================  =======  ======  =======  =======================================
-workload                 20,971   pass    0.55     1,000 decisions per 1,000 cycles, 7 cycles
+workload                 23,963   fail    0.63     1,000 decisions per 1,000 cycles, 7 cycles,
+                                                   events 21 cycles (limit 15)
 random, seed 1           17,430   pass    0.39     3,555 buckets predicted
 random, seed 2           17,430   pass    0.35     2,371 buckets predicted
 backpressure, seed 3     14,430   pass    0.20     778 buckets predicted
@@ -276,15 +289,29 @@ insert_race              8,204    pass    0.11     inserted flow first at every 
 config                   26,492   pass    0.48
 reset                    5,551    pass    0.10
 weights                  11,997   pass    0.15
-total                    218,373          3.4
+total                    221,365          3.5
 =======================  =======  ======  =======  =======================================
 
 Every run of one-entry buckets in the workload run leaves one decision per cycle (14 to 112
 decisions per port and round).
 
-The credit-to-decision latency is 7 cycles in every trial, against the limit of 12. An event with a
-credit already held gives its decision 15 cycles after it is accepted, so the insert-race offsets
-cover inserts from about 12 cycles before to 22 cycles after the dequeue they race.
+The credit-to-decision latency is 7 cycles in every trial, against the limit of 12.
+
+The workload run fails on the idle-port event trials, which is a listed miss. Of the 192 trials, the
+12 whose bucket is C give their decision after 15 cycles, within the limit, and the 180 whose
+bucket lies 1 to 63 buckets ahead of C take 21 cycles on every port, whatever the offset, the
+position in the calendar, the credits held or the time since the calendar ran empty. The bench
+prints for the first of them::
+
+   ERROR cycle 21039 phase 0: port 0: event of flow 193 on an idle port decided after 21 cycles, limit 15
+   FIGURE event_to_decision_cycles 21
+
+An insert into C is sent straight from the insert stage, while any other bucket is found by the
+walk from C through the root, middle and leaf stages and the lookahead queue, which adds six
+cycles. Either the RTL or the 15-cycle rule has to change, and the check keeps the rule as it
+stands until then. The insert-race offsets, counted from an event into the current bucket (15
+cycles to its decision), cover inserts from about 12 cycles before to 22 cycles after the dequeue
+they race.
 
 An earlier version of the RTL kept ``event<p>_ready`` high through the settling time whenever no
 word followed a ``SHIFT`` or ``HORIZON`` write (mapping run: a ``HORIZON`` write accepted in cycle
@@ -401,8 +428,13 @@ What is not checked
   walk restarts after the calendar ran empty and the last insert went into that bucket. The
   bucket is dropped as equal to C, but the found slot is taken for a cycle, so an insert that
   arrives then joins the lookahead queue instead of being sent at once, and its decision leaves
-  one or two cycles later. The specification bounds neither the time from an event to its
-  decision nor the rate with an empty calendar, so no check at the ports can tell.
+  one or two cycles later. The idle-port event trials do not catch it, and a copy of the RTL with
+  the fault in all four port schedulers gives the same latency in all 192 trials. While the
+  calendar is empty the walk restarts at C in every cycle, so no stage holds a word, and once the
+  trial's insert has set its bit the stale bucket is that set bucket. The fault shows only when
+  inserts are in flight as the calendar runs empty. In the ``config`` run it delays one decision
+  of port 0 by a cycle (flow 207, 15 cycles after its event at cycle 20,833, with seven flows
+  still owed decisions), where the specification bounds neither the latency nor the rate.
 - The outcome of an insert that races a bucket's last decision is free within the order bound, so
   the insert race checks only exactly-once delivery and the bound, and prints the order it saw.
 - That ``credit<p>_ready`` falls exactly when 10 credits are held is not visible at the port; the

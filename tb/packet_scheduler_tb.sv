@@ -7,6 +7,8 @@ module packet_scheduler_tb;
   localparam int PROGRAM_WORDS = 65536;
   localparam int REORDER_BOUND = 40;      // cycles without a decision stall, calendar order rule
   localparam int LATENCY_LIMIT = 12;
+  localparam int EVENT_LATENCY_LIMIT = 15;
+  localparam int EVENT_QUIET = 32;        // cycles before an idle-port event with no other event
   localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
   localparam int CREDIT_READY_LIMIT = 8;
   localparam int RESET_ALLOWANCE = 4;     // ready and valid outputs fall within 4 cycles of core_rst_n
@@ -264,6 +266,11 @@ module packet_scheduler_tb;
   longint      latency_credit_cycle [PORTS];
   int          latency_max = 0;
   int          latency_samples = 0;
+  bit          event_trial_armed [PORTS];  // the next backlogged flow event of the port is a trial
+  int          event_trial_flow [PORTS];
+  longint      event_trial_cycle [PORTS];  // -1 when no trial is open
+  int          event_latency_max = 0;
+  int          event_latency_samples = 0;
   bit          window_on = 0;
   longint      window_decisions [PORTS];
 
@@ -326,6 +333,8 @@ module packet_scheduler_tb;
       have_count[p] = 0;
       count_bits[p] = 0;
       measure_latency[p] = 0;
+      event_trial_armed[p] = 0;
+      event_trial_cycle[p] = -1;
       settle_left[p] = 0;
       settle_exact[p] = 0;
       last_word_cycle[p] = 0;
@@ -485,6 +494,36 @@ module packet_scheduler_tb;
     end
   endfunction
 
+  // IDLE-PORT EVENT TRIALS
+  // The trial counts only when the port meets every condition of the latency rule as the event is
+  // accepted. A missed condition is an error of the sequence, so a trial never passes unmeasured.
+  function automatic void open_event_trial(int p, int flow, longint previous_word);
+    longint held = credits_accepted[p] - decisions_seen[p];
+    event_trial_armed[p] = 0;
+    if (pending_flows[p] != 0 || held < 1 || cycle - previous_word <= EVENT_QUIET || requests[p].size() != 0
+        || ready_mode[p] != READY_HIGH || !decision_ready[p]) begin
+      fail($sformatf("port %0d: event trial of flow %0d not on an idle port (%0d flows, %0d credits held, last word %0d cycles before, %0d responses due)",
+                     p, flow, pending_flows[p], held, cycle - previous_word, requests[p].size()));
+      return;
+    end
+    event_trial_flow[p] = flow;
+    event_trial_cycle[p] = cycle;
+  endfunction
+
+  function automatic void close_event_trial(int p, int flow);
+    int latency;
+    if (event_trial_cycle[p] < 0 || flow != event_trial_flow[p]) return;
+    latency = int'(cycle - event_trial_cycle[p]);
+    event_trial_cycle[p] = -1;
+    event_latency_samples++;
+    if (latency > event_latency_max) event_latency_max = latency;
+    if (verbose) $display("cycle %0d port %0d: event of flow %0d decided after %0d cycles", cycle, p, flow, latency);
+    if (latency > EVENT_LATENCY_LIMIT) begin
+      fail($sformatf("port %0d: event of flow %0d on an idle port decided after %0d cycles, limit %0d", p, flow,
+                     latency, EVENT_LATENCY_LIMIT));
+    end
+  endfunction
+
   function automatic void accept_event(int p, logic [31:0] word, bit from_queue);
     request_t request;
     longint previous_word = last_word_cycle[p];
@@ -492,6 +531,7 @@ module packet_scheduler_tb;
     if (word[31:30] == 2'd0) begin
       events_accepted[p]++;
       if (word[7]) begin
+        if (event_trial_armed[p]) open_event_trial(p, int'(word[29:22]), previous_word);
         file_flow(p, int'(word[29:22]));
         model_event(p, int'(word[29:22]), int'(word[21:8]));
       end
@@ -712,6 +752,7 @@ module packet_scheduler_tb;
       history[p][i] = history[p][i - 1];
     end
     history[p][0] = flow;
+    close_event_trial(p, flow);
     if (measure_latency[p]) begin
       int latency = int'(cycle - latency_credit_cycle[p]);
       measure_latency[p] = 0;
@@ -1391,6 +1432,88 @@ module packet_scheduler_tb;
     end
     quiesce();
     audit();
+    run_event_trials();
+  endtask
+
+  // EVENT TO DECISION ON AN IDLE PORT
+  task automatic wait_flows_sent();
+    longint started = cycle;
+    bit busy;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (pending_flows[p] != 0) busy = 1;
+    end while (busy && cycle - started < 200);
+    if (busy) report_stuck("flows of the event trials never sent");
+  endtask
+
+  task automatic wait_event_trials();
+    longint started = cycle;
+    bit open;
+    do begin
+      @(negedge core_clk);
+      open = 0;
+      for (int p = 0; p < PORTS; p++) if (event_trial_armed[p] || event_trial_cycle[p] >= 0) open = 1;
+    end while (open && cycle - started < 80);
+    for (int p = 0; p < PORTS; p++) begin
+      if (event_trial_armed[p] || event_trial_cycle[p] >= 0) begin
+        fail($sformatf("port %0d: no decision 80 cycles after an event trial was queued", p));
+        event_trial_armed[p] = 0;
+        event_trial_cycle[p] = -1;
+      end
+    end
+  endtask
+
+  // Weight-1 flows (192 and up) go one at a time into an empty calendar with one to three credits
+  // held. Their offsets carry C through more than a lap, over leaf word, middle word and calendar
+  // ends. Every fourth trial first files a flow with no credit held and sends it with one of two
+  // credits, so that the trial event meets the walk a few cycles after it parked at C.
+  task automatic run_event_trials();
+    int offsets [16] = '{0, 1, 14, 17, 63, 63, 63, 63, 33, 63, 63, 63, 48, 63, 63, 63};
+    int gaps [4] = '{33, 40, 64, 120};
+    int held_targets [3] = '{2, 3, 1};
+    longint first_bucket [PORTS];
+    longint held;
+    longint quiet_from;
+    int gap;
+    for (int p = 0; p < PORTS; p++) first_bucket[p] = model_current[p];
+    for (int trial = 0; trial < 48; trial++) begin
+      if (trial % 4 == 3) begin
+        for (int p = 0; p < PORTS; p++) begin
+          queue_event(p, flow_event_word(224 + trial % 32, offsets[(trial + 7) % 16] << shift_value[p], 1), 1);
+        end
+        wait_cycles(30);
+        for (int p = 0; p < PORTS; p++) credit_owed[p] += 2;
+        wait_flows_sent();
+        wait_cycles(trial / 4 % 6);
+        gap = EVENT_QUIET + 1;
+      end else begin
+        for (int p = 0; p < PORTS; p++) begin
+          held = credits_accepted[p] - decisions_seen[p];
+          if (held < held_targets[trial % 4]) credit_owed[p] += held_targets[trial % 4] - int'(held);
+        end
+        while (credit_owed[0] + credit_owed[1] + credit_owed[2] + credit_owed[3] != 0) @(negedge core_clk);
+        wait_cycles(2);
+        gap = gaps[(trial + trial / 4) % 4];
+      end
+
+      // the word is accepted two cycles after it is queued
+      quiet_from = 0;
+      for (int p = 0; p < PORTS; p++) if (last_word_cycle[p] > quiet_from) quiet_from = last_word_cycle[p];
+      while (cycle < quiet_from + gap - 2) @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        event_trial_armed[p] = 1;
+        queue_event(p, flow_event_word(192 + trial % 32, offsets[trial % 16] << shift_value[p], 1), 1);
+      end
+      wait_event_trials();
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (model_current[p] - first_bucket[p] < 2048) begin
+        fail($sformatf("port %0d: event trials moved C by %0d buckets, less than a lap", p,
+                       model_current[p] - first_bucket[p]));
+      end
+    end
+    $display("FIGURE event_to_decision_cycles %0d", event_latency_max);
   endtask
 
   // RANDOM TRAFFIC ON EVERY STREAM
@@ -1445,6 +1568,10 @@ module packet_scheduler_tb;
                order_checks[p], bucket_checks[p], responses_seen[p], errors_seen[p]);
     end
     if (latency_samples != 0) $display("credit to decision: %0d trials, at most %0d cycles", latency_samples, latency_max);
+    if (event_latency_samples != 0) begin
+      $display("event to decision on an idle port: %0d trials, at most %0d cycles", event_latency_samples,
+               event_latency_max);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
