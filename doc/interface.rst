@@ -264,7 +264,9 @@ accepted in cycle ``t`` gives a decision at the port by cycle ``t`` + 12.
 
 With an empty calendar, at least one credit held, an empty decision path and ``decision<p>_ready``
 high, a flow event with the backlog flag set accepted in cycle ``t``, with no other event of the
-port accepted from ``t`` - 32 to ``t``, gives its decision at the port by cycle ``t`` + 15.
+port accepted from ``t`` - 32 to ``t``, gives its decision at the port by cycle ``t`` + 15 when it
+is filed in the current bucket ``C``, and by cycle ``t`` + 21 when it is filed in any other
+bucket, because the successor search must then find its bucket first.
 
 Decisions
 ~~~~~~~~~
