@@ -386,6 +386,10 @@ Showing that the checks fail
   all-flow phases of ``old_tags`` catch them. The figures after are from a run at ``TAG_WIDTH`` 20
   (526 seconds at four threads).
 
+  Since the idle-port event trials were added, the mutant check stops before its first mutant,
+  because the ``workload`` run fails without one. The figures below are from the last run before
+  the trials.
+
   ==============================  ===============  ===============
   mutant check                    before           after
   ==============================  ===============  ===============
