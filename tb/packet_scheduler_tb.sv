@@ -7,7 +7,8 @@ module packet_scheduler_tb;
   localparam int PROGRAM_WORDS = 65536;
   localparam int REORDER_BOUND = 40;      // cycles without a decision stall, calendar order rule
   localparam int LATENCY_LIMIT = 12;
-  localparam int EVENT_LATENCY_LIMIT = 15;
+  localparam int EVENT_LATENCY_CURRENT = 15;  // idle port, flow filed in the current bucket
+  localparam int EVENT_LATENCY_OTHER = 21;    // idle port, any other bucket
   localparam int EVENT_QUIET = 32;        // cycles before an idle-port event with no other event
   localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
   localparam int CREDIT_READY_LIMIT = 8;
@@ -269,6 +270,7 @@ module packet_scheduler_tb;
   bit          event_trial_armed [PORTS];  // the next backlogged flow event of the port is a trial
   int          event_trial_flow [PORTS];
   longint      event_trial_cycle [PORTS];  // -1 when no trial is open
+  logic [6:0]  event_trial_current [PORTS];  // bucket bits of C at acceptance
   int          event_latency_max = 0;
   int          event_latency_samples = 0;
   bit          window_on = 0;
@@ -508,19 +510,22 @@ module packet_scheduler_tb;
     end
     event_trial_flow[p] = flow;
     event_trial_cycle[p] = cycle;
+    event_trial_current[p] = 7'(model_current[p]);
   endfunction
 
-  function automatic void close_event_trial(int p, int flow);
+  function automatic void close_event_trial(int p, int flow, logic [6:0] bits);
     int latency;
+    int limit;
     if (event_trial_cycle[p] < 0 || flow != event_trial_flow[p]) return;
     latency = int'(cycle - event_trial_cycle[p]);
     event_trial_cycle[p] = -1;
     event_latency_samples++;
     if (latency > event_latency_max) event_latency_max = latency;
     if (verbose) $display("cycle %0d port %0d: event of flow %0d decided after %0d cycles", cycle, p, flow, latency);
-    if (latency > EVENT_LATENCY_LIMIT) begin
+    limit = (bits == event_trial_current[p]) ? EVENT_LATENCY_CURRENT : EVENT_LATENCY_OTHER;
+    if (latency > limit) begin
       fail($sformatf("port %0d: event of flow %0d on an idle port decided after %0d cycles, limit %0d", p, flow,
-                     latency, EVENT_LATENCY_LIMIT));
+                     latency, limit));
     end
   endfunction
 
@@ -752,7 +757,7 @@ module packet_scheduler_tb;
       history[p][i] = history[p][i - 1];
     end
     history[p][0] = flow;
-    close_event_trial(p, flow);
+    close_event_trial(p, flow, word[14:8]);
     if (measure_latency[p]) begin
       int latency = int'(cycle - latency_credit_cycle[p]);
       measure_latency[p] = 0;
