@@ -1,48 +1,119 @@
 source $::env(COMMON_DIR)/procs.tcl
+source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 
+# The clock is measured propagated from here on, with the SDC of the placement. The flow SDC is
+# read again only at the end, so that its port delays count from the final mean arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ungated [clock_walk [clock_port_net]]
+
 # MACRO CLOCKS
-# Each register file gets a buffer of its own, of the leaf buffers' size, fed from the net that
-# feeds the leaf buffer nearest its clock pins. Its clock then arrives as deep in the tree as the
-# flops' clock does. A macro's two clock pins load 50 fF, too much to hang on a leaf net.
-set leaves [ungated_leaf_buffers]
+# Each register file gets a buffer of its own, of the leaf buffers' size, placed at its clock
+# pins, since a macro's two clock pins load 50 fF. The buffer is fed from the net that feeds the
+# leaf buffer nearest the pins, and moves up the tree one net at a time while the macros' clock
+# arrives more than 10 ps after the registers' mean.
+set macro_buffers {}
 set macros [dict create]
 foreach iterm $::macro_clock_pins {
   dict lappend macros [$iterm getInst] $iterm
 }
-set count 0
 dict for {macro pins} $macros {
   lassign [iterm_center [lindex $pins 0]] x y
-  set leaf [nearest_inst $leaves $x $y]
-  set feed [[$leaf findITerm A] getNet]
-
+  set leaf [nearest_inst [dict get $ungated leaves] $x $y]
+  set count [llength $macro_buffers]
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
     $iterm connect $net
   }
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 911 "[$macro getName] clocked by [$buffer getName] from [$feed getName]"
-  incr count
+  lappend macro_buffers $buffer
 }
 
-# CONSTRAINTS AFTER THE TREE
-# The port delays count from the mean clock arrival at the registers, which only the built tree
-# gives, so the flow SDC is read again (SDC_FILE is unset by now).
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC_FILE)
-estimate_parasitics -placement
-set latency [mean_clock_arrival core_clk slow]
-utl::info FLW 912 [format "mean clock arrival at SS %.1f ps" $latency]
+proc macro_lag {count} {
+  set registers [mean_of [dict values [register_arrivals slow]]]
+  set times {}
+  for {set i 0} {$i < $count} {incr i} {
+    foreach pin [get_pins -of_objects [get_nets clknet_macro_$i] -filter direction==input] {
+      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      lappend times [expr {[dict get $arrival core_clk slow] * 1e12}]
+    }
+  }
+  return [expr {[mean_of $times] - $registers}]
+}
+
+if {[llength $macro_buffers]} {
+  estimate_parasitics -placement
+  set lag [macro_lag [llength $macro_buffers]]
+  utl::info FLW 923 [format "macro clocks %.1f ps after the registers' mean at SS" $lag]
+  while {$lag > 10} {
+    set moved 0
+    foreach buffer $macro_buffers {
+      set driver [[[$buffer findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL" && [is_buffer_or_inverter [$driver getInst]]} {
+        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        incr moved
+      }
+    }
+    if {!$moved} {
+      break
+    }
+    estimate_parasitics -placement
+    set lag [macro_lag [llength $macro_buffers]]
+    utl::info FLW 924 [format "macro buffers one net up, %.1f ps after" $lag]
+  }
+}
+
+# UNGATED REGISTERS
+# The tree builder delays the ungated registers by a chain of buffers at their root, to meet the
+# branches behind the clock gates, and can overshoot, the more so once the macro buffers load the
+# ungated tree. Its delay buffers are taken out one at a time while the ungated registers arrive
+# more than 8 ps (half a buffer) after the gated ones.
+proc ungated_lead {sinks} {
+  set arrivals [register_arrivals slow]
+  set early {}
+  foreach inst $sinks {
+    lappend early [dict get $arrivals [$inst getName]]
+    dict unset arrivals [$inst getName]
+  }
+  if {![dict size $arrivals]} {
+    return 0
+  }
+  return [expr {[mean_of $early] - [mean_of [dict values $arrivals]]}]
+}
+
+# A delay buffer on the clock port's net whose branch holds no clock gate.
+proc ungated_delay_buffer {} {
+  foreach iterm [[clock_port_net] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match delaybuf* [$inst getName]]
+        && ![llength [dict get [clock_walk [[$inst findITerm Y] getNet]] gates]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+set lead [ungated_lead [dict get $ungated sinks]]
+utl::info FLW 921 [format "ungated registers arrive %.1f ps after the gated ones at SS" $lead]
+while {$lead > 8 && [set delay [ungated_delay_buffer]] ne ""} {
+  remove_clock_buffer $delay
+  estimate_parasitics -placement
+  set lead [ungated_lead [dict get $ungated sinks]]
+  utl::info FLW 922 [format "one delay buffer less, ungated registers %.1f ps after" $lead]
+}
 
 # ROOT DELAY
-# Both partitions are built to one insertion delay, the mean clock arrival at the flops at SS.
-# A partition whose tree is shorter than CLOCK_TARGET_PS gets buffers at its root until it is
-# within 10 ps of it. The port delays follow, since they count from a register's clock pin.
+# Both partitions are built to one insertion delay, the mean clock arrival at the flops at SS. A
+# partition whose tree is shorter than CLOCK_TARGET_PS gets buffers at its root until it is
+# within 10 ps of it.
+set latency [mean_of [dict values [register_arrivals slow]]]
+utl::info FLW 925 [format "mean clock arrival at SS %.1f ps" $latency]
 if {[info exists ::env(CLOCK_TARGET_PS)] && $::env(CLOCK_TARGET_PS) ne ""} {
   set clock_net [clock_port_net]
   set pin [[$block findBTerm core_clk] getBBox]
@@ -54,10 +125,14 @@ if {[info exists ::env(CLOCK_TARGET_PS)] && $::env(CLOCK_TARGET_PS) ne ""} {
     set buffer [odb::dbInst_create $block $cell clock_delay_$delays]
     set net [odb::dbNet_create $block clknet_delay_$delays]
     $net setSigType CLOCK
+    set loads {}
     foreach iterm [$clock_net getITerms] {
       if {[$iterm isInputSignal]} {
-        $iterm connect $net
+        lappend loads $iterm
       }
+    }
+    foreach iterm $loads {
+      $iterm connect $net
     }
     [$buffer findITerm A] connect $clock_net
     [$buffer findITerm Y] connect $net
@@ -65,11 +140,17 @@ if {[info exists ::env(CLOCK_TARGET_PS)] && $::env(CLOCK_TARGET_PS) ne ""} {
     $buffer setPlacementStatus PLACED
     incr delays
     estimate_parasitics -placement
-    set latency [mean_clock_arrival core_clk slow]
-    utl::info FLW 913 [format "%d root buffers, mean clock arrival at SS %.1f ps" $delays $latency]
+    set latency [mean_of [dict values [register_arrivals slow]]]
+    utl::info FLW 926 [format "%d root buffers, mean clock arrival at SS %.1f ps" $delays $latency]
   }
-  detailed_placement
 }
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# The port delays count from the mean clock arrival at the registers, which only the built tree
+# gives, so the flow SDC is read again (SDC_FILE is unset by now).
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC_FILE)
 
 # REPAIR
 # Setup and hold at the slow and fast corners, with the hold margin, then legal placement.

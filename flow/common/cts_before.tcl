@@ -17,4 +17,4 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
   }
 }
-utl::info FLW 910 "[llength $::macro_clock_pins] macro clock pins taken off [$clock_net getName]"
+utl::info FLW 920 "[llength $::macro_clock_pins] macro clock pins taken off [$clock_net getName]"

@@ -186,11 +186,13 @@ proc is_buffer_or_inverter {inst} {
   return [expr {[string match BUF* $name] || [string match INV* $name] || [string match CKINV* $name]}]
 }
 
-# The tree's buffers that drive register clock pins, reached from the clock port through buffers
-# and inverters alone, so that none lies behind a clock gate.
-proc ungated_leaf_buffers {} {
+# What a clock net reaches through buffers and inverters, short of clock gates and macros: the
+# registers (sinks), the buffers that drive registers directly (leaves) and the clock gates.
+proc clock_walk {root} {
+  set sinks {}
   set leaves {}
-  set nets [list [clock_port_net]]
+  set gates {}
+  set nets [list $root]
   while {[llength $nets]} {
     set nets [lassign $nets net]
     set drives_registers 0
@@ -199,7 +201,11 @@ proc ungated_leaf_buffers {} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
+      if {[is_clock_gate $inst]} {
+        lappend gates $inst
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
         continue
       }
       if {[is_buffer_or_inverter $inst]} {
@@ -208,6 +214,7 @@ proc ungated_leaf_buffers {} {
           lappend nets [$output getNet]
         }
       } else {
+        lappend sinks $inst
         set drives_registers 1
       }
     }
@@ -216,7 +223,40 @@ proc ungated_leaf_buffers {} {
       lappend leaves [$driver getInst]
     }
   }
-  return $leaves
+  return [dict create sinks $sinks leaves $leaves gates $gates]
+}
+
+# Each register's clock arrival at one corner in ps, midway between early and late, by instance
+# name. Needs /opt/signoff/sdc.tcl and a propagated clock.
+proc register_arrivals {corner} {
+  set found {}
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+  dict for {pin corners} $pins {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set found [$inst getName] [expr {[dict get $corners $corner] * 1e12}]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Takes a buffer out of a clock net: its loads move to its input net.
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }
 
 proc inst_center {inst} {
