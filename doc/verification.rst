@@ -383,9 +383,11 @@ Showing that the checks fail
   all-flow phases of ``old_tags`` catch them. The figures after are from a run at ``TAG_WIDTH`` 20
   (526 seconds at four threads).
 
-  Since the idle-port event trials were added, the mutant check stops before its first mutant,
-  because the ``workload`` run fails without one. The figures below are from the last run before
-  the trials.
+  With the idle-port event trials in the ``workload`` run and the limits of 15 and 21 cycles, the
+  mutant check passed again (419 seconds at six threads, ``TAG_WIDTH`` 20), with the one survivor
+  in port scheduler 1's search (``set_valid`` stuck at 1). That mutant only delays a decision by a
+  cycle while inserts are still in flight as the calendar runs empty, where the specification
+  bounds neither latency nor rate, so no test from the ports can see it.
 
   ==============================  ===============  ===============
   mutant check                    before           after
