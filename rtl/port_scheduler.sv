@@ -216,9 +216,11 @@ module port_scheduler
   assign scan_out = '0;
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!reset_n)
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
+  assert property (@(posedge core_clk) disable iff (!reset_n || !$past(reset_n, 8))
     credit_count <= 5'(CREDIT_LIMIT) && free_count <= 4'(FREE_ENTRIES));
-  assert property (@(posedge core_clk) disable iff (!reset_n)
+  assert property (@(posedge core_clk) disable iff (!reset_n || !$past(reset_n, 8))
     !send || (credit_count != '0 && free_count != '0));
 
 endmodule

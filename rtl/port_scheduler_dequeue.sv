@@ -457,27 +457,29 @@ module port_scheduler_dequeue (
   end
 
   // CHECKS
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
   for (genvar i = 0; i < DEPTH - 1; i++) begin : g_sorted
-    assert property (@(posedge core_clk) disable iff (!rst_n)
+    assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
       !queue_valid[i + 1] || (queue_valid[i] && earlier(queue_bucket[i], queue_bucket[i + 1])));
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ahead
-    assert property (@(posedge core_clk) disable iff (!rst_n)
+    assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
       !queue_valid[i] || earlier(current, queue_bucket[i]));
   end
 
   // No bucket is handed on twice: the walk finds no bucket that is C or queued, except after a
   // restart, and the drop keeps it out of the queue.
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !append_found || earlier(current, found_bucket));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !(append && send && from_list && stage_old_tail == list_flow));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !(link_valid && unlink_valid && link_target == unlink_flow));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !unlink_valid || (unlink_flow != list_flow || !(send && from_list)));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     12'(leaf_front - current) <= 12'd2048);
 
 endmodule

@@ -345,10 +345,12 @@ module port_scheduler_search (
   assign found_bucket = out_bucket;
 
   // CHECKS
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
   // The walk never runs a full lap ahead of C.
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !out_valid || (12'(out_bucket - current) < 12'd2048));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     12'(root_position - current) <= 12'd2048);
 
 endmodule

@@ -193,7 +193,9 @@ module port_scheduler_tree (
   end
 
   // CHECKS
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
     !root_clear_valid || (middle[root_clear_word] == '0 || (set_valid && set_bucket[10:8] == root_clear_word)));
 
 endmodule

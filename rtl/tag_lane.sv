@@ -544,10 +544,12 @@ module tag_lane
   end
 
   // ASSERTIONS
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(event_valid && config_valid));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(event_valid && config_valid));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
                    !(event_valid || config_valid) || event_ready);
-  assert property (@(posedge core_clk) disable iff (!rst_n) config_shift == shift || config_apply);
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(config_apply && !event_idle));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) config_shift == shift || config_apply);
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(config_apply && !event_idle));
 
 endmodule

@@ -104,9 +104,11 @@ module tag_virtual_time
   end
 
   // ASSERTIONS
-  assert property (@(posedge core_clk) disable iff (!rst_n) !(step_valid && apply));
-  assert property (@(posedge core_clk) disable iff (!rst_n) shift <= SHIFT_BITS'(MAX_SHIFT));
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
+  // the registered reset reaches this level a few cycles after the pin.
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(step_valid && apply));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) shift <= SHIFT_BITS'(MAX_SHIFT));
+  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
                    apply || rescale || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
 
 endmodule
