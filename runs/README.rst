@@ -3,9 +3,10 @@ Runs
 
 One row per run that decided something, failed runs included. Timing is at SS (0.63 V, 100 C) in
 ``func`` with 5% OCV and 35 ps of setup uncertainty, clocks ideal before the tree. Hold is at SS
-with ideal clocks. Overflow is global placement's final density overflow. No run has reached
-routing, so there is no DRC count yet. Area is standard-cell area and cells are counted, both
-without taps.
+with ideal clocks. Overflow is global placement's final density overflow. Run ps6 is the sign-off
+command's own figures on the routed port scheduler: worst setup and hold over both modes at SS and
+FF with extracted parasitics, and its DRC count. Area is standard-cell area and cells are counted,
+both without taps.
 
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 run    level           RTL                   stage reached        WNS ps    TNS ps      hold ps  overflow   DRC    area um²     cells
@@ -22,6 +23,14 @@ te4    tag_engine      ``3b14e06``           placement, failed    -23.6     -69.
 te5    tag_engine      ``3b14e06``           placement            +3.6      0           +14.5    n/a        n/a    5,128        37,737
 ps5    port_scheduler  ``87e5c42``           placement            +55.7     0           +10.9    0.0997     n/a    3,344        27,420
 te6    tag_engine      ``3df1ad4``           placement            +28.1     0           +14.4    0.0988     n/a    5,262        38,477
+top1   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top2   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top3   top             moving                placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top4   top             moving                placement            +13.3     0           +15.4    n/a        n/a    1,732        11,483
+top5   top             ``c5247bf``           floorplan, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+top6   top             ``c5247bf``           placement            +80.5     0           +14.5    n/a        n/a    1,736        11,510
+top7   top             ``c5247bf``           placement            -13.8     -29.6       +14.6    0.0997     n/a    1,735        11,499
+ps6    port_scheduler  ``5d64798``           routed, sign-off     +0.2      0           +4.5     n/a        0      3,457        28,317
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -31,4 +40,5 @@ Records, by title:
 - ps4, ps5: Port scheduler through placement
 - te2 to te6: Tag engine through placement
 - the floorplan check seen failing: Floorplan check on a damaged input
-- the top: Top level through placement
+- top1 to top7: Top level through placement
+- ps6: Port scheduler sign-off
