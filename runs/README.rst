@@ -31,6 +31,8 @@ top5   top             ``c5247bf``           floorplan, failed    n/a       n/a 
 top6   top             ``c5247bf``           placement            +80.5     0           +14.5    n/a        n/a    1,736        11,510
 top7   top             ``c5247bf``           placement            -13.8     -29.6       +14.6    0.0997     n/a    1,735        11,499
 ps6    port_scheduler  ``5d64798``           routed, sign-off     +0.2      0           +4.5     n/a        0      3,457        28,317
+te7    tag_engine      ``73eb247``           placement            +44.7     0           +13.7    n/a        n/a    5,010        36,866
+te8    tag_engine      ``73eb247``           global route         +21.4     0           +7.6     0          n/a    5,435        41,153
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -42,3 +44,5 @@ Records, by title:
 - the floorplan check seen failing: Floorplan check on a damaged input
 - top1 to top7: Top level through placement
 - ps6: Port scheduler sign-off
+- te7, te8: the tag engine at ``TAG_WIDTH`` 20, placed and globally routed (stage summaries in
+  its build folder; hold for te8 is the worst of SS and FF after the tree)

@@ -21,15 +21,15 @@ placement parasitics, so those figures are estimates, not sign-off results.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler routed: +0.2 ps, worst of func and shift at SS and FF (run ps6); tag engine placed: +28.1 ps (estimate, run te6 at `TAG_WIDTH` 24); top placed: -13.8 ps (estimate, run top7) | `signoff`, runs/ |
-| hold at SS and FF | slack >= 0 | port scheduler routed: +4.5 ps (run ps6); tag engine and top not yet timed after a tree | `signoff` |
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler routed: +0.2 ps, worst of func and shift at SS and FF (run ps6); tag engine globally routed: +21.4 ps at SS (estimate, run te8); top placed: -13.8 ps (estimate, run top7) | `signoff`, runs/ |
+| hold at SS and FF | slack >= 0 | port scheduler routed: +4.5 ps (run ps6); tag engine after its tree: +7.6 ps (estimate, run te8); top not yet timed after a tree | `signoff`, runs/ |
 | uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | `signoff --early` in CI |
 | transmit credit to decision | at most 12 cycles | 7 cycles | bench `workload` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
 | insertion delay, clock pin to any flop | at most 595 ps | not measured: no level has its final tree under the top's H-tree | open |
 | skew across the subsystem | at most 100 ps | not measured; the port scheduler alone 16 ps with 174 ps of latency (run ps6) | open |
 | arrival spread at the five taps, SS and FF | at most 25 ps | not measured: the H-tree is not built yet | open |
-| hold buffers | under 8% of cell area per level | port scheduler 1.10% after global route; others not measured | `make own-checks` |
+| hold buffers | under 8% of cell area per level | port scheduler 1.10% (run ps6), tag engine 4.59% (run te8), top not measured | stage summaries, `make own-checks` |
 | SLVT cells | at most 25% per level | 0% at every level | `make own-checks` |
 | starting utilization | 53% per partition | port scheduler 53.06%, tag engine 53.63% | `make own-checks` |
 | plain channels | at most 12 um | widest 11.976 um | `make own-checks` |
@@ -43,7 +43,7 @@ All figures come from commit 5d64798 and the runs named in runs/README.rst.
 | level | reached | sign-off |
 |---|---|---|
 | `port_scheduler` | routed, GDS | 26 of 27 checks passed on the final database (run ps6); the one miss, gate simulation, passed alone after the assertion fix; a whole run on it was the last step of this work |
-| `tag_engine` | clock tree and global route | function checks and the early check pass; no final database yet |
+| `tag_engine` | clock tree and global route, no overflow, +21.4 ps at SS (run te8) | function checks and the early check pass; no final database yet |
 | `packet_scheduler` | placed with the partitions' abstracts | function checks (bench, coverage, mutants) and the early check pass; no H-tree, routing or GDS yet |
 
 Open items are listed in `signoff/pending`, each with its figure or cause. The main ones:
