@@ -542,7 +542,7 @@ Sizing parameter
 
 ``TAG_WIDTH`` is 20, set after the first synthesis from the accepted range of 20 to 28. It is set
 once in ``scheduler_pkg``, and no hardened block overrides it. Every level came out above its
-estimate at the first synthesis (about 158,000 cells for the subsystem at 20 bits, against
+estimate at the first synthesis (about 162,000 cells for the subsystem at 20 bits, against
 114,000 planned), so the smallest width comes nearest the planned size. The port scheduler and
 the top do not depend on it.
 

@@ -54,3 +54,13 @@ port scheduler keeps the plan's shape and grows to 105.4 x 86.4 um. At the lates
 floorplans hold 53.1% (port scheduler) and 53.6% (tag engine). The top outline of 292 x 176 um
 cannot hold them: across, 14 + 82.1 + 10 + 2 x 105.4 + 10 + 9 = 335.9 um, and up,
 2 x 86.4 + 12 plus the south channel and north strip. The outline is the top's to reset.
+
+Sizing parameter
+----------------
+
+The tag engine is the only level that ``TAG_WIDTH`` moves. Its synthesis at 20, 24 and 28 bits
+(RVT, slow corner, before scan) gave 36,738, 38,066 and 39,676 cells. With the port scheduler at
+29,087 and the top at 9,110 of its own, the subsystem comes to about 4 x 29,087 + 36,738 + 9,110 =
+162,200 cells at 20 bits and 163,500 at 24, both far above the planned 114,000. The smallest
+width comes nearest, so ``TAG_WIDTH`` is 20 from commit ``73eb247``. The tag engine at 20 bits
+then placed with 36,866 cells (run te7).

@@ -34,7 +34,7 @@ placement parasitics, so those figures are estimates, not sign-off results.
 | starting utilization | 53% per partition | port scheduler 53.06%, tag engine 53.63% | `make own-checks` |
 | plain channels | at most 12 um | widest 11.976 um | `make own-checks` |
 | static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.37% (run ps6); top 1.42% for its own cells only (estimate, run top7); tag engine not measured | `signoff` |
-| size | about 114,000 cells | about 158,000 at first synthesis with `TAG_WIDTH` 20 (estimate by level: port scheduler 29,087, tag engine 36,738, top 9,110) | runs/ |
+| size | about 114,000 cells | about 162,000 at first synthesis with `TAG_WIDTH` 20 (estimate by level: port scheduler 29,087, tag engine 36,738, top 9,110) | runs/ |
 
 ## Status
 
@@ -54,7 +54,7 @@ Open items are listed in `signoff/pending`, each with its figure or cause. The m
   skew across the subsystem and tap spread are not measured.
 - The twelve scan chains at the top pins are 54% apart in length (limit 10%), because each level
   keeps its own two chains.
-- Every level synthesized well above its cell estimate (about 158,000 cells against 114,000), the
+- Every level synthesized well above its cell estimate (about 162,000 cells against 114,000), the
   tag engine by a factor of two. `TAG_WIDTH` is set to 20, the smallest accepted width, which
   comes nearest the planned size.
 - One mutant survives in the port scheduler's search. It only delays a decision by a cycle while
