@@ -39,5 +39,10 @@ static IR drop         not judged            0.37% (limit 1%)
 power                  not judged            13.0 mW
 =====================  ====================  ====================
 
-A whole run after the assertion change was started last; its verdict is in the README when it
-finished, and is not claimed here otherwise.
+A whole run after the assertion change then ended with ``SIGNOFF PASS port_scheduler: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, goals, faults`` (1,005 s at four threads), with
+the record check comparing against the figures in ``runs/signoff.csv``.
+
+The routed database was built by the flow as committed in ``8a18129``. The clock-tree script was
+changed afterwards (``3528541``, macro clock buffers moved up the tree), and the port scheduler has
+not been rebuilt with that change, so a rebuild from the present scripts is not yet proven to pass.

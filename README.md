@@ -11,8 +11,8 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 The picture is the top after placement (run top7), with the partitions as abstracts.
 
-**This design is not signed off.** The partitions are being taken through their first full
-back-end pass, and the top is placed only. See "Status" below.
+**This design is not signed off.** The port scheduler passes sign-off on its own; the tag engine is
+globally routed and the top is placed only. See "Status" below.
 
 ## Targets against measured results
 
@@ -42,7 +42,7 @@ All figures come from commit 5d64798 and the runs named in runs/README.rst.
 
 | level | reached | sign-off |
 |---|---|---|
-| `port_scheduler` | routed, GDS | 26 of 27 checks passed on the final database (run ps6); the one miss, gate simulation, passed alone after the assertion fix; a whole run on it was the last step of this work |
+| `port_scheduler` | routed, GDS | **SIGNOFF PASS** (28 checks passed, 6 not applicable) in a whole run on commit 17f8a40's RTL and configuration (run ps6). The routed database was built by the flow as committed in 8a18129; commit 3528541 later changed the clock-tree script, and the port scheduler has not been rebuilt with it |
 | `tag_engine` | clock tree and global route, no overflow, +21.4 ps at SS (run te8) | function checks and the early check pass; no final database yet |
 | `packet_scheduler` | placed with the partitions' abstracts | function checks (bench, coverage, mutants) and the early check pass; no H-tree, routing or GDS yet |
 
