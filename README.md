@@ -42,7 +42,7 @@ All figures come from commit 5d64798 and the runs named in runs/README.rst.
 
 | level | reached | sign-off |
 |---|---|---|
-| `port_scheduler` | routed, GDS | **SIGNOFF PASS** (28 checks passed, 6 not applicable) in a whole run on commit 17f8a40's RTL and configuration (run ps6). The routed database was built by the flow as committed in 8a18129; commit 3528541 later changed the clock-tree script, and the port scheduler has not been rebuilt with it |
+| `port_scheduler` | routed, GDS | **SIGNOFF PASS** (28 checks passed, 6 not applicable) in a whole run on the RTL and configuration of commit 5d64798 (run ps6). The routed database was built by the flow as committed in 8a18129; commit 3528541 later changed the clock-tree script, and the port scheduler has not been rebuilt with it |
 | `tag_engine` | clock tree and global route, no overflow, +21.4 ps at SS (run te8) | function checks and the early check pass; no final database yet |
 | `packet_scheduler` | placed with the partitions' abstracts | function checks (bench, coverage, mutants) and the early check pass; no H-tree, routing or GDS yet |
 
