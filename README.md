@@ -50,8 +50,8 @@ Open items are listed in `signoff/pending`, each with its figure or cause. The m
 
 - The tag engine and the top have not been routed, so their layout, timing, power and deck checks
   have not run, and flat timing across both levels cannot run yet.
-- The H-tree script exists in `flow/packet_scheduler/` but has not been closed, so insertion delay,
-  skew across the subsystem and tap spread are not measured.
+- The H-tree has not been built yet (the Floorplan note gives its planned lead, root and five
+  taps), so insertion delay, skew across the subsystem and tap spread are not measured.
 - The twelve scan chains at the top pins are 54% apart in length (limit 10%), because each level
   keeps its own two chains.
 - Every level synthesized well above its cell estimate (about 162,000 cells against 114,000), the
