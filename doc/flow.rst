@@ -2,37 +2,45 @@ Partition flow
 ==============
 
 The two hardened partitions, ``port_scheduler`` (placed four times at the top) and ``tag_engine``,
-are built with the OpenROAD flow scripts of the installed flow in ASAP7, from the RTL through
-global placement with timing. The root ``Makefile`` drives the flow one stage at a time, saves a
+are built with the OpenROAD flow scripts of the installed flow in ASAP7, from the RTL to a routed
+database and its GDS. The root ``Makefile`` drives the flow one stage at a time, saves a
 database after each stage and restarts from the first stage whose inputs changed. The top level
 adds its own targets through ``flow/packet_scheduler/rules.mk``.
 
 Files
 -----
 
-======================================  ==============================================================
-file                                    contents
-======================================  ==============================================================
-``Makefile``                            stages, keys, targets
-``flow/common/config.mk``               settings shared by both partitions, by stage
-``flow/common/procs.tcl``               procs for repeated work: finding macros and ports, placing
-                                        macros and blockages, pin groups, snapping to the grids
-``flow/common/scan_swap.tcl``           scan flops after the floorplan
-``flow/common/scan_stitch.tcl``         first placement and the two scan chains
-``flow/common/pdn.tcl``                 power grid of both partitions
-``flow/common/report_placement.tcl``    timing, cells and area after placement
-``flow/NAME/config.mk``                 a partition's sources, outline, pins, macros
-``flow/NAME/pins.tcl``                  pin placement
-``flow/NAME/macros.tcl``                macro placement and keep-outs
-``constraints/NAME.func.sdc``           functional mode (sign-off)
-``constraints/NAME.shift.sdc``          scan shift mode (sign-off)
-``constraints/NAME.flow.sdc``           what the flow reads: functional, ``scan_enable`` free
-``scripts/macro_views.py``              macro Liberty views without power
-``scripts/flow_stamp.py``               content key of a stage
-``scripts/partition_size.py``           outline from the synthesis report
-``scripts/check_floorplan.py``          floorplan and scan check of a placed partition
-``scripts/layout_image.py``             picture of a placed partition (KLayout)
-======================================  ==============================================================
+========================================  ==============================================================
+file                                      contents
+========================================  ==============================================================
+``Makefile``                              stages, keys, targets
+``flow/common/config.mk``                 settings shared by both partitions, by stage
+``flow/common/procs.tcl``                 procs for repeated work: finding macros and ports, placing
+                                          macros and blockages, pin groups, snapping to the grids
+``flow/common/scan_swap.tcl``             scan flops after the floorplan
+``flow/common/scan_stitch.tcl``           first placement and the two scan chains
+``flow/common/pdn.tcl``                   power grid of both partitions
+``flow/common/report_placement.tcl``      timing, cells and area after placement
+``flow/common/partition.mk``              settings of the partitions alone, from the clock tree on
+``flow/common/cts_before.tcl``            clock wires on M5, macro clock pins off the clock net
+``flow/common/cts_after.tcl``             macro clock buffers, surplus delay buffers out, root delay,
+                                          SDC read again, repair after the tree
+``flow/common/global_route_before.tcl``   setup margin for repair after global routing
+``flow/common/global_route_after.tcl``    the global router's parasitics, for the stage report
+``flow/common/report_stage.tcl``          timing at SS and FF, clock arrivals, hold buffers and cells
+                                          after the tree, after global routing and at the end
+``flow/NAME/config.mk``                   a partition's sources, outline, pins, macros
+``flow/NAME/pins.tcl``                    pin placement
+``flow/NAME/macros.tcl``                  macro placement and keep-outs
+``constraints/NAME.func.sdc``             functional mode (sign-off)
+``constraints/NAME.shift.sdc``            scan shift mode (sign-off)
+``constraints/NAME.flow.sdc``             what the flow reads: functional, ``scan_enable`` free
+``scripts/macro_views.py``                macro Liberty views without power
+``scripts/flow_stamp.py``                 content key of a stage
+``scripts/partition_size.py``             outline from the synthesis report
+``scripts/check_floorplan.py``            floorplan and scan check of a placed partition
+``scripts/layout_image.py``               picture of a placed partition (KLayout)
+========================================  ==============================================================
 
 Running it
 ----------
@@ -41,7 +49,9 @@ Running it
 report. Both partitions may run side by side (``make -j2 partitions``). Each run uses
 ``NUM_CORES=4`` and is pinned with ``taskset`` to cores 0 to 3 (port scheduler) or 4 to 7 (tag
 engine), and a lock per partition keeps a second make out of a build folder in use. Builds go to
-``build/port_scheduler/``, ``build/tag_engine/`` and ``build/views/``.
+``build/port_scheduler/``, ``build/tag_engine/`` and ``build/views/``, and each sign-off run to
+``build/signoff_NAME/``. The stages from the clock tree on print their report when they end
+(``make NAME-cts``, ``NAME-global_route``, ``NAME-finish``).
 
 =====================  ===============================  =====================================
 target                 flow steps                       saved database
@@ -56,6 +66,11 @@ target                 flow steps                       saved database
 ``NAME-resize``        port buffers, ``repair_design``  ``3_4_place_resized.odb``
 ``NAME-detail_place``  legal placement                  ``3_place.odb``
 ``NAME-timing``        placement report                 ``reports/.../placement_*``
+``NAME-cts``           clock tree, repair, report       ``4_cts.odb``
+``NAME-global_route``  global route, repair, report     ``5_1_grt.odb``
+``NAME-route``         detailed route, fillers          ``5_route.odb``
+``NAME-finish``        extraction, final report, GDS    ``6_final.odb``, ``6_final.gds``
+``NAME-signoff``       ``signoff run`` on the GDS       ``build/signoff_NAME/``
 ``NAME-check``         floorplan and scan check         (none)
 ``NAME-image``         picture (KLayout)                ``build/NAME/NAME_placed.png``
 ``NAME-size``          outline for 53% from synthesis   (none)
@@ -191,6 +206,99 @@ to registers, registers to registers, registers to outputs) in ``placement_paths
 reports of the ten worst paths, ``check_setup``, cell and flop counts, the SLVT share, cell area
 and utilization. The summary also names the RTL commit that synthesis read. The target at this
 stage is a WNS no worse than -56 ps.
+
+Clock tree
+----------
+
+The tree is built by ``clock_tree_synthesis`` from ``BUFx12f_ASAP7_75t_L`` alone, with clock wires
+estimated on M5 (``set_wire_rc -clock -layer M5``) in place of the platform's 51 ohm/um. The tree
+builder finds every clock gate's branch by itself and builds a tree under each (9 in the port
+scheduler, 36 in the tag engine), so no net list is passed to it. The stage reports count the
+gates whose output drives a register with no buffer between, and none does.
+
+Before the tree (``cts_before.tcl``) the register files' clock pins are taken off the clock net,
+or the tree builder would put them on a shallow tree of their own, clocked well ahead of the
+flops. After the tree (``cts_after.tcl``), with the clock propagated:
+
+- Each register file gets a ``BUFx12f`` of its own at its clock pins, since its two clock pins
+  load 50 fF. The buffer is fed from the net that feeds the leaf buffer nearest the pins, and it
+  moves one net up the tree at a time while the macros' clock arrives more than 10 ps after the
+  registers' mean at SS.
+- The tree builder delays the ungated registers by a chain of buffers at their root, to meet the
+  branches behind the clock gates, and it overshoots, the more so once the macro buffers load
+  that tree. Those delay buffers are taken out one at a time while the ungated registers arrive
+  more than 8 ps after the gated ones. In the tag engine three came out, and its skew at SS fell
+  from about 57 to 39 ps.
+- Both partitions are built to one insertion delay, the longer tree's. The shorter one gets
+  ``BUFx4f`` at its root until its mean arrival at SS is within 10 ps of ``CLOCK_TARGET_PS``.
+  The figure comes from the tree's own session, with the flow SDC, whose clock pin has no
+  driving cell. The stage reports read the sign-off SDC, which drives the clock pin with a
+  ``BUFx4f``, and count from the inputs of the first buffers, so that the station buffer's delay
+  into the pin's load (2 ps in the port scheduler, 15 to 20 ps in the tag engine) is left out.
+
+The flow SDC is then read again with ``::clock_tree_built`` set, so that the port delays count from
+the mean clock arrival (``REPAIR_SDC_FILE``, since ``SDC_FILE`` is unset in this stage), and
+``repair_timing`` mends setup and hold at the slow and fast corners, followed by legal
+placement. The hold margin is 15 ps (``HOLD_SLACK_MARGIN``). The setup margin is 25 ps
+(``REPAIR_SETUP_MARGIN``), because the global router's estimate reads setup about 25 ps better
+than extraction after detailed routing. The floorplan stage reads ``SETUP_SLACK_MARGIN`` too, so
+that variable is set from ``REPAIR_SETUP_MARGIN`` inside the tree's session and again before
+global routing, and the placement keeps its key.
+
+The tag engine's tree is the longer one, so the port scheduler carries ``CLOCK_TARGET_PS = 216``
+and two ``BUFx4f`` at its root. On the final databases, with extracted parasitics and counted from
+the first buffers' inputs, the two partitions arrive within 5 ps of each other at SS and 1 ps at
+FF:
+
+==============  ==========  ===============  ========  ==========  ===============  ========
+partition       SS mean ps  SS least, most   SS skew   FF mean ps  FF least, most   FF skew
+==============  ==========  ===============  ========  ==========  ===============  ========
+port scheduler  204.9       199.2, 220.8     21.6      119.9       113.8, 135.2     21.4
+tag engine      200.7       190.1, 230.9     40.7      119.0       111.3, 137.8     26.5
+==============  ==========  ===============  ========  ==========  ===============  ========
+
+The macros' clock pins arrive at 188.7 to 197.5 ps at SS in the port scheduler and at 151.6 to
+165.3 ps in the tag engine, whose macro buffers sit three nets up the tree, so its macros are
+clocked up to 50 ps before its registers' mean. Early is the safe side for the macros' 50 ps hold.
+
+Routing
+-------
+
+Global routing uses M2 to M6 (clocks M4 to M6) with the platform's layer adjustment of 0.25, then
+repairs the design and the timing again with the router's parasitics and the same margins. Its
+parasitics are written per corner (``5_1_grt_slow.spef``, ``5_1_grt_fast.spef``) for the stage
+report, since the routes live only in that session. Detailed routing starts only when global
+routing ends with no overflow and setup and hold met at both corners. It runs up to 64 iterations
+and is followed by plain fillers (``FILLER`` and ``FILLERxp5`` in both thresholds). Decap cells
+are left out because their M1 shapes can break spacing to wires that are already routed.
+
+Finish
+------
+
+There is no metal fill. The final report extracts the layout with OpenRCX, writes
+``6_final.odb``, ``6_final.def``, ``6_final.v`` and ``6_final.spef``, and runs the flow's drop
+analysis on both rails. KLayout streams ``6_final.gds`` with the register files left empty
+(``GDS_ALLOW_EMPTY = fake.*``), since the kit has no layout for them. M7 to M9 are not used in
+the partitions, so the final report needs no ``set_layer_rc`` of its own.
+
+Stage reports
+-------------
+
+``flow/common/report_stage.tcl`` reads a stage's database in a session of its own with the slow
+and the fast corner, the ``func`` sign-off SDC with the tree built, and the stage's parasitics:
+placement estimates with clock wires on M5 after the tree, the global router's estimate after
+global routing, and extraction (read once per corner) at the end. It writes
+``reports/.../STAGE_summary.txt``, the 20 worst endpoints of each corner and check in
+``STAGE_paths.rpt``, and the five worst setup paths at SS and hold paths at FF in full. The
+summary gives:
+
+- setup and hold WNS and TNS at SS and FF
+- the clock arrival at every register (mean, least, most and their spread) and the range at the
+  macros' clock pins, at SS and FF, midway between early and late, counted from the inputs of the
+  buffers on the clock pin's net, whose own arrival is given too
+- clock gates without a tree, the global router's overflow and the detailed router's violations
+- cells and cell area without taps and fillers, hold buffers (``hold*``) and their share of the
+  cell area, clock cells, the SLVT share and utilization
 
 Floorplan check
 ---------------

@@ -14,6 +14,7 @@ REPAIR = [
     "HOLD_SLACK_MARGIN", "SETUP_SLACK_MARGIN", "TNS_END_PERCENT", "SETUP_MOVE_SEQUENCE",
     "SKIP_PIN_SWAP", "SKIP_GATE_CLONING", "SKIP_BUFFER_REMOVAL", "SKIP_LAST_GASP", "SKIP_VT_SWAP",
     "SKIP_CRIT_VT_SWAP", "MATCH_CELL_FOOTPRINT", "MAX_REPAIR_TIMING_ITER", "HOLD_BUF_CELL",
+    "REPAIR_SETUP_MARGIN",
 ]
 
 # Stage, the results it starts from, and the flow variables that it reads. A variable whose value

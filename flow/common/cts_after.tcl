@@ -153,7 +153,10 @@ set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC_FILE)
 
 # REPAIR
-# Setup and hold at the slow and fast corners, with the hold margin, then legal placement.
+# Setup and hold at the slow and fast corners, with both margins, then legal placement. The
+# floorplan stage reads SETUP_SLACK_MARGIN too, so the setup margin is set here, in this stage's
+# own session, and again before global routing.
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

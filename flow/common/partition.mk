@@ -9,8 +9,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export REPAIR_SDC_FILE = $(SDC_FILE)
 export CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+# Global routing estimates setup about 25 ps better than extraction after detailed routing.
+export REPAIR_SETUP_MARGIN = 25
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/global_route_after.tcl
 
 # DETAILED ROUTE

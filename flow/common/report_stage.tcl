@@ -87,13 +87,27 @@ proc macro_clock_pins {} {
   return $pins
 }
 
-# Arrival at every register's clock pin, midway between early and late, from the clock port. The
-# spread is the largest difference between two registers, the macros' clock pins counted apart.
+# Arrival at every register's clock pin, midway between early and late. The spread is the largest
+# difference between two registers, the macros' clock pins counted apart. The SDC drives the
+# clock pin with a station's buffer, whose delay grows with the pin's load (2 ps into one BUFx4f,
+# 21 ps into two BUFx12f and their wire), so arrivals count from the first buffers' inputs, as
+# the insertion delay in the top's budget does.
 set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
+set first_inputs {}
+foreach iterm [[[[ord::get_db_block] findBTerm core_clk] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    lappend first_inputs [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  }
+}
 foreach corner {slow fast} {
+  set pin_arrival [tcl::mathfunc::min {*}[lmap arrival $first_inputs {
+    expr {[dict get $arrival core_clk $corner] * 1e12}
+  }]]
+  dict set summary clock_pin_${corner}_ps [format %.1f $pin_arrival]
   set times {}
   dict for {pin corners} $registers {
-    lappend times [expr {[dict get $corners $corner] * 1e12}]
+    lappend times [expr {[dict get $corners $corner] * 1e12 - $pin_arrival}]
   }
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   dict set summary latency_mean_${corner}_ps [format %.1f $mean]
@@ -107,7 +121,7 @@ foreach corner {slow fast} {
     set vertex [lindex [$pin vertices] 0]
     set arrival [::clock_arrival::at_vertex $vertex rise]
     if {[dict exists $arrival core_clk $corner]} {
-      lappend macro_times [expr {[dict get $arrival core_clk $corner] * 1e12}]
+      lappend macro_times [expr {[dict get $arrival core_clk $corner] * 1e12 - $pin_arrival}]
     }
   }
   if {[llength $macro_times]} {

@@ -26,3 +26,8 @@ export MACRO_ROWS_HALO_X = 4.6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CLOCK TREE
+# The tag engine's tree is the longer one (216 ps mean arrival at SS in its tree session), and the
+# port scheduler's is brought up to it at its root.
+export CLOCK_TARGET_PS = 216
