@@ -50,5 +50,34 @@ export POST_PDN_TCL = $(DESIGN_DIR)/grid_check.tcl
 export PLACE_DENSITY = 0.55
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/release.tcl
 
+# CLOCK TREE
+# The H-tree is built before the tree builder, which then builds only the sixth branch and the
+# nets behind the top's clock gates. Timing repair waits for the port budgets to follow the tree.
+export PRE_CTS_TCL = $(DESIGN_DIR)/htree.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 10
+
+# Most of the top's hold paths are its own scan links between neighbouring flops, timed flat. A
+# margin of 15 ps, as in the partitions, gave 2,510 hold buffers (8.9% of the cell area, against
+# 8%).
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# The H-tree keeps to M6 and M7, and its drops onto the port schedulers' clock pins follow guides
+# of their own. Global route writes its database even when it overflows, so that a run is judged
+# there before detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_guides.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# GDS
+# The partitions' GDS is merged once their own flow has written it. Until then their cells stay
+# empty, and sign-off names the missing layout.
+partition_gds = $(wildcard $(PROJECT_ROOT)/build/$1/results/asap7/$1/base/6_final.gds)
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(call partition_gds,$(partition)))
+export GDS_ALLOW_EMPTY = fakeregfile.*$(foreach partition,$(PARTITIONS),$(if $(call partition_gds,$(partition)),,|$(partition)))
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl

@@ -1,4 +1,4 @@
-# Run with: openroad -python -no_splash -exit flow/packet_scheduler/picture.py ODB SVG
+# Run with: openroad -python -no_splash -exit flow/packet_scheduler/picture.py ODB SVG [clock]
 
 import re
 import sys
@@ -13,9 +13,15 @@ COLOURS = {
     "clock": "#ff9900",
 }
 
+# The H-tree's own buffers, by name. With the clock argument the picture shows them and their
+# nets over faded cells: routed wires where the database has them, else lines from each buffer to
+# its loads.
+HTREE = re.compile(r"clock_(lead|root|bar|arm|branch|delay)")
+
 
 def main():
-    odb_path, svg_path = sys.argv[-2:]
+    clock = sys.argv[-1] == "clock"
+    odb_path, svg_path = sys.argv[-3:-1] if clock else sys.argv[-2:]
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_path)
     block = database.getChip().getBlock()
@@ -50,13 +56,18 @@ def main():
             continue
         if master.getName().startswith("TAPCELL"):
             continue
-        if "_station." in name:
+        if clock:
+            colour = "#d8d8d8"
+        elif "_station." in name:
             colour = COLOURS["station"]
         elif re.match(r"(SDF|DFF)", master.getName()):
             colour = COLOURS["flop"]
         else:
             colour = COLOURS["logic"]
         shapes.append(box(bbox, colour))
+
+    if clock:
+        shapes.extend(htree(block, micron, height, box))
 
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -73,6 +84,48 @@ def main():
                   f'height="{height:.0f}">\n')
         svg.write("\n".join(shapes + labels))
         svg.write("\n</svg>\n")
+
+
+def htree(block, micron, height, box):
+    shapes = []
+
+    def point(x, y):
+        return x / micron * SCALE, height - y / micron * SCALE
+
+    def centre(rect):
+        return (rect.xMin() + rect.xMax()) // 2, (rect.yMin() + rect.yMax()) // 2
+
+    for inst in block.getInsts():
+        if not HTREE.match(inst.getName()):
+            continue
+        net = inst.findITerm("Y").getNet()
+        wire = net.getWire()
+        if wire:
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path = odb.dbWirePath()
+            while paths.getNextPath(path):
+                shape = odb.dbWirePathShape()
+                while paths.getNextShape(shape):
+                    rect = shape.shape.getBox()
+                    if shape.shape.isVia():
+                        continue
+                    layer = shape.shape.getTechLayer().getName()
+                    shapes.append(box(rect, "#e07000" if layer == "M7" else COLOURS["clock"]))
+        else:
+            x1, y1 = point(*centre(inst.getBBox()))
+            for iterm in net.getITerms():
+                if iterm.isOutputSignal():
+                    continue
+                x2, y2 = point(*centre(iterm.getBBox()))
+                for xa, ya, xb, yb in ((x1, y1, x2, y1), (x2, y1, x2, y2)):
+                    shapes.append(f'<line x1="{xa:.1f}" y1="{ya:.1f}" x2="{xb:.1f}" y2="{yb:.1f}" '
+                                  f'stroke="{COLOURS["clock"]}" stroke-width="3"/>')
+        outline = inst.getBBox()
+        rect = odb.Rect(outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax())
+        rect.bloat(int(1.0 * micron), rect)
+        shapes.append(box(rect, "#000000"))
+    return shapes
 
 
 main()

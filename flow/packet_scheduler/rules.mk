@@ -1,37 +1,50 @@
 TOP := packet_scheduler
 CPUS.$(TOP) ?= 8-11
 
-.PHONY: $(TOP) abstracts $(STAGES:%=$(TOP)-%) $(TOP)-timing $(TOP)-drop $(TOP)-image $(TOP)-clean
+TOP_STAGES := synth floorplan macros taps grid stitch global_place resize detail_place
+TOP_LATE_STAGES := cts global_route route finish
+
+.PHONY: $(TOP) abstracts $(TOP_STAGES:%=$(TOP)-%) $(TOP_LATE_STAGES:%=$(TOP)-%) $(TOP)-timing \
+  $(TOP)-htree $(TOP)-drop $(TOP)-image $(TOP)-route-image $(TOP)-clean
 
 $(TOP): $(TOP)-timing
 
 # PARTITION ABSTRACTS
-# A LEF and a Liberty view per corner of each partition, from its placed database, which the
-# partition's own stages build first. Each view is written in a session of its own: with several
-# corners loaded, every view takes the slow corner's clock to output. The partition's lock keeps
-# its flow from rewriting the database while a view is written.
+# A LEF and a Liberty view per corner of each partition, with the clock latency of its flops at
+# that corner. They come from the newest of the partition's final, routed, clock tree and placed
+# databases, so from the routed one once its flow has written it. A partition that has none yet
+# is placed by its own stages first. Each view is written in a session of its own: with several
+# corners loaded, every view takes the slow corner's clock to output. The views are written again
+# whenever the newest database is another one than theirs. The partition's lock keeps its flow
+# from rewriting the database while a view is written.
 ABSTRACT_DIR := build/abstracts
 ABSTRACT_CORNERS := slow typical fast
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef \
   $(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.lib))
+ABSTRACT_CLOCKS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.clock))
 
-abstracts: $(ABSTRACTS)
+newest_source = $(firstword $(shell ls -t $(wildcard $(foreach stage,6_final 5_route 5_2_route 4_cts 3_place,$(call results,$1)/$(stage).odb)) 2>/dev/null))
+abstract_source = $(or $(call newest_source,$1),$(call results,$1)/3_place.odb)
+abstract_inputs = $(or $(call newest_source,$1),$(call stamps,$1)/detail_place.done) \
+  $(if $(filter $(notdir $(call abstract_source,$1)),$(shell head -1 $(ABSTRACT_DIR)/$1_slow.clock 2>/dev/null)),,FORCE)
+
+abstracts: $(ABSTRACTS) $(ABSTRACT_CLOCKS)
 
 define abstract_rules
-$(ABSTRACT_DIR)/$1.lef: $(call stamps,$1)/detail_place.done flow/$(TOP)/abstract.tcl
+$(ABSTRACT_DIR)/$1.lef: $(call abstract_inputs,$1) flow/$(TOP)/abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
-	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call results,$1)/3_place.odb VIEW=lef \
+	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call abstract_source,$1) VIEW=lef \
 	  ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
 	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_lef
 
 # The partition's flow SDC leaves scan_enable free, so the views keep the shift arcs. It must
 # set no driving cell, which write_timing_model would count into every arc.
-$(ABSTRACT_DIR)/$1_%.lib: $(call stamps,$1)/detail_place.done constraints/$1.flow.sdc \
-  flow/$(TOP)/abstract.tcl $(VIEWS)
+$(ABSTRACT_DIR)/$1_%.lib $(ABSTRACT_DIR)/$1_%.clock: $(call abstract_inputs,$1) \
+  constraints/$1.flow.sdc flow/$(TOP)/abstract.tcl $(VIEWS)
 	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
 	@! grep -n set_driving_cell constraints/$1.flow.sdc
-	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call results,$1)/3_place.odb \
+	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call abstract_source,$1) \
 	  PARTITION_SDC=$(CURDIR)/constraints/$1.flow.sdc VIEW=$$* ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
 	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_$$*
@@ -47,7 +60,62 @@ $(call stamps,$(TOP))/vars.sh: $(VIEWS) $(ABSTRACTS) FORCE
 	@cmp -s build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@ \
 	  || cp build/$(TOP)/objects/asap7/$(TOP)/base/vars.sh $@
 
-$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(TOP),$(stage))))
+$(foreach stage,$(TOP_STAGES),$(eval $(call stage_rules,$(TOP),$(stage))))
+
+# CLOCK TREE, ROUTING AND GDS
+# Each of these stages reruns when the stage before it, or one of the files that it reads, is
+# newer than its own stamp.
+top_done = $(call stamps,$(TOP))/$1.done
+
+# The partitions' stage summary (timing at SS and FF, clock arrivals, cells) follows the tree,
+# global routing and the final stage.
+top_summary = REPORT_STAGE=$1 $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/common/report_stage.tcl \
+  RUN_LOG_NAME_STEM=$1_report && cat $(call reports,$(TOP))/$1_summary.txt
+
+$(call top_done,cts): $(call top_done,detail_place) $(ABSTRACT_CLOCKS) constraints/$(TOP).flow.sdc \
+  flow/$(TOP)/config.mk flow/$(TOP)/htree.tcl flow/$(TOP)/clock_balance.tcl
+	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
+	$(call top_summary,cts)
+	@touch $@
+
+$(call top_done,global_route): $(call top_done,cts) flow/$(TOP)/clock_layers.tcl \
+  flow/$(TOP)/clock_guides.tcl
+	$(call orfs,$(TOP)) do-5_1_grt
+	$(call top_summary,global_route)
+	@touch $@
+
+$(call top_done,route): $(call top_done,global_route)
+	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# The partitions' GDS, where their flow has written it, is merged into the top's.
+$(call top_done,finish): $(call top_done,route) flow/$(TOP)/layer_rc.tcl \
+  $(wildcard $(foreach partition,$(PARTITIONS),$(call results,$(partition))/6_final.gds))
+	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call top_summary,final)
+	@touch $@
+
+$(foreach stage,$(TOP_LATE_STAGES),$(eval $(TOP)-$(stage): $(call top_done,$(stage))))
+
+# TAP ARRIVALS
+# The H-tree's arrival at each partition's clock pin, at the slow and the fast corner, in one
+# session each, from the latest database: extracted after the final stage, else estimated from
+# the placement after the tree.
+HTREE_DIR := build/htree
+HTREE_REPORT := $(HTREE_DIR)/tap_arrivals.rpt
+
+$(HTREE_REPORT): $(call top_done,cts) $(wildcard $(call top_done,finish)) $(ABSTRACT_CLOCKS) \
+  flow/$(TOP)/tap_report.tcl constraints/$(TOP).func.sdc
+	@mkdir -p $(HTREE_DIR)
+	for corner in slow fast; do \
+	  TAP_CORNER=$$corner TAP_OUT=$(CURDIR)/$(HTREE_DIR)/tap_arrivals_$$corner.rpt \
+	    $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/tap_report.tcl \
+	    RUN_LOG_NAME_STEM=tap_report_$$corner || exit 1; \
+	done
+	cat $(HTREE_DIR)/tap_arrivals_slow.rpt $(HTREE_DIR)/tap_arrivals_fast.rpt > $@
+
+$(TOP)-htree: $(HTREE_REPORT)
+	@cat $(HTREE_REPORT)
 
 # PLACEMENT REPORT
 # Slow corner, functional mode, partitions by their slow views.
@@ -74,5 +142,17 @@ $(TOP)-image: $(call stamps,$(TOP))/timing.done
 	  -set comment "Generated by make $(TOP)-image from flow/$(TOP)/picture.py" runs/$(TOP)_placed.png
 	@ls -l runs/$(TOP)_placed.png
 
+# The routed top, and its H-tree over faded cells, drawn the same way.
+$(TOP)-route-image: $(call top_done,finish)
+	$(OPENROAD) -python -no_splash -exit flow/$(TOP)/picture.py \
+	  $(call results,$(TOP))/6_final.odb build/$(TOP)/$(TOP)_routed.svg
+	convert build/$(TOP)/$(TOP)_routed.svg -colors 16 \
+	  -set comment "Generated by make $(TOP)-route-image from flow/$(TOP)/picture.py" runs/$(TOP)_routed.png
+	$(OPENROAD) -python -no_splash -exit flow/$(TOP)/picture.py \
+	  $(call results,$(TOP))/6_final.odb build/$(TOP)/$(TOP)_clock.svg clock
+	convert build/$(TOP)/$(TOP)_clock.svg -colors 64 \
+	  -set comment "Generated by make $(TOP)-route-image from flow/$(TOP)/picture.py" runs/$(TOP)_clock.png
+	@ls -l runs/$(TOP)_routed.png runs/$(TOP)_clock.png
+
 $(TOP)-clean:
-	rm -rf build/$(TOP) $(ABSTRACT_DIR)
+	rm -rf build/$(TOP) $(ABSTRACT_DIR) $(HTREE_DIR)
