@@ -18,10 +18,13 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # PORT ELECTRICAL
-# Each output sees a station's input and about 20 um of wire. The inputs get a transition in
-# place of the station's buffer, because the top's timing views are written from this file and
-# write_timing_model would add the driving cell's delay into every arc.
-set_input_transition 30 [all_inputs]
+# Each output sees a station's input and about 20 um of wire. The inputs get transitions in place
+# of the station's buffer, because the top's timing views are written from this file and
+# write_timing_model would add the driving cell's delay into every arc. The buffer's edge is
+# about 5 ps at FF. With 30 ps for hold too, repair saw the hold of rst_n 6 ps better than
+# sign-off does, and left it 0.2 ps short.
+set_input_transition -max 30 [all_inputs]
+set_input_transition -min 5 [all_inputs]
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

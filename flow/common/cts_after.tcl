@@ -9,10 +9,12 @@ estimate_parasitics -placement
 set ungated [clock_walk [clock_port_net]]
 
 # MACRO CLOCKS
-# Each register file gets a buffer of its own, of the leaf buffers' size, placed at its clock
-# pins, since a macro's two clock pins load 50 fF. The buffer is fed from the net that feeds the
-# leaf buffer nearest the pins, and moves up the tree one net at a time while the macros' clock
-# arrives more than 10 ps after the registers' mean.
+# Each register file gets a buffer of its own, of the leaf buffers' size, since a macro's two
+# clock pins load 50 fF. The buffer is fed from the net that feeds the leaf buffer nearest the
+# pins, and moves up the tree one net at a time while the macros' clock arrives more than 10 ps
+# after the registers' mean. It stands midway between the pins and that leaf buffer. Placed at the
+# pins, the buffers of a lane's two macros landed together at the end of a row beside the inner
+# column, fed by the rail from one side only, and drew 1.02% of static drop there.
 set macro_buffers {}
 set macros [dict create]
 foreach iterm $::macro_clock_pins {
@@ -30,7 +32,9 @@ dict for {macro pins} $macros {
   foreach iterm $pins {
     $iterm connect $net
   }
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  lassign [inst_center $leaf] leaf_x leaf_y
+  $buffer setLocation [ord::microns_to_dbu [expr {($x + $leaf_x) / 2}]] \
+    [ord::microns_to_dbu [expr {($y + $leaf_y) / 2}]]
   $buffer setPlacementStatus PLACED
   lappend macro_buffers $buffer
 }
