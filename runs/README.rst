@@ -3,10 +3,12 @@ Runs
 
 One row per run that decided something, failed runs included. Timing is at SS (0.63 V, 100 C) in
 ``func`` with 5% OCV and 35 ps of setup uncertainty, clocks ideal before the tree. Hold is at SS
-with ideal clocks. Overflow is global placement's final density overflow. Run ps6 is the sign-off
-command's own figures on the routed port scheduler: worst setup and hold over both modes at SS and
-FF with extracted parasitics, and its DRC count. Area is standard-cell area and cells are counted,
-both without taps.
+with ideal clocks. Overflow is global placement's final density overflow. Runs that reached
+sign-off give the sign-off command's own figures on the routed database: worst setup and hold over
+both modes at SS and FF with extracted parasitics, the global router's overflow and the DRC
+count. Runs that stopped after the tree or global routing give the stage report's worst setup at
+SS and hold at FF. Area is standard-cell area and cells are counted, both without taps and
+fillers.
 
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 run    level           RTL                   stage reached        WNS ps    TNS ps      hold ps  overflow   DRC    area um²     cells
@@ -33,6 +35,11 @@ top7   top             ``c5247bf``           placement            -13.8     -29.
 ps6    port_scheduler  ``5d64798``           routed, sign-off     +0.2      0           +4.5     n/a        0      3,457        28,317
 te7    tag_engine      ``73eb247``           placement            +44.7     0           +13.7    n/a        n/a    5,010        36,866
 te8    tag_engine      ``73eb247``           global route         +21.4     0           +7.6     0          n/a    5,435        41,153
+te6c   tag_engine      ``bb2ddb8``           clock tree, trial    +2.3      0           +7.2     n/a        n/a    5,678        42,560
+ps7    port_scheduler  ``5d64798``           routed, sign-off     +28.0     0           -0.2     0          0      3,457        28,310
+                                             failed
+te9    tag_engine      ``5d64798``           routed, sign-off     +29.1     0           +3.7     0          0      5,435        41,153
+                                             failed
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -46,3 +53,5 @@ Records, by title:
 - ps6: Port scheduler sign-off
 - te7, te8: the tag engine at ``TAG_WIDTH`` 20, placed and globally routed (stage summaries in
   its build folder; hold for te8 is the worst of SS and FF after the tree)
+- ps6, ps7: Port scheduler from placement to GDS (its tree, routing and the root delay)
+- te6c, te8, te9: Tag engine from placement to GDS (the tree trial, routing and static drop)
