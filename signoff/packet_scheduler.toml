@@ -1,10 +1,15 @@
 include = "signoff/packet_scheduler.limits.toml"
 design = "design.json"
 
+# The flow's results. A run on a copy of them, while the flow goes on, names its folder with
+# -D results=FOLDER.
+[vars]
+results = "build/packet_scheduler/results/asap7/packet_scheduler/base"
+
 [files]
-synth = "build/packet_scheduler/results/asap7/packet_scheduler/base/1_2_yosys.v"
-odb = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.odb"
-gds = "build/packet_scheduler/results/asap7/packet_scheduler/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

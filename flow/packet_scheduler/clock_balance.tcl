@@ -207,7 +207,8 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
   }
 }
 dict for {branch gates} $by_branch {
-  set times [dict get $ungated $branch]
+  set root [[[$block findNet $branch] getFirstOutput] getInst]
+  set times [dict get $ungated [$root getName]]
   set target [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set nets {}
   foreach net [tree_nets [$block findNet $branch]] {
@@ -290,12 +291,13 @@ foreach branch [lsort [dict keys $arrivals]] {
   while {$gap > $step / 2.0 && $count < 20} {
     set name clock_delay_$added
     set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $branch/A] \
-      -location [list $x [expr {$y + 0.27 * ($count + 1)}]] -buffer_name $name -net_name $name]
+      -location [list $x [expr {$y + 0.27 * ($count + 1)}]] -buffer_name $name \
+      -net_name ${name}_output]
     set delay [[ord::get_db_block] findInst [get_full_name $buffer]]
     $delay rename $name
     $delay setSourceType NETLIST
     set output [[$delay findITerm Y] getNet]
-    $output rename $name
+    $output rename ${name}_output
     $output setSigType CLOCK
     estimate_parasitics -placement
     set before $gap

@@ -77,7 +77,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # empty, and sign-off names the missing layout.
 partition_gds = $(wildcard $(PROJECT_ROOT)/build/$1/results/asap7/$1/base/6_final.gds)
 export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(call partition_gds,$(partition)))
-export GDS_ALLOW_EMPTY = fakeregfile.*$(foreach partition,$(PARTITIONS),$(if $(call partition_gds,$(partition)),,|$(partition)))
+no_gds = $(foreach partition,$(PARTITIONS),$(if $(call partition_gds,$(partition)),,$(partition)))
+nothing :=
+blank := $(nothing) $(nothing)
+export GDS_ALLOW_EMPTY = $(subst $(blank),|,$(strip fakeregfile.* $(no_gds)))
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl

@@ -119,17 +119,19 @@ proc site_is_free {x1 y1 x2 y2} {
   return 1
 }
 
-# The buffer and its output net keep the given name, without the number that the resizer adds.
+# The buffer keeps the given name, without the number that the resizer adds, and its output net
+# the name with _output after it. A net named like an instance reads back from SPEF as that
+# instance's pins, and loses its parasitics.
 proc add_clock_buffer {name cell net loads x y} {
   set block [ord::get_db_block]
   set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
-    -buffer_name $name -net_name $name]
+    -buffer_name $name -net_name ${name}_output]
   set inst [$block findInst [get_full_name $buffer]]
   $inst rename $name
   $inst setSourceType NETLIST
   place_clock_buffer $inst $x $y
   set output [[$inst findITerm Y] getNet]
-  $output rename $name
+  $output rename ${name}_output
   $output setSigType CLOCK
   if {![string match *branch* $name]} {
     lappend ::htree_nets $output
@@ -266,7 +268,7 @@ if {abs($west_y - $lead_y) + abs(max($west_x, $pin_x) - $west_x) \
   set tap_y [expr {min(max($west_y, $lead_y), $root_y)}]
   set distance [expr {$east_length + $tap_y - $lead_y}]
 }
-set feed clock_lead_[expr {min(int($distance / $step), $count - 1)}]
+set feed clock_lead_[expr {min(int($distance / $step), $count - 1)}]_output
 set west_net [add_clock_buffer clock_branch_west $branch_cell [$root_net getName] $west_loads \
   $tap_x [expr {$tap_y + 1.0}]]
 set input [[$block findInst clock_branch_west] findITerm A]
@@ -297,8 +299,9 @@ foreach gate $::clock_gates {
 utl::info FLW 48 "[llength $::clock_gates] clock gates taken off the sixth branch"
 
 # WIRES
-# Every net of the H gets twice the width and spacing on M6 and M7, and the stock rules below,
-# where it only reaches the buffers' pins.
+# Every net of the H gets twice the spacing on M6 and M7, as the tree builder gives its own
+# trunks, and the stock rules below, where it only reaches the buffers' pins. Twice the width as
+# well broke M6's rectangle rule where the tag engine's arm meets its pin at the block's edge.
 set tech [ord::get_db_tech]
 set rule [odb::dbTechNonDefaultRule_create $block clock_trunk]
 foreach layer [$tech getLayers] {
@@ -307,7 +310,7 @@ foreach layer [$tech getLayers] {
   }
   set factor [expr {[$layer getName] in {M6 M7} ? 2 : 1}]
   set layer_rule [odb::dbTechLayerRule_create $rule $layer]
-  $layer_rule setWidth [expr {$factor * [$layer getWidth]}]
+  $layer_rule setWidth [$layer getWidth]
   $layer_rule setSpacing [expr {$factor * [$layer getSpacing]}]
 }
 foreach net [list $clock_net {*}$::htree_nets] {
