@@ -40,6 +40,11 @@ ps7    port_scheduler  ``5d64798``           routed, sign-off     +28.0     0   
                                              failed
 te9    tag_engine      ``5d64798``           routed, sign-off     +29.1     0           +3.7     0          0      5,435        41,153
                                              failed
+ps8    port_scheduler  ``5d64798``           routed, sign-off     +22.5     0           +8.3     0          0      3,459        28,342
+                                             passed but for two
+                                             old pending rows
+te10   tag_engine      ``5d64798``           routed, sign-off     +29.0     0           +11.8    0          0      5,463        41,531
+                                             open
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -53,5 +58,5 @@ Records, by title:
 - ps6: Port scheduler sign-off
 - te7, te8: the tag engine at ``TAG_WIDTH`` 20, placed and globally routed (stage summaries in
   its build folder; hold for te8 is the worst of SS and FF after the tree)
-- ps6, ps7: Port scheduler from placement to GDS (its tree, routing and the root delay)
-- te6c, te8, te9: Tag engine from placement to GDS (the tree trial, routing and static drop)
+- ps6 to ps8: Port scheduler from placement to GDS (its tree, routing and the root delay)
+- te6c, te8 to te10: Tag engine from placement to GDS (the tree trial, routing and static drop)

@@ -100,6 +100,37 @@ A hold margin of 25 ps instead of 15 was tried first on this tree: it passed the
 every scan link took the extra margin too, so it was dropped. The flow SDCs now give inputs 5 ps
 for hold and 30 ps for setup.
 
+Pass 3 (run ps8)
+----------------
+
+Synthesis and placement reran for the new flow SDC and gave the same netlist and placement. The
+macro buffers now stood midway between their pins and their leaf buffer, a change made for the tag
+engine's static drop (see the tag engine's record).
+
+======================  =========  =========  =========
+figure                  tree       global     final
+                                   route
+======================  =========  =========  =========
+setup WNS SS                       +42.3      +22.5
+hold WNS FF                        +14.7      +8.3
+insertion SS, mean                 214.7      205.1
+skew SS, FF                        25, 24     24, 23
+macro clock SS                     198-212    190-203
+hold buffers                       543        543
+overflow, violations               0          0
+cells                              28,342     28,342
+======================  =========  =========  =========
+
+The hold buffers took 1.14% of the cell area. The reset path ended at +11.1 ps at FF, and the worst
+hold path at +8.3 ps, into a head macro's write data. Sign-off passed every check and failed only
+the two pending rows written after run ps7, which no longer matched a failure::
+
+    FAIL  slack        36 of 37 items passed, 404 s
+            fail pending/hold/*/FF: nothing fails under the pending row port_scheduler:slack:hold/*/FF: remove the row
+    SIGNOFF FAIL port_scheduler (not signed off): 26 passed; failed: slack, record
+
+Setup +22.5 ps, hold +8.3 ps, static drop, power (13.0 mW), DRC and LVS passed.
+
 Not checked
 -----------
 

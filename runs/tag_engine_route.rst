@@ -87,6 +87,38 @@ other at the west end of a row beside the inner macro column. The nearest VDD st
 row's end, so their 50 fF loads draw through one side of the rail. The macro buffers are now
 placed midway between their macro's clock pins and the leaf buffer that they were first fed from.
 
+Second pass (run te10)
+----------------------
+
+The flow SDC's 5 ps edge for hold (see the port scheduler's record) reran synthesis and
+placement, which came out the same, and the macro buffers stood midway between their pins and the
+leaf buffer they were first fed from.
+
+======================  =========  =========  =========
+figure                  tree       global     final
+                                   route
+======================  =========  =========  =========
+setup WNS SS                       +21.7      +27.2
+hold WNS FF                        +14.2      +11.8
+insertion SS, mean                 219.8      200.8
+skew SS, FF                        39, 25     39, 26
+macro clock SS                     166-190    149-166
+hold buffers                       3,803      3,803
+overflow, violations               0          0
+cells                              41,531     41,531
+======================  =========  =========  =========
+
+Hold at FF rose from +3.6 to +11.8 ps for 378 more hold buffers (4.59% to 5.07% of the area).
+Sign-off was open on mutants, on the record and again on static drop::
+
+    OPEN  ir           1 of 2 items passed, 1167 s
+            fail drop/VDD: 1.0181 % (at most 1), 7.13 mV at input265 (26.379, 148.77)
+
+The midway point lay inside the inner column or its halo, so both of lane 3's macro buffers were
+legalized back to the west end of a row, 13 um lower than before, beside a port buffer. The macro
+buffers now stand beside the nearest leaf buffer that is at least one strap pitch (5.4 um) clear
+of every macro, and are fed from that leaf's input net.
+
 Not checked
 -----------
 

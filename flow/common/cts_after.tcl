@@ -10,19 +10,23 @@ set ungated [clock_walk [clock_port_net]]
 
 # MACRO CLOCKS
 # Each register file gets a buffer of its own, of the leaf buffers' size, since a macro's two
-# clock pins load 50 fF. The buffer is fed from the net that feeds the leaf buffer nearest the
-# pins, and moves up the tree one net at a time while the macros' clock arrives more than 10 ps
-# after the registers' mean. It stands midway between the pins and that leaf buffer. Placed at the
-# pins, the buffers of a lane's two macros landed together at the end of a row beside the inner
-# column, fed by the rail from one side only, and drew 1.02% of static drop there.
+# clock pins load 50 fF. It stands beside the leaf buffer nearest the pins among those at least
+# one strap pitch (5.4 um) clear of every macro, and is fed from the net that feeds that leaf.
+# Placed at the pins, or midway to a leaf, the buffers of a lane's two macros landed together at
+# the west end of a row beside the tag engine's inner column, where the rail reaches its first
+# strap 2.8 um away, and drew 1.02% of static drop there. The buffer then moves up the tree one net
+# at a time while the macros' clock arrives more than 10 ps after the registers' mean.
 set macro_buffers {}
 set macros [dict create]
 foreach iterm $::macro_clock_pins {
   dict lappend macros [$iterm getInst] $iterm
 }
+set clear_leaves [lmap leaf [dict get $ungated leaves] {
+  expr {[clear_of_macros $leaf 5.4] ? $leaf : [continue]}
+}]
 dict for {macro pins} $macros {
   lassign [iterm_center [lindex $pins 0]] x y
-  set leaf [nearest_inst [dict get $ungated leaves] $x $y]
+  set leaf [nearest_inst $clear_leaves $x $y]
   set count [llength $macro_buffers]
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$count]
   set net [odb::dbNet_create $block clknet_macro_$count]
@@ -32,9 +36,7 @@ dict for {macro pins} $macros {
   foreach iterm $pins {
     $iterm connect $net
   }
-  lassign [inst_center $leaf] leaf_x leaf_y
-  $buffer setLocation [ord::microns_to_dbu [expr {($x + $leaf_x) / 2}]] \
-    [ord::microns_to_dbu [expr {($y + $leaf_y) / 2}]]
+  $buffer setLocation {*}[$leaf getLocation]
   $buffer setPlacementStatus PLACED
   lappend macro_buffers $buffer
 }

@@ -271,6 +271,23 @@ proc iterm_center {iterm} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Whether an instance stands at least this far (microns) from every macro's outline.
+proc clear_of_macros {inst distance} {
+  set margin [ord::microns_to_dbu $distance]
+  set box [$inst getBBox]
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set outline [$macro getBBox]
+    if {[$box xMax] > [$outline xMin] - $margin && [$box xMin] < [$outline xMax] + $margin
+        && [$box yMax] > [$outline yMin] - $margin && [$box yMin] < [$outline yMax] + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc nearest_inst {insts x y} {
   set best ""
   set best_distance inf
