@@ -23,7 +23,9 @@ ABSTRACTS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef 
   $(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.lib))
 ABSTRACT_CLOCKS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.clock))
 
-newest_source = $(firstword $(shell ls -t $(wildcard $(foreach stage,6_final 5_route 5_2_route 4_cts 3_place,$(call results,$1)/$(stage).odb)) 2>/dev/null))
+# With no database at all, ls would list the working folder, so the list is tested first.
+source_candidates = $(wildcard $(foreach stage,6_final 5_route 5_2_route 4_cts 3_place,$(call results,$1)/$(stage).odb))
+newest_source = $(if $(call source_candidates,$1),$(firstword $(shell ls -t $(call source_candidates,$1))))
 abstract_source = $(or $(call newest_source,$1),$(call results,$1)/3_place.odb)
 abstract_inputs = $(or $(call newest_source,$1),$(call stamps,$1)/detail_place.done) \
   $(if $(filter $(notdir $(call abstract_source,$1)),$(shell head -1 $(ABSTRACT_DIR)/$1_slow.clock 2>/dev/null)),,FORCE)
