@@ -6,8 +6,8 @@ The tag engine stands as a tall strip next to the west edge, and the four port s
 2 x 2 array east of it. The top's own cells (edge stations, event steering, configuration decode,
 decision FIFOs, credit stations and bus stations) sit in a strip along the west edge, in the
 channels between the partitions and in a narrow strip along the east edge. The partitions enter
-the top as abstracts: a LEF and a Liberty view per corner, written from each partition's placed
-database.
+the top as abstracts: a LEF and a Liberty view per corner, written from each partition's newest
+database, routed once its flow has routed it.
 
 This note gives the coordinates that the scripts in ``flow/packet_scheduler`` produce and derives
 the sizes behind them. All figures are in um unless stated, with the origin at the southwest
@@ -23,22 +23,24 @@ came out of their own flow at these sizes:
 ==================  ==================  ==================================================
 partition           outline             note
 ==================  ==================  ==================================================
-``tag_engine``      83.808 x 166.320    four lanes, eight 128x64 macros in two columns
+``tag_engine``      79.920 x 166.320    four lanes, eight 128x64 macros in two columns
 ``port_scheduler``  105.408 x 86.400    placed four times, five macros in one row
 ==================  ==================  ==================================================
 
 Across, the west strip, the tag engine, a channel, two port schedulers with a channel between
-them and the east strip add up to 14.064 + 83.808 + 6.000 + 105.408 + 3.984 + 105.408 + 4.464 =
+them and the east strip add up to 14.064 + 79.920 + 6.000 + 105.408 + 3.984 + 105.408 + 8.352 =
 323.136. Up, the array is 2.640 + 86.400 + 11.976 + 86.400 + 2.664 = 190.080, and the tag engine,
 centred on the middle channel, leaves 11.856 under it and 11.904 over it. The die is therefore
 323.136 x 190.080 (1.700:1), with the core 1.08 inside it on every side, on whole sites (0.054)
 and rows (0.27).
 
-The aspect ratio is what set the narrow channels. The tag engine came out 27 wider than the
-57 planned, and the port schedulers 10 taller than the planned 76, so the first plan's channels
-(10, 10 and an east strip of 9) would have given 337.6 across and 1.78:1. We kept the middle channel and the strips around the tag engine near the
-12 um limit, because they carry the most wires, and took the width back from the tag channel, the
-column channel and the east strip.
+The aspect ratio is what set the narrow channels. The tag engine first came out 27 wider than
+the 57 planned, and the port schedulers 10 taller than the planned 76, so the first plan's
+channels (10, 10 and an east strip of 9) would have given 337.6 across and 1.78:1. We kept the
+middle channel and the strips around the tag engine near the 12 um limit, because they carry the
+most wires, and took the width back from the tag channel, the column channel and the east strip.
+At ``TAG_WIDTH`` 20 the tag engine is 3.9 narrower, and the die keeps its size: the partitions
+move west and the east strip takes the width.
 
 The array is taller than the tag engine by 2 x 86.400 + 11.976 - 166.320 = 18.456. Centring the
 tag engine on the middle channel puts half of that under and half over it, so the strips around
@@ -59,17 +61,19 @@ and fails if a partition leaves the die or a plain channel is wider than 12.
 instance                orientation  lower left          role
 ======================  ===========  ==================  ======================================
 ``u_tag_engine``        R0           14.064, 11.856      lanes 0 to 3 from south to north
-``u_port_scheduler_0``  R0           103.872, 2.640      southwest, macro row on the south edge
-``u_port_scheduler_1``  R0           213.264, 2.640      southeast
-``u_port_scheduler_2``  MX           103.872, 101.016    northwest, macro row on the north edge
-``u_port_scheduler_3``  MX           213.264, 101.016    northeast
+``u_port_scheduler_0``  R0           99.984, 2.640       southwest, macro row on the south edge
+``u_port_scheduler_1``  R0           209.376, 2.640      southeast
+``u_port_scheduler_2``  MX           99.984, 101.016     northwest, macro row on the north edge
+``u_port_scheduler_3``  MX           209.376, 101.016    northeast
 ======================  ===========  ==================  ======================================
 
 The north row is mirrored about the x axis, so every port scheduler has its macro row on the
 outer edge and its logic and bus pins toward the middle channel. The abstract LEF allows this
 (``SYMMETRY X Y``). It obstructs M1 to M6 over the whole outline, so the top crosses a partition
 on M7 only. The writer obstructs only the extent of the partition's shapes, which left the port
-scheduler's east margin open to the top's grid, so make widens every obstruction to the outline.
+scheduler's east margin open to the top's grid, so make widens every obstruction to the outline,
+less the partition's signal pins on their own layer. The clock pin in the middle of each port
+scheduler is reached from M7 through its hole in the M6 obstruction (Clock note).
 
 
 Channels
@@ -91,7 +95,7 @@ middle channel      11.976  H-tree bar, lane 1 and lane 3 stations, credit stati
                             and 2, the port schedulers' bus pins
 south of the array  2.640   top grid, clock lead on M6, the port schedulers' reset and scan pins
 north of the array  2.664   top grid
-east strip          4.464   credit pins and credit input registers
+east strip          8.352   credit pins and credit input registers
 ==================  ======  ==================================================================
 
 The top has no horizontal signal layer above a partition (M7 is vertical, M8 and M9 carry power),
@@ -124,22 +128,22 @@ Boxes as placed (x1, y1, x2, y2):
 ====  =============================  ================  ===============================
 port  link                           channel           box
 ====  =============================  ================  ===============================
-0     lane and lane status           west strip        3.7, 19.6, 10.5, 26.4
-0     insert and virtual time        tag channel       98.9, 66.3, 102.9, 74.0
-0     decision and free entry        tag channel       98.9, 60.9, 102.9, 65.0
-0     credit and credit ready        middle channel    261.4, 90.1, 264.4, 93.1
-1     lane and lane status           west strip        3.7, 63.0, 10.5, 69.8
-1     insert and virtual time        middle channel    152.8, 90.1, 158.4, 95.7
-1     decision and free entry        middle channel    127.8, 90.1, 131.9, 94.2
-1     credit ready                   east strip        319.7, 78.4, 322.1, 82.2
-2     lane and lane status           west strip        3.7, 104.0, 10.5, 110.8
-2     insert and virtual time        tag channel       98.9, 114.1, 102.9, 121.8
-2     decision and free entry        tag channel       98.9, 109.9, 102.9, 114.0
-2     credit and credit ready        middle channel    261.4, 96.9, 264.4, 99.9
-3     lane and lane status           west strip        3.7, 148.5, 10.5, 155.3
-3     insert and virtual time        middle channel    146.8, 94.4, 152.4, 99.9
-3     decision and free entry        tag channel       98.9, 138.2, 102.9, 142.3
-3     credit and credit ready        east strip        319.7, 132.0, 322.1, 135.8
+0     lane and lane status           west strip        3.4, 18.2, 10.8, 25.5
+0     insert and virtual time        tag channel       95.0, 66.3, 99.0, 74.0
+0     decision and free entry        tag channel       95.0, 60.9, 99.0, 65.0
+0     credit and credit ready        middle channel    259.5, 90.1, 262.5, 93.1
+1     lane and lane status           west strip        3.4, 62.7, 10.8, 70.0
+1     insert and virtual time        middle channel    148.9, 90.1, 154.5, 95.7
+1     decision and free entry        middle channel    125.9, 90.1, 129.9, 94.2
+1     credit ready                   east strip        315.8, 78.8, 318.8, 81.8
+2     lane and lane status           west strip        3.4, 103.7, 10.8, 111.0
+2     insert and virtual time        tag channel       95.0, 115.7, 99.0, 123.5
+2     decision and free entry        tag channel       95.0, 111.4, 99.0, 115.5
+2     credit and credit ready        middle channel    259.5, 96.9, 262.5, 99.9
+3     lane and lane status           west strip        3.4, 148.2, 10.8, 155.6
+3     insert and virtual time        middle channel    142.9, 94.4, 148.5, 99.9
+3     decision and free entry        tag channel       95.0, 138.2, 99.0, 142.3
+3     credit and credit ready        east strip        315.8, 132.4, 318.8, 135.4
 ====  =============================  ================  ===============================
 
 Synthesis merges a station with an equal register. The credit station of port 1 became the
@@ -206,32 +210,21 @@ denser on M8 and M9, before it is frozen (estimate).
 Clock
 -----
 
-The H-tree is later work. The pin, the channels for its lead and the places of its root and taps
-are set now:
+The H-tree, its taps and the sixth branch for the top's own flops are described in the Clock
+note. The floorplan gives them these places:
 
 - Lead: from ``core_clk`` at 1.212, 0.096 east along the south edge on M6 (under the tag engine,
-  then in the 2.64 gap under port schedulers 0 and 1) to the column channel at x = 211.272, then
-  north on M7 to the root. That is 210.1 + 94.9 = 305.
-- Root: 211.272, 95.028, the centre of the array, where the column channel meets the middle
-  channel.
-- H: the bar runs along the middle channel on M6, 54.696 to each column's centre, and M7 drops
-  of 48.852 reach each port scheduler's clock pin, so each of these arms is 103.5.
-- The tag engine's arm runs west along the middle channel to its east-edge pin, 113.6 across and
-  1.9 down, 115.5 in all, 12.0 longer than the port schedulers' arms.
-
-================  =========================  =====================  ===========
-tap               pin                        place                  arm from root
-================  =========================  =====================  ===========
-tag engine        M6, east edge              97.632, 93.152         115.5
-port scheduler 0  M6, centre                 156.576, 46.176        103.5
-port scheduler 1  M6, centre                 265.968, 46.176        103.5
-port scheduler 2  M6, centre (mirrored)      156.576, 143.880       103.5
-port scheduler 3  M6, centre (mirrored)      265.968, 143.880       103.5
-================  =========================  =====================  ===========
+  then in the 2.64 gap under port schedulers 0 and 1) to the column channel at x = 207.4, then
+  north on M7 to the root. That is 206.2 + 93.7 = 299.9.
+- Root: 207.4, 94.9, the centre of the array, where the column channel meets the middle channel.
+- H: the bar runs along the middle channel on M6, 54.7 to each column's centre, and M7 drops of
+  48.7 and 49.0 reach each port scheduler's clock pin.
+- The tag engine's arm leaves the bar beside the west bar buffer and runs 57 west along the
+  middle channel to the tag engine's east-edge pin.
 
 The mirrored port schedulers' pins lie as far above the bar as the others lie below it, so the
-four arms are equal. The longest wire from the pin to a tap is 305 + 115.5 = 420.5. The top's own
-registers hang on a sixth branch that clock tree synthesis builds.
+four drops are equal within 0.3. The longest wire from the pin to a tap is 299.9 + 55 + 57 =
+411.9.
 
 
 Flow
@@ -250,16 +243,32 @@ file                                        contents
 ``flow/packet_scheduler/pdn.tcl``           power grid
 ``flow/packet_scheduler/grid_check.tcl``    supply connectivity, after the grid
 ``flow/packet_scheduler/drop.tcl``          static drop estimate at placement
+``flow/packet_scheduler/htree.tcl``         the H-tree and the sixth branch's roots, before
+                                            the tree builder
+``flow/packet_scheduler/clock_balance.tcl`` clock gates and the sixth branch balanced, port
+                                            budgets, repair, after the tree builder
+``flow/packet_scheduler/clock_layers.tcl``  clock layers, drops taken off for global routing
+``flow/packet_scheduler/clock_guides.tcl``  drops joined again with guides of their own
+``flow/packet_scheduler/tap_report.tcl``    tap arrivals at one corner
 ``flow/packet_scheduler/layer_rc.tcl``      M8 and M9 resistance for the final report
-``flow/packet_scheduler/picture.py``        picture of the placed top for runs/
+``flow/packet_scheduler/picture.py``        pictures of the top and its H-tree for runs/
 ``constraints/packet_scheduler.func.sdc``   functional mode (sign-off)
 ``constraints/packet_scheduler.shift.sdc``  scan shift mode (sign-off)
 ``constraints/packet_scheduler.flow.sdc``   what the flow reads: functional, scan enable free
 ==========================================  ===============================================
 
 ``make abstracts`` writes ``build/abstracts/NAME.lef`` and ``NAME_slow.lib``, ``_typical.lib``
-and ``_fast.lib`` for both partitions, each in an OpenROAD session of its own, from the
-partition's placed database (its floorplan while it has none) and its flow SDC, which sets no
-driving cell. ``make packet_scheduler`` runs the top from synthesis through detailed placement
-and reports timing at the slow corner in functional mode. ``make packet_scheduler-STAGE`` stops
-after a stage, and ``make packet_scheduler-image`` draws ``runs/packet_scheduler_placed.png``.
+and ``_fast.lib`` for both partitions, each in an OpenROAD session of its own, from the newest of
+the partition's final, routed, clock tree and placed databases and its flow SDC, which sets no
+driving cell. A routed partition is timed with its tree propagated and its extracted parasitics,
+so its arcs carry its own clock latency, and ``NAME_CORNER.clock`` beside each view gives that
+latency's range and mean over the partition's flops and register files, and the database it came
+from. The views are written again whenever the newest database changes.
+
+``make packet_scheduler`` runs the top from synthesis through detailed placement and reports timing
+at the slow corner in functional mode. ``make packet_scheduler-STAGE`` stops after a stage, for the
+placement stages and ``cts``, ``global_route``, ``route`` and ``finish`` (fill, final report, GDS).
+The partitions' stage report (``flow/common/report_stage.tcl``) follows the tree, global routing
+and the final stage. ``make packet_scheduler-htree`` writes the tap-arrival report,
+``make packet_scheduler-image`` draws ``runs/packet_scheduler_placed.png`` and
+``make packet_scheduler-route-image`` the routed top and its H-tree.

@@ -1,0 +1,123 @@
+Clock note
+==========
+
+The subsystem has one clock, ``core_clk``, which enters at the pin in the southwest corner. Its
+tree has two levels. At the top, an H-tree built by script carries the clock from the pin to one
+tap per partition: the clock pin in the middle of each port scheduler and the clock pin on the
+tag engine's east edge. Inside each partition its own flow builds a tree from that pin to the
+partition's flops and register files. The top's own flops hang on a sixth branch, which the tree
+builder completes and the script then balances to the partitions' flops.
+
+``flow/packet_scheduler/htree.tcl`` builds the H before the tree builder runs, and
+``flow/packet_scheduler/clock_balance.tcl`` finishes it after. Both find every object by query:
+the partitions by their masters, the port schedulers by where they stand, the taps by their clock
+pins, the branch loads by where they lie. make reruns both with the top's clock tree stage, and
+``make packet_scheduler-htree`` writes the tap-arrival report (``build/htree/tap_arrivals.rpt``)
+from the latest database. All coordinates are in um from the die's southwest corner.
+
+
+Lead
+----
+
+The lead runs from the pin east along the south edge on M6, under the tag engine and in the gap
+under port schedulers 0 and 1, to the column channel, then north on M7 to the root. It is 206.2
+east and 93.7 north, 299.9 in all. A buffer stands at the pin and two more follow at equal
+distances of 100.0, which keeps each M6 or M7 segment short enough for a clock slew under
+60 ps.
+
+
+The H
+-----
+
+The root stands where the column channel meets the middle channel, at the centre of the port
+scheduler array. From it the bar runs along the middle channel on M6 to a buffer above each
+column's clock pins, and from each of these two buffers an M7 drop of 48.7 south and 49.0 north
+reaches the two port schedulers' pins. The tag engine's arm has a buffer of its own beside the
+west bar buffer, so it shares the bar's first leg, and its own leg runs 57 west along the middle
+channel to the tag engine's pin at the edge of the tag channel.
+
+=================  =======================  ==========  ==========================================
+buffer             cell                     place       drives
+=================  =======================  ==========  ==========================================
+``clock_lead_0``   ``BUFx16f_ASAP7_75t_L``  2.2, 1.2    the lead's first 100
+``clock_lead_1``   ``BUFx16f_ASAP7_75t_L``  101.6, 1.2  the lead's second 100
+``clock_lead_2``   ``BUFx16f_ASAP7_75t_L``  201.4, 1.2  the lead's last 6 east and 94 north
+``clock_root``     ``BUFx24_ASAP7_75t_L``   207.4, 94.9 the bar, the arm buffer, the east branch
+``clock_bar_west`` ``BUFx16f_ASAP7_75t_L``  152.7, 94.9 the drops to port schedulers 0 and 2
+``clock_bar_east`` ``BUFx16f_ASAP7_75t_L``  262.1, 94.9 the drops to port schedulers 1 and 3
+``clock_arm_tag``  ``BUFx12f_ASAP7_75t_L``  150.7, 94.9 the arm to the tag engine
+=================  =======================  ==========  ==========================================
+
+================  =====================  =====================  ===========
+tap               pin                    place                  wire from the root
+================  =====================  =====================  ===========
+tag engine        M6, east edge          93.7, 93.2             57 + 57
+port scheduler 0  M6, centre             152.7, 46.2            55 + 49
+port scheduler 1  M6, centre             262.1, 46.2            55 + 49
+port scheduler 2  M6, centre (mirrored)  152.7, 143.9           55 + 49
+port scheduler 3  M6, centre (mirrored)  262.1, 143.9           55 + 49
+================  =====================  =====================  ===========
+
+Every net of the lead and the H has twice the width and spacing on M6 and M7. Global routing
+keeps clock nets that drive no register on M6 and M7, and since the partitions obstruct M1 to M6
+over their whole outline, M6 stays in the channels. The drops need one more step: the global
+router counts a block's layers as full over the whole block and finds no path to a pin in its
+middle (it took 50 of M4 or M6 through the obstruction for each drop, about 170 cells of its grid
+in overflow). So the four port scheduler pins leave their nets for global routing and its
+repair, and then join them again with guides of their own: an M7 column from the bar buffer to
+each pin and M6 at the pin. The abstract's M6 obstruction has a hole at the pin, so the detailed
+router drops onto it from M7.
+
+
+Sixth branch
+------------
+
+The top's 2,494 flops and 24 clock gates stand mostly west of the port schedulers: 1,445 in the
+west strip, 736 around the tag engine and in the tag channel, 305 in the middle channel. A tree
+built from the root reached them only after 370 ps at SS, when the partitions' flops arrive at
+about 410 ps, since the root lies 200 from the west strip. The branch therefore has two roots:
+
+- ``clock_branch_west`` takes every load west of the port schedulers, and is fed from the lead
+  where the lead passes nearest those loads (``clock_lead_0``'s net, 19 from the pin).
+- ``clock_branch_east`` takes the loads in the middle channel and the east strip, and is fed
+  from the root.
+
+The tree builder builds both (``clock_tree_synthesis -clk_nets``, so the H is not buffered
+again) and the trees behind the clock gates. It would give the clock gates a tree of their own,
+whose arrivals spread over 100 ps, so the gates leave the branch before it runs. Afterwards each
+gate joins its branch's tree on the net whose arrival suits it, and a gate that the placer put far
+from its flops is first moved to their middle (the credit counters' gates of ports 0 and 1 stood
+120 from their flops). Then each root gets delay buffers (``BUFx4f``) at its input until its
+flops' mean arrival at SS is within half a buffer's delay of the mean arrival at the partitions'
+flops: the tap arrival plus the partition's own mean latency, which make abstracts measures on the
+partition's database and writes beside its views (``build/abstracts/NAME_CORNER.clock``).
+
+
+Latency budget
+--------------
+
+The insertion delay from the pin to any flop must be at most 595 ps at SS, and the skew across the
+subsystem at most 100 ps. The partitions' own trees, as routed, take these latencies from their
+clock pins:
+
+==================  ==============  ==============
+partition           SS, ps          FF, ps
+==================  ==============  ==============
+``port_scheduler``  194 to 226      116 to 139
+``tag_engine``      154 to 233      99 to 142
+==================  ==============  ==============
+
+With taps at about 235 ps at SS, the partitions' flops arrive between about 390 and 470 ps, which
+leaves 125 ps of the insertion budget. The tag engine's spread (79 ps at SS) takes most of the
+skew budget, so the top's own flops must arrive within that window: the sixth branch is balanced
+to its mean.
+
+
+Measured arrivals
+-----------------
+
+The tap-arrival report gives, at SS and at FF, each tap's arrival midway between early and late
+with the sign-off SDC's derates, the spread of the five, the top's flops, and the insertion delay
+and skew over every flop, the partitions' counted from their taps and their own latencies.
+
+Figures to come from the routed top (see the run records).
