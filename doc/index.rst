@@ -14,6 +14,7 @@ Tag engine               lane pipeline, forwarding, virtual time and old tags
 Port scheduler           calendar tree, search, dequeue and their hazards
 Partition flow           how the partitions are built through placement
 Floorplan note           the top's outline, partitions, stations, pins, grid and clock taps
+Clock note               the H-tree, its taps, the top's own branch and the latency budget
 Verification             reference model, testbench, runs and results
 Project checks           the project's checks of the targets that sign-off does not measure
 =======================  ====================================================================
