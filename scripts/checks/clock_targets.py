@@ -6,7 +6,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts/checks"))
-from common import Checks, guard  # noqa: E402
+from common import Checks, annotation, guard  # noqa: E402
 
 INSERTION_MAX = 595.0
 SKEW_MAX = 100.0
@@ -63,6 +63,13 @@ def main():
         if not (folder / "clock_arrivals.txt").exists() or not (folder / "taps.txt").exists():
             checks.fail(f"{corner} clock arrivals", f"missing in {folder.relative_to(ROOT)}")
             continue
+        # Arrivals through a net that lost its parasitics are too early, so they are judged all the
+        # same but the corner fails.
+        levels = annotation(folder, inputs)
+        short = [f"{level} {bare} nets bare, {misses} SPEF misses" for level, _, bare, misses in levels or []
+                 if bare or misses]
+        checks.check(levels is not None and not short, f"{corner} clock arrivals on extracted parasitics",
+                     "; ".join(short) if levels is not None else "no annotation report by level")
         arrivals = read_arrivals(folder / "clock_arrivals.txt")
         if not arrivals:
             checks.fail(f"{corner} clock arrivals", "no flop found")

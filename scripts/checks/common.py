@@ -1,4 +1,5 @@
 import pathlib
+import re
 import subprocess
 import sys
 import traceback
@@ -36,6 +37,32 @@ def level_database(level, earliest="3_place.odb"):
         if path.exists() and path.stat().st_mtime >= since:
             return path, stage
     return None, f"no {' or '.join(name for name, _ in stages)} in {folder.relative_to(ROOT)}"
+
+
+# A SPEF name that the netlist lacks: the SPEF belongs to another netlist, is read under the wrong
+# path, or names a net after an instance, and the net keeps only part of its parasitics.
+SPEF_MISS = re.compile(r"^Warning \d+: (\S+\.spef) line \d+, .* not found\.")
+
+
+def annotation(folder, inputs):
+    # Per level of a flat session: (level, nets, loaded nets without parasitics, SPEF misses).
+    counts = folder / "annotation_levels.txt"
+    log = folder / "sta.log"
+    if not counts.exists() or not log.exists():
+        return None
+    misses = {}
+    reading = "top"
+    for line in log.read_text().splitlines():
+        if line.startswith("PARASITICS "):
+            reading = line.split()[1]
+        elif SPEF_MISS.match(line):
+            misses[reading] = misses.get(reading, 0) + 1
+    levels = []
+    for line in counts.read_text().splitlines():
+        level, nets, bare = line.split()
+        name = inputs["top"] if level == "top" else level
+        levels.append((name, int(nets), int(bare), misses.get(level, 0)))
+    return levels
 
 
 def run(command, log=None, cwd=ROOT):

@@ -9,14 +9,13 @@ from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts/checks"))
-from common import Checks, guard, level_database, run  # noqa: E402
+from common import Checks, annotation, guard, level_database, run  # noqa: E402
 
 TOP = "packet_scheduler"
 PARTITIONS = {"u_tag_engine": "tag_engine", **{f"u_port_scheduler_{p}": "port_scheduler" for p in range(4)}}
 MODES = {"func": "constraints/packet_scheduler.func.sdc", "shift": "constraints/packet_scheduler.shift.sdc"}
 CORNERS = ("SS", "FF")
 FLAVORS = ("LVT", "RVT", "SLVT")
-UNANNOTATED_SHARE = 0.01  # of all nets; a SPEF read under the wrong path leaves most of a level bare
 
 
 def kit_libraries(corner):
@@ -129,12 +128,6 @@ def excerpt(report, count=14):
     return keep[:count]
 
 
-def unannotated(folder):
-    text = (folder / "annotation.rpt").read_text() if (folder / "annotation.rpt").exists() else ""
-    found = re.search(r"Found (\d+) unannotated drivers", text)
-    return int(found.group(1)) if found else None
-
-
 def run_sessions(inputs, modes, out, threads):
     (out / "inputs.json").write_text(json.dumps(inputs, indent=1))
     jobs = [(mode, corner) for mode in modes for corner in CORNERS]
@@ -190,11 +183,12 @@ def main():
             if values is None:
                 checks.fail(f"{mode} {corner} session", f"no figures in {folder.relative_to(ROOT)}")
                 continue
-            nets = int(values.get("nets", 0))
-            bare = unannotated(folder)
-            share = bare / nets if bare is not None and nets else 1.0
-            checks.check(share <= UNANNOTATED_SHARE, f"{mode} {corner} parasitics on every level",
-                         f"{bare} of {nets} nets without parasitics")
+            levels = annotation(folder, inputs)
+            if not levels:
+                checks.fail(f"{mode} {corner} parasitics", "no annotation report by level")
+            for level, nets, bare, misses in levels or []:
+                checks.check(not bare and not misses, f"{mode} {corner} parasitics on {level}",
+                             f"{bare} loaded nets of {nets} without parasitics, {misses} SPEF names not in the netlist")
             for kind in ("setup", "hold"):
                 value = values.get(f"{kind}_slack_ps", "none")
                 label = f"{mode} {corner} worst {kind} slack"
