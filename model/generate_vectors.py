@@ -8,7 +8,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from scheduler_model import (  # noqa: E402
     COUNT_HIGH, CREDIT_COUNT, DECISION_COUNT, ERROR_COUNT, EVENT_COUNT, HORIZON, KIND_READ,
-    KIND_RESERVED, KIND_WRITE, MAX_SHIFT, SHIFT, WEIGHT, SchedulerModel, config_word,
+    KIND_RESERVED, KIND_WRITE, MAX_SHIFT, SHIFT, TAG_WIDTH, WEIGHT, SchedulerModel, config_word,
     decision_word,
 )
 
@@ -216,6 +216,51 @@ def free_flow(model, rng, pool):
     return rng.choice(choices)
 
 
+# Moves V of every port on by a number of buckets, through decisions of one flow whose inverse
+# weight is 2^shift, so that its length counts buckets. Every port must be at the same V.
+def advance(program, mover, buckets, step_limit=2000):
+    while buckets > 0:
+        step = min(buckets, step_limit)
+        for port in range(4):
+            filing = program.event(port, mover, step)
+            assert filing.offset == step
+        program.drain_all()
+        buckets -= step
+
+
+# A lead within 2^(k+1) of the largest lead that is not clamped, below it or above it, as
+# (weight, seed length, probe length). The seed puts the last tag w x seed length ahead of V, less
+# than a bucket, and the probe adds w x probe length, never more than the largest lead alone.
+def clamp_probe(rng, largest, shift, bit, above):
+    span = 1 << (bit + 1)
+    fraction = (1 << shift) - 1
+    if above:
+        low, high = largest + 1, largest + min(span, fraction)
+    else:
+        low, high = max(1, largest + 1 - span), largest
+    if low > high:
+        return None
+    smallest_weight = max(1, -(-low // (16383 + fraction)))
+    largest_weight = min(0xFFFF, fraction if above else high)
+    for _ in range(60):
+        if smallest_weight > largest_weight:
+            return None
+        weight = rng.randint(smallest_weight, min(largest_weight, max(smallest_weight, 2 * span)))
+        multiples = range(-(-low // weight), high // weight + 1)
+        if not multiples:
+            continue
+        total = rng.choice(multiples)
+        lead = total * weight
+        seed_low = -(-(lead - largest) // weight) if above else 0
+        seed_high = min(fraction // weight, total)
+        if seed_low > seed_high:
+            continue
+        seed = rng.randint(seed_low, seed_high)
+        if total - seed <= 16383:
+            return weight, seed, total - seed
+    return None
+
+
 # TAGS AND BUCKET MAPPING
 def mapping(program):
     rng = random.Random(4)
@@ -383,6 +428,60 @@ def mapping(program):
                 if step:
                     program.event(port, mover, step)
                     program.drain(port)
+
+    # Every partial product alone: flow 200 + j has inverse weight 2^j and takes each length 2^i,
+    # so that each pair of length and weight bits meets once, at shift 0 and at the largest shift.
+    # Flow 216 (weight 65,535) and length 16,383 set whole rows. Products of 2^19 and more saturate.
+    program.phase(26)
+    rows = [1 << bit for bit in range(14)] + [16383]
+    for shift in (0, MAX_SHIFT):
+        for port in range(4):
+            program.config(port, write(SHIFT, shift))
+            program.config(port, write(HORIZON, 2047))
+            for bit in range(16):
+                program.config(port, write(WEIGHT, 1 << bit, index=200 + bit))
+            program.config(port, write(WEIGHT, 0xFFFF, index=216))
+        for length in rows:
+            for port in range(4):
+                for flow in range(200, 217):
+                    program.event(port, flow, length)
+            program.drain_all()
+
+    # Ahead last tags against the clamp. After a seed event puts a flow's last tag at V or a
+    # fraction of a bucket ahead, its next lead lies within 2^(k+1) below or above the largest lead
+    # that is not clamped, for each bit k of the tag, at every shift. Horizon and V are drawn anew
+    # for each batch, so that their bits take both values.
+    program.phase(27)
+    rng = random.Random(27)
+    mover = 99
+    probes = list(range(100, 138))
+    for batch in range(45):
+        shift = batch % (MAX_SHIFT + 1)
+        horizon = rng.randrange(1, 2048)
+        for port in range(4):
+            program.config(port, write(SHIFT, shift))
+            program.config(port, write(HORIZON, horizon))
+            program.config(port, write(WEIGHT, 1 << shift, index=mover))
+        advance(program, mover, rng.randint(1, horizon), step_limit=horizon)
+        largest = (horizon << shift) | ((1 << shift) - 1)
+        plans = []
+        for index, flow in enumerate(probes):
+            plan = clamp_probe(rng, largest, shift, index % (TAG_WIDTH - 1), index >= TAG_WIDTH - 1)
+            if plan:
+                plans.append((flow,) + plan)
+        for port in range(4):
+            for flow, weight, seed, length in plans:
+                program.config(port, write(WEIGHT, weight, index=flow))
+        for port in range(4):
+            for flow, weight, seed, length in plans:
+                filing = program.event(port, flow, seed)
+                assert filing.start == program.port(port).vtime and filing.offset == 0
+        program.drain_all()
+        for port in range(4):
+            for flow, weight, seed, length in plans:
+                filing = program.event(port, flow, length)
+                assert filing.lead == (seed + length) * weight
+        program.drain_all()
     program.settle()
 
 
@@ -517,6 +616,90 @@ def old_tags(program):
             for flow in train:
                 program.event(port, flow, 5)
         program.drain_all()
+
+    # The old marking of a flow follows its own last tag, whatever the flows one bit away hold. For
+    # each flow bit, the flows on one side store tags in one quarter and the flows on the other side
+    # (the targets) two quarters later. V then moves three quarters less 72 buckets on, which makes
+    # the targets' tags old although the modulo comparison would take them for ahead. The targets'
+    # quarter moves on by one with each bit, so every flow is a target in every quarter.
+    program.phase(4)
+    quarter_buckets = 1 << (TAG_WIDTH - 2 - MAX_SHIFT)
+    for port in range(4):
+        for flow in everyone:
+            program.config(port, write(WEIGHT, 1, index=flow))
+    for bit in range(8):
+        for side in (0, 1):
+            targets = [flow for flow in everyone if (flow >> bit) & 1 == side]
+            mover = 255 if side == 0 else 0
+            partners = [flow for flow in everyone if (flow >> bit) & 1 != side and flow != mover]
+            for port in range(4):
+                program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=mover))
+            goal = ((bit + 1) % 4) * quarter_buckets + 4
+            advance(program, mover, (goal - (program.port(0).vtime >> MAX_SHIFT) - 1) % 4096 + 1)
+            for port in range(4):
+                for flow in partners:
+                    program.event(port, flow, 0)
+            program.drain_all()
+            advance(program, mover, 2 * quarter_buckets)
+            for port in range(4):
+                for flow in targets:
+                    program.event(port, flow, 0)
+            program.drain_all()
+            advance(program, mover, 3 * quarter_buckets - 72)
+            for port in range(4):
+                for flow in targets:
+                    filing = program.event(port, flow, 16383)
+                    assert filing.start == program.port(port).vtime
+            program.drain_all()
+            for port in range(4):
+                program.config(port, write(WEIGHT, 1, index=mover))
+
+    # A weight write leaves the old marking of its flow alone. Each flow in turn waits in the
+    # calendar with a last tag a fraction of a bucket into the quarter after next, its weight is
+    # written, and one other flow is sent, which carries V into the next quarter. The next flow
+    # follows the same way, and its mover carries V into the quarter of the waiting flow. That
+    # flow is sent, and its next event must start at its last tag. Two other flows move V for each
+    # half of the flows, and the quarter of the weight write turns with every flow.
+    program.phase(5)
+    for flows, (first, second) in ((range(0, 128), (254, 255)), (range(128, 256), (0, 1))):
+        for port in range(4):
+            for flow in (first, second):
+                program.config(port, write(WEIGHT, 1 << MAX_SHIFT, index=flow))
+        goal = (flows[0] % 4) * quarter_buckets + 900
+        advance(program, first, (goal - (program.port(0).vtime >> MAX_SHIFT) - 1) % 4096 + 1)
+        waiting = None
+        for flow in list(flows) + [None]:
+            credits = 1
+            if flow is not None:
+                weight = 33 + 2 * (flow * 37 % 112)
+                length = -(-(2000 << MAX_SHIFT) // weight)
+                if length * weight == 2000 << MAX_SHIFT:
+                    length += 1
+                for port in range(4):
+                    program.config(port, write(WEIGHT, weight, index=flow), immediate=True)
+            for port in range(4):
+                bucket = program.port(port).vtime >> MAX_SHIFT
+                assert bucket % quarter_buckets == 900
+                if flow is not None:
+                    filing = program.event(port, flow, length, immediate=True)
+                    assert filing.start == program.port(port).vtime and filing.offset == 2000
+                program.event(port, first, quarter_buckets - 900)
+                if flow is not None:
+                    program.config(port, write(WEIGHT, 1, index=flow))
+            if waiting is not None:
+                credits = 2
+            for port in range(4):
+                program.credit(port, credits)
+            for port in range(4):
+                if waiting is not None:
+                    filing = program.event(port, waiting[0], (1 << MAX_SHIFT) - waiting[1])
+                    assert filing.offset == 1
+                bucket = program.port(port).vtime >> MAX_SHIFT
+                program.event(port, second, 900 - bucket % quarter_buckets)
+            for port in range(4):
+                program.credit(port, credits)
+            if flow is not None:
+                waiting = (flow, length * weight - (2000 << MAX_SHIFT))
     program.settle()
 
 
@@ -928,6 +1111,14 @@ def reset_test(program):
         program.raw_event(port, 9, 333)
         program.raw_credit(port, 1)
     program.settle()
+
+    # every other flow starts from the state that initialization wrote: last tag old, weight 1
+    for port in range(4):
+        for flow in range(256):
+            filing = program.event(port, flow, 16 * (flow * 7 % 128) + flow % 16)
+            assert flow == 9 or filing.start == program.port(port).vtime
+    program.drain_all()
+    program.settle()
     program.emit(AUDIT)
     program.settle()
 
@@ -984,8 +1175,9 @@ SCENARIOS = {
 
 # deliberate faults that the named scenarios must tell from the right model
 SENSITIVITY = {
-    "mapping": ["fold_before_clamp"],
+    "mapping": ["fold_before_clamp", "no_saturation", "clamp_early"],
     "laps": ["no_lap_carry", "no_old_marking"],
+    "old_tags": ["neighbour_quarter_0", "neighbour_quarter_4", "weight_write_moves_quarter"],
 }
 
 
@@ -1005,7 +1197,12 @@ def main():
     for name in arguments.names or SCENARIOS:
         program = build(name)
         for fault in SENSITIVITY.get(name, []):
-            faulty = build(name, (fault,))
+            # A scenario that plans on the right model's tags may stop at one of its own checks
+            # under a fault, which also shows that it depends on the rule.
+            try:
+                faulty = build(name, (fault,))
+            except AssertionError:
+                continue
             if faulty.expected == program.expected:
                 raise SystemExit(f"{name}: the expected words do not change with fault {fault}")
         program.save(out / f"{name}.hex", SCENARIOS[name][1])

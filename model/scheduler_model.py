@@ -54,12 +54,13 @@ def is_ahead(tag, vtime):
 
 
 class FlowState:
-    __slots__ = ("last_tag", "valid", "weight")
+    __slots__ = ("last_tag", "valid", "weight", "flag_tag")
 
     def __init__(self):
         self.last_tag = 0
         self.valid = False
         self.weight = 1
+        self.flag_tag = 0                 # tag whose quarter the old marking reads; the last tag unless faulted
 
 
 class Filing:
@@ -77,6 +78,10 @@ class PortModel:
 
     def __init__(self, faults=()):
         self.faults = set(faults)         # deliberate deviations, used to show that a scenario is sensitive
+        self.neighbour = 0                # neighbour_quarter_B: marking reads the quarter of flow f ^ 2^B
+        for fault in self.faults:
+            if fault.startswith("neighbour_quarter_"):
+                self.neighbour = 1 << int(fault.rsplit("_", 1)[1])
         self.reset()
 
     def reset(self):
@@ -101,11 +106,16 @@ class PortModel:
         vtime = self.vtime
         start = state.last_tag if (state.valid and is_ahead(state.last_tag, vtime)) else vtime
         product = min(length * state.weight, PRODUCT_LIMIT)
+        if "no_saturation" in self.faults:
+            product = (length * state.weight) & PRODUCT_LIMIT
         lead = ((start - vtime) & TAG_MASK) + product
         raw_offset = lead >> self.shift
         if "fold_before_clamp" in self.faults:
             raw_offset = ((vtime + lead) >> self.shift) - (vtime >> self.shift)
             raw_offset &= BUCKETS - 1
+        largest = (self.horizon << self.shift) | ((1 << self.shift) - 1)
+        if "clamp_early" in self.faults and state.valid and is_ahead(state.last_tag, vtime) and lead > largest - 128:
+            raw_offset = self.horizon + 1
         if raw_offset <= self.horizon:
             offset = raw_offset
             finish = (vtime + lead) & TAG_MASK
@@ -129,6 +139,7 @@ class PortModel:
         start, product, lead, offset, finish, bucket = self.compute(flow, length)
         state = self.flows[flow]
         state.last_tag = finish
+        state.flag_tag = finish
         state.valid = is_ahead(finish, self.vtime)
         filing = Filing(flow=flow, sequence=self.sequence, bucket=bucket,
                         effective=self.effective_bucket(bucket), start=start,
@@ -180,8 +191,8 @@ class PortModel:
             entered = (first + step) & 3
             stale = (entered - 2) & 3
             marked = 0
-            for state in self.flows:
-                if state.valid and quarter(state.last_tag) == stale:
+            for index, state in enumerate(self.flows):
+                if state.valid and quarter(self.flows[index ^ self.neighbour].flag_tag) == stale:
                     state.valid = False
                     marked += 1
             self.quarter_log.append((entered, marked))
@@ -197,6 +208,8 @@ class PortModel:
     def config_write(self, register, index, data):
         if register == WEIGHT:
             self.flows[index & 0xFF].weight = data & 0xFFFF
+            if "weight_write_moves_quarter" in self.faults:
+                self.flows[index & 0xFF].flag_tag = self.vtime
             return RESPONSE_OK
         if register == SHIFT:
             if data > MAX_SHIFT or not self.idle():
