@@ -63,9 +63,11 @@ keeps clock nets that drive no register on M6 and M7, and since the partitions o
 over their whole outline, M6 stays in the channels. The drops need one more step: the global
 router counts a block's layers as full over the whole block and finds no path to a pin in its
 middle (it took 50 of M4 or M6 through the obstruction for each drop, about 170 cells of its grid
-in overflow). So the four port scheduler pins leave their nets for global routing and its
-repair, and then join them again with guides of their own: an M7 column from the bar buffer to
-each pin and M6 at the pin. The abstract's M6 obstruction has a hole at the pin, so the detailed
+in overflow). So the two nets that drive the port schedulers' pins are marked special, which
+global routing skips, and afterwards get guides of their own: an M7 column from the bar buffer
+to each pin and M6 at the pin. The pins stay on their nets, so the repair after global routing
+times the port schedulers' boundaries with their clock. In run top11 the pins were taken off
+their nets instead, and that repair left hold at the port schedulers' outputs 32 ps short at FF. The abstract's M6 obstruction has a hole at the pin, so the detailed
 router drops onto it from M7.
 
 
@@ -91,6 +93,13 @@ from its flops is first moved to their middle (the credit counters' gates of por
 flops' mean arrival at SS is within half a buffer's delay of the mean arrival at the partitions'
 flops: the tap arrival plus the partition's own mean latency, which make abstracts measures on the
 partition's database and writes beside its views (``build/abstracts/NAME_CORNER.clock``).
+
+The placement estimate takes every clock wire at M5's resistance. The H runs on M6 and M7, so in
+run top11 the estimate read the taps 25 to 33 ps later than global routing did, while the
+branches' own trees moved by less than 20 ps, so the branches came out about 25 ps after the
+partitions' flops. The balance therefore runs one global route first, with the routing stage's
+settings, and takes from it the error of the partitions' mean and of each branch's mean. The
+delay buffers then aim at the arrivals that global routing gives.
 
 
 Latency budget

@@ -163,7 +163,14 @@ Pins
 - East edge, M4: ``credit<p>_valid`` and ``credit<p>_ready``, 0.768 apart, at the middle of
   quarter p.
 - South edge, M5: ``core_clk`` westmost at x = 1.212, then ``core_rst_n``, ``scan_enable`` and the
-  ``scan_in[i]`` and ``scan_out[i]`` pairs, 0.96 apart, ending at x = 26.172.
+  ``scan_in[i]`` and ``scan_out[i]`` pairs of chains 0 to 3 (the top's and the tag engine's),
+  0.96 apart.
+- South edge, M5: the chains of port scheduler p, ``scan_in[4 + 2p + j]`` and
+  ``scan_out[4 + 2p + j]``, directly below the partition's own scan pins (x = 174.0 to 174.3
+  under the west column and 283.4 to 283.7 under the east column), the north row's 0.96 further
+  east. With every chain in the southwest corner, the scan input of port scheduler 3 took 470 ps
+  of wire and buffers after its 450 ps port budget in ``func`` (setup -124 ps at global routing,
+  run top11).
 
 Every pin is 0.192 long and on a track. ``pins.tcl`` runs with the floorplan, so the flow skips
 its own pin placement.

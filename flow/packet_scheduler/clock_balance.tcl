@@ -268,12 +268,39 @@ while {1} {
 # The estimator must see the gates' new nets before the next buffer goes in (EST-0104).
 estimate_parasitics -placement
 
+# ROUTED ESTIMATE
+# The placement estimate takes every clock wire at M5's resistance, but the H runs on M6 and M7,
+# so it read the taps 25 to 33 ps later than global routing did, while the branches' own trees
+# moved by less than 20 ps (run top11). One global route here, with the settings of the routing
+# stage (the platform's adjustment, the top's layers), gives the error of each figure, and the
+# balance below aims at the routed arrivals.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7
+source $::env(DESIGN_DIR)/clock_layers.tcl
+global_route -allow_congestion -congestion_iterations 30
+estimate_parasitics -global_routing
+set routed_target [partition_flops_arrival]
+set routed_arrivals [branch_arrivals]
+foreach net [lsort -unique [lmap tap $::held_taps {lindex $tap 0}]] {
+  [[ord::get_db_block] findNet $net] clearSpecial
+}
+estimate_parasitics -placement
+set placed_target [partition_flops_arrival]
+set placed_arrivals [branch_arrivals]
+utl::info FLW 63 [format "partitions' flops at %.1f ps placed, %.1f ps routed" $placed_target \
+  $routed_target]
+dict for {branch time} $placed_arrivals {
+  set error($branch) [expr {([dict get $routed_arrivals $branch] - $time) - ($routed_target - $placed_target)}]
+  utl::info FLW 64 [format "%s: flops at %.1f ps placed, %.1f ps routed" $branch $time \
+    [dict get $routed_arrivals $branch]]
+}
+
 # SIXTH BRANCH
 # Each root of the branch gets delay buffers at its input, one at a time, until its flops arrive
-# within half a buffer's delay of the partitions' flops. A root whose flops arrive later than the
-# partitions' is only reported.
+# within half a buffer's delay of the partitions' flops, both as global routing would have them.
+# A root whose flops arrive later than the partitions' is only reported.
 set delay_cell BUFx4f_ASAP7_75t_L
-set target [partition_flops_arrival]
+set target $placed_target
 set arrivals [branch_arrivals]
 utl::info FLW 52 [format "partitions' flops at %.1f ps at SS" $target]
 set added 0
@@ -284,7 +311,7 @@ foreach branch [lsort [dict keys $arrivals]] {
   set inst [[ord::get_db_block] findInst $branch]
   set x [ord::dbu_to_microns [[$inst getBBox] xMin]]
   set y [ord::dbu_to_microns [[$inst getBBox] yMin]]
-  set gap [expr {$target - [dict get $arrivals $branch]}]
+  set gap [expr {$target - [dict get $arrivals $branch] - $error($branch)}]
   utl::info FLW 56 [format "%s: flops %.1f ps earlier" $branch $gap]
   set step 0.0
   set count 0
@@ -301,7 +328,7 @@ foreach branch [lsort [dict keys $arrivals]] {
     $output setSigType CLOCK
     estimate_parasitics -placement
     set before $gap
-    set gap [expr {$target - [dict get [branch_arrivals] $branch]}]
+    set gap [expr {$target - [dict get [branch_arrivals] $branch] - $error($branch)}]
     set step [expr {$before - $gap}]
     incr added
     incr count

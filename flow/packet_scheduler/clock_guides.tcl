@@ -1,20 +1,19 @@
 # DROPS ONTO THE PORT SCHEDULERS' CLOCK PINS
-# The clock pins in the middle of the port schedulers join their nets again (clock_layers.tcl
-# took them off), and each such net gets guides of its own: the driver's stack to M7 in its own
-# cell of the routing grid, M6 along the channel to the pin's column, an M7 column to each pin,
-# and M6 at the pin for the via down through the obstruction's hole. Detailed routing follows
-# these guides.
+# The nets that drive the clock pins in the middle of the port schedulers leave their special
+# mark (clock_layers.tcl set it), and each gets guides of its own: the driver's stack to M7 in
+# its own cell of the routing grid, M6 along the channel to the pin's column, an M7 column to each
+# pin, and M6 at the pin for the via down through the obstruction's hole. Detailed routing
+# follows these guides.
 
 # PARASITICS OF THE ROUTES
 # The routes stay in this session only, so their estimate is written out for the stage report,
-# as the partitions do (5_1_grt_slow.spef and 5_1_grt_fast.spef). It is taken before the drops
-# join, which global routing has not routed, so the report reads the port schedulers' taps a few
+# as the partitions do (5_1_grt_slow.spef and 5_1_grt_fast.spef). Global routing has not routed
+# the drops, which have no parasitics there, so the report reads the port schedulers' taps a few
 # ps early.
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
 
-foreach tap $::held_taps {
-  lassign $tap net pin
-  connect_pin [get_nets $net] [get_pins $pin]
+foreach net [lsort -unique [lmap tap $::held_taps {lindex $tap 0}]] {
+  [[ord::get_db_block] findNet $net] clearSpecial
 }
 
 set block [ord::get_db_block]

@@ -7,10 +7,11 @@ set_routing_layers -clock M6-M7
 # Global routing counts the layers of a block as full over the whole block, and finds no path to
 # the M6 clock pin in the middle of a port scheduler without overflow: it takes 50 um of M4 or M6
 # through the obstruction, about 170 cells of its grid for each of the two nets that drive these
-# pins, and the flow's incremental routes after repair then stop on that overflow. So these pins
-# leave their nets for global routing and its repair, and clock_guides.tcl joins them again with
-# guides of their own. Meanwhile the port schedulers' boundary paths are not timed, and repair
-# at this stage leaves them as the tree's repair left them.
+# pins. So the nets that drive such pins are marked special, which global routing skips, and
+# clock_guides.tcl clears the mark and gives them guides of their own. The pins stay on their
+# nets, so repair at this stage times the port schedulers' boundary paths with their clock. In
+# an earlier run the pins were taken off their nets instead, and repair left hold at these
+# boundaries 32 ps short at FF.
 set ::held_taps {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -29,8 +30,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-foreach tap $::held_taps {
-  lassign $tap net pin
-  disconnect_pin [get_nets $net] [get_pins $pin]
-  utl::info FLW 62 "$pin taken off $net for global routing"
+foreach net [lsort -unique [lmap tap $::held_taps {lindex $tap 0}]] {
+  [[ord::get_db_block] findNet $net] setSpecial
+  utl::info FLW 62 "$net held out of global routing"
 }

@@ -59,6 +59,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# PORT SCHEDULER SCAN PINS
+# Chain j of port scheduler p leaves the top at scan_in[4 + 2p + j] and scan_out[4 + 2p + j], on
+# the south edge below the partition's own pin. With all chains in the southwest corner, the
+# north-east port scheduler's scan input took 470 ps of wire and buffers in the functional mode's
+# 450 ps budget. The north row's pins stand 0.96 um east of the south row's, whose pins share
+# their columns.
+for {set port 0} {$port < 4} {incr port} {
+  set shift [expr {$port < 2 ? 0.0 : 0.96}]
+  foreach {pin chain} {scan_in 0 scan_out 0 scan_in 1 scan_out 1} {
+    set iterm [[$block findInst u_port_scheduler_$port] findITerm "$pin\[$chain\]"]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set name "$pin\[[expr {4 + 2 * $port + $chain}]\]"
+    place_pin -pin_name $name -layer M5 \
+      -location [list [expr {round(($x + $shift - 0.012) / 0.048) * 0.048 + 0.012}] [expr {$die_y1 + 0.096}]] \
+      -pin_size {0.024 0.192} -force_to_die_boundary
+    utl::info FLW 14 [format "%s at x = %.3f, below u_port_scheduler_%d/%s\[%d\]" $name \
+      [expr {$x + $shift}] $port $pin $chain]
+  }
+}
+
 # CHECKS
 # Every partition lies inside the die, and no plain channel is wider than the limit. The
 # strips at the west and east edges hold logic and are not held to it.

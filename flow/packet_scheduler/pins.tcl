@@ -50,10 +50,12 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # SOUTH EDGE
-# The clock enters westmost, so its lead starts at the southwest corner. Reset and scan follow it
-# eastward under the west strip and the tag engine.
+# The clock enters westmost, so its lead starts at the southwest corner. Reset, scan enable and
+# the chains of the top and the tag engine follow it eastward under the west strip and the tag
+# engine. The port schedulers' chains are placed with the partitions (partitions.tcl), under
+# their own scan pins.
 set names [list core_clk core_rst_n scan_enable]
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < 4} {incr chain} {
   lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set x [expr {$die_x1 + 1.2}]

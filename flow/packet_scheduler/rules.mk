@@ -75,7 +75,8 @@ top_summary = REPORT_STAGE=$1 $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/
   RUN_LOG_NAME_STEM=$1_report && cat $(call reports,$(TOP))/$1_summary.txt
 
 $(call top_done,cts): $(call top_done,detail_place) $(ABSTRACT_CLOCKS) constraints/$(TOP).flow.sdc \
-  flow/$(TOP)/config.mk flow/$(TOP)/htree.tcl flow/$(TOP)/clock_balance.tcl
+  flow/$(TOP)/config.mk flow/$(TOP)/htree.tcl flow/$(TOP)/clock_balance.tcl \
+  flow/$(TOP)/clock_layers.tcl
 	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
 	$(call top_summary,cts)
 	@touch $@
