@@ -67,3 +67,7 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
+# Bumps at 50.4 um in both directions for each rail, one on the middle of every M9 strap in four
+# rows centred on the die (the straps stand at that pitch in the top's grid).
+sources.VDD = [["M9", 32.28, 19.44], ["M9", 32.28, 69.84], ["M9", 32.28, 120.24], ["M9", 32.28, 170.64], ["M9", 82.68, 19.44], ["M9", 82.68, 69.84], ["M9", 82.68, 120.24], ["M9", 82.68, 170.64], ["M9", 133.08, 19.44], ["M9", 133.08, 69.84], ["M9", 133.08, 120.24], ["M9", 133.08, 170.64], ["M9", 183.48, 19.44], ["M9", 183.48, 69.84], ["M9", 183.48, 120.24], ["M9", 183.48, 170.64], ["M9", 233.88, 19.44], ["M9", 233.88, 69.84], ["M9", 233.88, 120.24], ["M9", 233.88, 170.64], ["M9", 284.28, 19.44], ["M9", 284.28, 69.84], ["M9", 284.28, 120.24], ["M9", 284.28, 170.64]]
+sources.VSS = [["M9", 7.08, 19.44], ["M9", 7.08, 69.84], ["M9", 7.08, 120.24], ["M9", 7.08, 170.64], ["M9", 57.48, 19.44], ["M9", 57.48, 69.84], ["M9", 57.48, 120.24], ["M9", 57.48, 170.64], ["M9", 107.88, 19.44], ["M9", 107.88, 69.84], ["M9", 107.88, 120.24], ["M9", 107.88, 170.64], ["M9", 158.28, 19.44], ["M9", 158.28, 69.84], ["M9", 158.28, 120.24], ["M9", 158.28, 170.64], ["M9", 208.68, 19.44], ["M9", 208.68, 69.84], ["M9", 208.68, 120.24], ["M9", 208.68, 170.64], ["M9", 259.08, 19.44], ["M9", 259.08, 69.84], ["M9", 259.08, 120.24], ["M9", 259.08, 170.64], ["M9", 309.48, 19.44], ["M9", 309.48, 69.84], ["M9", 309.48, 120.24], ["M9", 309.48, 170.64]]
