@@ -24,9 +24,11 @@ specification (Scheduling) literally:
   no change for a bucket behind ``V``, and the rescale of ``V`` when a shift is applied
 - credits, registers, refused requests, the four counters and ``COUNT_HIGH``
 
-The model also runs with one deliberate fault at a time (fold before the clamp, no lap carry, no
-old marking). The scenario generator uses these to show that a scenario's expected words depend on
-the rule it is written for.
+The model also runs with one deliberate fault at a time: fold before the clamp, no lap carry, no
+old marking, a product taken modulo 2^(``TAG_WIDTH``-1) instead of saturated, an ahead start clamped
+from 127 below the largest unclamped lead, old marking by the quarter of the flow one bit away, and
+a weight write that moves the quarter the marking reads to that of ``V``. The scenario generator uses
+these to show that a scenario's expected words depend on the rule it is written for.
 
 
 Directed scenarios
@@ -36,7 +38,8 @@ Directed scenarios
 ``tb/vectors/NAME.hex``, which the bench reads with ``$readmemh``. The files are regenerated with
 ``python3 model/generate_vectors.py`` after any change of the model or of a scenario, and are
 committed with it. The generator stops with an error when a fault variant leaves the expected words
-of its scenario unchanged.
+of its scenario unchanged. A fault that trips one of the scenario's own planning checks (a start,
+lead or offset that the scenario is built on) counts as a change.
 
 Each line is one 64-bit command: bits [63:56] the command, [55:52] the port, [51:48] a mode,
 [47:32] a count or expected response, [31:0] a word or a number of cycles. Port 15 applies an
@@ -210,8 +213,14 @@ Runs
        one bit (each of the eight bits), 1 to 8 cycles apart, and a weight write of one 0 to 12
        cycles ahead of an event of the other. Weight writes to flows whose last tag lies a
        fraction of a bucket ahead of V, at shift 4 and at the largest shift (all low tag bits set
-       or clear, both values of the upper bits), in both flow-state macros.
-     - exact tags and buckets; fails with the fold-before-clamp fault
+       or clear, both values of the upper bits), in both flow-state macros. Every length bit
+       against every weight bit alone (lengths 2^i, inverse weights 2^j, at shift 0 and at the
+       largest shift), and whole rows (length 16,383, inverse weight 65,535). Last, 45 batches
+       over every shift, each with a random horizon and V: flows whose last tag lies at V or a
+       fraction of a bucket ahead take a lead within 2^(k+1) below or above the largest lead that
+       is not clamped, for each tag bit k (1,578 leads per port).
+     - exact tags and buckets; fails with the fold-before-clamp, no-saturation and early-clamp
+       faults
      - R4, S6
    * - ``+test=laps``
      - Horizons 1,500 and 2,047 at shifts 0, 4, 7 and 10 through 16 rounds of about 2,000 buckets
@@ -226,8 +235,15 @@ Runs
        one flow that moves V (largest shift, two rounds with different movers). Then 256 cases in
        which a decision moves V two quarters while a train of 16 events (one per cycle, product 0)
        runs through the lane; every flow takes every place in a train. The train returns three
-       quarters on with a product of 5 buckets.
-     - exact; a last tag stored under the old V in the cycle of the move must come out old
+       quarters on with a product of 5 buckets. Then, for each flow bit, the flows on one side
+       store tags in one quarter and those on the other side two quarters later, and V moves
+       2,928 buckets on, so that the later tags are old although the modulo comparison takes
+       them for ahead (every flow in every quarter twice). Last, each flow in turn waits in the
+       calendar with a last tag in the quarter after next while its weight is written, and
+       decisions of other flows carry V over both quarter boundaries before it is sent.
+     - exact; a last tag stored under the old V in the cycle of the move must come out old, a
+       flow's marking follows its own tag, and a weight write leaves it alone; fails with the
+       neighbour-quarter and weight-write faults
      - R5
    * - ``+test=search``
      - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
@@ -256,8 +272,9 @@ Runs
        initialization after reset. An event and a credit are offered through reset and taken in
        the first cycle their ready is high, and the decision waits for ``decision<p>_ready`` to
        rise. Every register is read back, and flows that had tags far ahead before reset are filed
-       again.
-     - reset values, tags from ``V`` = 0 after reset
+       again. After the last reset, which falls during initialization, every flow of every port is
+       filed once.
+     - reset values, tags from ``V`` = 0 and inverse weight 1 for every flow after reset
      - R3
    * - ``+test=weights``
      - Two backlogged flows per port with inverse weights 1:16, 2:9, 3:1 with 64 against 1,500
@@ -271,27 +288,32 @@ The reset behaviour of unknown values is checked apart from the testbench in Ica
 Results
 -------
 
-Results on the RTL of the working tree at the time of writing (``TAG_WIDTH`` 20), Verilator 5.046,
-one run each:
+Results from the bench check of the top-level sign-off run (``signoff run
+signoff/packet_scheduler.toml --only lock,design,bench,coverage,mutants -j 3``), ``TAG_WIDTH`` 20,
+Verilator 5.046, one run each:
 
 =======================  =======  ======  =======  =======================================
 run                      cycles   result  seconds  notes
 =======================  =======  ======  =======  =======================================
-workload                 23,963   fail    0.63     1,000 decisions per 1,000 cycles, 7 cycles,
-                                                   events 21 cycles (limit 15)
-random, seed 1           17,430   pass    0.39     3,555 buckets predicted
-random, seed 2           17,430   pass    0.35     2,371 buckets predicted
-backpressure, seed 3     14,430   pass    0.20     778 buckets predicted
-mapping                  15,350   pass    0.16
-laps                     4,161    pass    0.05
-old_tags                 72,941   pass    0.80
-search                   3,416    pass    0.05
-insert_race              8,204    pass    0.11     inserted flow first at every offset
-config                   26,492   pass    0.48
-reset                    5,551    pass    0.10
-weights                  11,997   pass    0.15
-total                    221,365          3.5
+workload                 23,963   pass    0.48     1,000 decisions per 1,000 cycles, 7 cycles,
+                                                   events 21 cycles (limits 15 and 21)
+random, seed 1           17,430   pass    0.26     3,555 buckets predicted
+random, seed 2           17,430   pass    0.31     2,371 buckets predicted
+backpressure, seed 3     14,430   pass    0.17     778 buckets predicted
+mapping                  41,185   pass    0.69
+laps                     4,161    pass    0.07
+old_tags                 150,296  pass    2.19
+search                   3,416    pass    0.03
+insert_race              8,204    pass    0.10     inserted flow first at every offset
+config                   26,492   pass    0.39
+reset                    6,120    pass    0.08
+weights                  11,997   pass    0.16
+total                    325,124          4.9
 =======================  =======  ======  =======  =======================================
+
+The same run passed the coverage check with 794 of 794 lines and 348 of 350 branches. The two
+branches never taken are the forwarding of a last tag between two events of one flow
+(``rtl/tag_lane.sv`` lines 386 and 440), which the backlog rule keeps out of reach (see below).
 
 Every run of one-entry buckets in the workload run leaves one decision per cycle (14 to 112
 decisions per port and round).
@@ -319,8 +341,8 @@ passes.
 Showing that the checks fail
 ----------------------------
 
-- The generator builds the mapping and laps scenarios again with each fault of the model, and
-  stops unless the expected words change.
+- The generator builds the mapping, laps and old_tags scenarios again with each of their faults of
+  the model, and stops unless the expected words change.
 - The bench was run against a behavioural model of the top with one fault planted at a time. Each
   fault failed at least the runs listed.
 
@@ -396,6 +418,55 @@ Showing that the checks fail
   control logic (bar 14 of 20)    19 of 20         20 of 20
   ==============================  ===============  ===============
 
+  With the scenarios below for the tag engine, the top-level check gives the same result (744
+  seconds at three threads), with the same survivor.
+
+- The tag engine's own mutant check (``signoff run signoff/tag_engine.toml --only
+  lock,design,bench,mutants -j 3``) draws its mutants in ``tag_engine`` alone and runs the same
+  bench. With the earlier scenarios it caught 21 of 30 (bar 85%). The new phases answer six of
+  the nine survivors and three of the four in control logic:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 34 26
+
+     * - survivor (draw as it stood)
+       - what it changes at the ports
+       - caught by
+     * - lanes 1 and 3: the quarter flag of a flow is written by the flow one bit away (bits 0
+         and 4 of one flow number)
+       - a last tag of that flow stays valid after its quarter was marked old, and later looks
+         ahead of V
+       - ``old_tags``, phase 4
+     * - lanes 1 and 2: every quarter flag is written at the flow one bit away (bits 3 and 0)
+       - the same, for every flow
+       - ``old_tags``, phase 4
+     * - lanes 0 and 1 (control): the quarter flag of one flow is never written
+       - the same, for that flow
+       - ``old_tags``, phase 4
+     * - lane 0 (control): the quarter flag of flow 53 is also written while the lane's last
+         item was a weight write of flow 53
+       - a waiting last tag of flow 53 is marked old while it is still ahead of V, so its next
+         event starts at V
+       - ``old_tags``, phase 5
+     * - lane 2: the partial product of length bit 7 and weight bit 12 is lost
+       - a product from 2^19 to 2^20 - 1 with both bits set comes out small instead of saturated
+       - ``mapping``, phase 26
+     * - lane 3: a carry into bit 7 of the clamp bound where V has bit 6 set and the bound and
+         the product have it clear
+       - an ahead lead up to 127 below the largest unclamped lead is clamped to ``HORIZON``
+       - ``mapping``, phase 27
+
+  ==============================  ===============  ===============
+  tag engine mutant check         before           after
+  ==============================  ===============  ===============
+  all modules (bar 85%)           21 of 30         27 of 30
+  control logic (bar 70%)         16 of 20         19 of 20
+  ==============================  ===============  ===============
+
+  The run after took 331 seconds at three threads. The four mutants that survive change nothing
+  that a port can show, for the reasons under What is not checked.
+
 
 Reset check in four-state simulation
 ------------------------------------
@@ -438,6 +509,28 @@ What is not checked
   inserts are in flight as the calendar runs empty. In the ``config`` run it delays one decision
   of port 0 by a cycle (flow 207, 15 cycles after its event at cycle 20,833, with seven flows
   still owed decisions), where the specification bounds neither the latency nor the rate.
+- Four tag engine mutants survive because the ports cannot show them:
+
+  - Lane 3 ``state_tag_hit`` and lane 1 ``finish_forward`` stuck at 0 remove the forwarding of a
+    last tag from one flow event to a later event of the same flow four stages or one stage
+    behind it in the lane. A flow's next event with the backlog flag set may only follow its
+    decision. The lane sends the insert of an event only after that event has written its state
+    word, so the next event of the flow reaches the lane long after the write. Traffic that
+    breaks the backlog rule leaves the calendar undefined until reset, and reset rewrites every
+    state word.
+  - Lane 1 ``write_quarter[0]`` stuck at 0 makes a tag written in the cycle of a quarter clear
+    test the even quarter below an odd one. The two differ only when V enters exactly one of
+    them. A tag is written one cycle after it is computed, so it lies at or ahead of the V
+    before the move and less than two quarters ahead of it. A move that clears quarter q - 1
+    and not q leaves a tag in q behind the new V, and the next move into q + 2 marks it old
+    before the modulo comparison could take it for ahead. A move that clears q and not q - 1
+    starts in quarter q + 1, where no tag in q can be computed.
+  - Lane 2 ``init_address[5]`` inverted at the register output (control) is equivalent. The
+    counter then writes the odd addresses in order and the even ones with bit 5 flipped, which
+    still covers all 128 words of each macro, and it reaches all ones after the same 128 cycles,
+    so every flow gets the same state and ``event<p>_ready`` rises in the same cycle. The proof
+    does not finish within its minute, because the difference would lie 128 cycles deep. The
+    reset run files every flow after initialization, which would show a word left unwritten.
 - The outcome of an insert that races a bucket's last decision is free within the order bound, so
   the insert race checks only exactly-once delivery and the bound, and prints the order it saw.
 - That ``credit<p>_ready`` falls exactly when 10 credits are held is not visible at the port; the
