@@ -188,3 +188,4 @@ test:
 	$(PYTHON) scripts/run_tests.py
 
 -include scripts/checks.mk
+-include scripts/signoff.mk
