@@ -20,7 +20,8 @@ credit to decision                     ``check-latency``                   ``lat
 =====================================  ==================================  ================================
 
 ``make own-checks`` runs all six with ``make -k``, so every check runs even after a miss, and
-fails if any of them failed. ``make own-checks-cases`` runs each check on its bad inputs in
+fails if any of them failed. ``make signoff`` runs them last, after sign-off of every level
+(Partition flow, Sign-off and hand-off). ``make own-checks-cases`` runs each check on its bad inputs in
 ``tests/cases/`` and passes only when each one fails, and fails for the item that the case was
 built for (``scripts/checks/cases.py``). Everything is built in ``build/checks/`` with at most
 four threads.
@@ -40,7 +41,10 @@ names the database it read.
 
 Flat timing reads what sign-off leaves after a whole run of each level:
 ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/SS.spef`` and
-``FF.spef``.
+``FF.spef``. ``make signoff`` runs sign-off with ``--out build/signoff/LEVEL``, so these are the
+files of its own runs. ``flat_timing.py --run --case FILE`` reads other inputs from a JSON file
+with the keys ``top``, ``netlists``, ``spefs`` (pairs of file and instance path, by corner or for
+both), ``sdc`` (by mode) and ``partitions``.
 
 
 Scan shift
@@ -99,9 +103,16 @@ port budgets thus count from the mean clock arrival over the registers of all le
 ``flat_timing.py`` then judges, for each mode and corner:
 
 - worst setup slack and worst hold slack at least 0 ps
-- at most 1% of the nets without parasitics. A SPEF read under the wrong path leaves most of a
-  level bare, which would time it optimistically
+- parasitics on every level: for the top and for each partition instance, no loaded net without
+  parasitics and no SPEF line that names a pin, net or instance missing from the netlist
 - every final file present
+
+A driver that drives nothing (a dummy load of a clock tree, a spare output of a register file)
+needs no parasitics and is not counted. A SPEF read under the wrong path, or one that names a net
+like an instance, leaves nets bare or joined to only some of their pins, and the session would
+time them optimistically. Each SPEF read is preceded by a ``PARASITICS LEVEL`` line in
+``sta.log``, which assigns the reader's warnings to the level being read, and
+``annotation_levels.txt`` counts the nets and the bare loaded nets of each level.
 
 It writes ``build/checks/flat/excerpts.txt`` (start, end and slack of the three worst setup and
 hold paths of each session), and each session's folder keeps full reports, ``check_setup`` and the
@@ -116,6 +127,14 @@ Bad input: ``tests/cases/flat_timing/``. The top ``case_top`` holds a launch flo
 ``part``, one flop behind a clock buffer each. The far copy's clock pin hangs behind eight
 ``BUFx2`` in the top, so it captures the launch flop's data late. The SPEF of every net is written
 by ``make_spef.py``. Hold fails by 203.3 ps at SS and 106.1 ps at FF, and setup passes.
+
+Bad input: ``tests/cases/flat_timing/wrong_spef.json``, the same design with the top's SPEF read
+a second time under ``u_far`` in place of ``part.spef``. The parasitics fail on ``u_far`` (one
+loaded net bare, 49 SPEF names not in the netlist) and on ``case_top`` (two nets bare, because the
+wrong read replaced the parasitics of the nets that enter ``u_far``). The clock check fails the
+same two corners. This case is not yet among the cases of ``make own-checks-cases``, and it was run
+by hand with ``flat_timing.py --run --case tests/cases/flat_timing/wrong_spef.json --out DIR``,
+then ``flat_timing.py`` and ``clock_targets.py`` on ``DIR``. Both exited with 1.
 
 
 Clock targets
@@ -135,7 +154,9 @@ tap arrival spread         spread of the five partitions' tap arrivals         2
 
 Skew and tap spread take the middle of early and late arrival, so the 5% derate does not count
 twice. The check fails when the sessions ran without a clock tree in every level, and marks the
-figures as estimates when they ran on estimated parasitics.
+figures as estimates when they ran on estimated parasitics. A corner also fails when its session
+left a loaded net of any level bare or read a SPEF name that the netlist lacks (as in flat timing),
+because a clock net without its wires carries the clock early. The figures are still printed.
 
 Bad input: the flat timing case. The far partition's tap is 227.0 ps after the near one at SS and
 109.7 ps at FF, and the skew is 258.0 ps and 124.4 ps. Insertion passes.
@@ -222,3 +243,46 @@ credit to decision     pass            7 cycles over 24 trials
 A check that cannot run fails, so ``make own-checks`` fails today on flat timing, the clock targets
 and the hold buffers. Every bad input of ``tests/cases/`` fails as it should
 (``make own-checks-cases``, 8 of 8).
+
+Flat timing on stale databases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the flat sessions and both judges on the partitions' whole sign-off runs (the port
+scheduler's and the tag engine's ``layout/final.v`` and ``parasitics/*.spef``) and on the top's
+``6_final.v`` and ``6_final.spef`` from its first routed pass, with a case file naming them and
+two threads (``flat_timing.py --run --case FILE --threads 2``, about 3.5 minutes). That top
+database predates the H-tree nets being named apart from their buffers. Every figure below is
+from these stale databases and is not a result of the design.
+
+The partitions were fully annotated (0 bare loaded nets of 42,009 in ``u_tag_engine`` and of
+28,535 in each port scheduler). At the top, 19 loaded nets of 14,114 were bare, all of them nets
+of the H-tree and the sixth branch (``clock_bar_west``, ``clock_branch_west``, ``clock_delay_N``
+and others), and the SPEF reader named 693 pins that it could not find, such as
+``clock_bar_west:43``, because each of those nets carried the name of a buffer. Both checks
+therefore failed at every corner on the top's parasitics, as they should.
+
+=============  ===============  ==============================================================
+session        worst setup ps   worst hold ps
+=============  ===============  ==============================================================
+func SS        -36.6            -53.6, ``u_port_scheduler_0/decision_flow[5]`` to
+                                ``g_port[0].u_decision_station.bus_out[7]``
+func FF        +191.6           -75.3, same path
+shift SS       +7,340.4         -53.6, same path
+shift FF       +7,535.8         -75.3, same path
+=============  ===============  ==============================================================
+
+The worst setup path at SS runs from ``scan_in[10]`` to a leaf word of ``u_port_scheduler_3``.
+In the worst hold path at FF the station's clock arrives at 316.5 ps and the port scheduler's
+flop at 176.7 ps, partly because the H's bare nets carry no wire delay into the partitions.
+
+==========================  ==========  ==========  =======
+clock target                SS          FF          limit
+==========================  ==========  ==========  =======
+insertion delay             502.8 ps    330.6 ps    595 ps
+skew across the subsystem   200.3 ps    140.6 ps    100 ps
+tap arrival spread          1.5 ps      1.0 ps      25 ps
+==========================  ==========  ==========  =======
+
+The four port schedulers' taps arrive at exactly the same time at each corner, which shows that
+the H's wires were missing. The flat sessions must be run again on the sign-off runs of the
+rebuilt top.

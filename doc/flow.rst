@@ -40,6 +40,8 @@ file                                      contents
 ``scripts/partition_size.py``             outline from the synthesis report
 ``scripts/check_floorplan.py``            floorplan and scan check of a placed partition
 ``scripts/layout_image.py``               picture of a placed partition (KLayout)
+``scripts/signoff.mk``                    ``make signoff`` and ``make handoff``
+``flow/packet_scheduler/handoff.tcl``     the top's Liberty view at one corner
 ========================================  ==============================================================
 
 Running it
@@ -49,9 +51,9 @@ Running it
 report. Both partitions may run side by side (``make -j2 partitions``). Each run uses
 ``NUM_CORES=4`` and is pinned with ``taskset`` to cores 0 to 3 (port scheduler) or 4 to 7 (tag
 engine), and a lock per partition keeps a second make out of a build folder in use. Builds go to
-``build/port_scheduler/``, ``build/tag_engine/`` and ``build/views/``, and each sign-off run to
-``build/signoff_NAME/``. The stages from the clock tree on print their report when they end
-(``make NAME-cts``, ``NAME-global_route``, ``NAME-finish``).
+``build/port_scheduler/``, ``build/tag_engine/`` and ``build/views/``, and each sign-off run of
+``make NAME-signoff`` to ``build/signoff_NAME/``. The stages from the clock tree on print their
+report when they end (``make NAME-cts``, ``NAME-global_route``, ``NAME-finish``).
 
 =====================  ===============================  =====================================
 target                 flow steps                       saved database
@@ -335,3 +337,61 @@ flow SDC is for the flow only. The configuration's ``[[timing.port]]`` entries m
 load (``driver = "BUFx4f_ASAP7_75t_R"``, ``load_ff = 4``), or the check ``sdc`` fails on them. With
 those two keys added, an early run on each partition's placed database passed lock, placement
 (taps), constrained, exceptions and sdc, for SIGNOFF PARTIAL.
+
+Sign-off and hand-off
+---------------------
+
+``make signoff`` rebuilds every level to GDS, signs off each one and runs the project's own
+checks (Project checks). It takes hours and runs outside CI. It starts three makes in turn:
+
+- ``port_scheduler-finish`` and ``tag_engine-finish``, side by side (``-j2``)
+- ``packet_scheduler-finish``, which writes the abstracts first
+- with ``-k``, ``signoff run signoff/NAME.toml -j 4 --out build/signoff/NAME`` for the port
+  scheduler, the tag engine and the top, then ``make own-checks``
+
+The top gets a make of its own because the abstracts choose their source database when the
+Makefile is read. A single make started on a clean checkout would take the placed partitions for
+the abstracts. The third make uses ``-k`` so that a sign-off miss still lets the other levels and
+the own checks run. A run that ends ``SIGNOFF OPEN`` (every miss on the pending list) exits 0, and
+a ``FAIL`` or ``ERROR`` exits non-zero. ``make signoff`` fails when a flow stage, a sign-off run or
+an own check fails. Flat timing reads the netlists and SPEFs of these runs from
+``build/signoff/NAME/``.
+
+``make handoff`` writes the views for chip integration to ``build/handoff/``. It starts no flow
+stage, so the levels must have been built first (``make signoff``) and the tap report written
+(``make packet_scheduler-htree``). A missing input stops it with an error: make finds no rule for
+a missing final file, and the recipes name the target to run for a missing abstract view or tap
+report, or for a tap report older than the top's ``6_final.odb``.
+
+==============================  ===================================================  =======================================
+file                            contents                                             source
+==============================  ===================================================  =======================================
+``packet_scheduler.gds``        the top's layout with the partitions' GDS merged     the top's ``6_final.gds``
+``packet_scheduler.lef``        abstract, every used layer obstructed except at      ``abstract.tcl`` on the top's
+                                the signal pins                                      ``6_final.odb``
+``packet_scheduler_C.lib``      timing model at corner C (slow, typical, fast)       ``handoff.tcl`` on the top's
+                                                                                     ``6_final.odb`` and ``6_final.spef``
+``NAME.v``                      final netlist of each level                          ``6_final.v``
+``NAME.spef``                   extracted parasitics of each level                   ``6_final.spef``
+``NAME.func.sdc``,              constraints of both modes of each level. The         ``constraints/``
+``NAME.shift.sdc``              partitions' files carry their port budgets
+``tap_arrivals.rpt``            arrival at the five partition taps at SS and FF      ``build/htree/tap_arrivals.rpt``
+==============================  ===================================================  =======================================
+
+The top's LEF and Liberty views come from the script that writes the partitions' abstracts, each
+view in a session of its own. ``handoff.tcl`` reads the partitions' views at the same corner
+before it, so that the partition instances are timed by them. The Liberty sessions read the top's
+flow SDC without its ``set_driving_cell`` (``build/handoff/work/packet_scheduler.model.sdc``),
+since ``write_timing_model`` would count the driver into every arc, and the flow SDC leaves
+``scan_enable`` free, so the shift arcs stay in the views. Those sessions also write the latency of
+the top's registers, which stays in ``build/handoff/work/``. The power pins on M9 lie under the
+M9 obstruction, as the partitions' M6 pins do in their abstracts. The SDCs source
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a tool that reads them needs that file.
+
+We tested the pieces by hand on the top's first routed database (before the H-tree's nets were
+renamed) into a folder of our own: the LEF session (3 s, 245 pins, ``SIZE 323.136 BY 190.08``)
+and the three Liberty sessions (about 17 s each, 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at 0
+C). A Liberty session for a corner without partition views stopped with an error, and the tap
+report copy stopped on a missing report and on one older than the top's database. ``make -n
+signoff`` and ``make -n handoff`` print the expected commands. Neither target has been run as a
+whole.
