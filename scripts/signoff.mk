@@ -63,7 +63,7 @@ $(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb FORCE
 # abstract of the top
 # The same script as the partitions' abstracts, each view in a session of its own. The Liberty
 # sessions read the partitions' views at their corner, and an SDC without set_driving_cell, which
-# write_timing_model would count into every arc. Its other output, the registers' latency, stays
+# write_timing_model would count into every arc. Their other output, the registers' latency, stays
 # in the work folder.
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 
