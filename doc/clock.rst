@@ -77,14 +77,22 @@ Sixth branch
 The top's 2,494 flops and 24 clock gates stand mostly west of the port schedulers: 1,445 in the
 west strip, 736 around the tag engine and in the tag channel, 305 in the middle channel. A tree
 built from the root reached them only after 370 ps at SS, when the partitions' flops arrive at
-about 410 ps, since the root lies 200 from the west strip. The branch therefore has two roots:
+about 410 ps, since the root lies 200 from the west strip. The branch therefore has three roots:
 
-- ``clock_branch_west`` takes every load west of the port schedulers, and is fed from the lead
-  where the lead passes nearest those loads (``clock_lead_0``'s net, 19 from the pin).
+- ``clock_branch_west`` takes every load west of the tag engine's east edge, and is fed from
+  the lead where the lead passes nearest those loads (``clock_lead_0``'s net, 19 from the pin).
+- ``clock_branch_tag`` takes the loads in the tag channel, between the tag engine and the port
+  schedulers, and is fed from the root beside the arm buffer.
 - ``clock_branch_east`` takes the loads in the middle channel and the east strip, and is fed
   from the root.
 
-The tree builder builds both (``clock_tree_synthesis -clk_nets``, so the H is not buffered
+With two roots the tag channel hung on the west root, and the builder's tree reached it from the
+west strip across the tag engine, which the top crosses on M7 only. Once routed, its flops came
+50 to 80 ps after the west strip's, and the top's flops spread from 380 to 559 ps at SS (run
+top12). With its own root the spread of all flops, the partitions' included, fell to 384 to
+490 ps at global routing (run top13).
+
+The tree builder builds all three (``clock_tree_synthesis -clk_nets``, so the H is not buffered
 again) and the trees behind the clock gates. It would give the clock gates a tree of their own,
 whose arrivals spread over 100 ps, so the gates leave the branch before it runs. Afterwards each
 gate joins its branch's tree on the net whose arrival suits it, and a gate that the placer put far

@@ -205,9 +205,13 @@ for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
 # The top's own flops and clock gates hang on a branch that the tree builder completes. Most of
 # them stand west of the port schedulers (edge logic, lane and decision stations), 100 to 200 um
 # from the root, where a tree from the root would reach them only after 370 ps against the
-# partitions' 400 ps. So the branch has two roots: the west one on the lead, where the lead passes
-# nearest those flops, and the east one beside the root for the middle channel and the east strip.
-# Both are later padded to the partitions' flops (clock_balance.tcl).
+# partitions' 400 ps. So the branch has three roots: the west one on the lead, where the lead
+# passes nearest the flops west of the tag engine, the tag one beside the arm buffer for the tag
+# channel, and the east one beside the root for the middle channel and the east strip. The tag
+# channel has a root of its own because the builder reached it from the west strip across the tag
+# engine, which the top crosses on M7 only, and its flops arrived 50 to 80 ps after the west
+# strip's once routed (run top12). All roots are later padded to the partitions' flops
+# (clock_balance.tcl).
 # A clock gate goes to the middle of its flops first. The placer put the credit counters' gates
 # of ports 0 and 1 by their enable logic in the middle channel, 200 um from their flops in the
 # west strip, and their flops then arrived 100 ps after the others. Legalization follows the tree.
@@ -236,8 +240,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+set tag_limit [lindex [box_of $tag_engine] 2]
 set west_limit [lindex [box_of $south_west] 0]
 set west_loads {}
+set tag_loads {}
 set east_loads {}
 set west_x 0.0
 set west_y 0.0
@@ -246,10 +252,12 @@ foreach iterm [$root_net getITerms] {
     continue
   }
   lassign [centre_of $iterm] x y
-  if {$x < $west_limit} {
+  if {$x < $tag_limit} {
     lappend west_loads [pin_name $iterm]
     set west_x [expr {$west_x + $x}]
     set west_y [expr {$west_y + $y}]
+  } elseif {$x < $west_limit} {
+    lappend tag_loads [pin_name $iterm]
   } else {
     lappend east_loads [pin_name $iterm]
   }
@@ -277,6 +285,11 @@ $input connect [$block findNet $feed]
 utl::info FLW 46 [format "west branch: %d loads around %.1f %.1f, fed from %s at %.1f %.1f" \
   [llength $west_loads] $west_x $west_y $feed $tap_x $tap_y]
 
+lassign [centre_of [$block findInst clock_arm_tag]] arm_x -
+set tag_net [add_clock_buffer clock_branch_tag $branch_cell [$root_net getName] $tag_loads \
+  [expr {$arm_x - 2.0}] $root_y]
+utl::info FLW 47 [format "tag branch: %d loads, fed from %s" [llength $tag_loads] [$root_net getName]]
+
 set east_net [add_clock_buffer clock_branch_east $branch_cell [$root_net getName] $east_loads \
   [expr {$root_x - 3.0}] $root_y]
 utl::info FLW 47 [format "east branch: %d loads, fed from %s" [llength $east_loads] [$root_net getName]]
@@ -286,7 +299,7 @@ utl::info FLW 47 [format "east branch: %d loads, fed from %s" [llength $east_loa
 # and the gated flops would follow them. They leave the branch here, and join the built tree
 # afterwards (clock_balance.tcl).
 set ::clock_gates {}
-foreach net [list $west_net $east_net] {
+foreach net [list $west_net $tag_net $east_net] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lappend ::clock_gates [list $iterm [$net getName]]
@@ -318,9 +331,9 @@ foreach net [list $clock_net {*}$::htree_nets] {
 }
 
 # TREE BUILDER
-# Only the sixth branch's two roots and the nets behind the top's clock gates get a tree.
+# Only the sixth branch's three roots and the nets behind the top's clock gates get a tree.
 # Without the list the builder would buffer the H again.
-set leaf_nets [list [$west_net getName] [$east_net getName]]
+set leaf_nets [list [$west_net getName] [$tag_net getName] [$east_net getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
