@@ -66,7 +66,7 @@ middle (it took 50 of M4 or M6 through the obstruction for each drop, about 170 
 in overflow). So the two nets that drive the port schedulers' pins are marked special, which
 global routing skips, and afterwards get guides of their own: an M7 column from the bar buffer
 to each pin and M6 at the pin. The pins stay on their nets, so the repair after global routing
-times the port schedulers' boundaries with their clock. In run top11 the pins were taken off
+times the port schedulers' boundaries with their clock. In run top12 the pins were taken off
 their nets instead, and that repair left hold at the port schedulers' outputs 32 ps short at FF. The abstract's M6 obstruction has a hole at the pin, so the detailed
 router drops onto it from M7.
 
@@ -89,8 +89,8 @@ about 410 ps, since the root lies 200 from the west strip. The branch therefore 
 With two roots the tag channel hung on the west root, and the builder's tree reached it from the
 west strip across the tag engine, which the top crosses on M7 only. Once routed, its flops came
 50 to 80 ps after the west strip's, and the top's flops spread from 380 to 559 ps at SS (run
-top12). With its own root the spread of all flops, the partitions' included, fell to 384 to
-490 ps at global routing (run top13).
+top13). With its own root the spread of all flops, the partitions' included, fell to 384 to
+490 ps at global routing (run top14).
 
 The tree builder builds all three (``clock_tree_synthesis -clk_nets``, so the H is not buffered
 again) and the trees behind the clock gates. It would give the clock gates a tree of their own,
@@ -103,7 +103,7 @@ flops: the tap arrival plus the partition's own mean latency, which make abstrac
 partition's database and writes beside its views (``build/abstracts/NAME_CORNER.clock``).
 
 The placement estimate takes every clock wire at M5's resistance. The H runs on M6 and M7, so in
-run top11 the estimate read the taps 25 to 33 ps later than global routing did, while the
+run top12 the estimate read the taps 25 to 33 ps later than global routing did, while the
 branches' own trees moved by less than 20 ps, so the branches came out about 25 ps after the
 partitions' flops. The balance therefore runs one global route first, with the routing stage's
 settings, and takes from it the error of the partitions' mean and of each branch's mean. The

@@ -170,7 +170,7 @@ Pins
   under the west column and 283.4 to 283.7 under the east column), the north row's 0.96 further
   east. With every chain in the southwest corner, the scan input of port scheduler 3 took 470 ps
   of wire and buffers after its 450 ps port budget in ``func`` (setup -124 ps at global routing,
-  run top11).
+  run top12).
 
 Every pin is 0.192 long and on a track. ``pins.tcl`` runs with the floorplan, so the flow skips
 its own pin placement.

@@ -271,7 +271,7 @@ estimate_parasitics -placement
 # ROUTED ESTIMATE
 # The placement estimate takes every clock wire at M5's resistance, but the H runs on M6 and M7,
 # so it read the taps 25 to 33 ps later than global routing did, while the branches' own trees
-# moved by less than 20 ps (run top11). One global route here, with the settings of the routing
+# moved by less than 20 ps (run top12). One global route here, with the settings of the routing
 # stage (the platform's adjustment, the top's layers), gives the error of each figure, and the
 # balance below aims at the routed arrivals.
 set_global_routing_layer_adjustment M2-M7 0.25

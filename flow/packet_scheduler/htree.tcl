@@ -210,7 +210,7 @@ for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
 # channel, and the east one beside the root for the middle channel and the east strip. The tag
 # channel has a root of its own because the builder reached it from the west strip across the tag
 # engine, which the top crosses on M7 only, and its flops arrived 50 to 80 ps after the west
-# strip's once routed (run top12). All roots are later padded to the partitions' flops
+# strip's once routed (run top13). All roots are later padded to the partitions' flops
 # (clock_balance.tcl).
 # A clock gate goes to the middle of its flops first. The placer put the credit counters' gates
 # of ports 0 and 1 by their enable logic in the middle channel, 200 um from their flops in the
