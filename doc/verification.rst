@@ -464,7 +464,7 @@ Showing that the checks fail
   control logic (bar 70%)         16 of 20         19 of 20
   ==============================  ===============  ===============
 
-  The run after took 331 seconds at three threads. The four mutants that survive change nothing
+  The run after took 322 seconds at three threads. The four mutants that survive change nothing
   that a port can show, for the reasons under What is not checked.
 
 
