@@ -45,6 +45,17 @@ ps8    port_scheduler  ``5d64798``           routed, sign-off     +22.5     0   
                                              old pending rows
 te10   tag_engine      ``5d64798``           routed, sign-off     +29.0     0           +11.8    0          0      5,463        41,531
                                              open
+top8   top             ``5d64798``           clock tree, failed   n/a       n/a         n/a      n/a        n/a    n/a          n/a
+                                             hold repair
+top9   top             ``5d64798``           clock tree, failed   n/a       n/a         n/a      n/a        n/a    n/a          n/a
+                                             RSZ-0060
+top10  top             ``5d64798``           global route,        n/a       n/a         n/a      343        n/a    n/a          n/a
+                                             failed GRT-0232
+top11  top             ``5d64798``           routed, GDS, net     -28.5     n/a         +4.9     0          3      n/a          n/a
+                                             names lost SPEF
+top12  top             ``5d64798``           global route         -123.8    -175.9      -32.1    0          n/a    2,017        13,546
+top13  top             ``5d64798``           global route, trial  +9.2      0           +3.3     0          n/a    2,010        13,584
+top14  top             ``5d64798``           global route, trial  +21.6     0           +3.4     0          n/a    1,977        13,079
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -60,3 +71,4 @@ Records, by title:
   its build folder; hold for te8 is the worst of SS and FF after the tree)
 - ps6 to ps8: Port scheduler from placement to GDS (its tree, routing and the root delay)
 - te6c, te8 to te10: Tag engine from placement to GDS (the tree trial, routing and static drop)
+- top8 to top14: Top level clock tree and routing, first passes

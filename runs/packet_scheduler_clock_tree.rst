@@ -93,3 +93,60 @@ found the same, and Yosys refused the final netlist for the same reason::
 The nets of the H are now named after their buffers with ``_output`` added. The same look passed
 placement, macros, grid, LVS (traced to the cells' pins) and corners, and failed routing on the
 three markers above.
+
+
+Global route with the names fixed (top12)
+-----------------------------------------
+
+With the H's nets renamed, the top was built again from synthesis to global routing over the
+partitions' routed views. Global routing had no overflow, but timing at its end was far off:
+
+=============================  ===================  ===================
+figure                         after the tree       global route
+=============================  ===================  ===================
+setup WNS, SS                  +13.3 ps             -123.8 ps
+hold WNS, FF                   +5.0 ps              -32.1 ps
+taps, SS                       227 to 238 ps        195 to 212 ps
+all flops, SS                  384 to 473 ps        374 to 548 ps
+=============================  ===================  ===================
+
+Three causes, each read from the paths and the arrivals:
+
+- ``scan_in[10]`` reached port scheduler 3 from the southwest corner through 470 ps of wire and
+  buffers after its 450 ps budget in ``func`` (slew 377 ps at the pin). The chains of the port
+  schedulers now leave the south edge below each partition's own scan pins.
+- The hold misses were all on the port schedulers' outputs into the top's stations. The drops'
+  pins had been taken off their nets for global routing and its repair, so that repair saw no
+  clock at the port schedulers. The drops' nets are now marked special instead, which global
+  routing skips, and stay connected.
+- The placement estimate takes every clock wire at M5's resistance. On M6 and M7 the H came out
+  25 to 33 ps faster, while the top's own tree barely moved, so the balance had placed the top's
+  flops about 25 ps after the partitions'. The balance now aims at the arrivals of one global
+  route run inside the tree stage.
+
+The database was routed in detail on the side to see the H's wires through the detailed router
+(result below).
+
+
+Trials from the same placement (top13, top14)
+---------------------------------------------
+
+Both trials ran the tree stage and global routing again on a copy of a placement with the new
+pins, over the same partition views as top12.
+
+=============================  ===================  ===================
+figure at global route         top13, two roots     top14, three roots
+=============================  ===================  ===================
+setup WNS, SS                  +9.2 ps              +21.6 ps
+hold WNS, FF                   +3.3 ps              +3.4 ps
+taps, SS                       193.1 to 210.8 ps    192.9 to 211.4 ps
+all flops, SS                  350 to 518 ps        384 to 490 ps
+hold buffers                   1,452 (5.27%)        911 (3.36%)
+=============================  ===================  ===================
+
+In top13 the top's flops in the tag channel hung on the west root, and the tree builder reached
+them from the west strip across the tag engine, which the top crosses on M7 only. Once routed
+they arrived 470 to 506 ps against 380 to 434 ps in the west strip. In top14 the tag channel has
+a root of its own beside the arm buffer. The spread of all flops, 106 ps at SS, is still above
+the 100 ps target. The tag engine's view in these trials came from run te10, whose own flops
+spread over 80 ps (148 to 229 ps); its rebuilt tree (te11) spreads 39 ps at global routing.
