@@ -92,6 +92,15 @@ west strip across the tag engine, which the top crosses on M7 only. Once routed,
 top13). With its own root the spread of all flops, the partitions' included, fell to 384 to
 490 ps at global routing (run top14).
 
+A clock gate whose flops lie far apart is split before the tree is built. Its flops are grouped
+by channel (west of the tag engine's east edge, the tag channel, east of it), a group wider than
+60 um is halved along its longer side until none is, and each group beyond the first gets a copy
+of the gate on the same clock, enable and test enable. The placer had spread port 0's decision
+FIFO (120 flops behind one gate) over the west strip, the south channel and the tag channel, and
+the gate's tree reached its farthest flops 80 to 100 ps after the other flops of its branch (run
+top15). Three gates are split, into eight, and the spread of the top's flops at global routing
+fell from 374 to 512 ps to 378 to 448 ps at SS (run top16).
+
 The tree builder builds all three (``clock_tree_synthesis -clk_nets``, so the H is not buffered
 again) and the trees behind the clock gates. It would give the clock gates a tree of their own,
 whose arrivals spread over 100 ps, so the gates leave the branch before it runs. Afterwards each

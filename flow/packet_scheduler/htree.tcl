@@ -215,6 +215,80 @@ for {set index [expr {$count - 1}]} {$index >= 0} {incr index -1} {
 # A clock gate goes to the middle of its flops first. The placer put the credit counters' gates
 # of ports 0 and 1 by their enable logic in the middle channel, 200 um from their flops in the
 # west strip, and their flops then arrived 100 ps after the others. Legalization follows the tree.
+
+# A gate whose flops lie far apart is split first: its flops are grouped by channel (west of the
+# tag engine's east edge, the tag channel, east of it), and a group wider than 60 um is halved
+# along its longer side until none is. Each group beyond the first gets a copy of the gate on the
+# same clock, enable and test enable. The placer had spread port 0's decision FIFO over the west
+# strip, the south channel and the tag channel, and its one gate's tree reached them 80 ps after
+# the other flops of its branch (run top15).
+set tag_limit [lindex [box_of $tag_engine] 2]
+set west_limit [lindex [box_of $south_west] 0]
+set widest_group 60.0
+
+proc channel_of {x} {
+  upvar tag_limit tag_limit west_limit west_limit
+  return [expr {$x < $tag_limit ? 0 : ($x < $west_limit ? 1 : 2)}]
+}
+
+proc halve {loads widest} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $widest || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set index [expr {$width > $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 [expr {$middle - 1}]] $widest] \
+    [halve [lrange $sorted $middle end] $widest]]
+}
+
+set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : ""}
+}] ?*]
+foreach gate $gates {
+  set by_channel [dict create]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [centre_of $iterm] x y
+      dict lappend by_channel [channel_of $x] [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  dict for {channel loads} $by_channel {
+    lappend groups {*}[halve $loads $widest_group]
+  }
+  set copy 0
+  foreach group [lrange $groups 1 end] {
+    incr copy
+    set name "[$gate getName]_copy$copy"
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    $clone setSourceType NETLIST
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gated"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre_of [$gate findITerm GCLK]] x y
+    $clone setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $clone setPlacementStatus PLACED
+  }
+  if {$copy} {
+    utl::info FLW 66 [format "%s split into %d gates for %s flops" [$gate getName] [expr {$copy + 1}] \
+      [join [lmap group $groups {llength $group}] ", "]]
+  }
+}
+global_connect
+
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -240,8 +314,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-set tag_limit [lindex [box_of $tag_engine] 2]
-set west_limit [lindex [box_of $south_west] 0]
 set west_loads {}
 set tag_loads {}
 set east_loads {}
