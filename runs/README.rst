@@ -45,6 +45,10 @@ ps8    port_scheduler  ``5d64798``           routed, sign-off     +22.5     0   
                                              old pending rows
 te10   tag_engine      ``5d64798``           routed, sign-off     +29.0     0           +11.8    0          0      5,463        41,531
                                              open
+ps9    port_scheduler  ``5d64798``           routed, sign-off     +24.8     0           +10.5    0          0      3,460        28,348
+                                             passed
+te11   tag_engine      ``5d64798``           routed, sign-off     +30.0     0           +11.6    0          0      5,467        41,585
+                                             passed
 top8   top             ``5d64798``           clock tree, failed   n/a       n/a         n/a      n/a        n/a    n/a          n/a
                                              hold repair
 top9   top             ``5d64798``           clock tree, failed   n/a       n/a         n/a      n/a        n/a    n/a          n/a

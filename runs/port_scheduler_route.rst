@@ -135,3 +135,19 @@ Not checked
 -----------
 
 Flat timing with the top, and the views written from the routed database, were not run.
+
+
+Rebuilt with the shared clock-tree change (ps9)
+-----------------------------------------------
+
+The port scheduler was built again from its floorplan with the flow of commit ``3fdb1d3``, whose
+macro-buffer placement it shares with the tag engine. Final stage: setup +24.8 ps at SS, hold
++10.5 ps at FF, insertion 198 to 223 ps at SS (skew 25 ps), 549 hold buffers (1.16% of the cell
+area), no router violation. The first sign-off run failed only the record, since setup had moved
+from +0.2 ps to +24.8 ps::
+
+    FAIL  record       18 of 19 items passed, 0 s
+            fail setup_slack_ns: 0.024818, recorded as 0.000219 (within 0.0224)
+
+The slack figures were recorded (``--only slack --record``), and the next whole run ended
+``SIGNOFF PASS port_scheduler: 28 passed``.

@@ -123,3 +123,34 @@ Not checked
 -----------
 
 Flat timing with the top, and the views written from the routed database, were not run.
+
+
+Macro buffers clear of the macros (te11)
+----------------------------------------
+
+The tag engine was built again from its floorplan with the macro buffers beside a leaf buffer
+clear of the macros (commit ``3fdb1d3``), and with the flow's 5 ps input edge for hold.
+
+======================  =========  =========
+figure                  global     final
+                        route
+======================  =========  =========
+setup WNS SS            +21.7      +29.0
+hold WNS FF             +14.2      +11.6
+insertion SS, mean      219.8      200.6
+skew SS, FF             39, 25     40, 26
+macro clock SS          166-190    151-172
+hold buffers            3,857      3,857 (5.14%)
+overflow, violations    0          0
+cells                   41,585     41,585
+======================  =========  =========
+
+Static drop passed, so its pending row went, and with the new bench scenarios the mutant check
+passed too (27 of 30). The sign-off run before the record failed only on that row::
+
+    FAIL  ir           2 of 3 items passed, 839 s
+            fail pending/drop/VDD: nothing fails under the pending row tag_engine:ir:drop/VDD: remove the row
+
+Sign-off at the final stage: setup +30.0 ps, hold +11.6 ps, power 31.3 mW, every other check
+passed. The pending rows went, and the next whole run wrote the record (``--record``) and ended
+``SIGNOFF PASS tag_engine: 27 passed``.
