@@ -569,3 +569,16 @@ Integration notes
   The subsystem does not detect it, and the port's calendar is undefined from then until reset.
 - The west edge follows the queue manager's pin order with port 0 at the south. The clock comes
   from the chip's distribution at the southwest corner.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5d64798``, the last change to ``rtl/``. The first full pass built
+every level from it to GDS and ran sign-off at each level, and no report of that pass calls for a
+change to the logic. Later RTL changes need a reason from a report, a review or a failing test,
+and each is listed here with that reason.
+
+One open item would change the RTL if it is taken: balancing the twelve scan chains within 10%
+needs more than two chains in the tag engine, whose chains are twice as long as a port
+scheduler's, and so more scan ports on the tag engine (Project checks, Scan shift).
