@@ -218,31 +218,41 @@ Bad inputs: ``tests/cases/latency/slow_decision.log`` (14 cycles) fails the limi
 Results
 -------
 
-We ran ``make own-checks`` on the databases of the current flow runs, before any level was routed.
-The port scheduler had reached global routing, and the tag engine and the top placement.
+We ran the checks on the final databases of runs ps9, te11 and top16 (flat timing and the clock
+targets on the three levels' whole sign-off outputs, ``make check-flat-timing check-clock`` with
+four threads), and ``make check-scan check-cell-mix check-floorplan-targets check-latency``. The
+excerpts of the flat reports are in ``runs/packet_scheduler_flat_timing.txt``.
 
 =====================  ==============  ===================================================================
 check                  result          figures
 =====================  ==============  ===================================================================
-scan shift             pass            port scheduler 2 x 1,433 flops (globally routed), tag engine
-                                       2 x 2,730 (placed), top's own 2 x 1,247 (placed). All twelve
-                                       chains at the top pins shift the pattern through the flat top
-flat timing            fail            no sign-off netlist or SPEF of any level yet. Estimate with
-                                       ideal clocks in ``func``: setup +73.9 ps at SS, hold -0.0 ps at
-                                       FF (event inputs of the top, repaired to the margin)
-clock targets          cannot run      the tag engine and the top have no clock tree yet
-hold buffers, SLVT     fail            port scheduler 520 hold buffers, 1.10% of 3,457 um2. The tag
-                                       engine and the top have no database from after the tree. SLVT
-                                       0% at every level
-floorplan targets      pass            utilization 53.63% (tag engine) and 53.06% (port scheduler),
-                                       widest plain channel 11.976 um (middle channel). The west strip
-                                       (12.984 um) is not judged
+scan shift             pass            port scheduler 2 x 1,433 flops, tag engine 2 x 2,650, top's own
+                                       2 x 1,247, each level's two chains level. All twelve chains at
+                                       the top pins shift the pattern through the flat top. At the top
+                                       pins the chains are 53% apart (noted, see below)
+flat timing            fail            setup +7.7 ps at SS, hold -1.7 ps at FF in ``func`` (``scan_in[1]``
+                                       and ``event2_data[18]`` into top flops), ``shift`` +16.7 and
+                                       +2.0 ps. 392 of the top's 13,242 loaded nets have no parasitics
+                                       in the flat sessions, at every corner
+clock targets          fail            insertion 444.4 ps at SS and 299.7 ps at FF, skew 69.9 and
+                                       67.4 ps, tap spread 3.8 and 2.8 ps; each corner fails on the
+                                       same 392 bare nets
+hold buffers, SLVT     pass            port scheduler 1.16%, tag engine 5.14%, top 3.21% of cell area;
+                                       SLVT 0% at every level
+floorplan targets      pass            utilization 52.81% (tag engine) and 53.06% (port scheduler),
+                                       widest plain channel 11.976 um (middle channel)
 credit to decision     pass            7 cycles over 24 trials
 =====================  ==============  ===================================================================
 
-A check that cannot run fails, so ``make own-checks`` fails today on flat timing, the clock targets
-and the hold buffers. Every bad input of ``tests/cases/`` fails as it should
-(``make own-checks-cases``, 8 of 8).
+The 392 bare nets are the top's nets that end on a partition's pins (station outputs into the
+port schedulers, for example ``g_port[3].u_vtime_station.bus_out[12]``). Both extractions of the
+top, sign-off's and the flow's, hold these nets, and no SPEF name went unmatched. In the flat
+netlist each such net continues into the partition, and the sessions found no parasitics on the
+joined net; the cause has not been found. Paths across the partitions' edges thus miss the top's
+wire on that net.
+Reading the flow's extraction in place of sign-off's gave the same 392 nets and the same slacks.
+
+Every bad input of ``tests/cases/`` fails as it should (``make own-checks-cases``, 9 of 9).
 
 Flat timing on stale databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

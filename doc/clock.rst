@@ -146,4 +146,20 @@ The tap-arrival report gives, at SS and at FF, each tap's arrival midway between
 with the sign-off SDC's derates, the spread of the five, the top's flops, and the insertion delay
 and skew over every flop, the partitions' counted from their taps and their own latencies.
 
-Figures to come from the routed top (see the run records).
+On the final database of run top16, with the extraction:
+
+==========================  ==============  ==============
+figure                      SS              FF
+==========================  ==============  ==============
+taps                        176.5 to 189.4  117.7 to 132.1
+tap spread                  12.9            14.4
+top's flops                 342.4 to 412.3  213.0 to 280.4
+insertion to any flop       418.1           280.4
+skew over every flop        78.5            67.4
+==========================  ==============  ==============
+
+The report counts the partitions' flops from each tap and the latencies of the partition's own
+database. Flat timing with both levels' netlists and extractions (Project checks) gives an
+insertion of 444.4 ps at SS and 299.7 ps at FF, and a skew of 69.9 and 67.4 ps. All figures are
+in ps. The tag engine's tap arrives last, 13 ps after the port schedulers' at SS, since its arm
+is 10 um longer than a drop and drives the pin on the partition's edge with a slew of 60 ps.

@@ -60,6 +60,10 @@ top11  top             ``5d64798``           routed, GDS, net     -28.5     n/a 
 top12  top             ``5d64798``           global route         -123.8    -175.9      -32.1    0          n/a    2,017        13,546
 top13  top             ``5d64798``           global route, trial  +9.2      0           +3.3     0          n/a    2,010        13,584
 top14  top             ``5d64798``           global route, trial  +21.6     0           +3.4     0          n/a    1,977        13,079
+top15  top             ``5d64798``           routed, GDS,         -24.0     -53.8       -3.9     0          3      1,983        13,167
+                                             sign-off open
+top16  top             ``5d64798``           routed, GDS,         +7.7      0           +1.0     0          3      1,965        12,973
+                                             sign-off open
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:

@@ -150,3 +150,71 @@ they arrived 470 to 506 ps against 380 to 434 ps in the west strip. In top14 the
 a root of its own beside the arm buffer. The spread of all flops, 106 ps at SS, is still above
 the 100 ps target. The tag engine's view in these trials came from run te10, whose own flops
 spread over 80 ps (148 to 229 ps); its rebuilt tree (te11) spreads 39 ps at global routing.
+
+
+Second full pass (top15, top16)
+-------------------------------
+
+Run top15 built the top by make from synthesis to GDS over the views of the partitions' routed
+databases of runs ps9 and te11, with three roots on the sixth branch. Run top16 took a copy of
+top15's placement and ran the committed flow of the next commit (clock gates split by channel)
+from the tree stage to GDS, with the same four threads, in a build folder of its own. Its results
+were then copied into the top's build folder, where make would rebuild them from the same
+placement.
+
+=============================  ===================  ===================
+figure, final (extracted)      top15                top16
+=============================  ===================  ===================
+setup WNS, SS                  -24.0 ps             +7.7 ps
+hold WNS, FF                   -3.9 ps              -0.2 ps
+taps, SS                       173.2 to 186.1 ps    172.0 to 184.9 ps
+taps, FF                       116.0 to 129.6 ps    115.2 to 129.6 ps
+top's flops, SS                343.6 to 499.5 ps    337.9 to 407.8 ps
+top's flops, FF                213.3 to 341.2 ps    210.6 to 277.9 ps
+hold buffers                   1,055 (3.88%)        865 (3.21%)
+router violations              3                    3
+cells                          13,167               12,973
+=============================  ===================  ===================
+
+The stage report reads the sign-off SDC with the flow's extraction, one corner a session as
+sign-off does. In top15 port 0's decision FIFO, 120 flops behind one gate spread over the west
+strip, the south channel and the tag channel, arrived up to 100 ps after the rest and broke the
+clock slew limit at 20 of them (257 ps against 60 ps). Split into four gates in top16, the top's
+own flops fell within 70 ps at both corners.
+
+The taps came out about 20 ps earlier once extracted than at global routing (172 to 185 against
+193 to 212 ps at SS), since the router's estimate takes the H's wires at a higher resistance
+than the extraction gives M6 and M7. The balance aims at the global router's figures, so the
+top's flops now arrive a little before the partitions' (Clock note).
+
+The three router violations are M6's rectangle rule where the tag engine's arm meets the tag
+engine's clock pin (0.48 by 0.16 um on the partition's east edge): the router enters the pin from
+the side on M6, and the pin and the wire together are no rectangle. A trial on the database of
+top12 gave the arm net guides that reach the pin only from M7 through an M7 jog over it; the
+router still entered from the side, with the same three markers at its eleventh iteration, and
+was stopped there. A second trial on the routed database of top12 took up the arm's wires and
+routed them again with vias allowed into M6 and M7 pins; the router went over the whole design
+again, and the trial was stopped unfinished after 25 minutes. A pin of the wire's width on one of the top's M6 tracks, in the tag engine's next
+build, would let the wire meet it end to end.
+
+Sign-off of top16
+~~~~~~~~~~~~~~~~~
+
+The whole sign-off run read top16's results from its own build folder (``-D results=``), with
+both partitions' whole runs under ``build/signoff`` saying PASS. Setup and hold passed in both
+modes at SS, TT and FF (setup +7.7 ps at SS, hold +1.0 ps at FF), as did design, bench, coverage,
+gate simulation, equivalence, structure, crossings, placement, macros, grid, power, LVS (traced
+to the cells' pins), corners, parasitics, levels and the constraint checks. These stay open::
+
+    OPEN  electrical   slew/func/SS: 29 pins over; worst input146/Y 0.3983 ns (at most 0.32)
+    OPEN  clocks       slew/func/TT: 183.85 ps (at most 60), g_port[3].u_credit_input.credit_accepted ... 14 of 2494 pins over
+    OPEN  routing      rules/Rect_Only/M6: 3 ... clock_arm_tag_output at 93.968 93.184 um ...
+    OPEN  ir           drop/VDD: 2.4144 % (at most 2), 16.9 mV at u_tag_engine (54.024, 93.213)
+    OPEN  record       runs/signoff.csv has no row for packet_scheduler
+
+That run started before the pending rows were written for these items, so it also failed each
+old row under which nothing failed. A second run of electrical, clocks, slack, routing, record
+and levels with the new rows ended open on exactly these.
+
+The static drop first read 4.7% on VDD and 2.7% on VSS (top15) with one feed point a bump. With
+each bump's 16 um pad feeding its strap at nine points, it read 2.41% on VDD and passed on VSS.

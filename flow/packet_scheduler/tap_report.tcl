@@ -12,7 +12,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 # DATABASE
 # The final database with its extraction once it exists, else the tree's with the clock wires
 # estimated on M5 and the rest from the placement.
-source $::env(SET_RC_TCL)
 if {[file exists $::env(RESULTS_DIR)/6_final.odb] && [file exists $::env(RESULTS_DIR)/6_final.spef]} {
   set database 6_final.odb
   read_db $::env(RESULTS_DIR)/$database
@@ -21,6 +20,7 @@ if {[file exists $::env(RESULTS_DIR)/6_final.odb] && [file exists $::env(RESULTS
 } else {
   set database 4_cts.odb
   read_db $::env(RESULTS_DIR)/$database
+  source $::env(SET_RC_TCL)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -103,11 +103,10 @@ puts $report [format "insertion to any flop %.1f ps (limit 595 ps)" $insertion]
 puts $report [format "skew across the subsystem %.1f ps (limit 100 ps)" $skew]
 
 # H-TREE
-# Buffers of the H and the length of each of its nets: routed length once routed, else the
-# distance from the driver to its farthest load.
+# Buffers of the H and the distance from each to its farthest load.
 puts $report ""
 puts $report [format "%-18s %-22s %9s %9s %-16s %9s %10s" \
-  buffer cell x y net "length um" "out ps"]
+  buffer cell x y net "reach um" "out ps"]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                 [$block getInsts]] {
   if {![regexp {^clock_(lead|root|bar|arm|branch|delay)} [$inst getName]]} {
@@ -117,20 +116,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set net [[$inst findITerm Y] getNet]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set length [ord::dbu_to_microns [$wire getLength]]
-  } else {
-    set length 0
-    foreach iterm [$net getITerms] {
-      set load [$iterm getBBox]
-      set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $x) + abs(([$load yMin] + [$load yMax]) / 2 - $y)}]
-      set length [expr {max($length, [ord::dbu_to_microns $distance])}]
-    }
+  set length 0
+  foreach iterm [$net getITerms] {
+    set load [$iterm getBBox]
+    set distance [expr {abs(([$load xMin] + [$load xMax]) / 2 - $x) + abs(([$load yMin] + [$load yMax]) / 2 - $y)}]
+    set length [expr {max($length, [ord::dbu_to_microns [expr {round($distance)}]])}]
   }
   set arrival [arrival [get_pins [$inst getName]/Y]]
   puts $report [format "%-18s %-22s %9.3f %9.3f %-16s %9.1f %10.1f" [$inst getName] \
-    [[$inst getMaster] getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+    [[$inst getMaster] getName] [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] \
     [$net getName] $length $arrival]
 }
 puts $report ""

@@ -7,58 +7,66 @@ keep a 2,048-bucket calendar as a bitmap tree in flops with bucket lists in regi
 and send one decision per transmit credit. The top level holds the edge logic, the bus stations
 between the partitions and the configuration decode. There are 28 register-file macros.
 
-![Top level after placement](runs/packet_scheduler_placed.png)
+![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the top after placement (run top7), with the partitions as abstracts.
+The picture is the routed top (run top16), with the partitions as abstracts; the top's cells are
+blue, and red marks the densest spots. `runs/packet_scheduler_clock.png` shows its clock tree: the
+lead along the south edge, the H in the channels and the arm to the tag engine.
 
-**This design is not signed off.** The port scheduler passes sign-off on its own; the tag engine is
-globally routed and the top is placed only. See "Status" below.
+**This design is not signed off.** Both partitions pass sign-off on their own (runs ps9 and
+te11). The top has its first full pass (run top16): routed to GDS, every sign-off check run, and
+open on clock and data slew, three routing markers at the tag engine's clock pin, static drop and
+its record. Flat timing across both levels misses hold at FF by 1.7 ps. See "Status" below.
 
 ## Targets against measured results
 
-Figures come from the runs named beside them. Timing before the clock tree uses ideal clocks and
-placement parasitics, so those figures are estimates, not sign-off results.
+Figures come from the runs named beside them (runs/README.rst). The register files have a
+typical timing view only, so paths through them are estimates at SS and FF.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler routed: +0.2 ps, worst of func and shift at SS and FF (run ps6); tag engine globally routed: +21.4 ps at SS (estimate, run te8); top placed: -13.8 ps (estimate, run top7) | `signoff`, runs/ |
-| hold at SS and FF | slack >= 0 | port scheduler routed: +4.5 ps (run ps6); tag engine after its tree: +7.6 ps (estimate, run te8); top not yet timed after a tree | `signoff`, runs/ |
-| uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | `signoff --early` in CI |
-| transmit credit to decision | at most 12 cycles | 7 cycles | bench `workload` |
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +24.8 ps (ps9), tag engine +30.0 ps (te11), top +7.7 ps (top16), flat across both levels +7.7 ps | `signoff` slack, flat timing |
+| hold at SS and FF | slack >= 0 | port scheduler +10.5 ps, tag engine +11.6 ps, top passes; flat across both levels **-1.7 ps** at FF on two input ports | `signoff` slack, flat timing |
+| uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | `signoff` sdc |
+| transmit credit to decision | at most 12 cycles | 7 cycles | bench `workload`, `make check-latency` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
-| insertion delay, clock pin to any flop | at most 595 ps | not measured: no level has its final tree under the top's H-tree | open |
-| skew across the subsystem | at most 100 ps | not measured; the port scheduler alone 16 ps with 174 ps of latency (run ps6) | open |
-| arrival spread at the five taps, SS and FF | at most 25 ps | not measured: the H-tree is not built yet | open |
-| hold buffers | under 8% of cell area per level | port scheduler 1.10% (run ps6), tag engine 4.59% (run te8), top not measured | stage summaries, `make own-checks` |
-| SLVT cells | at most 25% per level | 0% at every level | `make own-checks` |
-| starting utilization | 53% per partition | port scheduler 53.06%, tag engine 53.63% | `make own-checks` |
-| plain channels | at most 12 um | widest 11.976 um | `make own-checks` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.37% (run ps6); top 1.42% for its own cells only (estimate, run top7); tag engine not measured | `signoff` |
-| size | about 114,000 cells | about 162,000 at first synthesis with `TAG_WIDTH` 20 (estimate by level: port scheduler 29,087, tag engine 36,738, top 9,110) | runs/ |
+| insertion delay, clock pin to any flop | at most 595 ps | 444 ps at SS, 300 ps at FF (flat, top16) | `make check-clock` |
+| skew across the subsystem | at most 100 ps | 69.9 ps at SS, 67.4 ps at FF (flat, top16) | `make check-clock` |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 12.9 ps at SS, 14.4 ps at FF (tap-arrival report); 3.8 and 2.8 ps at the partitions' clock pins in flat timing | `runs/packet_scheduler_tap_arrivals.rpt`, `make check-clock` |
+| hold buffers | under 8% of cell area per level | port scheduler 1.16%, tag engine 5.14%, top 3.21% | `make check-cell-mix` |
+| SLVT cells | at most 25% per level | 0% at every level | `make check-cell-mix` |
+| starting utilization | 53% per partition | port scheduler 53.06%, tag engine 52.81% | `make check-floorplan-targets` |
+| plain channels | at most 12 um | widest 11.976 um | `make check-floorplan-targets` |
+| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.54%, top **2.41%** on VDD (bump pads on the M9 straps) | `signoff` ir |
+| size | about 114,000 cells | 167,950 placed (port scheduler 28,348 x 4, tag engine 41,585, top 12,973) at `TAG_WIDTH` 20 | stage reports |
 
 ## Status
 
-All figures come from commit 5d64798 and the runs named in runs/README.rst.
+The RTL is frozen at commit 5d64798 (Design plan, RTL freeze). Every level has a routed
+database and a GDS built by the flow as committed.
 
 | level | reached | sign-off |
 |---|---|---|
-| `port_scheduler` | routed, GDS | **SIGNOFF PASS** (28 checks passed, 6 not applicable) in a whole run on the RTL and configuration of commit 5d64798 (run ps6). The routed database was built by the flow as committed in 8a18129; commit 3528541 later changed the clock-tree script, and the port scheduler has not been rebuilt with it |
-| `tag_engine` | clock tree and global route, no overflow, +21.4 ps at SS (run te8) | function checks and the early check pass; no final database yet |
-| `packet_scheduler` | placed with the partitions' abstracts | function checks (bench, coverage, mutants) and the early check pass; no H-tree, routing or GDS yet |
+| `port_scheduler` | routed, GDS (run ps9) | **SIGNOFF PASS**, 28 checks passed, in a whole run |
+| `tag_engine` | routed, GDS (run te11) | **SIGNOFF PASS**, 27 checks passed, in a whole run |
+| `packet_scheduler` | routed, GDS (run top16) | every check run; open on the rows of `signoff/pending` |
 
-Open items are listed in `signoff/pending`, each with its figure or cause. The main ones:
+Open items, each in `signoff/pending` with its figure:
 
-- The tag engine and the top have not been routed, so their layout, timing, power and deck checks
-  have not run, and flat timing across both levels cannot run yet.
-- The H-tree has not been built yet (the Floorplan note gives its planned lead, root and five
-  taps), so insertion delay, skew across the subsystem and tap spread are not measured.
-- The twelve scan chains at the top pins are 54% apart in length (limit 10%), because each level
-  keeps its own two chains.
-- Every level synthesized well above its cell estimate (about 162,000 cells against 114,000), the
-  tag engine by a factor of two. `TAG_WIDTH` is set to 20, the smallest accepted width, which
-  comes nearest the planned size.
-- One mutant survives in the port scheduler's search. It only delays a decision by a cycle while
-  inserts are still in flight as the calendar runs empty, which no rule at the ports bounds.
+- Top: data slew over 320 ps on 29 pins at SS (worst 398 ps) and one at TT, clock slew over 60 ps
+  on 14 of the top's 2,494 clock pins at TT (worst 184 ps), three M6 rectangle-rule markers where
+  the tag engine's clock arm meets its pin, static drop of 2.41% on VDD (limit 2%), and no record
+  row yet.
+- Flat timing: hold at FF misses by 1.7 ps on two input ports into top flops, and 392 top nets
+  that end on partition pins carry no parasitics in the flat sessions, so those paths leave out
+  the top's wire.
+- The twelve scan chains at the top pins are 53% apart in length (limit 10%), because each level
+  keeps its own two chains and the tag engine has twice a port scheduler's flops.
+- Every level synthesized above its cell estimate (about 169,000 placed cells against 114,000),
+  the tag engine by a factor of two. `TAG_WIDTH` is 20, the smallest accepted width, which comes
+  nearest the planned size.
+- One mutant survives in the port scheduler's search, and three in the tag engine's lanes; the
+  Verification note gives why no rule at the ports bounds them.
 - The meaning of the backlog flag (clear means the flow is empty) must be confirmed with the queue
   manager's owner (Design plan, Integration notes).
 
@@ -79,8 +87,9 @@ checks of every level.
 | `make test` | the quick checks |
 | `make NAME-STAGE`, `make NAME` | a partition (`port_scheduler`, `tag_engine`) up to a stage, or through the placement report |
 | `make abstracts`, `make packet_scheduler` | the partitions' abstracts, and the top through the placement report |
+| `make packet_scheduler-finish`, `make packet_scheduler-htree` | the top through its clock tree, routing and GDS, and the tap-arrival report |
 | `make own-checks` | the project's checks of the targets that sign-off does not measure |
-| `signoff run signoff/NAME.toml --out build/signoff_NAME` | sign-off of a level |
+| `signoff run signoff/NAME.toml --out build/signoff/NAME` | sign-off of a level |
 | `make signoff` | every level rebuilt to GDS, sign-off of each into `build/signoff/NAME`, then the own checks (hours, outside CI) |
 | `make handoff` | the hand-off views in `build/handoff/`: the top's GDS, LEF and Liberty per corner, each level's netlist, SPEF and SDCs, and the tap-arrival report |
 
@@ -91,5 +100,5 @@ checks of every level.
 The design is described in doc/ (reStructuredText): the Interface specification (ports, words,
 registers, scheduling rules), the Design plan (structure, sizes, floorplan, clocking, budgets), the
 Design review, the unit notes of the top level, tag engine and port scheduler, the Partition flow,
-the Floorplan note, Verification and Project checks. runs/ holds the runs table and a record of
+the Floorplan note, the Clock note, Verification and Project checks. runs/ holds the runs table and a record of
 each run that decided something.
