@@ -203,12 +203,14 @@ Sign-off of top16
 The whole sign-off run read top16's results from its own build folder (``-D results=``), with
 both partitions' whole runs under ``build/signoff`` saying PASS. Setup and hold passed in both
 modes at SS, TT and FF (setup +7.7 ps at SS, hold +1.0 ps at FF), as did design, bench, coverage,
-gate simulation, equivalence, structure, crossings, placement, macros, grid, power, LVS (traced
-to the cells' pins), corners, parasitics, levels and the constraint checks. These stay open::
+mutants (29 of 30), gate simulation, equivalence, structure, crossings, placement, macros,
+grid, power (91.3 mW), DRC (on 132 of the die's 660 windows, as the deck draws them), LVS (traced
+to the cells' pins), corners, parasitics, levels, the goal of 1,000 decisions per 1,000 cycles
+and the constraint checks. These stay open::
 
     OPEN  electrical   slew/func/SS: 29 pins over; worst input146/Y 0.3983 ns (at most 0.32)
     OPEN  clocks       slew/func/TT: 183.85 ps (at most 60), g_port[3].u_credit_input.credit_accepted ... 14 of 2494 pins over
-    OPEN  routing      rules/Rect_Only/M6: 3 ... clock_arm_tag_output at 93.968 93.184 um ...
+    OPEN  routing      rules/Rect_Only/M6: 3 ... clock_arm_tag_output at 93.968 93.120 um ...
     OPEN  ir           drop/VDD: 2.4144 % (at most 2), 16.9 mV at u_tag_engine (54.024, 93.213)
     OPEN  record       runs/signoff.csv has no row for packet_scheduler
 

@@ -49,7 +49,7 @@ database and a GDS built by the flow as committed.
 |---|---|---|
 | `port_scheduler` | routed, GDS (run ps9) | **SIGNOFF PASS**, 28 checks passed, in a whole run |
 | `tag_engine` | routed, GDS (run te11) | **SIGNOFF PASS**, 27 checks passed, in a whole run |
-| `packet_scheduler` | routed, GDS (run top16) | every check run; open on the rows of `signoff/pending` |
+| `packet_scheduler` | routed, GDS (run top16) | every check run in a whole run: setup +7.7 ps, hold +1.0 ps, DRC, LVS, gate simulation, equivalence and mutants pass; open on the rows of `signoff/pending` |
 
 Open items, each in `signoff/pending` with its figure:
 
