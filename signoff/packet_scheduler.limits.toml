@@ -62,3 +62,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 1000
+
+# Outline from the partitions at 53% and plain channels of at most 12 um (323.136 x 190.080 um),
+# with 1% for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 62000

@@ -27,3 +27,8 @@ uncertainty_ns = [0.010, 0.035]
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at the starting utilization of 53% (105.408 x 86.400 um), with 1% for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 9200

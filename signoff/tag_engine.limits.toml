@@ -26,3 +26,8 @@ uncertainty_ns = [0.010, 0.035]
 # Macro power for the IR analysis (estimate)
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
+
+# Outline at the starting utilization of 53% (79.920 x 166.320 um), with 1% for the site and row grid
+[[goal]]
+figure = "die_area_um2"
+max = 13430
