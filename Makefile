@@ -6,10 +6,12 @@ OPENROAD := openroad
 
 PARTITIONS := port_scheduler tag_engine
 
-# Each partition runs on four cores of its own, so both can run side by side (make -j2).
-NUM_CORES := 4
+# Each partition runs on cores of its own, so both can run side by side (make -j2). The thread
+# count of each level is fixed, because detailed routing gives another result at another count.
+NUM_CORES.port_scheduler := 4
+NUM_CORES.tag_engine := 8
 CPUS.port_scheduler ?= 0-3
-CPUS.tag_engine ?= 4-7
+CPUS.tag_engine ?= 4-11
 
 # The platform assigns DONT_USE_CELLS itself, so only the command line can extend it. DFFHQx4 has
 # no scan twin, and the scan swap needs every flop to be a DFFHQN.
@@ -23,7 +25,7 @@ VIEWS := $(MACROS:%=build/views/%.lib)
 # 3_place.odb) must follow the step they copy.
 orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1 PROJECT_ROOT=$(CURDIR) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+  NUM_CORES=$(NUM_CORES.$1) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 results = build/$1/results/asap7/$1/base
 stamps = build/$1/stamps

@@ -49,10 +49,7 @@ module packet_scheduler
 
   // SCAN
   input  logic        scan_enable,
-  // The top's own chains are stitched in the netlist, so scan_in[1:0] has no load here.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] scan_in,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [11:0] scan_out
 );
 
@@ -406,8 +403,8 @@ module packet_scheduler
     .core_clk      (core_clk),
     .rst_n         (reset_tag_engine_n),
     .scan_enable   (scan_enable),
-    .scan_in       (scan_in[3:2]),
-    .scan_out      (scan_out[3:2]),
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (scan_out[3:0]),
     .event_valid   (tag_event_valid),
     .event_flow    (tag_event_flow),
     .event_length  (tag_event_length),
@@ -508,7 +505,7 @@ module packet_scheduler
   );
 
   // TOP CHAINS
-  // The top's own two chains are stitched in the netlist.
-  assign scan_out[1:0] = 2'b00;
+  // The top's own flops join the twelve chains in the netlist, as a segment between each
+  // partition chain's output and its scan_out pin.
 
 endmodule

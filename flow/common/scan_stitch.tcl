@@ -10,9 +10,9 @@ if {![all_cells_placed]} {
 }
 
 # CHAIN ORDER
-# The scan flops are split at the median x into two chains of equal length. Each chain runs
-# north through the west half of its region in rows of about two microns, alternating in
-# direction, and comes back south through the east half, so it starts and ends near the scan
+# The scan flops are split by x into SCAN_CHAINS regions of equal count, one chain each. Each
+# chain runs north through the west half of its region in rows of about two microns, alternating
+# in direction, and comes back south through the east half, so it starts and ends near the scan
 # pins on the south edge.
 set block [ord::get_db_block]
 set flops {}
@@ -24,8 +24,13 @@ foreach inst [$block getInsts] {
   }
 }
 set flops [lsort -real -index 1 $flops]
-set half [expr {[llength $flops] / 2}]
-set regions [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]]
+set chains $::env(SCAN_CHAINS)
+set regions {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * [llength $flops] / $chains}]
+  set last [expr {($chain + 1) * [llength $flops] / $chains - 1}]
+  lappend regions [lrange $flops $first $last]
+}
 
 set strip 2.16
 set chain 0

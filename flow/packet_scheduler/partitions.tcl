@@ -42,6 +42,11 @@ for {set port 0} {$port < 4} {incr port} {
 set middle_y [expr {[lindex $row_y 0] + $port_height + $middle_channel / 2.0}]
 set tag_x [expr {$die_x1 + $west_strip}]
 set tag_y [expr {$middle_y - $tag_height / 2.0}]
+
+# The tag engine's y is kept to a multiple of 0.192 um, the common pitch of M4 (0.048) and M6
+# (0.064) tracks, so that its M6 clock pin lies on one of the top's M6 tracks.
+set track_step 0.192
+set tag_y [expr {round($tag_y / $track_step) * $track_step}]
 place_macro -macro_name u_tag_engine -location [list $tag_x $tag_y] -orientation R0
 
 # Placement snaps each partition so that its pins sit on the top's tracks, so the checks below

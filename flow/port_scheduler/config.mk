@@ -1,6 +1,7 @@
 export DESIGN_NAME = port_scheduler
 export DESIGN_DIR = $(PROJECT_ROOT)/flow/port_scheduler
 export MACROS = fakeregfile_128x64 fakeregfile_64x64
+export SCAN_CHAINS = 2
 
 include $(PROJECT_ROOT)/flow/common/config.mk
 include $(PROJECT_ROOT)/flow/common/partition.mk

@@ -1,6 +1,7 @@
 export DESIGN_NAME = tag_engine
 export DESIGN_DIR = $(PROJECT_ROOT)/flow/tag_engine
 export MACROS = fakeregfile_128x64
+export SCAN_CHAINS = 4
 
 include $(PROJECT_ROOT)/flow/common/config.mk
 include $(PROJECT_ROOT)/flow/common/partition.mk

@@ -41,8 +41,10 @@ constrain_pins {rst_n scan_enable scan_in* scan_out*} bottom [expr {0.55 * $widt
 
 # CLOCK
 # The tag engine's clock comes on a matched arm along the middle channel, to an M6 pin on the
-# east edge in that channel's line.
+# east edge in that channel's line. The pin is as wide as the arm's wire and sits on an M6 track,
+# which the top keeps on its own tracks, so the arm ends on it head on. A taller pin met from the
+# side broke M6's rectangle rule at the top.
 set clock_y [clock_pin_y $middle]
-place_pin -pin_name core_clk -layer M6 -location [list $die_x2 $clock_y] -pin_size {0.48 0.16} -force_to_die_boundary
+place_pin -pin_name core_clk -layer M6 -location [list $die_x2 $clock_y] -pin_size {0.48 0.032} -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
