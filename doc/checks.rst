@@ -95,46 +95,114 @@ Flat timing
 ``flat_timing.py --run`` starts one OpenSTA session for each mode and corner (``func`` and
 ``shift`` at SS and FF, four in parallel). Each session (``flat_timing.tcl``) reads the kit's
 Liberty of all three thresholds at its corner and the register files' views, reads the netlists
-of the three levels, links ``packet_scheduler``, and reads the top's SPEF and each partition's
-SPEF with ``-path`` for each of its instances (``u_tag_engine``, ``u_port_scheduler_0`` to
-``_3``). It then sets ``clock_tree_built`` and reads the sign-off SDC of the top for the mode. The
-port budgets thus count from the mean clock arrival over the registers of all levels.
+of the three levels, links ``packet_scheduler``, and reads the top's SPEF and then each
+partition's SPEF with ``-path`` for each of its instances (``u_tag_engine``,
+``u_port_scheduler_0`` to ``_3``). It then sets ``clock_tree_built`` and reads the sign-off SDC of
+the top for the mode. The port budgets thus count from the mean clock arrival over the registers
+of all levels.
+
+The order of the reads matters. OpenSTA keeps one parasitic network for a net that ends on a
+partition pin, and a partition's read adds its port net (the wire from the pin to the cells
+inside) to the network that the top's read made. A read of the top after the partitions replaces
+that network, so the cells inside drop out of it and see no wire at all. The sessions used to read
+the partitions first, which on the sign-off outputs of runs top16, ps9 and te11 left 392 top nets
+with loads outside their parasitics and put the tag engine's clock buffers 19 ps early at SS.
+The session therefore reads every top SPEF before any partition's, whatever the order of the
+inputs.
 
 ``flat_timing.py`` then judges, for each mode and corner:
 
 - worst setup slack and worst hold slack at least 0 ps
 - parasitics on every level: for the top and for each partition instance, no loaded net without
-  parasitics and no SPEF line that names a pin, net or instance missing from the netlist
+  parasitics or with a load outside its parasitics, and no SPEF warning
+- a clock arrival at every flop
+- on each partition boundary, the worst hold slack at FF and the worst setup slack at SS of the
+  paths through each group of pins at least 0 ps
 - every final file present
+
+====================  =====================================================================
+partition             boundary pin groups
+====================  =====================================================================
+``tag_engine``        ``vtime_*``, ``insert_*``, ``event_*``, ``config_*``, ``scan_*``, ``rst_n``
+``port_scheduler``    ``insert_*``, ``vtime_*``, ``decision_*``, ``credit_*``, ``status_*``,
+                      ``scan_*``, ``rst_n``
+====================  =====================================================================
 
 A driver that drives nothing (a dummy load of a clock tree, a spare output of a register file)
 needs no parasitics and is not counted. A SPEF read under the wrong path, or one that names a net
 like an instance, leaves nets bare or joined to only some of their pins, and the session would
 time them optimistically. Each SPEF read is preceded by a ``PARASITICS LEVEL`` line in
 ``sta.log``, which assigns the reader's warnings to the level being read, and
-``annotation_levels.txt`` counts the nets and the bare loaded nets of each level.
+``annotation_levels.txt`` counts the nets and the loaded nets without parasitics of each level.
+A flop that no clock reaches has no setup or hold check and drops out of every slack. A boundary
+group with no constrained path through it is listed and not judged. A case file can name its own
+groups under the key ``buses``, by cell.
 
-It writes ``build/checks/flat/excerpts.txt`` (start, end and slack of the three worst setup and
-hold paths of each session), and each session's folder keeps full reports, ``check_setup`` and the
-annotation report.
+The kit's clock gate (``ICGx*``) needs a workaround in shift. Its only CLK to GCLK arc with a
+rising edge has no condition, and OpenSTA drops such an arc while the condition of another arc
+between the same pins (ENA or SE high) is held at 1. With ``scan_enable`` held at 1 by the shift
+SDC, 15,216 of the 19,258 flops of runs top16, ps9 and te11 had no clock. After reading the SDC,
+the session therefore sets the case of SE to 0 on every gate whose SE is held at 1 and disables
+that gate's enable checks (CLK to ENA). The gate then passes the clock and checks nothing at ENA,
+as a gate held open does, and the SDC is read unchanged. The clock check prints the number of
+these gates. A gate whose ENA is held at 1 is not covered and would still fail the clock check.
+
+The check writes ``summary.txt`` (every line it prints, ending with the table of the boundary
+groups) and ``excerpts.txt`` (start, end and slack of the three worst setup and hold paths of each
+session, then the worst path of each boundary group in full). Each session's folder keeps the full
+reports, ``check_setup``, the annotation report, ``buses.txt`` with the boundary groups' worst
+paths, and ``tap_drivers.txt`` with the arrival at the top's driver of each partition's clock
+pin. The check prints that arrival next to the arrivals at the loads inside the partition.
+
+On the sign-off outputs of runs top16, ps9 and te11, the four sessions give the figures below.
+The 101 clock gates of the subsystem are held open in shift and none in func. Setup fails in func
+at SS on the path from ``scan_in[10]`` to a scan input inside ``u_port_scheduler_3``, which is
+also the worst path of that instance's group ``scan_*``. Every other judged figure passes,
+including every boundary group of both modes, and no session has an unconstrained endpoint.
+
+=====  ======  =================  ================  =====================
+mode   corner  worst setup (ps)   worst hold (ps)   flops without a clock
+=====  ======  =================  ================  =====================
+func   SS      -67.7              14.9              0 of 19,258
+func   FF      158.9              1.0               0 of 19,258
+shift  SS      7,265.1            14.9              0 of 19,258
+shift  FF      7,491.4            1.0               0 of 19,258
+=====  ======  =================  ================  =====================
+
+At SS, ``clock_arm_tag/Y`` is at 171.5 ps and the tag engine's first clock buffers at 190.3 and
+190.6 ps, where the top's tap report has 171.6 ps at the buffer and 189.4 ps at the pin. The
+remaining 1.2 ps is the tag engine's own wire from its pin to the buffers, which the tap report
+does not include.
 
 While any final file is missing, the check fails on each one, and the sessions run on the latest
 database of each level instead, with parasitics estimated from the placement (OpenROAD's
 ``estimate_parasitics -placement``). Clocks are propagated only when every level has its tree.
 Those figures are printed as estimates and are not judged.
 
-Bad input: ``tests/cases/flat_timing/``. The top ``case_top`` holds a launch flop and two copies of
-``part``, one flop behind a clock buffer each. The far copy's clock pin hangs behind eight
-``BUFx2`` in the top, so it captures the launch flop's data late. The SPEF of every net is written
-by ``make_spef.py``. Hold fails by 203.3 ps at SS and 106.1 ps at FF, and setup passes.
+Bad inputs, each run with ``flat_timing.py --run --case FILE`` and then ``flat_timing.py``, which
+exited with 1:
 
-Bad input: ``tests/cases/flat_timing/wrong_spef.json``, the same design with the top's SPEF read
-a second time under ``u_far`` in place of ``part.spef``. The parasitics fail on ``u_far`` (one
-loaded net bare, 49 SPEF names not in the netlist) and on ``case_top`` (two nets bare, because the
-wrong read replaced the parasitics of the nets that enter ``u_far``). The clock check fails the
-same two corners. This case is not yet among the cases of ``make own-checks-cases``, and it was run
-by hand with ``flat_timing.py --run --case tests/cases/flat_timing/wrong_spef.json --out DIR``,
-then ``flat_timing.py`` and ``clock_targets.py`` on ``DIR``. Both exited with 1.
+- ``tests/cases/flat_timing/case.json``: the top ``case_top`` holds a launch flop and two copies
+  of ``part``, one flop behind a clock buffer each. The far copy's clock pin hangs behind eight
+  ``BUFx2`` in the top, so it captures the launch flop's data late. The SPEF of every net is
+  written by ``make_spef.py``, and the groups ``d`` and ``q`` of ``part`` are named in the case
+  file. Hold fails by 203.3 ps at SS and 106.1 ps at FF, and so does the hold through ``u_far``'s
+  group ``d`` at FF. Setup passes.
+- ``tests/cases/flat_timing/wrong_spef.json``: the same design with the top's SPEF read a second
+  time under ``u_far`` in place of ``part.spef``. The parasitics fail on ``u_far`` (one loaded net
+  bare, 49 SPEF names not in the netlist) and on ``case_top`` (two nets whose loads inside ``u_far``
+  are outside their parasitics, because no read brought in ``u_far``'s side of them). The clock
+  check fails the same two corners.
+- ``tests/cases/flat_timing/missing_net.json``: the same design with the net from the last delay
+  buffer to ``u_far``'s clock pin left out of the top's SPEF (``top_missing_net.spef``). The
+  parasitics fail on ``case_top`` at both corners (one net with its driver outside the
+  parasitics that ``part.spef`` brought in).
+- ``tests/cases/flat_timing/gated.json``: the top ``case_gated`` holds a kit clock gate with SE
+  on ``scan_enable``, which clocks a launch flop and a copy of ``part``, and a flop ``u_blocked``
+  clocked through an AND gate with the inverse of ``scan_enable``. Every flop is clocked in
+  ``func``. In ``shift`` the session holds the kit's gate open, and ``u_blocked`` alone has no
+  clock, so the clock check fails at SS and FF (1 of 3 flops). A session at SS run by hand
+  without the gates held open left all three flops without a clock.
 
 
 Clock targets

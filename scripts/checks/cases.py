@@ -15,6 +15,16 @@ KIT_LEFS = [f"--lef={LEF / name}" for name in ("asap7_tech_1x_201209.lef", "asap
 SCRIPTS = "scripts/checks"
 OUT = "build/checks/cases"
 OPENROAD = ["openroad", "-python", "-no_splash", "-exit"]
+KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE") or "python3"
+HANDOFF = [KLAYOUT_PYTHON, f"{SCRIPTS}/handoff_package.py", "--top", "case_top",
+           "--netlist", "tests/cases/handoff/case.v", "--partition", "case_part", "--empty", "fakeregfile_64x64"]
+
+
+def flat_case(name, case, out, fails):
+    # Sessions first, then the judgement on their reports.
+    command = ["python3", f"{SCRIPTS}/flat_timing.py", "--case", f"tests/cases/flat_timing/{case}.json",
+               "--out", f"{OUT}/{out}"]
+    return (f"flat timing: {name}", [command[:2] + ["--run"] + command[2:], command], fails)
 
 
 def cases(threads):
@@ -28,18 +38,14 @@ def cases(threads):
          [["python3", f"{SCRIPTS}/scan_shift.py", "--netlist", "tests/cases/scan/scan_uneven.v",
            "--top", "scan_uneven", "--out", f"{OUT}/scan", "--threads", str(threads)]],
          [r"scan_uneven own chains balanced"]),
-        ("flat timing: a partition clocked late",
-         [["python3", f"{SCRIPTS}/flat_timing.py", "--run", "--case", "tests/cases/flat_timing/case.json",
-           "--out", f"{OUT}/flat_timing"],
-          ["python3", f"{SCRIPTS}/flat_timing.py", "--case", "tests/cases/flat_timing/case.json",
-           "--out", f"{OUT}/flat_timing"]],
-         [r"func SS worst hold slack", r"func FF worst hold slack"]),
-        ("flat timing: a partition's parasitics read under the wrong instance",
-         [["python3", f"{SCRIPTS}/flat_timing.py", "--run", "--case", "tests/cases/flat_timing/wrong_spef.json",
-           "--out", f"{OUT}/flat_wrong"],
-          ["python3", f"{SCRIPTS}/flat_timing.py", "--case", "tests/cases/flat_timing/wrong_spef.json",
-           "--out", f"{OUT}/flat_wrong"]],
-         [r"func SS parasitics on u_far", r"func FF parasitics on u_far"]),
+        flat_case("a partition clocked late", "case", "flat_timing",
+                  [r"func SS worst hold slack", r"func FF worst hold slack", r"func FF hold on u_far d"]),
+        flat_case("a partition's parasitics read under the wrong instance", "wrong_spef", "flat_wrong",
+                  [r"func SS parasitics on u_far", r"func FF parasitics on u_far"]),
+        flat_case("the net into a partition's clock pin left out of the top's SPEF", "missing_net",
+                  "flat_missing", [r"func SS parasitics on case_top", r"func FF parasitics on case_top"]),
+        flat_case("a flop clocked through a gate that shift holds shut", "gated", "flat_gated",
+                  [r"shift SS clock at every flop", r"shift FF clock at every flop"]),
         ("clock: a partition clocked late",
          [["python3", f"{SCRIPTS}/clock_targets.py", "--out", f"{OUT}/flat_timing"]],
          [r"SS skew across the subsystem", r"SS tap arrival spread", r"FF tap arrival spread"]),
@@ -59,6 +65,14 @@ def cases(threads):
         ("latency: a run cut short",
          [["python3", f"{SCRIPTS}/latency.py", "--log", "tests/cases/latency/cut_short.log"]],
          [r"the workload run passed", r"credit-to-decision figure"]),
+        ("hand-off package: a partition's layout missing from the GDS",
+         [[KLAYOUT_PYTHON, "tests/cases/handoff/make_case.py", "--out", f"{OUT}/handoff"],
+          HANDOFF + ["--gds", f"{OUT}/handoff/partition_missing.gds", "--lef", "tests/cases/handoff/case.lef"]],
+         [r"every referenced cell defined", r"case_part layout"]),
+        ("hand-off package: a pin dropped from the LEF",
+         [[KLAYOUT_PYTHON, "tests/cases/handoff/make_case.py", "--out", f"{OUT}/handoff"],
+          HANDOFF + ["--gds", f"{OUT}/handoff/case.gds", "--lef", "tests/cases/handoff/pin_dropped.lef"]],
+         [r"case_top LEF pins equal the netlist ports"]),
     ]
 
 

@@ -19,6 +19,8 @@ HEADER = """*SPEF "IEEE 1481-1998"
 BUFFER = "BUFx2_ASAP7_75t_R"
 FLOP = "DFFHQNx1_ASAP7_75t_R"
 AND = "AND2x2_ASAP7_75t_R"
+GATE = "ICGx2_ASAP7_75t_R"
+INVERTER = "INVx2_ASAP7_75t_R"
 
 
 def port(name, direction):
@@ -44,7 +46,8 @@ top += net("core_clk", port("core_clk", "I"),
            [pin("u_late_1:A", "I", BUFFER), pin("u_launch:CLK", "I", FLOP), pin("u_near:core_clk", "I")])
 for stage in range(1, 8):
     top += net(f"late_{stage}", pin(f"u_late_{stage}:Y", "O", BUFFER), [pin(f"u_late_{stage + 1}:A", "I", BUFFER)])
-top += net("late_8", pin("u_late_8:Y", "O", BUFFER), [pin("u_far:core_clk", "I")])
+far_clock = net("late_8", pin("u_late_8:Y", "O", BUFFER), [pin("u_far:core_clk", "I")])
+top += far_clock
 top += net("d", port("d", "I"), [pin("u_launch:D", "I", FLOP)])
 top += net("launch_q", pin("u_launch:QN", "O", FLOP), [pin("u_near:d", "I"), pin("u_far:d", "I")])
 top += net("near_q", pin("u_near:q", "O"), [pin("u_join:A", "I", AND)])
@@ -57,6 +60,22 @@ part += net("clock_local", pin("u_clock:Y", "O", BUFFER), [pin("u_flop:CLK", "I"
 part += net("d", port("d", "I"), [pin("u_flop:D", "I", FLOP)])
 part += net("q", pin("u_flop:QN", "O", FLOP), [port("q", "O")])
 
+gated = HEADER.format(design="case_gated")
+gated += net("core_clk", port("core_clk", "I"), [pin("u_gate:CLK", "I", GATE), pin("u_func_gate:A", "I", AND)])
+gated += net("scan_enable", port("scan_enable", "I"),
+             [pin("u_gate:SE", "I", GATE), pin("u_scan_invert:A", "I", INVERTER)])
+gated += net("enable", port("enable", "I"), [pin("u_gate:ENA", "I", GATE)])
+gated += net("gated_clock", pin("u_gate:GCLK", "O", GATE),
+             [pin("u_launch:CLK", "I", FLOP), pin("u_part:core_clk", "I")])
+gated += net("scan_enable_n", pin("u_scan_invert:Y", "O", INVERTER), [pin("u_func_gate:B", "I", AND)])
+gated += net("func_clock", pin("u_func_gate:Y", "O", AND), [pin("u_blocked:CLK", "I", FLOP)])
+gated += net("d", port("d", "I"), [pin("u_launch:D", "I", FLOP)])
+gated += net("launch_q", pin("u_launch:QN", "O", FLOP), [pin("u_part:d", "I")])
+gated += net("part_q", pin("u_part:q", "O"), [pin("u_blocked:D", "I", FLOP)])
+gated += net("q", pin("u_blocked:QN", "O", FLOP), [port("q", "O")])
+
 folder = pathlib.Path(__file__).resolve().parent
 (folder / "top.spef").write_text(top)
+(folder / "top_missing_net.spef").write_text(top.replace(far_clock, ""))
 (folder / "part.spef").write_text(part)
+(folder / "gated.spef").write_text(gated)

@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+set_propagated_clock [get_clocks core_clk]
+set_case_analysis 1 [get_ports scan_enable]
+set_input_delay -clock core_clk 100 [get_ports {enable d}]
+set_output_delay -clock core_clk 100 [get_ports q]
