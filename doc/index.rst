@@ -17,4 +17,23 @@ Floorplan note           the top's outline, partitions, stations, pins, grid and
 Clock note               the H-tree, its taps, the top's own branch and the latency budget
 Verification             reference model, testbench, runs and results
 Project checks           the project's checks of the targets that sign-off does not measure
+Partition budgets        port budgets of the partitions, their clock latency and boundary slack
+Hand-off note            the hand-off package, its corners, clock, power, scan and known limits
 =======================  ====================================================================
+
+.. toctree::
+   :hidden:
+
+   interface
+   plan
+   design_review
+   top
+   tag_engine
+   port_scheduler
+   flow
+   floorplan
+   clock
+   verification
+   checks
+   partition_budgets
+   handoff

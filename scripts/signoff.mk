@@ -19,68 +19,176 @@ signoff:
 $(SIGNOFF_REPORTS): $(SIGNOFF_DIR)/%/report.json: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$*
 
-# HAND-OFF VIEWS
-# Copied from the final databases and the constraints, or written from the top's final database.
-# Nothing here starts a flow stage: an input that is missing stops the hand-off, either as a file
-# that make has no rule for or by the check in the recipe, which names the target to run.
-HANDOFF_DIR := build/handoff
+# HAND-OFF PACKAGE
+# Nothing here starts a flow stage, a sign-off run or a check, so every input must be there
+# already, and the input check names the target to run for each one that is missing or stale.
+# The runs that built the levels are named on the command line for the manifest, as in
+# make handoff HANDOFF_RUNS="port_scheduler=ps9 tag_engine=te11 packet_scheduler=top16".
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUNS ?=
+HANDOFF_CPUS ?= $(CPUS.$(TOP))
+HANDOFF_THREADS ?= $(or $(NUM_CORES.$(TOP)),$(NUM_CORES))
+HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typical fast
+SPEF_CORNERS := SS TT FF
+FLAT_CORNERS := SS FF
 MODES := func shift
+FLAT_DIR ?= build/checks/flat
+FLAT_SESSIONS := $(foreach mode,$(MODES),$(FLAT_CORNERS:%=$(mode)_%))
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+HTREE_SCRIPTS := htree clock_balance clock_layers clock_guides
 top_final := $(call results,$(TOP))/6_final
+signoff_netlist = $(SIGNOFF_DIR)/$1/layout/final.v
+signoff_spef = $(SIGNOFF_DIR)/$1/parasitics/$2.spef
 
 HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
-  $(LEVELS:%=$(HANDOFF_DIR)/%.v) $(LEVELS:%=$(HANDOFF_DIR)/%.spef) \
+  $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  $(foreach level,$(LEVELS),$(SPEF_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
   $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF_DIR)/$(level).%.sdc)) \
-  $(HANDOFF_DIR)/tap_arrivals.rpt
+  $(HTREE_SCRIPTS:%=$(HANDOFF_DIR)/htree/%.tcl) $(HANDOFF_DIR)/htree/config.mk \
+  $(HANDOFF_DIR)/htree/$(TOP).flow.sdc $(HANDOFF_DIR)/tap_arrivals.rpt \
+  $(HANDOFF_DIR)/flat_timing/inputs.json \
+  $(HANDOFF_DIR)/partition_budgets.rst $(HANDOFF_DIR)/handoff.rst
 
-handoff: $(HANDOFF)
-	@ls -l $(HANDOFF)
+.PHONY: handoff-inputs
 
-require = test -f $1 || { echo "make handoff: $1 is missing, run make $2"; exit 1; }
+handoff: handoff-inputs $(HANDOFF) $(HANDOFF_DIR)/package_check.txt $(HANDOFF_DIR)/MANIFEST
+	@cat $(HANDOFF_DIR)/MANIFEST
 
-# copies
+# INPUTS
+# Every missing or stale input is named before the target fails. The partitions' views must come
+# from their final databases, each sign-off run must have judged its level's final database, and
+# the flat sessions must have read the sign-off runs' netlists and be newer than them.
+need = test -e $1 || { echo "make handoff: $1 is missing, run make $2"; status=1; };
+need_newer = test -e $1 -a ! $2 -nt $1 || { echo "make handoff: $1 is missing or older than $2, run make $3"; status=1; };
+
+handoff-inputs:
+	@status=0; \
+	test -n "$(HANDOFF_RUNS)" || { echo "make handoff: name the run of each level, as in HANDOFF_RUNS=\"$(foreach level,$(LEVELS),$(level)=RUN)\""; status=1; }; \
+	$(foreach level,$(LEVELS),echo " $(HANDOFF_RUNS) " | grep -q " $(level)=[^ ]" \
+	  || { echo "make handoff: HANDOFF_RUNS names no run for $(level)"; status=1; };) \
+	$(foreach suffix,odb gds spef,$(call need,$(top_final).$(suffix),$(TOP)-finish)) \
+	$(foreach level,$(LEVELS),\
+	  $(call need,$(call results,$(level))/6_final.odb,$(level)-finish) \
+	  $(call need,$(call signoff_netlist,$(level)),signoff) \
+	  $(foreach corner,$(SPEF_CORNERS),$(call need,$(call signoff_spef,$(level),$(corner)),signoff)) \
+	  cmp -s $(SIGNOFF_DIR)/$(level)/layout/final.odb $(call results,$(level))/6_final.odb \
+	    || { echo "make handoff: $(SIGNOFF_DIR)/$(level) was not run on $(call results,$(level))/6_final.odb, run make signoff"; status=1; };) \
+	$(foreach partition,$(PARTITIONS),\
+	  $(foreach corner,$(HANDOFF_CORNERS),$(call need,$(ABSTRACT_DIR)/$(partition)_$(corner).lib,abstracts)) \
+	  test "$$(head -1 $(ABSTRACT_DIR)/$(partition)_slow.clock 2>/dev/null)" = "source 6_final.odb" \
+	    || { echo "make handoff: the views of $(partition) are not of its final database, run make abstracts"; status=1; };) \
+	$(foreach view,$(VIEWS),$(call need,$(view),views)) \
+	$(foreach session,$(FLAT_SESSIONS),\
+	  $(foreach report,setup hold,\
+	    $(foreach level,$(LEVELS),$(call need_newer,$(FLAT_DIR)/$(session)/$(report).rpt,$(call signoff_netlist,$(level)),check-flat-timing)))) \
+	$(foreach level,$(LEVELS),grep -q "$(CURDIR)/$(call signoff_netlist,$(level))" $(FLAT_DIR)/inputs.json 2>/dev/null \
+	  || { echo "make handoff: the flat sessions in $(FLAT_DIR) did not read $(call signoff_netlist,$(level)), run make check-flat-timing"; status=1; };) \
+	exit $$status
+
+# COPIES
+# The GDS is the top's own, which the flow streams with the partitions' GDS merged in. Netlists
+# and parasitics are those of the sign-off runs, which flat timing reads too. Sign-off extracts
+# once and writes the same parasitics under each corner's name, and the package keeps all three.
 define handoff_copy
-$1: $2
+$1: $2 | handoff-inputs
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(TOP).gds,$(top_final).gds))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call results,$(level))/6_final.v)))
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).spef,$(call results,$(level))/6_final.spef)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call signoff_netlist,$(level)))))
+$(foreach level,$(LEVELS),$(foreach corner,$(SPEF_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(corner).spef,$(call signoff_spef,$(level),$(corner))))))
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
+$(foreach note,partition_budgets handoff,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(note).rst,doc/$(note).rst)))
 
-# The report has a rule of its own, which would start the top's stages, so it is only checked
-# here and must be at least as new as the top's final database.
-$(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb FORCE
-	@$(call require,$(HTREE_REPORT),$(TOP)-htree)
-	@test ! $(top_final).odb -nt $(HTREE_REPORT) \
-	  || { echo "make handoff: $(HTREE_REPORT) is older than $(top_final).odb, run make $(TOP)-htree"; exit 1; }
-	@mkdir -p $(@D)
-	cp $(HTREE_REPORT) $@
+# The clock scripts are taken from the commit, because the work tree may already hold changes for
+# the next run. The manifest names every tracked file that differs from the commit.
+define handoff_commit_copy
+$1: FORCE | handoff-inputs
+	@mkdir -p $$(@D)
+	git show HEAD:$2 > $$@
+endef
+$(foreach script,$(HTREE_SCRIPTS),\
+  $(eval $(call handoff_commit_copy,$(HANDOFF_DIR)/htree/$(script).tcl,flow/$(TOP)/$(script).tcl)))
+$(eval $(call handoff_commit_copy,$(HANDOFF_DIR)/htree/config.mk,flow/$(TOP)/config.mk))
+$(eval $(call handoff_commit_copy,$(HANDOFF_DIR)/htree/$(TOP).flow.sdc,constraints/$(TOP).flow.sdc))
 
-# abstract of the top
-# The same script as the partitions' abstracts, each view in a session of its own. The Liberty
-# sessions read the partitions' views at their corner, and an SDC without set_driving_cell, which
-# write_timing_model would count into every arc. Their other output, the registers' latency, stays
-# in the work folder.
-HANDOFF_WORK := $(HANDOFF_DIR)/work
+# SESSIONS ON THE TOP'S FINAL DATABASE
+# The flow's scripts run in a work folder of the package's own, so that their logs stay out of
+# the top's build folder. The top's lock keeps its flow from rewriting the database meanwhile.
+handoff_orfs = flock build/$(TOP)/.lock taskset -c $(HANDOFF_CPUS) $(MAKE) -j1 --no-print-directory \
+  -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/flow \
+  PROJECT_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
+# Tap arrivals at the slow and the fast corner, one session each. The script reads the final
+# database from the flow's results folder, which is therefore named here.
+$(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb $(top_final).spef flow/$(TOP)/tap_report.tcl \
+  constraints/$(TOP).func.sdc | handoff-inputs
+	@mkdir -p $(HANDOFF_WORK)
+	for corner in slow fast; do \
+	  TAP_CORNER=$$corner TAP_OUT=$(CURDIR)/$(HANDOFF_WORK)/tap_arrivals_$$corner.rpt \
+	    $(handoff_orfs) run RESULTS_DIR=$(CURDIR)/$(call results,$(TOP)) \
+	    RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/tap_report.tcl RUN_LOG_NAME_STEM=tap_report_$$corner || exit 1; \
+	done
+	test $$(cat $(HANDOFF_WORK)/tap_arrivals_slow.rpt $(HANDOFF_WORK)/tap_arrivals_fast.rpt \
+	  | grep -c '6_final.odb, parasitics extracted') -eq 2
+	cat $(HANDOFF_WORK)/tap_arrivals_slow.rpt $(HANDOFF_WORK)/tap_arrivals_fast.rpt > $@
+
+# The top's abstract, with the same script as the partitions' abstracts and each view in a
+# session of its own. The Liberty sessions read the partitions' views at their corner, and an SDC
+# without set_driving_cell, which write_timing_model would count into every arc. Their other
+# output, the registers' latency, stays in the work folder.
 $(HANDOFF_WORK)/$(TOP).model.sdc: constraints/$(TOP).flow.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+	! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/$(TOP).lef: $(top_final).odb flow/$(TOP)/abstract.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(top_final).odb flow/$(TOP)/abstract.tcl | handoff-inputs
 	@mkdir -p $(HANDOFF_WORK)
 	PARTITION=$(TOP) PARTITION_ODB=$(CURDIR)/$(top_final).odb VIEW=lef ABSTRACT_OUT=$(CURDIR)/$(HANDOFF_WORK) \
-	  $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=handoff_lef
+	  $(handoff_orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl RUN_LOG_NAME_STEM=handoff_lef
 	cp $(HANDOFF_WORK)/$(TOP).lef $@
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(top_final).odb $(top_final).spef $(HANDOFF_WORK)/$(TOP).model.sdc \
-  flow/$(TOP)/abstract.tcl flow/$(TOP)/handoff.tcl $(VIEWS)
-	@$(foreach partition,$(PARTITIONS),$(call require,$(ABSTRACT_DIR)/$(partition)_$*.lib,abstracts);)
+  flow/$(TOP)/abstract.tcl flow/$(TOP)/handoff.tcl | handoff-inputs
+	rm -f $(HANDOFF_WORK)/$(TOP)_$*.lib
 	PARTITION=$(TOP) PARTITION_ODB=$(CURDIR)/$(top_final).odb \
 	  PARTITION_SDC=$(CURDIR)/$(HANDOFF_WORK)/$(TOP).model.sdc VIEW=$* ABSTRACT_OUT=$(CURDIR)/$(HANDOFF_WORK) \
-	  $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/handoff.tcl RUN_LOG_NAME_STEM=handoff_$*
+	  $(handoff_orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/handoff.tcl RUN_LOG_NAME_STEM=handoff_$*
 	cp $(HANDOFF_WORK)/$(TOP)_$*.lib $@
+
+# FLAT TIMING
+# The sessions of make check-flat-timing and the files beside them, copied as that check left
+# them. They are not judged again here, because a judge of another version may read them
+# differently. The placement estimate that the check runs while a final file is missing stays out.
+$(HANDOFF_DIR)/flat_timing/inputs.json: $(FLAT_DIR)/inputs.json \
+  $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/setup.rpt $(FLAT_DIR)/$(session)/hold.rpt) \
+  | handoff-inputs
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(FLAT_SESSIONS:%=$(FLAT_DIR)/%) $(@D)/
+	find $(FLAT_DIR) -maxdepth 1 -type f -exec cp {} $(@D)/ \;
+
+# PACKAGE CHECK
+# The GDS opened in KLayout and the LEF in OpenROAD: every cell defined, the register files' cells
+# present though empty, each partition with its layout, and the LEF's pins equal to the top's
+# netlist ports.
+$(HANDOFF_DIR)/package_check.txt: $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
+  $(LEVELS:%=$(HANDOFF_DIR)/%.v) $(CHECK_SCRIPTS)/handoff_package.py
+	taskset -c $(HANDOFF_CPUS) $(KLAYOUT_PYTHON) $(CHECK_SCRIPTS)/handoff_package.py --top $(TOP) \
+	  --gds $(HANDOFF_DIR)/$(TOP).gds --lef $(HANDOFF_DIR)/$(TOP).lef \
+	  $(foreach level,$(TOP) $(PARTITIONS),--netlist $(HANDOFF_DIR)/$(level).v) \
+	  $(PARTITIONS:%=--partition %) $(MACROS:%=--empty %) > $@.new \
+	  || { cat $@.new; mv $@.new $@.failed; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# MANIFEST
+# Every file of the package with its size and hash, the commit, the state of the work tree, the
+# runs and each level's sign-off verdict. Written again on every make handoff.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF) $(HANDOFF_DIR)/package_check.txt FORCE
+	$(PYTHON) scripts/handoff_manifest.py --package $(HANDOFF_DIR) --runs "$(HANDOFF_RUNS)" \
+	  --signoff $(SIGNOFF_DIR) --levels $(LEVELS)

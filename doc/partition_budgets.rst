@@ -1,0 +1,180 @@
+Partition budgets
+=================
+
+Every port of a partition is registered inside the partition, and every bus between a partition
+and another partition or the edge logic passes one bus station on the top (Top level, Bus
+stations). A boundary is therefore crossed in two cycles: the sending partition's port register
+to the station, and the station to the receiving partition's port register. Each cycle is split
+between the partition and the top, and the partition's SDC gives the top's share as input or
+output delay. This note gives those budgets, the clock latency that the partitions were built
+to, and the slack that flat timing measured against them.
+
+Figures come from the final databases of runs ps9 (``port_scheduler``), te11 (``tag_engine``)
+and top16 (``packet_scheduler``), and the budgets from ``constraints/`` as committed.
+
+
+Split of the period
+-------------------
+
+The period is 1,119.9 ps. In ``func`` the partition keeps 420 ps of a boundary cycle and the top
+gets 700 ps, on both legs and in both directions. The delays count from the mean clock arrival at
+the registers (``at_mean_arrival``), so the clock difference between a partition's port register
+and the station is carried inside the top's share.
+
+=====================================  ===========  ===================================================
+item                                   ps           note
+=====================================  ===========  ===================================================
+period                                 1,119.9
+input or output delay                  700          the top's share of each leg
+left in the partition                  419.9        1,119.9 - 700
+less setup uncertainty                 385          for clock to output and the wire to the pin
+                                                    (output), or from the pin to the flop (input)
+top, partition output to station       620          700 less the station's setup (30) and 50 ps of
+                                                    clock difference (25 tap spread, 25 inside the
+                                                    partition)
+same, after 5% OCV                     590
+top, station to partition input        550          700 less the station's clock to output (100) and
+                                                    the same 50 ps
+same, after 5% OCV                     524
+=====================================  ===========  ===================================================
+
+A register's clock to output is about 100 ps at SS, so a port path inside a partition has about
+285 ps for its wire, which any register of the partition meets. We still place the port
+registers near their pins, for hold. On the top, a repeated M5 to M7 wire costs about 0.75 ps/um
+at SS, so a leg of 524 ps reaches about 700 um. The longest bus leg in the floorplan is about
+185 um (port scheduler 3's decisions to their station in the tag channel), so one station per bus
+is enough everywhere (Design plan, Partition port budgets).
+
+Every minimum delay is 0 ps. Each side must meet hold on its own with the other side taken as
+instantaneous, so the hold margin of a boundary is the sum of both sides' own margins.
+
+In ``shift`` the period is 10 ns and every port has 2,000 ps of input or output delay, minimum
+0 ps, so each side keeps 8 ns.
+
+The flow SDC (``NAME.flow.sdc``) is the ``func`` SDC with ``scan_enable`` left free and given an
+input delay of 0 ps, so that repair times the shift paths at the functional period and leaves the
+scan enable tree alone. It also drives the inputs with a 30 ps transition (5 ps for hold) in
+place of the station's ``BUFx4f``, because the top's timing views are written from it and
+``write_timing_model`` would add the driving cell into every arc. The sign-off SDCs drive every
+input with ``BUFx4f_ASAP7_75t_R`` and load every output with 4 fF.
+
+
+Port scheduler
+--------------
+
+Each of ``u_port_scheduler_0`` to ``_3`` has the budgets below
+(``constraints/port_scheduler.func.sdc`` and ``port_scheduler.shift.sdc``). Delays are maximum and
+minimum in ps. Flat slack is the worst setup slack at SS and hold slack at FF over the group's
+paths across the boundary, from the flat sessions of run top16 (Project checks, Flat timing).
+
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   flat slack (top16)
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+insert             ``insert_valid``, ``insert_flow``,    in     21    insert        700 / 0     2,000 / 0   to be filled
+                   ``insert_bucket``                                  station
+credits            ``credit_valid``                      in     1     credit        700 / 0     2,000 / 0   to be filled
+                                                                      station
+credit ready       ``credit_ready``                      out    1     credit ready  700 / 0     2,000 / 0   to be filled
+                                                                      station
+decisions          ``decision_valid``,                   out    21    decision      700 / 0     2,000 / 0   to be filled
+                   ``decision_flow``,                                 station
+                   ``decision_bucket``
+free entries       ``decision_free``                     in     1     free station  700 / 0     2,000 / 0   to be filled
+virtual time       ``vtime_valid``, ``vtime_bucket``     out    13    virtual-time  700 / 0     2,000 / 0   to be filled
+                                                                      station
+status             ``status_empty``                      out    1     decision      700 / 0     2,000 / 0   to be filled
+                                                                      station
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   to be filled
+                                                                      copy
+scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   to be filled
+scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   to be filled
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+
+
+Tag engine
+----------
+
+``u_tag_engine`` has the budgets below (``constraints/tag_engine.func.sdc`` and
+``tag_engine.shift.sdc``). Each group holds the bits of all four lanes.
+
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   flat slack (top16)
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+flow events        ``event_valid``, ``event_flow``,      in     92    lane station  700 / 0     2,000 / 0   to be filled
+                   ``event_length``
+event ready        ``event_ready``, ``event_idle``       out    8     lane status   700 / 0     2,000 / 0   to be filled
+                                                                      station
+configuration      ``config_valid``, ``config_flow``,    in     168   lane station  700 / 0     2,000 / 0   to be filled
+                   ``config_weight``, ``config_shift``,
+                   ``config_horizon``, ``config_apply``
+virtual time       ``vtime_valid``, ``vtime_bucket``     in     52    virtual-time  700 / 0     2,000 / 0   to be filled
+                                                                      stations
+insert             ``insert_valid``, ``insert_flow``,    out    84    insert        700 / 0     2,000 / 0   to be filled
+                   ``insert_bucket``                                  stations
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   to be filled
+                                                                      copy
+scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   to be filled
+scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   to be filled
+=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+
+
+Slack on the boundaries
+-----------------------
+
+The flat report of run top16 does not give slack by bus. Its sessions report the three worst
+setup and hold paths of each mode and corner, and none of them crosses a partition boundary, so
+the column above is left to be filled from run top16's flat sessions once they report by port
+group. Until then the sessions bound every boundary path:
+
+=============  =====================  ====================================================
+session        worst slack, ps        worst paths (none on a partition boundary)
+=============  =====================  ====================================================
+func SS        setup +7.7             inside the top's decision output of port 1
+func FF        hold -1.7, then -1.5,  ``scan_in[1]`` and ``event2_data[18]`` into top flops,
+               then 0.0               then ``event0_data[0]`` into a top flop
+shift SS       setup +16.7
+shift FF       hold +2.0
+=============  =====================  ====================================================
+
+Every boundary path therefore has at least +7.7 ps of setup slack at SS and at least 0.0 ps of
+hold slack at FF in ``func``. The figures are those of the flat sessions on the sign-off runs'
+netlists and parasitics, in which 392 of the top's nets that end on partition pins carry no
+parasitics (Project checks, Results), so paths across the boundaries leave out the top's wire on
+those nets.
+
+
+Clock latency
+-------------
+
+Each partition's own tree is built to one common latency, so that the top's H-tree can balance
+the taps and the skew across the subsystem stays within 100 ps. The tag engine's tree, which
+starts at an edge pin, is the longer one (216 ps mean arrival at SS in its tree session), and the
+port scheduler is brought up to it with ``CLOCK_TARGET_PS = 216`` and two ``BUFx4f`` at its root
+(Partition flow, Clock tree). That session reads the flow SDC, whose clock pin has no driving
+cell.
+
+The final figures are counted from the partition's clock pin, midway between early and late
+arrival. The stage reports count the registers alone, from the inputs of the first buffers. The
+abstracts' ``.clock`` files, which the top's tree and tap report read, also count the register
+files' clock pins.
+
+==================  ===================  ============================  ============================
+partition           source               SS: mean (least to most) ps   FF: mean (least to most) ps
+==================  ===================  ============================  ============================
+``port_scheduler``  final report, ps9    205.1 (198.3 to 223.2)        120.0 (113.2 to 136.3)
+``port_scheduler``  abstract, ps9        207.3 (194.9 to 225.5)        122.2 (115.5 to 138.6)
+``tag_engine``      final report, te11   200.6 (189.9 to 230.0)        118.9 (111.2 to 137.0)
+``tag_engine``      abstract, te11       199.2 (150.2 to 228.7)        121.1 (101.4 to 139.2)
+==================  ===================  ============================  ============================
+
+By the abstracts, the insertion delay of a partition from its clock pin to its latest register
+is 225.5 ps at SS and 138.6 ps at FF in the port scheduler, and 228.7 and 139.2 ps in the tag
+engine. In the final reports the two partitions' means lie 4.5 ps apart at SS and 1.1 ps at FF.
+The tag engine's least figure in its abstract is a register file's clock pin, which its macro
+buffers take from three nets up the tree.
+
+The top's H-tree brings the clock to the five taps at 176.5 to 189.4 ps at SS and 117.7 to
+132.1 ps at FF. Counted from the taps and the abstracts' latencies, the latest register sees the
+clock at 418.1 ps at SS and 280.4 ps at FF, against the limit of 595 ps (tap-arrival report, run
+top16). Flat timing across both levels gives an insertion of 444.4 ps at SS and 299.7 ps at FF,
+and a skew of 69.9 and 67.4 ps (run top16, Clock note).
