@@ -56,13 +56,15 @@ pin of the next scan flop, and on from its ``QN``, until it reaches ``scan_out[i
 flops and the inversions. At the top, a chain may pass a partition instance from its
 ``scan_in[j]`` to its ``scan_out[j]``, and the partition's own trace supplies that part.
 
-``scan_shift.py`` judges the trace and then simulates:
+``scan_shift.py`` judges the trace and then simulates. The tag engine has four chains, the port
+scheduler two and the top twelve.
 
 - every chain runs from ``scan_in[i]`` to ``scan_out[i]`` with no fork, loop or open output
 - the chains of a level hold each of its scan flops exactly once, and no flop is left outside scan
-- the two chains of each level are within 10% of each other in length
-- at the top, chains [1:0] are the top's own, [3:2] pass ``u_tag_engine`` and chains 4 + 2p + j
-  pass ``u_port_scheduler_p`` at its chain j
+- at the top, chain i passes ``u_tag_engine`` at its chain i for i < 4 and chain 4 + 2p + j passes
+  ``u_port_scheduler_p`` at its chain j, and the top's own flops after it belong to the same chain
+- the chains at the level's pins are within 10% of each other in length (max - min against max),
+  at the top with the partition chain that each one passes
 - a random pattern of twice the longest chain plus 16 bits is shifted in at ``scan_in`` with
   ``scan_enable`` high, and every bit that leaves ``scan_out`` after the chain's length must equal
   the bit that went in, inverted when the chain holds an odd number of inversions
@@ -76,9 +78,9 @@ netlists linked under it. When a bit is wrong the check also reports whether the
 other delay, which tells a miscounted chain from a broken one.
 
 The simulation has no delays, so it proves the connections and the clock gates' test enable, not
-shift timing, which sign-off times in the ``shift`` mode. Balance is judged within each level,
-since each level stitches its own chains. At the top pins the twelve chains differ by far more
-(the tag engine's chains are twice a port scheduler's), and the check prints that spread.
+shift timing, which sign-off times in the ``shift`` mode. The balance at the top counts each
+chain from pin to pin, because that sets the length of a shift. Its lengths are the ones that the
+simulation confirms as each chain's delay.
 
 Bad inputs:
 

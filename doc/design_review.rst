@@ -210,3 +210,39 @@ change to the architecture goes through the same review, and its cases are added
      - minor
      - Counts are taken when the read packet is accepted, and the window is 8 cycles.
      - bench run ``config``
+   * - C1
+     - Scan balance change (four tag engine chains, the top's flops as twelve segments). Every top
+       chain now spans two netlists. Chain 4 is port scheduler 0's chain 0 (1,433 flops) and then
+       a segment of the top's flops, so the top's netlist alone shows only the segment, and the
+       partitions' RTL, which declares the scan ports but has no chain, shows an unknown output.
+       A chain's polarity also depends on both parts, since every link of the kit's scan flop
+       inverts.
+     - major
+     - The top's scan shift simulation reads the final netlists of the top and of all five
+       partitions and shifts through all twelve chains, with lengths and polarities traced from
+       the same netlists. Each partition's chains are still simulated at its own level.
+     - scan shift simulation of the top (Project checks, Scan shift), seen failing when the
+       written netlist wired a partition's output straight to its port
+   * - C2
+     - A segment is spliced into the net between a partition's ``scan_out`` pin and the top's
+       ``scan_out`` port. Once design repair has buffered that net (port scheduler 3's output
+       runs about 190 um to its pin on the south edge), a cut at the port leaves two drivers, a
+       cut at the partition pin leaves repeaters floating, and a second run would splice a
+       second segment.
+     - major
+     - The segments are stitched right after the first global placement, before any buffer is
+       inserted. The stitch stops with an error unless the port's net joins exactly the
+       partition's output and the port.
+     - the stitch step (flow error FLW-931), top LVS, scan shift simulation of the top
+   * - C3
+     - Port schedulers 2 and 3 are mirrored, so their scan outputs face the north edge, and a
+       segment that starts and ends at the south edge climbs the die's height twice. Segments cut
+       by x alone also leave the east chains reaching back to the west strip, where most of the
+       top's flops stand.
+     - minor
+     - Segments of chains whose partition output faces north run south in one pass. The cut by
+       x in the order of the ``scan_out`` pins stays: the longest link is 265 um (chain 10, from
+       port scheduler 3's output to the west end of its segment) and all links of the top total
+       11.6 mm after placement, which shift at 100 MHz meets with margin, and design repair
+       buffers the long links.
+     - scan shift simulation of the top; shift timing at SS and FF in sign-off; slew in sign-off

@@ -341,22 +341,23 @@ Scan
 ----
 
 Scan shift runs at up to 100 MHz on ``core_clk`` with ``scan_enable`` high, which also opens every
-clock gate. Each level has two chains, stitched by placement, and the top's pins reach them as
-follows.
+clock gate. The tag engine has four chains and each port scheduler two, stitched by placement.
+Each of the twelve top chains passes one partition chain and then a segment of the top's own
+registers, stitched by the top's placement, before it reaches ``scan_out``.
 
 =====================  ==============================================
-scan pins              chains
+scan pins              partition chains
 =====================  ==============================================
-``scan_in[1:0]``       the top's own registers
-``scan_in[3:2]``       tag engine
+``scan_in[3:0]``       tag engine chains 0 to 3
 ``scan_in[5:4]``       port scheduler 0
 ``scan_in[7:6]``       port scheduler 1
 ``scan_in[9:8]``       port scheduler 2
 ``scan_in[11:10]``     port scheduler 3
 =====================  ==============================================
 
-``scan_out`` uses the same numbering. The chain lengths, and whether a chain inverts (the kit's scan
-flop has an inverted output), follow the netlist and are reported by the scan check (Project checks).
+``scan_out`` uses the same numbering. The segments are sized so that the twelve chains hold the
+same number of flops within one. The chain lengths, and whether a chain inverts (the kit's scan flop
+has an inverted output), follow the netlist and are reported by the scan check (Project checks).
 
 
 Partition ports
@@ -377,8 +378,8 @@ port                    direction  width   use
 ``core_clk``            in         1       clock
 ``rst_n``               in         1       registered reset from the top
 ``scan_enable``         in         1       scan shift
-``scan_in``             in         2       scan chain inputs
-``scan_out``            out        2       scan chain outputs
+``scan_in``             in         4       scan chain inputs
+``scan_out``            out        4       scan chain outputs
 ``event_valid``         in         4       flow event with backlog set, one per lane
 ``event_flow``          in         4 x 8   flow
 ``event_length``        in         4 x 14  head-packet length

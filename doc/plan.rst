@@ -261,8 +261,13 @@ Clock, reset and modes
 - While reset is in force every ready and valid output is low. ``credit<p>_ready`` rises within
   8 cycles after ``core_rst_n`` rises. ``event<p>_ready`` waits for the 128-cycle initialization
   of its lane and rises within 160 cycles.
-- Scan is full scan with location-ordered chains, two per partition and two at the top, twelve in
-  all (``scan_in[11:0]``, ``scan_out[11:0]``). A chain never leaves its level.
+- Scan is full scan with location-ordered chains, four in the tag engine and two in each port
+  scheduler, each inside its level. Top chain i (``scan_in[11:0]``, ``scan_out[11:0]``) passes tag
+  engine chain i for i < 4 and port scheduler p's chain j for i = 4 + 2p + j, and then a segment
+  of the top's own scan flops, which the top stitches after its first placement. The segments are
+  cut by location and sized so that the twelve chains hold the same number of flops within one.
+  The chains at the top pins must lie within 10% of each other (max - min against max), so that a
+  shift takes no longer than the balanced length.
 - Register banks with an enable are clocked through ``clock_gate`` (the kit ICG), whose test
   enable is tied to ``scan_enable``.
 
@@ -399,8 +404,8 @@ Pins
   ``decision<p>_valid``, ``decision<p>_data[15:0]``, ``decision<p>_ready``). The 52 pins of a port
   span 51 x 0.768 = 39.2 um of their quarter.
 - East edge: ``credit<p>_valid`` and ``credit<p>_ready`` on M4, in the middle of each quarter.
-- South edge, from the southwest corner eastward on M5: ``core_clk``, ``core_rst_n``,
-  ``scan_enable``, then the ``scan_in`` and ``scan_out`` pairs (27 pins).
+- South edge, from the southwest corner eastward on M5: ``core_clk``, ``core_rst_n`` and
+  ``scan_enable``. Each ``scan_in`` and ``scan_out`` pin lies below its partition's own scan pin.
 - Tag engine: event and configuration inputs on the west edge beside their lane's band, inserts
   out and virtual time in on the east edge around the middle channel's line, and its clock pin on
   the east edge in that line.
@@ -579,6 +584,11 @@ every level from it to GDS and ran sign-off at each level, and no report of that
 change to the logic. Later RTL changes need a reason from a report, a review or a failing test,
 and each is listed here with that reason.
 
-One open item would change the RTL if it is taken: balancing the twelve scan chains within 10%
-needs more than two chains in the tag engine, whose chains are twice as long as a port
-scheduler's, and so more scan ports on the tag engine (Project checks, Scan shift).
+- Scan ports of the tag engine and the top. The scan check of the first full pass found the
+  chains at the top pins 53% apart (1,247 to 2,650 flops), against the 10% of the scan plan,
+  because the tag engine's two chains were twice as long as a port scheduler's and the top's own
+  two were shorter still. No split that keeps every top chain inside one level comes within 10%.
+  The tag engine now has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), which the top connects
+  to its own ``scan_in[3:0]`` and ``scan_out[3:0]``. The top's chains 0 and 1 are gone, and its
+  scan flops are stitched as segments at the ends of the twelve chains. The functional logic is
+  unchanged.

@@ -14,7 +14,7 @@ ORIENTATIONS = {"R0", "MY"}
 CHANNEL_MIN = 4.0  # anything closer in front of a macro's pins blocks them
 CHANNEL_MAX = 12.0
 ABUTTED = 0.5  # closer than this, two macros abut back to back and leave no channel
-CHAIN_COUNT = 2
+CHAIN_COUNT = {"port_scheduler": 2, "tag_engine": 4}
 CHAIN_BALANCE = 0.10
 SLVT_SHARE = 0.25
 ROUTING_LAYERS = ("M2", "M6")
@@ -357,7 +357,7 @@ def trace_chain(start_net):
             return chain, []
 
 
-def check_scan(checks, block):
+def check_scan(checks, block, partition):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain = [inst.getName() for inst in block.getInsts()
              if re.match(r"(DFF|SDFL|DHL|DLL)", inst.getMaster().getName())]
@@ -381,7 +381,7 @@ def check_scan(checks, block):
 
     lengths = []
     covered = 0
-    for index in range(CHAIN_COUNT):
+    for index in range(CHAIN_COUNT[partition]):
         start = block.findBTerm(f"scan_in[{index}]")
         if not checks.check(start is not None, f"scan_in[{index}] present"):
             continue
@@ -391,7 +391,7 @@ def check_scan(checks, block):
         checks.check(ends == [f"scan_out[{index}]"], f"chain {index} from scan_in[{index}] to scan_out[{index}]",
                      f"{len(chain)} flops, ends at {ends or 'nothing'}")
     checks.check(covered == len(flops), "chains hold every scan flop once", f"{covered} of {len(flops)}")
-    if len(lengths) == CHAIN_COUNT and max(lengths):
+    if len(lengths) == CHAIN_COUNT[partition] and max(lengths):
         spread = (max(lengths) - min(lengths)) / max(lengths)
         checks.check(spread <= CHAIN_BALANCE, "chains balanced", f"{lengths}, {100 * spread:.1f}% apart")
 
@@ -430,7 +430,7 @@ def main():
     check_keepouts(checks, floorplan, placed)
     check_pins(checks, placed, arguments.partition)
     check_routing_layers(checks, placed)
-    check_scan(checks, placed)
+    check_scan(checks, placed, arguments.partition)
     check_thresholds(checks, placed)
 
     print(f"{checks.passed} passed, {checks.failed} failed")

@@ -13,7 +13,7 @@ own-checks:
 
 check-scan:
 	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --level port_scheduler --threads $(CHECK_THREADS)
-	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --level tag_engine --threads $(CHECK_THREADS)
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --level tag_engine --chains 4 --threads $(CHECK_THREADS)
 	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --level packet_scheduler --threads $(CHECK_THREADS)
 
 # One OpenSTA session a mode and corner serves both the slack and the clock checks.

@@ -48,7 +48,7 @@ STAGES = {
     ]),
     "stitch": (["2_floorplan.odb", "2_floorplan.sdc"], [
         "PLACE_DENSITY", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",
-        "PRE_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL",
+        "PRE_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_SKIP_IO_TCL", "PARTITION_CHAIN_LENGTHS",
     ]),
     "global_place": (["3_2_place_iop.odb"], [
         "PLACE_DENSITY", "PLACE_DENSITY_LB_ADDON", "CELL_PAD_IN_SITES_GLOBAL_PLACEMENT",

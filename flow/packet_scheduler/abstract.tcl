@@ -39,6 +39,64 @@ proc outline_less {width height pins} {
 }
 
 if {$view eq "lef"} {
+  # CHAIN LENGTHS
+  # The top sizes its segments from these. Each chain is traced from scan_in to scan_out through
+  # the buffers and inverters that repair put in. A chain that ends anywhere else stops the
+  # session before the view is written.
+  proc next_links {net} {
+    set found {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending]} {
+      set net [lindex $pending end]
+      set pending [lrange $pending 0 end-1]
+      if {[dict exists $seen [$net getId]]} {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          lappend found [list flop $inst]
+        } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
+          set output [[$inst getFirstOutput] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+    return $found
+  }
+
+  set block [ord::get_db_block]
+  set cells [llength [$block getInsts]]
+  set lengths [list "source [file tail $::env(PARTITION_ODB)]"]
+  for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+    set length 0
+    set found [next_links [$port getNet]]
+    while {[llength $found] == 1 && [lindex $found 0 0] eq "flop"} {
+      incr length
+      if {$length > $cells} {
+        break
+      }
+      set found [next_links [[[lindex $found 0 1] findITerm QN] getNet]]
+    }
+    if {[llength $found] != 1 || [lindex $found 0 1] ne "scan_out\[$chain\]"} {
+      utl::error FLW 936 "chain $chain of $partition ends at {$found} after $length flops"
+    }
+    lappend lengths "chain $chain $length"
+  }
+  if {$chain == 0} {
+    utl::error FLW 937 "$partition has no scan_in port"
+  }
+
   write_abstract_lef -bloat_occupied_layers $out/$partition.lef
   set file [open $out/$partition.lef]
   set text [read $file]
@@ -90,6 +148,10 @@ if {$view eq "lef"} {
 
   set file [open $out/$partition.lef w]
   puts -nonewline $file "$head[join $lines \n]\n$ending"
+  close $file
+
+  set file [open $out/$partition.scan w]
+  puts $file [join $lengths \n]
   close $file
   exit
 }

@@ -268,6 +268,80 @@ while {1} {
 # The estimator must see the gates' new nets before the next buffer goes in (EST-0104).
 estimate_parasitics -placement
 
+# LONG LEAF NETS
+# The partitions leave the builder only the channels and strips for its buffers, so a leaf
+# buffer can stand far from some of its flops. Port 3's credit flops in the east strip hung on
+# a leaf net of 151 um from the middle channel and reached 184 ps of slew at TT against 60 (run
+# top16). Flops more than 40 um from their leaf buffer get a buffer of their own, one for each
+# group of them within 30 um of its first member.
+set far_limit [ord::microns_to_dbu 40.0]
+set group_limit [ord::microns_to_dbu 30.0]
+set leaf_cell BUFx6f_ASAP7_75t_L
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|clock_branch|clock_delay)} [[$driver getInst] getName]]
+      && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [centre_of $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^clock_|^clkbuf} [$inst getName]]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [centre_of $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] - first_x first_y
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_limit} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 1]}]
+      set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    set x [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]]
+    set y [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]
+    set name clock_leaf_$split
+    set pins [lmap item $group {
+      set iterm [lindex $item 0]
+      get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }]
+    set buffer [insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] \
+      -load_pins [get_pins $pins] -location [list $x $y] -buffer_name $name -net_name ${name}_output]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst rename $name
+    $inst setSourceType NETLIST
+    set output [[$inst findITerm Y] getNet]
+    $output rename ${name}_output
+    $output setSigType CLOCK
+    utl::info FLW 67 [format "%s at %.1f %.1f for %d flops of %s" $name $x $y [llength $group] \
+      [$net getName]]
+    incr split
+  }
+}
+utl::info FLW 68 "$split leaf buffers for far flops"
+estimate_parasitics -placement
+
 # ROUTED ESTIMATE
 # The placement estimate takes every clock wire at M5's resistance, but the H runs on M6 and M7,
 # so it read the taps 25 to 33 ps later than global routing did, while the branches' own trees

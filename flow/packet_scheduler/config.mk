@@ -48,7 +48,16 @@ export POST_PDN_TCL = $(DESIGN_DIR)/grid_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+
+# Repair aims 25% under the slew limit. Slews repaired on the global router's estimate read up to
+# 24% higher once extracted, on long nets crossing the partitions on M7 (run top16).
+export SLEW_MARGIN = 25
 export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/release.tcl
+
+# The top has no chains of its own. Its scan flops are cut into one segment at the end of each
+# partition chain, sized from the partitions' chain lengths that come with their abstracts.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_segments.tcl
+export PARTITION_CHAIN_LENGTHS = $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).scan)
 
 # CLOCK TREE
 # The H-tree is built before the tree builder, which then builds only the sixth branch and the
@@ -61,8 +70,9 @@ export SETUP_SLACK_MARGIN = 10
 
 # Most of the top's hold paths are its own scan links between neighbouring flops, timed flat. A
 # margin of 15 ps, as in the partitions, gave 2,510 hold buffers (8.9% of the cell area, against
-# 8%).
-export HOLD_SLACK_MARGIN = 5
+# 8%). Flat timing read the top's input paths 2.7 ps worse at FF than the top alone did (run
+# top16), so the margin is 8 ps, which took 3.9% at global routing.
+export HOLD_SLACK_MARGIN = 8
 
 # ROUTING
 # The H-tree keeps to M6 and M7, and its drops onto the port schedulers' clock pins follow guides
@@ -71,6 +81,9 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_guides.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# After detailed routing, slew and hold are repaired again on the extracted database.
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
 
 # GDS
 # The partitions' GDS is merged once their own flow has written it. Until then their cells stay

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set lead_cell BUFx16f_ASAP7_75t_L
 set root_cell BUFx24_ASAP7_75t_L
 set bar_cell BUFx16f_ASAP7_75t_L
-set arm_cell BUFx12f_ASAP7_75t_L
+set arm_cell BUFx16f_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
 set repeater_spacing 110.0           ;# um of M6 or M7 between lead buffers
 
@@ -167,7 +167,9 @@ foreach {side south north} [list west $south_west $north_west east $south_east $
 
 # TAG ENGINE ARM
 # The arm buffer stands beside the west bar buffer, so that the arm shares the bar's first leg
-# and its own leg of about 60 um matches the drops of about 49 um with half their load.
+# and its own leg of about 60 um matches the drops of about 49 um with half their load. It is a
+# bar's size, since with BUFx12f the tag engine's pin saw 60 ps of slew and arrived 12 ps after
+# the port schedulers' (run top16).
 lassign [centre_of $tap([$tag_engine getName])] tag_x tag_y
 lassign [centre_of [$block findInst clock_bar_west]] west_x -
 add_clock_buffer clock_arm_tag $arm_cell [$root_net getName] \

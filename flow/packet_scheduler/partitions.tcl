@@ -64,24 +64,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# PORT SCHEDULER SCAN PINS
-# Chain j of port scheduler p leaves the top at scan_in[4 + 2p + j] and scan_out[4 + 2p + j], on
-# the south edge below the partition's own pin. With all chains in the southwest corner, the
-# north-east port scheduler's scan input took 470 ps of wire and buffers in the functional mode's
-# 450 ps budget. The north row's pins stand 0.96 um east of the south row's, whose pins share
-# their columns.
+# SCAN PINS
+# Chain i of the tag engine leaves the top at scan_in[i] and scan_out[i], and chain j of port
+# scheduler p at scan_in[4 + 2p + j] and scan_out[4 + 2p + j], each on the south edge below the
+# partition's own pin. With all chains in the southwest corner, the north-east port scheduler's
+# scan input took 470 ps of wire and buffers in the functional mode's 450 ps budget. The north
+# row's pins stand 0.96 um east of the south row's, whose pins share their columns.
+set chain_pins {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend chain_pins u_tag_engine $chain $chain 0.0
+}
 for {set port 0} {$port < 4} {incr port} {
-  set shift [expr {$port < 2 ? 0.0 : 0.96}]
-  foreach {pin chain} {scan_in 0 scan_out 0 scan_in 1 scan_out 1} {
-    set iterm [[$block findInst u_port_scheduler_$port] findITerm "$pin\[$chain\]"]
-    set box [$iterm getBBox]
+  foreach chain {0 1} {
+    lappend chain_pins u_port_scheduler_$port $chain [expr {4 + 2 * $port + $chain}] \
+      [expr {$port < 2 ? 0.0 : 0.96}]
+  }
+}
+foreach {partition chain index shift} $chain_pins {
+  foreach pin {scan_in scan_out} {
+    set box [[[$block findInst $partition] findITerm "$pin\[$chain\]"] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set name "$pin\[[expr {4 + 2 * $port + $chain}]\]"
+    set name "$pin\[$index\]"
     place_pin -pin_name $name -layer M5 \
       -location [list [expr {round(($x + $shift - 0.012) / 0.048) * 0.048 + 0.012}] [expr {$die_y1 + 0.096}]] \
       -pin_size {0.024 0.192} -force_to_die_boundary
-    utl::info FLW 14 [format "%s at x = %.3f, below u_port_scheduler_%d/%s\[%d\]" $name \
-      [expr {$x + $shift}] $port $pin $chain]
+    utl::info FLW 14 [format "%s at x = %.3f, below %s/%s\[%d\]" $name [expr {$x + $shift}] \
+      $partition $pin $chain]
   }
 }
 

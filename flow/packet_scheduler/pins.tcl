@@ -50,16 +50,11 @@ for {set port 0} {$port < 4} {incr port} {
 }
 
 # SOUTH EDGE
-# The clock enters westmost, so its lead starts at the southwest corner. Reset, scan enable and
-# the chains of the top and the tag engine follow it eastward under the west strip and the tag
-# engine. The port schedulers' chains are placed with the partitions (partitions.tcl), under
-# their own scan pins.
-set names [list core_clk core_rst_n scan_enable]
-for {set chain 0} {$chain < 4} {incr chain} {
-  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+# The clock enters westmost, so its lead starts at the southwest corner. Reset and scan enable
+# follow it eastward under the west strip. The chains are placed with the partitions
+# (partitions.tcl), under the partitions' own scan pins.
 set x [expr {$die_x1 + 1.2}]
-foreach name $names {
+foreach name {core_clk core_rst_n scan_enable} {
   place_pin -pin_name $name -layer M5 -location [list [on_track $x] [expr {$die_y1 + 0.096}]] \
     -pin_size {0.024 0.192} \
     -force_to_die_boundary

@@ -1,5 +1,6 @@
 TOP := packet_scheduler
-CPUS.$(TOP) ?= 8-11
+NUM_CORES.$(TOP) := 8
+CPUS.$(TOP) ?= 4-11
 
 TOP_STAGES := synth floorplan macros taps grid stitch global_place resize detail_place
 TOP_LATE_STAGES := cts global_route route finish
@@ -20,7 +21,7 @@ $(TOP): $(TOP)-timing
 ABSTRACT_DIR := build/abstracts
 ABSTRACT_CORNERS := slow typical fast
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef \
-  $(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.lib))
+  $(ABSTRACT_DIR)/$(partition).scan $(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.lib))
 ABSTRACT_CLOCKS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_CORNERS:%=$(ABSTRACT_DIR)/$(partition)_%.clock))
 
 # With no database at all, ls would list the working folder, so the list is tested first.
@@ -32,8 +33,9 @@ abstract_inputs = $(or $(call newest_source,$1),$(call stamps,$1)/detail_place.d
 
 abstracts: $(ABSTRACTS) $(ABSTRACT_CLOCKS)
 
+# The LEF's session also writes the length of each of the partition's scan chains.
 define abstract_rules
-$(ABSTRACT_DIR)/$1.lef: $(call abstract_inputs,$1) flow/$(TOP)/abstract.tcl
+$(ABSTRACT_DIR)/$1.lef $(ABSTRACT_DIR)/$1.scan &: $(call abstract_inputs,$1) flow/$(TOP)/abstract.tcl
 	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
 	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call abstract_source,$1) VIEW=lef \
 	  ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
@@ -87,7 +89,7 @@ $(call top_done,global_route): $(call top_done,cts) flow/$(TOP)/clock_layers.tcl
 	$(call top_summary,global_route)
 	@touch $@
 
-$(call top_done,route): $(call top_done,global_route)
+$(call top_done,route): $(call top_done,global_route) flow/$(TOP)/route_eco.tcl
 	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 

@@ -206,6 +206,30 @@ proc place_link {port kinds from to} {
     [lindex $kinds 0] $port [llength $flops] $channel $x1 $y1 $x2 $y2]
 }
 
+# DECISION REGISTERS
+# Each port's decision register stands at its pins on the west edge, because decision_ready
+# reaches it through the FIFO's read in what the 450 ps input budget leaves. Left to the
+# placer, port 2's stood in the tag channel and missed setup by 32 ps at global routing.
+for {set port 0} {$port < 4} {incr port} {
+  set flops {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {[string match "g_port\\\[$port\\\].u_decision_output.decision_*" $name]
+        && [regexp {^(DFF|SDF)} [$master getName]]} {
+      lappend flops $inst
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+        * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  lassign [centre [list {} decision${port}_valid {} decision${port}_ready]] x y
+  lassign [station_box $x $y $area] channel x1 y1 x2 y2
+  place_in_box $flops $x1 $y1 $x2 $y2
+  utl::info FLW 23 [format "decision       port %d %2d flops in the %-18s at %6.1f %6.1f %6.1f %6.1f" \
+    $port [llength $flops] $channel $x1 $y1 $x2 $y2]
+}
+
 # STATIONS
 for {set port 0} {$port < 4} {incr port} {
   set scheduler u_port_scheduler_$port

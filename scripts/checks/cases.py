@@ -37,7 +37,7 @@ def cases(threads):
         ("scan: chains of four and six flops",
          [["python3", f"{SCRIPTS}/scan_shift.py", "--netlist", "tests/cases/scan/scan_uneven.v",
            "--top", "scan_uneven", "--out", f"{OUT}/scan", "--threads", str(threads)]],
-         [r"scan_uneven own chains balanced"]),
+         [r"scan_uneven chains balanced at the pins"]),
         flat_case("a partition clocked late", "case", "flat_timing",
                   [r"func SS worst hold slack", r"func FF worst hold slack", r"func FF hold on u_far d"]),
         flat_case("a partition's parasitics read under the wrong instance", "wrong_spef", "flat_wrong",

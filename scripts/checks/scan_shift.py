@@ -12,10 +12,12 @@ sys.path.insert(0, str(ROOT / "scripts/checks"))
 from common import ICG_MODEL, Checks, guard, level_database, run  # noqa: E402
 
 PARTITIONS = {"u_tag_engine": "tag_engine", **{f"u_port_scheduler_{p}": "port_scheduler" for p in range(4)}}
+CHAINS = {"port_scheduler": 2, "tag_engine": 4, "packet_scheduler": 12}
 BALANCE = 0.10
 
-# Top chains: [1:0] the top's own, [3:2] the tag engine's, then two per port scheduler.
-TOP_LINKS = {2: ("u_tag_engine", 0), 3: ("u_tag_engine", 1),
+# Top chain i passes tag engine chain i for i < 4, then two per port scheduler. The top's own
+# flops sit in a segment after the partition, so they count into the same chain.
+TOP_LINKS = {**{i: ("u_tag_engine", i) for i in range(4)},
              **{4 + 2 * p + j: (f"u_port_scheduler_{p}", j) for p in range(4) for j in range(2)}}
 
 EMPTY_MODEL = "module {name} ();\nendmodule\n"
@@ -149,7 +151,8 @@ def main():
     parser.add_argument("--level", choices=["port_scheduler", "tag_engine", "packet_scheduler"])
     parser.add_argument("--netlist", help="a netlist to check in place of the levels")
     parser.add_argument("--top", help="the netlist's module")
-    parser.add_argument("--chains", type=int, default=2)
+    parser.add_argument("--chains", type=int,
+                        help="chains of the netlist or level checked, else the level's own count")
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -158,7 +161,7 @@ def main():
     out = ROOT / args.out
     out.mkdir(parents=True, exist_ok=True)
     name = args.level or args.top
-    chains = 12 if args.level == "packet_scheduler" else args.chains
+    chains = args.chains or CHAINS.get(args.level, 2)
 
     # TRACE
     traces = {}
@@ -174,7 +177,7 @@ def main():
             checks.fail(f"{level} database", f"none found ({stage})")
             return checks.finish()
         print(f"{level}: {database.relative_to(ROOT) if database.is_relative_to(ROOT) else database} ({stage})")
-        traces[level] = trace_level(database, out / level, 12 if level == "packet_scheduler" else args.chains,
+        traces[level] = trace_level(database, out / level, chains if level == levels[-1] else CHAINS[level],
                                     args.top if args.netlist else None)
 
     expected = {}
@@ -191,10 +194,6 @@ def main():
                      f"{len(stitched)} links, {len(set(stitched))} distinct, {len(trace['scan_flops'])} scan flops")
         checks.check(not trace["other_flops"], f"{level} has no flop outside scan",
                      ", ".join(trace["other_flops"][:5]) or "none")
-        lengths = [len(chain.get("flops", [])) for chain in own[:2]]
-        spread = (max(lengths) - min(lengths)) / max(lengths) if max(lengths) else 1.0
-        checks.check(spread <= BALANCE, f"{level} own chains balanced within {BALANCE:.0%}",
-                     f"{lengths}, {spread:.1%} apart")
 
     # EXPECTED LENGTH AND POLARITY
     top = traces.get("packet_scheduler")
@@ -214,12 +213,13 @@ def main():
                 parity ^= partition.get("parity", 0)
         expected[index] = (length, parity)
     print("chain lengths: " + ", ".join(f"[{index}] {length}" for index, (length, _) in sorted(expected.items())))
-    if top is not None:
-        # Balance is judged within each level, whose chains are stitched together. At the top pins
-        # the tag engine's chains set the shift length.
-        lengths = [length for length, _ in expected.values()]
-        print(f"NOTE at the top pins the chains hold {min(lengths)} to {max(lengths)} flops, "
-              f"{(max(lengths) - min(lengths)) / max(lengths):.0%} apart, so a shift takes {max(lengths)} cycles")
+
+    # BALANCE
+    # A shift takes as many cycles as the longest chain at the level's pins, partitions included.
+    lengths = [length for _, (length, _) in sorted(expected.items())]
+    spread = (max(lengths) - min(lengths)) / max(lengths) if lengths and max(lengths) else 1.0
+    checks.check(spread <= BALANCE, f"{name} chains balanced at the pins within {BALANCE:.0%}",
+                 f"{min(lengths, default=0)} to {max(lengths, default=0)} flops, {spread:.1%} apart")
     if any("error" in chain for trace in traces.values() for chain in trace["chains"]):
         print("no simulation of a broken chain")
         return checks.finish()
