@@ -6,14 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # M1 and M2 rails, M5 and M6 straps where the top has rows (strips and channels), M7 over
-# everything, and the M8 and M9 mesh that the bumps feed.
+# everything, and the M8 and M9 mesh that the bumps feed. M8 runs at the M7 pitch, because at
+# twice that pitch the mesh between the bump columns (50.4 um apart) held most of the static
+# drop: 2.41% on VDD at the tag engine's centre in run top16, and 1.58% on that database with
+# this grid.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.6 -pitch 50.4 -offset 6.0
 
 add_pdn_connect -grid top -layers {M1 M2}
