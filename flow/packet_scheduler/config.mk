@@ -82,9 +82,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/clock_guides.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# After detailed routing, slew and hold are repaired again on the extracted database.
-export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/route_eco.tcl
-
 # GDS
 # The partitions' GDS is merged once their own flow has written it. Until then their cells stay
 # empty, and sign-off names the missing layout.

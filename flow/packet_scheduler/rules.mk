@@ -89,7 +89,7 @@ $(call top_done,global_route): $(call top_done,cts) flow/$(TOP)/clock_layers.tcl
 	$(call top_summary,global_route)
 	@touch $@
 
-$(call top_done,route): $(call top_done,global_route) flow/$(TOP)/route_eco.tcl
+$(call top_done,route): $(call top_done,global_route)
 	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
