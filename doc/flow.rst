@@ -18,7 +18,7 @@ file                                      contents
 ``flow/common/procs.tcl``                 procs for repeated work: finding macros and ports, placing
                                           macros and blockages, pin groups, snapping to the grids
 ``flow/common/scan_swap.tcl``             scan flops after the floorplan
-``flow/common/scan_stitch.tcl``           first placement and the two scan chains
+``flow/common/scan_stitch.tcl``           first placement and the partition's scan chains
 ``flow/common/pdn.tcl``                   power grid of both partitions
 ``flow/common/report_placement.tcl``      timing, cells and area after placement
 ``flow/common/partition.mk``              settings of the partitions alone, from the clock tree on
@@ -190,11 +190,19 @@ Scan
 After the floorplan every ``DFFHQNxN`` is made again as ``SDFHxN`` under its own name, with its
 connections, and its SE pin goes to ``scan_enable`` (odb can't swap masters whose pins differ).
 A flop of any other kind stops the flow. Since the pins are placed with the floorplan, the flow
-skips its first placement. The stitch step runs one, splits the scan flops at the median x into
-two chains of equal length, and orders each chain north through the west half of its region and
-back south through the east half, in rows of 2.16 um. Each chain runs from ``scan_in[i]`` to
-``scan_out[i]``, whose tie to ground is removed. ``SDFH`` has only QN, so every link inverts. The
-timing-driven placement then starts afresh with the chains in place.
+skips its first placement. The stitch step runs one, splits the scan flops by x into
+``SCAN_CHAINS`` regions of equal count (four in the tag engine, two in a port scheduler), and
+orders each chain north through the west half of its region and back south through the east half,
+in rows of 2.16 um. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``, whose tie to ground is
+removed. ``SDFH`` has only QN, so every link inverts. The timing-driven placement then starts
+afresh with the chains in place.
+
+The top has no chains of its own. Its stitch step (``scan_segments.tcl``) reads each partition's
+chain lengths, which the abstract's LEF session traces and writes beside the LEF, and sizes one
+segment of the top's flops for each of the twelve chains, so that all twelve hold the same number
+of flops within one. The segments are cut by x in the order of the chains' ``scan_out`` pins and
+spliced between the partition's ``scan_out`` pin and the top's port. The step stops if a port's
+net joins anything but the partition's output, so it must run before any buffer is inserted.
 
 Placement and its report
 ------------------------
@@ -317,7 +325,7 @@ or when an input is missing. It holds the partition to:
 - a hard blockage over every channel, soft blockages present, and no cell in a hard blockage
 - every port on its edge, the clock pin where the plan puts it, and the tag engine's west pins
   beside their lane's band
-- every flop a scan flop with SE on ``scan_enable``, two chains from ``scan_in[i]`` to
+- every flop a scan flop with SE on ``scan_enable``, the level's chains from ``scan_in[i]`` to
   ``scan_out[i]`` through buffers and inverters, holding every scan flop once and within 10% of
   each other in length
 - SLVT at most 25% of cells
@@ -357,41 +365,15 @@ a ``FAIL`` or ``ERROR`` exits non-zero. ``make signoff`` fails when a flow stage
 an own check fails. Flat timing reads the netlists and SPEFs of these runs from
 ``build/signoff/NAME/``.
 
-``make handoff`` writes the views for chip integration to ``build/handoff/``. It starts no flow
-stage, so the levels must have been built first (``make signoff``) and the tap report written
-(``make packet_scheduler-htree``). A missing input stops it with an error: make finds no rule for
-a missing final file, and the recipes name the target to run for a missing abstract view or tap
-report, or for a tap report older than the top's ``6_final.odb``.
+``make handoff`` writes the package for chip integration to ``build/handoff/`` (``HANDOFF_DIR``)
+and names the run of each level in its manifest (``HANDOFF_RUNS``). It starts no flow stage and
+no sign-off run. It first checks its inputs and names the target to run for each that is missing or
+stale: the final databases, the sign-off runs on them, the partitions' views of their final
+databases and flat timing on the sign-off netlists. The package, its check and its manifest are
+described in the Hand-off note. The top's LEF and Liberty views come from the script that writes
+the partitions' abstracts, each view in a session of its own, from the flow SDC without its
+``set_driving_cell``, since ``write_timing_model`` would count the driver into every arc.
 
-==============================  ===================================================  =======================================
-file                            contents                                             source
-==============================  ===================================================  =======================================
-``packet_scheduler.gds``        the top's layout with the partitions' GDS merged     the top's ``6_final.gds``
-``packet_scheduler.lef``        abstract, every used layer obstructed except at      ``abstract.tcl`` on the top's
-                                the signal pins                                      ``6_final.odb``
-``packet_scheduler_C.lib``      timing model at corner C (slow, typical, fast)       ``handoff.tcl`` on the top's
-                                                                                     ``6_final.odb`` and ``6_final.spef``
-``NAME.v``                      final netlist of each level                          ``6_final.v``
-``NAME.spef``                   extracted parasitics of each level                   ``6_final.spef``
-``NAME.func.sdc``,              constraints of both modes of each level. The         ``constraints/``
-``NAME.shift.sdc``              partitions' files carry their port budgets
-``tap_arrivals.rpt``            arrival at the five partition taps at SS and FF      ``build/htree/tap_arrivals.rpt``
-==============================  ===================================================  =======================================
-
-The top's LEF and Liberty views come from the script that writes the partitions' abstracts, each
-view in a session of its own. ``handoff.tcl`` reads the partitions' views at the same corner
-before it, so that the partition instances are timed by them. The Liberty sessions read the top's
-flow SDC without its ``set_driving_cell`` (``build/handoff/work/packet_scheduler.model.sdc``),
-since ``write_timing_model`` would count the driver into every arc, and the flow SDC leaves
-``scan_enable`` free, so the shift arcs stay in the views. Those sessions also write the latency of
-the top's registers, which stays in ``build/handoff/work/``. The power pins on M9 lie under the
-M9 obstruction, as the partitions' M6 pins do in their abstracts. The SDCs source
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so a tool that reads them needs that file.
-
-We tested the pieces by hand on the top's first routed database (before the H-tree's nets were
-renamed) into a folder of our own: the LEF session (3 s, 245 pins, ``SIZE 323.136 BY 190.08``)
-and the three Liberty sessions (about 17 s each, 0.63 V at 100 C, 0.70 V at 25 C and 0.77 V at 0
-C). A Liberty session for a corner without partition views stopped with an error, and the tap
-report copy stopped on a missing report and on one older than the top's database. ``make -n
-signoff`` and ``make -n handoff`` print the expected commands. Neither target has been run as a
-whole.
+``make handoff`` has run on the databases of runs ps9, te11 and top16 (92 files, its package check
+13 of 13), and its check has failed on a GDS without a port scheduler and on a LEF with a pin
+dropped. ``make signoff`` has not yet run as a whole.

@@ -217,15 +217,17 @@ leaves reset on the same cycle, three cycles after ``core_rst_n`` rises. The ``e
 fall in the first cycle after it falls.
 
 =================  ===================================
-scan chains        owner
+scan chains        partition chains
 =================  ===================================
-``[1:0]``          top (stitched in the netlist, tied low in the RTL)
-``[3:2]``          ``u_tag_engine``
+``[3:0]``          ``u_tag_engine`` chains 0 to 3
 ``[5:4]``          ``u_port_scheduler_0``
 ``[7:6]``          ``u_port_scheduler_1``
 ``[9:8]``          ``u_port_scheduler_2``
 ``[11:10]``        ``u_port_scheduler_3``
 =================  ===================================
+
+Every chain ends in a segment of the top's own scan flops, which the top's placement stitches
+between the partition's ``scan_out`` pin and the top's ``scan_out`` port.
 
 
 Size

@@ -91,7 +91,7 @@ checks of every level.
 | `make own-checks` | the project's checks of the targets that sign-off does not measure |
 | `signoff run signoff/NAME.toml --out build/signoff/NAME` | sign-off of a level |
 | `make signoff` | every level rebuilt to GDS, sign-off of each into `build/signoff/NAME`, then the own checks (hours, outside CI) |
-| `make handoff` | the hand-off views in `build/handoff/`: the top's GDS, LEF and Liberty per corner, each level's netlist, SPEF and SDCs, and the tap-arrival report |
+| `make handoff HANDOFF_RUNS=...` | the hand-off package in `build/handoff/` with its manifest and check (Hand-off note) |
 
 `build/` is the build folder; a link to a folder under /var/cache keeps it out of the checkout.
 
