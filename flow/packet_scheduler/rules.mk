@@ -6,7 +6,7 @@ TOP_STAGES := synth floorplan macros taps grid stitch global_place resize detail
 TOP_LATE_STAGES := cts global_route route finish
 
 .PHONY: $(TOP) abstracts $(TOP_STAGES:%=$(TOP)-%) $(TOP_LATE_STAGES:%=$(TOP)-%) $(TOP)-timing \
-  $(TOP)-htree $(TOP)-drop $(TOP)-image $(TOP)-route-image $(TOP)-clean
+  $(TOP)-htree $(TOP)-drop $(TOP)-drop-map $(TOP)-image $(TOP)-route-image $(TOP)-clean
 
 $(TOP): $(TOP)-timing
 
@@ -138,6 +138,19 @@ $(TOP)-timing: $(call stamps,$(TOP))/timing.done
 # Static drop at placement, from the top's own cells only (estimate).
 $(TOP)-drop: $(call stamps,$(TOP))/detail_place.done
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/drop.tcl RUN_LOG_NAME_STEM=drop
+
+# STATIC DROP MAP
+# The solver's node voltages from the last sign-off run, drawn over the final database's die and
+# partitions with the bumps of the sign-off configuration. The sign-off run is not started here.
+DROP_RUN := build/signoff/$(TOP)
+DROP_MAP := build/$(TOP)/$(TOP)_drop.png
+
+$(DROP_MAP): $(call results,$(TOP))/6_final.odb $(wildcard $(DROP_RUN)/ir/*.voltage.csv) \
+  signoff/$(TOP).toml signoff/$(TOP).limits.toml flow/$(TOP)/drop_map.py
+	taskset -c $(CPUS.$(TOP)) $(OPENROAD) -python -no_splash -exit flow/$(TOP)/drop_map.py \
+	  --run $(DROP_RUN) --db $(call results,$(TOP))/6_final.odb --config signoff/$(TOP).toml --out $@
+
+$(TOP)-drop-map: $(DROP_MAP)
 
 # The picture for runs/ is drawn from the database, since the GUI cannot write images here.
 $(TOP)-image: $(call stamps,$(TOP))/timing.done
