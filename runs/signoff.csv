@@ -21,15 +21,15 @@ tag_engine,bench_decisions_per_kcycle,1000
 tag_engine,bench_event_to_decision_cycles,21
 tag_engine,bench_steady_end_ns,21572
 tag_engine,bench_steady_start_ns,3222
-tag_engine,cell_area_um2,5466.92
+tag_engine,cell_area_um2,5474.72
 tag_engine,core_area_um2,12527.1
 tag_engine,die_area_um2,13292.3
 tag_engine,excepted_endpoints,0
 tag_engine,exceptions,2
-tag_engine,hold_slack_ns,0.01156
+tag_engine,hold_slack_ns,0.011172
 tag_engine,period_ns,1.1199
-tag_engine,power_mw,31.2866
-tag_engine,setup_slack_ns,0.029986
-tag_engine,synth_cells,37787
-tag_engine,timed_endpoints,23540
-tag_engine,wire_length_um,171638
+tag_engine,power_mw,31.2981
+tag_engine,setup_slack_ns,0.042932
+tag_engine,synth_cells,37789
+tag_engine,timed_endpoints,23544
+tag_engine,wire_length_um,172540
