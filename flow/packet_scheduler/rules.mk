@@ -3,7 +3,7 @@ NUM_CORES.$(TOP) := 8
 CPUS.$(TOP) ?= 4-11
 
 TOP_STAGES := synth floorplan macros taps grid stitch global_place resize detail_place
-TOP_LATE_STAGES := cts global_route route finish
+TOP_LATE_STAGES := cts global_route route eco finish
 
 .PHONY: $(TOP) abstracts $(TOP_STAGES:%=$(TOP)-%) $(TOP_LATE_STAGES:%=$(TOP)-%) $(TOP)-timing \
   $(TOP)-htree $(TOP)-drop $(TOP)-drop-map $(TOP)-image $(TOP)-route-image $(TOP)-clean
@@ -90,11 +90,23 @@ $(call top_done,global_route): $(call top_done,cts) flow/$(TOP)/clock_layers.tcl
 	@touch $@
 
 $(call top_done,route): $(call top_done,global_route)
-	$(call orfs,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,$(TOP)) do-5_2_route
+	@touch $@
+
+# ECO
+# The router's own database is kept as 5_2_route_dr.odb. The ECO reads it, repairs on the
+# extraction and writes 5_2_route.odb, so it can run again without routing again.
+top_results = $(call results,$(TOP))
+$(top_results)/5_2_route_dr.odb: $(call top_done,route)
+	cp $(top_results)/5_2_route.odb $@
+
+$(call top_done,eco): $(top_results)/5_2_route_dr.odb flow/$(TOP)/route_eco.tcl
+	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(call orfs,$(TOP)) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # The partitions' GDS, where their flow has written it, is merged into the top's.
-$(call top_done,finish): $(call top_done,route) flow/$(TOP)/layer_rc.tcl \
+$(call top_done,finish): $(call top_done,eco) flow/$(TOP)/layer_rc.tcl \
   $(wildcard $(foreach partition,$(PARTITIONS),$(call results,$(partition))/6_final.gds))
 	$(call orfs,$(TOP)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(call top_summary,final)
