@@ -45,7 +45,7 @@ buffer             cell                     place       drives
 ``clock_root``     ``BUFx24_ASAP7_75t_L``   207.4, 94.9 the bar, the arm buffer, the east branch
 ``clock_bar_west`` ``BUFx16f_ASAP7_75t_L``  152.7, 94.9 the drops to port schedulers 0 and 2
 ``clock_bar_east`` ``BUFx16f_ASAP7_75t_L``  262.1, 94.9 the drops to port schedulers 1 and 3
-``clock_arm_tag``  ``BUFx12f_ASAP7_75t_L``  150.7, 94.9 the arm to the tag engine
+``clock_arm_tag``  ``BUFx16f_ASAP7_75t_L``  150.7, 94.9 the arm to the tag engine
 =================  =======================  ==========  ==========================================
 
 ================  =====================  =====================  ===========
@@ -100,6 +100,18 @@ FIFO (120 flops behind one gate) over the west strip, the south channel and the 
 the gate's tree reached its farthest flops 80 to 100 ps after the other flops of its branch (run
 top15). Three gates are split, into eight, and the spread of the top's flops at global routing
 fell from 374 to 512 ps to 378 to 448 ps at SS (run top16).
+
+After the tree is built, a flop more than 40 um from its leaf buffer gets a leaf buffer
+(``BUFx6f``) of its own, one for each group of such flops within 30 um. The partitions leave the
+builder only the channels and strips for its buffers, and port 3's credit flops in the east strip
+hung on a leaf net of 151 um from the middle channel, whose slew reached 184 ps at TT against
+60 ps (run top16). Eight such buffers went in (run top18), and the worst clock slew at TT fell to
+44.8 ps.
+
+The tag engine's arm buffer is a ``BUFx16f``, as the bars are. With a ``BUFx12f`` the tag
+engine's pin saw 60 ps of slew and arrived 12 ps after the port schedulers' (run top16). Its pin
+is now as wide as the arm's wire and lies on one of the top's M6 tracks, so the arm meets it end
+to end, which cleared the three M6 rectangle-rule markers at that pin.
 
 The tree builder builds all three (``clock_tree_synthesis -clk_nets``, so the H is not buffered
 again) and the trees behind the clock gates. It would give the clock gates a tree of their own,

@@ -80,15 +80,17 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental
 
-# The router routes every net that has guides, over the wires already there. Only the nets
-# without wires keep theirs, so every other wire stays as routed. With all guides kept, the
-# router started over beside the old wires (278,959 violations at 60% of the first pass).
+# The router routes every net that has guides, over the wires already there. Kept beside the old
+# wires, it started over on every net and met them as obstacles (278,959 violations at 60% of its
+# first pass on top16, 168,823 at 30% on top18 with the other nets' guides cleared). So every
+# signal wire goes and the router routes the whole block again from the updated guides.
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    $net clearGuides
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 70 "$dirty nets routed again after the repair"
+utl::info FLW 70 "$dirty nets changed by the repair, every signal net routed again"
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   utl::error FLW 71 "the ECO left nets unrouted"
