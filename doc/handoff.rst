@@ -190,26 +190,25 @@ the five partitions, which its analysis counts as macros (83.5 mW).
 Scan
 ----
 
-Scan is full scan with location-ordered chains, two per partition and two at the top, twelve at
-the top pins. A chain never leaves its level. Shift runs at up to 100 MHz with ``scan_enable``
-high, which also opens every clock gate.
+Scan is full scan with location-ordered chains: four in the tag engine and two in each port
+scheduler, each inside its level. Each of the twelve top chains passes one partition chain and
+then a segment of the top's own flops, which the top's placement stitches between the partition's
+``scan_out`` pin and the top's port. Shift runs at up to 100 MHz with ``scan_enable`` high, which
+also opens every clock gate.
 
-==================  ==============================  =================================
-top pins            chains                          length, flops (runs top16, te11,
-                                                    ps9)
-==================  ==============================  =================================
-``scan_in[1:0]``    the top's own registers         1,247 each
-``scan_in[3:2]``    ``u_tag_engine``                2,650 each
-``scan_in[5:4]``    ``u_port_scheduler_0``          1,433 each
-``scan_in[7:6]``    ``u_port_scheduler_1``          1,433 each
-``scan_in[9:8]``    ``u_port_scheduler_2``          1,433 each
-``scan_in[11:10]``  ``u_port_scheduler_3``          1,433 each
-==================  ==============================  =================================
+==================  ==============================  ====================================
+top pins            partition chains                flops, partition + top segment
+                                                    (runs te12, ps9, top18)
+==================  ==============================  ====================================
+``scan_in[3:0]``    ``u_tag_engine`` chains 0 to 3  1,325 + 280 = 1,605 each
+``scan_in[5:4]``    ``u_port_scheduler_0``          1,433 + 172 = 1,605 each
+``scan_in[7:6]``    ``u_port_scheduler_1``          1,433 + 172 = 1,605 each
+``scan_in[9:8]``    ``u_port_scheduler_2``          1,433 + 172 = 1,605 each
+``scan_in[11:10]``  ``u_port_scheduler_3``          1,433 + 171 = 1,604 each
+==================  ==============================  ====================================
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Every link inverts (``SDFH`` has only QN),
-and the scan check gives each chain's polarity. The two chains of each level are level, but the
-twelve at the top pins are 53% apart, against 10%. The Design plan (RTL freeze) names the fix:
-more chains in the tag engine, and so more scan ports on it.
+and the scan check gives each chain's polarity. A shift takes 1,605 cycles.
 
 
 Known limits

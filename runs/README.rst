@@ -64,6 +64,15 @@ top15  top             ``5d64798``           routed, GDS,         -24.0     -53.
                                              sign-off open
 top16  top             ``5d64798``           routed, GDS,         +7.7      0           +1.0     0          3      1,965        12,973
                                              sign-off open
+te12   tag_engine      ``921807e``           routed, sign-off     +42.9     0           +11.2    0          0      5,475        41,721
+                                             passed
+top17a top             ``5d64798``           clock tree, failed   n/a       n/a         n/a      n/a        n/a    n/a          n/a
+                                             script error
+top17b top             ``5d64798``           global route, trial  -22.6     -109.3      +5.5     0          n/a    2,004        13,294
+top17c top             ``5d64798``           global route, trial  +10.1     0           +3.8     0          n/a    2,004        13,293
+top18  top             ``921807e``           routed, GDS,         -10.2     -10.2       -3.6     0          0      2,009        13,412
+                                             sign-off without
+                                             DRC
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -79,4 +88,6 @@ Records, by title:
   its build folder; hold for te8 is the worst of SS and FF after the tree)
 - ps6 to ps8: Port scheduler from placement to GDS (its tree, routing and the root delay)
 - te6c, te8 to te10: Tag engine from placement to GDS (the tree trial, routing and static drop)
-- top8 to top14: Top level clock tree and routing, first passes
+- top8 to top16: Top level clock tree and routing, first passes
+- te12, top17a to top18: Closure pass: scan balance, the tag engine's clock pin and the top's
+  repairs
