@@ -288,41 +288,37 @@ Bad inputs: ``tests/cases/latency/slow_decision.log`` (14 cycles) fails the limi
 Results
 -------
 
-We ran the checks on the final databases of runs ps9, te11 and top16 (flat timing and the clock
-targets on the three levels' whole sign-off outputs, ``make check-flat-timing check-clock`` with
-four threads), and ``make check-scan check-cell-mix check-floorplan-targets check-latency``. The
+We ran the checks on the final databases of runs ps9, te12 and top18 (flat timing and the clock
+targets on the three levels' sign-off outputs, ``make check-flat-timing check-clock`` with three
+threads), and ``make check-scan check-cell-mix check-floorplan-targets check-latency``. The
 excerpts of the flat reports are in ``runs/packet_scheduler_flat_timing.txt``.
 
 =====================  ==============  ===================================================================
 check                  result          figures
 =====================  ==============  ===================================================================
-scan shift             pass            port scheduler 2 x 1,433 flops, tag engine 2 x 2,650, top's own
-                                       2 x 1,247, each level's two chains level. All twelve chains at
-                                       the top pins shift the pattern through the flat top. At the top
-                                       pins the chains are 53% apart (noted, see below)
-flat timing            fail            setup +7.7 ps at SS, hold -1.7 ps at FF in ``func`` (``scan_in[1]``
-                                       and ``event2_data[18]`` into top flops), ``shift`` +16.7 and
-                                       +2.0 ps. 392 of the top's 13,242 loaded nets have no parasitics
-                                       in the flat sessions, at every corner
-clock targets          fail            insertion 444.4 ps at SS and 299.7 ps at FF, skew 69.9 and
-                                       67.4 ps, tap spread 3.8 and 2.8 ps; each corner fails on the
-                                       same 392 bare nets
-hold buffers, SLVT     pass            port scheduler 1.16%, tag engine 5.14%, top 3.21% of cell area;
+scan shift             pass            port scheduler 2 x 1,433 flops, tag engine 4 x 1,325, twelve
+                                       chains of 1,604 to 1,605 flops at the top pins (0.1% apart), all
+                                       shifting the pattern through the flat top
+flat timing            pass            every loaded net annotated at every level; ``func`` setup +24.8 ps
+                                       at SS, hold +1.0 ps at FF; ``shift`` setup +7,370.1 ps, hold
+                                       +1.5 ps at FF; every flop clocked in both modes; every boundary
+                                       bus met (worst hold +15.9 ps, the tag engine's scan inputs)
+clock targets          pass            insertion 473.1 ps at SS and 300.7 ps at FF (late arrival), skew
+                                       92.3 and 60.0 ps, spread at the partitions' first clock buffers
+                                       11.1 and 12.0 ps
+hold buffers, SLVT     pass            port scheduler 1.16%, tag engine 5.28%, top 4.49% of cell area;
                                        SLVT 0% at every level
 floorplan targets      pass            utilization 52.81% (tag engine) and 53.06% (port scheduler),
                                        widest plain channel 11.976 um (middle channel)
 credit to decision     pass            7 cycles over 24 trials
 =====================  ==============  ===================================================================
 
-The 392 bare nets are the top's nets that end on a partition's pins (station outputs into the
-port schedulers, for example ``g_port[3].u_vtime_station.bus_out[12]``). Both extractions of the
-top, sign-off's and the flow's, hold these nets, and no SPEF name went unmatched. In the flat
-netlist each such net continues into the partition, and the sessions found no parasitics on the
-joined net; the cause has not been found. Paths across the partitions' edges thus miss the top's
-wire on that net.
-Reading the flow's extraction in place of sign-off's gave the same 392 nets and the same slacks.
+The worst flat hold, +1.0 ps at FF, is an event input into its input register in the west strip
+(``event1_data[8]``). Sign-off of the top alone read the same path at +2.6 ps (run top18), so flat
+timing reads it 1.6 ps worse, inside the 8 ps hold margin of the top's repair. In run top16 the
+difference was 2.7 ps.
 
-Every bad input of ``tests/cases/`` fails as it should (``make own-checks-cases``, 9 of 9).
+Every bad input of ``tests/cases/`` fails as it should (``make own-checks-cases``, 13 of 13).
 
 Flat timing on stale databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -158,20 +158,27 @@ The tap-arrival report gives, at SS and at FF, each tap's arrival midway between
 with the sign-off SDC's derates, the spread of the five, the top's flops, and the insertion delay
 and skew over every flop, the partitions' counted from their taps and their own latencies.
 
-On the final database of run top16, with the extraction:
+On the final database of run top18, with the extraction (run top16 beside it):
 
-==========================  ==============  ==============
-figure                      SS              FF
-==========================  ==============  ==============
-taps                        176.5 to 189.4  117.7 to 132.1
-tap spread                  12.9            14.4
-top's flops                 342.4 to 412.3  213.0 to 280.4
-insertion to any flop       418.1           280.4
-skew over every flop        78.5            67.4
-==========================  ==============  ==============
+==========================  ==============  ==============  ==============
+figure                      SS              FF              SS, top16
+==========================  ==============  ==============  ==============
+taps                        176.8 to 186.9  117.8 to 128.6  176.5 to 189.4
+tap spread                  10.2            10.8            12.9
+tag engine's tap slew       42.0            38.5            60.3
+top's flops                 344.8 to 437.1  221.1 to 281.1  342.4 to 412.3
+insertion to any flop       437.1           281.1           418.1
+skew over every flop        103.0           60.0            78.5
+==========================  ==============  ==============  ==============
 
 The report counts the partitions' flops from each tap and the latencies of the partition's own
-database. Flat timing with both levels' netlists and extractions (Project checks) gives an
-insertion of 444.4 ps at SS and 299.7 ps at FF, and a skew of 69.9 and 67.4 ps. All figures are
-in ps. The tag engine's tap arrives last, 13 ps after the port schedulers' at SS, since its arm
-is 10 um longer than a drop and drives the pin on the partition's edge with a slew of 60 ps.
+database. That makes the tag engine's earliest flop 186.9 + 147.2 = 334.1 ps at SS, and the skew
+103.0 ps, over the 100 ps budget. In the partition alone its clock pin is driven with a sharp
+edge, and in place it sees the arm's 42 ps of slew, so its flops arrive later. Flat timing with
+both levels' netlists and extractions (Project checks), which times every flop in place, gives an
+insertion of 473.1 ps at SS (late arrival, with the derate) and 300.7 ps at FF, and a skew of 92.3
+and 60.0 ps: its earliest flop is one of the top's (344.8 ps, a virtual-time station) and its
+latest the decision FIFO of port 0 (437.1 ps). That FIFO's clock gate joins the tag channel's tree
+on the earliest net that passes within 30 um, which still arrives about 30 ps after its target,
+and the gate's own tree adds the rest. All figures are in ps. The tag engine's tap still arrives
+last, 8 ps after the port schedulers' at SS, since its arm is 10 um longer than a drop.

@@ -9,8 +9,8 @@ between the partition and the top, and the partition's SDC gives the top's share
 output delay. This note gives those budgets, the clock latency that the partitions were built
 to, and the slack that flat timing measured against them.
 
-Figures come from the final databases of runs ps9 (``port_scheduler``), te11 (``tag_engine``)
-and top16 (``packet_scheduler``), and the budgets from ``constraints/`` as committed.
+Figures come from the final databases of runs ps9 (``port_scheduler``), te12 (``tag_engine``)
+and top18 (``packet_scheduler``), and the budgets from ``constraints/`` as committed.
 
 
 Split of the period
@@ -65,30 +65,31 @@ Port scheduler
 Each of ``u_port_scheduler_0`` to ``_3`` has the budgets below
 (``constraints/port_scheduler.func.sdc`` and ``port_scheduler.shift.sdc``). Delays are maximum and
 minimum in ps. Flat slack is the worst setup slack at SS and hold slack at FF over the group's
-paths across the boundary, from the flat sessions of run top16 (Project checks, Flat timing).
+paths across the boundary, over the four instances, from the flat sessions of run top18 (Project
+checks, Flat timing).
 
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
-group              ports                                 dir    bits  partner       ``func``    ``shift``   flat slack (top16)
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
-insert             ``insert_valid``, ``insert_flow``,    in     21    insert        700 / 0     2,000 / 0   to be filled
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top18)
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+insert             ``insert_valid``, ``insert_flow``,    in     21    insert        700 / 0     2,000 / 0   58.1 / 668.2
                    ``insert_bucket``                                  station
-credits            ``credit_valid``                      in     1     credit        700 / 0     2,000 / 0   to be filled
+credits            ``credit_valid``                      in     1     credit        700 / 0     2,000 / 0   43.0 / 669.9
                                                                       station
-credit ready       ``credit_ready``                      out    1     credit ready  700 / 0     2,000 / 0   to be filled
+credit ready       ``credit_ready``                      out    1     credit ready  700 / 0     2,000 / 0   43.0 / 669.9
                                                                       station
-decisions          ``decision_valid``,                   out    21    decision      700 / 0     2,000 / 0   to be filled
+decisions          ``decision_valid``,                   out    21    decision      700 / 0     2,000 / 0   50.4 / 523.9
                    ``decision_flow``,                                 station
                    ``decision_bucket``
-free entries       ``decision_free``                     in     1     free station  700 / 0     2,000 / 0   to be filled
-virtual time       ``vtime_valid``, ``vtime_bucket``     out    13    virtual-time  700 / 0     2,000 / 0   to be filled
+free entries       ``decision_free``                     in     1     free station  700 / 0     2,000 / 0   50.4 / 523.9
+virtual time       ``vtime_valid``, ``vtime_bucket``     out    13    virtual-time  700 / 0     2,000 / 0   64.8 / 603.8
                                                                       station
-status             ``status_empty``                      out    1     decision      700 / 0     2,000 / 0   to be filled
+status             ``status_empty``                      out    1     decision      700 / 0     2,000 / 0   155.2 / 433.0
                                                                       station
-reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   to be filled
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   212.1 / 252.0
                                                                       copy
-scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   to be filled
-scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   to be filled
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   24.3 / 98.1
+scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   24.3 / 98.1
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
 
 
 Tag engine
@@ -97,50 +98,38 @@ Tag engine
 ``u_tag_engine`` has the budgets below (``constraints/tag_engine.func.sdc`` and
 ``tag_engine.shift.sdc``). Each group holds the bits of all four lanes.
 
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
-group              ports                                 dir    bits  partner       ``func``    ``shift``   flat slack (top16)
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
-flow events        ``event_valid``, ``event_flow``,      in     92    lane station  700 / 0     2,000 / 0   to be filled
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top18)
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+flow events        ``event_valid``, ``event_flow``,      in     92    lane station  700 / 0     2,000 / 0   36.3 / 603.6
                    ``event_length``
-event ready        ``event_ready``, ``event_idle``       out    8     lane status   700 / 0     2,000 / 0   to be filled
+event ready        ``event_ready``, ``event_idle``       out    8     lane status   700 / 0     2,000 / 0   36.3 / 603.6
                                                                       station
-configuration      ``config_valid``, ``config_flow``,    in     168   lane station  700 / 0     2,000 / 0   to be filled
+configuration      ``config_valid``, ``config_flow``,    in     168   lane station  700 / 0     2,000 / 0   43.9 / 557.7
                    ``config_weight``, ``config_shift``,
                    ``config_horizon``, ``config_apply``
-virtual time       ``vtime_valid``, ``vtime_bucket``     in     52    virtual-time  700 / 0     2,000 / 0   to be filled
+virtual time       ``vtime_valid``, ``vtime_bucket``     in     52    virtual-time  700 / 0     2,000 / 0   44.8 / 600.9
                                                                       stations
-insert             ``insert_valid``, ``insert_flow``,    out    84    insert        700 / 0     2,000 / 0   to be filled
+insert             ``insert_valid``, ``insert_flow``,    out    84    insert        700 / 0     2,000 / 0   30.3 / 735.6
                    ``insert_bucket``                                  stations
-reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   to be filled
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   68.4 / 585.4
                                                                       copy
-scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   to be filled
-scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   to be filled
-=================  ====================================  =====  ====  ============  ==========  ==========  ===================
+scan               ``scan_enable``, ``scan_in``          in     5     top pins      700 / 0     2,000 / 0   15.9 / 323.6
+scan out           ``scan_out``                          out    4     top pins      700 / 0     2,000 / 0   15.9 / 323.6
+=================  ====================================  =====  ====  ============  ==========  ==========  ====================
 
 
 Slack on the boundaries
 -----------------------
 
-The flat report of run top16 does not give slack by bus. Its sessions report the three worst
-setup and hold paths of each mode and corner, and none of them crosses a partition boundary, so
-the column above is left to be filled from run top16's flat sessions once they report by port
-group. Until then the sessions bound every boundary path:
-
-=============  =====================  ====================================================
-session        worst slack, ps        worst paths (none on a partition boundary)
-=============  =====================  ====================================================
-func SS        setup +7.7             inside the top's decision output of port 1
-func FF        hold -1.7, then -1.5,  ``scan_in[1]`` and ``event2_data[18]`` into top flops,
-               then 0.0               then ``event0_data[0]`` into a top flop
-shift SS       setup +16.7
-shift FF       hold +2.0
-=============  =====================  ====================================================
-
-Every boundary path therefore has at least +7.7 ps of setup slack at SS and at least 0.0 ps of
-hold slack at FF in ``func``. The figures are those of the flat sessions on the sign-off runs'
-netlists and parasitics, in which 392 of the top's nets that end on partition pins carry no
-parasitics (Project checks, Results), so paths across the boundaries leave out the top's wire on
-those nets.
+Flat timing reports the worst hold path at FF and the worst setup path at SS of every partition
+instance and port group (run top18, ``runs/packet_scheduler_flat_timing.txt``), and the columns
+above give the worst over the instances in ``func``. Every budget holds: the least hold slack on
+a boundary is +15.9 ps (the tag engine's scan inputs) and the least setup slack +98.1 ps (port
+scheduler 3's scan input, whose net runs from the south edge to the partition's north edge). On
+the functional buses the least hold slack is +30.3 ps (the tag engine's inserts) and the least
+setup slack +433.0 ps. In ``shift`` every group has more than 7 ns of setup slack and the same
+hold slack as in ``func``.
 
 
 Clock latency
@@ -163,18 +152,18 @@ partition           source               SS: mean (least to most) ps   FF: mean 
 ==================  ===================  ============================  ============================
 ``port_scheduler``  final report, ps9    205.1 (198.3 to 223.2)        120.0 (113.2 to 136.3)
 ``port_scheduler``  abstract, ps9        207.3 (194.9 to 225.5)        122.2 (115.5 to 138.6)
-``tag_engine``      final report, te11   200.6 (189.9 to 230.0)        118.9 (111.2 to 137.0)
-``tag_engine``      abstract, te11       199.2 (150.2 to 228.7)        121.1 (101.4 to 139.2)
+``tag_engine``      final report, te12   200.7 (186.6 to 221.0)        118.9 (109.7 to 134.1)
+``tag_engine``      abstract, te12       198.6 (147.2 to 219.0)        120.4 (98.1 to 135.7)
 ==================  ===================  ============================  ============================
 
 By the abstracts, the insertion delay of a partition from its clock pin to its latest register
-is 225.5 ps at SS and 138.6 ps at FF in the port scheduler, and 228.7 and 139.2 ps in the tag
-engine. In the final reports the two partitions' means lie 4.5 ps apart at SS and 1.1 ps at FF.
+is 225.5 ps at SS and 138.6 ps at FF in the port scheduler, and 219.0 and 135.7 ps in the tag
+engine. In the final reports the two partitions' means lie 4.4 ps apart at SS and 1.1 ps at FF.
 The tag engine's least figure in its abstract is a register file's clock pin, which its macro
 buffers take from three nets up the tree.
 
-The top's H-tree brings the clock to the five taps at 176.5 to 189.4 ps at SS and 117.7 to
-132.1 ps at FF. Counted from the taps and the abstracts' latencies, the latest register sees the
-clock at 418.1 ps at SS and 280.4 ps at FF, against the limit of 595 ps (tap-arrival report, run
-top16). Flat timing across both levels gives an insertion of 444.4 ps at SS and 299.7 ps at FF,
-and a skew of 69.9 and 67.4 ps (run top16, Clock note).
+The top's H-tree brings the clock to the five taps at 176.8 to 186.9 ps at SS and 117.8 to
+128.6 ps at FF. Counted from the taps and the abstracts' latencies, the latest register sees the
+clock at 437.1 ps at SS and 281.1 ps at FF, against the limit of 595 ps (tap-arrival report, run
+top18). Flat timing across both levels gives an insertion of 473.1 ps at SS (late arrival, with
+the derate) and 300.7 ps at FF, and a skew of 92.3 and 60.0 ps (run top18, Clock note).

@@ -58,3 +58,43 @@ second detailed route in that session then started over from the guides beside t
 
 against 1,420 at that point of a first route. The run was stopped and the hook taken out of the
 flow, so the fix rests on the slew margin at placement and global routing.
+
+Top (run top18)
+---------------
+
+``make packet_scheduler-finish`` built the top from synthesis over te12's and ps9's views, with
+the scan segments, the decision registers at their pins, the leaf buffers, the bar-sized arm, the
+M8 straps at 10.8 um, a slew margin of 25% and a hold margin of 8 ps, on eight threads (cores 4
+to 11). The twelve chains came out at 1,604 and 1,605 flops, with 9,871 um of top scan links, the
+longest 267.8 um. The tree stage put eight leaf buffers in for flops more than 40 um from their
+own, three of them in the east strip. Detailed routing took 22 minutes and ended clean.
+
+======================  =========  =========  =============  ============
+figure                  global     routed     after the ECO  top16, final
+                        route
+======================  =========  =========  =============  ============
+setup WNS SS            +16.5      -10.2      +22.3          +7.7
+hold WNS FF             +7.1       -3.6       +2.7           +1.0
+skew SS (own report)    140.8      92.7       92.3           n/a
+hold buffers            4.36%      4.36%      4.49%          3.21%
+cells                   13,412     13,412     13,439         12,973
+======================  =========  =========  =============  ============
+
+A sign-off run on the routed database, without DRC, passed every check but slack (the pending rows
+of the first pass aside, under which nothing failed any more)::
+
+    slew/func/SS pass 0 pins over; worst _17448_/A 0.2839 ns (at most 0.32)
+    slew/func/TT pass 44.765 ps (at most 60), ...bus_out[7]$_DFF_P_/CLK; 0 of 2494 pins over
+    drop/VDD pass 1.5841 % (at most 2), 11.1 mV at u_tag_engine (54.024, 93.261)
+    rules pass 0 violations
+    setup/func/SS fail -0.010232 ns, credit2_valid to g_port[2].u_credit_input.credit_accepted
+    hold/func/FF fail -0.003621 ns, ...fifo_entry[3][8]$_DFFE_PP_/QN to ...fifo_entry[3][3]/SI
+
+The setup miss is the east-strip credit flop of port 2, behind 13 hold buffers that repair had put
+on its input while the tree was built (55 to 94 ps of hold slack left on the four credit inputs at
+FF). The hold misses are scan links between two copies of port 3's FIFO gate, whose arrivals
+differ by 50 ps at FF. Both rest on wire that only extraction sees.
+
+The ECO stage (``route_eco.tcl``) then ran on the router's database: extraction read -16.1 ps and
+-3.6 ps, repair resized five cells on the credit path (+16.3 ps) and put 27 hold buffers in
+(+8.0 ps), and the block was routed again from the updated guides (22 minutes, no violation).
