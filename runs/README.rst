@@ -70,9 +70,8 @@ top17a top             ``5d64798``           clock tree, failed   n/a       n/a 
                                              script error
 top17b top             ``5d64798``           global route, trial  -22.6     -109.3      +5.5     0          n/a    2,004        13,294
 top17c top             ``5d64798``           global route, trial  +10.1     0           +3.8     0          n/a    2,004        13,293
-top18  top             ``921807e``           routed, GDS,         -10.2     -10.2       -3.6     0          0      2,009        13,412
-                                             sign-off without
-                                             DRC
+top18  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
+                                             sign-off passed
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:

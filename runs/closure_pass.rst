@@ -98,3 +98,54 @@ differ by 50 ps at FF. Both rest on wire that only extraction sees.
 The ECO stage (``route_eco.tcl``) then ran on the router's database: extraction read -16.1 ps and
 -3.6 ps, repair resized five cells on the credit path (+16.3 ps) and put 27 hold buffers in
 (+8.0 ps), and the block was routed again from the updated guides (22 minutes, no violation).
+
+Sign-off and flat timing of top18
+---------------------------------
+
+Sign-off of the top ran as a whole on the ECO's database, with ``--record``, over te12's and ps9's
+views. The port scheduler's database was unchanged, but its earlier sign-off had read the RTL of
+the other levels, so the top's ``levels`` check asked for it again; it passed (29 checks).
+
+Flat timing read the three sign-off runs' netlists and extractions, now with the top's SPEF read
+first, and annotated every loaded net of every level. The tag engine's first clock buffers see the
+clock at 187.7 ps at SS in flat timing, against 186.9 ps at its pin in the top's own tap report.
+
+==============  =========  =========  =========  =========
+figure          func SS    func FF    shift SS   shift FF
+==============  =========  =========  =========  =========
+setup, ps       +24.8      +250.7     +7,370.1   +7,579.9
+hold, ps        +22.7      +1.0       +22.7      +1.5
+==============  =========  =========  =========  =========
+
+The worst hold is ``event1_data[8]`` into its input register, which the top alone reads at
++2.6 ps, so flat timing reads it 1.6 ps worse (2.7 ps in run top16); the top's repair keeps an
+8 ps margin. The worst hold path at FF on each kind of partition boundary bus:
+
+===============  ======================================  ==========================================  =======
+bus              from                                    to                                          ps
+===============  ======================================  ==========================================  =======
+virtual time in  ``g_port[0].u_vtime_station.bus_out``   ``u_tag_engine/...input_step_bucket[2]``    +44.8
+insert out       ``u_tag_engine/...insert_bucket[0]``    ``g_port[2].u_insert_station.bus_out[9]``   +30.3
+insert in        ``g_port[0].u_insert_station.bus_out``  ``u_port_scheduler_0/insert_bucket_in[1]``  +58.1
+virtual time     ``u_port_scheduler_2/...clear_bucket``  ``g_port[2].u_vtime_station.bus_out[9]``    +64.7
+out
+decision out     ``u_port_scheduler_2/decision_flow[0]`` ``g_port[2].u_decision_station.bus_out``    +50.3
+credit ready     ``u_port_scheduler_1/credit_ready``     ``g_port[1].u_credit_ready_station``        +43.0
+===============  ======================================  ==========================================  =======
+
+Port scheduler 3's scan input, -67.7 ps at SS in ``func`` once the flat sessions of top16 were
+annotated in full, reads +98.1 ps. Its input buffer (``BUFx3``) still drives the whole net of
+250 um to the partition's north edge, with no repeater; the cause of the change in its delay was
+not traced.
+
+The whole run ended ``SIGNOFF PASS packet_scheduler: 29 passed`` (setup +22.3 ps at SS, hold
++2.6 ps at FF, static drop 1.58%, DRC in 1,834 s on 132 of the die's 660 windows), and wrote the
+top's first row of ``runs/signoff.csv``. Before the ECO the same database had read -10.2 ps and
+-3.6 ps (the table's first figures above).
+
+The databases come from the flow and RTL of commit 6379b3f: the tag engine's stages from
+921807e, whose tag engine files have not changed since, the top's stages through detailed routing
+from 26fe641 and its ECO stage from 6379b3f, and the port scheduler's from run ps9, whose stitch
+step make reran on the changed script with a byte-identical result. Not run in this pass: ``make
+signoff`` as a whole from a clean checkout (each level was built with its own make target), and
+the top's clock tree rebuilt for the late decision FIFO of port 0, which sets the skew at 92.3 ps.

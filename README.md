@@ -9,66 +9,68 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the routed top (run top16), with the partitions as abstracts; the top's cells are
+The picture is the routed top (run top18), with the partitions as abstracts; the top's cells are
 blue, and red marks the densest spots. `runs/packet_scheduler_clock.png` shows its clock tree: the
 lead along the south edge, the H in the channels and the arm to the tag engine.
+`runs/packet_scheduler_drop_top18.png` shows its static drop.
 
-**This design is not signed off.** Both partitions pass sign-off on their own (runs ps9 and
-te11). The top has its first full pass (run top16): routed to GDS, every sign-off check run, and
-open on clock and data slew, three routing markers at the tag engine's clock pin, static drop and
-its record. Flat timing across both levels misses hold at FF by 1.7 ps. See "Status" below.
+**Every level passes sign-off (SIGNOFF PASS) in a whole run**: the port scheduler (run ps9), the
+tag engine (run te12) and the top (run top18), each built by `make` from the flow and RTL of commit
+6379b3f, the last change to them (runs/closure_pass.rst).
+Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF in
+both modes, and every project check passes. See "Status" below.
 
 ## Targets against measured results
 
-Figures come from the runs named beside them (runs/README.rst). The register files have a
-typical timing view only, so paths through them are estimates at SS and FF.
+Figures come from the runs named beside them (runs/README.rst): ps9 and te12 for the partitions,
+top18 for the top, and flat timing on the sign-off outputs of all three. The register files have
+a typical timing view only, so paths through them are estimates at SS and FF.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +24.8 ps (ps9), tag engine +30.0 ps (te11), top +7.7 ps (top16), flat across both levels +7.7 ps | `signoff` slack, flat timing |
-| hold at SS and FF | slack >= 0 | port scheduler +10.5 ps, tag engine +11.6 ps, top passes; flat across both levels **-1.7 ps** at FF on two input ports | `signoff` slack, flat timing |
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +24.8 ps, tag engine +42.9 ps, top +22.3 ps, flat across both levels +24.8 ps (SS, `func`) | `signoff` slack, flat timing |
+| hold at SS and FF | slack >= 0 | port scheduler +10.5 ps, tag engine +11.2 ps, top +2.6 ps; flat +1.0 ps at FF in `func`, +1.5 ps in `shift` | `signoff` slack, flat timing |
 | uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | `signoff` sdc |
 | transmit credit to decision | at most 12 cycles | 7 cycles | bench `workload`, `make check-latency` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
-| insertion delay, clock pin to any flop | at most 595 ps | 444 ps at SS, 300 ps at FF (flat, top16) | `make check-clock` |
-| skew across the subsystem | at most 100 ps | 69.9 ps at SS, 67.4 ps at FF (flat, top16) | `make check-clock` |
-| arrival spread at the five taps, SS and FF | at most 25 ps | 12.9 ps at SS, 14.4 ps at FF (tap-arrival report); 3.8 and 2.8 ps at the partitions' clock pins in flat timing | `runs/packet_scheduler_tap_arrivals.rpt`, `make check-clock` |
-| hold buffers | under 8% of cell area per level | port scheduler 1.16%, tag engine 5.14%, top 3.21% | `make check-cell-mix` |
+| insertion delay, clock pin to any flop | at most 595 ps | 473.1 ps at SS, 300.7 ps at FF (flat, late arrival) | `make check-clock` |
+| skew across the subsystem | at most 100 ps | 92.3 ps at SS, 60.0 ps at FF (flat) | `make check-clock` |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 10.2 ps at SS, 10.8 ps at FF (tap-arrival report); 11.1 and 12.0 ps at the partitions' first clock buffers in flat timing | `runs/packet_scheduler_tap_arrivals.rpt`, `make check-clock` |
+| hold buffers | under 8% of cell area per level | port scheduler 1.16%, tag engine 5.28%, top 4.49% | `make check-cell-mix` |
 | SLVT cells | at most 25% per level | 0% at every level | `make check-cell-mix` |
 | starting utilization | 53% per partition | port scheduler 53.06%, tag engine 52.81% | `make check-floorplan-targets` |
 | plain channels | at most 12 um | widest 11.976 um | `make check-floorplan-targets` |
-| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.54%, top **2.41%** on VDD (bump pads on the M9 straps) | `signoff` ir |
-| size | about 114,000 cells | 167,950 placed (port scheduler 28,348 x 4, tag engine 41,585, top 12,973) at `TAG_WIDTH` 20 | stage reports |
+| outline (goal of the locked limits) | port scheduler 9,200, tag engine 13,430, top 62,000 um² | 9,107, 13,292 and 61,422 um² | `signoff` goals |
+| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.44%, top 1.58% on VDD, 1.14% on VSS (`runs/packet_scheduler_drop_top18.png`) | `signoff` ir |
+| scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | `make check-scan` |
+| size | about 114,000 cells | 168,552 placed (port scheduler 28,348 x 4, tag engine 41,721, top 13,439) at `TAG_WIDTH` 20 | stage reports |
 
 ## Status
 
-The RTL is frozen at commit 5d64798 (Design plan, RTL freeze). Every level has a routed
-database and a GDS built by the flow as committed.
+The RTL was frozen at commit 5d64798, and the scan ports of the tag engine and the top changed
+since for the scan balance (Design plan, RTL freeze). Every level has a routed database and a GDS
+built by `make` from the committed flow, the top's with its ECO stage.
 
 | level | reached | sign-off |
 |---|---|---|
-| `port_scheduler` | routed, GDS (run ps9) | **SIGNOFF PASS**, 28 checks passed, in a whole run |
-| `tag_engine` | routed, GDS (run te11) | **SIGNOFF PASS**, 27 checks passed, in a whole run |
-| `packet_scheduler` | routed, GDS (run top16) | every check run in a whole run: setup +7.7 ps, hold +1.0 ps, DRC, LVS, gate simulation, equivalence and mutants pass; open on the rows of `signoff/pending` |
+| `port_scheduler` | routed, GDS (run ps9, signed off again after the RTL change) | **SIGNOFF PASS**, 29 checks, in a whole run |
+| `tag_engine` | routed, GDS (run te12) | **SIGNOFF PASS**, 29 checks, in a whole run |
+| `packet_scheduler` | routed, ECO, GDS (run top18) | **SIGNOFF PASS**, 29 checks, in a whole run, recorded in `runs/signoff.csv` |
 
-Open items, each in `signoff/pending` with its figure:
+`signoff/pending` is empty. Known limits, also in the Hand-off note:
 
-- Top: data slew over 320 ps on 29 pins at SS (worst 398 ps) and one at TT, clock slew over 60 ps
-  on 14 of the top's 2,494 clock pins at TT (worst 184 ps), three M6 rectangle-rule markers where
-  the tag engine's clock arm meets its pin, static drop of 2.41% on VDD (limit 2%), and no record
-  row yet.
-- Flat timing: hold at FF misses by 1.7 ps on two input ports into top flops, and 392 top nets
-  that end on partition pins carry no parasitics in the flat sessions, so those paths leave out
-  the top's wire.
-- The twelve scan chains at the top pins are 53% apart in length (limit 10%), because each level
-  keeps its own two chains and the tag engine has twice a port scheduler's flops.
 - Every level synthesized above its cell estimate (about 169,000 placed cells against 114,000),
   the tag engine by a factor of two. `TAG_WIDTH` is 20, the smallest accepted width, which comes
   nearest the planned size.
-- One mutant survives in the port scheduler's search, and three in the tag engine's lanes; the
-  Verification note gives why no rule at the ports bounds them.
+- The register files have a typical timing view only (10% derate at every corner) and empty
+  layout cells in the GDS.
+- Sign-off's mutant draw leaves 3 of 30 uncaught in each partition (ps9, te12, both above the
+  85% bar); the Verification note gives the survivors studied and why no rule at the ports bounds
+  them.
 - The meaning of the backlog flag (clear means the flow is empty) must be confirmed with the queue
   manager's owner (Design plan, Integration notes).
+- `make signoff` and the release run have not yet run as a whole from a clean checkout; the levels
+  were built stage by stage with the same make targets.
 
 ## Using it
 
