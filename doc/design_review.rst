@@ -241,8 +241,7 @@ change to the architecture goes through the same review, and its cases are added
        top's flops stand.
      - minor
      - Segments of chains whose partition output faces north run south in one pass. The cut by
-       x in the order of the ``scan_out`` pins stays: the longest link is 265 um (chain 10, from
-       port scheduler 3's output to the west end of its segment) and all links of the top total
-       11.6 mm after placement, which shift at 100 MHz meets with margin, and design repair
-       buffers the long links.
+       x in the order of the ``scan_out`` pins stays: at the stitch of run top18 the longest link is
+       268 um and all links of the top total 9.9 mm, which shift at 100 MHz meets with more than
+       7 ns of setup slack.
      - scan shift simulation of the top; shift timing at SS and FF in sign-off; slew in sign-off
