@@ -64,6 +64,9 @@ built by `make` from the committed flow, the top's with its ECO stage.
   nearest the planned size.
 - The register files have a typical timing view only (10% derate at every corner) and empty
   layout cells in the GDS.
+- Skew across the subsystem is 92.3 ps at SS against 100 ps, and insertion 473.1 ps, 22 and 29 ps
+  more than in run top16. The latest flops are port 0's decision FIFO, whose clock gate joins the
+  tag channel's tree on a net about 30 ps later than its target (Clock note, Measured arrivals).
 - Sign-off's mutant draw leaves 3 of 30 uncaught in each partition (ps9, te12, both above the
   85% bar); the Verification note gives the survivors studied and why no rule at the ports bounds
   them.
