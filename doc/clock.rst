@@ -106,7 +106,7 @@ After the tree is built, a flop more than 40 um from its leaf buffer gets a leaf
 builder only the channels and strips for its buffers, and port 3's credit flops in the east strip
 hung on a leaf net of 151 um from the middle channel, whose slew reached 184 ps at TT against
 60 ps (run top16). Eight such buffers went in (run top18), and the worst clock slew at TT fell to
-44.8 ps.
+45.7 ps.
 
 The tag engine's arm buffer is a ``BUFx16f``, as the bars are. With a ``BUFx12f`` the tag
 engine's pin saw 60 ps of slew and arrived 12 ps after the port schedulers' (run top16). Its pin

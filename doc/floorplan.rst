@@ -191,12 +191,14 @@ M2     0.018      0.54            rails                      rails doubled, as t
 M5     0.12       5.4             4.4%                       straps in the strips and channels
 M6     0.288      5.4             10.7%                      straps in the strips and channels
 M7     0.544      10.8            10.1%                      over everything, onto the M6 pins
-M8     1.6        21.6            14.8%                      mesh
+M8     1.6        10.8            29.6%                      mesh
 M9     1.6        50.4            6.3%                       mesh and supply pins
 =====  =========  ==============  =========================  ======================================
 
 VDD and VSS alternate at half the pitch per net on M7, M8 and M9. The M9 pitch matches a bump
-array of 50.4 per rail, so each bump lands on a strap. M7 gives up a tenth of its tracks, which
+array of 50.4 per rail, so each bump lands on a strap. M8 runs at the M7 pitch: at twice that
+pitch the mesh between the bump columns held most of the static drop, 2.41% on VDD at the tag
+engine's centre (run top16), and at 10.8 um the drop is 1.58% (run top18). M7 gives up a tenth of its tracks, which
 the top can spare because its signals use M7 only for long vertical runs and the clock's drops.
 
 The vias follow the closing notes of the sign-off tool. The V6 arrays between M6 and M7, both in

@@ -5,10 +5,42 @@ The subsystem is handed to chip integration as one hard block, ``packet_schedule
 tag engine and the four port schedulers inside it. The package holds its layout with every
 level merged, its abstract for placement and timing at the chip level, the netlists, parasitics
 and constraints of all three levels for flat timing, the H-tree scripts with their tap report,
-and the flat timing reports of both modes. The design is not signed off (see Known limits).
+and the flat timing reports of both modes. Every level passes its own sign-off, and flat timing
+across the three levels meets setup and hold in both modes at SS and FF. The open points are
+under Known limits.
 
-Figures in this note come from the final databases of runs ps9 (``port_scheduler``), te11
-(``tag_engine``) and top16 (``packet_scheduler``) and from a trial package built from them.
+Figures in this note come from the final databases of runs ps9 (``port_scheduler``), te12
+(``tag_engine``) and top18 (``packet_scheduler``), from flat timing on their sign-off outputs, and
+from a trial of ``make handoff`` on them.
+
+
+Sign-off
+--------
+
+Every level was built by ``make``. The top has an ECO stage after detailed routing, which repairs
+slew, setup and hold on the extracted database and then routes the whole block again from the
+updated guides. Each sign-off below is a whole run on the level's final database, and
+``signoff/pending`` is empty. The port scheduler's database is unchanged since its first sign-off,
+which was run again because the RTL of the other levels had changed.
+
+================  =====  ================  =========  =======  =======  ========  ========
+level             run    verdict           setup SS   hold FF  cells    hold      mutants
+                                           ps         ps                buffers   caught
+================  =====  ================  =========  =======  =======  ========  ========
+port scheduler    ps9    PASS, 29 checks   +24.8      +10.5    28,348   1.16%     27 of 30
+tag engine        te12   PASS, 29 checks   +42.9      +11.2    41,721   5.28%     27 of 30
+top               top18  PASS, 29 checks   +22.3      +2.6     13,439   4.49%     29 of 30
+================  =====  ================  =========  =======  =======  ========  ========
+
+In the top's run the partitions are timed by their Liberty views. Its worst data slew is 282.7 ps
+at SS (limit 320 ps), its worst clock slew 45.7 ps at TT (limit 60 ps), and routing has no
+violation.
+
+Flat timing reads the three sign-off runs' netlists and parasitics, with every loaded net of every
+level annotated. In ``func`` it gives setup +24.8 ps at SS and hold +1.0 ps at FF, on
+``event1_data[8]`` into its input register, which the top alone reads at +2.6 ps. In ``shift`` it
+gives setup +7,370.1 ps and hold +1.5 ps at FF. Every partition boundary meets its budget, the
+least hold slack being +15.9 ps at the tag engine's scan inputs (Partition budgets note).
 
 
 Package
@@ -23,7 +55,7 @@ the flat sessions are older than the sign-off netlists or read other ones.
 
 ::
 
-   make handoff HANDOFF_RUNS="port_scheduler=ps9 tag_engine=te11 packet_scheduler=top16"
+   make handoff HANDOFF_RUNS="port_scheduler=ps9 tag_engine=te12 packet_scheduler=top18"
 
 ``HANDOFF_DIR`` sets another folder, ``HANDOFF_CPUS`` and ``HANDOFF_THREADS`` the cores of the
 OpenROAD sessions (by default the top's own cores and threads), and ``FLAT_DIR`` the flat
@@ -83,17 +115,23 @@ check-flat-timing`` printed (Project checks, Results).
 Trial
 ~~~~~
 
-We ran ``make handoff`` as a whole from runs ps9, te11 and top16 into ``build/handoff_try/`` on
-three cores, in under 3 minutes. It wrote 92 files (545 MB). The package check passed all 13 items:
-193 cells under the top, 148 masters, 4 port schedulers and 1 tag engine with their layout, 24 and 4
-register files placed, 243 pins equal to the netlist's ports, and 323.136 x 190.080 um in both
-views. The tap report gave the figures under Clock. The flat sessions were those of ``make
-check-flat-timing`` on the same sign-off runs, written by the committed version of the check. The manifest records the top's sign-off report as
-FAIL (see Known limits).
+We ran ``make handoff`` from runs ps9, te12 and top18 into ``build/handoff_try2/`` on three
+cores with three threads. The first attempt stopped in the top's LEF session, which traced the
+scan chains of the level it writes, and every chain of the top passes through a partition first
+(``FLW-0936``). The session now traces chains only in a level without partitions. The second
+attempt built the package (31 entries, 522 MB without its work folder) and its check passed all
+13 items: 198 cells defined under ``packet_scheduler``, both partitions' layouts placed (4 and 1),
+24 and 4 register files placed, 243 LEF pins equal to the netlist's ports, and 323.136 x
+190.080 um in both views. The manifest names the commit and the runs and gives sign-off's
+verdicts (PASS at every level). The work tree then differed from its commit in this note and the
+LEF session's fix, both committed since.
 
-On damaged copies the check failed as it should. With the port scheduler's structure removed from
-the GDS it reported the undefined cell, the missing partition, 11 masters absent and 8 of 24 and
-0 of 4 register files placed. With ``event1_data[7]`` dropped from the LEF it reported that pin.
+The first trial, from runs ps9, te11 and top16 into ``build/handoff_try/``, wrote 92 files
+(545 MB) in under 3 minutes, and its package check passed all 13 items, with 243 LEF pins equal
+to the netlist's ports and 323.136 x 190.080 um in both views. On damaged copies of that package
+the check failed as it should. With the port scheduler's structure removed from the GDS it
+reported the undefined cell, the missing partition, 11 masters absent and 8 of 24 and 0 of 4
+register files placed. With ``event1_data[7]`` dropped from the LEF it reported that pin.
 
 
 Corners, modes and constraints
@@ -137,26 +175,34 @@ it. ``clock_layers.tcl`` and ``clock_guides.tcl`` keep the H on M6 and M7 in glo
   (206.2 um), then north on M7 (93.7 um) to the root, a ``BUFx24`` at (207.4, 94.9).
 - H: the bar runs along the middle channel on M6 to a buffer above each column, and M7 drops
   reach the port schedulers' clock pins at their centres. The tag engine's arm has its own
-  ``BUFx12f`` beside the west bar buffer and runs 57 um west to the pin on its east edge.
+  ``BUFx16f`` beside the west bar buffer and runs 57 um west to the pin on its east edge, which
+  is as wide as the arm's wire and lies on an M6 track of the top.
 - Taps: one per partition, five in all. The top's 2,494 flops hang on a sixth branch with three
-  roots (west, tag channel, east), each delayed to the partitions' mean arrival.
+  roots (west, tag channel, east), each delayed to the partitions' mean arrival. A flop more than
+  40 um from its leaf buffer gets a ``BUFx6f`` of its own (eight in run top18).
 
 ===========================  ==============  ==============  =======
-figure (run top16)           SS, ps          FF, ps          limit
+figure (run top18)           SS, ps          FF, ps          limit
 ===========================  ==============  ==============  =======
-taps                         176.5 to 189.4  117.7 to 132.1
-tap spread                   12.9            14.4            25
-top's flops                  342.4 to 412.3  213.0 to 280.4
-insertion to any flop        418.1           280.4           595
-skew over every flop         78.5            67.4            100
-flat insertion               444.4           299.7           595
-flat skew                    69.9            67.4            100
+taps                         176.8 to 186.9  117.8 to 128.6
+tap spread                   10.2            10.8            25
+top's flops                  344.8 to 437.1  221.1 to 281.1
+insertion to any flop        437.1           281.1
+skew over every flop         103.0           60.0
+flat insertion               473.1           300.7           595
+flat skew                    92.3            60.0            100
+flat spread at the           11.1            12.0            25
+partitions' first buffers
 ===========================  ==============  ==============  =======
 
 The first five rows are the tap report's, which counts the partitions' flops from their taps and
-the latencies in their abstracts. The last two come from flat timing with every level's netlist and
-parasitics. The partitions' trees are built to one latency (216 ps mean at SS in the tree
-session), and their final latencies are in the Partition budgets note.
+the latencies of their own databases. The last three come from flat timing with every level's
+netlist and parasitics, which times every flop in place and is the figure of record (insertion at
+the late arrival, with the derate). The tap report's skew at SS is above 100 ps because in its own
+run the tag engine's clock pin is driven with a sharp edge, while in place it sees the arm's 42 ps
+of slew and its earliest flops arrive later (Clock note, Measured arrivals). The partitions' trees
+are built to one latency (216 ps mean at SS in the tree session), and their final latencies are in
+the Partition budgets note.
 
 
 Power
@@ -164,8 +210,9 @@ Power
 
 Each partition has M1 rails doubled on M2, M5 straps over its cells and macros, and M6 straps that
 are its supply pins. The top adds M1 and M2 rails and M5 and M6 straps in its strips and channels,
-M7 straps over everything that land on the partitions' M6 pins, and an M8 and M9 mesh. The M9
-straps stand 50.4 um apart per rail, the bump pitch, and the LEF's supply pins are these straps.
+M7 straps over everything that land on the partitions' M6 pins, and an M8 and M9 mesh. The M8
+straps stand 10.8 um apart per rail (21.6 um up to run top16), the M9 straps 50.4 um, the bump
+pitch, and the LEF's supply pins are the M9 straps.
 
 For the IR analysis the feed points are one bump a strap in four rows centred on the die (24 on
 VDD, 28 on VSS), each bump's pad taken as 16 um across and feeding its strap at nine points 2 um
@@ -177,14 +224,14 @@ level (run)         VDD              VSS              limit    power
 ==================  ===============  ===============  =======  =======
 port scheduler      0.41%, 2.85 mV   0.37%, 2.56 mV   1%       13.0 mW
 (ps9)
-tag engine (te11)   0.36%, 2.51 mV   0.54%, 3.79 mV   1%       31.3 mW
-top (top16)         **2.41%**,       1.62%, 11.4 mV   2%       91.3 mW
-                    16.9 mV
+tag engine (te12)   0.44%, 3.11 mV   0.38%, 2.67 mV   1%       31.3 mW
+top (top18)         1.58%, 11.1 mV   1.14%, 7.96 mV   2%       91.3 mW
 ==================  ===============  ===============  =======  =======
 
-The top's worst drop lies over the tag engine's centre, where the top's M7 and M8 straps carry the
-tag engine's 31 mW. Sign-off counts the percentages against 0.70 V. The top's 91.3 mW include
-the five partitions, which its analysis counts as macros (83.5 mW).
+The top's worst drop lies over the tag engine's centre on both rails, where the top's M7 and M8
+straps carry the tag engine's 31 mW. With the M8 straps at 21.6 um (run top16) it was 2.41% on
+VDD. Sign-off counts the percentages against 0.70 V. The top's 91.3 mW include the five
+partitions, which its analysis counts as macros (83.5 mW).
 
 
 Scan
@@ -214,14 +261,9 @@ and the scan check gives each chain's polarity. A shift takes 1,605 cycles.
 Known limits
 ------------
 
-- The design is not signed off. Both partitions pass sign-off (runs ps9 and te11). The top's
-  sign-off run (top16) is open on the rows below. Its report ends in FAIL only because the
-  pending list of that run still held rows under which nothing failed any more (equivalence,
-  gate simulation, DRC, LVS and others), which have since been removed.
-- Flat timing across both levels misses hold at FF by 1.7 ps in ``func`` on two input ports into
-  top flops, and 392 of the top's nets that end on partition pins have no parasitics in the flat
-  sessions, so paths across the partitions' edges leave out the top's wire on those nets. The
-  hand-off target, flat timing meeting every target at SS and FF, is therefore not reached.
+- The subsystem has 168,552 placed cells (port scheduler 28,348 x 4, tag engine 41,721, top
+  13,439) against the estimate of 114,000. ``TAG_WIDTH`` is 20, the smallest accepted width, which
+  comes nearest the estimate (Design plan, Sizing parameter).
 - The register files have typical timing only, used at every corner with a 10% derate.
 - The register files' cells are empty in the GDS, because the kit has no layout for them. The GDS
   references them (24 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``) without a structure,
@@ -231,33 +273,16 @@ Known limits
   outline follows the partitions and the channels between them. The channels that carry the most
   wires stay near the 12 um limit, and the width was taken back from the others (Floorplan note,
   Outline).
-- The subsystem has 167,950 placed cells (port scheduler 28,348 x 4, tag engine 41,585, top
-  12,973) against the estimate of 114,000. ``TAG_WIDTH`` is 20, the smallest accepted width, which
-  comes nearest the estimate (Design plan, Sizing parameter).
-- Mutants survive that no port can show (Verification, What is not checked). The top's check
-  catches 29 of 30. Its survivor, in a port scheduler's search, delays a decision by a cycle only
-  while inserts are in flight as the calendar runs empty, where the specification bounds neither
-  latency nor rate. The tag engine's own check catches 27 of 30, and the port scheduler's 90%
-  (run ps9). The tag engine's survivors remove the forwarding of a last tag between two events of
-  one flow, which the backlog rule keeps from meeting in the lane, change a quarter-flag write in
-  a way that no tag can show, or change the initialization order without changing any state.
+- Mutants survive. Sign-off's draw leaves 3 of 30 uncaught in each partition (runs ps9 and te12,
+  90% against a bar of 85%), and 1 in the top's (run top18). The top's survivor holds
+  ``set_valid`` at 1 in port scheduler 1's search, which delays a decision by a cycle only while
+  inserts are in flight as the calendar runs empty, where the specification bounds neither
+  latency nor rate. The tag engine's survivors remove the forwarding of a last tag or change a
+  quarter-flag write in ways that no port can show (Verification, What is not checked). The port
+  scheduler's invert the clock of one leaf clock gate, hold a register file's read enable at 1 and
+  hold one bit of the leaf load logic at 1, and that note does not cover them.
 - The meaning of the backlog flag (clear means the flow is empty, counted and filed nowhere) must
   be confirmed with the queue manager's owner (Design plan, Integration notes).
-
-Rows left in ``signoff/pending``:
-
-==========================================  =============================================================
-row                                         figure (run top16)
-==========================================  =============================================================
-electrical slew, ``func`` and ``shift``,    29 pins over 320 ps, worst 398 ps at the input buffer of
-SS                                          ``scan_in[10]``, whose net runs 185 um to port scheduler 3
-electrical slew, ``func`` and ``shift``,    one pin at 320.7 ps
-TT
-clock slew, ``func`` and ``shift``, TT      14 of the top's 2,494 clock pins over 60 ps, worst 183.9 ps
-                                            in the east strip
-routing ``Rect_Only`` on M6                 3 markers where the tag engine's clock arm meets its pin
-IR drop on VDD                              2.41% against 2%
-record                                      no row for the top in ``runs/signoff.csv`` yet
-``scan_chain_balance``                      twelve chains of 1,247 to 2,650 flops, 53% apart
-``flat_timing``                             hold -1.7 ps at FF, 392 bare top nets (runs top16, ps9, te11)
-==========================================  =============================================================
+- ``make signoff`` and the release run have not yet run as a whole from a clean checkout. The
+  levels were built and signed off with the same make targets and sign-off configurations, one
+  level at a time.

@@ -76,25 +76,36 @@ if {$view eq "lef"} {
   }
 
   set block [ord::get_db_block]
-  set cells [llength [$block getInsts]]
-  set lengths [list "source [file tail $::env(PARTITION_ODB)]"]
-  for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
-    set length 0
-    set found [next_links [$port getNet]]
-    while {[llength $found] == 1 && [lindex $found 0 0] eq "flop"} {
-      incr length
-      if {$length > $cells} {
-        break
-      }
-      set found [next_links [[[lindex $found 0 1] findITerm QN] getNet]]
+
+  # A top's chains pass through its partitions' chains, and no level above reads their lengths.
+  set nested 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set nested 1
+      break
     }
-    if {[llength $found] != 1 || [lindex $found 0 1] ne "scan_out\[$chain\]"} {
-      utl::error FLW 936 "chain $chain of $partition ends at {$found} after $length flops"
-    }
-    lappend lengths "chain $chain $length"
   }
-  if {$chain == 0} {
-    utl::error FLW 937 "$partition has no scan_in port"
+  if {!$nested} {
+    set cells [llength [$block getInsts]]
+    set lengths [list "source [file tail $::env(PARTITION_ODB)]"]
+    for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+      set length 0
+      set found [next_links [$port getNet]]
+      while {[llength $found] == 1 && [lindex $found 0 0] eq "flop"} {
+        incr length
+        if {$length > $cells} {
+          break
+        }
+        set found [next_links [[[lindex $found 0 1] findITerm QN] getNet]]
+      }
+      if {[llength $found] != 1 || [lindex $found 0 1] ne "scan_out\[$chain\]"} {
+        utl::error FLW 936 "chain $chain of $partition ends at {$found} after $length flops"
+      }
+      lappend lengths "chain $chain $length"
+    }
+    if {$chain == 0} {
+      utl::error FLW 937 "$partition has no scan_in port"
+    }
   }
 
   write_abstract_lef -bloat_occupied_layers $out/$partition.lef
@@ -150,9 +161,11 @@ if {$view eq "lef"} {
   puts -nonewline $file "$head[join $lines \n]\n$ending"
   close $file
 
-  set file [open $out/$partition.scan w]
-  puts $file [join $lengths \n]
-  close $file
+  if {!$nested} {
+    set file [open $out/$partition.scan w]
+    puts $file [join $lengths \n]
+    close $file
+  }
   exit
 }
 
