@@ -72,6 +72,7 @@ top17b top             ``5d64798``           global route, trial  -22.6     -109
 top17c top             ``5d64798``           global route, trial  +10.1     0           +3.8     0          n/a    2,004        13,293
 top18  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
                                              sign-off passed
+top19  top             ``921807e``           global route, trial  -29.3     -138.6      +7.5     0          n/a    n/a          n/a
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -88,5 +89,5 @@ Records, by title:
 - ps6 to ps8: Port scheduler from placement to GDS (its tree, routing and the root delay)
 - te6c, te8 to te10: Tag engine from placement to GDS (the tree trial, routing and static drop)
 - top8 to top16: Top level clock tree and routing, first passes
-- te12, top17a to top18: Closure pass: scan balance, the tag engine's clock pin and the top's
+- te12, top17a to top19: Closure pass: scan balance, the tag engine's clock pin and the top's
   repairs

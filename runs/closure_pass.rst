@@ -149,3 +149,13 @@ from 26fe641 and its ECO stage from 6379b3f, and the port scheduler's from run p
 step make reran on the changed script with a byte-identical result. Not run in this pass: ``make
 signoff`` as a whole from a clean checkout (each level was built with its own make target), and
 the top's clock tree rebuilt for the late decision FIFO of port 0, which sets the skew at 92.3 ps.
+
+Trial on the late FIFO gate (run top19)
+---------------------------------------
+
+Port 0's decision FIFO sets the skew: its clock gate joins the tag channel's tree on the net
+nearest its target among those passing within 30 um, which arrives about 30 ps late. With 60 um in
+place of 30, on the same commit and views at three threads, the decision FIFOs' gates joined nets
+within 8 to 18 ps of their targets, but global routing read -29.3 ps of setup against +16.5 ps in
+top18, since the gated flops now capture earlier. The change was not taken; the skew stays at
+92.3 ps.
