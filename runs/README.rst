@@ -72,7 +72,7 @@ top17b top             ``5d64798``           global route, trial  -22.6     -109
 top17c top             ``5d64798``           global route, trial  +10.1     0           +3.8     0          n/a    2,004        13,293
 top18  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
                                              sign-off passed
-top19  top             ``921807e``           global route, trial  -29.3     -138.6      +7.5     0          n/a    n/a          n/a
+top19  top             ``921807e``           global route, trial  -29.3     -138.6      +7.5     0          n/a    2,008        13,397
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
