@@ -16,14 +16,14 @@ lead along the south edge, the H in the channels and the arm to the tag engine.
 
 **Every level passes sign-off (SIGNOFF PASS) in a whole run**: the port scheduler (run ps9), the
 tag engine (run te12) and the top (run top18), each built by `make` from the flow and RTL of commit
-6379b3f (runs/closure_pass.rst). The one later flow change (9134599) lets the top's own LEF be
+6379b3f (run record "Closure pass" in runs/). The one later flow change (9134599) lets the top's own LEF be
 written for the hand-off and leaves the partitions' views as they were.
 Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF in
 both modes, and every project check passes. See "Status" below.
 
 ## Targets against measured results
 
-Figures come from the runs named beside them (runs/README.rst): ps9 and te12 for the partitions,
+Figures come from the runs named beside them (the Runs table in runs/): ps9 and te12 for the partitions,
 top18 for the top, and flat timing on the sign-off outputs of all three. The register files have
 a typical timing view only, so paths through them are estimates at SS and FF.
 
