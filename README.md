@@ -106,5 +106,5 @@ checks of every level.
 The design is described in doc/ (reStructuredText): the Interface specification (ports, words,
 registers, scheduling rules), the Design plan (structure, sizes, floorplan, clocking, budgets), the
 Design review, the unit notes of the top level, tag engine and port scheduler, the Partition flow,
-the Floorplan note, the Clock note, Verification and Project checks. runs/ holds the runs table and a record of
-each run that decided something.
+the Floorplan note, the Clock note, Verification, Project checks, the Partition budgets and the
+Hand-off note. runs/ holds the runs table and a record of each run that decided something.
