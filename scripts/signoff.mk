@@ -1,23 +1,34 @@
 # SIGN-OFF OF EVERY LEVEL
 # The partitions are built in one make and the top in a second one, because the abstracts choose
 # their source database while the Makefile is read, and only a make started after the partitions'
-# final stage sees their 6_final.odb. The sign-off runs and the project's own checks follow in a
-# third make with -k, so that every one of them runs even after a miss, and the target fails when
-# any of them failed. A sign-off run that ends OPEN exits 0.
+# final stage sees their 6_final.odb. The partitions' sign-off runs go on beside the top's flow,
+# on the cores that the top leaves free, so they cannot change its result (its thread count is
+# fixed). The top's sign-off and the project's own checks follow, the checks last since flat
+# timing reads every level's sign-off netlist. Every run goes on after a miss, and the target
+# fails when any failed. A sign-off run that ends OPEN exits 0.
 LEVELS := $(PARTITIONS) $(TOP)
 SIGNOFF_DIR := build/signoff
-SIGNOFF_THREADS := 4
+SIGNOFF_THREADS.port_scheduler := 4
+SIGNOFF_THREADS.tag_engine := 4
+SIGNOFF_THREADS.$(TOP) := 8
+SIGNOFF_CPUS.port_scheduler ?= 0-3,12-14
+SIGNOFF_CPUS.tag_engine ?= 0-3,12-14
+SIGNOFF_CPUS.$(TOP) ?= 0-14
 SIGNOFF_REPORTS := $(LEVELS:%=$(SIGNOFF_DIR)/%/report.json)
 
 .PHONY: signoff handoff
 
 signoff:
 	$(MAKE) --no-print-directory -j2 $(PARTITIONS:%=%-finish)
-	$(MAKE) --no-print-directory $(TOP)-finish
-	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_REPORTS) own-checks
+	status=0; \
+	$(MAKE) --no-print-directory $(TOP)-finish & top=$$!; \
+	$(MAKE) --no-print-directory -k -j2 $(PARTITIONS:%=$(SIGNOFF_DIR)/%/report.json) || status=1; \
+	wait $$top || status=1; \
+	$(MAKE) --no-print-directory -k -j1 $(SIGNOFF_DIR)/$(TOP)/report.json own-checks || status=1; \
+	exit $$status
 
 $(SIGNOFF_REPORTS): $(SIGNOFF_DIR)/%/report.json: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_DIR)/$*
+	taskset -c $(SIGNOFF_CPUS.$*) signoff run signoff/$*.toml -j $(SIGNOFF_THREADS.$*) --out $(SIGNOFF_DIR)/$*
 
 # HAND-OFF PACKAGE
 # Nothing here starts a flow stage, a sign-off run or a check, so every input must be there
