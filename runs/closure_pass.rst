@@ -134,9 +134,13 @@ credit ready     ``u_port_scheduler_1/credit_ready``     ``g_port[1].u_credit_re
 ===============  ======================================  ==========================================  =======
 
 Port scheduler 3's scan input, -67.7 ps at SS in ``func`` once the flat sessions of top16 were
-annotated in full, reads +98.1 ps. Its input buffer (``BUFx3``) still drives the whole net of
-250 um to the partition's north edge, with no repeater; the cause of the change in its delay was
-not traced.
+annotated in full, reads +98.1 ps. Its input buffer still drives the whole net of 250 um to the
+partition's north edge, with no repeater. The change was traced afterwards on the two databases
+and their sign-off extractions: the input buffer is ``BUFx2`` in top16 from placement to the end,
+and ``BUFx3`` in top18 from placement on (sized by the placement's repair; the slew margin rose
+to 25% in the same pass and is the likely cause, which was not confirmed), and the net's extracted capacitance at SS fell from 47.8 to 34.6 fF while its summed
+segment resistance stayed at 7.5 kOhm. Those are the two differences found on the net; the path's
+delay was not broken down stage by stage, so their shares of the 166 ps are not measured.
 
 The whole run ended ``SIGNOFF PASS packet_scheduler: 29 passed`` (setup +22.3 ps at SS, hold
 +2.6 ps at FF, static drop 1.58%, DRC in 1,834 s on 132 of the die's 660 windows), and wrote the
