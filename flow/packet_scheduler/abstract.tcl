@@ -78,9 +78,12 @@ if {$view eq "lef"} {
   set block [ord::get_db_block]
 
   # A top's chains pass through its partitions' chains, and no level above reads their lengths.
+  # Its partitions are the block masters with a scan input, since the register files are blocks
+  # too.
   set nested 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master findMTerm "scan_in\[0\]"] ne "NULL"} {
       set nested 1
       break
     }

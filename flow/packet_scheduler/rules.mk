@@ -41,6 +41,7 @@ $(ABSTRACT_DIR)/$1.lef $(ABSTRACT_DIR)/$1.scan &: $(call abstract_inputs,$1) flo
 	  ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
 	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_lef
+	test -s $(ABSTRACT_DIR)/$1.scan
 
 # The partition's flow SDC leaves scan_enable free, so the views keep the shift arcs. It must
 # set no driving cell, which write_timing_model would count into every arc.
