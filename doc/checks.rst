@@ -291,7 +291,9 @@ Results
 We ran the checks on the final databases of runs ps9, te12 and top18 (flat timing and the clock
 targets on the three levels' sign-off outputs, ``make check-flat-timing check-clock`` with three
 threads), and ``make check-scan check-cell-mix check-floorplan-targets check-latency``. The
-excerpts of the flat reports are in ``runs/packet_scheduler_flat_timing.txt``.
+excerpts of the flat reports are in ``runs/packet_scheduler_flat_timing.txt``. The release run of
+release 1.0 ran every check again in ``make signoff`` on runs ps10, te13 and top20, and each
+figure below came out the same (run record "Release 1.0").
 
 =====================  ==============  ===================================================================
 check                  result          figures

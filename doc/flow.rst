@@ -374,6 +374,6 @@ described in the Hand-off note. The top's LEF and Liberty views come from the sc
 the partitions' abstracts, each view in a session of its own, from the flow SDC without its
 ``set_driving_cell``, since ``write_timing_model`` would count the driver into every arc.
 
-``make handoff`` has run on the databases of runs ps9, te11 and top16 (92 files, its package check
-13 of 13), and its check has failed on a GDS without a port scheduler and on a LEF with a pin
-dropped. ``make signoff`` has not yet run as a whole.
+``make signoff`` has run as a whole from a clean checkout for release 1.0, and ``make handoff``
+after it (run record "Release 1.0"). The package check has failed on a GDS without a port
+scheduler and on a LEF with a pin dropped.

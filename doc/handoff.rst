@@ -9,27 +9,28 @@ and the flat timing reports of both modes. Every level passes its own sign-off, 
 across the three levels meets setup and hold in both modes at SS and FF. The open points are
 under Known limits.
 
-Figures in this note come from the final databases of runs ps9 (``port_scheduler``), te12
-(``tag_engine``) and top18 (``packet_scheduler``), from flat timing on their sign-off outputs, and
-from a trial of ``make handoff`` on them.
+Figures in this note come from the release run of release 1.0: the final databases of runs ps10
+(``port_scheduler``), te13 (``tag_engine``) and top20 (``packet_scheduler``), built by one ``make
+signoff`` from a clean checkout, flat timing on their sign-off outputs, and ``make handoff`` on
+them (run record "Release 1.0"). Every figure compared equals that of the closure runs ps9, te12
+and top18, and some figures below still name the closure run that first measured them.
 
 
 Sign-off
 --------
 
-Every level was built by ``make``. The top has an ECO stage after detailed routing, which repairs
-slew, setup and hold on the extracted database and then routes the whole block again from the
-updated guides. Each sign-off below is a whole run on the level's final database, and
-``signoff/pending`` is empty. The port scheduler's database is unchanged since its first sign-off,
-which was run again because the RTL of the other levels had changed.
+Every level was built by one ``make signoff`` from a clean checkout. The top has an ECO stage
+after detailed routing, which repairs slew, setup and hold on the extracted database and then
+routes the whole block again from the updated guides. Each sign-off below is a whole run on the level's final database, and
+``signoff/pending`` is empty. ``signoff run --release`` gave the same verdicts.
 
 ================  =====  ================  =========  =======  =======  ========  ========
 level             run    verdict           setup SS   hold FF  cells    hold      mutants
                                            ps         ps                buffers   caught
 ================  =====  ================  =========  =======  =======  ========  ========
-port scheduler    ps9    PASS, 29 checks   +24.8      +10.5    28,348   1.16%     27 of 30
-tag engine        te12   PASS, 29 checks   +42.9      +11.2    41,721   5.28%     27 of 30
-top               top18  PASS, 29 checks   +22.3      +2.6     13,439   4.49%     29 of 30
+port scheduler    ps10   PASS, 29 checks   +24.8      +10.5    28,348   1.16%     27 of 30
+tag engine        te13   PASS, 29 checks   +42.9      +11.2    41,721   5.28%     27 of 30
+top               top20  PASS, 30 checks   +22.3      +2.6     13,439   4.49%     29 of 30
 ================  =====  ================  =========  =======  =======  ========  ========
 
 In the top's run the partitions are timed by their Liberty views. Its worst data slew is 282.7 ps
@@ -55,7 +56,7 @@ the flat sessions are older than the sign-off netlists or read other ones.
 
 ::
 
-   make handoff HANDOFF_RUNS="port_scheduler=ps9 tag_engine=te12 packet_scheduler=top18"
+   make handoff HANDOFF_RUNS="port_scheduler=ps10 tag_engine=te13 packet_scheduler=top20"
 
 ``HANDOFF_DIR`` sets another folder, ``HANDOFF_CPUS`` and ``HANDOFF_THREADS`` the cores of the
 OpenROAD sessions (by default the top's own cores and threads), and ``FLAT_DIR`` the flat
@@ -112,23 +113,22 @@ The flat sessions are copied and not judged again, because the check's judge may
 between the run that wrote them and the hand-off. Their verdict is the one that ``make
 check-flat-timing`` printed (Project checks, Results).
 
-Trial
-~~~~~
+Release package
+~~~~~~~~~~~~~~~
 
-We ran ``make handoff`` from runs ps9, te12 and top18 into ``build/handoff_try2/`` on three
-cores with three threads. The first attempt stopped in the top's LEF session, which traced the
-scan chains of the level it writes, and every chain of the top passes through a partition first
-(``FLW-0936``). The session now traces chains only in a level without partitions. The second
-attempt built the package (31 entries, 522 MB without its work folder) and its check passed all
-13 items: 198 cells defined under ``packet_scheduler``, both partitions' layouts placed (4 and 1),
-24 and 4 register files placed, 243 LEF pins equal to the netlist's ports, and 323.136 x
-190.080 um in both views. The manifest names the commit and the runs and gives sign-off's
-verdicts (PASS at every level). The work tree then differed from its commit in this note and the
-LEF session's fix, both committed since.
+The package of release 1.0 was built by ``make handoff`` from runs ps10, te13 and top20 right
+after the release run's ``make signoff``, on commit dd85010 with a clean work tree, in 1 minute
+45 seconds on eight cores. It holds 108 files and the manifest (522 MB without its work folder),
+and its check passed all 13 items: 198 cells defined under ``packet_scheduler``, both partitions'
+layouts placed (4 and 1), 24 and 4 register files placed, 243 LEF pins equal to the netlist's
+ports, and 323.136 x 190.080 um in both views. The manifest gives sign-off's verdict PASS at
+every level. An earlier trial of the top's LEF session stopped on tracing the top's scan chains,
+which pass through the partitions (``FLW-0936``), so the session traces chains only in a level
+without partitions.
 
-The first trial, from runs ps9, te11 and top16 into ``build/handoff_try/``, wrote 92 files
-(545 MB) in under 3 minutes, and its package check passed all 13 items, with 243 LEF pins equal
-to the netlist's ports and 323.136 x 190.080 um in both views. On damaged copies of that package
+The first trial of ``make handoff``, from runs ps9, te11 and top16 into ``build/handoff_try/``,
+wrote 92 files (545 MB) in under 3 minutes, and its package check passed all 13 items, with 243
+LEF pins equal to the netlist's ports and 323.136 x 190.080 um in both views. On damaged copies of that package
 the check failed as it should. With the port scheduler's structure removed from the GDS it
 reported the undefined cell, the missing partition, 11 masters absent and 8 of 24 and 0 of 4
 register files placed. With ``event1_data[7]`` dropped from the LEF it reported that pin.
@@ -283,6 +283,3 @@ Known limits
   hold one bit of the leaf load logic at 1, and that note does not cover them.
 - The meaning of the backlog flag (clear means the flow is empty, counted and filed nowhere) must
   be confirmed with the queue manager's owner (Design plan, Integration notes).
-- ``make signoff`` and the release run have not yet run as a whole from a clean checkout. The
-  levels were built and signed off with the same make targets and sign-off configurations, one
-  level at a time.

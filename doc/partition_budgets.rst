@@ -10,7 +10,9 @@ output delay. This note gives those budgets, the clock latency that the partitio
 to, and the slack that flat timing measured against them.
 
 Figures come from the final databases of runs ps9 (``port_scheduler``), te12 (``tag_engine``)
-and top18 (``packet_scheduler``), and the budgets from ``constraints/`` as committed.
+and top18 (``packet_scheduler``), and the budgets from ``constraints/`` as committed. The release
+run of release 1.0 (runs ps10, te13 and top20) measured the same boundary slacks in its flat
+sessions.
 
 
 Split of the period

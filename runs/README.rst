@@ -73,6 +73,14 @@ top17c top             ``5d64798``           global route, trial  +10.1     0   
 top18  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
                                              sign-off passed
 top19  top             ``921807e``           global route, trial  -29.3     -138.6      +7.5     0          n/a    2,008        13,397
+top20a top             ``921807e``           placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+                                             FLW-0930
+ps10   port_scheduler  ``5d64798``           routed, release      +24.8     0           +10.5    0          0      3,460        28,348
+                                             passed
+te13   tag_engine      ``921807e``           routed, release      +42.9     0           +11.2    0          0      5,475        41,721
+                                             passed
+top20  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
+                                             release passed
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -91,3 +99,4 @@ Records, by title:
 - top8 to top16: Top level clock tree and routing, first passes
 - te12, top17a to top19: Closure pass: scan balance, the tag engine's clock pin and the top's
   repairs
+- top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout

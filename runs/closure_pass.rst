@@ -151,8 +151,9 @@ The databases come from the flow and RTL of commit 6379b3f: the tag engine's sta
 921807e, whose tag engine files have not changed since, the top's stages through detailed routing
 from 26fe641 and its ECO stage from 6379b3f, and the port scheduler's from run ps9, whose stitch
 step make reran on the changed script with a byte-identical result. Not run in this pass: ``make
-signoff`` as a whole from a clean checkout (each level was built with its own make target), and
-the top's clock tree rebuilt for the late decision FIFO of port 0, which sets the skew at 92.3 ps.
+signoff`` as a whole from a clean checkout (each level was built with its own make target; the
+release run did that afterwards, in the run record "Release 1.0"), and the top's clock tree
+rebuilt for the late decision FIFO of port 0, which sets the skew at 92.3 ps.
 
 Trial on the late FIFO gate (run top19)
 ---------------------------------------

@@ -45,4 +45,5 @@ the record check comparing against the figures in ``runs/signoff.csv``.
 
 The routed database was built by the flow as committed in ``8a18129``. The clock-tree script was
 changed afterwards (``3528541``, macro clock buffers moved up the tree), and the port scheduler has
-not been rebuilt with that change, so a rebuild from the present scripts is not yet proven to pass.
+not been rebuilt with that change, so a rebuild from the present scripts was not yet proven to pass
+at the time. The release run rebuilt it from a clean checkout (run record "Release 1.0").

@@ -9,23 +9,24 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the routed top (run top18), with the partitions as abstracts; the top's cells are
+The picture is the routed top (run top18; drawn again from the release run top20, not one pixel
+differs), with the partitions as abstracts; the top's cells are
 blue, and red marks the densest spots. `runs/packet_scheduler_clock.png` shows its clock tree: the
 lead along the south edge, the H in the channels and the arm to the tag engine.
 `runs/packet_scheduler_drop_top18.png` shows its static drop.
 
-**Every level passes sign-off (SIGNOFF PASS) in a whole run**: the port scheduler (run ps9), the
-tag engine (run te12) and the top (run top18), each built by `make` from the flow and RTL of commit
-6379b3f (run record "Closure pass" in runs/). The one later flow change (9134599) lets the top's own LEF be
-written for the hand-off and leaves the partitions' views as they were.
-Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF in
-both modes, and every project check passes. See "Status" below.
+**Release 1.0 is signed off.** One `make signoff` from a clean clone of commit dd85010 rebuilt
+every level to GDS and gave SIGNOFF PASS at the port scheduler (run ps10), the tag engine (te13)
+and the top (top20), and every project check passed. `signoff run --release` then passed at every
+level. Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF
+in both modes. See "Release 1.0" below.
 
 ## Targets against measured results
 
-Figures come from the runs named beside them (the Runs table in runs/): ps9 and te12 for the partitions,
-top18 for the top, and flat timing on the sign-off outputs of all three. The register files have
-a typical timing view only, so paths through them are estimates at SS and FF.
+Figures come from the release run (run record "Release 1.0" in runs/): ps10 and te13 for the
+partitions, top20 for the top, and flat timing on the sign-off outputs of all three. They equal
+those of the closure runs ps9, te12 and top18 in every figure compared. The register files have a
+typical timing view only, so paths through them are estimates at SS and FF.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -46,35 +47,58 @@ a typical timing view only, so paths through them are estimates at SS and FF.
 | scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | `make check-scan` |
 | size | about 114,000 cells | 168,552 placed (port scheduler 28,348 x 4, tag engine 41,721, top 13,439) at `TAG_WIDTH` 20 | stage reports |
 
-## Status
+## Release 1.0
 
-The RTL was frozen at commit 5d64798, and the scan ports of the tag engine and the top changed
-since for the scan balance (Design plan, RTL freeze). Every level has a routed database and a GDS
-built by `make` from the committed flow, the top's with its ECO stage.
+Release 1.0 is commit dd85010. The release run cloned it into an empty folder with an empty build
+folder and ran `make signoff` once: both partitions and the top rebuilt from synthesis to GDS, the
+top with its ECO stage, sign-off of each level, and the project's own checks. `make handoff` then
+built the hand-off package, and `signoff run signoff/NAME.toml --release` passed at every level.
+The run record "Release 1.0" in runs/ gives its times and results, and the two earlier starts
+that stopped (a machine restart, and a missing chain-length file that only a clean build showed,
+fixed in dd85010). The RTL was frozen at commit 5d64798, and only the scan ports of the tag engine
+and the top changed since, for the scan balance (Design plan, RTL freeze).
 
-| level | reached | sign-off |
-|---|---|---|
-| `port_scheduler` | routed, GDS (run ps9, signed off again after the RTL change) | **SIGNOFF PASS**, 29 checks, in a whole run |
-| `tag_engine` | routed, GDS (run te12) | **SIGNOFF PASS**, 29 checks, in a whole run |
-| `packet_scheduler` | routed, ECO, GDS (run top18) | **SIGNOFF PASS**, 29 checks, in a whole run, recorded in `runs/signoff.csv` |
+| level | run | `make signoff` | `--release` |
+|---|---|---|---|
+| `port_scheduler` | ps10 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| `tag_engine` | te13 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| `packet_scheduler` | top20 | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks |
+| own checks | | all six pass (scan, flat timing, clock, cell mix, floorplan, latency) | |
 
-`signoff/pending` is empty. Known limits, also in the Hand-off note:
+Closed: every target of the specification, as the table above gives it, and the hand-over: the
+subsystem GDS and abstract, the partition budgets, the H-tree script with its tap-arrival report,
+and flat timing reports of both modes at SS and FF. `signoff/pending` is empty.
 
-- Every level synthesized above its cell estimate (about 169,000 placed cells against 114,000),
+Open, and stated in the Hand-off note:
+
+- Every level synthesized above its cell estimate (168,552 placed cells against about 114,000),
   the tag engine by a factor of two. `TAG_WIDTH` is 20, the smallest accepted width, which comes
   nearest the planned size.
 - The register files have a typical timing view only (10% derate at every corner) and empty
-  layout cells in the GDS.
-- Skew across the subsystem is 92.3 ps at SS against 100 ps, and insertion 473.1 ps, 22 and 29 ps
-  more than in run top16. The latest flops are port 0's decision FIFO, whose clock gate joins the
-  tag channel's tree on a net about 30 ps later than its target (Clock note, Measured arrivals).
-- Sign-off's mutant draw leaves 3 of 30 uncaught in each partition (ps9, te12, both above the
-  85% bar); the Verification note gives the survivors studied and why no rule at the ports bounds
+  layout cells in the GDS, which integration must fill.
+- The outline is 1.70:1 against the specification's "about 1.6:1" (Floorplan note, Outline).
+- Skew across the subsystem is 92.3 ps at SS against 100 ps. The latest flops are port 0's
+  decision FIFO, whose clock gate joins the tag channel's tree on a net about 30 ps later than
+  its target (Clock note, Measured arrivals).
+- Sign-off's mutant draw leaves 3 of 30 uncaught in each partition and 1 in the top, all above
+  the bar; the Verification note gives the survivors studied and why no rule at the ports bounds
   them.
 - The meaning of the backlog flag (clear means the flow is empty) must be confirmed with the queue
   manager's owner (Design plan, Integration notes).
-- `make signoff` and the release run have not yet run as a whole from a clean checkout; the levels
-  were built stage by stage with the same make targets.
+
+### Hand-off package
+
+```
+make signoff
+make handoff HANDOFF_RUNS="port_scheduler=ps10 tag_engine=te13 packet_scheduler=top20"
+```
+
+`make handoff` writes `build/handoff/`: the subsystem GDS with the partitions merged in, the
+top's LEF and Liberty at SS, TT and FF, each level's netlist, SPEF per corner and SDC per mode,
+the H-tree scripts with the tap-arrival report at SS and FF, the four flat timing sessions, the
+Partition budgets and the Hand-off note, a package check (GDS in KLayout, LEF in OpenROAD) and a
+manifest of every file with its size, checksum, commit and run. It starts no flow stage and names
+the target to run for any input that is missing or stale. The Hand-off note describes each file.
 
 ## Using it
 
