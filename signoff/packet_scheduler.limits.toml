@@ -68,3 +68,10 @@ min = 1000
 [[goal]]
 figure = "die_area_um2"
 max = 62000
+
+# Outline of about 1.6:1, wider than tall
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.57
+max = 1.63
