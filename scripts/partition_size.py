@@ -15,11 +15,11 @@ Y_MARGIN = 2.16  # keeps the outer rails and their vias inside the die
 MACRO_OUTLINE = {"fakeregfile_128x64": (8.36, 33.6), "fakeregfile_64x64": (8.36, 28.0)}
 
 # Utilization counts standard cells over the core less its macros and the channels between
-# them, which stay free of cells. The port scheduler keeps a 96:76 shape; the tag engine keeps
-# its height, which the outline fixes, and takes the width that it needs.
+# them, which stay free of cells. Each partition's height is fixed by the top's outline of about
+# 1.6:1 (Floorplan note, Outline), and the width is what the cells need at that height.
 SHAPE = {
-    "port_scheduler": {"aspect": 96.0 / 76.0, "channels": 2 * 9.072 * 33.6},
-    "tag_engine": {"height": 166.32 - 2 * Y_MARGIN, "channels": 4 * 5.184 * 33.6},
+    "port_scheduler": {"height": 88.56 - 2 * Y_MARGIN, "channels": 2 * 9.072 * 33.6},
+    "tag_engine": {"height": 172.8 - 2 * Y_MARGIN, "channels": 4 * 5.184 * 33.6},
 }
 
 
@@ -46,10 +46,7 @@ def main():
     shape = SHAPE[arguments.partition]
     core_area = scanned / UTILIZATION + macros + shape["channels"]
 
-    if "height" in shape:
-        height = shape["height"]
-    else:
-        height = math.ceil(math.sqrt(core_area / shape["aspect"]) / Y_GRID) * Y_GRID
+    height = shape["height"]
     width = math.ceil(core_area / height / X_GRID) * X_GRID
     utilization = scanned / (width * height - macros - shape["channels"])
 

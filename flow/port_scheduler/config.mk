@@ -15,8 +15,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/port_scheduler.flow.sdc
 
 # FLOORPLAN
 # Outline for 53% utilization from the synthesized area (make NAME-size).
-export DIE_AREA = 0 0 105.408 86.400
-export CORE_AREA = 1.296 2.160 104.112 84.240
+export DIE_AREA = 0 0 103.248 88.560
+export CORE_AREA = 1.296 2.160 101.952 86.400
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_CHANNEL = 9.072

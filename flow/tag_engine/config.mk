@@ -14,8 +14,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tag_engine.flow.sdc
 
 # FLOORPLAN
 # Outline for 53% utilization from the synthesized area (make NAME-size).
-export DIE_AREA = 0 0 79.920 166.320
-export CORE_AREA = 1.296 2.160 78.624 164.160
+export DIE_AREA = 0 0 76.896 172.800
+export CORE_AREA = 1.296 2.160 75.600 170.640
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export MACRO_CHANNEL = 5.184
