@@ -39,11 +39,24 @@ def reset_check_rejects_bad_input():
     return code != 0, tail
 
 
+def bumps_current():
+    code, tail = run([sys.executable, "scripts/bump_sources.py", "--check"])
+    return code == 0, tail
+
+
+def bumps_reject_moved_point():
+    code, tail = run([sys.executable, "scripts/bump_sources.py", "--check",
+                      "--file", "tests/cases/bumps/moved_point.toml"])
+    return code != 0, tail
+
+
 def main():
     checks = [
         ("scenario files match the model", vectors_current),
         ("no unknown control output after reset", reset_check),
         ("reset check rejects a design held in reset", reset_check_rejects_bad_input),
+        ("bump list follows the outline and the M9 straps", bumps_current),
+        ("bump check rejects a point off its strap", bumps_reject_moved_point),
     ]
     passed = 0
     failed = 0

@@ -67,8 +67,11 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 workload = "test=workload"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-# Bumps at 50.4 um in both directions for each rail, one on the middle of every M9 strap in four
+# Bumps at 50.4 um in both directions for each rail, one on the middle of every M9 strap in
 # rows centred on the die (the straps stand at that pitch in the top's grid). Each bump's pad,
 # taken as 16 um across, feeds its strap along its whole width, here at nine points 2 um apart.
-sources.VDD = [["M9", 32.28, 11.44], ["M9", 32.28, 13.44], ["M9", 32.28, 15.44], ["M9", 32.28, 17.44], ["M9", 32.28, 19.44], ["M9", 32.28, 21.44], ["M9", 32.28, 23.44], ["M9", 32.28, 25.44], ["M9", 32.28, 27.44], ["M9", 32.28, 61.84], ["M9", 32.28, 63.84], ["M9", 32.28, 65.84], ["M9", 32.28, 67.84], ["M9", 32.28, 69.84], ["M9", 32.28, 71.84], ["M9", 32.28, 73.84], ["M9", 32.28, 75.84], ["M9", 32.28, 77.84], ["M9", 32.28, 112.24], ["M9", 32.28, 114.24], ["M9", 32.28, 116.24], ["M9", 32.28, 118.24], ["M9", 32.28, 120.24], ["M9", 32.28, 122.24], ["M9", 32.28, 124.24], ["M9", 32.28, 126.24], ["M9", 32.28, 128.24], ["M9", 32.28, 162.64], ["M9", 32.28, 164.64], ["M9", 32.28, 166.64], ["M9", 32.28, 168.64], ["M9", 32.28, 170.64], ["M9", 32.28, 172.64], ["M9", 32.28, 174.64], ["M9", 32.28, 176.64], ["M9", 32.28, 178.64], ["M9", 82.68, 11.44], ["M9", 82.68, 13.44], ["M9", 82.68, 15.44], ["M9", 82.68, 17.44], ["M9", 82.68, 19.44], ["M9", 82.68, 21.44], ["M9", 82.68, 23.44], ["M9", 82.68, 25.44], ["M9", 82.68, 27.44], ["M9", 82.68, 61.84], ["M9", 82.68, 63.84], ["M9", 82.68, 65.84], ["M9", 82.68, 67.84], ["M9", 82.68, 69.84], ["M9", 82.68, 71.84], ["M9", 82.68, 73.84], ["M9", 82.68, 75.84], ["M9", 82.68, 77.84], ["M9", 82.68, 112.24], ["M9", 82.68, 114.24], ["M9", 82.68, 116.24], ["M9", 82.68, 118.24], ["M9", 82.68, 120.24], ["M9", 82.68, 122.24], ["M9", 82.68, 124.24], ["M9", 82.68, 126.24], ["M9", 82.68, 128.24], ["M9", 82.68, 162.64], ["M9", 82.68, 164.64], ["M9", 82.68, 166.64], ["M9", 82.68, 168.64], ["M9", 82.68, 170.64], ["M9", 82.68, 172.64], ["M9", 82.68, 174.64], ["M9", 82.68, 176.64], ["M9", 82.68, 178.64], ["M9", 133.08, 11.44], ["M9", 133.08, 13.44], ["M9", 133.08, 15.44], ["M9", 133.08, 17.44], ["M9", 133.08, 19.44], ["M9", 133.08, 21.44], ["M9", 133.08, 23.44], ["M9", 133.08, 25.44], ["M9", 133.08, 27.44], ["M9", 133.08, 61.84], ["M9", 133.08, 63.84], ["M9", 133.08, 65.84], ["M9", 133.08, 67.84], ["M9", 133.08, 69.84], ["M9", 133.08, 71.84], ["M9", 133.08, 73.84], ["M9", 133.08, 75.84], ["M9", 133.08, 77.84], ["M9", 133.08, 112.24], ["M9", 133.08, 114.24], ["M9", 133.08, 116.24], ["M9", 133.08, 118.24], ["M9", 133.08, 120.24], ["M9", 133.08, 122.24], ["M9", 133.08, 124.24], ["M9", 133.08, 126.24], ["M9", 133.08, 128.24], ["M9", 133.08, 162.64], ["M9", 133.08, 164.64], ["M9", 133.08, 166.64], ["M9", 133.08, 168.64], ["M9", 133.08, 170.64], ["M9", 133.08, 172.64], ["M9", 133.08, 174.64], ["M9", 133.08, 176.64], ["M9", 133.08, 178.64], ["M9", 183.48, 11.44], ["M9", 183.48, 13.44], ["M9", 183.48, 15.44], ["M9", 183.48, 17.44], ["M9", 183.48, 19.44], ["M9", 183.48, 21.44], ["M9", 183.48, 23.44], ["M9", 183.48, 25.44], ["M9", 183.48, 27.44], ["M9", 183.48, 61.84], ["M9", 183.48, 63.84], ["M9", 183.48, 65.84], ["M9", 183.48, 67.84], ["M9", 183.48, 69.84], ["M9", 183.48, 71.84], ["M9", 183.48, 73.84], ["M9", 183.48, 75.84], ["M9", 183.48, 77.84], ["M9", 183.48, 112.24], ["M9", 183.48, 114.24], ["M9", 183.48, 116.24], ["M9", 183.48, 118.24], ["M9", 183.48, 120.24], ["M9", 183.48, 122.24], ["M9", 183.48, 124.24], ["M9", 183.48, 126.24], ["M9", 183.48, 128.24], ["M9", 183.48, 162.64], ["M9", 183.48, 164.64], ["M9", 183.48, 166.64], ["M9", 183.48, 168.64], ["M9", 183.48, 170.64], ["M9", 183.48, 172.64], ["M9", 183.48, 174.64], ["M9", 183.48, 176.64], ["M9", 183.48, 178.64], ["M9", 233.88, 11.44], ["M9", 233.88, 13.44], ["M9", 233.88, 15.44], ["M9", 233.88, 17.44], ["M9", 233.88, 19.44], ["M9", 233.88, 21.44], ["M9", 233.88, 23.44], ["M9", 233.88, 25.44], ["M9", 233.88, 27.44], ["M9", 233.88, 61.84], ["M9", 233.88, 63.84], ["M9", 233.88, 65.84], ["M9", 233.88, 67.84], ["M9", 233.88, 69.84], ["M9", 233.88, 71.84], ["M9", 233.88, 73.84], ["M9", 233.88, 75.84], ["M9", 233.88, 77.84], ["M9", 233.88, 112.24], ["M9", 233.88, 114.24], ["M9", 233.88, 116.24], ["M9", 233.88, 118.24], ["M9", 233.88, 120.24], ["M9", 233.88, 122.24], ["M9", 233.88, 124.24], ["M9", 233.88, 126.24], ["M9", 233.88, 128.24], ["M9", 233.88, 162.64], ["M9", 233.88, 164.64], ["M9", 233.88, 166.64], ["M9", 233.88, 168.64], ["M9", 233.88, 170.64], ["M9", 233.88, 172.64], ["M9", 233.88, 174.64], ["M9", 233.88, 176.64], ["M9", 233.88, 178.64], ["M9", 284.28, 11.44], ["M9", 284.28, 13.44], ["M9", 284.28, 15.44], ["M9", 284.28, 17.44], ["M9", 284.28, 19.44], ["M9", 284.28, 21.44], ["M9", 284.28, 23.44], ["M9", 284.28, 25.44], ["M9", 284.28, 27.44], ["M9", 284.28, 61.84], ["M9", 284.28, 63.84], ["M9", 284.28, 65.84], ["M9", 284.28, 67.84], ["M9", 284.28, 69.84], ["M9", 284.28, 71.84], ["M9", 284.28, 73.84], ["M9", 284.28, 75.84], ["M9", 284.28, 77.84], ["M9", 284.28, 112.24], ["M9", 284.28, 114.24], ["M9", 284.28, 116.24], ["M9", 284.28, 118.24], ["M9", 284.28, 120.24], ["M9", 284.28, 122.24], ["M9", 284.28, 124.24], ["M9", 284.28, 126.24], ["M9", 284.28, 128.24], ["M9", 284.28, 162.64], ["M9", 284.28, 164.64], ["M9", 284.28, 166.64], ["M9", 284.28, 168.64], ["M9", 284.28, 170.64], ["M9", 284.28, 172.64], ["M9", 284.28, 174.64], ["M9", 284.28, 176.64], ["M9", 284.28, 178.64]]
-sources.VSS = [["M9", 7.08, 11.44], ["M9", 7.08, 13.44], ["M9", 7.08, 15.44], ["M9", 7.08, 17.44], ["M9", 7.08, 19.44], ["M9", 7.08, 21.44], ["M9", 7.08, 23.44], ["M9", 7.08, 25.44], ["M9", 7.08, 27.44], ["M9", 7.08, 61.84], ["M9", 7.08, 63.84], ["M9", 7.08, 65.84], ["M9", 7.08, 67.84], ["M9", 7.08, 69.84], ["M9", 7.08, 71.84], ["M9", 7.08, 73.84], ["M9", 7.08, 75.84], ["M9", 7.08, 77.84], ["M9", 7.08, 112.24], ["M9", 7.08, 114.24], ["M9", 7.08, 116.24], ["M9", 7.08, 118.24], ["M9", 7.08, 120.24], ["M9", 7.08, 122.24], ["M9", 7.08, 124.24], ["M9", 7.08, 126.24], ["M9", 7.08, 128.24], ["M9", 7.08, 162.64], ["M9", 7.08, 164.64], ["M9", 7.08, 166.64], ["M9", 7.08, 168.64], ["M9", 7.08, 170.64], ["M9", 7.08, 172.64], ["M9", 7.08, 174.64], ["M9", 7.08, 176.64], ["M9", 7.08, 178.64], ["M9", 57.48, 11.44], ["M9", 57.48, 13.44], ["M9", 57.48, 15.44], ["M9", 57.48, 17.44], ["M9", 57.48, 19.44], ["M9", 57.48, 21.44], ["M9", 57.48, 23.44], ["M9", 57.48, 25.44], ["M9", 57.48, 27.44], ["M9", 57.48, 61.84], ["M9", 57.48, 63.84], ["M9", 57.48, 65.84], ["M9", 57.48, 67.84], ["M9", 57.48, 69.84], ["M9", 57.48, 71.84], ["M9", 57.48, 73.84], ["M9", 57.48, 75.84], ["M9", 57.48, 77.84], ["M9", 57.48, 112.24], ["M9", 57.48, 114.24], ["M9", 57.48, 116.24], ["M9", 57.48, 118.24], ["M9", 57.48, 120.24], ["M9", 57.48, 122.24], ["M9", 57.48, 124.24], ["M9", 57.48, 126.24], ["M9", 57.48, 128.24], ["M9", 57.48, 162.64], ["M9", 57.48, 164.64], ["M9", 57.48, 166.64], ["M9", 57.48, 168.64], ["M9", 57.48, 170.64], ["M9", 57.48, 172.64], ["M9", 57.48, 174.64], ["M9", 57.48, 176.64], ["M9", 57.48, 178.64], ["M9", 107.88, 11.44], ["M9", 107.88, 13.44], ["M9", 107.88, 15.44], ["M9", 107.88, 17.44], ["M9", 107.88, 19.44], ["M9", 107.88, 21.44], ["M9", 107.88, 23.44], ["M9", 107.88, 25.44], ["M9", 107.88, 27.44], ["M9", 107.88, 61.84], ["M9", 107.88, 63.84], ["M9", 107.88, 65.84], ["M9", 107.88, 67.84], ["M9", 107.88, 69.84], ["M9", 107.88, 71.84], ["M9", 107.88, 73.84], ["M9", 107.88, 75.84], ["M9", 107.88, 77.84], ["M9", 107.88, 112.24], ["M9", 107.88, 114.24], ["M9", 107.88, 116.24], ["M9", 107.88, 118.24], ["M9", 107.88, 120.24], ["M9", 107.88, 122.24], ["M9", 107.88, 124.24], ["M9", 107.88, 126.24], ["M9", 107.88, 128.24], ["M9", 107.88, 162.64], ["M9", 107.88, 164.64], ["M9", 107.88, 166.64], ["M9", 107.88, 168.64], ["M9", 107.88, 170.64], ["M9", 107.88, 172.64], ["M9", 107.88, 174.64], ["M9", 107.88, 176.64], ["M9", 107.88, 178.64], ["M9", 158.28, 11.44], ["M9", 158.28, 13.44], ["M9", 158.28, 15.44], ["M9", 158.28, 17.44], ["M9", 158.28, 19.44], ["M9", 158.28, 21.44], ["M9", 158.28, 23.44], ["M9", 158.28, 25.44], ["M9", 158.28, 27.44], ["M9", 158.28, 61.84], ["M9", 158.28, 63.84], ["M9", 158.28, 65.84], ["M9", 158.28, 67.84], ["M9", 158.28, 69.84], ["M9", 158.28, 71.84], ["M9", 158.28, 73.84], ["M9", 158.28, 75.84], ["M9", 158.28, 77.84], ["M9", 158.28, 112.24], ["M9", 158.28, 114.24], ["M9", 158.28, 116.24], ["M9", 158.28, 118.24], ["M9", 158.28, 120.24], ["M9", 158.28, 122.24], ["M9", 158.28, 124.24], ["M9", 158.28, 126.24], ["M9", 158.28, 128.24], ["M9", 158.28, 162.64], ["M9", 158.28, 164.64], ["M9", 158.28, 166.64], ["M9", 158.28, 168.64], ["M9", 158.28, 170.64], ["M9", 158.28, 172.64], ["M9", 158.28, 174.64], ["M9", 158.28, 176.64], ["M9", 158.28, 178.64], ["M9", 208.68, 11.44], ["M9", 208.68, 13.44], ["M9", 208.68, 15.44], ["M9", 208.68, 17.44], ["M9", 208.68, 19.44], ["M9", 208.68, 21.44], ["M9", 208.68, 23.44], ["M9", 208.68, 25.44], ["M9", 208.68, 27.44], ["M9", 208.68, 61.84], ["M9", 208.68, 63.84], ["M9", 208.68, 65.84], ["M9", 208.68, 67.84], ["M9", 208.68, 69.84], ["M9", 208.68, 71.84], ["M9", 208.68, 73.84], ["M9", 208.68, 75.84], ["M9", 208.68, 77.84], ["M9", 208.68, 112.24], ["M9", 208.68, 114.24], ["M9", 208.68, 116.24], ["M9", 208.68, 118.24], ["M9", 208.68, 120.24], ["M9", 208.68, 122.24], ["M9", 208.68, 124.24], ["M9", 208.68, 126.24], ["M9", 208.68, 128.24], ["M9", 208.68, 162.64], ["M9", 208.68, 164.64], ["M9", 208.68, 166.64], ["M9", 208.68, 168.64], ["M9", 208.68, 170.64], ["M9", 208.68, 172.64], ["M9", 208.68, 174.64], ["M9", 208.68, 176.64], ["M9", 208.68, 178.64], ["M9", 259.08, 11.44], ["M9", 259.08, 13.44], ["M9", 259.08, 15.44], ["M9", 259.08, 17.44], ["M9", 259.08, 19.44], ["M9", 259.08, 21.44], ["M9", 259.08, 23.44], ["M9", 259.08, 25.44], ["M9", 259.08, 27.44], ["M9", 259.08, 61.84], ["M9", 259.08, 63.84], ["M9", 259.08, 65.84], ["M9", 259.08, 67.84], ["M9", 259.08, 69.84], ["M9", 259.08, 71.84], ["M9", 259.08, 73.84], ["M9", 259.08, 75.84], ["M9", 259.08, 77.84], ["M9", 259.08, 112.24], ["M9", 259.08, 114.24], ["M9", 259.08, 116.24], ["M9", 259.08, 118.24], ["M9", 259.08, 120.24], ["M9", 259.08, 122.24], ["M9", 259.08, 124.24], ["M9", 259.08, 126.24], ["M9", 259.08, 128.24], ["M9", 259.08, 162.64], ["M9", 259.08, 164.64], ["M9", 259.08, 166.64], ["M9", 259.08, 168.64], ["M9", 259.08, 170.64], ["M9", 259.08, 172.64], ["M9", 259.08, 174.64], ["M9", 259.08, 176.64], ["M9", 259.08, 178.64], ["M9", 309.48, 11.44], ["M9", 309.48, 13.44], ["M9", 309.48, 15.44], ["M9", 309.48, 17.44], ["M9", 309.48, 19.44], ["M9", 309.48, 21.44], ["M9", 309.48, 23.44], ["M9", 309.48, 25.44], ["M9", 309.48, 27.44], ["M9", 309.48, 61.84], ["M9", 309.48, 63.84], ["M9", 309.48, 65.84], ["M9", 309.48, 67.84], ["M9", 309.48, 69.84], ["M9", 309.48, 71.84], ["M9", 309.48, 73.84], ["M9", 309.48, 75.84], ["M9", 309.48, 77.84], ["M9", 309.48, 112.24], ["M9", 309.48, 114.24], ["M9", 309.48, 116.24], ["M9", 309.48, 118.24], ["M9", 309.48, 120.24], ["M9", 309.48, 122.24], ["M9", 309.48, 124.24], ["M9", 309.48, 126.24], ["M9", 309.48, 128.24], ["M9", 309.48, 162.64], ["M9", 309.48, 164.64], ["M9", 309.48, 166.64], ["M9", 309.48, 168.64], ["M9", 309.48, 170.64], ["M9", 309.48, 172.64], ["M9", 309.48, 174.64], ["M9", 309.48, 176.64], ["M9", 309.48, 178.64]]
+# BUMPS (written by scripts/bump_sources.py from the outline and the M9 straps; do not edit)
+# 4 rows centred on the die, 6 VDD and 7 VSS straps
+sources.VDD = [["M9", 32.28, 14.41], ["M9", 32.28, 16.41], ["M9", 32.28, 18.41], ["M9", 32.28, 20.41], ["M9", 32.28, 22.41], ["M9", 32.28, 24.41], ["M9", 32.28, 26.41], ["M9", 32.28, 28.41], ["M9", 32.28, 30.41], ["M9", 32.28, 64.81], ["M9", 32.28, 66.81], ["M9", 32.28, 68.81], ["M9", 32.28, 70.81], ["M9", 32.28, 72.81], ["M9", 32.28, 74.81], ["M9", 32.28, 76.81], ["M9", 32.28, 78.81], ["M9", 32.28, 80.81], ["M9", 32.28, 115.21], ["M9", 32.28, 117.21], ["M9", 32.28, 119.21], ["M9", 32.28, 121.21], ["M9", 32.28, 123.21], ["M9", 32.28, 125.21], ["M9", 32.28, 127.21], ["M9", 32.28, 129.21], ["M9", 32.28, 131.21], ["M9", 32.28, 165.61], ["M9", 32.28, 167.61], ["M9", 32.28, 169.61], ["M9", 32.28, 171.61], ["M9", 32.28, 173.61], ["M9", 32.28, 175.61], ["M9", 32.28, 177.61], ["M9", 32.28, 179.61], ["M9", 32.28, 181.61], ["M9", 82.68, 14.41], ["M9", 82.68, 16.41], ["M9", 82.68, 18.41], ["M9", 82.68, 20.41], ["M9", 82.68, 22.41], ["M9", 82.68, 24.41], ["M9", 82.68, 26.41], ["M9", 82.68, 28.41], ["M9", 82.68, 30.41], ["M9", 82.68, 64.81], ["M9", 82.68, 66.81], ["M9", 82.68, 68.81], ["M9", 82.68, 70.81], ["M9", 82.68, 72.81], ["M9", 82.68, 74.81], ["M9", 82.68, 76.81], ["M9", 82.68, 78.81], ["M9", 82.68, 80.81], ["M9", 82.68, 115.21], ["M9", 82.68, 117.21], ["M9", 82.68, 119.21], ["M9", 82.68, 121.21], ["M9", 82.68, 123.21], ["M9", 82.68, 125.21], ["M9", 82.68, 127.21], ["M9", 82.68, 129.21], ["M9", 82.68, 131.21], ["M9", 82.68, 165.61], ["M9", 82.68, 167.61], ["M9", 82.68, 169.61], ["M9", 82.68, 171.61], ["M9", 82.68, 173.61], ["M9", 82.68, 175.61], ["M9", 82.68, 177.61], ["M9", 82.68, 179.61], ["M9", 82.68, 181.61], ["M9", 133.08, 14.41], ["M9", 133.08, 16.41], ["M9", 133.08, 18.41], ["M9", 133.08, 20.41], ["M9", 133.08, 22.41], ["M9", 133.08, 24.41], ["M9", 133.08, 26.41], ["M9", 133.08, 28.41], ["M9", 133.08, 30.41], ["M9", 133.08, 64.81], ["M9", 133.08, 66.81], ["M9", 133.08, 68.81], ["M9", 133.08, 70.81], ["M9", 133.08, 72.81], ["M9", 133.08, 74.81], ["M9", 133.08, 76.81], ["M9", 133.08, 78.81], ["M9", 133.08, 80.81], ["M9", 133.08, 115.21], ["M9", 133.08, 117.21], ["M9", 133.08, 119.21], ["M9", 133.08, 121.21], ["M9", 133.08, 123.21], ["M9", 133.08, 125.21], ["M9", 133.08, 127.21], ["M9", 133.08, 129.21], ["M9", 133.08, 131.21], ["M9", 133.08, 165.61], ["M9", 133.08, 167.61], ["M9", 133.08, 169.61], ["M9", 133.08, 171.61], ["M9", 133.08, 173.61], ["M9", 133.08, 175.61], ["M9", 133.08, 177.61], ["M9", 133.08, 179.61], ["M9", 133.08, 181.61], ["M9", 183.48, 14.41], ["M9", 183.48, 16.41], ["M9", 183.48, 18.41], ["M9", 183.48, 20.41], ["M9", 183.48, 22.41], ["M9", 183.48, 24.41], ["M9", 183.48, 26.41], ["M9", 183.48, 28.41], ["M9", 183.48, 30.41], ["M9", 183.48, 64.81], ["M9", 183.48, 66.81], ["M9", 183.48, 68.81], ["M9", 183.48, 70.81], ["M9", 183.48, 72.81], ["M9", 183.48, 74.81], ["M9", 183.48, 76.81], ["M9", 183.48, 78.81], ["M9", 183.48, 80.81], ["M9", 183.48, 115.21], ["M9", 183.48, 117.21], ["M9", 183.48, 119.21], ["M9", 183.48, 121.21], ["M9", 183.48, 123.21], ["M9", 183.48, 125.21], ["M9", 183.48, 127.21], ["M9", 183.48, 129.21], ["M9", 183.48, 131.21], ["M9", 183.48, 165.61], ["M9", 183.48, 167.61], ["M9", 183.48, 169.61], ["M9", 183.48, 171.61], ["M9", 183.48, 173.61], ["M9", 183.48, 175.61], ["M9", 183.48, 177.61], ["M9", 183.48, 179.61], ["M9", 183.48, 181.61], ["M9", 233.88, 14.41], ["M9", 233.88, 16.41], ["M9", 233.88, 18.41], ["M9", 233.88, 20.41], ["M9", 233.88, 22.41], ["M9", 233.88, 24.41], ["M9", 233.88, 26.41], ["M9", 233.88, 28.41], ["M9", 233.88, 30.41], ["M9", 233.88, 64.81], ["M9", 233.88, 66.81], ["M9", 233.88, 68.81], ["M9", 233.88, 70.81], ["M9", 233.88, 72.81], ["M9", 233.88, 74.81], ["M9", 233.88, 76.81], ["M9", 233.88, 78.81], ["M9", 233.88, 80.81], ["M9", 233.88, 115.21], ["M9", 233.88, 117.21], ["M9", 233.88, 119.21], ["M9", 233.88, 121.21], ["M9", 233.88, 123.21], ["M9", 233.88, 125.21], ["M9", 233.88, 127.21], ["M9", 233.88, 129.21], ["M9", 233.88, 131.21], ["M9", 233.88, 165.61], ["M9", 233.88, 167.61], ["M9", 233.88, 169.61], ["M9", 233.88, 171.61], ["M9", 233.88, 173.61], ["M9", 233.88, 175.61], ["M9", 233.88, 177.61], ["M9", 233.88, 179.61], ["M9", 233.88, 181.61], ["M9", 284.28, 14.41], ["M9", 284.28, 16.41], ["M9", 284.28, 18.41], ["M9", 284.28, 20.41], ["M9", 284.28, 22.41], ["M9", 284.28, 24.41], ["M9", 284.28, 26.41], ["M9", 284.28, 28.41], ["M9", 284.28, 30.41], ["M9", 284.28, 64.81], ["M9", 284.28, 66.81], ["M9", 284.28, 68.81], ["M9", 284.28, 70.81], ["M9", 284.28, 72.81], ["M9", 284.28, 74.81], ["M9", 284.28, 76.81], ["M9", 284.28, 78.81], ["M9", 284.28, 80.81], ["M9", 284.28, 115.21], ["M9", 284.28, 117.21], ["M9", 284.28, 119.21], ["M9", 284.28, 121.21], ["M9", 284.28, 123.21], ["M9", 284.28, 125.21], ["M9", 284.28, 127.21], ["M9", 284.28, 129.21], ["M9", 284.28, 131.21], ["M9", 284.28, 165.61], ["M9", 284.28, 167.61], ["M9", 284.28, 169.61], ["M9", 284.28, 171.61], ["M9", 284.28, 173.61], ["M9", 284.28, 175.61], ["M9", 284.28, 177.61], ["M9", 284.28, 179.61], ["M9", 284.28, 181.61]]
+sources.VSS = [["M9", 7.08, 14.41], ["M9", 7.08, 16.41], ["M9", 7.08, 18.41], ["M9", 7.08, 20.41], ["M9", 7.08, 22.41], ["M9", 7.08, 24.41], ["M9", 7.08, 26.41], ["M9", 7.08, 28.41], ["M9", 7.08, 30.41], ["M9", 7.08, 64.81], ["M9", 7.08, 66.81], ["M9", 7.08, 68.81], ["M9", 7.08, 70.81], ["M9", 7.08, 72.81], ["M9", 7.08, 74.81], ["M9", 7.08, 76.81], ["M9", 7.08, 78.81], ["M9", 7.08, 80.81], ["M9", 7.08, 115.21], ["M9", 7.08, 117.21], ["M9", 7.08, 119.21], ["M9", 7.08, 121.21], ["M9", 7.08, 123.21], ["M9", 7.08, 125.21], ["M9", 7.08, 127.21], ["M9", 7.08, 129.21], ["M9", 7.08, 131.21], ["M9", 7.08, 165.61], ["M9", 7.08, 167.61], ["M9", 7.08, 169.61], ["M9", 7.08, 171.61], ["M9", 7.08, 173.61], ["M9", 7.08, 175.61], ["M9", 7.08, 177.61], ["M9", 7.08, 179.61], ["M9", 7.08, 181.61], ["M9", 57.48, 14.41], ["M9", 57.48, 16.41], ["M9", 57.48, 18.41], ["M9", 57.48, 20.41], ["M9", 57.48, 22.41], ["M9", 57.48, 24.41], ["M9", 57.48, 26.41], ["M9", 57.48, 28.41], ["M9", 57.48, 30.41], ["M9", 57.48, 64.81], ["M9", 57.48, 66.81], ["M9", 57.48, 68.81], ["M9", 57.48, 70.81], ["M9", 57.48, 72.81], ["M9", 57.48, 74.81], ["M9", 57.48, 76.81], ["M9", 57.48, 78.81], ["M9", 57.48, 80.81], ["M9", 57.48, 115.21], ["M9", 57.48, 117.21], ["M9", 57.48, 119.21], ["M9", 57.48, 121.21], ["M9", 57.48, 123.21], ["M9", 57.48, 125.21], ["M9", 57.48, 127.21], ["M9", 57.48, 129.21], ["M9", 57.48, 131.21], ["M9", 57.48, 165.61], ["M9", 57.48, 167.61], ["M9", 57.48, 169.61], ["M9", 57.48, 171.61], ["M9", 57.48, 173.61], ["M9", 57.48, 175.61], ["M9", 57.48, 177.61], ["M9", 57.48, 179.61], ["M9", 57.48, 181.61], ["M9", 107.88, 14.41], ["M9", 107.88, 16.41], ["M9", 107.88, 18.41], ["M9", 107.88, 20.41], ["M9", 107.88, 22.41], ["M9", 107.88, 24.41], ["M9", 107.88, 26.41], ["M9", 107.88, 28.41], ["M9", 107.88, 30.41], ["M9", 107.88, 64.81], ["M9", 107.88, 66.81], ["M9", 107.88, 68.81], ["M9", 107.88, 70.81], ["M9", 107.88, 72.81], ["M9", 107.88, 74.81], ["M9", 107.88, 76.81], ["M9", 107.88, 78.81], ["M9", 107.88, 80.81], ["M9", 107.88, 115.21], ["M9", 107.88, 117.21], ["M9", 107.88, 119.21], ["M9", 107.88, 121.21], ["M9", 107.88, 123.21], ["M9", 107.88, 125.21], ["M9", 107.88, 127.21], ["M9", 107.88, 129.21], ["M9", 107.88, 131.21], ["M9", 107.88, 165.61], ["M9", 107.88, 167.61], ["M9", 107.88, 169.61], ["M9", 107.88, 171.61], ["M9", 107.88, 173.61], ["M9", 107.88, 175.61], ["M9", 107.88, 177.61], ["M9", 107.88, 179.61], ["M9", 107.88, 181.61], ["M9", 158.28, 14.41], ["M9", 158.28, 16.41], ["M9", 158.28, 18.41], ["M9", 158.28, 20.41], ["M9", 158.28, 22.41], ["M9", 158.28, 24.41], ["M9", 158.28, 26.41], ["M9", 158.28, 28.41], ["M9", 158.28, 30.41], ["M9", 158.28, 64.81], ["M9", 158.28, 66.81], ["M9", 158.28, 68.81], ["M9", 158.28, 70.81], ["M9", 158.28, 72.81], ["M9", 158.28, 74.81], ["M9", 158.28, 76.81], ["M9", 158.28, 78.81], ["M9", 158.28, 80.81], ["M9", 158.28, 115.21], ["M9", 158.28, 117.21], ["M9", 158.28, 119.21], ["M9", 158.28, 121.21], ["M9", 158.28, 123.21], ["M9", 158.28, 125.21], ["M9", 158.28, 127.21], ["M9", 158.28, 129.21], ["M9", 158.28, 131.21], ["M9", 158.28, 165.61], ["M9", 158.28, 167.61], ["M9", 158.28, 169.61], ["M9", 158.28, 171.61], ["M9", 158.28, 173.61], ["M9", 158.28, 175.61], ["M9", 158.28, 177.61], ["M9", 158.28, 179.61], ["M9", 158.28, 181.61], ["M9", 208.68, 14.41], ["M9", 208.68, 16.41], ["M9", 208.68, 18.41], ["M9", 208.68, 20.41], ["M9", 208.68, 22.41], ["M9", 208.68, 24.41], ["M9", 208.68, 26.41], ["M9", 208.68, 28.41], ["M9", 208.68, 30.41], ["M9", 208.68, 64.81], ["M9", 208.68, 66.81], ["M9", 208.68, 68.81], ["M9", 208.68, 70.81], ["M9", 208.68, 72.81], ["M9", 208.68, 74.81], ["M9", 208.68, 76.81], ["M9", 208.68, 78.81], ["M9", 208.68, 80.81], ["M9", 208.68, 115.21], ["M9", 208.68, 117.21], ["M9", 208.68, 119.21], ["M9", 208.68, 121.21], ["M9", 208.68, 123.21], ["M9", 208.68, 125.21], ["M9", 208.68, 127.21], ["M9", 208.68, 129.21], ["M9", 208.68, 131.21], ["M9", 208.68, 165.61], ["M9", 208.68, 167.61], ["M9", 208.68, 169.61], ["M9", 208.68, 171.61], ["M9", 208.68, 173.61], ["M9", 208.68, 175.61], ["M9", 208.68, 177.61], ["M9", 208.68, 179.61], ["M9", 208.68, 181.61], ["M9", 259.08, 14.41], ["M9", 259.08, 16.41], ["M9", 259.08, 18.41], ["M9", 259.08, 20.41], ["M9", 259.08, 22.41], ["M9", 259.08, 24.41], ["M9", 259.08, 26.41], ["M9", 259.08, 28.41], ["M9", 259.08, 30.41], ["M9", 259.08, 64.81], ["M9", 259.08, 66.81], ["M9", 259.08, 68.81], ["M9", 259.08, 70.81], ["M9", 259.08, 72.81], ["M9", 259.08, 74.81], ["M9", 259.08, 76.81], ["M9", 259.08, 78.81], ["M9", 259.08, 80.81], ["M9", 259.08, 115.21], ["M9", 259.08, 117.21], ["M9", 259.08, 119.21], ["M9", 259.08, 121.21], ["M9", 259.08, 123.21], ["M9", 259.08, 125.21], ["M9", 259.08, 127.21], ["M9", 259.08, 129.21], ["M9", 259.08, 131.21], ["M9", 259.08, 165.61], ["M9", 259.08, 167.61], ["M9", 259.08, 169.61], ["M9", 259.08, 171.61], ["M9", 259.08, 173.61], ["M9", 259.08, 175.61], ["M9", 259.08, 177.61], ["M9", 259.08, 179.61], ["M9", 259.08, 181.61], ["M9", 309.48, 14.41], ["M9", 309.48, 16.41], ["M9", 309.48, 18.41], ["M9", 309.48, 20.41], ["M9", 309.48, 22.41], ["M9", 309.48, 24.41], ["M9", 309.48, 26.41], ["M9", 309.48, 28.41], ["M9", 309.48, 30.41], ["M9", 309.48, 64.81], ["M9", 309.48, 66.81], ["M9", 309.48, 68.81], ["M9", 309.48, 70.81], ["M9", 309.48, 72.81], ["M9", 309.48, 74.81], ["M9", 309.48, 76.81], ["M9", 309.48, 78.81], ["M9", 309.48, 80.81], ["M9", 309.48, 115.21], ["M9", 309.48, 117.21], ["M9", 309.48, 119.21], ["M9", 309.48, 121.21], ["M9", 309.48, 123.21], ["M9", 309.48, 125.21], ["M9", 309.48, 127.21], ["M9", 309.48, 129.21], ["M9", 309.48, 131.21], ["M9", 309.48, 165.61], ["M9", 309.48, 167.61], ["M9", 309.48, 169.61], ["M9", 309.48, 171.61], ["M9", 309.48, 173.61], ["M9", 309.48, 175.61], ["M9", 309.48, 177.61], ["M9", 309.48, 179.61], ["M9", 309.48, 181.61]]
+# END OF BUMPS

@@ -35,8 +35,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/packet_scheduler.flow.sdc
 
 # FLOORPLAN
 # Outline and channels are derived in the Floorplan note from the partitions' outlines.
-export DIE_AREA = 0 0 323.136 190.08
-export CORE_AREA = 1.08 1.08 322.056 189.0
+export DIE_AREA = 0 0 315.792 196.02
+export CORE_AREA = 1.08 1.08 314.712 194.94
 export MAX_ROUTING_LAYER = M7
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/partitions.tcl

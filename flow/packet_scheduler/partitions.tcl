@@ -13,7 +13,7 @@ set west_strip 14.04
 set tag_channel 6.0
 set column_channel 4.0
 set middle_channel 11.952            ;# 11.976 once the mirrored north row snaps to its tracks
-set array_south 2.64                 ;# keeps the strips around the tag engine within 12
+set array_south 3.456                ;# keeps the strips around the tag engine within 12
 set widest_channel 12.0
 
 lassign [size_of u_tag_engine] tag_width tag_height
