@@ -134,13 +134,21 @@ handoff_orfs = flock build/$(TOP)/.lock taskset -c $(HANDOFF_CPUS) $(MAKE) -j1 -
   -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(CURDIR)/$(HANDOFF_WORK)/flow \
   PROJECT_ROOT=$(CURDIR) NUM_CORES=$(HANDOFF_THREADS) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-# Tap arrivals at the slow and the fast corner, one session each. The script reads the final
-# database from the flow's results folder, which is therefore named here.
+# Tap arrivals at the slow and the fast corner. At each, sta first times every flop in place from
+# the package's netlists and extractions alone, and a session on the top's final database then
+# adds the taps and the H-tree. That session reads the database from the flow's results folder,
+# which is therefore named here.
 $(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb $(top_final).spef flow/$(TOP)/tap_report.tcl \
-  constraints/$(TOP).func.sdc | handoff-inputs
+  constraints/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).func.sdc $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
+  | handoff-inputs
 	@mkdir -p $(HANDOFF_WORK)
 	for corner in slow fast; do \
-	  TAP_CORNER=$$corner TAP_OUT=$(CURDIR)/$(HANDOFF_WORK)/tap_arrivals_$$corner.rpt \
+	  TAP_CORNER=$$corner TAP_PACKAGE=$(CURDIR)/$(HANDOFF_DIR) TAP_FLOPS=$(CURDIR)/$(HANDOFF_WORK)/tap_flops_$$corner.txt \
+	    taskset -c $(HANDOFF_CPUS) sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/$(TOP)/tap_report.tcl \
+	    > $(HANDOFF_WORK)/tap_flops_$$corner.log 2>&1 || { tail -3 $(HANDOFF_WORK)/tap_flops_$$corner.log; exit 1; }; \
+	  TAP_CORNER=$$corner TAP_FLOPS=$(CURDIR)/$(HANDOFF_WORK)/tap_flops_$$corner.txt \
+	    TAP_OUT=$(CURDIR)/$(HANDOFF_WORK)/tap_arrivals_$$corner.rpt \
 	    $(handoff_orfs) run RESULTS_DIR=$(CURDIR)/$(call results,$(TOP)) \
 	    RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/tap_report.tcl RUN_LOG_NAME_STEM=tap_report_$$corner || exit 1; \
 	done

@@ -1,9 +1,90 @@
-source $::env(PLATFORM_TCL)
-
 set corner $::env(TAP_CORNER)
 set names {slow "SS, 0.63 V, 100 C" fast "FF, 0.77 V, 0 C"}
 
+# FLOPS IN PLACE
+# Run by sta on the hand-off package and the kit alone: every level's netlist and extraction and
+# the top's SDC, so each partition's tree is timed from the slew that its tap sees. One line per
+# level and one for the register files: count, earliest, mean and latest arrival midway between
+# early and late, latest late arrival, earliest and latest pin.
+if {[info exists ::env(TAP_PACKAGE)]} {
+  set package $::env(TAP_PACKAGE)
+  set label [dict get {slow SS fast FF} $corner]
+  set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set libs [concat \
+    [glob $kit/asap7sc7p5t_{AO,OA,SIMPLE}_{LVT,RVT,SLVT}_${label}_nldm_211120.lib.gz] \
+    [glob $kit/asap7sc7p5t_INVBUF_{LVT,RVT,SLVT}_${label}_nldm_220122.lib.gz] \
+    [glob $kit/asap7sc7p5t_SEQ_{LVT,RVT,SLVT}_${label}_nldm_220123.lib] \
+    [glob $kit/fakeregfile_*.lib]]
+  foreach lib $libs {
+    read_liberty $lib
+  }
+  foreach netlist [glob $package/*.v] {
+    read_verilog $netlist
+  }
+  link_design packet_scheduler
+
+  # The top's extraction goes first. A partition's read extends the top's network of each net
+  # that ends on the partition's pins, and a later read of the top would replace it.
+  read_spef $package/packet_scheduler.$label.spef
+  set partitions {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical]} {
+      lappend partitions [get_full_name $cell]
+      read_spef -path [get_full_name $cell] $package/[get_property $cell ref_name].$label.spef
+    }
+  }
+  set ::clock_tree_built 1
+  read_sdc $package/packet_scheduler.func.sdc
+  worst_slack -max
+  worst_slack -min
+
+  proc arrival {pin side} {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [$path arrival]]
+  }
+
+  # Clock gates are no sinks, and the register files are listed apart from the flops.
+  set groups [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_property [$pin instance] ref_name]
+    set name [get_full_name $pin]
+    if {[string match fakeregfile_* $cell]} {
+      set group register_files
+    } elseif {![regexp {^(DFF|SDF)} $cell]} {
+      continue
+    } elseif {[lindex [split $name /] 0] in $partitions} {
+      set group [lindex [split $name /] 0]
+    } else {
+      set group top
+    }
+    set early [arrival $pin min]
+    set late [arrival $pin max]
+    dict lappend groups $group [list [expr {($early + $late) / 2}] $late $name]
+  }
+
+  set summary [open $::env(TAP_FLOPS) w]
+  foreach group [concat top [lsort $partitions] register_files] {
+    if {![dict exists $groups $group]} {
+      error "no clock pin found in $group"
+    }
+    set pins [lsort -real -index 0 [dict get $groups $group]]
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [lindex $pin 0]}]
+    }
+    puts $summary [format "%s %d %.1f %.1f %.1f %.1f %s %s" $group [llength $pins] \
+      [lindex $pins 0 0] [expr {$total / [llength $pins]}] [lindex $pins end 0] \
+      [lindex [lsort -real -index 1 $pins] end 1] [lindex $pins 0 2] [lindex $pins end 2]]
+  }
+  close $summary
+  exit
+}
+
 # ONE CORNER
+source $::env(PLATFORM_TCL)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
@@ -38,7 +119,23 @@ proc arrival {pin} {
 
 set block [ord::get_db_block]
 
-# PARTITION LATENCIES
+# FLOPS
+# In place from the package session when make hands its summary over. Else each partition's
+# flops are counted from its tap and its own latency range, which was measured with an ideal edge
+# at its pin and holds the register files' clock pins too, so the figures are estimates.
+set in_place [expr {[info exists ::env(TAP_FLOPS)] && $::env(TAP_FLOPS) ne ""}]
+set flops [dict create]
+if {$in_place} {
+  set file [open $::env(TAP_FLOPS)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] != 8} {
+      error "$::env(TAP_FLOPS): no flop summary in '$line'"
+    }
+    dict set flops [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+}
+
 proc own_latency {master corner} {
   set path $::env(ABSTRACT_DIR)/${master}_$corner.clock
   set file [open $path]
@@ -56,11 +153,16 @@ proc own_latency {master corner} {
 # TAPS
 set report [open $::env(TAP_OUT) w]
 puts $report "Tap arrivals at [dict get $names $corner] ($corner), $database, parasitics $parasitics"
+if {$in_place} {
+  puts $report "Flops timed in place: every level's netlist and extraction from the hand-off package"
+} else {
+  puts $report "Flops estimated: each partition's tap plus its own latency range"
+}
 puts $report ""
-puts $report [format "%-20s %10s %8s %10s %10s %10s %10s  %s" \
-  partition "tap ps" "slew ps" "own min" "own mean" "own max" "flops max" "view from"]
+puts $report [format "%-20s %8s %8s %7s %8s %8s %8s %8s  %s" \
+  partition "tap ps" "slew ps" flops "min ps" "mean ps" "max ps" "late ps" "flops from"]
 set taps {}
-set flop_times {}
+set estimates {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
                 [$block getInsts]] {
   set master [$inst getMaster]
@@ -70,37 +172,75 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set pin [get_pins [$inst getName]/core_clk]
   set arrival [arrival $pin]
   set slew [expr {[get_property $pin slew_max] * 1.0}]
-  set own [own_latency [$master getName] $corner]
   lappend taps $arrival
-  lappend flop_times [expr {$arrival + [dict get $own min_ps]}] [expr {$arrival + [dict get $own max_ps]}]
-  puts $report [format "%-20s %10.1f %8.1f %10.1f %10.1f %10.1f %10.1f  %s (%s clock)" \
-    [$inst getName] $arrival $slew [dict get $own min_ps] [dict get $own mean_ps] \
-    [dict get $own max_ps] [expr {$arrival + [dict get $own max_ps]}] [dict get $own source] \
-    [dict get $own clock]]
+  if {$in_place} {
+    if {![dict exists $flops [$inst getName]]} {
+      error "$::env(TAP_FLOPS) has no flops of [$inst getName]"
+    }
+    lassign [dict get $flops [$inst getName]] count low mean high late
+    set late [format %.1f $late]
+    set source "in place"
+  } else {
+    set own [own_latency [$master getName] $corner]
+    set count [dict get $own registers]
+    set low [expr {$arrival + [dict get $own min_ps]}]
+    set mean [expr {$arrival + [dict get $own mean_ps]}]
+    set high [expr {$arrival + [dict get $own max_ps]}]
+    set late "-"
+    set source "tap + own, [dict get $own source] ([dict get $own clock] clock)"
+    lappend estimates $low $high
+  }
+  puts $report [format "%-20s %8.1f %8.1f %7d %8.1f %8.1f %8.1f %8s  %s" \
+    [$inst getName] $arrival $slew $count $low $mean $high $late $source]
 }
 set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
 puts $report ""
 puts $report [format "tap spread %.1f ps (target 25 ps)" $spread]
 
-# TOP FLOPS
-# The top's own flops on the sixth branch. The clock gates are no sinks.
-set top_times {}
-dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-  lappend top_times [expr {[dict get $corners $corner] * 1e12}]
+# TOP FLOPS AND SUBSYSTEM
+# Insertion counts the late arrival, and skew the arrivals midway between early and late, as
+# flat timing does. The register files' clock pins are no flops and stay out of both.
+if {$in_place} {
+  lassign [dict get $flops top] count low mean high
+  puts $report [format "top flops %d: %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
+  lassign [dict get $flops register_files] count low mean high
+  puts $report [format "register-file clock pins %d: %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
+  set first ""
+  set last ""
+  set latest 0.0
+  dict for {group values} $flops {
+    if {$group eq "register_files"} {
+      continue
+    }
+    lassign $values count low mean high late earliest_pin latest_pin
+    if {$first eq "" || $low < [lindex $first 0]} {
+      set first [list $low $earliest_pin]
+    }
+    if {$last eq "" || $high > [lindex $last 0]} {
+      set last [list $high $latest_pin]
+    }
+    set latest [expr {max($latest, $late)}]
+  }
+  puts $report [format "insertion to any flop %.1f ps, late arrival (limit 595 ps)" $latest]
+  puts $report [format "skew across the subsystem %.1f ps (limit 100 ps)" [expr {[lindex $last 0] - [lindex $first 0]}]]
+  puts $report [format "earliest flop %.1f ps, %s" {*}$first]
+  puts $report [format "latest flop %.1f ps, %s" {*}$last]
+} else {
+  set top_times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    lappend top_times [expr {[dict get $corners $corner] * 1e12}]
+  }
+  set top_min [tcl::mathfunc::min {*}$top_times]
+  set top_max [tcl::mathfunc::max {*}$top_times]
+  set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+  puts $report [format "top flops %d: %.1f to %.1f ps, mean %.1f ps" [llength $top_times] \
+    $top_min $top_max $top_mean]
+  lappend estimates $top_min $top_max
+  set high [tcl::mathfunc::max {*}$estimates]
+  puts $report [format "insertion to any flop estimated at %.1f ps midway (limit 595 ps)" $high]
+  puts $report [format "skew across the subsystem estimated at %.1f ps (limit 100 ps)" \
+    [expr {$high - [tcl::mathfunc::min {*}$estimates]}]]
 }
-set top_min [tcl::mathfunc::min {*}$top_times]
-set top_max [tcl::mathfunc::max {*}$top_times]
-set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
-puts $report [format "top flops %d: %.1f to %.1f ps, mean %.1f ps" [llength $top_times] \
-  $top_min $top_max $top_mean]
-
-# SUBSYSTEM
-# Every flop, the partitions' from their tap and their own latency range.
-lappend flop_times $top_min $top_max
-set insertion [tcl::mathfunc::max {*}$flop_times]
-set skew [expr {$insertion - [tcl::mathfunc::min {*}$flop_times]}]
-puts $report [format "insertion to any flop %.1f ps (limit 595 ps)" $insertion]
-puts $report [format "skew across the subsystem %.1f ps (limit 100 ps)" $skew]
 
 # H-TREE
 # Buffers of the H and the distance from each to its farthest load.
