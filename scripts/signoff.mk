@@ -137,11 +137,11 @@ handoff_orfs = flock build/$(TOP)/.lock taskset -c $(HANDOFF_CPUS) $(MAKE) -j1 -
 # Tap arrivals at the slow and the fast corner. At each, sta first times every flop in place from
 # the package's netlists and extractions alone, and a session on the top's final database then
 # adds the taps and the H-tree. That session reads the database from the flow's results folder,
-# which is therefore named here.
+# which is therefore named here. The report's insertion and skew must agree with flat timing.
 $(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb $(top_final).spef flow/$(TOP)/tap_report.tcl \
   constraints/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).func.sdc $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
   $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
-  | handoff-inputs
+  $(FLAT_CORNERS:%=$(FLAT_DIR)/func_%/clock_arrivals.txt) $(CHECK_SCRIPTS)/tap_arrivals.py | handoff-inputs
 	@mkdir -p $(HANDOFF_WORK)
 	for corner in slow fast; do \
 	  TAP_CORNER=$$corner TAP_PACKAGE=$(CURDIR)/$(HANDOFF_DIR) TAP_FLOPS=$(CURDIR)/$(HANDOFF_WORK)/tap_flops_$$corner.txt \
@@ -154,7 +154,11 @@ $(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb $(top_final).spef flow/$(TOP)/
 	done
 	test $$(cat $(HANDOFF_WORK)/tap_arrivals_slow.rpt $(HANDOFF_WORK)/tap_arrivals_fast.rpt \
 	  | grep -c '6_final.odb, parasitics extracted') -eq 2
-	cat $(HANDOFF_WORK)/tap_arrivals_slow.rpt $(HANDOFF_WORK)/tap_arrivals_fast.rpt > $@
+	cat $(HANDOFF_WORK)/tap_arrivals_slow.rpt $(HANDOFF_WORK)/tap_arrivals_fast.rpt > $(HANDOFF_WORK)/tap_arrivals.rpt
+	$(PYTHON) $(CHECK_SCRIPTS)/tap_arrivals.py --report $(HANDOFF_WORK)/tap_arrivals.rpt --flat $(FLAT_DIR) \
+	  > $(HANDOFF_WORK)/tap_check.txt || { cat $(HANDOFF_WORK)/tap_check.txt; exit 1; }
+	cat $(HANDOFF_WORK)/tap_arrivals.rpt $(HANDOFF_WORK)/tap_check.txt > $@
+	@cat $(HANDOFF_WORK)/tap_check.txt
 
 # The top's abstract, with the same script as the partitions' abstracts and each view in a
 # session of its own. The Liberty sessions read the partitions' views at their corner, and an SDC

@@ -16,6 +16,7 @@ SCRIPTS = "scripts/checks"
 OUT = "build/checks/cases"
 OPENROAD = ["openroad", "-python", "-no_splash", "-exit"]
 KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE") or "python3"
+TAP_ARRIVALS = ["python3", f"{SCRIPTS}/tap_arrivals.py", "--flat", "tests/cases/handoff/flat"]
 HANDOFF = [KLAYOUT_PYTHON, f"{SCRIPTS}/handoff_package.py", "--top", "case_top",
            "--netlist", "tests/cases/handoff/case.v", "--partition", "case_part", "--empty", "fakeregfile_64x64"]
 
@@ -73,6 +74,12 @@ def cases(threads):
          [[KLAYOUT_PYTHON, "tests/cases/handoff/make_case.py", "--out", f"{OUT}/handoff"],
           HANDOFF + ["--gds", f"{OUT}/handoff/case.gds", "--lef", "tests/cases/handoff/pin_dropped.lef"]],
          [r"case_top LEF pins equal the netlist ports"]),
+        ("hand-off package: tap arrivals counted from the partitions' own latencies",
+         [TAP_ARRIVALS + ["--report", "tests/cases/handoff/tap_arrivals_own_latency.rpt"]],
+         [r"SS insertion within 3 ps", r"SS skew within 3 ps", r"FF insertion within 3 ps"]),
+        ("hand-off package: tap arrivals cut short at FF",
+         [TAP_ARRIVALS + ["--report", "tests/cases/handoff/tap_arrivals_cut_short.rpt"]],
+         [r"FF insertion within 3 ps", r"FF skew within 3 ps"]),
     ]
 
 
