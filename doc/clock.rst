@@ -155,30 +155,65 @@ Measured arrivals
 -----------------
 
 The tap-arrival report gives, at SS and at FF, each tap's arrival midway between early and late
-with the sign-off SDC's derates, the spread of the five, the top's flops, and the insertion delay
-and skew over every flop, the partitions' counted from their taps and their own latencies.
+with the sign-off SDC's derates, its slew and the spread of the five, the H-tree's buffers, and
+the arrivals at every flop. The flops are timed in place, with the partitions' netlists behind
+their pins, so each partition's tree sees the slew that the H-tree gives its tap. Insertion is
+the latest late arrival and skew the span of the arrivals midway between early and late, over
+the flops of every level, as flat timing counts them (Project checks). The register files' clock
+pins are listed apart and are not counted.
 
-On the final database of run top18, with the extraction (run top16 beside it):
+``make handoff`` writes the report in two sessions per corner:
 
-==========================  ==============  ==============  ==============
-figure                      SS              FF              SS, top16
-==========================  ==============  ==============  ==============
-taps                        176.8 to 186.9  117.8 to 128.6  176.5 to 189.4
-tap spread                  10.2            10.8            12.9
-tag engine's tap slew       42.0            38.5            60.3
-top's flops                 344.8 to 437.1  221.1 to 281.1  342.4 to 412.3
-insertion to any flop       437.1           281.1           418.1
-skew over every flop        103.0           60.0            78.5
-==========================  ==============  ==============  ==============
+- OpenSTA reads the package's own netlists and extractions of all three levels, the top's
+  functional SDC from the package and the kit's Liberty, and times every flop.
+- OpenROAD reads the top's final database and its extraction, and adds the taps and the
+  H-tree's buffers with their places.
 
-The report counts the partitions' flops from each tap and the latencies of the partition's own
-database. That makes the tag engine's earliest flop 186.9 + 147.2 = 334.1 ps at SS, and the skew
-103.0 ps, over the 100 ps budget. In the partition alone its clock pin is driven with a sharp
-edge, and in place it sees the arm's 42 ps of slew, so its flops arrive later. Flat timing with
-both levels' netlists and extractions (Project checks), which times every flop in place, gives an
-insertion of 473.1 ps at SS (late arrival, with the derate) and 300.7 ps at FF, and a skew of 92.3
-and 60.0 ps: its earliest flop is one of the top's (344.8 ps, a virtual-time station) and its
-latest the decision FIFO of port 0 (437.1 ps). That FIFO's clock gate joins the tag channel's tree
-on the earliest net that passes within 30 um, which still arrives about 30 ps after its target,
-and the gate's own tree adds the rest. All figures are in ps. The tag engine's tap still arrives
-last, 8 ps after the port schedulers' at SS, since its arm is 10 um longer than a drop.
+We chose to time the flops in place from the package rather than take them from the flat check's
+sessions. An integrator can then rerun the first session from the package and the kit alone, at
+another corner or with the chip's own clock edge at ``core_clk``, and the report's flop figures
+need nothing from our build folder. The second session adds no flop figure, so it needs
+the top's database only for the taps and the H-tree table.
+
+The rule then compares the report's insertion and skew with the flat sessions of
+``make check-flat-timing`` at SS and at FF. A difference of more than 3 ps, or a figure that is
+missing or cannot be read, stops ``make handoff``. The comparison's lines are appended to the
+report. ``make packet_scheduler-htree`` runs during the flow, when there is no package yet, so it
+still counts each partition's flops from its tap and its own latency range and marks the
+insertion and skew as estimates.
+
+On the release 1.0 build (run top20), all figures in ps:
+
+==========================  ==============  ==============  ==============  ==============
+figure                      SS, own ranges  SS, in place    FF, own ranges  FF, in place
+==========================  ==============  ==============  ==============  ==============
+taps                        176.8 to 186.9  176.8 to 186.9  117.8 to 128.6  117.8 to 128.6
+tap spread                  10.2            10.2            10.8            10.8
+tag engine's tap slew       42.0            42.0            38.5            38.5
+port schedulers' flops      371.7 to 404.9  378.4 to 405.5  233.3 to 259.2  233.1 to 258.8
+tag engine's flops          334.1 to 405.9  375.8 to 410.2  226.7 to 264.3  241.8 to 266.2
+top's flops                 344.8 to 437.1  344.8 to 437.1  221.1 to 281.1  221.1 to 281.1
+register files' clock pins  counted above   338.5 to 388.1  counted above   228.8 to 263.2
+insertion to any flop       437.1 midway    473.1           281.1 midway    300.7
+skew over every flop        103.0           92.3            60.0            60.0
+==========================  ==============  ==============  ==============  ==============
+
+Flat timing gives 473.1 and 92.3 at SS and 300.7 and 60.0 at FF, equal to the in-place report.
+The release 1.0 report differed for three reasons:
+
+- A partition's own latency range, measured on its database, holds its register files' clock
+  pins as well as its flops. The tag engine's earliest entry (147.2 ps from its pin) is the read
+  clock of lane 1's flow-state register file, which put its range at 334.1 ps and the skew at
+  103.0 ps. Its earliest flop is 184.6 ps from the pin in the same session, and the subsystem's
+  earliest flop is one of the top's (344.8 ps, a virtual-time station).
+- In the partition's own session the clock pin sees an ideal edge, while in place the tag
+  engine's pin sees the arm's 42 ps of slew. That moves its earliest and latest flops 4.3 ps later
+  at SS (the latest from 405.9 to 410.2 ps), and the port schedulers' latest flops 0.6 ps. Since
+  the extremes are the top's flops, this alone does not change the skew.
+- Insertion was taken at the midway arrival. Flat timing counts the late arrival, with the derate.
+
+Counting the register files' clock pins as well would give a skew of 98.6 ps at SS. The latest
+flop is the decision FIFO of port 0 (437.1 ps). That FIFO's clock gate joins the tag channel's
+tree on the earliest net that passes within 30 um, which still arrives about 30 ps after its
+target, and the gate's own tree adds the rest. The tag engine's tap still arrives last, 8 ps
+after the port schedulers' at SS, since its arm is 10 um longer than a drop.
