@@ -346,6 +346,71 @@ load (``driver = "BUFx4f_ASAP7_75t_R"``, ``load_ff = 4``), or the check ``sdc`` 
 those two keys added, an early run on each partition's placed database passed lock, placement
 (taps), constrained, exceptions and sdc, for SIGNOFF PARTIAL.
 
+Continuous integration
+----------------------
+
+CI runs ``.ci/run`` on a clean checkout. Its steps run in three groups side by side, each pinned
+with ``taskset`` to cores of its own. A group never runs more threads than it has cores, so at
+most 15 threads run at once. The flows keep the cores and thread counts that the ``Makefile`` gives
+them, and each ``signoff run`` gets ``-j`` equal to its group's cores.
+
+=====  =======  ===================================================================================
+cores  threads  steps, in order
+=====  =======  ===================================================================================
+0-3    4        port scheduler through placement (``make port_scheduler-timing``), its floorplan
+                and scan check, its early run, the top's ``lock,design,bench,coverage``, the tag
+                engine's early run on its netlist, and ``lock,design,bench`` of both partitions
+4-11   8        tag engine synthesis, tag engine through legal placement, abstracts and top
+                synthesis (``make packet_scheduler-synth``), the top's early run on its netlist
+12-14  3        ``make test``, then the top's mutants (``--only mutants``)
+=====  =======  ===================================================================================
+
+The top's synthesis binds the partitions to the Liberty views of their abstracts, and the
+abstracts are written from the placed partitions. Its make is therefore started only when both
+placements have ended. Started earlier, it would run a partition's stages itself, in the build
+folder where another make is running them, because the lock on ``build/NAME/.lock`` only makes
+the two take turns. The macro views are written once before the groups start, since every make
+writes them when they differ. Each early run waits for the database or netlist that it reads. A
+step whose input step failed is not run and counts as failed. Every signoff run has its own
+``--out`` folder under ``build/ci/``.
+
+Each step writes its output to ``build/ci/NAME.log``. When it ends, CI prints its verdict and time
+with the signoff run's verdict lines, or with the last 30 lines of any other log, in one piece.
+The log closes with the steps in order of start and the line ``CI: N passed, M failed``, and the
+script exits 1 when any step failed.
+
+The mutants are the longest chain. They take one proof and one bench run after another, and used
+141% of a core on average when timed alone, so they start at once on cores of their own, apart
+from the rest of the top's function checks. The figures below are the ones we have for each
+step. Those timed on cores 12 to 14 ran while other jobs shared those cores, so they are upper
+bounds.
+
+==================================================  =========  ==================================
+step                                                minutes    source
+==================================================  =========  ==================================
+port scheduler synthesis                            1.2        stage logs, release 1.0
+port scheduler floorplan to legal placement         4.8-6.1    stage stamps of a later run,
+                                                               release 1.0 stage logs
+placement report, floorplan check                   0.5        a stage report session (21 s),
+                                                               the check timed alone (4 s)
+port scheduler early run                            1.1        timed, ``-j 3``
+top ``lock,design,bench,coverage``                  0.9        timed, ``-j 3``
+tag engine early run                                1.0        timed, ``-j 3``
+partitions ``lock,design,bench``                    1.2        timed, ``-j 3`` (36 s and 38 s)
+tag engine synthesis                                1.7        stage logs, release 1.0
+tag engine floorplan to legal placement             6.6-8.4    stage stamps of a later run,
+                                                               release 1.0 stage logs
+abstracts                                           2.1        file times, release 1.0
+top synthesis                                       0.5        stage logs, release 1.0
+top early run                                       0.8        timed, ``-j 3``
+``make test``                                       0.1        timed
+top mutants                                         20.4       timed, ``-j 3``
+==================================================  =========  ==================================
+
+With these figures the first group ends after about 11 to 12 minutes and the second after about
+12 to 14, while the mutants take up to 20.5 minutes. CI therefore takes as long as the mutants,
+about 20 minutes or less, against 32 minutes when every step ran after the one before.
+
 Sign-off and hand-off
 ---------------------
 
