@@ -28,7 +28,7 @@ def git(*arguments):
 def levels_of(name, levels, top):
     # The levels whose run built a file: the GDS holds every level's layout, and flat timing and
     # the package check read every level.
-    if name == f"{top}.gds" or name.startswith("flat_timing/") or name == "package_check.txt":
+    if name == f"{top}.gds" or name.startswith("flat_timing/") or name in ("package_check.txt", "sdc_check.txt"):
         return levels
     if name.startswith("htree/") or name.startswith("tap_arrivals"):
         return [top]
@@ -60,7 +60,8 @@ def main():
 
     # SDCs as sign-off read them
     # Each level's sign-off run records a hash of every input, so an SDC edited since the run
-    # would hand over constraints that nobody timed.
+    # would hand over constraints that nobody timed. The package's SDCs are written from these
+    # files with the helper's result filled in, so the files themselves are compared.
     verdicts = {}
     stale = []
     for level in args.levels:
@@ -69,8 +70,9 @@ def main():
         for path, digest in report["inputs"].items():
             if path.startswith("constraints/") and path.endswith(".sdc"):
                 copy = package / pathlib.PurePath(path).name
-                if copy.exists() and sha256(copy) != digest:
-                    stale.append(f"{copy.name} differs from the {path} that sign-off of {level} read")
+                if copy.exists() and sha256(ROOT / path) != digest:
+                    stale.append(f"{path}, from which {copy.name} is written, differs from the file that "
+                                 f"sign-off of {level} read")
     for line in stale:
         print(f"make handoff: {line}, run make signoff")
     if stale:

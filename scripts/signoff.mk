@@ -111,9 +111,24 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(TOP).gds,$(top_final).gds))
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call signoff_netlist,$(level)))))
 $(foreach level,$(LEVELS),$(foreach corner,$(SPEF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(corner).spef,$(call signoff_spef,$(level),$(corner))))))
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
 $(foreach note,partition_budgets handoff,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(note).rst,doc/$(note).rst)))
+
+# CONSTRAINTS
+# Each level's SDC of each mode with the sign-off helper written out, so that a timer without the
+# sign-off command reads it. The reference pin comes from OpenROAD sessions on the level's final
+# database with the package's SPEF, one corner each as sign-off reads them. The top's partitions
+# are timed by their views.
+handoff_sdc_views.$(TOP) := $(foreach partition,$(PARTITIONS),\
+  --liberty SS=$(ABSTRACT_DIR)/$(partition)_slow.lib --liberty FF=$(ABSTRACT_DIR)/$(partition)_fast.lib)
+
+define handoff_sdc
+$(HANDOFF_DIR)/$1.$2.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.odb \
+  $(FLAT_CORNERS:%=$(HANDOFF_DIR)/$1.%.spef) scripts/standalone_sdc.py scripts/standalone_sdc.tcl | handoff-inputs
+	taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/standalone_sdc.py --sdc $$< --database $(call results,$1)/6_final.odb \
+	  $(foreach corner,$(FLAT_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$1.$(corner).spef) $(handoff_sdc_views.$1) \
+	  --work $(HANDOFF_WORK)/sdc/$1.$2 --out $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # The clock scripts are taken from the commit, because the work tree may already hold changes for
 # the next run. The manifest names every tracked file that differs from the commit.

@@ -1,0 +1,95 @@
+# Run with: openroad -no_splash -exit INPUTS.tcl, where INPUTS.tcl sets corner, libs, database,
+# spef, sdc, clocks and out, then sources this file.
+
+# DESIGN
+define_corners $corner
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db $database
+read_spef $spef
+
+# CLOCK GATES
+# The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while the
+# gate's SE is held at 1, so in shift no flop behind a gate would be clocked and the mean arrival
+# would leave them out. Each gate's SE is held at 0 before the SDC is read, which times the gates
+# as sign-off does in both modes. In func SE is 0 anyway.
+foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICGx*}] {
+  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# CHOSEN PINS
+# The pin that at_mean_arrival returned while the SDC was read, as the timer holds it. A later
+# call could choose another, because an SDC may set derates after its call (the top's does).
+write_sdc -no_timestamp [file rootname $out].sdc
+set written [open [file rootname $out].sdc]
+set chosen {}
+foreach line [split [read $written] "\n"] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks (\{[^\}]*\}|[^\s\]]+)\]} $line -> direction clock]
+      && [regexp -- {-reference_pin \[get_pins (\{[^\}]*\}|[^\s\]]+)\]} $line -> pin]} {
+    dict set chosen [string trim $clock "{}"] [string trim $pin "{}"] 1
+  }
+}
+close $written
+set report [open $out w]
+foreach clock $clocks {
+  if {![dict exists $chosen $clock] || [dict size [dict get $chosen $clock]] != 1} {
+    error "the SDC's port delays on $clock count from [expr {[dict exists $chosen $clock] ? [dict keys [dict get $chosen $clock]] : {no pin}}]"
+  }
+  puts $report "pick $clock [lindex [dict keys [dict get $chosen $clock]] 0]"
+}
+
+# REGISTER ARRIVALS
+# The early and late arrival of the rising edge at every register's clock pin, in ps. Macros are
+# no sinks of the tree, as for the mean itself.
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    continue
+  }
+  set pin_clocks [get_property $pin clocks]
+  if {[llength $pin_clocks] != 1} {
+    continue
+  }
+  set clock [get_name [lindex $pin_clocks 0]]
+  if {$clock ni $clocks} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
+    if {$path eq "NULL" || $path eq ""} {
+      break
+    }
+    lappend times [format %.4f [sta::time_sta_ui [$path arrival]]]
+  }
+  if {[llength $times] == 2} {
+    puts $report "arrival $clock [get_full_name $pin] [join $times { }]"
+  }
+}
+
+# WORST SLACK BY PATH KIND
+# A path from an input or to an output moves with the reference pin and the others do not, so a
+# pin that stands for both corners can be judged by the worst slack that it leaves.
+foreach side {max min} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5000 -endpoint_path_count 1] {
+    set from [[get_property $end startpoint] is_top_level_port]
+    set to [[get_property $end endpoint] is_top_level_port]
+    set kind [expr {$from && !$to ? "input" : (!$from && $to ? "output" : "other")}]
+    if {![dict exists $found $kind]} {
+      dict set found $kind [get_property $end slack]
+    }
+    if {[dict size $found] == 3} {
+      break
+    }
+  }
+  dict for {kind slack} $found {
+    puts $report "slack $side $kind [format %.4f $slack]"
+  }
+}
+close $report
