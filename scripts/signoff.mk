@@ -60,7 +60,7 @@ HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
   $(HTREE_SCRIPTS:%=$(HANDOFF_DIR)/htree/%.tcl) $(HANDOFF_DIR)/htree/config.mk \
   $(HANDOFF_DIR)/htree/$(TOP).flow.sdc $(HANDOFF_DIR)/tap_arrivals.rpt \
   $(HANDOFF_DIR)/flat_timing/inputs.json \
-  $(HANDOFF_DIR)/partition_budgets.rst $(HANDOFF_DIR)/handoff.rst
+  $(HANDOFF_DIR)/partition_budgets.rst $(HANDOFF_DIR)/handoff.rst $(HANDOFF_DIR)/sdc_check.txt
 
 .PHONY: handoff-inputs
 
@@ -129,6 +129,19 @@ $(HANDOFF_DIR)/$1.$2.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.odb \
 	  --work $(HANDOFF_WORK)/sdc/$1.$2 --out $$@
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Each packaged SDC in OpenSTA on the package's netlist and SPEF, with nothing of the sign-off
+# command, against the level's own SDC on its final database, per mode at SS and FF.
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF_DIR)/$(level).%.sdc))
+$(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_SDCS) $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
+  $(CHECK_SCRIPTS)/handoff_sdc.py $(CHECK_SCRIPTS)/handoff_sdc.tcl
+	taskset -c $(HANDOFF_CPUS) $(PYTHON) $(CHECK_SCRIPTS)/handoff_sdc.py --package $(HANDOFF_DIR) \
+	  $(foreach level,$(LEVELS),--level $(level)=$(call results,$(level))/6_final.odb) --modes $(MODES) \
+	  --top $(TOP) --abstracts $(ABSTRACT_DIR) --work $(HANDOFF_WORK)/sdc_check --threads $(HANDOFF_THREADS) > $@.new \
+	  || { cat $@.new; mv $@.new $@.failed; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # The clock scripts are taken from the commit, because the work tree may already hold changes for
 # the next run. The manifest names every tracked file that differs from the commit.

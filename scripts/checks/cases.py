@@ -18,6 +18,9 @@ OPENROAD = ["openroad", "-python", "-no_splash", "-exit"]
 KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE") or "python3"
 HANDOFF = [KLAYOUT_PYTHON, f"{SCRIPTS}/handoff_package.py", "--top", "case_top",
            "--netlist", "tests/cases/handoff/case.v", "--partition", "case_part", "--empty", "fakeregfile_64x64"]
+HANDOFF_SDC = ["python3", f"{SCRIPTS}/handoff_sdc.py", "--package", f"{OUT}/handoff_sdc/package",
+               "--level", f"sdc_case={OUT}/handoff_sdc/sdc_case.odb", "--modes", "func",
+               "--constraints", "tests/cases/handoff", "--work", f"{OUT}/handoff_sdc/work"]
 
 
 def flat_case(name, case, out, fails):
@@ -73,6 +76,11 @@ def cases(threads):
          [[KLAYOUT_PYTHON, "tests/cases/handoff/make_case.py", "--out", f"{OUT}/handoff"],
           HANDOFF + ["--gds", f"{OUT}/handoff/case.gds", "--lef", "tests/cases/handoff/pin_dropped.lef"]],
          [r"case_top LEF pins equal the netlist ports"]),
+        ("hand-off SDC: the sign-off helper still sourced",
+         [OPENROAD + ["tests/cases/handoff/make_sdc_case.py", "--out", f"{OUT}/handoff_sdc"],
+          HANDOFF_SDC + ["--threads", str(threads)]],
+         [r"sdc_case\.func\.sdc sources nothing", r"sdc_case func SS setup slack", r"sdc_case func SS hold slack",
+          r"sdc_case func FF setup slack", r"sdc_case func FF hold slack"]),
     ]
 
 

@@ -1,0 +1,52 @@
+# Run with sta or openroad: -exit INPUTS.tcl, where INPUTS.tcl sets libs, design, top, spef, sdc,
+# standalone and out, then sources this file. The design is a database (openroad) or a netlist.
+
+# DESIGN
+foreach lib $libs {
+  read_liberty $lib
+}
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_verilog $design
+  link_design $top
+}
+read_spef $spef
+
+# CLOCK GATES
+# The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while the
+# gate's SE is held at 1, so in shift no flop behind a gate would be clocked. Each gate's SE is
+# held at 0 before the SDC is read, which times the gates as sign-off does in both modes. In shift
+# the timer warns that scan_enable's 1 meets the 0 at each of these pins.
+foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICGx*}] {
+  set pin [get_pins [get_full_name $gate]/SE]
+  set_case_analysis 0 $pin
+  puts "HELD [get_full_name $pin]"
+}
+
+# CONSTRAINTS
+# A hand-off SDC is read as a timer without the sign-off command would read it, so any source
+# fails. The constraints/ SDC measures the mean clock arrival only once the tree is built.
+if {$standalone} {
+  proc source {args} {
+    error "the SDC sources [lindex $args end]"
+  }
+} else {
+  set ::clock_tree_built 1
+}
+puts "SDC READ"
+read_sdc $sdc
+puts "SDC DONE"
+set_propagated_clock [all_clocks]
+
+# SLACK
+# A side without a constrained path has no figure, which the check takes as a failure.
+set figures [open $out w]
+puts $figures "helper [expr {[info commands ::at_mean_arrival] ne "" || [namespace exists ::clock_arrival]}]"
+foreach {side name} {max setup min hold} {
+  set slack [worst_slack -$side]
+  if {abs($slack) < 1e6} {
+    puts $figures "${name}_slack_ps [format %.4f $slack]"
+  }
+}
+close $figures
