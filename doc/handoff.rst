@@ -72,8 +72,9 @@ file                               contents                                     
                                    ``fast``)                                                  ``6_final.spef``, one session per corner
 ``NAME.v``                         final netlist of each level, physical cells left out       sign-off's ``layout/final.v``
 ``NAME.CORNER.spef``               extracted parasitics of each level at SS, TT and FF        sign-off's ``parasitics/``
-``NAME.func.sdc``, ``.shift.sdc``  constraints of each level by mode                          ``constraints/``, checked against the hashes that
-                                                                                              sign-off recorded
+``NAME.func.sdc``, ``.shift.sdc``  constraints of each level by mode, with the reference pin  ``standalone_sdc.py`` on ``constraints/``, which
+                                   of the port delays written in                              is checked against the hashes that sign-off
+                                                                                              recorded, and the level's ``6_final.odb``
 ``htree/``                         the H-tree script and the clock scripts that make runs     ``flow/packet_scheduler/`` and ``constraints/``
                                    with it, with the flow SDC and ``config.mk``               at the commit
 ``tap_arrivals.rpt``               arrivals at the five taps, the top's flops, insertion and  ``tap_report.tcl`` on the top's ``6_final.odb``,
@@ -83,6 +84,7 @@ file                               contents                                     
 ``partition_budgets.rst``,         the Partition budgets note and this note                   ``doc/``
 ``handoff.rst``
 ``package_check.txt``              the package check                                          ``scripts/checks/handoff_package.py``
+``sdc_check.txt``                  the SDC check                                              ``scripts/checks/handoff_sdc.py``
 ``MANIFEST``                       each file's size and sha256 and the run behind it, the     ``scripts/handoff_manifest.py``
                                    commit, the state of the work tree and each level's
                                    sign-off verdict
@@ -108,6 +110,17 @@ another number of times than in the top's netlist, when the register files are p
 number of times than in the netlists, and when the LEF's signal pins differ from the top's netlist
 ports or its size from the GDS outline. Its bad inputs are in ``tests/cases/handoff/`` (a partition
 whose structure is missing from the GDS, and a LEF with one pin dropped).
+
+The SDC check reads each packaged SDC in OpenSTA with the level's packaged netlist and SPEF, in a
+session where ``source`` fails, and the level's own SDC in OpenROAD on its ``6_final.odb`` with
+the same SPEF, one session per mode and corner. It fails when a packaged SDC still names the
+helper, when a session stops or warns while it reads its SDC, when a figure is missing, and when
+the worst setup or hold slack of the two sessions differs by more than 0.1 ps at SS or FF. The own
+SDC is read in OpenROAD because only there can the helper tell the register files and the
+partitions from registers and leave them out of the mean, as in sign-off. Its bad input is
+``tests/cases/handoff/sdc_case.func.sdc``, which still sources the helper. A package that holds
+it unchanged fails all five items for its small design (``sdc_case.v``). On release 1.0 the check passed all 30
+items, and the largest difference was 0.081 ps (the top's setup at FF).
 
 The flat sessions are copied and not judged again, because the check's judge may change
 between the run that wrote them and the hand-off. Their verdict is the one that ``make
@@ -158,10 +171,30 @@ shift    100 MHz (10 ns)           ``scan_enable`` held at 1. Every port 2,000 p
 =======  ========================  =============================================================
 
 Every delay has a minimum of 0 ps and counts from the mean clock arrival at the registers. The
-SDCs take that arrival from ``at_mean_arrival``, which they source from the sign-off command's
-``/opt/signoff/sdc.tcl``, so a tool that reads them needs that file. Every input is driven by a
-``BUFx4_ASAP7_75t_R`` and every output loads 4 fF. The partitions' budgets are in the Partition
-budgets note.
+SDCs in ``constraints/`` take that arrival from ``at_mean_arrival``, which they source from the
+sign-off command's ``/opt/signoff/sdc.tcl``. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and
+every output loads 4 fF. The partitions' budgets are in the Partition budgets note.
+
+The package's SDCs source nothing. ``scripts/standalone_sdc.py`` writes each one from its file in
+``constraints/`` with ``-clock core_clk -reference_pin [get_pins {PIN}]`` in place of the helper's
+call, and a first line that names the source. Sign-off reads one corner per session, and with one
+corner loaded ``at_mean_arrival`` returns the register nearest that corner's mean arrival. With
+both corners loaded it returns the register whose larger distance from the two means is least.
+SS and FF pick different registers at every level, and a plain SDC names one, which moves every
+port path by its difference from each corner's pick. The script therefore reads the level's
+final database and the package's SPEF in one OpenROAD session per corner, takes the pin that the
+helper returned as the SDC was read, and writes the register that keeps each corner's worst setup
+and hold slack within 0.01 ps, the nearest to both picks among them. Where none does, it writes
+the one that moves the worst slack least. Written pins lie 0.08 to 0.19 ps from the picks, early
+and late, and may differ between modes.
+
+- The top's SDC calls the helper before it sets its derates, so its pick is nearest the mean
+  without derates. A later call picks another register, so the script reads the pin from the
+  constraints as the SDC left them.
+- The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while SE is
+  held at 1, so in shift no flop behind a gate would be clocked. The script's sessions and the
+  SDC check hold each gate's SE at 0 before the SDC is read, which times the gates open as
+  sign-off does.
 
 
 Clock
