@@ -60,7 +60,7 @@ HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
   $(HTREE_SCRIPTS:%=$(HANDOFF_DIR)/htree/%.tcl) $(HANDOFF_DIR)/htree/config.mk \
   $(HANDOFF_DIR)/htree/$(TOP).flow.sdc $(HANDOFF_DIR)/tap_arrivals.rpt \
   $(HANDOFF_DIR)/flat_timing/inputs.json \
-  $(HANDOFF_DIR)/partition_budgets.rst $(HANDOFF_DIR)/handoff.rst
+  $(HANDOFF_DIR)/partition_budgets.rst $(HANDOFF_DIR)/handoff.rst $(HANDOFF_DIR)/sdc_check.txt
 
 .PHONY: handoff-inputs
 
@@ -111,9 +111,37 @@ $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(TOP).gds,$(top_final).gds))
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).v,$(call signoff_netlist,$(level)))))
 $(foreach level,$(LEVELS),$(foreach corner,$(SPEF_CORNERS),\
   $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(corner).spef,$(call signoff_spef,$(level),$(corner))))))
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),\
-  $(eval $(call handoff_copy,$(HANDOFF_DIR)/$(level).$(mode).sdc,constraints/$(level).$(mode).sdc))))
 $(foreach note,partition_budgets handoff,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(note).rst,doc/$(note).rst)))
+
+# CONSTRAINTS
+# Each level's SDC of each mode with the sign-off helper written out, so that a timer without the
+# sign-off command reads it. The reference pin comes from OpenROAD sessions on the level's final
+# database with the package's SPEF, one corner each as sign-off reads them. The top's partitions
+# are timed by their views.
+handoff_sdc_views.$(TOP) := $(foreach partition,$(PARTITIONS),\
+  --liberty SS=$(ABSTRACT_DIR)/$(partition)_slow.lib --liberty FF=$(ABSTRACT_DIR)/$(partition)_fast.lib)
+
+define handoff_sdc
+$(HANDOFF_DIR)/$1.$2.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.odb \
+  $(FLAT_CORNERS:%=$(HANDOFF_DIR)/$1.%.spef) scripts/standalone_sdc.py scripts/standalone_sdc.tcl | handoff-inputs
+	taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/standalone_sdc.py --sdc $$< --database $(call results,$1)/6_final.odb \
+	  $(foreach corner,$(FLAT_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$1.$(corner).spef) $(handoff_sdc_views.$1) \
+	  --work $(HANDOFF_WORK)/sdc/$1.$2 --out $$@
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Each packaged SDC in OpenSTA on the package's netlist and SPEF, with nothing of the sign-off
+# command, against the level's own SDC on its final database, per mode at SS and FF.
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF_DIR)/$(level).%.sdc))
+$(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_SDCS) $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
+  $(CHECK_SCRIPTS)/handoff_sdc.py $(CHECK_SCRIPTS)/handoff_sdc.tcl
+	taskset -c $(HANDOFF_CPUS) $(PYTHON) $(CHECK_SCRIPTS)/handoff_sdc.py --package $(HANDOFF_DIR) \
+	  $(foreach level,$(LEVELS),--level $(level)=$(call results,$(level))/6_final.odb) --modes $(MODES) \
+	  --top $(TOP) --abstracts $(ABSTRACT_DIR) --work $(HANDOFF_WORK)/sdc_check --threads $(HANDOFF_THREADS) > $@.new \
+	  || { cat $@.new; mv $@.new $@.failed; exit 1; }
+	mv $@.new $@
+	@cat $@
 
 # The clock scripts are taken from the commit, because the work tree may already hold changes for
 # the next run. The manifest names every tracked file that differs from the commit.

@@ -19,6 +19,9 @@ KLAYOUT_PYTHON = os.environ.get("PYTHON_EXE") or "python3"
 TAP_ARRIVALS = ["python3", f"{SCRIPTS}/tap_arrivals.py", "--flat", "tests/cases/handoff/flat"]
 HANDOFF = [KLAYOUT_PYTHON, f"{SCRIPTS}/handoff_package.py", "--top", "case_top",
            "--netlist", "tests/cases/handoff/case.v", "--partition", "case_part", "--empty", "fakeregfile_64x64"]
+HANDOFF_SDC = ["python3", f"{SCRIPTS}/handoff_sdc.py", "--package", f"{OUT}/handoff_sdc/package",
+               "--level", f"sdc_case={OUT}/handoff_sdc/sdc_case.odb", "--modes", "func",
+               "--constraints", "tests/cases/handoff", "--work", f"{OUT}/handoff_sdc/work"]
 
 
 def flat_case(name, case, out, fails):
@@ -80,6 +83,11 @@ def cases(threads):
         ("hand-off package: tap arrivals cut short at FF",
          [TAP_ARRIVALS + ["--report", "tests/cases/handoff/tap_arrivals_cut_short.rpt"]],
          [r"FF insertion within 3 ps", r"FF skew within 3 ps"]),
+        ("hand-off SDC: the sign-off helper still sourced",
+         [OPENROAD + ["tests/cases/handoff/make_sdc_case.py", "--out", f"{OUT}/handoff_sdc"],
+          HANDOFF_SDC + ["--threads", str(threads)]],
+         [r"sdc_case\.func\.sdc sources nothing", r"sdc_case func SS setup slack", r"sdc_case func SS hold slack",
+          r"sdc_case func FF setup slack", r"sdc_case func FF hold slack"]),
     ]
 
 
