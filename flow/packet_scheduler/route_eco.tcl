@@ -34,6 +34,93 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# CLOCK TRIM
+# Balancing the sixth branch's means on estimates leaves the flops nearest the root early once
+# routed: in run top20 the bus stations in the middle channel arrived 48 ps before the partitions'
+# mean at SS and port 0's decision FIFO 44 ps after it, which set the skew at 92.3 ps. On the
+# extraction, each group of flops on one clock net that come more than early_limit before the
+# partitions' mean gets delay buffers, as many as bring it within the limit while its latest flop
+# stays within late_limit after that mean. The repair below then mends hold. The partitions' own
+# mean latency counts their register files' clock pins, which come early, so it reads about 7 ps
+# under flat timing's mean over their flops (run top20), and early_limit is that much tighter.
+set early_limit 25.0
+set late_limit 40.0
+set buffer_delay 16.5                  ;# BUFx4f at SS, 15.4 to 17.9 ps in run top20's delay chains
+set delay_cell BUFx4f_ASAP7_75t_L
+
+source /opt/signoff/sdc.tcl
+proc arrival_at {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [expr {[dict get $times core_clk slow] * 1e12}]
+}
+
+# The partitions' mean: each tap's arrival plus the partition's own mean latency, which make
+# abstracts measured on the partition's database.
+worst_slack -max
+set partition_times {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ni {tag_engine port_scheduler}} {
+    continue
+  }
+  set file [open $::env(ABSTRACT_DIR)/[$master getName]_slow.clock]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^mean_ps\s+(\S+)} $text -> mean]} {
+    utl::error FLW 72 "[$master getName]_slow.clock gives no mean latency"
+  }
+  lappend partition_times [expr {[arrival_at [get_pins [$inst getName]/core_clk]] + $mean}]
+}
+set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
+
+# The early flops of each clock net move onto a delay buffer of their own, so that no other
+# flop on the net moves. A second buffer goes in front of the first where one is not enough.
+set early [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  set time [expr {[dict get $corners slow] * 1e12}]
+  if {$time < $partition_mean - $early_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend early [[$iterm getNet] getName] [list [get_full_name $pin] $time]
+  }
+}
+set trimmed 0
+dict for {name flops} $early {
+  set times [lmap flop $flops {lindex $flop 1}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  set wanted [expr {int(ceil(($partition_mean - $early_limit - $earliest) / $buffer_delay))}]
+  set room [expr {int(floor(($partition_mean + $late_limit - $latest) / $buffer_delay))}]
+  set count [expr {min($wanted, $room, 2)}]
+  set pins [get_pins [lmap flop $flops {lindex $flop 0}]]
+  set loads $pins
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+  for {set step 0} {$step < $count} {incr step} {
+    set trim clock_trim_$trimmed
+    set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets $name] -load_pins $loads \
+      -location $location -buffer_name $trim -net_name ${trim}_output]
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst rename $trim
+    $inst setSourceType NETLIST
+    set net [[$inst findITerm Y] getNet]
+    $net rename ${trim}_output
+    $net setSigType CLOCK
+    set loads [get_pins $trim/A]
+    incr trimmed
+  }
+  utl::info FLW 74 [format "%s: %d flops %.1f to %.1f ps from the partitions' mean, %d delay buffers" \
+    $name [llength $flops] [expr {$earliest - $partition_mean}] [expr {$latest - $partition_mean}] $count]
+}
+utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on early leaves" \
+  $partition_mean $trimmed]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
