@@ -76,14 +76,26 @@ set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $parti
 
 # The early flops of each clock net move onto a delay buffer of their own, so that no other
 # flop on the net moves. A second buffer goes in front of the first where one is not enough.
+# The edge registers stay where they are. Their inputs come from the ports with a hold budget of
+# 0 ps, and in run top21 the trim moved port 1's event input registers, whose hold at FF fell to
+# +0.7 ps after routing.
+set edge_ports [get_ports {event*_valid event*_data[*] decision*_ready credit*_valid}]
 set early [dict create]
+set kept 0
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
   set time [expr {[dict get $corners slow] * 1e12}]
-  if {$time < $partition_mean - $early_limit} {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend early [[$iterm getNet] getName] [list [get_full_name $pin] $time]
+  if {$time >= $partition_mean - $early_limit} {
+    continue
   }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[llength [find_timing_paths -from $edge_ports -to [get_cells [[$iterm getInst] getName]] \
+                 -path_delay min]]} {
+    incr kept
+    continue
+  }
+  dict lappend early [[$iterm getNet] getName] [list [get_full_name $pin] $time]
 }
+utl::info FLW 76 "$kept early edge registers kept where they are"
 set trimmed 0
 dict for {name flops} $early {
   set times [lmap flop $flops {lindex $flop 1}]
@@ -121,9 +133,12 @@ dict for {name flops} $early {
 utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on early leaves" \
   $partition_mean $trimmed]
 
-repair_design -slew_margin 10 -cap_margin 10
+# Routing everything again after the repair moves slews and hold. In run top21 a scan output net
+# repaired at 10% margin read 2.8% over its slew limit afterwards, and input paths repaired to 8 ps
+# of hold read 0.7 ps, so the ECO repairs with wider margins than the flow.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
 set locked {}
