@@ -77,7 +77,7 @@ set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $parti
 # The early flops of each clock net move onto a delay buffer of their own, so that no other
 # flop on the net moves. A second buffer goes in front of the first where one is not enough.
 # The edge registers stay where they are. Their inputs come from the ports with a hold budget of
-# 0 ps, and in run top21 the trim moved port 1's event input registers, whose hold at FF fell to
+# 0 ps, and in run top21a the trim moved port 1's event input registers, whose hold at FF fell to
 # +0.7 ps after routing.
 set edge_ports [get_ports {event*_valid event*_data[*] decision*_ready credit*_valid}]
 set early [dict create]
@@ -133,12 +133,13 @@ dict for {name flops} $early {
 utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on early leaves" \
   $partition_mean $trimmed]
 
-# Routing everything again after the repair moves slews and hold. In run top21 a scan output net
-# repaired at 10% margin read 2.8% over its slew limit afterwards, and input paths repaired to 8 ps
-# of hold read 0.7 ps, so the ECO repairs with wider margins than the flow.
+# Routing everything again after the repair moves slews. In run top21a a scan output net repaired
+# at 10% margin read 2.8% over its slew limit afterwards, so the ECO repairs slew at 20%. Hold
+# keeps the flow's margin: with 4 ps more (run top21b) the hold buffers on the decision-ready
+# inputs took port 2's write pointer 4.4 ps short of setup.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
 set locked {}
