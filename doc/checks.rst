@@ -320,7 +320,8 @@ The worst flat hold, +1.0 ps at FF, is an event input into its input register in
 timing reads it 1.6 ps worse, inside the 8 ps hold margin of the top's repair. In run top16 the
 difference was 2.7 ps.
 
-Every bad input of ``tests/cases/`` fails as it should (``make own-checks-cases``, 13 of 13).
+Every bad input of ``tests/cases/`` fails as it should (``make own-checks-cases``, 16 of 16 with
+the hand-off's tap-arrival and SDC cases). The bump list's bad input runs in ``make test``.
 
 Flat timing on stale databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

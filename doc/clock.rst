@@ -131,6 +131,34 @@ settings, and takes from it the error of the partitions' mean and of each branch
 delay buffers then aim at the arrivals that global routing gives.
 
 
+Trim on the extraction
+----------------------
+
+Balancing each root's mean leaves the flops nearest the root early. In run top20 the virtual-time
+and insert stations of ports 1 and 3, in the middle channel beside the root, arrived at 344.8 ps
+at SS, 48 ps before the partitions' flops, while port 0's decision FIFO arrived at 437.1 ps, and
+these two ends set the skew at 92.3 ps. Neither estimate sees it: on the global router's estimate
+the same stations came only 22 ps early.
+
+The top's ECO stage (``route_eco.tcl``) therefore trims the clock on the extraction of the routed
+top, before its repair. Every top flop that arrives more than 25 ps before the partitions' mean
+at SS moves onto a ``BUFx4f`` of its own, placed at the middle of the flops that it takes from
+the same clock net, and a second one goes in front where one buffer (16.5 ps) is not enough. The
+partitions' mean is each tap's arrival plus the partition's own mean latency, which counts the
+register files and so reads about 7 ps under flat timing's mean over the flops. No flop is moved
+past 40 ps after that mean. Edge registers, those timed from the event, decision-ready and credit
+ports, stay where they are: their hold budget at the port is 0 ps, and in run top21 the trim had
+moved port 1's event input registers, whose hold at FF came out at +0.7 ps. The repair that
+follows mends the hold of the moved flops' inputs, and the whole top is routed again.
+
+The stations have hundreds of ps of setup slack on both sides, so a later clock costs no setup.
+The late end is left as built. Its flops belong to the ports' decision output logic, which
+captures the decision-ready input paths, the top's most critical setup paths, so an earlier clock
+there would cost setup. Run top19 moved the FIFO gates to earlier nets and lost 46 ps of setup at
+global routing, though run top19r traced that loss to the repair of one decision-ready path rather
+than to the gates (run record "Outline of 1.6:1 and skew with room").
+
+
 Latency budget
 --------------
 

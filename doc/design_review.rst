@@ -245,3 +245,56 @@ change to the architecture goes through the same review, and its cases are added
        268 um and all links of the top total 9.9 mm, which shift at 100 MHz meets with more than
        7 ns of setup slack.
      - scan shift simulation of the top; shift timing at SS and FF in sign-off; slew in sign-off
+   * - O1
+     - Outline change to about 1.6:1 (port schedulers 103.248 x 88.560, tag engine
+       76.896 x 172.800, die 315.792 x 196.020). The north row of port schedulers starts at
+       3.456 + 88.560 + 11.952 = 103.968, and the placer moves a mirrored partition by up to
+       0.048 to put its pins on the top's tracks. A move north of more than 0.048 would leave a
+       middle channel wider than 12.
+     - major
+     - The row is placed from a middle channel of 11.952, and the placement script reads every
+       outline back and stops the flow (FLW-13) on a plain channel wider than 12. The mirrored
+       row moves by 0.024, as in release 1.0, which gives 11.976.
+     - top floorplan of run top21 (channel widths in its log), floorplan targets check
+   * - O2
+     - The new outline's H-tree bar was given as 51.6 each way. The columns' centres lie at
+       148.584 and 255.816 and the root at 202.2, so each half of the bar is 53.6, and the
+       tag engine's path from the root is 111.2 against 103.9 to a port scheduler.
+     - minor
+     - Figure corrected in the Floorplan and Clock notes. The script places the bar buffers
+       over the columns' clock pins by query, so no script changes.
+     - tap-arrival report of run top21 (tap spread at SS and FF)
+   * - O3
+     - The plan's scan text gives two chains per partition and two at the top, which would leave
+       tag engine chains of 2,650 flops against port scheduler chains of 1,433 (1.85:1).
+     - major
+     - No change. The tag engine has had four chains and scan ports since the closure pass
+       (C1), which gives chains of 1,325 and 1,433 flops before the top's segments, and the
+       segments even them out to within 0.1%.
+     - scan shift simulation of the top (Project checks, Scan shift), chain lengths in the
+       floorplan targets check
+   * - O4
+     - Port schedulers 2 and 3 are mirrored, so their reset and scan pins face the north gap
+       (3.468), whose only use was the top grid, while the top's scan pins of their chains lie on
+       the south edge.
+     - minor
+     - No change, as in release 1.0 (C3): the top's nets to those pins cross the north row on
+       M7, and the gap carries their last M4 and M5 turn onto the pins. The tag engine's reset
+       and scan pins are on its south edge, facing the south channel.
+     - global route of run top21 without overflow, shift timing at SS and FF in sign-off
+   * - O5
+     - With the partitions' own latencies of release 1.0 (port scheduler 194 to 226 ps, tag
+       engine 154 to 233 ps at SS), skew stays within 85 ps only while the tag engine's tap
+       arrives no more than 13 ps before the port schedulers' taps.
+     - minor
+     - The tag engine's arm stays the longest branch, so its tap arrives last (8 ps after the
+       port schedulers' in release 1.0). Skew is judged on flat timing, which times every
+       partition flop in place.
+     - flat clock check (Project checks, Clock targets) at SS and FF
+   * - O6
+     - The outermost VSS bumps' pads, 16 across, reach 0.9 beyond the west die edge and 1.7
+       beyond the east one.
+     - minor
+     - No change. The pads belong to the chip's bump array, which overlaps the block's edge.
+       The analysis feeds only points on the M9 straps, all inside the die.
+     - static drop in the top's sign-off

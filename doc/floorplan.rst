@@ -17,36 +17,34 @@ corner of the die.
 Outline
 -------
 
-The outline follows from the partitions' outlines and the channels between them. The partitions
-came out of their own flow at these sizes:
+The specification asks for a rectangle of about 1.6:1, and the top's limits hold the die to 1.57
+to 1.63:1 and at most 62,000 um². The outline follows from the partitions' outlines and the
+channels between them, so the partitions are shaped for it: each one's height is fixed by the
+outline, and ``make NAME-size`` gives the width that its cells need at 53% at that height
+(``scripts/partition_size.py``, on a grid of 0.432 across and 2.16 up).
 
-==================  ==================  ==================================================
-partition           outline             note
-==================  ==================  ==================================================
-``tag_engine``      79.920 x 166.320    four lanes, eight 128x64 macros in two columns
-``port_scheduler``  105.408 x 86.400    placed four times, five macros in one row
-==================  ==================  ==================================================
+==================  ==================  ==================  =====================================
+partition           outline             release 1.0         note
+==================  ==================  ==================  =====================================
+``tag_engine``      76.896 x 172.800    79.920 x 166.320    four lanes, eight 128x64 macros in
+                                                            two columns, bands 11.36 apart
+``port_scheduler``  103.248 x 88.560    105.408 x 86.400    placed four times, five macros in
+                                                            one row of 59.9 x 33.6
+==================  ==================  ==================  =====================================
 
 Across, the west strip, the tag engine, a channel, two port schedulers with a channel between
-them and the east strip add up to 14.064 + 79.920 + 6.000 + 105.408 + 3.984 + 105.408 + 8.352 =
-323.136. Up, the array is 2.640 + 86.400 + 11.976 + 86.400 + 2.664 = 190.080, and the tag engine,
-centred on the middle channel, leaves 11.856 under it and 11.904 over it. The die is therefore
-323.136 x 190.080 (1.700:1), with the core 1.08 inside it on every side, on whole sites (0.054)
-and rows (0.27).
+them and the east strip add up to 14.064 + 76.896 + 6.000 + 103.248 + 3.984 + 103.248 + 8.352 =
+315.792. Up, the array is 3.456 + 88.560 + 11.976 + 88.560 + 3.468 = 196.020, and the tag engine,
+centred on the middle channel, leaves 11.520 under it and 11.700 over it. The die is therefore
+315.792 x 196.020 (1.611:1, 61,902 um²), with the core 1.08 inside it on every side, on whole
+sites (0.054) and rows (0.27). Release 1.0 was 323.136 x 190.080 (1.700:1), because its tag
+engine was a wider, shorter strip and the port schedulers were wider than tall.
 
-The aspect ratio is what set the narrow channels. The tag engine first came out 27 wider than
-the 57 planned, and the port schedulers 10 taller than the planned 76, so the first plan's
-channels (10, 10 and an east strip of 9) would have given 337.6 across and 1.78:1. We kept the
-middle channel and the strips around the tag engine near the 12 um limit, because they carry the
-most wires, and took the width back from the tag channel, the column channel and the east strip.
-At ``TAG_WIDTH`` 20 the tag engine is 3.9 narrower, and the die keeps its size: the partitions
-move west and the east strip takes the width.
-
-The array is taller than the tag engine by 2 x 86.400 + 11.976 - 166.320 = 18.456. Centring the
-tag engine on the middle channel puts half of that under and half over it, so the strips around
-the tag engine stay within 12 only while the gaps south and north of the array are 2.64 or less.
-A tag engine about 4 taller (and correspondingly narrower) would give the array its gaps of 4.8
-back and the top some width.
+The height sets the tag engine. Centred on the middle channel, it must leave at most 12 under
+and over it, so it is at least 2 x 88.560 + 11.976 + 3.456 + 3.468 - 24 = 172.0 tall, and 172.8
+is the next step of the grid. The port schedulers' height of 88.560 then gives the die's height,
+and their width at 53% gives its width. The area limit allows no taller die at this width: one
+row grid step more (196.29) would give 61,987 um², within 13 um² of the limit.
 
 
 Partitions
@@ -55,16 +53,17 @@ Partitions
 ``flow/packet_scheduler/partitions.tcl`` finds each partition by instance name, places it from
 the channel widths with ``place_macro`` and fixes it. The placer snaps each partition so that its
 pins sit on the top's tracks, which moves it by up to 0.048, so the script reads the outlines back
-and fails if a partition leaves the die or a plain channel is wider than 12.
+and fails if a partition leaves the die or a plain channel is wider than 12. The north row is
+placed from a middle channel of 11.952, and its snap of 0.024 north gives 11.976 (review case O1).
 
 ======================  ===========  ==================  ======================================
 instance                orientation  lower left          role
 ======================  ===========  ==================  ======================================
-``u_tag_engine``        R0           14.064, 11.856      lanes 0 to 3 from south to north
-``u_port_scheduler_0``  R0           99.984, 2.640       southwest, macro row on the south edge
-``u_port_scheduler_1``  R0           209.376, 2.640      southeast
-``u_port_scheduler_2``  MX           99.984, 101.016     northwest, macro row on the north edge
-``u_port_scheduler_3``  MX           209.376, 101.016    northeast
+``u_tag_engine``        R0           14.064, 11.520      lanes 0 to 3 from south to north
+``u_port_scheduler_0``  R0           96.960, 3.456       southwest, macro row on the south edge
+``u_port_scheduler_1``  R0           204.192, 3.456      southeast
+``u_port_scheduler_2``  MX           96.960, 103.992     northwest, macro row on the north edge
+``u_port_scheduler_3``  MX           204.192, 103.992    northeast
 ======================  ===========  ==================  ======================================
 
 The north row is mirrored about the x axis, so every port scheduler has its macro row on the
@@ -84,17 +83,17 @@ channel             width   use
 ==================  ======  ==================================================================
 west strip          14.064  edge logic of the four ports, lane stations (a placement strip at
                             the outline, not a channel)
-south channel       11.856  clock lead on M6, reset and scan pins, decisions of ports 0 and 1
+south channel       11.520  clock lead on M6, reset and scan pins, decisions of ports 0 and 1
                             around the tag engine
-north strip         11.904  decisions of ports 2 and 3 around the tag engine
+north strip         11.700  decisions of ports 2 and 3 around the tag engine
 tag channel         6.000   lane 0 and lane 2 buses, decision buses between the middle channel
                             and the south channel or north strip, their stations
 column channel      3.984   lane 1 and lane 3 buses into the west edges of port schedulers 1
                             and 3, clock lead on M7 up to the root
 middle channel      11.976  H-tree bar, lane 1 and lane 3 stations, credit stations of ports 0
                             and 2, the port schedulers' bus pins
-south of the array  2.640   top grid, clock lead on M6, the port schedulers' reset and scan pins
-north of the array  2.664   top grid
+south of the array  3.456   top grid, clock lead on M6, the south row's reset and scan pins
+north of the array  3.468   top grid, the north row's reset and scan pins (review case O4)
 east strip          8.352   credit pins and credit input registers
 ==================  ======  ==================================================================
 
@@ -128,22 +127,22 @@ Boxes as placed (x1, y1, x2, y2):
 ====  =============================  ================  ===============================
 port  link                           channel           box
 ====  =============================  ================  ===============================
-0     lane and lane status           west strip        3.4, 18.2, 10.8, 25.5
-0     insert and virtual time        tag channel       95.0, 66.3, 99.0, 74.0
-0     decision and free entry        tag channel       95.0, 60.9, 99.0, 65.0
-0     credit and credit ready        middle channel    259.5, 90.1, 262.5, 93.1
-1     lane and lane status           west strip        3.4, 62.7, 10.8, 70.0
-1     insert and virtual time        middle channel    148.9, 90.1, 154.5, 95.7
-1     decision and free entry        middle channel    125.9, 90.1, 129.9, 94.2
-1     credit ready                   east strip        315.8, 78.8, 318.8, 81.8
-2     lane and lane status           west strip        3.4, 103.7, 10.8, 111.0
-2     insert and virtual time        tag channel       95.0, 115.7, 99.0, 123.5
-2     decision and free entry        tag channel       95.0, 111.4, 99.0, 115.5
-2     credit and credit ready        middle channel    259.5, 96.9, 262.5, 99.9
-3     lane and lane status           west strip        3.4, 148.2, 10.8, 155.6
-3     insert and virtual time        middle channel    142.9, 94.4, 148.5, 99.9
-3     decision and free entry        tag channel       95.0, 138.2, 99.0, 142.3
-3     credit and credit ready        east strip        315.8, 132.4, 318.8, 135.4
+0     lane and lane status           west strip        3.4, 18.7, 10.8, 26.0
+0     insert and virtual time        tag channel       92.0, 69.1, 96.0, 76.8
+0     decision and free entry        tag channel       92.0, 62.7, 96.0, 66.8
+0     credit and credit ready        middle channel    241.3, 93.1, 244.3, 96.1
+1     lane and lane status           west strip        3.4, 64.8, 10.8, 72.1
+1     insert and virtual time        middle channel    144.8, 93.1, 150.4, 98.7
+1     decision and free entry        middle channel    122.8, 93.1, 126.9, 97.1
+1     credit ready                   middle channel    295.0, 93.1, 298.0, 96.1
+2     lane and lane status           west strip        3.4, 106.1, 10.8, 113.4
+2     insert and virtual time        tag channel       92.0, 118.8, 96.0, 126.6
+2     decision and free entry        tag channel       92.0, 114.2, 96.0, 118.3
+2     credit and credit ready        middle channel    241.3, 99.9, 244.3, 102.9
+3     lane and lane status           west strip        3.4, 152.2, 10.8, 159.5
+3     insert and virtual time        middle channel    138.8, 97.3, 144.4, 102.9
+3     decision and free entry        tag channel       92.0, 142.3, 96.0, 146.4
+3     credit and credit ready        east strip        308.4, 136.5, 311.4, 139.5
 ====  =============================  ================  ===============================
 
 Synthesis merges a station with an equal register. The credit station of port 1 became the
@@ -156,21 +155,20 @@ puts it between the credit input and both its loads. The six reset copies (``res
 Pins
 ----
 
-- West edge, M4: each port takes a quarter of the edge (47.52), port 0 at the south end, in the
+- West edge, M4: each port takes a quarter of the edge (49.005), port 0 at the south end, in the
   queue manager's order: ``event<p>_valid``, ``event<p>_data[31:0]`` (bit 31 first),
   ``event<p>_ready``, ``decision<p>_valid``, ``decision<p>_data[15:0]``, ``decision<p>_ready``.
   The 52 pins stand 0.768 apart (16 M4 tracks) and span 39.2, centred in the quarter.
 - East edge, M4: ``credit<p>_valid`` and ``credit<p>_ready``, 0.768 apart, at the middle of
   quarter p.
-- South edge, M5: ``core_clk`` westmost at x = 1.212, then ``core_rst_n``, ``scan_enable`` and the
-  ``scan_in[i]`` and ``scan_out[i]`` pairs of chains 0 to 3 (the top's and the tag engine's),
+- South edge, M5: ``core_clk`` westmost at x = 1.212, then ``core_rst_n`` and ``scan_enable``,
   0.96 apart.
-- South edge, M5: the chains of port scheduler p, ``scan_in[4 + 2p + j]`` and
-  ``scan_out[4 + 2p + j]``, directly below the partition's own scan pins (x = 174.0 to 174.3
-  under the west column and 283.4 to 283.7 under the east column), the north row's 0.96 further
-  east. With every chain in the southwest corner, the scan input of port scheduler 3 took 470 ps
-  of wire and buffers after its 450 ps port budget in ``func`` (setup -124 ps at global routing,
-  run top12).
+- South edge, M5: every chain directly below its partition's own scan pins. The tag engine's
+  chains 0 to 3 leave at x = 63.3 to 64.0. Port scheduler p's chains are ``scan_in[4 + 2p + j]``
+  and ``scan_out[4 + 2p + j]``, at x = 169.5 to 169.7 under the west column and 276.7 to 277.0
+  under the east column, the north row's 0.96 further east. With every chain in the southwest
+  corner, the scan input of port scheduler 3 took 470 ps of wire and buffers after its 450 ps
+  port budget in ``func`` (setup -124 ps at global routing, run top12).
 
 Every pin is 0.192 long and on a track. ``pins.tcl`` runs with the floorplan, so the flow skips
 its own pin placement.
@@ -223,18 +221,17 @@ The H-tree, its taps and the sixth branch for the top's own flops are described 
 note. The floorplan gives them these places:
 
 - Lead: from ``core_clk`` at 1.212, 0.096 east along the south edge on M6 (under the tag engine,
-  then in the 2.64 gap under port schedulers 0 and 1) to the column channel at x = 207.4, then
-  north on M7 to the root. That is 206.2 + 93.7 = 299.9.
-- Root: 207.4, 94.9, the centre of the array, where the column channel meets the middle channel.
-- H: the bar runs along the middle channel on M6, 54.7 to each column's centre, and M7 drops of
-  48.7 and 49.0 reach each port scheduler's clock pin.
-- The tag engine's arm leaves the bar beside the west bar buffer and runs 57 west along the
-  middle channel to the tag engine's east-edge pin.
+  then in the 3.456 gap under port schedulers 0 and 1) to the column channel at x = 202.2, then
+  north on M7 to the root. That is 201.0 + 96.7 = 297.7.
+- Root: 202.2, 97.9, the centre of the array, where the column channel meets the middle channel.
+- H: the bar runs along the middle channel on M6, 53.6 to each column's centre (148.6 and
+  255.8), and M7 drops of 50.9 and 51.1 reach each port scheduler's clock pin.
+- The tag engine's arm leaves the bar beside the west bar buffer and runs 55.9 west along the
+  middle channel to the tag engine's east-edge pin at 90.7, 98.3.
 
 The mirrored port schedulers' pins lie as far above the bar as the others lie below it, so the
-four drops are equal within 0.3. The longest wire from the pin to a tap is 299.9 + 55 + 57 =
-411.9.
-
+four drops are equal within 0.3. The longest wire from the pin to a tap is 297.7 + 55.6 + 55.9 =
+409.2, against 411.9 in release 1.0.
 
 Flow
 ----

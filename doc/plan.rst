@@ -289,16 +289,16 @@ and north.
 ===============================  ===============================  ===============================
 item                             tag engine                       port scheduler
 ===============================  ===============================  ===============================
-cells with scan flops            5,413 um²                        3,430 um²
-placement area at 53%            10,213 um²                       6,471 um²
+cells with scan flops            5,054 um²                        3,432 um²
+placement area at 53%            9,536 um²                        6,476 um²
 macros                           8 x 280.9 = 2,247 um²            4 x 280.9 + 234.1 = 1,358 um²
 macro channels                   4 x 5.18 x 33.6 = 697 um²        2 x 9.07 x 33.6 = 610 um²
-core                             13,157 um², 81.2 x 162.0 um      8,439 um², 102.8 x 82.1 um
-die                              83.8 x 166.3 um                  105.4 x 86.4 um
+core                             12,519 um², 74.3 x 168.5 um      8,479 um², 100.7 x 84.2 um
+die                              76.9 x 172.8 um                  103.2 x 88.6 um
 ===============================  ===============================  ===============================
 
-The port scheduler keeps the plan's shape (96 by 76). The tag engine keeps the height that the
-outline allows and takes the width that it needs. Before synthesis we had estimated 57 x 166 um
+Each partition takes the height that the outline of about 1.6:1 gives it and the width that it
+needs at that height, at ``TAG_WIDTH`` 20. Before synthesis we had estimated 57 x 166 um
 and 96 x 76 um, from the planned flops at 0.365 um² and other cells at 0.10 um² each. The tag
 engine's logic came out more than twice that estimate.
 
@@ -321,43 +321,43 @@ Outline and channels
            +----+--------+-+------------------+-+------------------++
            clk   south channel (clock lead, reset, scan)
 
-The outline is 323.1 x 190.1 um (1.70:1), set by the partitions and the channels between them
+The outline is 315.8 x 196.0 um (1.611:1), set by the partitions and the channels between them
 (Floorplan note, Outline).
 
-- Across: west strip 14.1, tag engine 83.8, tag channel 6.0, port scheduler 105.4, column channel
-  4.0, port scheduler 105.4, east strip 4.5. That is 323.1 um.
-- Up: south of the array 2.6, port scheduler 86.4, middle channel 12.0, port scheduler 86.4,
-  north of the array 2.7. That is 190.1 um. The tag engine is centred on the middle channel's
-  line, which leaves 11.9 um under it and 11.9 um over it.
+- Across: west strip 14.1, tag engine 76.9, tag channel 6.0, port scheduler 103.2, column channel
+  4.0, port scheduler 103.2, east strip 8.4. That is 315.8 um.
+- Up: south of the array 3.5, port scheduler 88.6, middle channel 12.0, port scheduler 88.6,
+  north of the array 3.5. That is 196.0 um. The tag engine is centred on the middle channel's
+  line, which leaves 11.5 um under it and 11.7 um over it.
 
-The outline is wider than the 1.6:1 of the requirements because the tag engine came out 27 um
-wider than planned. We keep the channels that carry the most wires near the 12 um limit and take
-the width back from the tag channel, the column channel and the east strip.
+Release 1.0 was 323.1 x 190.1 um (1.70:1), with a tag engine of 79.9 x 166.3 um and port
+schedulers of 105.4 x 86.4 um. The partitions were reshaped at the same area for release 1.1, and
+the change was reviewed (Design review, cases O1 to O6).
 
 ==================  ===========  ==============================================================
 channel             width (um)   use
 ==================  ===========  ==============================================================
 west strip          14.1         edge logic of the four ports and the lane stations (a placement
                                  strip at the outline, not a channel)
-south channel       11.9         clock lead on M6, reset and scan pins, decisions of ports 0 and
+south channel       11.5         clock lead on M6, reset and scan pins, decisions of ports 0 and
                                  1 around the tag engine
-north strip         11.9         decisions of ports 2 and 3 around the tag engine
+north strip         11.7         decisions of ports 2 and 3 around the tag engine
 tag channel         6.0          lane 0 and lane 2 buses, decision buses between the middle
                                  channel and the south channel or north strip, their stations
 column channel      4.0          lane 1 and lane 3 buses into port schedulers 1 and 3, clock
                                  lead on M7 up to the root
 middle channel      12.0         H-tree bar, lane 1 and lane 3 stations, credit stations, the
                                  port schedulers' bus pins
-south and north     2.6, 2.7     the top's grid, the clock lead under the array, reset and scan
+south and north     3.5, 3.5     the top's grid, the clock lead under the array, reset and scan
 of the array                     pins of the port schedulers
-east strip          4.5          credit pins and credit input registers
+east strip          8.4          credit pins and credit input registers
 ==================  ===========  ==============================================================
 
 Every plain channel is 12 um or less. The top has no horizontal signal layer above a partition (M7
 is vertical), so no top signal crosses the tag engine sideways. The decision buses (17 bits a port
 after the station, with ``decision_free`` back) therefore run around it, ports 0 and 1 through the
-south channel and ports 2 and 3 through the north strip. That is 36 bits in a channel of 11.9 um,
-which offers 186 M6 and 248 M4 tracks (pitches 0.064 and 0.048 um) less the grid and the clock
+south channel and ports 2 and 3 through the north strip. That is 36 bits in a channel of 11.5 um,
+which offers 180 M6 and 240 M4 tracks (pitches 0.064 and 0.048 um) less the grid and the clock
 lead. Channel widths are set by station placement and the top's grid rather than by tracks.
 
 Macro placement

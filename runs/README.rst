@@ -81,6 +81,12 @@ te13   tag_engine      ``921807e``           routed, release      +42.9     0   
                                              passed
 top20  top             ``921807e``           routed, ECO, GDS,    +22.3     0           +2.6     0          0      2,012        13,439
                                              release passed
+top19r top             ``64b8cdf``           global route, trial  -29.3     -138.6      +7.5     0          n/a    n/a          n/a
+                                             top19 again, paths
+ps11   port_scheduler  ``53533d7``           routed, sign-off     +11.3     0           +11.9    0          0      3,458        28,346
+                                             passed, recorded
+te14   tag_engine      ``53533d7``           routed, sign-off     +35.9     0           +10.6    0          0      5,465        41,581
+                                             passed, recorded
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -100,3 +106,4 @@ Records, by title:
 - te12, top17a to top19: Closure pass: scan balance, the tag engine's clock pin and the top's
   repairs
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
+- top19r, ps11, te14: Outline of 1.6:1 and skew with room
