@@ -76,9 +76,12 @@ set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $parti
 
 # The early flops of each clock net move onto a delay buffer of their own, so that no other
 # flop on the net moves. A second buffer goes in front of the first where one is not enough.
-# The edge registers stay where they are. Their inputs come from the ports with a hold budget of
-# 0 ps, and in run top21a the trim moved port 1's event input registers, whose hold at FF fell to
-# +0.7 ps after routing.
+# An edge register whose path from its port holds by less than hold_room stays where it is. Those
+# inputs come from the ports with a hold budget of 0 ps, and in run top21a the trim moved port 1's
+# event input registers, whose hold at FF fell to +0.7 ps after routing. Edge registers fed
+# from the decision-ready ports need the later clock: left early in runs top21b and top21c, port 2's
+# write pointer missed setup by 4.4 and 1.2 ps.
+set hold_room 15.0
 set edge_ports [get_ports {event*_valid event*_data[*] decision*_ready credit*_valid}]
 set early [dict create]
 set kept 0
@@ -88,14 +91,14 @@ dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::m
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {[llength [find_timing_paths -from $edge_ports -to [get_cells [[$iterm getInst] getName]] \
-                 -path_delay min]]} {
+  set paths [find_timing_paths -from $edge_ports -to [get_cells [[$iterm getInst] getName]] -path_delay min]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] < $hold_room} {
     incr kept
     continue
   }
   dict lappend early [[$iterm getNet] getName] [list [get_full_name $pin] $time]
 }
-utl::info FLW 76 "$kept early edge registers kept where they are"
+utl::info FLW 76 "$kept early edge registers kept where they are, holding by less than $hold_room ps"
 set trimmed 0
 dict for {name flops} $early {
   set times [lmap flop $flops {lindex $flop 1}]
@@ -133,13 +136,13 @@ dict for {name flops} $early {
 utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on early leaves" \
   $partition_mean $trimmed]
 
-# Routing everything again after the repair moves slews. In run top21a a scan output net repaired
-# at 10% margin read 2.8% over its slew limit afterwards, so the ECO repairs slew at 20%. Hold
-# keeps the flow's margin: with 4 ps more (run top21b) the hold buffers on the decision-ready
-# inputs took port 2's write pointer 4.4 ps short of setup.
+# Routing everything again after the repair moves slews and hold. In run top21a a scan output net
+# repaired at 10% margin read 2.8% over its slew limit afterwards, and in run top21c the event
+# inputs repaired to 8 ps of hold read -0.6 ps, so the ECO repairs with wider margins than the
+# flow.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
 set locked {}
