@@ -136,12 +136,12 @@ dict for {name flops} $early {
 utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on early leaves" \
   $partition_mean $trimmed]
 
-# Routing everything again after the repair moves slews and hold. In run top21a a scan output net
-# repaired at 10% margin read 2.8% over its slew limit afterwards, and in run top21c the event
-# inputs repaired to 8 ps of hold read -0.6 ps, so the ECO repairs with wider margins than the
-# flow.
+# Routing everything again after the repair moves slews, setup and hold. In run top21a a scan
+# output net repaired at 10% margin read 2.8% over its slew limit afterwards, in run top21c the
+# event inputs repaired to 8 ps of hold read -0.6 ps, and in run top21d port 2's write pointer,
+# repaired to 10 ps of setup, read -3.8 ps. So the ECO repairs with wider margins than the flow.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin 25
 repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
