@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_dr.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+
+# The flow's stage scripts each set the cells that repair must not use, and so must this one.
+# Without it, run top21d's repair turned a wire repeater into an HB1xp67, whose 84 um net read
+# 0.70 ns of slew, and release 1.0's top carried 27 HB4xp67 from this stage.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # EXTRACTED PARASITICS
