@@ -30,3 +30,25 @@ script first stopped on an error.
 
 Not tried: a damaged scan chain, a pin moved to a wrong edge, or a cell inside a channel. Those
 checks passed on the real databases and were not seen failing.
+
+
+Chain ends (run ps11)
+---------------------
+
+On the reshaped port scheduler (run ps11) the check failed on a sound chain: chain 0 ends at a
+register whose output also drives ``decision_bucket[6]`` and ``vtime_bucket[6]``, and the check
+wanted ``scan_out[0]`` to be the only port that the chain's end reaches. It now wants
+``scan_out[0]`` to be the only scan output there, and functional outputs may share the last flop:
+
+::
+
+  PASS chain 0 from scan_in[0] to scan_out[0]: 1433 flops, ends at ['scan_out[0]', 'decision_bucket[6]', 'vtime_bucket[6]']
+
+On a copy of the same placed database with ``scan_out[0]`` moved onto chain 1's output net, it
+fails for both chains, as it should:
+
+::
+
+  FAIL chain 0 from scan_in[0] to scan_out[0]: 1433 flops, ends at ['decision_bucket[6]', 'vtime_bucket[6]']
+  FAIL chain 1 from scan_in[1] to scan_out[1]: 1433 flops, ends at ['scan_out[0]', 'scan_out[1]']
+  45 passed, 2 failed

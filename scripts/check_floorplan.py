@@ -388,7 +388,10 @@ def check_scan(checks, block, partition):
         chain, ends = trace_chain(start.getNet())
         lengths.append(len(chain))
         covered += len(chain)
-        checks.check(ends == [f"scan_out[{index}]"], f"chain {index} from scan_in[{index}] to scan_out[{index}]",
+        # The last flop may also feed functional outputs: in run ps11 chain 0 ends at a register
+        # that drives decision_bucket[6] and vtime_bucket[6] as well.
+        scan_ends = [end for end in ends if end.startswith("scan_out")]
+        checks.check(scan_ends == [f"scan_out[{index}]"], f"chain {index} from scan_in[{index}] to scan_out[{index}]",
                      f"{len(chain)} flops, ends at {ends or 'nothing'}")
     checks.check(covered == len(flops), "chains hold every scan flop once", f"{covered} of {len(flops)}")
     if len(lengths) == CHAIN_COUNT[partition] and max(lengths):
