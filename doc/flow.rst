@@ -376,8 +376,9 @@ step whose input step failed is not run and counts as failed. Every signoff run 
 
 Each step writes its output to ``build/ci/NAME.log``. When it ends, CI prints its verdict and time
 with the signoff run's verdict lines, or with the last 30 lines of any other log, in one piece.
-The log closes with the steps in order of start and the line ``CI: N passed, M failed``, and the
-script exits 1 when any step failed.
+The log closes with the steps in order of start and the line ``CI: N passed, M failed, K without
+a result``, and the script exits 1 when any step failed or never reported, as when a group's shell
+died.
 
 The mutants are the longest chain. They take one proof and one bench run after another, and used
 141% of a core on average when timed alone, so they start at once on cores of their own, apart

@@ -9,6 +9,13 @@ and the flat timing reports of both modes. Every level passes its own sign-off, 
 across the three levels meets setup and hold in both modes at SS and FF. The open points are
 under Known limits.
 
+Main has since moved toward release 1.1, with the outline reshaped to 1.611:1 and the top's clock
+trimmed on the extraction (run record "Outline of 1.6:1 and skew with room"). Its top misses
+setup by 3.3 ps on one path and is not signed off, so this note keeps describing the package of
+release 1.0, with two changes to how the package is made: its SDCs are now written in plain SDC
+(Constraints) and its tap-arrival report times every flop in place (Clock note, Measured
+arrivals).
+
 Figures in this note come from the release run of release 1.0: the final databases of runs ps10
 (``port_scheduler``), te13 (``tag_engine``) and top20 (``packet_scheduler``), built by one ``make
 signoff`` from a clean checkout, flat timing on their sign-off outputs, and ``make handoff`` on
@@ -301,11 +308,11 @@ Known limits
 - The register files' cells are empty in the GDS, because the kit has no layout for them. The GDS
   references them (24 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``) without a structure,
   and integration must supply the layout.
-- The outline is 323.136 x 190.080 um, 1.70:1 against the specification's "about 1.6:1". The
-  tag engine came out 27 um wider and the port schedulers 10 um taller than planned, and the
-  outline follows the partitions and the channels between them. The channels that carry the most
-  wires stay near the 12 um limit, and the width was taken back from the others (Floorplan note,
-  Outline).
+- Release 1.0's outline is 323.136 x 190.080 um, 1.70:1 against the specification's "about
+  1.6:1", because the outline follows the partitions and the channels between them. Main reshapes
+  the partitions for 315.792 x 196.020 um (1.611:1), which its top's sign-off reads within the
+  goal of 1.57 to 1.63 (Floorplan note, Outline); it becomes the package's outline with release
+  1.1.
 - Mutants survive. Sign-off's draw leaves 3 of 30 uncaught in each partition (runs ps9 and te12,
   90% against a bar of 85%), and 1 in the top's (run top18). The top's survivor holds
   ``set_valid`` at 1 in port scheduler 1's search, which delays a decision by a cycle only while

@@ -87,6 +87,18 @@ ps11   port_scheduler  ``53533d7``           routed, sign-off     +11.3     0   
                                              passed, recorded
 te14   tag_engine      ``53533d7``           routed, sign-off     +35.9     0           +10.6    0          0      5,465        41,581
                                              passed, recorded
+top21t top             ``64b8cdf``, trial    global route, trial  +16.5     0           +7.1     0          n/a    2,009        13,412
+                                             no leaf trimmed
+top21a top             ``d36f74c``           routed, ECO, GDS,    +12.2     0           +0.3     0          0      1,998        13,297
+                                             sign-off failed
+                                             (slew)
+top21b top             ``2c295ae``           routed, ECO, GDS     -4.4      -4.4        +4.1     0          n/a    2,019        13,507
+top21c top             ``e6ac918``           routed, ECO, GDS     -1.2      -1.2        -0.6     0          n/a    1,997        13,287
+top21d top             ``ae3363c``           routed, ECO, GDS,    -6.0      -6.0        +1.5     0          n/a    2,020        13,510
+                                             sign-off failed
+                                             (slew, setup)
+top21  top             ``4a109c9``           routed, ECO, GDS,    -3.3      -3.3        +2.9     0          0      2,013        13,526
+                                             sign-off open
 =====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -106,4 +118,4 @@ Records, by title:
 - te12, top17a to top19: Closure pass: scan balance, the tag engine's clock pin and the top's
   repairs
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
-- top19r, ps11, te14: Outline of 1.6:1 and skew with room
+- top19r, ps11, te14, top21t, top21a to top21: Outline of 1.6:1 and skew with room

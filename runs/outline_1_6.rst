@@ -88,20 +88,24 @@ gaps of 3.456 and 3.468 around the array. The lead is 201.0 um east and 96.7 um 
 overflow, on the same decision-ready paths as top20 (+16.5 ps).
 
 The ECO stage then trimmed the clock on the extraction (Clock note, Trim on the extraction). It
-took three runs from the same routed database (commit ``d36f74c`` and its two successors):
+took five runs from the same routed database (commits ``d36f74c`` to ``4a109c9``), each judged
+on the top's final report and the first and last by sign-off:
 
-========================  ===============  ===============  ===============  ===============
-figure (top alone, SS)    top20 (1.0)      top21a           top21b           top21
-========================  ===============  ===============  ===============  ===============
-flops trimmed             none             188 on 14 nets   166 on 13 nets
-edge registers moved      n/a              yes              no               no
-ECO hold margin, ps       8                8                12               8
-setup, final report       +22.3            +13.7            -4.4
-hold at FF                +2.6             +0.7             +4.1
-top's flops, SS           344.8 to 437.1   352.4 to 430.8   348.3 to 430.0
-top's flops, FF           221.1 to 281.1   214.2 to 273.0   211.0 to 272.1
-hold buffers (area)       4.49%            3.99%            5.00%
-========================  ===============  ===============  ===============  ===============
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+figure (top alone)     top20 (1.0)     top21a          top21b          top21c          top21d          top21
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
+flops trimmed          none            188, 14 nets    166, 13 nets    166, 13 nets    178, 14 nets    178, 14 nets
+edge registers kept    n/a             none            all 22          all 22          10              10
+ECO slew margin        10%             10%             20%             20%             20%             20%
+ECO setup margin, ps   10              10              10              10              10              25
+ECO hold margin, ps    8               8               12              8               12              12
+don't-use cells set    no              no              no              no              no              yes
+setup at SS, ps        +22.3           +13.7           -4.4            -1.2            -3.8            -2.0
+hold at FF, ps         +2.6            +0.7            +4.1            -0.6            +1.5            +4.5
+top's flops, SS, ps    344.8 to 437.1  352.4 to 430.8  348.3 to 430.0  347.9 to 430.7  348.9 to 431.7  347.3 to 428.2
+top's flops, FF, ps    221.1 to 281.1  214.2 to 273.0  211.0 to 272.1  210.7 to 272.9  211.0 to 273.6  209.6 to 270.5
+hold buffers (area)    4.49%           3.99%           5.00%           3.93%           5.01%           4.68%
+=====================  ==============  ==============  ==============  ==============  ==============  ==============
 
 Top21a's sign-off failed on one slew: the top's scan segment of chain 4 ends at a flop in the west
 strip (x = 17.6) and its output buffer drives 152 um of wire to ``scan_out[4]`` under port
@@ -109,7 +113,80 @@ scheduler 0, 0.329 ns against 0.32 ns at SS. The ECO had repaired it with 10% of
 extraction before its own routing. Its other 27 checks passed, among them the outline goal at
 1.611:1 and the static drop at 1.33% (was 1.58%). The trim had also moved port 1's event input
 registers, whose inputs come from the ports with a hold budget of 0 ps, and their hold at FF came
-out at +0.7 ps. Top21b left those edge registers alone and repaired with 20% of slew margin and
-4 ps more hold margin, and the extra hold buffers on the decision-ready inputs took port 2's write
-pointer 4.4 ps short of setup. Top21 keeps the edge registers out and the slew margin, with the
-flow's hold margin.
+out at +0.7 ps.
+
+Top21b and top21c kept every edge register (a flop timed from the event, decision-ready or credit
+ports) out of the trim. That left port 2's write pointer, which the decision-ready port feeds,
+early against the port budget's reference, and it missed setup by 4.4 and 1.2 ps. The event input
+paths showed how much the ECO's full routing moves hold: repaired to 8 ps, they came out at
+-0.6 ps in top21c, and at +4.1 ps when repaired to 12 ps in top21b. Top21d kept out only the edge
+registers whose path from the port holds by less than 15 ps (ten of port 1's event inputs) and
+repaired hold to 12 ps, and still missed setup at the write pointer by 3.8 ps.
+
+Top21d's sign-off, started on a copy of its database, found the cause of the scatter: a wire
+repeater in the tag channel (``wire2905``) had become an ``HB1xp67`` that drove 84 um around the
+tag engine to port 2's decision register, 0.70 ns of slew and 35 fF against 23 fF. The ECO
+script never set the flow's don't-use cells, which every stage script of the flow sets, so its
+repair could pick the kit's weak hold buffers; release 1.0's top carries 27 ``HB4xp67`` from the
+same stage. Top21 sets them, and repairs setup to 25 ps, since the write pointer's path lost
+14 ps between the repair and the extraction after routing in top21d.
+
+
+Flat timing and skew (run top21 with ps11 and te14)
+----------------------------------------------------
+
+``make own-checks`` read the three sign-off runs' netlists and extractions, every loaded net of
+every level annotated:
+
+=============================  ===================  ===================
+figure                         release 1.0          top21, ps11, te14
+=============================  ===================  ===================
+skew at SS (flat, midway)      92.3                 80.9
+skew at FF                     60.0                 60.9
+insertion at SS (late)         473.1                467.4
+insertion at FF                300.7                294.3
+tap spread at SS, FF           11.1, 12.0           11.5, 12.6
+earliest flop at SS            344.8, a station     351.7, an edge register
+latest flop at SS              437.1, port 0 FIFO   432.6, port 3 FIFO
+func setup at SS               +24.8                -4.4
+func hold at FF                +1.0                 +4.8
+=============================  ===================  ===================
+
+Skew across the subsystem is 80.9 ps at SS and 60.9 ps at FF, within the aim of 85 ps, with hold at
+FF 3.8 ps better than in release 1.0. The earliest flop is now one of the ten event input
+registers of port 1 that the trim keeps, and the latest is port 3's decision FIFO. Setup is not
+held: the one path that misses at the top alone misses flat by 4.4 ps, so the aim is met at the
+cost of setup on that path, and the top is not signed off.
+
+Two attempts at the skew went before this one. The first balanced the early leaves inside the tree
+stage, on the placement estimate with each root's error from one global route, like the roots' own
+balance (run top21t: commit ``64b8cdf`` with that step added to ``clock_balance.tcl`` and not kept,
+on release 1.0's placement at three threads). It found no leaf more than 30 ps early and inserted
+nothing, because both estimates place the middle-channel stations 20 to 30 ps later than extraction
+does. The second is top19's wider search for the FIFO gates' nets, traced above. The trim on the
+extraction is the third, and the only one that moved the figure.
+
+
+Sign-off of run top21, and what is open
+---------------------------------------
+
+The top's whole sign-off on top21 passed 28 checks, among them the data and clock slews, DRC, LVS,
+the static drop (1.33%), the levels and the goals with the outline at 1.611:1, and failed two:
+the setup miss above (-3.3 ps, one endpoint of 5,437) and its record, whose figures moved with the
+outline. Both are listed in ``signoff/pending``, which makes the verdict SIGNOFF OPEN, and flat
+timing lists the same path at -4.4 ps. The project's other checks all pass on these databases:
+scan shift on all twelve chains (1,604 to 1,605 flops), the clock targets, cell mix (hold buffers
+1.24%, 5.15% and 4.68%), floorplan targets and latency.
+
+Open, for the next pass:
+
+- The write pointer's path. Its capture flop stays early (335.7 ps with the early derate) and the
+  path crosses a long wire after ``place1163``, whose far end costs 144 ps at a NAND3. Neither the
+  trim nor the ECO's repair changed that wire, since the repair saw the path with room on the
+  extraction before its own routing. The candidates are a fix on the final routed database that
+  routes only the touched nets, or the write pointer's flops in the trim.
+- The clock-buffer insertion of the trim repeats the one of the sixth branch's far-flop buffers
+  (``duplicates`` reports it). A shared procedure waits for the next change to those scripts, since
+  each edit reruns the stage.
+- The hand-off package has not been built on these databases.
+- CI's time is in the Partition flow note (Continuous integration).

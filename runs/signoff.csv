@@ -21,32 +21,32 @@ port_scheduler,bench_decisions_per_kcycle,1000
 port_scheduler,bench_event_to_decision_cycles,21
 port_scheduler,bench_steady_end_ns,21572
 port_scheduler,bench_steady_start_ns,3222
-port_scheduler,cell_area_um2,3459.51
-port_scheduler,core_area_um2,8439.14
-port_scheduler,die_area_um2,9107.25
+port_scheduler,cell_area_um2,3457.87
+port_scheduler,core_area_um2,8479.26
+port_scheduler,die_area_um2,9143.64
 port_scheduler,excepted_endpoints,0
 port_scheduler,exceptions,2
-port_scheduler,hold_slack_ns,0.010515
+port_scheduler,hold_slack_ns,0.011884
 port_scheduler,period_ns,1.1199
-port_scheduler,power_mw,13.0442
-port_scheduler,setup_slack_ns,0.024818
+port_scheduler,power_mw,13.093
+port_scheduler,setup_slack_ns,0.011284
 port_scheduler,synth_cells,29087
 port_scheduler,timed_endpoints,12930
-port_scheduler,wire_length_um,182472
+port_scheduler,wire_length_um,180827
 tag_engine,bench_credit_to_decision_cycles,7
 tag_engine,bench_decisions_per_kcycle,1000
 tag_engine,bench_event_to_decision_cycles,21
 tag_engine,bench_steady_end_ns,21572
 tag_engine,bench_steady_start_ns,3222
-tag_engine,cell_area_um2,5474.72
-tag_engine,core_area_um2,12527.1
-tag_engine,die_area_um2,13292.3
+tag_engine,cell_area_um2,5465.25
+tag_engine,core_area_um2,12518.7
+tag_engine,die_area_um2,13287.6
 tag_engine,excepted_endpoints,0
 tag_engine,exceptions,2
-tag_engine,hold_slack_ns,0.011172
+tag_engine,hold_slack_ns,0.010585
 tag_engine,period_ns,1.1199
-tag_engine,power_mw,31.2981
-tag_engine,setup_slack_ns,0.042932
+tag_engine,power_mw,31.2307
+tag_engine,setup_slack_ns,0.035936
 tag_engine,synth_cells,37789
 tag_engine,timed_endpoints,23544
-tag_engine,wire_length_um,172540
+tag_engine,wire_length_um,169484

@@ -21,6 +21,15 @@ and the top (top20), and every project check passed. `signoff run --release` the
 level. Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF
 in both modes. See "Release 1.0" below.
 
+**Main has moved on toward release 1.1 and is not signed off as a whole.** The partitions are
+reshaped for an outline of 1.611:1 (315.792 x 196.020 um, against 1.70:1 in release 1.0), and the
+port scheduler (run ps11) and the tag engine (te14) pass sign-off on their new shapes. The top
+(run top21) passes 28 of sign-off's checks: after its ECO, which now trims the clock on the
+extraction, one path from `decision2_ready` to port 2's write pointer misses setup by 3.3 ps at
+SS, and its record waits for a passing run. Both stand in `signoff/pending`, so its verdict is
+SIGNOFF OPEN, with flat timing's setup miss of 4.4 ps on the same path. See "After release 1.0" below; the table that follows gives
+release 1.0's figures.
+
 ## Targets against measured results
 
 Figures come from the release run (run record "Release 1.0" in runs/): ps10 and te13 for the
@@ -46,6 +55,35 @@ typical timing view only, so paths through them are estimates at SS and FF.
 | static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.44%, top 1.58% on VDD, 1.14% on VSS (`runs/packet_scheduler_drop_top18.png`) | `signoff` ir |
 | scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | `make check-scan` |
 | size | about 114,000 cells | 168,552 placed (port scheduler 28,348 x 4, tag engine 41,721, top 13,439) at `TAG_WIDTH` 20 | stage reports |
+
+## After release 1.0
+
+Work toward release 1.1 has landed on main: the outline of about 1.6:1, a tighter balance of the
+top's own clock branch, a tap-arrival report that agrees with flat timing, hand-off SDCs that stand
+alone, and CI in three groups side by side. The release run from a clean checkout is still to do.
+Figures below come from builds that make made from committed files at pinned thread counts: the
+partitions from commit 53533d7 (runs ps11 and te14), the top from commit 4a109c9 (run top21),
+and flat timing on the three sign-off runs' outputs (run record "Outline of 1.6:1 and skew with
+room").
+
+| figure | limit or aim | main (ps11, te14, top21) | release 1.0 |
+|---|---|---|---|
+| outline | 1.57 to 1.63:1, at most 62,000 um² | 315.792 x 196.020 um, 1.611:1, 61,902 um² | 323.136 x 190.080 um, 1.700:1 |
+| partitions' outlines | 9,200 and 13,430 um² | port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | 105.408 x 86.400, 79.920 x 166.320 um |
+| setup at SS | slack >= 0 | port scheduler +11.3 ps, tag engine +35.9 ps, top -3.3 ps (one endpoint), flat -4.4 ps on the same path | +24.8, +42.9, +22.3, flat +24.8 ps |
+| hold at FF | slack >= 0, 5 ps inside each partition | port scheduler +11.9 ps, tag engine +10.6 ps, top +2.9 ps, flat +4.8 ps in `func`, +3.5 ps in `shift` | +10.5, +11.2, +2.6, flat +1.0 ps |
+| skew across the subsystem | 100 ps, aim 85 ps | 80.9 ps at SS, 60.9 ps at FF (flat) | 92.3 ps at SS, 60.0 ps at FF |
+| insertion delay | 595 ps | 467.4 ps at SS, 294.3 ps at FF (flat, late arrival) | 473.1 ps at SS, 300.7 ps at FF |
+| static IR drop | 1% per partition, 2% top | port scheduler 0.53%, tag engine 0.61%, top 1.33% | 0.41%, 0.44%, 1.58% |
+| hold buffers | under 8% of cell area | port scheduler 1.24%, tag engine 5.15%, top 4.68% | 1.16%, 5.28%, 4.49% |
+
+Open on main, and listed in `signoff/pending`: the top's setup miss of 3.3 ps at SS on one path,
+from `decision2_ready` through a long wire to port 2's write pointer, which the ECO's routing moved
+between -4.4 and +13.7 ps over five runs of the same routed database (run record, Top on the new
+outline), the same miss in flat timing (-4.4 ps), and the top's record. Skew meets the aim of
+85 ps, but with that setup given back, so the skew item is open too. The hand-off package of main
+has not been built, and neither the tap-arrival report nor the SDC check has run on main's
+databases (both ran on release 1.0's build).
 
 ## Release 1.0
 
@@ -108,9 +146,11 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.11.
 
 The test command is `make test`: the project's quick checks (scenario files equal to what the
 reference model writes, the four-state reset simulation in Icarus, and that simulation seen to fail
-on a design held in reset). CI (`.ci/run`) also runs the sign-off command's function checks at every
+on a design held in reset, and the bump list of the top's sign-off configuration against the outline
+and its M9 straps, seen to fail on a point moved off its strap). CI (`.ci/run`) also runs the sign-off command's function checks at every
 level, the port scheduler's flow through placement with its floorplan and scan check, and the early
-checks of every level.
+checks of every level, in three groups side by side on pinned cores (Partition flow, Continuous
+integration).
 
 | command | what it does |
 |---|---|
