@@ -263,7 +263,7 @@ change to the architecture goes through the same review, and its cases are added
      - minor
      - Figure corrected in the Floorplan and Clock notes. The script places the bar buffers
        over the columns' clock pins by query, so no script changes.
-     - tap-arrival report of run top21 (tap spread at SS and FF)
+     - flat clock check of run top21 (tap spread 11.5 ps at SS and 12.6 ps at FF)
    * - O3
      - The plan's scan text gives two chains per partition and two at the top, which would leave
        tag engine chains of 2,650 flops against port scheduler chains of 1,433 (1.85:1).

@@ -412,6 +412,12 @@ With these figures the first group ends after about 11 to 12 minutes and the sec
 12 to 14, while the mutants take up to 20.5 minutes. CI therefore takes as long as the mutants,
 about 20 minutes or less, against 32 minutes when every step ran after the one before.
 
+Measured: ``.ci/run`` on a clean clone of commit 85649b3 with an empty ``HOME``, on the idle
+machine, passed all 14 steps in 709 s (11.8 minutes). The mutants took 679 s from second 6, the
+port scheduler's flow through placement 433 s, the tag engine's synthesis and placement 112 and
+472 s, and the top's abstracts and synthesis 107 s, so the mutants and the chain of the second
+group end within 30 s of each other.
+
 Sign-off and hand-off
 ---------------------
 

@@ -189,4 +189,7 @@ Open, for the next pass:
   (``duplicates`` reports it). A shared procedure waits for the next change to those scripts, since
   each edit reruns the stage.
 - The hand-off package has not been built on these databases.
-- CI's time is in the Partition flow note (Continuous integration).
+
+CI now runs its steps in three groups side by side. ``.ci/run`` on a clean clone of commit
+85649b3 with an empty ``HOME`` passed its 14 steps in 709 s (11.8 minutes, against 32 minutes
+before); the Partition flow note (Continuous integration) gives each step's time.
