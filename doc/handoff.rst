@@ -79,9 +79,9 @@ file                               contents                                     
                                    ``fast``)                                                  ``6_final.spef``, one session per corner
 ``NAME.v``                         final netlist of each level, physical cells left out       sign-off's ``layout/final.v``
 ``NAME.CORNER.spef``               extracted parasitics of each level at SS, TT and FF        sign-off's ``parasitics/``
-``NAME.func.sdc``, ``.shift.sdc``  constraints of each level by mode, with the reference pin  ``standalone_sdc.py`` on ``constraints/``, which
-                                   of the port delays written in                              is checked against the hashes that sign-off
-                                                                                              recorded, and the level's ``6_final.odb``
+``NAME.MODE.CORNER.sdc``           constraints of each level by mode (``func``, ``shift``)    ``standalone_sdc.py`` on ``constraints/``, which
+                                   and corner (``SS``, ``FF``), with the reference pin of     is checked against the hashes that sign-off
+                                   the port delays written in                                 recorded, and the level's ``6_final.odb``
 ``htree/``                         the H-tree script and the clock scripts that make runs     ``flow/packet_scheduler/`` and ``constraints/``
                                    with it, with the flow SDC and ``config.mk``               at the commit
 ``tap_arrivals.rpt``               arrivals at the five taps, the top's flops, insertion and  ``tap_report.tcl`` on the top's ``6_final.odb``,
@@ -126,8 +126,10 @@ the worst setup or hold slack of the two sessions differs by more than 0.1 ps at
 SDC is read in OpenROAD because only there can the helper tell the register files and the
 partitions from registers and leave them out of the mean, as in sign-off. Its bad input is
 ``tests/cases/handoff/sdc_case.func.sdc``, which still sources the helper. A package that holds
-it unchanged fails all five items for its small design (``sdc_case.v``). On release 1.0 the check passed all 30
-items, and the largest difference was 0.081 ps (the top's setup at FF).
+it unchanged for both corners fails all six items for its small design (``sdc_case.v``). With one
+SDC per mode, the check passed all 30 items on release 1.0 (largest difference 0.081 ps) and
+failed eight on main's run top21, where the top's slacks differed by 1.2 to 1.5 ps. With one SDC
+per mode and corner it passed all 36 items on top21, every slack equal to the own SDC's.
 
 The flat sessions are copied and not judged again, because the check's judge may change
 between the run that wrote them and the hand-off. Their verdict is the one that ``make
@@ -185,15 +187,12 @@ every output loads 4 fF. The partitions' budgets are in the Partition budgets no
 The package's SDCs source nothing. ``scripts/standalone_sdc.py`` writes each one from its file in
 ``constraints/`` with ``-clock core_clk -reference_pin [get_pins {PIN}]`` in place of the helper's
 call, and a first line that names the source. Sign-off reads one corner per session, and with one
-corner loaded ``at_mean_arrival`` returns the register nearest that corner's mean arrival. With
-both corners loaded it returns the register whose larger distance from the two means is least.
-SS and FF pick different registers at every level, and a plain SDC names one, which moves every
-port path by its difference from each corner's pick. The script therefore reads the level's
-final database and the package's SPEF in one OpenROAD session per corner, takes the pin that the
-helper returned as the SDC was read, and writes the register that keeps each corner's worst setup
-and hold slack within 0.01 ps, the nearest to both picks among them. Where none does, it writes
-the one that moves the worst slack least. Written pins lie 0.08 to 0.19 ps from the picks, early
-and late, and may differ between modes.
+corner loaded ``at_mean_arrival`` returns the register nearest that corner's mean arrival. SS and
+FF pick different registers at every level, and one pin cannot stand for both: at the top of run
+top21 the best single register left the worst slacks 1.2 to 1.5 ps off. So the package holds one SDC per
+mode and corner, and the script reads the level's final database with the package's SPEF in an
+OpenROAD session at that corner alone and writes in the pin that the helper returned as the SDC
+was read. An integrator times each corner with its own file.
 
 - The top's SDC calls the helper before it sets its derates, so its pick is nearest the mean
   without derates. A later call picks another register, so the script reads the pin from the

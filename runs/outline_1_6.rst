@@ -188,8 +188,16 @@ Open, for the next pass:
 - The clock-buffer insertion of the trim repeats the one of the sixth branch's far-flop buffers
   (``duplicates`` reports it). A shared procedure waits for the next change to those scripts, since
   each edit reruns the stage.
-- The hand-off package has not been built on these databases.
 
 CI now runs its steps in three groups side by side. ``.ci/run`` on a clean clone of commit
 85649b3 with an empty ``HOME`` passed its 14 steps in 709 s (11.8 minutes, against 32 minutes
 before); the Partition flow note (Continuous integration) gives each step's time.
+
+``make handoff`` on runs ps11, te14 and top21 built the package (package check 13 of 13). The
+tap-arrival report, timed in place, gives 467.4 and 80.9 ps at SS and 294.3 and 60.9 ps at FF, equal
+to flat timing. The first build, with one SDC per mode, failed the SDC check on eight items of the
+top: at_mean_arrival picks another register at SS and at FF, and the best single register left the
+top's worst slacks 1.2 to 1.5 ps off the own SDC's (on release 1.0 it had come within 0.081 ps).
+The package now holds one SDC per mode and corner, each with its corner's pick, and the check
+passes all 36 items with every slack equal to the own SDC's; its bad input still fails all six of
+its items.

@@ -69,10 +69,11 @@ def main():
         verdicts[level] = report["verdict"]
         for path, digest in report["inputs"].items():
             if path.startswith("constraints/") and path.endswith(".sdc"):
-                copy = package / pathlib.PurePath(path).name
-                if copy.exists() and sha256(ROOT / path) != digest:
-                    stale.append(f"{path}, from which {copy.name} is written, differs from the file that "
-                                 f"sign-off of {level} read")
+                stem = pathlib.PurePath(path).stem
+                copies = [copy.name for copy in sorted(package.glob(f"{stem}.*.sdc"))]
+                if copies and sha256(ROOT / path) != digest:
+                    stale.append(f"{path}, from which {' and '.join(copies)} are written, differs from the file "
+                                 f"that sign-off of {level} read")
     for line in stale:
         print(f"make handoff: {line}, run make signoff")
     if stale:

@@ -56,7 +56,7 @@ HANDOFF := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(TOP)_%.lib) \
   $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
   $(foreach level,$(LEVELS),$(SPEF_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
-  $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF_DIR)/$(level).%.sdc)) \
+  $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).$(mode).%.sdc))) \
   $(HTREE_SCRIPTS:%=$(HANDOFF_DIR)/htree/%.tcl) $(HANDOFF_DIR)/htree/config.mk \
   $(HANDOFF_DIR)/htree/$(TOP).flow.sdc $(HANDOFF_DIR)/tap_arrivals.rpt \
   $(HANDOFF_DIR)/flat_timing/inputs.json \
@@ -114,25 +114,28 @@ $(foreach level,$(LEVELS),$(foreach corner,$(SPEF_CORNERS),\
 $(foreach note,partition_budgets handoff,$(eval $(call handoff_copy,$(HANDOFF_DIR)/$(note).rst,doc/$(note).rst)))
 
 # CONSTRAINTS
-# Each level's SDC of each mode with the sign-off helper written out, so that a timer without the
-# sign-off command reads it. The reference pin comes from OpenROAD sessions on the level's final
-# database with the package's SPEF, one corner each as sign-off reads them. The top's partitions
-# are timed by their views.
+# Each level's SDC of each mode and corner with the sign-off helper written out, so that a timer
+# without the sign-off command reads it. The reference pin is the one that the helper returns in
+# an OpenROAD session on the level's final database with the package's SPEF, at that corner alone
+# as sign-off reads it. The helper picks another register at each corner, and at the top no single
+# register gave both corners' slacks (1.5 ps off on run top21), so each corner has its own file.
+# The top's partitions are timed by their views.
 handoff_sdc_views.$(TOP) := $(foreach partition,$(PARTITIONS),\
   --liberty SS=$(ABSTRACT_DIR)/$(partition)_slow.lib --liberty FF=$(ABSTRACT_DIR)/$(partition)_fast.lib)
 
 define handoff_sdc
-$(HANDOFF_DIR)/$1.$2.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.odb \
-  $(FLAT_CORNERS:%=$(HANDOFF_DIR)/$1.%.spef) scripts/standalone_sdc.py scripts/standalone_sdc.tcl | handoff-inputs
+$(HANDOFF_DIR)/$1.$2.$3.sdc: constraints/$1.$2.sdc $(call results,$1)/6_final.odb \
+  $(HANDOFF_DIR)/$1.$3.spef scripts/standalone_sdc.py scripts/standalone_sdc.tcl | handoff-inputs
 	taskset -c $(HANDOFF_CPUS) $(PYTHON) scripts/standalone_sdc.py --sdc $$< --database $(call results,$1)/6_final.odb \
-	  $(foreach corner,$(FLAT_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$1.$(corner).spef) $(handoff_sdc_views.$1) \
-	  --work $(HANDOFF_WORK)/sdc/$1.$2 --out $$@
+	  --corner $3 --spef $3=$(HANDOFF_DIR)/$1.$3.spef $(handoff_sdc_views.$1) \
+	  --work $(HANDOFF_WORK)/sdc/$1.$2.$3 --out $$@
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Each packaged SDC in OpenSTA on the package's netlist and SPEF, with nothing of the sign-off
 # command, against the level's own SDC on its final database, per mode at SS and FF.
-HANDOFF_SDCS := $(foreach level,$(LEVELS),$(MODES:%=$(HANDOFF_DIR)/$(level).%.sdc))
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(MODES),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).$(mode).%.sdc)))
 $(HANDOFF_DIR)/sdc_check.txt: $(HANDOFF_SDCS) $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
   $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
   $(CHECK_SCRIPTS)/handoff_sdc.py $(CHECK_SCRIPTS)/handoff_sdc.tcl
@@ -167,7 +170,7 @@ handoff_orfs = flock build/$(TOP)/.lock taskset -c $(HANDOFF_CPUS) $(MAKE) -j1 -
 # adds the taps and the H-tree. That session reads the database from the flow's results folder,
 # which is therefore named here. The report's insertion and skew must agree with flat timing.
 $(HANDOFF_DIR)/tap_arrivals.rpt: $(top_final).odb $(top_final).spef flow/$(TOP)/tap_report.tcl \
-  constraints/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).func.sdc $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
+  constraints/$(TOP).func.sdc $(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(TOP).func.%.sdc) $(LEVELS:%=$(HANDOFF_DIR)/%.v) \
   $(foreach level,$(LEVELS),$(FLAT_CORNERS:%=$(HANDOFF_DIR)/$(level).%.spef)) \
   $(FLAT_CORNERS:%=$(FLAT_DIR)/func_%/clock_arrivals.txt) $(CHECK_SCRIPTS)/tap_arrivals.py | handoff-inputs
 	@mkdir -p $(HANDOFF_WORK)

@@ -3,7 +3,6 @@ import argparse
 import pathlib
 import re
 import sys
-from concurrent.futures import ThreadPoolExecutor
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts/checks"))
@@ -12,16 +11,11 @@ from flat_timing import kit_libraries  # noqa: E402
 
 HELPER = "/opt/signoff/sdc.tcl"
 CORNERS = ("SS", "FF")
-SIDES = ("min", "max")
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 ASSIGN = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 EXPANDED = re.compile(r"\{\*\}\[at_mean_arrival\s+(\w+)\]")
 CALL = re.compile(r"\[at_mean_arrival\s+(\w+)\]")
 LEFT = re.compile(r"\bsource\b|at_mean_arrival|mean_clock_arrival|clock_arrival")
-
-# A worst slack that moves by less than this is taken as kept.
-KEPT_PS = 0.01
-
 
 def session(args, corner, clocks):
     # One corner per session, as sign-off reads them, so that at_mean_arrival picks as it does there.
@@ -44,56 +38,13 @@ def session(args, corner, clocks):
     errors = [line for line in lines if re.match(r"^(Error|\[ERROR)", line)]
     if code or errors or not out.exists():
         raise RuntimeError(f"{args.sdc} at {corner}: " + " / ".join((errors or lines)[-2:]))
-    found = {"pick": {}, "arrival": {}, "slack": {}}
+    found = {"pick": {}}
     for line in out.read_text().splitlines():
         kind, *fields = line.split()
-        if kind == "pick":
-            found["pick"][fields[0]] = fields[1]
-        elif kind == "arrival":
-            found["arrival"].setdefault(fields[0], {})[fields[1]] = dict(zip(SIDES, map(float, fields[2:])))
-        elif kind == "slack":
-            found["slack"].setdefault(fields[0], {})[fields[1]] = float(fields[2])
+        if kind != "pick" or len(fields) != 2:
+            raise RuntimeError(f"{out}: cannot read '{line}'")
+        found["pick"][fields[0]] = fields[1]
     return found
-
-
-def worst_after(slacks, side, shift):
-    # A later reference pin delays an input's data and an output's required time alike. For
-    # setup that takes slack from inputs and gives it to outputs, and for hold the other way.
-    sign = -1 if side == "max" else 1
-    values = [slacks["other"]] if "other" in slacks else []
-    if "input" in slacks:
-        values.append(slacks["input"] + sign * shift)
-    if "output" in slacks:
-        values.append(slacks["output"] - sign * shift)
-    return min(values)
-
-
-def choose(clock, found):
-    # Each corner's session picks its own register. One pin must stand for both, and it moves
-    # each port path by its difference from the corner's pick, late arrival for setup and early
-    # for hold. Of the registers that keep every worst slack, the one nearest both picks is taken.
-    picks = {corner: found[corner]["pick"][clock] for corner in CORNERS}
-    arrivals = {corner: found[corner]["arrival"].get(clock, {}) for corner in CORNERS}
-    for corner, pin in picks.items():
-        if pin not in arrivals[corner]:
-            raise RuntimeError(f"no arrival of {clock} at {pin}, the pin picked at {corner}")
-    if len(set(picks.values())) == 1:
-        return next(iter(picks.values())), 0.0, 0.0, picks
-    best = None
-    for pin in sorted(set.intersection(*(set(arrivals[corner]) for corner in CORNERS))):
-        shifts = {(corner, side): arrivals[corner][pin][side] - arrivals[corner][picks[corner]][side]
-                  for corner in CORNERS for side in SIDES}
-        offset = max(abs(shift) for shift in shifts.values())
-        change = 0.0
-        for (corner, side), shift in shifts.items():
-            slacks = found[corner]["slack"].get(side)
-            if not slacks:
-                raise RuntimeError(f"no {side} slack at {corner}")
-            change = max(change, abs(worst_after(slacks, side, shift) - worst_after(slacks, side, 0.0)))
-        key = (change if change > KEPT_PS else 0.0, offset)
-        if best is None or key < best[0]:
-            best = (key, pin, offset, change)
-    return best[1], best[2], best[3], picks
 
 
 def rewrite(text, words, notes, source_name):
@@ -128,20 +79,14 @@ def standalone(args):
     clocks = sorted(set(CALL.findall(text)))
     words, notes = {}, []
     if clocks:
-        with ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
-            found = dict(zip(CORNERS, pool.map(lambda corner: session(args, corner, clocks), CORNERS)))
+        found = session(args, args.corner, clocks)
         for clock in clocks:
-            pin, offset, change, picks = choose(clock, found)
+            pin = found["pick"].get(clock)
+            if pin is None:
+                raise RuntimeError(f"no pick of {clock} at {args.corner}")
             words[clock] = f"-clock {clock} -reference_pin [get_pins {{{pin}}}]"
-            if offset == 0.0:
-                notes.append(f"# Port delays count from {clock} at {pin}, which at_mean_arrival returns at SS and at FF.")
-            else:
-                notes += [f"# Port delays count from {clock} at {pin}.",
-                          f"# With one corner loaded, at_mean_arrival returns {picks['SS']} at SS",
-                          f"# and {picks['FF']} at FF. This register arrives within {offset:.3f} ps of each, "
-                          "early and late."]
-            print(f"{args.sdc}: {clock} at {pin}, SS {picks['SS']}, FF {picks['FF']}, "
-                  f"arrivals within {offset:.4f} ps, worst slack within {change:.4f} ps")
+            notes.append(f"# Port delays count from {clock} at {pin}, which at_mean_arrival returns at {args.corner}.")
+            print(f"{args.sdc} at {args.corner}: {clock} at {pin}")
     return rewrite(text, words, notes, args.sdc)
 
 
@@ -149,16 +94,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sdc", required=True, help="the level's SDC of one mode, from constraints/")
     parser.add_argument("--database", required=True, help="the level's final database")
-    parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH for SS and FF")
+    parser.add_argument("--corner", required=True, choices=CORNERS, help="the corner whose pick is written in")
+    parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--liberty", action="append", default=[], help="CORNER=PATH besides the kit's")
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.spef = dict(item.split("=", 1) for item in args.spef)
     args.liberty = [tuple(item.split("=", 1)) for item in args.liberty]
-    missing = [corner for corner in CORNERS if corner not in args.spef]
-    if missing:
-        print(f"standalone_sdc: no SPEF for {' '.join(missing)}")
+    if args.corner not in args.spef:
+        print(f"standalone_sdc: no SPEF for {args.corner}")
         return 1
     try:
         written = standalone(args)

@@ -34,7 +34,7 @@ if {[info exists ::env(TAP_PACKAGE)]} {
     }
   }
   set ::clock_tree_built 1
-  read_sdc $package/packet_scheduler.func.sdc
+  read_sdc $package/packet_scheduler.func.$label.sdc
   worst_slack -max
   worst_slack -min
 

@@ -86,7 +86,8 @@ def cases(threads):
         ("hand-off SDC: the sign-off helper still sourced",
          [OPENROAD + ["tests/cases/handoff/make_sdc_case.py", "--out", f"{OUT}/handoff_sdc"],
           HANDOFF_SDC + ["--threads", str(threads)]],
-         [r"sdc_case\.func\.sdc sources nothing", r"sdc_case func SS setup slack", r"sdc_case func SS hold slack",
+         [r"sdc_case\.func\.SS\.sdc sources nothing", r"sdc_case\.func\.FF\.sdc sources nothing",
+          r"sdc_case func SS setup slack", r"sdc_case func SS hold slack",
           r"sdc_case func FF setup slack", r"sdc_case func FF hold slack"]),
     ]
 

@@ -79,7 +79,7 @@ def compare(checks, level, mode, corner, results):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--package", required=True, help="folder with NAME.v, NAME.CORNER.spef and NAME.MODE.sdc")
+    parser.add_argument("--package", required=True, help="folder with NAME.v, NAME.CORNER.spef and NAME.MODE.CORNER.sdc")
     parser.add_argument("--level", action="append", default=[], help="NAME=FINAL_DATABASE")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--constraints", default="constraints")
@@ -100,7 +100,8 @@ def main():
     for level, database in levels.items():
         needed = [package / f"{level}.v", ROOT / database]
         needed += [package / f"{level}.{corner}.spef" for corner in CORNERS]
-        needed += [folder / f"{level}.{mode}.sdc" for mode in args.modes for folder in (package, ROOT / args.constraints)]
+        needed += [ROOT / args.constraints / f"{level}.{mode}.sdc" for mode in args.modes]
+        needed += [package / f"{level}.{mode}.{corner}.sdc" for mode in args.modes for corner in CORNERS]
         absent = [path for path in needed if not path.exists()]
         for path in absent:
             checks.fail("input present", str(path))
@@ -109,10 +110,11 @@ def main():
 
         # A hand-off SDC must not need the sign-off command, so nothing of its helper may be named.
         for mode in args.modes:
-            sdc = package / f"{level}.{mode}.sdc"
-            left = [line.strip() for line in sdc.read_text().splitlines()
-                    if HELPER.search(line) and not line.lstrip().startswith("#")]
-            checks.check(not left, f"{sdc.name} sources nothing", left[0] if left else "no source, no helper call")
+            for corner in CORNERS:
+                sdc = package / f"{level}.{mode}.{corner}.sdc"
+                left = [line.strip() for line in sdc.read_text().splitlines()
+                        if HELPER.search(line) and not line.lstrip().startswith("#")]
+                checks.check(not left, f"{sdc.name} sources nothing", left[0] if left else "no source, no helper call")
 
         for mode in args.modes:
             for corner, view in CORNERS.items():
@@ -122,7 +124,7 @@ def main():
                 common = {"level": level, "mode": mode, "corner": corner, "libs": libs,
                           "spef": package / f"{level}.{corner}.spef"}
                 jobs.append({**common, "kind": "package", "design": package / f"{level}.v",
-                             "sdc": package / f"{level}.{mode}.sdc",
+                             "sdc": package / f"{level}.{mode}.{corner}.sdc",
                              "folder": ROOT / args.work / f"{level}_{mode}_{corner}_package"})
                 jobs.append({**common, "kind": "constraints", "design": ROOT / database,
                              "sdc": ROOT / args.constraints / f"{level}.{mode}.sdc",

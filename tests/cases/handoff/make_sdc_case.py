@@ -73,7 +73,8 @@ def main():
     # The hand-off SDC is the level's own, copied unchanged.
     netlist = (HERE / f"{NAME}.v").read_text()
     shutil.copy(HERE / f"{NAME}.v", package / f"{NAME}.v")
-    shutil.copy(HERE / f"{NAME}.func.sdc", package / f"{NAME}.func.sdc")
+    for corner in ("SS", "FF"):
+        shutil.copy(HERE / f"{NAME}.func.sdc", package / f"{NAME}.func.{corner}.sdc")
     for corner in ("SS", "FF"):
         (package / f"{NAME}.{corner}.spef").write_text(spef(netlist))
 

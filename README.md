@@ -81,9 +81,10 @@ Open on main, and listed in `signoff/pending`: the top's setup miss of 3.3 ps at
 from `decision2_ready` through a long wire to port 2's write pointer, which the ECO's routing moved
 between -4.4 and +13.7 ps over five runs of the same routed database (run record, Top on the new
 outline), the same miss in flat timing (-4.4 ps), and the top's record. Skew meets the aim of
-85 ps, but with that setup given back, so the skew item is open too. The hand-off package of main
-has not been built, and neither the tap-arrival report nor the SDC check has run on main's
-databases (both ran on release 1.0's build).
+85 ps, but with that setup given back, so the skew item is open too. `make handoff` on these
+runs built the package with its checks passing: the tap-arrival report equals flat timing, and
+the package now holds one plain SDC per mode and corner, whose worst slacks equal the own SDCs'
+(Hand-off note, Constraints).
 
 ## Release 1.0
 
