@@ -20,10 +20,10 @@ Lead
 ----
 
 The lead runs from the pin east along the south edge on M6, under the tag engine and in the gap
-under port schedulers 0 and 1, to the column channel, then north on M7 to the root. It is 206.2
-east and 93.7 north, 299.9 in all. A buffer stands at the pin and two more follow at equal
-distances of 100.0, which keeps each M6 or M7 segment short enough for a clock slew under
-60 ps.
+under port schedulers 0 and 1, to the column channel, then north on M7 to the root. It is 201.0
+east and 96.7 north, 297.7 in all (299.9 in release 1.0). A buffer stands at the pin and two more
+follow at equal distances of 99.2, which keeps each M6 or M7 segment short enough for a clock slew
+under 60 ps.
 
 
 The H
@@ -31,32 +31,33 @@ The H
 
 The root stands where the column channel meets the middle channel, at the centre of the port
 scheduler array. From it the bar runs along the middle channel on M6 to a buffer above each
-column's clock pins, and from each of these two buffers an M7 drop of 48.7 south and 49.0 north
+column's clock pins, and from each of these two buffers an M7 drop of 50.9 south and 51.1 north
 reaches the two port schedulers' pins. The tag engine's arm has a buffer of its own beside the
-west bar buffer, so it shares the bar's first leg, and its own leg runs 57 west along the middle
-channel to the tag engine's pin at the edge of the tag channel.
+west bar buffer, so it shares the bar's first leg, and its own leg runs 55.9 west along the
+middle channel to the tag engine's pin at the edge of the tag channel. Places and lengths are
+those of run top21.
 
-=================  =======================  ==========  ==========================================
-buffer             cell                     place       drives
-=================  =======================  ==========  ==========================================
-``clock_lead_0``   ``BUFx16f_ASAP7_75t_L``  2.2, 1.2    the lead's first 100
-``clock_lead_1``   ``BUFx16f_ASAP7_75t_L``  101.6, 1.2  the lead's second 100
-``clock_lead_2``   ``BUFx16f_ASAP7_75t_L``  201.4, 1.2  the lead's last 6 east and 94 north
-``clock_root``     ``BUFx24_ASAP7_75t_L``   207.4, 94.9 the bar, the arm buffer, the east branch
-``clock_bar_west`` ``BUFx16f_ASAP7_75t_L``  152.7, 94.9 the drops to port schedulers 0 and 2
-``clock_bar_east`` ``BUFx16f_ASAP7_75t_L``  262.1, 94.9 the drops to port schedulers 1 and 3
-``clock_arm_tag``  ``BUFx16f_ASAP7_75t_L``  150.7, 94.9 the arm to the tag engine
-=================  =======================  ==========  ==========================================
+================== =======================  ===========  ==========================================
+buffer             cell                     place        drives
+================== =======================  ===========  ==========================================
+``clock_lead_0``   ``BUFx16f_ASAP7_75t_L``  2.2, 1.2     the lead's first 99
+``clock_lead_1``   ``BUFx16f_ASAP7_75t_L``  100.3, 1.2   the lead's second 99
+``clock_lead_2``   ``BUFx16f_ASAP7_75t_L``  199.7, 1.2   the lead's last 2 east and 97 north
+``clock_root``     ``BUFx24_ASAP7_75t_L``   202.2, 97.9  the bar, the arm buffer, the east branch
+``clock_bar_west`` ``BUFx16f_ASAP7_75t_L``  148.6, 97.9  the drops to port schedulers 0 and 2
+``clock_bar_east`` ``BUFx16f_ASAP7_75t_L``  255.8, 97.9  the drops to port schedulers 1 and 3
+``clock_arm_tag``  ``BUFx16f_ASAP7_75t_L``  146.6, 97.9  the arm to the tag engine
+================== =======================  ===========  ==========================================
 
-================  =====================  =====================  ===========
+================  =====================  =====================  ==================
 tap               pin                    place                  wire from the root
-================  =====================  =====================  ===========
-tag engine        M6, east edge          93.7, 93.2             57 + 57
-port scheduler 0  M6, centre             152.7, 46.2            55 + 49
-port scheduler 1  M6, centre             262.1, 46.2            55 + 49
-port scheduler 2  M6, centre (mirrored)  152.7, 143.9           55 + 49
-port scheduler 3  M6, centre (mirrored)  262.1, 143.9           55 + 49
-================  =====================  =====================  ===========
+================  =====================  =====================  ==================
+tag engine        M6, east edge          90.7, 98.3             56 + 56
+port scheduler 0  M6, centre             148.6, 47.0            54 + 51
+port scheduler 1  M6, centre             255.8, 47.0            54 + 51
+port scheduler 2  M6, centre (mirrored)  148.6, 149.0           54 + 51
+port scheduler 3  M6, centre (mirrored)  255.8, 149.0           54 + 51
+================  =====================  =====================  ==================
 
 Every net of the lead and the H has twice the width and spacing on M6 and M7. Global routing
 keeps clock nets that drive no register on M6 and M7, and since the partitions obstruct M1 to M6
@@ -227,6 +228,9 @@ skew over every flop        103.0           92.3            60.0            60.0
 ==========================  ==============  ==============  ==============  ==============
 
 Flat timing gives 473.1 and 92.3 at SS and 300.7 and 60.0 at FF, equal to the in-place report.
+On the 1.6:1 outline (run top21, after the trim on the extraction) the in-place report and flat
+timing both give 467.4 and 80.9 ps at SS and 294.3 and 60.9 ps at FF, with taps spread over
+11.5 and 12.6 ps.
 The release 1.0 report differed for three reasons:
 
 - A partition's own latency range, measured on its database, holds its register files' clock

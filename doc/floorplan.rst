@@ -236,32 +236,32 @@ four drops are equal within 0.3. The longest wire from the pin to a tap is 297.7
 Flow
 ----
 
-==========================================  ===============================================
-file                                        contents
-==========================================  ===============================================
-``flow/packet_scheduler/config.mk``         sources, abstracts, outline, hooks, by stage
-``flow/packet_scheduler/rules.mk``          make targets, included by the root Makefile
-``flow/packet_scheduler/abstract.tcl``      one partition view per session (LEF or a corner)
-``flow/packet_scheduler/pins.tcl``          pin placement
-``flow/packet_scheduler/partitions.tcl``    partition placement and channel checks
-``flow/packet_scheduler/stations.tcl``      station placement
-``flow/packet_scheduler/release.tcl``       stations released before legalization
-``flow/packet_scheduler/pdn.tcl``           power grid
-``flow/packet_scheduler/grid_check.tcl``    supply connectivity, after the grid
-``flow/packet_scheduler/drop.tcl``          static drop estimate at placement
-``flow/packet_scheduler/htree.tcl``         the H-tree and the sixth branch's roots, before
-                                            the tree builder
-``flow/packet_scheduler/clock_balance.tcl`` clock gates and the sixth branch balanced, port
-                                            budgets, repair, after the tree builder
-``flow/packet_scheduler/clock_layers.tcl``  clock layers, drops taken off for global routing
-``flow/packet_scheduler/clock_guides.tcl``  drops joined again with guides of their own
-``flow/packet_scheduler/tap_report.tcl``    tap arrivals at one corner
-``flow/packet_scheduler/layer_rc.tcl``      M8 and M9 resistance for the final report
-``flow/packet_scheduler/picture.py``        pictures of the top and its H-tree for runs/
-``constraints/packet_scheduler.func.sdc``   functional mode (sign-off)
-``constraints/packet_scheduler.shift.sdc``  scan shift mode (sign-off)
-``constraints/packet_scheduler.flow.sdc``   what the flow reads: functional, scan enable free
-==========================================  ===============================================
+===========================================  ===============================================
+file                                         contents
+===========================================  ===============================================
+``flow/packet_scheduler/config.mk``          sources, abstracts, outline, hooks, by stage
+``flow/packet_scheduler/rules.mk``           make targets, included by the root Makefile
+``flow/packet_scheduler/abstract.tcl``       one partition view per session (LEF or a corner)
+``flow/packet_scheduler/pins.tcl``           pin placement
+``flow/packet_scheduler/partitions.tcl``     partition placement and channel checks
+``flow/packet_scheduler/stations.tcl``       station placement
+``flow/packet_scheduler/release.tcl``        stations released before legalization
+``flow/packet_scheduler/pdn.tcl``            power grid
+``flow/packet_scheduler/grid_check.tcl``     supply connectivity, after the grid
+``flow/packet_scheduler/drop.tcl``           static drop estimate at placement
+``flow/packet_scheduler/htree.tcl``          the H-tree and the sixth branch's roots, before
+                                             the tree builder
+``flow/packet_scheduler/clock_balance.tcl``  clock gates and the sixth branch balanced, port
+                                             budgets, repair, after the tree builder
+``flow/packet_scheduler/clock_layers.tcl``   clock layers, drops taken off for global routing
+``flow/packet_scheduler/clock_guides.tcl``   drops joined again with guides of their own
+``flow/packet_scheduler/tap_report.tcl``     tap arrivals at one corner
+``flow/packet_scheduler/layer_rc.tcl``       M8 and M9 resistance for the final report
+``flow/packet_scheduler/picture.py``         pictures of the top and its H-tree for runs/
+``constraints/packet_scheduler.func.sdc``    functional mode (sign-off)
+``constraints/packet_scheduler.shift.sdc``   scan shift mode (sign-off)
+``constraints/packet_scheduler.flow.sdc``    what the flow reads: functional, scan enable free
+===========================================  ===============================================
 
 ``make abstracts`` writes ``build/abstracts/NAME.lef`` and ``NAME_slow.lib``, ``_typical.lib``
 and ``_fast.lib`` for both partitions, each in an OpenROAD session of its own, from the newest of

@@ -10,9 +10,9 @@ count. Runs that stopped after the tree or global routing give the stage report'
 SS and hold at FF. Area is standard-cell area and cells are counted, both without taps and
 fillers.
 
-=====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
+====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 run    level           RTL                   stage reached        WNS ps    TNS ps      hold ps  overflow   DRC    area um²     cells
-=====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
+====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 ps1    port_scheduler  ``7d5ccb7``           synthesis            n/a       n/a         n/a      n/a        n/a    3,009        26,174
 te1    tag_engine      ``63536c3``           synthesis            n/a       n/a         n/a      n/a        n/a    4,992        40,467
 ps2    port_scheduler  moving                placement, mixed     -39.3     -3,074.8    +17.2    n/a        n/a    3,284        27,384
@@ -99,7 +99,7 @@ top21d top             ``ae3363c``           routed, ECO, GDS,    -6.0      -6.0
                                              (slew, setup)
 top21  top             ``4a109c9``           routed, ECO, GDS,    -3.3      -3.3        +2.9     0          0      2,013        13,526
                                              sign-off open
-=====  ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
+====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
 

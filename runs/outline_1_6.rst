@@ -59,7 +59,7 @@ figure                     ps10 (1.0)        ps11              te13 (1.0)       
 =========================  ================  ================  ================  ================
 outline, um                105.408 x 86.400  103.248 x 88.560  79.920 x 166.320  76.896 x 172.800
 setup at global routing    n/a               +42.1             n/a               +24.8
-hold at FF, global routing n/a               +14.6             n/a               +14.4
+hold at FF, global route   n/a               +14.6             n/a               +14.4
 overflow                   0                 0                 0                 0
 setup, sign-off            +24.8             +11.3             +42.9             +35.9
 hold, sign-off (FF)        +10.5             +11.9             +11.2             +10.6
