@@ -229,8 +229,9 @@ skew over every flop        103.0           92.3            60.0            60.0
 
 Flat timing gives 473.1 and 92.3 at SS and 300.7 and 60.0 at FF, equal to the in-place report.
 On the 1.6:1 outline (run top21, after the trim on the extraction) the in-place report and flat
-timing both give 467.4 and 80.9 ps at SS and 294.3 and 60.9 ps at FF, with taps spread over
-11.5 and 12.6 ps.
+timing both give 467.4 and 80.9 ps at SS and 294.3 and 60.9 ps at FF. The report's taps spread
+over 10.7 ps at SS and 11.6 ps at FF (flat timing, at the partitions' first clock buffers: 11.5 and
+12.6 ps).
 The release 1.0 report differed for three reasons:
 
 - A partition's own latency range, measured on its database, holds its register files' clock
