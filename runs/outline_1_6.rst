@@ -180,10 +180,14 @@ scan shift on all twelve chains (1,604 to 1,605 flops), the clock targets, cell 
 
 Open, for the next pass:
 
-- The write pointer's path. Its capture flop stays early (335.7 ps with the early derate) and the
-  path crosses a long wire after ``place1163``, whose far end costs 144 ps at a NAND3. Neither the
-  trim nor the ECO's repair changed that wire, since the repair saw the path with room on the
-  extraction before its own routing. The candidates are a fix on the final routed database that
+- The write pointer's path. The placer put port 2's write pointer in the tag channel
+  (x = 92.1, y = 143.1), beside the decision station that writes the FIFO, while
+  ``decision2_ready`` enters at x = 0, y = 142.1 and its logic stands in the west strip
+  (x = 3 to 12). The path therefore runs 80 um east around the tag engine after ``place1163``,
+  and its far end costs 144 ps at a NAND3. Its capture flop also stays early (335.7 ps with the
+  early derate). Neither the trim nor the ECO's repair changed that wire, since the repair saw the
+  path with room on the extraction before its own routing. The candidates are keeping the
+  decision FIFO's pointers in the west strip at placement, a fix on the final routed database that
   routes only the touched nets, or the write pointer's flops in the trim.
 - The clock-buffer insertion of the trim repeats the one of the sixth branch's far-flop buffers
   (``duplicates`` reports it). A shared procedure waits for the next change to those scripts, since
