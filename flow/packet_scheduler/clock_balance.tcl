@@ -1,4 +1,5 @@
 source /opt/signoff/sdc.tcl
+source $::env(DESIGN_DIR)/clock_buffer.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
@@ -326,14 +327,8 @@ foreach net [$block getNets] {
       set iterm [lindex $item 0]
       get_full_name [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }]
-    set buffer [insert_buffer -buffer_cell $leaf_cell -net [get_nets [$net getName]] \
-      -load_pins [get_pins $pins] -location [list $x $y] -buffer_name $name -net_name ${name}_output]
-    set inst [$block findInst [get_full_name $buffer]]
-    $inst rename $name
-    $inst setSourceType NETLIST
-    set output [[$inst findITerm Y] getNet]
-    $output rename ${name}_output
-    $output setSigType CLOCK
+    clock_buffer $leaf_cell $name [list $x $y] -net [get_nets [$net getName]] \
+      -load_pins [get_pins $pins]
     utl::info FLW 67 [format "%s at %.1f %.1f for %d flops of %s" $name $x $y [llength $group] \
       [$net getName]]
     incr split
@@ -391,15 +386,8 @@ foreach branch [lsort [dict keys $arrivals]] {
   set count 0
   while {$gap > $step / 2.0 && $count < 20} {
     set name clock_delay_$added
-    set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [list $branch/A] \
-      -location [list $x [expr {$y + 0.27 * ($count + 1)}]] -buffer_name $name \
-      -net_name ${name}_output]
-    set delay [[ord::get_db_block] findInst [get_full_name $buffer]]
-    $delay rename $name
-    $delay setSourceType NETLIST
-    set output [[$delay findITerm Y] getNet]
-    $output rename ${name}_output
-    $output setSigType CLOCK
+    clock_buffer $delay_cell $name [list $x [expr {$y + 0.27 * ($count + 1)}]] \
+      -load_pins [list $branch/A]
     estimate_parasitics -placement
     set before $gap
     set gap [expr {$target - [dict get [branch_arrivals] $branch] - $error($branch)}]

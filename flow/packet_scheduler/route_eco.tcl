@@ -55,6 +55,7 @@ set buffer_delay 16.5                  ;# BUFx4f at SS, 15.4 to 17.9 ps in run t
 set delay_cell BUFx4f_ASAP7_75t_L
 
 source /opt/signoff/sdc.tcl
+source $::env(DESIGN_DIR)/clock_buffer.tcl
 proc arrival_at {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   return [expr {[dict get $times core_clk slow] * 1e12}]
@@ -124,14 +125,7 @@ dict for {name flops} $early {
   set location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
   for {set step 0} {$step < $count} {incr step} {
     set trim clock_trim_$trimmed
-    set buffer [insert_buffer -buffer_cell $delay_cell -net [get_nets $name] -load_pins $loads \
-      -location $location -buffer_name $trim -net_name ${trim}_output]
-    set inst [$block findInst [get_full_name $buffer]]
-    $inst rename $trim
-    $inst setSourceType NETLIST
-    set net [[$inst findITerm Y] getNet]
-    $net rename ${trim}_output
-    $net setSigType CLOCK
+    clock_buffer $delay_cell $trim $location -net [get_nets $name] -load_pins $loads
     set loads [get_pins $trim/A]
     incr trimmed
   }

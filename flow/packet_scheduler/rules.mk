@@ -79,7 +79,7 @@ top_summary = REPORT_STAGE=$1 $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/
 
 $(call top_done,cts): $(call top_done,detail_place) $(ABSTRACT_CLOCKS) constraints/$(TOP).flow.sdc \
   flow/$(TOP)/config.mk flow/$(TOP)/htree.tcl flow/$(TOP)/clock_balance.tcl \
-  flow/$(TOP)/clock_layers.tcl
+  flow/$(TOP)/clock_buffer.tcl flow/$(TOP)/clock_layers.tcl
 	$(call orfs,$(TOP)) do-4_1_cts do-4_cts
 	$(call top_summary,cts)
 	@touch $@
@@ -101,7 +101,8 @@ top_results = $(call results,$(TOP))
 $(top_results)/5_2_route_dr.odb: $(call top_done,route)
 	cp $(top_results)/5_2_route.odb $@
 
-$(call top_done,eco): $(top_results)/5_2_route_dr.odb flow/$(TOP)/route_eco.tcl
+$(call top_done,eco): $(top_results)/5_2_route_dr.odb flow/$(TOP)/route_eco.tcl \
+  flow/$(TOP)/clock_buffer.tcl
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$(call orfs,$(TOP)) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@

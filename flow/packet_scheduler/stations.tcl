@@ -210,13 +210,27 @@ proc place_link {port kinds from to} {
 # Each port's decision register stands at its pins on the west edge, because decision_ready
 # reaches it through the FIFO's read in what the 450 ps input budget leaves. Left to the
 # placer, port 2's stood in the tag channel and missed setup by 32 ps at global routing.
+# decision_ready also moves the FIFO's pointers and count (through push and pop) and the
+# response flags, so these stand in the same box. Left to the placer, port 2's write pointer
+# stood in the tag channel, 80 um from the ready logic, and missed setup by 3.3 ps after
+# routing (run top21). The FIFO's entries stay with the placer, near the station that writes
+# them: the pointers reach them with a whole cycle.
+set decision_registers {decision_* write_pointer* read_pointer* fifo_count* response_full* \
+  response_turn*}
 for {set port 0} {$port < 4} {incr port} {
   set flops {}
   set area 0.0
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [$inst getMaster]
-    if {[string match "g_port\\\[$port\\\].u_decision_output.decision_*" $name]
+    set local [string range $name [string length "g_port\[$port\].u_decision_output."] end]
+    set wanted 0
+    foreach pattern $decision_registers {
+      if {[string match $pattern $local]} {
+        set wanted 1
+      }
+    }
+    if {[string match "g_port\\\[$port\\\].u_decision_output.*" $name] && $wanted
         && [regexp {^(DFF|SDF)} [$master getName]]} {
       lappend flops $inst
       set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
