@@ -145,6 +145,24 @@ port  link                           channel           box
 3     credit and credit ready        east strip        308.4, 136.5, 311.4, 139.5
 ====  =============================  ================  ===============================
 
+Decision output registers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same script fixes the registers of each decision output that ``decision<p>_ready`` moves in a
+box at the port's pins, between ``decision<p>_valid`` and ``decision<p>_ready`` in the west strip:
+the pin register (``decision_valid``, ``decision_data``), ``decision_free``, ``decision_sent``,
+the FIFO's read and write pointers and count, and the response flags (``response_full``,
+``response_turn``), 31 flops a port. The ready input arrives 450 ps into the cycle, and each of
+these registers takes it through the output select, push or pop. The FIFO's 120 entry flops and
+the response word stay with the placer, near the decision station that writes them; the pointers
+reach them in a whole cycle. ``release.tcl`` releases these registers before legalization too.
+
+Left to the placer, the pointers stood between the pins and the station, and in run top21 port 2's
+write pointer stood in the tag channel, 80 um from the ready logic, and missed setup by 3.3 ps
+after routing. With the pointers at the pins the longest path through them is the read: the read
+pointer selects the FIFO's head near the station and the head comes back to the pin register (port
+1's, +20.8 ps at global routing in run top22, a path of a whole cycle).
+
 Synthesis merges a station with an equal register. The credit station of port 1 became the
 credit counter's input register (``g_port[1].u_config_decode.credit_counted``), and the placer
 puts it between the credit input and both its loads. The six reset copies (``reset_top_n``,
@@ -244,8 +262,9 @@ file                                         contents
 ``flow/packet_scheduler/abstract.tcl``       one partition view per session (LEF or a corner)
 ``flow/packet_scheduler/pins.tcl``           pin placement
 ``flow/packet_scheduler/partitions.tcl``     partition placement and channel checks
-``flow/packet_scheduler/stations.tcl``       station placement
-``flow/packet_scheduler/release.tcl``        stations released before legalization
+``flow/packet_scheduler/stations.tcl``       station and decision register placement
+``flow/packet_scheduler/release.tcl``        stations and decision registers released
+                                             before legalization
 ``flow/packet_scheduler/pdn.tcl``            power grid
 ``flow/packet_scheduler/grid_check.tcl``     supply connectivity, after the grid
 ``flow/packet_scheduler/drop.tcl``           static drop estimate at placement
@@ -255,6 +274,10 @@ file                                         contents
                                              budgets, repair, after the tree builder
 ``flow/packet_scheduler/clock_layers.tcl``   clock layers, drops taken off for global routing
 ``flow/packet_scheduler/clock_guides.tcl``   drops joined again with guides of their own
+``flow/packet_scheduler/clock_buffer.tcl``   one named clock buffer, for the tree stage and
+                                             the ECO
+``flow/packet_scheduler/route_eco.tcl``      the ECO on the routed top: clock trim, repair on
+                                             the extraction, routing again
 ``flow/packet_scheduler/tap_report.tcl``     tap arrivals at one corner
 ``flow/packet_scheduler/layer_rc.tcl``       M8 and M9 resistance for the final report
 ``flow/packet_scheduler/picture.py``         pictures of the top and its H-tree for runs/
