@@ -274,7 +274,11 @@ estimate_parasitics -placement
 # buffer can stand far from some of its flops. Port 3's credit flops in the east strip hung on
 # a leaf net of 151 um from the middle channel and reached 184 ps of slew at TT against 60 (run
 # top16). Flops more than 40 um from their leaf buffer get a buffer of their own, one for each
-# group of them within 30 um of its first member.
+# group of them within 30 um of its first member. The builder's own repair of long clock nets
+# puts buffers (wire*) on the leaves: their nets count as leaves, and the buffers themselves are
+# no flops. In run top22 such a buffer stood in the middle channel and drove port 3's credit
+# flops in the east strip, 107 um away (64.2 ps of clock slew at TT), while the buffer took a
+# leaf buffer of its own as if it were a far flop.
 set far_limit [ord::microns_to_dbu 40.0]
 set group_limit [ord::microns_to_dbu 30.0]
 set leaf_cell BUFx6f_ASAP7_75t_L
@@ -284,7 +288,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^(clkbuf|clock_branch|clock_delay)} [[$driver getInst] getName]]
+  if {$driver eq "NULL" || ![regexp {^(clkbuf|clock_branch|clock_delay|wire)} [[$driver getInst] getName]]
       && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
@@ -293,7 +297,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [regexp {^clock_|^clkbuf} [$inst getName]]
-        || [string match ICG* [[$inst getMaster] getName]]} {
+        || [string match ICG* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
       continue
     }
     lassign [centre_of $iterm] x y
