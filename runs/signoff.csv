@@ -4,18 +4,19 @@ packet_scheduler,bench_decisions_per_kcycle,1000
 packet_scheduler,bench_event_to_decision_cycles,21
 packet_scheduler,bench_steady_end_ns,21572
 packet_scheduler,bench_steady_start_ns,3222
-packet_scheduler,cell_area_um2,2011.68
-packet_scheduler,core_area_um2,60317.8
-packet_scheduler,die_area_um2,61421.7
+packet_scheduler,cell_area_um2,2021.78
+packet_scheduler,core_area_um2,60800.7
+packet_scheduler,die_area_um2,61901.5
+packet_scheduler,die_aspect_ratio,1.61102
 packet_scheduler,excepted_endpoints,0
 packet_scheduler,exceptions,2
-packet_scheduler,hold_slack_ns,0.002644
+packet_scheduler,hold_slack_ns,0.005037
 packet_scheduler,period_ns,1.1199
-packet_scheduler,power_mw,91.2682
-packet_scheduler,setup_slack_ns,0.022312
+packet_scheduler,power_mw,91.3153
+packet_scheduler,setup_slack_ns,0.026608
 packet_scheduler,synth_cells,11675
 packet_scheduler,timed_endpoints,11046
-packet_scheduler,wire_length_um,118711
+packet_scheduler,wire_length_um,115322
 port_scheduler,bench_credit_to_decision_cycles,7
 port_scheduler,bench_decisions_per_kcycle,1000
 port_scheduler,bench_event_to_decision_cycles,21
