@@ -1,8 +1,8 @@
 Project checks
 ==============
 
-The sign-off command judges most targets of the subsystem at each level. Six short scripts of our
-own cover the rest: a scan shift simulation through every chain, flat timing across both levels,
+The sign-off command judges most targets of the subsystem at each level. Six short scripts of the
+project cover the rest: a scan shift simulation through every chain, flat timing across both levels,
 the clock targets, hold buffers and SLVT, the floorplan targets, and the credit-to-decision
 latency. Each script prints one ``PASS`` or ``FAIL`` line per item and exits with 1 on any miss.
 A missing file, a line it cannot parse and a crash are failures too, never a pass, and a check
@@ -288,7 +288,7 @@ Bad inputs: ``tests/cases/latency/slow_decision.log`` (14 cycles) fails the limi
 Results
 -------
 
-We ran the checks on the final databases of runs ps9, te12 and top18 (flat timing and the clock
+The checks ran on the final databases of runs ps9, te12 and top18 (flat timing and the clock
 targets on the three levels' sign-off outputs, ``make check-flat-timing check-clock`` with three
 threads), and ``make check-scan check-cell-mix check-floorplan-targets check-latency``. The
 excerpts of the flat reports are in ``runs/packet_scheduler_flat_timing.txt``. The release run of
@@ -326,7 +326,7 @@ the hand-off's tap-arrival and SDC cases). The bump list's bad input runs in ``m
 Flat timing on stale databases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the flat sessions and both judges on the partitions' whole sign-off runs (the port
+The flat sessions and both judges ran on the partitions' whole sign-off runs (the port
 scheduler's and the tag engine's ``layout/final.v`` and ``parasitics/*.spef``) and on the top's
 ``6_final.v`` and ``6_final.spef`` from its first routed pass, with a case file naming them and
 two threads (``flat_timing.py --run --case FILE --threads 2``, about 3.5 minutes). That top

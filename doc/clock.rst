@@ -107,7 +107,11 @@ After the tree is built, a flop more than 40 um from its leaf buffer gets a leaf
 builder only the channels and strips for its buffers, and port 3's credit flops in the east strip
 hung on a leaf net of 151 um from the middle channel, whose slew reached 184 ps at TT against
 60 ps (run top16). Eight such buffers went in (run top18), and the worst clock slew at TT fell to
-45.7 ps.
+45.7 ps. The tree builder's own repair of long clock nets adds buffers (``wire*``) on the leaf
+nets; the pass takes such a buffer as the driver of a leaf net, and counts only register clock
+pins as flops. Before it did, one of them in the middle channel drove port 3's credit-ready
+station and credit input register in the east strip from 107 um away, and their clock slew read
+64.2 ps at TT (run top22); it now gives them a leaf buffer beside them (run top22b).
 
 The tag engine's arm buffer is a ``BUFx16f``, as the bars are. With a ``BUFx12f`` the tag
 engine's pin saw 60 ps of slew and arrived 12 ps after the port schedulers' (run top16). Its pin
@@ -147,9 +151,10 @@ at SS moves onto a ``BUFx4f`` of its own, placed at the middle of the flops that
 the same clock net, and a second one goes in front where one buffer (16.5 ps) is not enough. The
 partitions' mean is each tap's arrival plus the partition's own mean latency, which counts the
 register files and so reads about 7 ps under flat timing's mean over the flops. No flop is moved
-past 40 ps after that mean. Edge registers, those timed from the event, decision-ready and credit
-ports, stay where they are: their hold budget at the port is 0 ps, and in run top21 the trim had
-moved port 1's event input registers, whose hold at FF came out at +0.7 ps. The repair that
+past 40 ps after that mean. An edge register, one timed from the event, decision-ready or credit
+ports, stays where it is when its path from the port holds by less than 15 ps: the hold budget at
+the port is 0 ps, and in run top21a the trim had moved port 1's event input registers, whose hold
+at FF came out at +0.7 ps. The repair that
 follows mends the hold of the moved flops' inputs, and the whole top is routed again.
 
 The stations have hundreds of ps of setup slack on both sides, so a later clock costs no setup.
@@ -198,10 +203,10 @@ pins are listed apart and are not counted.
 - OpenROAD reads the top's final database and its extraction, and adds the taps and the
   H-tree's buffers with their places.
 
-We chose to time the flops in place from the package rather than take them from the flat check's
-sessions. An integrator can then rerun the first session from the package and the kit alone, at
+The flops are timed in place from the package rather than taken from the flat check's sessions,
+so that an integrator can rerun the first session from the package and the kit alone, at
 another corner or with the chip's own clock edge at ``core_clk``, and the report's flop figures
-need nothing from our build folder. The second session adds no flop figure, so it needs
+need nothing from the project's build folder. The second session adds no flop figure, so it needs
 the top's database only for the taps and the H-tree table.
 
 The rule then compares the report's insertion and skew with the flat sessions of

@@ -382,7 +382,7 @@ died.
 
 The mutants are the longest chain. They take one proof and one bench run after another, and used
 141% of a core on average when timed alone, so they start at once on cores of their own, apart
-from the rest of the top's function checks. The figures below are the ones we have for each
+from the rest of the top's function checks. The figures below are the ones measured for each
 step. Those timed on cores 12 to 14 ran while other jobs shared those cores, so they are upper
 bounds.
 

@@ -41,8 +41,8 @@ same, after 5% OCV                     524
 =====================================  ===========  ===================================================
 
 A register's clock to output is about 100 ps at SS, so a port path inside a partition has about
-285 ps for its wire, which any register of the partition meets. We still place the port
-registers near their pins, for hold. On the top, a repeated M5 to M7 wire costs about 0.75 ps/um
+285 ps for its wire, which any register of the partition meets. The port registers still
+stand near their pins, for hold. On the top, a repeated M5 to M7 wire costs about 0.75 ps/um
 at SS, so a leg of 524 ps reaches about 700 um. The longest bus leg in the floorplan is about
 185 um (port scheduler 3's decisions to their station in the tag channel), so one station per bus
 is enough everywhere (Design plan, Partition port budgets).

@@ -298,7 +298,7 @@ die                              76.9 x 172.8 um                  103.2 x 88.6 u
 ===============================  ===============================  ===============================
 
 Each partition takes the height that the outline of about 1.6:1 gives it and the width that it
-needs at that height, at ``TAG_WIDTH`` 20. Before synthesis we had estimated 57 x 166 um
+needs at that height, at ``TAG_WIDTH`` 20. The estimate before synthesis was 57 x 166 um
 and 96 x 76 um, from the planned flops at 0.365 um² and other cells at 0.10 um² each. The tag
 engine's logic came out more than twice that estimate.
 
@@ -381,7 +381,7 @@ The shared channel of a port scheduler pair is derived from the pins:
 
 - Signals leave toward the logic, which lies north of the row, so they run on vertical M5 (pitch
   0.048 um), either in the channel or over a macro after a hop on M6 (pitch 0.064 um).
-- Over a macro there are 8.36 / 0.048 = 174 M5 tracks. We count on three quarters of them (130)
+- Over a macro there are 8.36 / 0.048 = 174 M5 tracks. Three quarters of them (130) are counted
   for signals. The rest go to the M5 straps over the macro (pairs at a 2.7 um pitch) and to the
   vias down from M6 (estimate).
 - M6 over a macro offers 33.6 / 0.064 = 525 tracks for the hops, against 210 pins.
@@ -392,7 +392,7 @@ The shared channel of a port scheduler pair is derived from the pins:
 In the tag engine the outer column's signals cross the inner column on M6 (525 tracks over a
 macro against its 210 pins), so its channel needs only pin access and short M5 jogs to the M6
 tracks. The pins stand 0.144 um apart and the M6 tracks 0.064 um, so every pin has a track of its
-own within 0.032 um of its height. We keep the channel at about 5 um (5.18 on the grid) so that it
+own within 0.032 um of its height. The channel stays at about 5 um (5.18 on the grid) so that it
 also holds a pair of M5 straps. The global route confirms both channels (no overflow at the macro
 channels).
 
@@ -467,7 +467,7 @@ Partition port budgets
 Every partition port is registered. In ``func`` each partition is timed with 700 ps of input and
 output delay, so a port path has 1,119.9 - 700 = 420 ps inside the partition. With the 35 ps
 setup uncertainty that leaves 385 ps for the port register's clock to output (about 100 ps at SS)
-and the wire to the pin, which any register in the partition meets. We still place port registers
+and the wire to the pin, which any register in the partition meets. Port registers still stand
 near their pins, for hold.
 
 The top owns the other 700 ps, between a partition pin and a station.

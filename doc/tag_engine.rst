@@ -59,7 +59,7 @@ of V and the product is then at most ``largest_lead``. V keeps its low SHIFT bit
 times, so (V + lead) >> SHIFT equals (V >> SHIFT) + (lead >> SHIFT), and the bucket can be read off
 the stored tag without a separate adder.
 
-We compute the start in the finish stage rather than ahead of the multiplier, because two
+The start is computed in the finish stage rather than ahead of the multiplier, because two
 back-to-back events of one flow must see each other's tag: the second is in the finish stage while
 the first is in the write stage, and its tag is taken from the write stage register. This loop is
 the longest path of the partition. The three operands that do not depend on the forwarded tag are

@@ -167,7 +167,7 @@ Shift and horizon writes
 - With ``decision<p>_ready`` high and no response outstanding, ready is low for exactly 16 cycles
   and rises in ``t + 17``.
 
-We measured the idle check against the partitions. For a flow event sent to the lane in cycle
+The idle check was measured against the partitions. For a flow event sent to the lane in cycle
 ``s``, the registered idle bit is low from ``s + 4`` to ``s + 10`` (lane busy) and again from
 ``s + 13`` (calendar busy). It is high in ``s + 11`` and ``s + 12``, while the insert crosses its
 station and the port scheduler's port register. The check at ``s + 16`` or later leaves three

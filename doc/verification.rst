@@ -1,7 +1,7 @@
 Verification
 ============
 
-We verify ``packet_scheduler`` at its top-level ports, from the Interface specification alone. A
+``packet_scheduler`` is verified at its top-level ports, from the Interface specification alone. A
 reference model in Python predicts every decision and response of the directed phases, and the
 self-checking testbench (``tb/packet_scheduler_tb.sv``) drives all twelve streams and applies the
 rules that hold for any traffic. The RTL is never looked into: every check reads a port.

@@ -99,6 +99,13 @@ top21d top             ``ae3363c``           routed, ECO, GDS,    -6.0      -6.0
                                              (slew, setup)
 top21  top             ``4a109c9``           routed, ECO, GDS,    -3.3      -3.3        +2.9     0          0      2,013        13,526
                                              sign-off open
+top22a top             ``09ce4ca``           placement, failed    n/a       n/a         n/a      n/a        n/a    n/a          n/a
+                                             DPL-0033
+top22  top             ``9ad95d7``           routed, ECO, GDS,    +42.2     0           +1.6     0          0      2,022        13,698
+                                             sign-off failed
+                                             (clock slew at TT)
+top22b top             ``e4479f5``           routed, ECO, GDS,    +26.6     0           +5.0     0          n/a    2,020        13,687
+                                             recorded
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -118,4 +125,4 @@ Records, by title:
 - te12, top17a to top19: Closure pass: scan balance, the tag engine's clock pin and the top's
   repairs
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
-- top19r, ps11, te14, top21t, top21a to top21: Outline of 1.6:1 and skew with room
+- top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room

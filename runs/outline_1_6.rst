@@ -12,7 +12,7 @@ Why run top19 lost setup
 
 Run top19 let the decision FIFOs' clock gates join any net within 60 um in place of 30 um and
 read -29.3 ps of setup at global routing against +16.5 ps in top18. Its record gave the earlier
-capture of the gated FIFO flops as the cause, but its paths were not read. We ran it again on the
+capture of the gated FIFO flops as the cause, but its paths were not read. It ran again on the
 placement of release 1.0 (commit ``64b8cdf`` with the search at 60 um, three threads, cores
 12 to 14, run top19r) and it reproduced the figures exactly: -29.3 ps, TNS -138.6 ps.
 
@@ -205,3 +205,43 @@ top's worst slacks 1.2 to 1.5 ps off the own SDC's (on release 1.0 it had come w
 The package now holds one SDC per mode and corner, each with its corner's pick, and the check
 passes all 36 items with every slack equal to the own SDC's; its bad input still fails all six of
 its items.
+
+
+Decision registers at the ready pins (runs top22a, top22 and top22b)
+--------------------------------------------------------------------
+
+The write pointer's miss was taken at its cause, the placement. The station script already fixed
+each port's pin register (``decision_valid``, ``decision_data``) in a box at its pins, because the
+ready input arrives 450 ps into the cycle. It now fixes there every register of the decision
+output that ``decision<p>_ready`` moves through push, pop or the output select: the pin register,
+``decision_free``, ``decision_sent``, the FIFO's read and write pointers and count, and the
+response flags, 31 flops a port (commit ``09ce4ca``). The FIFO's 120 entry flops stay with the
+placer. The same commit made the tree stage's and the ECO's clock buffers share one procedure
+(``clock_buffer.tcl``), the repeat that ``duplicates`` had reported; the three places insert the
+same buffers as before.
+
+- top22a (commit ``09ce4ca``) stopped in detailed placement with ``DPL-0033``: repair had upsized
+  each port's ``read_pointer[1]`` to SDFHx4 in place, over its fixed neighbour. The release script
+  that frees the stations before legalization now frees these registers too (``9ad95d7``).
+- top22 (``9ad95d7``) met setup by +20.8 ps and hold at FF by +3.8 ps at global routing with no
+  overflow (top21: +14.6 and +2.4). Its worst path is now port 1's read: the read pointer at the
+  pins selects the FIFO's head in the tag channel, and the head comes back to the pin register,
+  a path of a whole cycle. After the ECO the top's final report read +42.7 ps and +1.6 ps, with
+  31 delay buffers in the trim. Its sign-off passed 28 checks, setup +42.2 ps and hold +1.6 ps
+  among them, and failed one: clock slew at TT, 64.2 ps against 60 at port 3's credit-ready
+  station and credit input register (2 of 2,494 pins). Flat timing on top22 with ps11 and te14
+  passed all 172 items (``func`` setup +11.3 ps inside the port schedulers, hold at FF +1.6 ps in
+  both modes) and the clock targets all 8: skew 73.7 ps at SS and 52.4 ps at FF, insertion 466.0
+  and 295.2 ps, tap spread 11.6 and 13.0 ps.
+- The slew's cause: the tree builder's own repair of long clock nets had put a buffer
+  (``wire1734``, BUFx10) in the middle channel at x = 238, which drove those two flops in the east
+  strip 107 um away. The far-flop pass of the tree stage skipped nets driven by such buffers, and
+  took the buffer itself for a far flop of its leaf net, giving it a leaf buffer beside it. The
+  pass now takes those buffers as leaf drivers and only register clock pins as flops
+  (``e4479f5``); it then put ``clock_leaf_9`` at 309.5, 138.6 for the two flops.
+- top22b (``e4479f5``) met +26.9 ps and +3.0 ps at global routing, and its final report read
+  +28.3 ps setup at SS, +5.7 ps hold at FF, no overflow, no router violation, 13,687 cells and hold
+  buffers at 5.41% of cell area, 24 delay buffers in the trim. Its figures were recorded by a
+  sign-off run of the checks that give them (``--only slack,size,design,routing,power,bench
+  --record``: setup +26.6 ps, hold +5.0 ps), and the release run started from the commit that
+  holds them (``9600a07``).
