@@ -236,7 +236,10 @@ Flat timing gives 473.1 and 92.3 at SS and 300.7 and 60.0 at FF, equal to the in
 On the 1.6:1 outline (run top21, after the trim on the extraction) the in-place report and flat
 timing both give 467.4 and 80.9 ps at SS and 294.3 and 60.9 ps at FF. The report's taps spread
 over 10.7 ps at SS and 11.6 ps at FF (flat timing, at the partitions' first clock buffers: 11.5 and
-12.6 ps).
+12.6 ps). On release 1.1's databases (run top22b, with ps11 and te14) both give 468.1 and 81.3 ps at
+SS, and 304.4 ps at FF with skew 63.9 ps in the report and 63.8 ps flat; the taps spread over 11.7
+and 12.9 ps (flat: 12.4 and 13.9 ps). The late end is port 3's credit input register, which now
+hangs on a leaf buffer of its own in the east strip (Sixth branch).
 The release 1.0 report differed for three reasons:
 
 - A partition's own latency range, measured on its database, holds its register files' clock

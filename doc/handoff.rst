@@ -9,18 +9,18 @@ and the flat timing reports of both modes. Every level passes its own sign-off, 
 across the three levels meets setup and hold in both modes at SS and FF. The open points are
 under Known limits.
 
-Main has since moved toward release 1.1, with the outline reshaped to 1.611:1 and the top's clock
-trimmed on the extraction (run record "Outline of 1.6:1 and skew with room"). Its top misses
-setup by 3.3 ps on one path and is not signed off, so this note keeps describing the package of
-release 1.0, with two changes to how the package is made: its SDCs are now written in plain SDC
-(Constraints) and its tap-arrival report times every flop in place (Clock note, Measured
-arrivals).
+This note describes the package of release 1.1. Against release 1.0 the outline is 1.611:1
+(315.792 x 196.020 um, was 1.70:1), the top's clock is trimmed on the extraction so that skew
+across the subsystem is 81.3 ps at SS (was 92.3 ps), the package's SDCs are plain SDC, one per
+mode and corner (Constraints), and its tap-arrival report times every flop in place and equals
+flat timing (Clock note, Measured arrivals).
 
-Figures in this note come from the release run of release 1.0: the final databases of runs ps10
-(``port_scheduler``), te13 (``tag_engine``) and top20 (``packet_scheduler``), built by one ``make
-signoff`` from a clean checkout, flat timing on their sign-off outputs, and ``make handoff`` on
-them (run record "Release 1.0"). Every figure compared equals that of the closure runs ps9, te12
-and top18, and some figures below still name the closure run that first measured them.
+Figures in this note come from the release run of release 1.1: the final databases of runs ps12
+(``port_scheduler``), te15 (``tag_engine``) and top23 (``packet_scheduler``), built by one ``make
+signoff`` from a clean checkout of commit 9600a07, flat timing on their sign-off outputs, and
+``make handoff`` on them (run record "Release 1.1"). Every figure compared equals that of the
+closure runs ps11, te14 and top22b, and some figures below still name the run that first measured
+them.
 
 
 Sign-off
@@ -35,20 +35,21 @@ routes the whole block again from the updated guides. Each sign-off below is a w
 level             run    verdict           setup SS   hold FF  cells    hold      mutants
                                            ps         ps                buffers   caught
 ================  =====  ================  =========  =======  =======  ========  ========
-port scheduler    ps10   PASS, 29 checks   +24.8      +10.5    28,348   1.16%     27 of 30
-tag engine        te13   PASS, 29 checks   +42.9      +11.2    41,721   5.28%     27 of 30
-top               top20  PASS, 30 checks   +22.3      +2.6     13,439   4.49%     29 of 30
+port scheduler    ps12   PASS, 29 checks   +11.3      +11.9    28,346   1.24%     27 of 30
+tag engine        te15   PASS, 29 checks   +35.9      +10.6    41,581   5.15%     27 of 30
+top               top23  PASS, 30 checks   +26.6      +5.0     13,687   5.41%     29 of 30
 ================  =====  ================  =========  =======  =======  ========  ========
 
-In the top's run the partitions are timed by their Liberty views. Its worst data slew is 282.7 ps
-at SS (limit 320 ps), its worst clock slew 45.7 ps at TT (limit 60 ps), and routing has no
+In the top's run the partitions are timed by their Liberty views. Its worst data slew is 256.4 ps
+at SS (limit 320 ps), its worst clock slew 36.2 ps at TT (limit 60 ps), and routing has no
 violation.
 
 Flat timing reads the three sign-off runs' netlists and parasitics, with every loaded net of every
-level annotated. In ``func`` it gives setup +24.8 ps at SS and hold +1.0 ps at FF, on
-``event1_data[8]`` into its input register, which the top alone reads at +2.6 ps. In ``shift`` it
-gives setup +7,370.1 ps and hold +1.5 ps at FF. Every partition boundary meets its budget, the
-least hold slack being +15.9 ps at the tag engine's scan inputs (Partition budgets note).
+level annotated. In ``func`` it gives setup +11.3 ps at SS, on a path inside each port scheduler
+(``u_search.buffer_position[0][5]`` to ``u_search.leaf_bits[4]``, which the port scheduler's own
+sign-off reads the same), and hold +3.8 ps at FF, on ``event2_data[10]`` into its input register. In ``shift`` it gives setup +7,365.5 ps and hold
++3.3 ps at FF. Every partition boundary meets its budget, the least hold slack being +12.5 ps at the tag engine's scan outputs
+(Partition budgets note).
 
 
 Package
@@ -63,7 +64,7 @@ the flat sessions are older than the sign-off netlists or read other ones.
 
 ::
 
-   make handoff HANDOFF_RUNS="port_scheduler=ps10 tag_engine=te13 packet_scheduler=top20"
+   make handoff HANDOFF_RUNS="port_scheduler=ps12 tag_engine=te15 packet_scheduler=top23"
 
 ``HANDOFF_DIR`` sets another folder, ``HANDOFF_CPUS`` and ``HANDOFF_THREADS`` the cores of the
 OpenROAD sessions (by default the top's own cores and threads), and ``FLAT_DIR`` the flat
@@ -129,7 +130,8 @@ partitions from registers and leave them out of the mean, as in sign-off. Its ba
 it unchanged for both corners fails all six items for its small design (``sdc_case.v``). With one
 SDC per mode, the check passed all 30 items on release 1.0 (largest difference 0.081 ps) and
 failed eight on main's run top21, where the top's slacks differed by 1.2 to 1.5 ps. With one SDC
-per mode and corner it passed all 36 items on top21, every slack equal to the own SDC's.
+per mode and corner it passed all 36 items on top21, and on release 1.1's package, every slack
+equal to the own SDC's.
 
 The flat sessions are copied and not judged again, because the check's judge may change
 between the run that wrote them and the hand-off. Their verdict is the one that ``make
@@ -137,6 +139,8 @@ check-flat-timing`` printed (Project checks, Results).
 
 Release package
 ~~~~~~~~~~~~~~~
+
+RELPACKAGE
 
 The package of release 1.0 was built by ``make handoff`` from runs ps10, te13 and top20 right
 after the release run's ``make signoff``, on commit dd85010 with a clean work tree, in 1 minute
@@ -210,38 +214,39 @@ Clock
 builder in the top's clock tree stage and ``clock_balance.tcl`` finishes the top's own branch after
 it. ``clock_layers.tcl`` and ``clock_guides.tcl`` keep the H on M6 and M7 in global routing.
 
-- Lead: a ``BUFx16f`` at the pin and two more 100 um apart, east along the south edge on M6
-  (206.2 um), then north on M7 (93.7 um) to the root, a ``BUFx24`` at (207.4, 94.9).
+- Lead: a ``BUFx16f`` at the pin and two more at equal distances, east along the south edge on
+  M6 (201.0 um), then north on M7 (96.7 um) to the root, a ``BUFx24`` at (202.2, 97.9), where the
+  column channel meets the middle channel.
 - H: the bar runs along the middle channel on M6 to a buffer above each column, and M7 drops
   reach the port schedulers' clock pins at their centres. The tag engine's arm has its own
-  ``BUFx16f`` beside the west bar buffer and runs 57 um west to the pin on its east edge, which
+  ``BUFx16f`` beside the west bar buffer and runs 55.9 um west to the pin on its east edge, which
   is as wide as the arm's wire and lies on an M6 track of the top.
 - Taps: one per partition, five in all. The top's 2,494 flops hang on a sixth branch with three
   roots (west, tag channel, east), each delayed to the partitions' mean arrival. A flop more than
-  40 um from its leaf buffer gets a ``BUFx6f`` of its own (eight in run top18).
+  40 um from its leaf buffer gets a ``BUFx6f`` of its own (ten in run top22b). The top's ECO then
+  trims the clock on the extraction: top flops more than 25 ps before the partitions' mean move
+  onto ``BUFx4f`` delay buffers (24 in run top22b; Clock note, Trim on the extraction).
 
 ===========================  ==============  ==============  =======
-figure (run top18)           SS, ps          FF, ps          limit
+figure (run top22b)          SS, ps          FF, ps          limit
 ===========================  ==============  ==============  =======
-taps                         176.8 to 186.9  117.8 to 128.6
-tap spread                   10.2            10.8            25
-top's flops                  344.8 to 437.1  221.1 to 281.1
-insertion to any flop        437.1           281.1
-skew over every flop         103.0           60.0
-flat insertion               473.1           300.7           595
-flat skew                    92.3            60.0            100
-flat spread at the           11.1            12.0            25
+taps                         171.4 to 183.1  114.3 to 127.2
+tap spread                   11.7            12.9            25
+top's flops                  356.2 to 437.5  221.1 to 285.0
+insertion to any flop        468.1           304.4           595
+skew over every flop         81.3            63.9            100
+flat insertion               468.1           304.4           595
+flat skew                    81.3            63.8            100
+flat spread at the           12.4            13.9            25
 partitions' first buffers
 ===========================  ==============  ==============  =======
 
-The first five rows are the tap report's, which counts the partitions' flops from their taps and
-the latencies of their own databases. The last three come from flat timing with every level's
-netlist and parasitics, which times every flop in place and is the figure of record (insertion at
-the late arrival, with the derate). The tap report's skew at SS is above 100 ps because in its own
-run the tag engine's clock pin is driven with a sharp edge, while in place it sees the arm's 42 ps
-of slew and its earliest flops arrive later (Clock note, Measured arrivals). The partitions' trees
-are built to one latency (216 ps mean at SS in the tree session), and their final latencies are in
-the Partition budgets note.
+The first five rows are the tap report's, which times every flop in place from the package's
+netlists and extractions. The last three come from the flat check's sessions, which do the same
+with every level's sign-off netlist and parasitics and are the figure of record (insertion at the
+late arrival, with the derate); the two agree within 0.1 ps. At SS the skew's ends are port 3's
+virtual-time station (earliest) and port 3's credit input register (latest). The partitions'
+trees are built to one latency, and their final latencies are in the Partition budgets note.
 
 
 Power
@@ -261,15 +266,15 @@ apart. Macro power is 2.0 mW per ``fakeregfile_128x64`` and 1.2 mW per ``fakereg
 ==================  ===============  ===============  =======  =======
 level (run)         VDD              VSS              limit    power
 ==================  ===============  ===============  =======  =======
-port scheduler      0.41%, 2.85 mV   0.37%, 2.56 mV   1%       13.0 mW
-(ps9)
-tag engine (te12)   0.44%, 3.11 mV   0.38%, 2.67 mV   1%       31.3 mW
-top (top18)         1.58%, 11.1 mV   1.14%, 7.96 mV   2%       91.3 mW
+port scheduler      0.35%, 2.47 mV   0.53%, 3.73 mV   1%       13.1 mW
+(ps11)
+tag engine (te14)   0.61%, 4.26 mV   0.53%, 3.71 mV   1%       31.2 mW
+top (top22b)        1.33%, 9.29 mV   1.22%, 8.56 mV   2%       91.3 mW
 ==================  ===============  ===============  =======  =======
 
 The top's worst drop lies over the tag engine's centre on both rails, where the top's M7 and M8
 straps carry the tag engine's 31 mW. With the M8 straps at 21.6 um (run top16) it was 2.41% on
-VDD. Sign-off counts the percentages against 0.70 V. The top's 91.3 mW include the five
+VDD, and on release 1.0's outline 1.58%. Sign-off counts the percentages against 0.70 V. The top's 91.3 mW include the five
 partitions, which its analysis counts as macros (83.5 mW).
 
 
@@ -284,7 +289,7 @@ also opens every clock gate.
 
 ==================  ==============================  ====================================
 top pins            partition chains                flops, partition + top segment
-                                                    (runs te12, ps9, top18)
+                                                    (runs te14, ps11, top22b)
 ==================  ==============================  ====================================
 ``scan_in[3:0]``    ``u_tag_engine`` chains 0 to 3  1,325 + 280 = 1,605 each
 ``scan_in[5:4]``    ``u_port_scheduler_0``          1,433 + 172 = 1,605 each
@@ -300,20 +305,18 @@ and the scan check gives each chain's polarity. A shift takes 1,605 cycles.
 Known limits
 ------------
 
-- The subsystem has 168,552 placed cells (port scheduler 28,348 x 4, tag engine 41,721, top
-  13,439) against the estimate of 114,000. ``TAG_WIDTH`` is 20, the smallest accepted width, which
+- The subsystem has 168,652 placed cells (port scheduler 28,346 x 4, tag engine 41,581, top
+  13,687) against the estimate of 114,000. ``TAG_WIDTH`` is 20, the smallest accepted width, which
   comes nearest the estimate (Design plan, Sizing parameter).
 - The register files have typical timing only, used at every corner with a 10% derate.
 - The register files' cells are empty in the GDS, because the kit has no layout for them. The GDS
   references them (24 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``) without a structure,
   and integration must supply the layout.
-- Release 1.0's outline is 323.136 x 190.080 um, 1.70:1 against the specification's "about
-  1.6:1", because the outline follows the partitions and the channels between them. Main reshapes
-  the partitions for 315.792 x 196.020 um (1.611:1), which its top's sign-off reads within the
-  goal of 1.57 to 1.63 (Floorplan note, Outline); it becomes the package's outline with release
-  1.1.
-- Mutants survive. Sign-off's draw leaves 3 of 30 uncaught in each partition (runs ps9 and te12,
-  90% against a bar of 85%), and 1 in the top's (run top18). The top's survivor holds
+- Skew across the subsystem is 81.3 ps at SS against 100 ps (aim 85 ps). Its late end is port
+  3's credit input register, whose leaf buffer in the east strip stands behind the tree builder's
+  own repair buffer (Clock note, Measured arrivals and the far-flop pass).
+- Mutants survive. Sign-off's draw leaves 3 of 30 uncaught in each partition (runs ps11 and te14,
+  90% against a bar of 85%), and 1 in the top's (run top22b). The top's survivor holds
   ``set_valid`` at 1 in port scheduler 1's search, which delays a decision by a cycle only while
   inserts are in flight as the calendar runs empty, where the specification bounds neither
   latency nor rate. The tag engine's survivors remove the forwarding of a last tag or change a

@@ -9,82 +9,104 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the routed top (run top18; drawn again from the release run top20, not one pixel
-differs), with the partitions as abstracts; the top's cells are
-blue, and red marks the densest spots. `runs/packet_scheduler_clock.png` shows its clock tree: the
-lead along the south edge, the H in the channels and the arm to the tag engine.
-`runs/packet_scheduler_drop_top18.png` shows its static drop.
+The picture is the routed top of release 1.1 (run top22b; drawn again from the release run top23,
+RELPIX), with the partitions as abstracts; the top's cells are blue, and red marks the densest spots.
+`runs/packet_scheduler_clock.png` shows its clock tree: the lead along the south edge, the H in the
+channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
+of release 1.0's top.
 
-**Release 1.0 is signed off.** One `make signoff` from a clean clone of commit dd85010 rebuilt
-every level to GDS and gave SIGNOFF PASS at the port scheduler (run ps10), the tag engine (te13)
-and the top (top20), and every project check passed. `signoff run --release` then passed at every
-level. Flat timing with extracted parasitics across both levels meets setup and hold at SS and FF
-in both modes. See "Release 1.0" below.
-
-**Main has moved on toward release 1.1 and is not signed off as a whole.** The partitions are
-reshaped for an outline of 1.611:1 (315.792 x 196.020 um, against 1.70:1 in release 1.0), and the
-port scheduler (run ps11) and the tag engine (te14) pass sign-off on their new shapes. The top
-(run top21) passes 28 of sign-off's checks: after its ECO, which now trims the clock on the
-extraction, one path from `decision2_ready` to port 2's write pointer misses setup by 3.3 ps at
-SS, and its record waits for a passing run. Both stand in `signoff/pending`, so its verdict is
-SIGNOFF OPEN, with flat timing's setup miss of 4.4 ps on the same path. See "After release 1.0" below; the table that follows gives
-release 1.0's figures.
+**Release 1.1 is signed off.** One `make signoff` from a clean clone of commit 9600a07 rebuilt
+every level to GDS and gave SIGNOFF PASS at the port scheduler (run ps12), the tag engine (te15)
+and the top (top23), and every project check passed. `signoff run --release` then passed at every
+level. The outline is 315.792 x 196.020 um (1.611:1), skew across the subsystem is 81.3 ps at SS,
+and flat timing with extracted parasitics across all three levels meets setup and hold at SS and FF
+in both modes. See "Release 1.1" below. Release 1.0 (commit dd85010) stays as it was released; see
+"Release 1.0".
 
 ## Targets against measured results
 
-Figures come from the release run (run record "Release 1.0" in runs/): ps10 and te13 for the
-partitions, top20 for the top, and flat timing on the sign-off outputs of all three. They equal
-those of the closure runs ps9, te12 and top18 in every figure compared. The register files have a
-typical timing view only, so paths through them are estimates at SS and FF.
+Figures come from the release run of release 1.1 (run record "Release 1.1" in runs/): ps12 and te15
+for the partitions, top23 for the top, and flat timing on the sign-off outputs of all three. They
+equal those of the closure runs ps11, te14 and top22b in every figure compared. The last column
+gives release 1.0's (runs ps10, te13, top20). The register files have a typical timing view only,
+so paths through them are estimates at SS and FF.
 
-| target (specification) | limit | measured | source |
+| target (specification) | limit | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +11.3 ps, tag engine +35.9 ps, top +26.6 ps, flat across all levels +11.3 ps (SS, `func`) | +24.8, +42.9, +22.3, flat +24.8 ps | `signoff` slack, flat timing |
+| hold at SS and FF | slack >= 0 | port scheduler +11.9 ps, tag engine +10.6 ps, top +5.0 ps; flat +3.8 ps at FF in `func`, +3.3 ps in `shift` | +10.5, +11.2, +2.6; flat +1.0, +1.5 ps | `signoff` slack, flat timing |
+| uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | same | `signoff` sdc |
+| transmit credit to decision | at most 12 cycles | 7 cycles | 7 cycles | bench `workload`, `make check-latency` |
+| decisions per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
+| insertion delay, clock pin to any flop | at most 595 ps | 468.1 ps at SS, 304.4 ps at FF (flat, late arrival) | 473.1, 300.7 ps | `make check-clock` |
+| skew across the subsystem | at most 100 ps (aim 85 ps) | 81.3 ps at SS, 63.8 ps at FF (flat) | 92.3, 60.0 ps | `make check-clock` |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 11.7 ps at SS, 12.9 ps at FF (tap-arrival report, in place); 12.4 and 13.9 ps at the partitions' first clock buffers (flat) | 10.2, 10.8 ps (report); 11.1, 12.0 ps (flat) | tap-arrival report, `make check-clock` |
+| hold buffers | under 8% of cell area per level | port scheduler 1.24%, tag engine 5.15%, top 5.41% | 1.16%, 5.28%, 4.49% | `make check-cell-mix` |
+| SLVT cells | at most 25% per level | 0% at every level | 0% | `make check-cell-mix` |
+| starting utilization | 53% per partition | port scheduler 52.74%, tag engine 52.86% | 53.06%, 52.81% | `make check-floorplan-targets` |
+| plain channels | at most 12 um | widest 11.976 um | 11.976 um | `make check-floorplan-targets` |
+| outline | about 1.6:1; goals 1.57 to 1.63:1 and 62,000 um² at the top, 9,200 and 13,430 um² for the partitions | 315.792 x 196.020 um, 1.611:1, 61,902 um²; port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | 323.136 x 190.080 um, 1.700:1; 9,107 and 13,292 um² | `signoff` goals |
+| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.53%, tag engine 0.61%, top 1.33% on VDD, 1.22% on VSS | 0.41%, 0.44%, 1.58% and 1.14% | `signoff` ir |
+| scan chains at the top pins | within 10% | SCAN | twelve chains of 1,604 to 1,605 flops | `make check-scan` |
+| size | about 114,000 cells | 168,652 placed (port scheduler 28,346 x 4, tag engine 41,581, top 13,687) at `TAG_WIDTH` 20 | 168,552 | stage reports |
+
+## Release 1.1
+
+Release 1.1 is commit 9600a07. The release run cloned it into an empty folder with an empty build
+folder and ran `make signoff` once: both partitions and the top rebuilt from synthesis to GDS, the
+top with its ECO stage, sign-off of each level, and the project's own checks. `signoff run
+signoff/NAME.toml --release` then passed at every level, and `make handoff` built the hand-off
+package HANDOFFCOMMIT. The run record "Release 1.1" in runs/ gives its times and results. The RTL
+and the testbench are those of release 1.0.
+
+| level | run | `make signoff` | `--release` |
 |---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +24.8 ps, tag engine +42.9 ps, top +22.3 ps, flat across both levels +24.8 ps (SS, `func`) | `signoff` slack, flat timing |
-| hold at SS and FF | slack >= 0 | port scheduler +10.5 ps, tag engine +11.2 ps, top +2.6 ps; flat +1.0 ps at FF in `func`, +1.5 ps in `shift` | `signoff` slack, flat timing |
-| uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | `signoff` sdc |
-| transmit credit to decision | at most 12 cycles | 7 cycles | bench `workload`, `make check-latency` |
-| decisions per port | 1,000 per 1,000 cycles | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
-| insertion delay, clock pin to any flop | at most 595 ps | 473.1 ps at SS, 300.7 ps at FF (flat, late arrival) | `make check-clock` |
-| skew across the subsystem | at most 100 ps | 92.3 ps at SS, 60.0 ps at FF (flat) | `make check-clock` |
-| arrival spread at the five taps, SS and FF | at most 25 ps | 10.2 ps at SS, 10.8 ps at FF (tap-arrival report); 11.1 and 12.0 ps at the partitions' first clock buffers in flat timing | `runs/packet_scheduler_tap_arrivals.rpt`, `make check-clock` |
-| hold buffers | under 8% of cell area per level | port scheduler 1.16%, tag engine 5.28%, top 4.49% | `make check-cell-mix` |
-| SLVT cells | at most 25% per level | 0% at every level | `make check-cell-mix` |
-| starting utilization | 53% per partition | port scheduler 53.06%, tag engine 52.81% | `make check-floorplan-targets` |
-| plain channels | at most 12 um | widest 11.976 um | `make check-floorplan-targets` |
-| outline (goal of the locked limits) | port scheduler 9,200, tag engine 13,430, top 62,000 um² | 9,107, 13,292 and 61,422 um² | `signoff` goals |
-| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.44%, top 1.58% on VDD, 1.14% on VSS (`runs/packet_scheduler_drop_top18.png`) | `signoff` ir |
-| scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | `make check-scan` |
-| size | about 114,000 cells | 168,552 placed (port scheduler 28,348 x 4, tag engine 41,721, top 13,439) at `TAG_WIDTH` 20 | stage reports |
+| `port_scheduler` | ps12 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| `tag_engine` | te15 | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 29 checks |
+| `packet_scheduler` | top23 | **SIGNOFF PASS**, 30 checks | **SIGNOFF PASS**, 30 checks |
+| own checks | | all six pass (scan, flat timing, clock, cell mix, floorplan, latency) | |
 
-## After release 1.0
+What changed against release 1.0, and what it gained:
 
-Work toward release 1.1 has landed on main: the outline of about 1.6:1, a tighter balance of the
-top's own clock branch, a tap-arrival report that agrees with flat timing, hand-off SDCs that stand
-alone, and CI in three groups side by side. The release run from a clean checkout is still to do.
-Figures below come from builds that make made from committed files at pinned thread counts: the
-partitions from commit 53533d7 (runs ps11 and te14), the top from commit 4a109c9 (run top21),
-and flat timing on the three sign-off runs' outputs (run record "Outline of 1.6:1 and skew with
-room").
+- Outline: 315.792 x 196.020 um, 1.611:1 (was 1.70:1), inside the locked goals of 1.57 to 1.63:1
+  and 62,000 um². The partitions were reshaped at the same 53% starting utilization, and every
+  plain channel stays at or under 11.976 um (Floorplan note, Outline; Design review, cases O1 to
+  O6).
+- Skew: 81.3 ps at SS and 63.8 ps at FF across the subsystem (was 92.3 and 60.0 ps), within the
+  aim of 85 ps. The top's ECO trims its own early flops onto delay buffers on the extraction
+  (Clock note, Trim on the extraction). The top's setup and hold did not give way: +26.6 and
+  +5.0 ps (were +22.3 and +2.6 ps), and flat hold at FF is +3.8 ps in `func` (was +1.0 ps). Flat
+  setup fell from +24.8 to +11.3 ps, on a path inside each port scheduler that its own sign-off
+  reads the same, lost with the partition's new shape (run ps11), not at the top or its
+  boundaries.
+- The decision outputs' pointers, count and response flags stand with the pin register at the
+  decision-ready pins, which took the top's worst decision-ready path from -3.3 ps (run top21) to
+  +40.3 ps (run top22b; Floorplan note, Decision output registers).
+- The tap-arrival report times every flop in place and equals flat timing (468.1 and 81.3 ps at
+  SS, 304.4 and 63.9 ps at FF); the package's SDCs are plain SDC, one per mode and corner, and
+  the SDC check finds every worst slack equal to the own SDCs' (Hand-off note, Constraints).
+- CI runs its steps in three groups side by side: 709 s on a clean clone (was 32 minutes).
 
-| figure | limit or aim | main (ps11, te14, top21) | release 1.0 |
-|---|---|---|---|
-| outline | 1.57 to 1.63:1, at most 62,000 um² | 315.792 x 196.020 um, 1.611:1, 61,902 um² | 323.136 x 190.080 um, 1.700:1 |
-| partitions' outlines | 9,200 and 13,430 um² | port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | 105.408 x 86.400, 79.920 x 166.320 um |
-| setup at SS | slack >= 0 | port scheduler +11.3 ps, tag engine +35.9 ps, top -3.3 ps (one endpoint), flat -4.4 ps on the same path | +24.8, +42.9, +22.3, flat +24.8 ps |
-| hold at FF | slack >= 0, 5 ps inside each partition | port scheduler +11.9 ps, tag engine +10.6 ps, top +2.9 ps, flat +4.8 ps in `func`, +3.5 ps in `shift` | +10.5, +11.2, +2.6, flat +1.0 ps |
-| skew across the subsystem | 100 ps, aim 85 ps | 80.9 ps at SS, 60.9 ps at FF (flat) | 92.3 ps at SS, 60.0 ps at FF |
-| insertion delay | 595 ps | 467.4 ps at SS, 294.3 ps at FF (flat, late arrival) | 473.1 ps at SS, 300.7 ps at FF |
-| static IR drop | 1% per partition, 2% top | port scheduler 0.53%, tag engine 0.61%, top 1.33% | 0.41%, 0.44%, 1.58% |
-| hold buffers | under 8% of cell area | port scheduler 1.24%, tag engine 5.15%, top 4.68% | 1.16%, 5.28%, 4.49% |
+Open, and stated in the Hand-off note:
 
-Open on main, and listed in `signoff/pending`: the top's setup miss of 3.3 ps at SS on one path,
-from `decision2_ready` through a long wire to port 2's write pointer, which the ECO's routing moved
-between -4.4 and +13.7 ps over five runs of the same routed database (run record, Top on the new
-outline), the same miss in flat timing (-4.4 ps), and the top's record. Skew meets the aim of
-85 ps, but with that setup given back, so the skew item is open too. `make handoff` on these
-runs built the package with its checks passing: the tap-arrival report equals flat timing, and
-the package now holds one plain SDC per mode and corner, whose worst slacks equal the own SDCs'
-(Hand-off note, Constraints).
+- Every level synthesized above its cell estimate (168,652 placed cells against about 114,000),
+  the tag engine by a factor of two. `TAG_WIDTH` is 20, the smallest accepted width, which comes
+  nearest the planned size.
+- The register files have a typical timing view only (10% derate at every corner) and empty
+  layout cells in the GDS, which integration must fill.
+- Sign-off's mutant draw leaves 3 of 30 uncaught in each partition and 1 in the top, all above
+  the bar; the Verification note gives the survivors studied.
+- The meaning of the backlog flag (clear means the flow is empty) must be confirmed with the queue
+  manager's owner (Design plan, Integration notes).
+
+### Hand-off package of release 1.1
+
+```
+make signoff
+make handoff HANDOFF_RUNS="port_scheduler=ps12 tag_engine=te15 packet_scheduler=top23"
+```
+
+The package is described in the Hand-off note; release 1.0's section below says how it is made.
 
 ## Release 1.0
 
