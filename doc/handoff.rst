@@ -140,7 +140,11 @@ check-flat-timing`` printed (Project checks, Results).
 Release package
 ~~~~~~~~~~~~~~~
 
-RELPACKAGE
+The package of release 1.1 is built by ``make handoff`` from runs ps12, te15 and top23 after the
+release run's ``make signoff``, on a commit that differs from the release commit 9600a07 only in
+documents and run records. The run record "Release 1.1" gives its size, time and checks. Its
+package check and SDC check passed on the closure runs ps11, te14 and top22b (13 of 13 and 36 of
+36 items), with LEF and GDS both 315.792 x 196.020 um.
 
 The package of release 1.0 was built by ``make handoff`` from runs ps10, te13 and top20 right
 after the release run's ``make signoff``, on commit dd85010 with a clean work tree, in 1 minute
