@@ -9,10 +9,10 @@ between the partition and the top, and the partition's SDC gives the top's share
 output delay. This note gives those budgets, the clock latency that the partitions were built
 to, and the slack that flat timing measured against them.
 
-Figures come from the final databases of runs ps9 (``port_scheduler``), te12 (``tag_engine``)
-and top18 (``packet_scheduler``), and the budgets from ``constraints/`` as committed. The release
-run of release 1.0 (runs ps10, te13 and top20) measured the same boundary slacks in its flat
-sessions.
+Figures come from the final databases of release 1.1's closure runs ps11 (``port_scheduler``),
+te14 (``tag_engine``) and top22b (``packet_scheduler``), and the budgets from ``constraints/`` as
+committed. The release run of release 1.1 (runs ps12, te15 and top23) rebuilt the same databases
+byte for byte. Release 1.0's figures (runs ps9, te12 and top18) are given where they are compared.
 
 
 Split of the period
@@ -67,31 +67,31 @@ Port scheduler
 Each of ``u_port_scheduler_0`` to ``_3`` has the budgets below
 (``constraints/port_scheduler.func.sdc`` and ``port_scheduler.shift.sdc``). Delays are maximum and
 minimum in ps. Flat slack is the worst setup slack at SS and hold slack at FF over the group's
-paths across the boundary, over the four instances, from the flat sessions of run top18 (Project
-checks, Flat timing).
+paths across the boundary, over the four instances, from the flat sessions of run top22b
+(Project checks, Flat timing).
 
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
-group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top18)
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
-insert             ``insert_valid``, ``insert_flow``,    in     21    insert        700 / 0     2,000 / 0   58.1 / 668.2
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top22b)
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
+insert             ``insert_valid``, ``insert_flow``,    in     21    insert        700 / 0     2,000 / 0   60.5 / 625.5
                    ``insert_bucket``                                  station
-credits            ``credit_valid``                      in     1     credit        700 / 0     2,000 / 0   43.0 / 669.9
+credits            ``credit_valid``                      in     1     credit        700 / 0     2,000 / 0   18.3 / 656.2
                                                                       station
-credit ready       ``credit_ready``                      out    1     credit ready  700 / 0     2,000 / 0   43.0 / 669.9
+credit ready       ``credit_ready``                      out    1     credit ready  700 / 0     2,000 / 0   18.3 / 656.2
                                                                       station
-decisions          ``decision_valid``,                   out    21    decision      700 / 0     2,000 / 0   50.4 / 523.9
+decisions          ``decision_valid``,                   out    21    decision      700 / 0     2,000 / 0   32.2 / 457.4
                    ``decision_flow``,                                 station
                    ``decision_bucket``
-free entries       ``decision_free``                     in     1     free station  700 / 0     2,000 / 0   50.4 / 523.9
-virtual time       ``vtime_valid``, ``vtime_bucket``     out    13    virtual-time  700 / 0     2,000 / 0   64.8 / 603.8
+free entries       ``decision_free``                     in     1     free station  700 / 0     2,000 / 0   32.2 / 457.4
+virtual time       ``vtime_valid``, ``vtime_bucket``     out    13    virtual-time  700 / 0     2,000 / 0   56.2 / 613.0
                                                                       station
-status             ``status_empty``                      out    1     decision      700 / 0     2,000 / 0   155.2 / 433.0
+status             ``status_empty``                      out    1     decision      700 / 0     2,000 / 0   92.7 / 535.8
                                                                       station
-reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   212.1 / 252.0
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   200.8 / 237.0
                                                                       copy
-scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   24.3 / 98.1
-scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   24.3 / 98.1
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+scan               ``scan_enable``, ``scan_in``          in     3     top pins      700 / 0     2,000 / 0   22.6 / 117.8
+scan out           ``scan_out``                          out    2     top pins      700 / 0     2,000 / 0   22.6 / 117.8
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
 
 
 Tag engine
@@ -100,38 +100,39 @@ Tag engine
 ``u_tag_engine`` has the budgets below (``constraints/tag_engine.func.sdc`` and
 ``tag_engine.shift.sdc``). Each group holds the bits of all four lanes.
 
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
-group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top18)
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
-flow events        ``event_valid``, ``event_flow``,      in     92    lane station  700 / 0     2,000 / 0   36.3 / 603.6
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
+group              ports                                 dir    bits  partner       ``func``    ``shift``   hold / setup (top22b)
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
+flow events        ``event_valid``, ``event_flow``,      in     92    lane station  700 / 0     2,000 / 0   35.6 / 595.4
                    ``event_length``
-event ready        ``event_ready``, ``event_idle``       out    8     lane status   700 / 0     2,000 / 0   36.3 / 603.6
+event ready        ``event_ready``, ``event_idle``       out    8     lane status   700 / 0     2,000 / 0   35.6 / 595.4
                                                                       station
-configuration      ``config_valid``, ``config_flow``,    in     168   lane station  700 / 0     2,000 / 0   43.9 / 557.7
+configuration      ``config_valid``, ``config_flow``,    in     168   lane station  700 / 0     2,000 / 0   43.4 / 577.5
                    ``config_weight``, ``config_shift``,
                    ``config_horizon``, ``config_apply``
-virtual time       ``vtime_valid``, ``vtime_bucket``     in     52    virtual-time  700 / 0     2,000 / 0   44.8 / 600.9
+virtual time       ``vtime_valid``, ``vtime_bucket``     in     52    virtual-time  700 / 0     2,000 / 0   45.2 / 590.3
                                                                       stations
-insert             ``insert_valid``, ``insert_flow``,    out    84    insert        700 / 0     2,000 / 0   30.3 / 735.6
+insert             ``insert_valid``, ``insert_flow``,    out    84    insert        700 / 0     2,000 / 0   25.4 / 754.3
                    ``insert_bucket``                                  stations
-reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   68.4 / 585.4
+reset              ``rst_n``                             in     1     top's reset   700 / 0     2,000 / 0   66.8 / 589.5
                                                                       copy
-scan               ``scan_enable``, ``scan_in``          in     5     top pins      700 / 0     2,000 / 0   15.9 / 323.6
-scan out           ``scan_out``                          out    4     top pins      700 / 0     2,000 / 0   15.9 / 323.6
-=================  ====================================  =====  ====  ============  ==========  ==========  ====================
+scan               ``scan_enable``, ``scan_in``          in     5     top pins      700 / 0     2,000 / 0   12.5 / 317.1
+scan out           ``scan_out``                          out    4     top pins      700 / 0     2,000 / 0   12.5 / 317.1
+=================  ====================================  =====  ====  ============  ==========  ==========  =====================
 
 
 Slack on the boundaries
 -----------------------
 
 Flat timing reports the worst hold path at FF and the worst setup path at SS of every partition
-instance and port group (run top18, ``runs/packet_scheduler_flat_timing.txt``), and the columns
+instance and port group (run top22b, ``runs/packet_scheduler_flat_timing.txt``), and the columns
 above give the worst over the instances in ``func``. Every budget holds: the least hold slack on
-a boundary is +15.9 ps (the tag engine's scan inputs) and the least setup slack +98.1 ps (port
-scheduler 3's scan input, whose net runs from the south edge to the partition's north edge). On
-the functional buses the least hold slack is +30.3 ps (the tag engine's inserts) and the least
-setup slack +433.0 ps. In ``shift`` every group has more than 7 ns of setup slack and the same
-hold slack as in ``func``.
+a boundary is +12.5 ps (a tag engine scan output into the top's first segment flop) and the
+least setup slack +117.8 ps (a port scheduler's scan port). On the functional buses the least
+hold slack is +18.3 ps (a port scheduler's credit-ready output into its station) and the least
+setup slack +457.4 ps (the decisions). In ``shift`` every group has more than 7 ns of setup slack
+and the same hold slack as in ``func``. In release 1.0 (run top18) the least figures were +15.9
+and +98.1 ps, and on the functional buses +30.3 and +433.0 ps.
 
 
 Clock latency
@@ -152,20 +153,20 @@ files' clock pins.
 ==================  ===================  ============================  ============================
 partition           source               SS: mean (least to most) ps   FF: mean (least to most) ps
 ==================  ===================  ============================  ============================
-``port_scheduler``  final report, ps9    205.1 (198.3 to 223.2)        120.0 (113.2 to 136.3)
-``port_scheduler``  abstract, ps9        207.3 (194.9 to 225.5)        122.2 (115.5 to 138.6)
-``tag_engine``      final report, te12   200.7 (186.6 to 221.0)        118.9 (109.7 to 134.1)
-``tag_engine``      abstract, te12       198.6 (147.2 to 219.0)        120.4 (98.1 to 135.7)
+``port_scheduler``  final report, ps11   206.5 (197.9 to 215.3)        120.9 (113.2 to 132.9)
+``port_scheduler``  abstract, ps11       208.8 (186.8 to 217.6)        123.2 (114.9 to 135.2)
+``tag_engine``      final report, te14   200.0 (188.6 to 229.6)        118.6 (110.9 to 136.7)
+``tag_engine``      abstract, te14       197.8 (129.7 to 227.5)        119.9 (86.2 to 140.1)
 ==================  ===================  ============================  ============================
 
 By the abstracts, the insertion delay of a partition from its clock pin to its latest register
-is 225.5 ps at SS and 138.6 ps at FF in the port scheduler, and 219.0 and 135.7 ps in the tag
-engine. In the final reports the two partitions' means lie 4.4 ps apart at SS and 1.1 ps at FF.
+is 217.6 ps at SS and 135.2 ps at FF in the port scheduler, and 227.5 and 140.1 ps in the tag
+engine. In the final reports the two partitions' means lie 6.5 ps apart at SS and 2.3 ps at FF.
 The tag engine's least figure in its abstract is a register file's clock pin, which its macro
 buffers take from three nets up the tree.
 
-The top's H-tree brings the clock to the five taps at 176.8 to 186.9 ps at SS and 117.8 to
-128.6 ps at FF. Counted from the taps and the abstracts' latencies, the latest register sees the
-clock at 437.1 ps at SS and 281.1 ps at FF, against the limit of 595 ps (tap-arrival report, run
-top18). Flat timing across both levels gives an insertion of 473.1 ps at SS (late arrival, with
-the derate) and 300.7 ps at FF, and a skew of 92.3 and 60.0 ps (run top18, Clock note).
+The top's H-tree brings the clock to the five taps at 171.4 to 183.1 ps at SS and 114.3 to
+127.2 ps at FF (tap-arrival report, run top22b). Flat timing across both levels gives an
+insertion of 468.1 ps at SS (late arrival, with the derate) and 304.4 ps at FF, against the limit
+of 595 ps, and a skew of 81.3 and 63.8 ps (run top22b, Clock note); the tap-arrival report, which
+times every flop in place, gives the same.
