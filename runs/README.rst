@@ -106,6 +106,12 @@ top22  top             ``9ad95d7``           routed, ECO, GDS,    +42.2     0   
                                              (clock slew at TT)
 top22b top             ``e4479f5``           routed, ECO, GDS,    +26.6     0           +5.0     0          n/a    2,020        13,687
                                              recorded
+ps12   port_scheduler  ``9600a07``           routed, release      +11.3     0           +11.9    0          0      3,458        28,346
+                                             passed
+te15   tag_engine      ``9600a07``           routed, release      +35.9     0           +10.6    0          0      5,465        41,581
+                                             passed
+top23  top             ``9600a07``           routed, ECO, GDS,    +26.6     0           +5.0     0          0      2,020        13,687
+                                             release passed
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -126,3 +132,4 @@ Records, by title:
   repairs
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
 - top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room
+- ps12, te15, top23: Release 1.1: make signoff from a clean checkout

@@ -10,7 +10,7 @@ between the partitions and the configuration decode. There are 28 register-file 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
 The picture is the routed top of release 1.1 (run top22b; drawn again from the release run top23,
-RELPIX), with the partitions as abstracts; the top's cells are blue, and red marks the densest spots.
+not one pixel differs), with the partitions as abstracts; the top's cells are blue, and red marks the densest spots.
 `runs/packet_scheduler_clock.png` shows its clock tree: the lead along the south edge, the H in the
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
@@ -47,7 +47,7 @@ so paths through them are estimates at SS and FF.
 | plain channels | at most 12 um | widest 11.976 um | 11.976 um | `make check-floorplan-targets` |
 | outline | about 1.6:1; goals 1.57 to 1.63:1 and 62,000 um² at the top, 9,200 and 13,430 um² for the partitions | 315.792 x 196.020 um, 1.611:1, 61,902 um²; port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | 323.136 x 190.080 um, 1.700:1; 9,107 and 13,292 um² | `signoff` goals |
 | static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.53%, tag engine 0.61%, top 1.33% on VDD, 1.22% on VSS | 0.41%, 0.44%, 1.58% and 1.14% | `signoff` ir |
-| scan chains at the top pins | within 10% | SCAN | twelve chains of 1,604 to 1,605 flops | `make check-scan` |
+| scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | twelve chains of 1,604 to 1,605 flops | `make check-scan` |
 | size | about 114,000 cells | 168,652 placed (port scheduler 28,346 x 4, tag engine 41,581, top 13,687) at `TAG_WIDTH` 20 | 168,552 | stage reports |
 
 ## Release 1.1
@@ -56,7 +56,8 @@ Release 1.1 is commit 9600a07. The release run cloned it into an empty folder wi
 folder and ran `make signoff` once: both partitions and the top rebuilt from synthesis to GDS, the
 top with its ECO stage, sign-off of each level, and the project's own checks. `signoff run
 signoff/NAME.toml --release` then passed at every level, and `make handoff` built the hand-off
-package HANDOFFCOMMIT. The run record "Release 1.1" in runs/ gives its times and results. The RTL
+package on commit d82489d, which differs from the release commit only in documents and run
+records. The run record "Release 1.1" in runs/ gives its times and results. The RTL
 and the testbench are those of release 1.0.
 
 | level | run | `make signoff` | `--release` |
