@@ -22,10 +22,12 @@ VIEWS := $(MACROS:%=build/views/%.lib)
 
 # A lock per partition keeps two make runs from working in one build folder at once, and the
 # flow's steps run one at a time even under make -j, because a stage's copy steps (2_floorplan.odb,
-# 3_place.odb) must follow the step they copy.
-orfs = flock build/$1/.lock taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+# 3_place.odb) must follow the step they copy. A session that only reads a build folder and
+# writes files of its own (a partition's abstract views) takes the lock shared, with orfs_call.
+orfs_call = taskset -c $(CPUS.$1) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(CURDIR)/build/$1 PROJECT_ROOT=$(CURDIR) \
   NUM_CORES=$(NUM_CORES.$1) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+orfs = flock build/$1/.lock $(orfs_call)
 
 results = build/$1/results/asap7/$1/base
 stamps = build/$1/stamps

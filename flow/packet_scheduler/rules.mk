@@ -17,7 +17,10 @@ $(TOP): $(TOP)-timing
 # is placed by its own stages first. Each view is written in a session of its own: with several
 # corners loaded, every view takes the slow corner's clock to output. The views are written again
 # whenever the newest database is another one than theirs. The partition's lock keeps its flow
-# from rewriting the database while a view is written.
+# from rewriting the database while a view is written. The view sessions take the partition's and
+# the top's locks shared, since each only reads the database and writes files of its own, so that
+# make -j writes one partition's views side by side (abstracts-NAME); the flow's steps take them
+# alone.
 ABSTRACT_DIR := build/abstracts
 ABSTRACT_CORNERS := slow typical fast
 ABSTRACTS := $(foreach partition,$(PARTITIONS),$(ABSTRACT_DIR)/$(partition).lef \
@@ -32,6 +35,8 @@ abstract_inputs = $(or $(call newest_source,$1),$(call stamps,$1)/detail_place.d
   $(if $(filter $(notdir $(call abstract_source,$1)),$(shell head -1 $(ABSTRACT_DIR)/$1_slow.clock 2>/dev/null)),,FORCE)
 
 abstracts: $(ABSTRACTS) $(ABSTRACT_CLOCKS)
+.PHONY: $(PARTITIONS:%=abstracts-%)
+$(foreach partition,$(PARTITIONS),$(eval abstracts-$(partition): $(filter $(ABSTRACT_DIR)/$(partition)%,$(ABSTRACTS) $(ABSTRACT_CLOCKS))))
 
 # The LEF's session also writes the length of each of the partition's scan chains.
 define abstract_rules
@@ -39,7 +44,7 @@ $(ABSTRACT_DIR)/$1.lef $(ABSTRACT_DIR)/$1.scan &: $(call abstract_inputs,$1) flo
 	@mkdir -p $(ABSTRACT_DIR) build/$(TOP)
 	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call abstract_source,$1) VIEW=lef \
 	  ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
-	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
+	  flock -s build/$1/.lock flock -s build/$(TOP)/.lock $(call orfs_call,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_lef
 	test -s $(ABSTRACT_DIR)/$1.scan
 
@@ -51,7 +56,7 @@ $(ABSTRACT_DIR)/$1_%.lib $(ABSTRACT_DIR)/$1_%.clock: $(call abstract_inputs,$1) 
 	@! grep -n set_driving_cell constraints/$1.flow.sdc
 	PARTITION=$1 PARTITION_ODB=$(CURDIR)/$(call abstract_source,$1) \
 	  PARTITION_SDC=$(CURDIR)/constraints/$1.flow.sdc VIEW=$$* ABSTRACT_OUT=$(CURDIR)/$(ABSTRACT_DIR) \
-	  flock build/$1/.lock $(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
+	  flock -s build/$1/.lock flock -s build/$(TOP)/.lock $(call orfs_call,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$1_$$*
 endef
 
