@@ -360,14 +360,20 @@ cores  threads  steps, in order
 0-3    4        port scheduler through placement (``make port_scheduler-timing``), its floorplan
                 and scan check, its early run, the top's ``lock,design,bench,coverage``, the tag
                 engine's early run on its netlist, and ``lock,design,bench`` of both partitions
-4-11   8        tag engine synthesis, tag engine through legal placement, abstracts and top
-                synthesis (``make packet_scheduler-synth``), the top's early run on its netlist
-12-14  3        ``make test``, then the top's mutants (``--only mutants``)
+4-11   8        tag engine synthesis, tag engine through legal placement, the tag engine's four
+                abstract views side by side (``make -j4 abstracts-tag_engine``), top synthesis
+                (``make packet_scheduler-synth``), the top's early run on its netlist
+12-14  3        ``make test``, the top's mutants (``--only mutants``), then the port scheduler's
+                abstract views once its placement is checked (``make -j3 abstracts-port_scheduler``)
 =====  =======  ===================================================================================
 
 The top's synthesis binds the partitions to the Liberty views of their abstracts, and the
-abstracts are written from the placed partitions. Its make is therefore started only when both
-placements have ended. Started earlier, it would run a partition's stages itself, in the build
+abstracts are written from the placed partitions. Its make is therefore started only when the tag
+engine's placement and the port scheduler's views have ended. The view sessions take the build
+folders' locks shared, since each only reads the partition's database and writes files of its
+own, so make -j runs them side by side; the flow's stages take the locks alone. Written side by
+side, the views are byte-identical to those written one after another (both partitions compared
+on a CI build folder). Started earlier, it would run a partition's stages itself, in the build
 folder where another make is running them, because the lock on ``build/NAME/.lock`` only makes
 the two take turns. The macro views are written once before the groups start, since every make
 writes them when they differ. Each early run waits for the database or netlist that it reads. A
@@ -417,6 +423,14 @@ machine, passed all 14 steps in 709 s (11.8 minutes). The mutants took 679 s fro
 port scheduler's flow through placement 433 s, the tag engine's synthesis and placement 112 and
 472 s, and the top's abstracts and synthesis 107 s, so the mutants and the chain of the second
 group end within 30 s of each other.
+
+The machine that CI now runs on is slower: the same steps of commit 50456d3 passed in 1,295 s
+(21.6 minutes), the tag engine's synthesis taking 199 s and its placement 895 s (against 112 and
+472 s). The chain of the second group then set CI's time, and writing the views as above took
+about 70 s off it. ``.ci/run`` on a clean clone of commit a16dcc5 with an empty ``HOME`` passed all
+15 steps in 1,137 s (19.0 minutes): tag engine synthesis 174 s, its placement 848 s, the top's
+views and synthesis 87 s and its early run 28 s, while the first group ended at 1,110 s and the
+mutants at 749 s.
 
 Sign-off and hand-off
 ---------------------

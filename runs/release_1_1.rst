@@ -132,7 +132,9 @@ Not run or not compared
   stages listed under Results were.
 - The top's global routing database differs from top22b's in 8 bytes; what those bytes hold was
   not traced, and every later database is byte-identical.
-- CI's ``.ci/run`` was not run again on the final commit: the changes since its last dry run are
-  in the top's placement, tree and ECO scripts, which CI does not run, and in documents. ``make
-  test`` passed on commit 09ce4ca.
+- The release run's databases were not kept: the machine that held them was shut down after the
+  run, and the records here come from its logs as read before then.
+- CI's ``.ci/run`` ran on clean clones after the release, on a slower machine: 1,295 s on commit
+  50456d3, then 1,137 s on a16dcc5, which writes the abstract views side by side (Partition flow
+  note, Continuous integration).
 

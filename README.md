@@ -86,7 +86,9 @@ What changed against release 1.0, and what it gained:
 - The tap-arrival report times every flop in place and equals flat timing (468.1 and 81.3 ps at
   SS, 304.4 and 63.9 ps at FF); the package's SDCs are plain SDC, one per mode and corner, and
   the SDC check finds every worst slack equal to the own SDCs' (Hand-off note, Constraints).
-- CI runs its steps in three groups side by side: 709 s on a clean clone (was 32 minutes).
+- CI runs its steps in three groups side by side: 709 s on a clean clone (was 32 minutes); on
+  the slower machine that CI now runs on, 1,137 s (19.0 minutes) on a clean clone of a16dcc5
+  (Partition flow note, Continuous integration).
 
 Open, and stated in the Hand-off note:
 
