@@ -133,7 +133,8 @@ when it reads or writes a register that does not exist, writes a read-only regis
 above 2,047, or writes ``SHIFT`` or ``HORIZON`` while the port is busy (see below). Each refused
 request, and each word of kind 3, increments ``ERROR_COUNT`` by one.
 
-A read of ``SHIFT`` or ``HORIZON`` returns the value in bits [4:0] or [10:0] of the data field.
+A read of ``SHIFT`` or ``HORIZON`` returns the value in bits [4:0] or [10:0] of the data field,
+and zero in the other bits.
 
 The counters are 28 bits wide and wrap. A read of register 4 to 7 returns bits [13:0] of that
 counter and copies bits [27:14] of the same value into ``COUNT_HIGH``, so that a following read of
@@ -142,9 +143,9 @@ backlog values when they are accepted at the port. ``CREDIT_COUNT`` counts credi
 port. ``DECISION_COUNT`` counts decisions (not responses) when they leave the port.
 
 A counter read returns the count as it stood when the read packet was accepted at the port, even
-when the packet then waits behind a pending response. Every flow event and every error of a
-request that the same port accepted before the read packet is included, and none accepted after
-it. Whether a decision or a credit that crosses its port within 8 cycles before or after the read
+when the packet then waits behind a pending response. Every flow event, every refused request and every
+word of kind 3 that the same port accepted before the read packet is included, and none accepted
+after it. Whether a decision or a credit that crosses its port within 8 cycles before or after the read
 packet is accepted is included is free.
 
 A write of ``WEIGHT``, ``SHIFT`` or ``HORIZON`` applies to every flow event of the port accepted
@@ -153,14 +154,29 @@ after the write packet, and to none accepted before it.
 Shift and horizon writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write of ``SHIFT`` or ``HORIZON``, with a legal value or not, stalls the port's event stream (``event<p>_ready`` low) from
-the cycle after its acceptance until it is decided. It is decided after a settling time of 16
-cycles, counted from the later of the cycle in which the write packet is accepted and the cycle in
-which the port's last earlier flow event left the top for the tag engine, so that every earlier
-flow event of the port has reached the calendar. With no packet waiting ahead of the write,
-``event<p>_ready`` is low for exactly 16 cycles. The port is idle when its lane holds no event and its calendar holds no flow. If the port
-is idle, the write is applied and acknowledged. Otherwise it is refused with an error response and
-the register keeps its value.
+A write of ``SHIFT`` or ``HORIZON``, with a legal value or not, stalls the port's event stream
+(``event<p>_ready`` low) from the cycle after its acceptance until it is decided. If the port is
+idle when the write is decided, the write is applied and acknowledged. Otherwise it is refused
+with an error response, ``ERROR_COUNT`` counts it, and the register keeps its value.
+
+The port is busy while its tag engine lane holds a flow event with the backlog flag set or a
+weight write, and while its calendar holds a flow. A flow leaves the calendar with its decision.
+A write decided in cycle ``d`` is applied only when the decision of every flow filed before the
+write crossed the port by cycle ``d`` - 5, with ``decision<p>_ready`` high.
+
+The write is decided after a settling time of 16 cycles, counted from the later of the cycle in
+which the write packet is accepted and the cycle in which the port's last earlier flow event with
+the backlog flag set or weight write was passed on to the tag engine. Each such word therefore
+restarts the settle. When the write is decided, every earlier word has left the lane and every
+earlier flow event has reached the calendar, so a weight write never makes the write fail. A word
+is passed on in the cycle after its acceptance, unless it waits behind a configuration packet
+whose response has not left (see Response ordering). A weight write that waits in this way is
+passed on in the cycle after the response ahead of it crossed the port. After the settle, the
+write also waits until every earlier response of the port has crossed the port.
+
+With ``decision<p>_ready`` high and every earlier word of the port passed on by the cycle in which
+the write is accepted, ``event<p>_ready`` is low for exactly 16 cycles. A weight write passed on
+``x`` cycles after that cycle makes it 16 + ``x`` cycles.
 
 When ``SHIFT`` is applied, the port's virtual time keeps its bucket number and is rescaled to the new
 shift (the new virtual time is the 12-bit bucket number shifted left by the new shift), and the last
@@ -170,7 +186,10 @@ and the port scheduler equal across the change.
 Response ordering
 ~~~~~~~~~~~~~~~~~
 
-Responses leave each port in the order of their requests. A port holds at most one response that
+Responses leave each port in the order of their requests. With ``decision<p>_ready`` high and
+no packet or response waiting ahead of it, a read, a weight write, a word of kind 3 and any request
+refused for its register cross the port as a response 3 cycles after their acceptance, and 4 when a
+decision takes its turn first. A port holds at most one response that
 has not left yet. A further configuration packet waits at the event input until that response has
 left, and it also stalls the flow events behind it. Decisions and responses share the decision
 stream. When both are waiting, they leave in turn, one each, so neither can hold the other back.
@@ -223,8 +242,11 @@ Each decision with bucket ``d`` sets the port's virtual time to ``d`` expanded t
 the previous ``V``, plus one when ``d`` is below the previous ``V``'s 12-bit bucket number (the
 calendar has wrapped). A flow event uses the ``V`` in force when it reaches the tag engine, which
 can be long after its acceptance when it waits behind a configuration packet. A bucket ``d`` behind the previous ``V``'s bucket ((``d`` - ``Vb``) mod 4,096
-of 2,048 or more) leaves ``V`` unchanged, so virtual time never moves back. A decision reaches the tag engine a few cycles after it leaves the port
-scheduler. Which flow events it affects, among those already in flight, is free.
+of 2,048 or more) leaves ``V`` unchanged, so virtual time never moves back. A decision that crosses the port in cycle ``T`` is in the ``V`` of every flow event of the port
+accepted from cycle ``T`` - 5 on. When the decision path was empty, so that the decision crossed
+the port as soon as the port scheduler sent it, it is in the ``V`` of no flow event accepted
+earlier. When it waited in the decision FIFO, which of the events accepted before ``T`` - 5 it
+affects is free.
 
 Calendar order
 ~~~~~~~~~~~~~~
@@ -237,7 +259,10 @@ decision reports. For each port:
 
 - Decisions leave in nondecreasing order of effective bucket, counted with laps.
 - Within one bucket, flows leave in the order in which their flow events were accepted.
-- No flow is sent twice, and every filed flow is sent once enough credits arrive.
+- No flow is sent twice, and every filed flow is sent once enough credits arrive, unless flows
+  with a product of 0 (inverse weight 0 or length 0) are re-sent into ``C`` without pause. Such a
+  flow's finish tag equals its start, so it is filed in ``C`` and joins its tail, and while they
+  keep coming ``C`` never closes and every later bucket waits.
 - A flow A is sent ahead of a flow B with a lower effective bucket only if B's event was
   accepted fewer than 40 cycles before the decision's transfer at the port, not counting the
   cycles in which ``decision<p>_valid`` is high and ``decision<p>_ready`` low (the reordering
@@ -263,10 +288,12 @@ With an empty decision path, a flow in the calendar and ``decision<p>_ready`` hi
 accepted in cycle ``t`` gives a decision at the port by cycle ``t`` + 12.
 
 With an empty calendar, at least one credit held, an empty decision path and ``decision<p>_ready``
-high, a flow event with the backlog flag set accepted in cycle ``t``, with no other event of the
+high, a flow event with the backlog flag set accepted in cycle ``t``, with no other word of the
 port accepted from ``t`` - 32 to ``t``, gives its decision at the port by cycle ``t`` + 15 when it
-is filed in the current bucket ``C``, and by cycle ``t`` + 21 when it is filed in any other
-bucket, because the successor search must then find its bucket first.
+is filed in the current bucket ``C``, and by cycle ``t`` + 22 when it is filed in any other
+bucket, because the successor search must then find its bucket first. The 22 cycles are reached
+when the bucket lies behind ``C`` in ``C``'s own group of 256 buckets (one lap ahead), since the
+search first walks that group from ``C`` upward and only then wraps into it.
 
 Decisions
 ~~~~~~~~~
@@ -283,9 +310,15 @@ Throughput
 
 Each port takes one event per cycle and sends one decision per cycle, so a port with enough
 credits, ``decision<p>_ready`` high, no configuration packet and a calendar that does not run
-empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets. An
-insert that reaches the calendar behind its successor search can cost a cycle when it must wait
-for the search to pass it, so sparse traffic with many late inserts may stay slightly below.
+empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets,
+whatever is filed ahead of them. Each insert behind the successor search can cost up to two
+cycles, so sparse traffic with many such inserts may stay slightly below.
+
+An insert is behind the successor search when it is filed in an empty bucket after ``C`` with at
+most five nonempty buckets between ``C`` and it, so that its bucket becomes one of the first six
+nonempty buckets after ``C``. Every other insert costs no cycle: one filed in ``C``, one that joins
+a bucket already holding a flow, and one that opens a bucket with six or more nonempty buckets
+between ``C`` and it, however far ahead of ``C`` that bucket lies.
 
 
 Requests that meet
@@ -319,7 +352,8 @@ Reset
 -----
 
 ``core_rst_n`` is active low and synchronous to ``core_clk``. It resets the whole subsystem, since
-there is one clock domain. The top registers it twice and gives each partition a registered copy,
+there is one clock domain, and a reset of one cycle (``core_rst_n`` low at one rising edge) is
+enough. The top registers it twice and gives each partition a registered copy,
 so all levels leave reset on the same cycle. While reset is in force, and until the logic behind
 each port is ready, no port accepts a transfer: ``event<p>_ready`` and ``credit<p>_ready`` are low,
 and ``decision<p>_valid`` is low. Reset takes effect in every level 4 cycles after ``core_rst_n`` falls (the two
@@ -384,14 +418,20 @@ port                    direction  width   use
 ``event_flow``          in         4 x 8   flow
 ``event_length``        in         4 x 14  head-packet length
 ``event_ready``         out        4       lane initialized; low in reset and initialization
-``event_idle``          out        4       lane holds no event and no weight write
-``config_valid``        in         4       weight write, never in a cycle with ``event_valid``
+``event_idle``          out        4       lane holds no flow event and no weight write,
+                                           from its port to the insert register
+``config_valid``        in         4       weight write, never in a cycle with
+                                           ``event_valid``; the lane is busy with it as
+                                           with a flow event
 ``config_flow``         in         4 x 8   flow of the weight write
 ``config_weight``       in         4 x 16  inverse weight
 ``config_shift``        in         4 x 5   bucket shift
 ``config_horizon``      in         4 x 11  horizon
 ``config_apply``        in         4       pulse: a new shift is applied from this cycle;
-                                           ``config_shift`` carries it in the same cycle
+                                           ``config_shift`` carries it in the same cycle;
+                                           it comes only while ``event_idle`` is high, 16
+                                           or more cycles after the lane's last
+                                           ``event_valid`` or ``config_valid``
 ``vtime_valid``         in         4       decision of the port
 ``vtime_bucket``        in         4 x 12  its effective bucket
 ``insert_valid``        out        4       file a flow

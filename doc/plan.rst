@@ -136,9 +136,16 @@ whether a flow has a next entry.
 
 Inserts that miss the walk are handled as follows.
 
-- An insert into an empty bucket that the search has already passed keeps its own bucket. It is
-  placed in sorted order in the lookahead queue. If the queue is full, its last entry is displaced
-  and the walk restarts from that entry's bucket, so the displaced bucket is found again.
+- An insert into an empty bucket behind the leaf stage's frontier (a bucket that the leaf stage
+  has handed on or scanned past) keeps its own bucket. It is placed in sorted order in the lookahead
+  queue. If the queue is full, its last entry is displaced and the walk restarts from that entry's
+  bucket, so the displaced bucket is found again.
+- An insert into an empty bucket ahead of the leaf stage's frontier, outside every item that a
+  stage holds and behind the root frontier (space that the root or middle stage passed as empty),
+  rewinds the walk. The root frontier moves back to the insert's bucket,
+  and the items that the stages hold beyond it are dropped and found again. The walk thus still
+  hands on every bucket once and in order, and the insert takes no place in the queue, however far
+  ahead of ``C`` it lies.
 - An insert into a bucket that has just closed reopens it as the current bucket, ahead of the
   queue, with the new flow as its head.
 - An insert behind the current bucket ``C`` is filed in ``C`` (Interface specification, Calendar
@@ -225,8 +232,10 @@ could stall it, and each is covered:
 - Event input. ``event<p>_ready`` comes from a flop, and the two-entry skid buffer holds the word
   in the pin register and the one accepted in the cycle ready falls.
 
-A late insert that must wait for the walk to pass its bucket can cost one cycle, so sparse
-traffic with many late inserts may stay slightly below 1,000. A backlogged port is not affected.
+An insert into an empty bucket among the first six nonempty buckets after ``C`` can cost up to
+two cycles, when it rewinds the walk just ahead of the leaf stage and the queue runs out before
+the walk has refilled. Sparse traffic with many such inserts may therefore stay slightly below
+1,000. An insert farther ahead costs nothing, and a backlogged port is not affected.
 The sustained workload of the testbench reports the lowest figure over the four ports, and the
 target is 1,000.
 

@@ -55,6 +55,17 @@ entry queues sit between the stages, so that each stage moves on its own registe
 Each stage sees the set of the current stage-2 insert in the same cycle. The leaf stage hands on a
 bucket only when the queue has room for it (four entries, counting the found register).
 
+The stages hold their items in bucket order, from the leaf item through the two leaf items waiting
+for the leaf stage and the two middle items to the root frontier. An insert that opens an empty
+bucket ahead of the leaf frontier, outside every item and behind the root frontier, lies in space
+that the walk has passed as empty. It rewinds the walk. The root frontier moves back to the
+insert's bucket, and every item that starts beyond that bucket is dropped, including a leaf item
+loaded in the same cycle. The dropped items follow every kept one, none of their buckets has been
+handed on, and the walk finds them again after the insert's bucket, so no bucket is handed on
+twice or out of order. Only valid bits and the root frontier change. A rewind costs no decision
+unless the insert's bucket is among the first six nonempty buckets after C. It then costs at most
+two, while the walk refills.
+
 Dequeue
 ~~~~~~~
 
@@ -91,8 +102,8 @@ empty, behind the leaf frontier, first in the  the flow is sent directly and its
 queue, C closed and a decision armed
 empty, behind the leaf frontier                the bucket is opened and takes its sorted place in
                                                the queue with its head known
-empty, in a word that the walk has passed      as behind the leaf frontier; the entry is not sent
-                                               until the leaf frontier has passed it
+empty, ahead of the leaf frontier in a word    the bucket is opened in the tree and the walk is
+that the walk has passed                       rewound to it (see Search)
 empty, ahead of the walk                       the bucket is opened in the tree only
 =============================================  =====================================================
 
@@ -128,9 +139,15 @@ walk finds C or a queued bucket after a         dropped at the found register
 restart
 middle or root bit still set after its word     the empty word is handed on and found empty
 emptied
-queue front beyond the leaf frontier            held until the walk has passed it; the walk may then
-                                                hand on into a full queue, and the overflow restart
+queue front beyond the leaf frontier after a    held until the walk has passed it; the walk may then
+restart                                         hand on into a full queue, and the overflow restart
                                                 lets it pass
+rewind and restart in one cycle                 the restart wins; it starts at or before the
+                                                insert's bucket, so the walk still finds it
+rewind while the leaf stage loads an item       the loaded item is dropped with the others
+beyond the insert
+insert's tree bits against the rewound walk     set in the cycle of the rewind, so the root stage
+                                                finds the bucket from the next cycle
 found bucket sorts before the queue front       the queue holds for a cycle, since its next pointer
                                                 is unread
 calendar empty                                  the walk parks at C; a late bucket is queued rather
@@ -138,8 +155,8 @@ calendar empty                                  the walk parks at C; a late buck
 ==============================================  ====================================================
 
 The RTL asserts that the queue stays sorted and ahead of C, that no walk bucket joins the queue
-twice, that no flow is linked in the cycle it is sent, that the walk stays within a lap of C, and
-that the credit and free-entry counts stay in range.
+twice, that no flow is linked in the cycle it is sent, that the walk stays within a lap of C, that
+the stages' items stay in bucket order, and that the credit and free-entry counts stay in range.
 
 
 Registers and memories

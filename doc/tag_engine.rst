@@ -120,8 +120,9 @@ default word (weight 1, length 0, tag 0) to all 128 words of both macros at once
 ``event_ready`` rises 128 cycles after ``rst_n``. No macro word is read before it is written, because reads only come
 from events and no event is accepted before ``event_ready``.
 
-``event_idle`` is high when no event or weight write is in the input register, the pipeline or the
-insert register, and none is at the lane port.
+``event_idle`` is high when no flow event or weight write is in the input register, the pipeline or
+the insert register, and none is at the lane port. The top sends ``config_apply`` only while the
+lane is idle in this sense, and an assertion in the lane checks it.
 
 
 Clock gating

@@ -157,24 +157,33 @@ Shift and horizon writes
 - When a write of ``SHIFT`` or ``HORIZON`` is accepted at the pins, ``event<p>_ready`` falls in the
   next cycle and stays low until the write is decoded. No word enters behind it.
 - The write is decoded in cycle ``t + 16`` for an acceptance in cycle ``t``, and never sooner than
-  16 cycles after the last flow event of the port went to the lane. The second rule only matters
-  when the write waited behind a configuration packet and the flow events ahead of it left late.
+  16 cycles after the last flow event or weight write of the port went to the lane. The second
+  rule only matters when the write waited behind a configuration packet. A weight write held
+  there by a response reaches the lane after the write's acceptance, and a flow event never does.
   The decode also waits while a response of the port has not left.
+- The send to the lane is registered before it restarts the lane age, to keep the head decode
+  off the counter. The age therefore restarts at 2, and the write is also held in the cycle in
+  which the send register is set.
 - The write is applied when the value is in range and the port is idle, that is, the lane's
-  ``event_idle`` and the port scheduler's ``status_empty``, both through their stations and one
-  more register, are high. Otherwise it is refused. An applied ``SHIFT`` write pulses
-  ``config_apply``.
-- With ``decision<p>_ready`` high and no response outstanding, ready is low for exactly 16 cycles
-  and rises in ``t + 17``.
+  ``event_idle`` (no flow event and no weight write in the lane) and the port scheduler's
+  ``status_empty``, both through their stations and one more register, are high. Otherwise it is
+  refused. An applied ``SHIFT`` write pulses ``config_apply``.
+- With ``decision<p>_ready`` high, no response outstanding and every earlier word of the port
+  taken by cycle ``t``, ready is low for exactly 16 cycles and rises in ``t + 17``. A weight write
+  taken ``x`` cycles after ``t`` makes it 16 + ``x`` cycles.
 
 The idle check was measured against the partitions. For a flow event sent to the lane in cycle
 ``s``, the registered idle bit is low from ``s + 4`` to ``s + 10`` (lane busy) and again from
 ``s + 13`` (calendar busy). It is high in ``s + 11`` and ``s + 12``, while the insert crosses its
 station and the port scheduler's port register. The check at ``s + 16`` or later leaves three
-cycles of margin.
+cycles of margin. A weight write sent in cycle ``s`` holds the idle bit low from ``s + 4`` to
+``s + 10`` only. The lane's own ``event_idle`` is low from ``s + 2`` to ``s + 8`` for either kind,
+and the ``config_apply`` pulse of a write decoded in ``s + 16`` or later reaches the lane in
+``s + 17`` or later, eight cycles after the lane went idle.
 
 Requests that are refused without effect: a read of 0, 3 or 9 to 15, a write of 3 to 15, a
-``SHIFT`` above 12 or a ``HORIZON`` above 2,047 (both after the settle), a busy port, and kind 3.
+``SHIFT`` above ``TAG_WIDTH`` - 12 (8 as built) or a ``HORIZON`` above 2,047 (both after the
+settle), a busy port, and kind 3.
 
 
 Decision output
@@ -211,8 +220,9 @@ Reset and scan
 --------------
 
 ``core_rst_n`` is registered twice (``reset_first``, ``reset_second``). Six copies of the second
-register drive the top's own logic, the tag engine and the four port schedulers, so every level
-leaves reset on the same cycle, three cycles after ``core_rst_n`` rises. The ``event<p>_ready``,
+register drive the top's own logic, the tag engine and the four port schedulers, and each copy
+passes one more register at its level's input. Every level therefore enters and leaves reset on the
+same cycle, four cycles after ``core_rst_n`` falls or rises. The ``event<p>_ready``,
 ``credit<p>_ready`` and ``decision<p>_valid`` registers also take the raw ``core_rst_n``, so they
 fall in the first cycle after it falls.
 

@@ -17,6 +17,7 @@ module config_decode
   // SETTLE
   input  logic                    settle_accepted,
   input  logic                    lane_event_sent,
+  input  logic                    lane_weight_sent,
 
   // PORT STATUS
   input  logic                    lane_idle,
@@ -61,7 +62,8 @@ module config_decode
   logic                    settle_done;
   logic                    request_go;
   logic [4:0]              settle_age;
-  logic [4:0]              event_age;
+  logic                    lane_sent;
+  logic [4:0]              lane_age;
   logic                    port_idle;
   logic                    credit_counted;
 
@@ -93,27 +95,31 @@ module config_decode
 
   // SETTLE TIMER
   // A shift or horizon write is decoded 16 cycles after its acceptance, and never sooner than
-  // 16 cycles after the last flow event sent to the lane, so that every earlier flow event has
-  // reached the calendar before the idle check. The second age only matters when the write
-  // waited behind a configuration packet.
+  // 16 cycles after the last flow event or weight write sent to the lane, so that the lane has
+  // drained and every flow event has reached the calendar before the idle check. The lane age
+  // only matters when the write waited behind a configuration packet. The send is registered to
+  // keep the head decode off the counter, so the age restarts at 2 and the write is also held in
+  // the cycle in which that register is set.
   assign request_go = request_valid & !response_pending;
-  assign settle_done = (settle_age == 5'(SETTLE_CYCLES)) & (event_age == 5'(SETTLE_CYCLES));
+  assign settle_done = (settle_age == 5'(SETTLE_CYCLES)) & (lane_age == 5'(SETTLE_CYCLES)) & !lane_sent;
   assign request_done = request_go & (!settle_write | settle_done);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       settle_age <= '0;
-      event_age <= 5'(SETTLE_CYCLES);
+      lane_sent <= 1'b0;
+      lane_age <= 5'(SETTLE_CYCLES);
     end else begin
       if (settle_accepted) begin
         settle_age <= 5'd1;
       end else if (settle_age != 5'(SETTLE_CYCLES)) begin
         settle_age <= settle_age + 5'd1;
       end
-      if (lane_event_sent) begin
-        event_age <= 5'd1;
-      end else if (event_age != 5'(SETTLE_CYCLES)) begin
-        event_age <= event_age + 5'd1;
+      lane_sent <= lane_event_sent | lane_weight_sent;
+      if (lane_sent) begin
+        lane_age <= 5'd2;
+      end else if (lane_age != 5'(SETTLE_CYCLES)) begin
+        lane_age <= lane_age + 5'd1;
       end
     end
   end

@@ -2,7 +2,7 @@
 module credit_input (
   input  logic core_clk,
   input  logic rst_n,
-  input  logic core_rst_n,                 // raw reset pin, drops ready on its first low edge
+  input  logic edge_enable,                // low from the reset pin's first low edge to the level reset
   input  logic scheduler_ready,            // port scheduler credit_ready through its station
 
   // CREDIT PINS
@@ -17,7 +17,7 @@ module credit_input (
       credit_ready <= 1'b0;
       credit_accepted <= 1'b0;
     end else begin
-      credit_ready <= core_rst_n & scheduler_ready;
+      credit_ready <= edge_enable & scheduler_ready;
       credit_accepted <= credit_valid & credit_ready;
     end
   end

@@ -2,7 +2,7 @@
 module decision_output (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,          // raw reset pin, drops valid on its first low edge
+  input  logic        edge_enable,         // low from the reset pin's first low edge to the level reset
   input  logic        test_enable,
 
   // DECISIONS FROM THE STATION
@@ -127,7 +127,7 @@ module decision_output (
     if (!rst_n) begin
       decision_valid <= 1'b0;
     end else begin
-      decision_valid <= core_rst_n & (load_response | load_decision | !output_free);
+      decision_valid <= edge_enable & (load_response | load_decision | !output_free);
     end
   end
 

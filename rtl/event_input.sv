@@ -2,7 +2,7 @@
 module event_input (
   input  logic        core_clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,          // raw reset pin, drops ready on its first low edge
+  input  logic        edge_enable,         // low from the reset pin's first low edge to the level reset
   input  logic        enable,              // tag engine lane initialized
 
   // STREAM PINS
@@ -121,7 +121,7 @@ module event_input (
     if (!rst_n) begin
       event_ready <= 1'b0;
     end else begin
-      event_ready <= core_rst_n & enable & room_next & !settle_held_next;
+      event_ready <= edge_enable & enable & room_next & !settle_held_next;
     end
   end
 

@@ -130,6 +130,19 @@ module packet_scheduler
     end
   end
 
+  // The edge registers drop ready and valid on the pin's first low edge and keep them low until
+  // the level reset that the pin starts has ended, since after a reset of one to three cycles the
+  // levels are still to be reset when the pin is high again. reset_settled is low while any of the
+  // three registers between the pin and the top's own reset is low.
+  logic reset_settled;
+  logic edge_enable;
+
+  always_ff @(posedge core_clk) begin
+    reset_settled <= core_rst_n & reset_first & reset_second;
+  end
+
+  assign edge_enable = core_rst_n & reset_settled;
+
   // TAG ENGINE BUSES
   logic [PORTS-1:0]              tag_event_valid;
   logic [PORTS*FLOW_BITS-1:0]    tag_event_flow;
@@ -207,7 +220,7 @@ module packet_scheduler
     event_input u_event_input (
       .core_clk       (core_clk),
       .rst_n          (reset_top_n),
-      .core_rst_n     (core_rst_n),
+      .edge_enable    (edge_enable),
       .enable         (lane_ready),
       .event_valid    (event_valid_pin[p]),
       .event_data     (event_data_pin[p]),
@@ -252,6 +265,7 @@ module packet_scheduler
       .request_done    (request_done),
       .settle_accepted (settle_accepted),
       .lane_event_sent (lane_event_valid),
+      .lane_weight_sent(lane_config_valid),
       .lane_idle       (lane_idle),
       .calendar_empty  (calendar_empty),
       .response_pending(response_pending),
@@ -271,7 +285,7 @@ module packet_scheduler
     decision_output u_decision_output (
       .core_clk        (core_clk),
       .rst_n           (reset_top_n),
-      .core_rst_n      (core_rst_n),
+      .edge_enable     (edge_enable),
       .test_enable     (scan_enable),
       .arrival_valid   (arrival_valid),
       .arrival_flow    (arrival_flow),
@@ -290,7 +304,7 @@ module packet_scheduler
     credit_input u_credit_input (
       .core_clk       (core_clk),
       .rst_n          (reset_top_n),
-      .core_rst_n     (core_rst_n),
+      .edge_enable    (edge_enable),
       .scheduler_ready(scheduler_ready),
       .credit_valid   (credit_valid_pin[p]),
       .credit_ready   (credit_ready_pin[p]),

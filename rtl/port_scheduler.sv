@@ -100,6 +100,7 @@ module port_scheduler
   logic [127:0] middle_bits;
   logic [11:0] leaf_front;
   logic        insert_covered;
+  logic        rewind;
   logic        hand;
   logic [10:0] hand_bucket;
   logic        found_valid;
@@ -161,6 +162,7 @@ module port_scheduler
     .leaf_front       (leaf_front),
     .insert_bucket    (stage_bucket),
     .insert_covered   (insert_covered),
+    .rewind           (rewind),
     .hand             (hand),
     .hand_bucket      (hand_bucket),
     .found_valid      (found_valid),
@@ -184,6 +186,7 @@ module port_scheduler
     .found_bucket       (found_bucket),
     .leaf_front         (leaf_front),
     .insert_covered     (insert_covered),
+    .rewind             (rewind),
     .send               (send),
     .send_flow          (send_flow),
     .send_bucket        (send_bucket),
@@ -216,11 +219,18 @@ module port_scheduler
   assign scan_out = '0;
 
   // CHECKS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
-  assert property (@(posedge core_clk) disable iff (!reset_n || !$past(reset_n, 8))
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], reset_n};
+  end
+
+  assert property (@(posedge core_clk) disable iff (!reset_n || reset_history != 8'hFF)
     credit_count <= 5'(CREDIT_LIMIT) && free_count <= 4'(FREE_ENTRIES));
-  assert property (@(posedge core_clk) disable iff (!reset_n || !$past(reset_n, 8))
+  assert property (@(posedge core_clk) disable iff (!reset_n || reset_history != 8'hFF)
     !send || (credit_count != '0 && free_count != '0));
 
 endmodule

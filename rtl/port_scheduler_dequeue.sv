@@ -16,6 +16,7 @@ module port_scheduler_dequeue (
   input  logic [11:0] found_bucket,
   input  logic [11:0] leaf_front,
   input  logic        insert_covered,       // the walk will still find the insert's bucket
+  output logic        rewind,               // the walk returns to the insert's bucket
   output logic        send,
   output logic [7:0]  send_flow,
   output logic [11:0] send_bucket,
@@ -161,9 +162,11 @@ module port_scheduler_dequeue (
   assign append = stage_valid && occupied && !reopen;
   assign direct = send && !current_open && front_insert;
   assign restore = front_insert && equal_current && !send;
-  // An empty bucket ahead of the leaf stage, in a word that an upstream stage has passed, is
-  // never found by the walk. It joins the queue like a late insert.
-  assign to_queue = stage_valid && !occupied && !equal_current && (late || !insert_covered) && !direct;
+  // An empty bucket behind the leaf frontier takes its sorted place in the queue. One ahead of it,
+  // in a word that an upstream stage has passed as empty, rewinds the walk instead, since C may
+  // be hundreds of buckets away and a queue entry would hold a place that the walk needs.
+  assign to_queue = stage_valid && !occupied && !equal_current && late && !direct;
+  assign rewind = stage_valid && !occupied && !equal_current && !late && !insert_covered;
   assign pop = send && !current_open && !front_insert;
 
   assign head_write = stage_valid && !append;
@@ -457,29 +460,36 @@ module port_scheduler_dequeue (
   end
 
   // CHECKS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+  end
+
   for (genvar i = 0; i < DEPTH - 1; i++) begin : g_sorted
-    assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+    assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
       !queue_valid[i + 1] || (queue_valid[i] && earlier(queue_bucket[i], queue_bucket[i + 1])));
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ahead
-    assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+    assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
       !queue_valid[i] || earlier(current, queue_bucket[i]));
   end
 
   // No bucket is handed on twice: the walk finds no bucket that is C or queued, except after a
   // restart, and the drop keeps it out of the queue.
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !append_found || earlier(current, found_bucket));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !(append && send && from_list && stage_old_tail == list_flow));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !(link_valid && unlink_valid && link_target == unlink_flow));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !unlink_valid || (unlink_flow != list_flow || !(send && from_list)));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     12'(leaf_front - current) <= 12'd2048);
 
 endmodule

@@ -17,6 +17,7 @@ module port_scheduler_search (
   output logic [11:0]  leaf_front,          // no bucket below it is still to be handed on
   input  logic [11:0]  insert_bucket,
   output logic         insert_covered,      // the walk will still find this bucket
+  input  logic         rewind,              // the insert opened a bucket that the walk passed
   output logic         hand,                // bucket found this cycle
   output logic [10:0]  hand_bucket,
   output logic         found_valid,
@@ -54,6 +55,11 @@ module port_scheduler_search (
       two8[i] = two4[2 * i] | two4[2 * i + 1] | (any4[2 * i] & any4[2 * i + 1]);
     end
     several = two8[0] | two8[1] | (any8[0] & any8[1]);
+  endfunction
+
+  // Lap-counted order of two buckets less than half the range apart.
+  function automatic logic earlier(input logic [11:0] a, input logic [11:0] b);
+    earlier = 12'(a - b) >= 12'd2048;
   endfunction
 
   function automatic logic [15:0] range_mask(input logic [3:0] low, input logic [3:0] high);
@@ -208,6 +214,29 @@ module port_scheduler_search (
                               : {middle_position[0][11:8], middle_hit, 4'h0};
   assign middle_item_last = (middle_hit == middle_last[0][7:4]) ? middle_last[0][3:0] : 4'hF;
 
+  // REWIND
+  // An insert into an empty bucket that the walk has passed moves the root frontier back to that
+  // bucket. The items are held in bucket order, so those that start beyond it form a suffix. They
+  // are dropped, with a leaf item loaded in this cycle, and the walk finds them again after the
+  // bucket. Only valid bits and the root frontier change, which keeps logic off the leaf word load,
+  // the tightest path of the partition.
+  logic [1:0] beyond_buffer;
+  logic [1:0] beyond_middle;
+  logic [1:0] keep_buffer;
+  logic [1:0] keep_middle;
+  logic       root_pass;
+  logic       middle_pass;
+
+  for (genvar i = 0; i < 2; i++) begin : g_beyond
+    assign beyond_buffer[i] = earlier(insert_bucket, buffer_position[i]);
+    assign beyond_middle[i] = earlier(insert_bucket, middle_position[i]);
+    assign keep_buffer[i] = buffer_valid[i] && !(rewind && beyond_buffer[i]);
+    assign keep_middle[i] = middle_valid[i] && !(rewind && beyond_middle[i]);
+  end
+
+  assign root_pass = root_hand && !rewind;
+  assign middle_pass = middle_hand && !(rewind && beyond_middle[0]);
+
   // NEXT STATE
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -223,24 +252,30 @@ module port_scheduler_search (
       leaf_valid <= 1'b0;
       out_valid <= 1'b0;
     end else begin
-      if (root_hand) begin
+      if (rewind) begin
+        root_position <= insert_bucket;
+      end else if (root_hand) begin
         root_position <= hand_at_limit ? {hand_word, current[7:0]} : {hand_word + 4'd1, 8'h00};
       end
 
       if (middle_done) begin
-        middle_valid <= {1'b0, middle_valid[1] || root_hand};
-      end else if (root_hand) begin
-        middle_valid <= {middle_valid[0], 1'b1};
+        middle_valid <= {1'b0, keep_middle[1] || root_pass};
+      end else if (root_pass) begin
+        middle_valid <= {keep_middle[0], 1'b1};
+      end else begin
+        middle_valid <= keep_middle;
       end
 
       if (leaf_load) begin
-        buffer_valid <= {1'b0, buffer_valid[1] || middle_hand};
-      end else if (middle_hand) begin
-        buffer_valid <= {buffer_valid[0], 1'b1};
+        buffer_valid <= {1'b0, keep_buffer[1] || middle_pass};
+      end else if (middle_pass) begin
+        buffer_valid <= {keep_buffer[0], 1'b1};
+      end else begin
+        buffer_valid <= keep_buffer;
       end
 
       if (leaf_load) begin
-        leaf_valid <= 1'b1;
+        leaf_valid <= !(rewind && beyond_buffer[0]);
       end else if (leaf_done) begin
         leaf_valid <= 1'b0;
       end
@@ -345,12 +380,41 @@ module port_scheduler_search (
   assign found_bucket = out_bucket;
 
   // CHECKS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+  end
+
   // The walk never runs a full lap ahead of C.
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !out_valid || (12'(out_bucket - current) < 12'd2048));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     12'(root_position - current) <= 12'd2048);
+
+  // Items stay in bucket order, which the rewind relies on.
+  logic [11:0] buffer_first;
+  logic [11:0] buffer_latest;
+  logic [11:0] middle_first;
+  logic [11:0] middle_latest;
+
+  assign buffer_first = buffer_position[0];
+  assign buffer_latest = buffer_position[buffer_valid[1]];
+  assign middle_first = middle_position[0];
+  assign middle_latest = middle_position[middle_valid[1]];
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !(leaf_valid && buffer_valid[0]) || !earlier(buffer_first, leaf_position));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !buffer_valid[1] || earlier(buffer_first, buffer_latest));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !(buffer_valid[0] && middle_valid[0]) || !earlier(middle_first, buffer_latest));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !middle_valid[1] || earlier(middle_first, middle_latest));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !middle_valid[0] || !earlier(root_position, middle_latest));
 
 endmodule

@@ -193,9 +193,16 @@ module port_scheduler_tree (
   end
 
   // CHECKS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !root_clear_valid || (middle[root_clear_word] == '0 || (set_valid && set_bucket[10:8] == root_clear_word)));
 
 endmodule

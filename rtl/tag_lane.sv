@@ -544,12 +544,19 @@ module tag_lane
   end
 
   // ASSERTIONS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(event_valid && config_valid));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF) !(event_valid && config_valid));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
                    !(event_valid || config_valid) || event_ready);
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) config_shift == shift || config_apply);
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(config_apply && !event_idle));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF) config_shift == shift || config_apply);
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF) !(config_apply && !event_idle));
 
 endmodule

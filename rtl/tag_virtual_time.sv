@@ -104,11 +104,18 @@ module tag_virtual_time
   end
 
   // ASSERTIONS
-  // Each check waits 8 cycles after reset, since gate-level runs start from random states and
-  // the registered reset reaches this level a few cycles after the pin.
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) !(step_valid && apply));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8)) shift <= SHIFT_BITS'(MAX_SHIFT));
-  assert property (@(posedge core_clk) disable iff (!rst_n || !$past(rst_n, 8))
+  // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
+  // since gate-level runs start from random states and the registered reset reaches this level
+  // a few cycles after the pin.
+  logic [7:0] reset_history;
+
+  always_ff @(posedge core_clk) begin
+    reset_history <= {reset_history[6:0], rst_n};
+  end
+
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF) !(step_valid && apply));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF) shift <= SHIFT_BITS'(MAX_SHIFT));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
                    apply || rescale || (vtime & ~({TAG_WIDTH{1'b1}} << shift)) == '0);
 
 endmodule
