@@ -4,7 +4,7 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # MODE
-# Scan shift is held off in functional mode. Shift paths and the scan enable tree are timed in
+# Scan shift is held off in functional mode. Shift paths and the scan_enable tree are timed in
 # shift mode.
 set_case_analysis 0 [get_ports scan_enable]
 

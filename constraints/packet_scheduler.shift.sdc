@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # MODE
-# Scan shift: every flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_enable]
+# scan_enable is left free, so that its tree to every scan flop and clock gate is timed as data
+# against one shift period. The tester changes scan_enable at least one shift period ahead of the
+# next clock edge, in either direction, so no multicycle path applies.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

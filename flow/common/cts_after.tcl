@@ -14,8 +14,9 @@ set ungated [clock_walk [clock_port_net]]
 # one strap pitch (5.4 um) clear of every macro, and is fed from the net that feeds that leaf.
 # Placed at the pins, or midway to a leaf, the buffers of a lane's two macros landed together at
 # the west end of a row beside the tag engine's inner column, where the rail reaches its first
-# strap 2.8 um away, and drew 1.02% of static drop there. The buffer then moves up the tree one net
-# at a time while the macros' clock arrives more than 10 ps after the registers' mean.
+# strap 2.8 um away, and drew 1.02% of static drop there. Each buffer is then fed from the net up
+# the tree that brings its macro's clock nearest the registers' mean arrival, but not ahead of the
+# earliest register, since the register files count in the subsystem's skew like any flop.
 set macro_buffers {}
 set macros [dict create]
 foreach iterm $::macro_clock_pins {
@@ -41,37 +42,64 @@ dict for {macro pins} $macros {
   lappend macro_buffers $buffer
 }
 
-proc macro_lag {count} {
-  set registers [mean_of [dict values [register_arrivals slow]]]
+# The timer brings its arrivals up to date only for a query of its own, such as a worst slack.
+proc macro_arrival {index} {
+  worst_slack -max
   set times {}
-  for {set i 0} {$i < $count} {incr i} {
-    foreach pin [get_pins -of_objects [get_nets clknet_macro_$i] -filter direction==input] {
-      set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-      lappend times [expr {[dict get $arrival core_clk slow] * 1e12}]
-    }
+  foreach pin [get_pins -of_objects [get_nets clknet_macro_$index] -filter direction==input] {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend times [expr {[dict get $arrival core_clk slow] * 1e12}]
   }
-  return [expr {[mean_of $times] - $registers}]
+  return [mean_of $times]
+}
+
+proc macro_delay {buffer index step} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+  set delay [odb::dbInst_create $block $cell clock_macro_delay_${index}_$step]
+  set net [odb::dbNet_create $block clknet_macro_delay_${index}_$step]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect [[$buffer findITerm A] getNet]
+  [$delay findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  $delay setLocation {*}[$buffer getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
 }
 
 if {[llength $macro_buffers]} {
   estimate_parasitics -placement
-  set lag [macro_lag [llength $macro_buffers]]
-  utl::info FLW 923 [format "macro clocks %.1f ps after the registers' mean at SS" $lag]
-  while {$lag > 10} {
-    set moved 0
-    foreach buffer $macro_buffers {
+  set registers [dict values [register_arrivals slow]]
+  set registers_mean [mean_of $registers]
+  set registers_first [tcl::mathfunc::min {*}$registers]
+  utl::info FLW 923 [format "registers at SS from %.1f ps, mean %.1f ps" $registers_first $registers_mean]
+  set index 0
+  foreach buffer $macro_buffers {
+    set arrival [macro_arrival $index]
+    set best $arrival
+    set best_net [[$buffer findITerm A] getNet]
+    while {$arrival > $registers_mean} {
       set driver [[[$buffer findITerm A] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [is_buffer_or_inverter [$driver getInst]]} {
-        [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
-        incr moved
+      if {$driver eq "NULL" || ![is_buffer_or_inverter [$driver getInst]]} {
+        break
+      }
+      [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+      estimate_parasitics -placement
+      set arrival [macro_arrival $index]
+      if {$arrival < $registers_first} {
+        break
+      }
+      if {abs($arrival - $registers_mean) < abs($best - $registers_mean)} {
+        set best $arrival
+        set best_net [[$buffer findITerm A] getNet]
       }
     }
-    if {!$moved} {
-      break
+    if {[[$buffer findITerm A] getNet] ne $best_net} {
+      [$buffer findITerm A] connect $best_net
+      estimate_parasitics -placement
     }
-    estimate_parasitics -placement
-    set lag [macro_lag [llength $macro_buffers]]
-    utl::info FLW 924 [format "macro buffers one net up, %.1f ps after" $lag]
+    utl::info FLW 924 [format "[$buffer getName]: macro clock at SS %.1f ps" $best]
+    incr index
   }
 }
 
@@ -112,6 +140,38 @@ while {$lead > 8 && [set delay [ungated_delay_buffer]] ne ""} {
   estimate_parasitics -placement
   set lead [ungated_lead [dict get $ungated sinks]]
   utl::info FLW 922 [format "one delay buffer less, ungated registers %.1f ps after" $lead]
+}
+
+# MACRO CLOCK DELAY
+# Shortening the ungated branch above brings the register files forward with it, since their
+# buffers hang on that branch. Each macro that now lies ahead of the registers' mean gets delay
+# cells in front of its buffer while that brings it nearer the mean, and always while it lies ahead
+# of the earliest register.
+if {[llength $macro_buffers]} {
+  estimate_parasitics -placement
+  set registers [dict values [register_arrivals slow]]
+  set registers_mean [mean_of $registers]
+  set registers_first [tcl::mathfunc::min {*}$registers]
+  utl::info FLW 927 [format "registers at SS from %.1f ps, mean %.1f ps" $registers_first $registers_mean]
+  set index 0
+  foreach buffer $macro_buffers {
+    set arrival [macro_arrival $index]
+    set step 0
+    while {$arrival < $registers_mean && $step < 6} {
+      set delay [macro_delay $buffer $index $step]
+      estimate_parasitics -placement
+      set later [macro_arrival $index]
+      if {$arrival >= $registers_first && abs($later - $registers_mean) >= abs($arrival - $registers_mean)} {
+        remove_clock_buffer $delay
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $later
+      incr step
+    }
+    utl::info FLW 928 [format "[$buffer getName]: %d delay cells, macro clock at SS %.1f ps" $step $arrival]
+    incr index
+  }
 }
 
 # ROOT DELAY
