@@ -117,7 +117,7 @@ inputs.
 - worst setup slack and worst hold slack at least 0 ps
 - parasitics on every level: for the top and for each partition instance, no loaded net without
   parasitics or with a load outside its parasitics, and no SPEF warning
-- a clock arrival at every flop
+- a clock arrival at every flop and at the read and write clock pins of every register file
 - on each partition boundary, the worst hold slack at FF and the worst setup slack at SS of the
   paths through each group of pins at least 0 ps
 - every final file present
@@ -140,10 +140,11 @@ A flop that no clock reaches has no setup or hold check and drops out of every s
 group with no constrained path through it is listed and not judged. A case file can name its own
 groups under the key ``buses``, by cell.
 
-The kit's clock gate (``ICGx*``) needs a workaround in shift. Its only CLK to GCLK arc with a
-rising edge has no condition, and OpenSTA drops such an arc while the condition of another arc
-between the same pins (ENA or SE high) is held at 1. With ``scan_enable`` held at 1 by the shift
-SDC, 15,216 of the 19,258 flops of runs top16, ps9 and te11 had no clock. After reading the SDC,
+The kit's clock gate (``ICGx*``) needs a workaround wherever an SDC holds its SE at 1. Its only
+CLK to GCLK arc with a rising edge has no condition, and OpenSTA drops such an arc while the
+condition of another arc between the same pins (ENA or SE high) is held at 1. With
+``scan_enable`` held at 1 in shift, 15,216 of the 19,258 flops of runs top16, ps9 and te11 had no
+clock. The shift SDCs leave ``scan_enable`` free, so the design's sessions find no such gate, and the case ``gated.json`` below keeps the workaround tested. After reading the SDC,
 the session therefore sets the case of SE to 0 on every gate whose SE is held at 1 and disables
 that gate's enable checks (CLK to ENA). The gate then passes the clock and checks nothing at ENA,
 as a gate held open does, and the SDC is read unchanged. The clock check prints the number of
@@ -205,31 +206,49 @@ exited with 1:
   ``func``. In ``shift`` the session holds the kit's gate open, and ``u_blocked`` alone has no
   clock, so the clock check fails at SS and FF (1 of 3 flops). A session at SS run by hand
   without the gates held open left all three flops without a clock.
+- ``tests/cases/flat_timing/register_file_held.json``: the register-file design of the clock
+  targets' bad input, with its SDC holding the fourth buffer of the write clock's chain at 0. Both
+  flops are clocked and the register file's write clock is not, so the clock check fails at SS and
+  FF (1 of 2 register-file clock pins).
 
 
 Clock targets
 -------------
 
 ``clock_targets.py`` reads the ``func`` sessions at SS and FF. Each session lists the rise arrival,
-early and late, at the clock pin of every flop (clock gates and macros left out), and at the loads
-of each partition's clock port inside the partition, which stand for its tap.
+early and late, at the clock pin of every flop (``clock_arrivals.txt``, clock gates left out), at
+the read and write clock pins of every register file (``register_file_arrivals.txt``), and at the
+loads of each partition's clock port inside the partition, which stand for its tap. OpenSTA's
+``all_registers`` returns a register file by its read clock only, so the session takes every pin
+that the macro's Liberty marks as a clock instead.
 
 =========================  ==================================================  ==========
 target                     measured as                                         limit
 =========================  ==================================================  ==========
-insertion delay            latest late arrival at any flop                     595 ps
-skew across the subsystem  spread of the flops' arrivals over all levels       100 ps
+insertion delay            latest late arrival at any flop or register-file    595 ps
+                           clock pin
+skew across the subsystem  spread of the arrivals at every flop and            100 ps
+                           register-file clock pin over all levels
 tap arrival spread         spread of the five partitions' tap arrivals         25 ps
 =========================  ==================================================  ==========
 
 Skew and tap spread take the middle of early and late arrival, so the 5% derate does not count
-twice. The check fails when the sessions ran without a clock tree in every level, and marks the
-figures as estimates when they ran on estimated parasitics. A corner also fails when its session
-left a loaded net of any level bare or read a SPEF name that the netlist lacks (as in flat timing),
-because a clock net without its wires carries the clock early. The figures are still printed.
+twice. The check also prints the range of the flops and that of the register-file clock pins on
+lines of their own, which it does not judge. It fails when the sessions ran without a clock tree
+in every level, and marks the figures as estimates when they ran on estimated parasitics. A
+corner also fails when its session left a loaded net of any level bare or read a SPEF name that
+the netlist lacks (as in flat timing), because a clock net without its wires carries the clock
+early. The figures are still printed.
 
-Bad input: the flat timing case. The far partition's tap is 227.0 ps after the near one at SS and
-109.7 ps at FF, and the skew is 258.0 ps and 124.4 ps. Insertion passes.
+Bad inputs, each a flat timing case whose sessions ``clock_targets.py`` then judges:
+
+- ``tests/cases/flat_timing/case.json``: the far partition's tap is 227.0 ps after the near one
+  at SS and 109.7 ps at FF, and the skew is 258.0 ps and 124.4 ps. Insertion passes.
+- ``tests/cases/flat_timing/register_file.json``: the top ``case_file_top`` holds a launch flop
+  and one copy of ``file_part``. In it a flop and the read clock of a ``fakeregfile_64x64`` take
+  the clock at the partition's pin, and the write clock hangs behind eight ``BUFx2``. The two
+  flops lie 0.4 ps apart at both corners, and the skew over every clock pin is 304.4 ps at SS and
+  142.3 ps at FF, set by the write clock. Insertion and tap spread pass.
 
 
 Hold buffers and SLVT

@@ -168,9 +168,9 @@ than to the gates (run record "Outline of 1.6:1 and skew with room").
 Latency budget
 --------------
 
-The insertion delay from the pin to any flop must be at most 595 ps at SS, and the skew across the
-subsystem at most 100 ps. The partitions' own trees, as routed, take these latencies from their
-clock pins:
+The insertion delay from the pin to any flop or register file must be at most 595 ps at SS, and
+the skew across the subsystem, over every flop and register-file clock pin, at most 100 ps. The
+partitions' own trees, as routed, take these latencies from their clock pins:
 
 ==================  ==============  ==============
 partition           SS, ps          FF, ps
@@ -190,22 +190,24 @@ Measured arrivals
 
 The tap-arrival report gives, at SS and at FF, each tap's arrival midway between early and late
 with the sign-off SDC's derates, its slew and the spread of the five, the H-tree's buffers, and
-the arrivals at every flop. The flops are timed in place, with the partitions' netlists behind
-their pins, so each partition's tree sees the slew that the H-tree gives its tap. Insertion is
-the latest late arrival and skew the span of the arrivals midway between early and late, over
-the flops of every level, as flat timing counts them (Project checks). The register files' clock
-pins are listed apart and are not counted.
+the arrivals at every flop and at the read and write clock pins of every register file. These are
+timed in place, with the partitions' netlists behind their pins, so each partition's tree sees the
+slew that the H-tree gives its tap. Insertion is the latest late arrival and skew the span of the
+arrivals midway between early and late, over every flop of every level and every register-file
+clock pin, as flat timing counts them (Project checks). The flops and the register-file clock pins
+also have a line each with their own range, before the two figures.
 
 ``make handoff`` writes the report in two sessions per corner:
 
 - OpenSTA reads the package's own netlists and extractions of all three levels, the top's
-  functional SDC from the package and the kit's Liberty, and times every flop.
+  functional SDC from the package and the kit's Liberty, and times every flop and register-file
+  clock pin.
 - OpenROAD reads the top's final database and its extraction, and adds the taps and the
   H-tree's buffers with their places.
 
-The flops are timed in place from the package rather than taken from the flat check's sessions,
-so that an integrator can rerun the first session from the package and the kit alone, at
-another corner or with the chip's own clock edge at ``core_clk``, and the report's flop figures
+The clock pins are timed in place from the package rather than taken from the flat check's
+sessions, so that an integrator can rerun the first session from the package and the kit alone,
+at another corner or with the chip's own clock edge at ``core_clk``, and the report's flop figures
 need nothing from the project's build folder. The second session adds no flop figure, so it needs
 the top's database only for the taps and the H-tree table.
 
@@ -214,7 +216,8 @@ The rule then compares the report's insertion and skew with the flat sessions of
 missing or cannot be read, stops ``make handoff``. The comparison's lines are appended to the
 report. ``make packet_scheduler-htree`` runs during the flow, when there is no package yet, so it
 still counts each partition's flops from its tap and its own latency range and marks the
-insertion and skew as estimates.
+insertion and skew as estimates. That range holds the register files' read clock pins but not
+their write clock pins.
 
 On the release 1.0 build (run top20), all figures in ps:
 

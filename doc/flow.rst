@@ -95,7 +95,9 @@ Constraints
 The SDC is in ps and fF. ``core_clk`` has a period of 1,119.9 ps in ``func`` and 10 ns in
 ``shift``, a setup uncertainty of 35 ps and a hold uncertainty of 10 ps. Cells and nets carry 5%
 early and late derates, and the register files 10%, because the kit gives them a typical view
-only. ``scan_enable`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis. Every input,
+only. ``scan_enable`` is held at 0 in ``func`` by case analysis. In ``shift`` it is left free, so that
+its tree to every scan flop and clock gate is timed as data against one shift period (see the
+Hand-off note, Constraints). Every input,
 the clock included, is driven by a ``BUFx4f_ASAP7_75t_R`` (a station's buffer at the top), and
 every output drives 4 fF (a station's input and about 20 um of wire).
 
@@ -104,7 +106,8 @@ partitions, so each side gets 700 ps of input or output delay in ``func`` and ke
 In ``shift`` every port has 2.0 ns. The delays count from the mean clock arrival at the registers
 (``at_mean_arrival``), with ``-min 0``. The flow SDC is the ``func`` one without the case analysis,
 so that the shift paths (flop to scan input) get hold repair. There ``scan_enable`` has an input
-delay of zero, since sign-off holds it constant in both modes.
+delay of zero, so the flow builds its tree for the functional period, well inside what ``shift``
+asks.
 
 Synthesis
 ---------

@@ -184,7 +184,7 @@ mode     clock                     constraints
 func     892.9 MHz (1,119.9 ps)    ``scan_enable`` held at 0. Event and decision streams 450 ps
                                    in and out, credits 600 ps in and 450 ps out, reset and scan
                                    450 ps
-shift    100 MHz (10 ns)           ``scan_enable`` held at 1. Every port 2,000 ps
+shift    100 MHz (10 ns)           ``scan_enable`` free and timed as data. Every port 2,000 ps
 =======  ========================  =============================================================
 
 Every delay has a minimum of 0 ps and counts from the mean clock arrival at the registers. The
@@ -205,10 +205,11 @@ was read. An integrator times each corner with its own file.
 - The top's SDC calls the helper before it sets its derates, so its pick is nearest the mean
   without derates. A later call picks another register, so the script reads the pin from the
   constraints as the SDC left them.
-- The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while SE is
-  held at 1, so in shift no flop behind a gate would be clocked. The script's sessions and the
-  SDC check hold each gate's SE at 0 before the SDC is read, which times the gates open as
-  sign-off does.
+- ``scan_enable`` is timed in ``shift`` from its port to the SE pin of every scan flop and clock
+  gate, against one shift period with the port's 2,000 ps input delay, at SS and FF. This
+  assumes that the tester changes ``scan_enable`` at least one shift period (10 ns at 100 MHz)
+  before the next ``core_clk`` edge, when shift ends and when it starts again. Capture itself is
+  timed in ``func``. No multicycle path or other exception is set.
 
 
 Clock

@@ -9,15 +9,6 @@ foreach lib $libs {
 read_db $database
 read_spef $spef
 
-# CLOCK GATES
-# The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while the
-# gate's SE is held at 1, so in shift no flop behind a gate would be clocked and the mean arrival
-# would leave them out. Each gate's SE is held at 0 before the SDC is read, which times the gates
-# as sign-off does in both modes. In func SE is 0 anyway.
-foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICGx*}] {
-  set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
-}
-
 # CONSTRAINTS
 set ::clock_tree_built 1
 read_sdc $sdc

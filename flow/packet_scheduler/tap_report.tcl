@@ -4,8 +4,8 @@ set names {slow "SS, 0.63 V, 100 C" fast "FF, 0.77 V, 0 C"}
 # FLOPS IN PLACE
 # Run by sta on the hand-off package and the kit alone: every level's netlist and extraction and
 # the top's SDC, so each partition's tree is timed from the slew that its tap sees. One line per
-# level and one for the register files: count, earliest, mean and latest arrival midway between
-# early and late, latest late arrival, earliest and latest pin.
+# level and one for the read and write clock pins of every register file: count, earliest, mean
+# and latest arrival midway between early and late, latest late arrival, earliest and latest pin.
 if {[info exists ::env(TAP_PACKAGE)]} {
   set package $::env(TAP_PACKAGE)
   set label [dict get {slow SS fast FF} $corner]
@@ -48,21 +48,35 @@ if {[info exists ::env(TAP_PACKAGE)]} {
 
   # Clock gates are no sinks, and the register files are listed apart from the flops.
   set groups [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    set cell [get_property [$pin instance] ref_name]
-    set name [get_full_name $pin]
-    if {[string match fakeregfile_* $cell]} {
-      set group register_files
-    } elseif {![regexp {^(DFF|SDF)} $cell]} {
-      continue
-    } elseif {[lindex [split $name /] 0] in $partitions} {
-      set group [lindex [split $name /] 0]
-    } else {
-      set group top
-    }
+  proc add_pin {group pin} {
+    upvar groups groups
     set early [arrival $pin min]
     set late [arrival $pin max]
-    dict lappend groups $group [list [expr {($early + $late) / 2}] $late $name]
+    dict lappend groups $group [list [expr {($early + $late) / 2}] $late [get_full_name $pin]]
+  }
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+      continue
+    } elseif {[lindex [split $name /] 0] in $partitions} {
+      add_pin [lindex [split $name /] 0] $pin
+    } else {
+      add_pin top $pin
+    }
+  }
+
+  # all_registers finds a register file by its read clock alone, so the write clock would be
+  # missed. Every pin that the macro's Liberty marks as a clock is taken instead.
+  foreach file [get_cells -hierarchical -quiet -filter {ref_name =~ fakeregfile_*}] {
+    set clocks {}
+    foreach port [get_lib_pins -quiet -of_objects [get_lib_cells -of_objects $file] -filter is_clock] {
+      lappend clocks [get_property $port name]
+    }
+    foreach pin [get_pins -quiet -of_objects $file] {
+      if {[get_property $pin lib_pin_name] in $clocks} {
+        add_pin register_files $pin
+      }
+    }
   }
 
   set summary [open $::env(TAP_FLOPS) w]
@@ -122,7 +136,8 @@ set block [ord::get_db_block]
 # FLOPS
 # In place from the package session when make hands its summary over. Else each partition's
 # flops are counted from its tap and its own latency range, which was measured with an ideal edge
-# at its pin and holds the register files' clock pins too, so the figures are estimates.
+# at its pin and holds the register files' read clock pins but not their write clock pins, so the
+# figures are estimates.
 set in_place [expr {[info exists ::env(TAP_FLOPS)] && $::env(TAP_FLOPS) ne ""}]
 set flops [dict create]
 if {$in_place} {
@@ -199,32 +214,42 @@ puts $report [format "tap spread %.1f ps (target 25 ps)" $spread]
 
 # TOP FLOPS AND SUBSYSTEM
 # Insertion counts the late arrival, and skew the arrivals midway between early and late, as
-# flat timing does. The register files' clock pins are no flops and stay out of both.
-if {$in_place} {
-  lassign [dict get $flops top] count low mean high
-  puts $report [format "top flops %d: %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
-  lassign [dict get $flops register_files] count low mean high
-  puts $report [format "register-file clock pins %d: %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
-  set first ""
-  set last ""
-  set latest 0.0
-  dict for {group values} $flops {
-    if {$group eq "register_files"} {
-      continue
+# flat timing does. Both run over every flop and every register-file clock pin, and the lines
+# before them give the flops and the register files apart.
+proc extremes {summaries} {
+  lassign [lindex $summaries 0] pins first mean last latest first_pin last_pin
+  set count 0
+  foreach summary $summaries {
+    lassign $summary pins low mean high late earliest_pin latest_pin
+    incr count $pins
+    if {$low < $first} {
+      lassign [list $low $earliest_pin] first first_pin
     }
-    lassign $values count low mean high late earliest_pin latest_pin
-    if {$first eq "" || $low < [lindex $first 0]} {
-      set first [list $low $earliest_pin]
-    }
-    if {$last eq "" || $high > [lindex $last 0]} {
-      set last [list $high $latest_pin]
+    if {$high > $last} {
+      lassign [list $high $latest_pin] last last_pin
     }
     set latest [expr {max($latest, $late)}]
   }
-  puts $report [format "insertion to any flop %.1f ps, late arrival (limit 595 ps)" $latest]
-  puts $report [format "skew across the subsystem %.1f ps (limit 100 ps)" [expr {[lindex $last 0] - [lindex $first 0]}]]
-  puts $report [format "earliest flop %.1f ps, %s" {*}$first]
-  puts $report [format "latest flop %.1f ps, %s" {*}$last]
+  return [list $count $first $last $latest $first_pin $last_pin]
+}
+
+if {$in_place} {
+  lassign [dict get $flops top] count low mean high
+  puts $report [format "top flops %d: %.1f to %.1f ps, mean %.1f ps" $count $low $high $mean]
+  set flop_summaries [dict values [dict remove $flops register_files]]
+  set file_summaries [list [dict get $flops register_files]]
+  lassign [extremes $flop_summaries] count first last latest
+  puts $report [format "flops %d: %.1f to %.1f ps, spread %.1f ps, latest late arrival %.1f ps" \
+    $count $first $last [expr {$last - $first}] $latest]
+  lassign [extremes $file_summaries] count first last latest
+  puts $report [format "register-file clock pins %d: %.1f to %.1f ps, spread %.1f ps, latest late arrival %.1f ps" \
+    $count $first $last [expr {$last - $first}] $latest]
+  lassign [extremes [concat $flop_summaries $file_summaries]] count first last latest first_pin last_pin
+  puts $report [format "insertion to any flop or register file %.1f ps, late arrival (limit 595 ps)" $latest]
+  puts $report [format "skew across the subsystem %.1f ps, every flop and register-file clock pin (limit 100 ps)" \
+    [expr {$last - $first}]]
+  puts $report [format "earliest clock pin %.1f ps, %s" $first $first_pin]
+  puts $report [format "latest clock pin %.1f ps, %s" $last $last_pin]
 } else {
   set top_times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
@@ -237,7 +262,7 @@ if {$in_place} {
     $top_min $top_max $top_mean]
   lappend estimates $top_min $top_max
   set high [tcl::mathfunc::max {*}$estimates]
-  puts $report [format "insertion to any flop estimated at %.1f ps midway (limit 595 ps)" $high]
+  puts $report [format "insertion to any flop or register file estimated at %.1f ps midway (limit 595 ps)" $high]
   puts $report [format "skew across the subsystem estimated at %.1f ps (limit 100 ps)" \
     [expr {$high - [tcl::mathfunc::min {*}$estimates]}]]
 }

@@ -31,6 +31,13 @@ def flat_case(name, case, out, fails):
     return (f"flat timing: {name}", [command[:2] + ["--run"] + command[2:], command], fails)
 
 
+def clock_case(name, case, out, fails):
+    # Sessions first, then the clock check on their arrivals.
+    sessions = ["python3", f"{SCRIPTS}/flat_timing.py", "--run", "--case", f"tests/cases/flat_timing/{case}.json",
+                "--out", f"{OUT}/{out}"]
+    return (f"clock: {name}", [sessions, ["python3", f"{SCRIPTS}/clock_targets.py", "--out", f"{OUT}/{out}"]], fails)
+
+
 def cases(threads):
     # (case, commands, FAIL lines that the last command must print)
     return [
@@ -50,9 +57,14 @@ def cases(threads):
                   "flat_missing", [r"func SS parasitics on case_top", r"func FF parasitics on case_top"]),
         flat_case("a flop clocked through a gate that shift holds shut", "gated", "flat_gated",
                   [r"shift SS clock at every flop", r"shift FF clock at every flop"]),
+        flat_case("a register file's write clock held constant", "register_file_held", "flat_held",
+                  [r"func SS clock at every flop and register-file clock pin",
+                   r"func FF clock at every flop and register-file clock pin"]),
         ("clock: a partition clocked late",
          [["python3", f"{SCRIPTS}/clock_targets.py", "--out", f"{OUT}/flat_timing"]],
          [r"SS skew across the subsystem", r"SS tap arrival spread", r"FF tap arrival spread"]),
+        clock_case("a register file's write clock far from every flop", "register_file", "flat_file",
+                   [r"SS skew across the subsystem", r"FF skew across the subsystem"]),
         ("cell mix: hold buffers and SLVT cells",
          [OPENROAD + [f"{SCRIPTS}/cell_mix.py", "--netlist", "tests/cases/cell_mix/case.v", "--top", "case_mix",
                       *KIT_LEFS]],
@@ -83,6 +95,9 @@ def cases(threads):
         ("hand-off package: tap arrivals cut short at FF",
          [TAP_ARRIVALS + ["--report", "tests/cases/handoff/tap_arrivals_cut_short.rpt"]],
          [r"FF insertion within 3 ps", r"FF skew within 3 ps"]),
+        ("hand-off package: tap arrivals with the skew over the flops alone",
+         [TAP_ARRIVALS + ["--report", "tests/cases/handoff/tap_arrivals_flops_only.rpt"]],
+         [r"SS skew within 3 ps"]),
         ("hand-off SDC: the sign-off helper still sourced",
          [OPENROAD + ["tests/cases/handoff/make_sdc_case.py", "--out", f"{OUT}/handoff_sdc"],
           HANDOFF_SDC + ["--threads", str(threads)]],

@@ -39,6 +39,14 @@ def middle(pair):
     return (pair[0] + pair[1]) / 2
 
 
+def span(arrivals):
+    # Earliest and latest pin by the middle of early and late, each as (name, ps).
+    middles = {name: middle(pair) for name, pair in arrivals.items()}
+    first = min(middles, key=middles.get)
+    last = max(middles, key=middles.get)
+    return (first, middles[first]), (last, middles[last])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="build/checks/flat", help="where the flat sessions wrote their results")
@@ -60,8 +68,10 @@ def main():
 
     for corner in CORNERS:
         folder = out / f"func_{corner}"
-        if not (folder / "clock_arrivals.txt").exists() or not (folder / "taps.txt").exists():
-            checks.fail(f"{corner} clock arrivals", f"missing in {folder.relative_to(ROOT)}")
+        names = ("clock_arrivals.txt", "register_file_arrivals.txt", "taps.txt")
+        missing = [name for name in names if not (folder / name).exists()]
+        if missing:
+            checks.fail(f"{corner} clock arrivals", f"{', '.join(missing)} missing in {folder.relative_to(ROOT)}")
             continue
         # Arrivals through a net that lost its parasitics are too early, so they are judged all the
         # same but the corner fails.
@@ -70,21 +80,32 @@ def main():
                  if bare or misses]
         checks.check(levels is not None and not short, f"{corner} clock arrivals on extracted parasitics",
                      "; ".join(short) if levels is not None else "no annotation report by level")
-        arrivals = read_arrivals(folder / "clock_arrivals.txt")
-        if not arrivals:
+        flops = read_arrivals(folder / "clock_arrivals.txt")
+        files = read_arrivals(folder / "register_file_arrivals.txt")
+        if not flops:
             checks.fail(f"{corner} clock arrivals", "no flop found")
             continue
 
         # Insertion counts the late arrival. Skew and tap spread take the middle of early and
-        # late, so that the derate does not count twice.
-        latest = max(arrivals.items(), key=lambda item: item[1][1])
+        # late, so that the derate does not count twice. Insertion and skew run over every flop
+        # and every register-file clock pin.
+        sinks = flops | files
+        counted = f"{len(flops)} flops and {len(files)} register-file clock pins"
+        for kind, group in (("flops", flops), ("register-file clock pins", files)):
+            if group:
+                first, last = span(group)
+                print(f"{corner} {kind} {len(group)}: {first[1]:.1f} to {last[1]:.1f} ps midway, "
+                      f"spread {last[1] - first[1]:.1f} ps, latest late arrival "
+                      f"{max(late for _, late in group.values()):.1f} ps")
+            else:
+                print(f"{corner} {kind}: none")
+        latest = max(sinks.items(), key=lambda item: item[1][1])
         checks.check(latest[1][1] <= INSERTION_MAX, f"{corner} insertion delay at most {INSERTION_MAX:.0f} ps",
-                     f"{latest[1][1]:.1f} ps at {latest[0]}, {len(arrivals)} flops")
-        middles = {name: middle(pair) for name, pair in arrivals.items()}
-        first = min(middles, key=middles.get)
-        last = max(middles, key=middles.get)
-        checks.check(middles[last] - middles[first] <= SKEW_MAX, f"{corner} skew across the subsystem at most {SKEW_MAX:.0f} ps",
-                     f"{middles[last] - middles[first]:.1f} ps, {middles[first]:.1f} at {first}, {middles[last]:.1f} at {last}")
+                     f"{latest[1][1]:.1f} ps at {latest[0]}, {counted}")
+        first, last = span(sinks)
+        checks.check(last[1] - first[1] <= SKEW_MAX, f"{corner} skew across the subsystem at most {SKEW_MAX:.0f} ps",
+                     f"{last[1] - first[1]:.1f} ps over {counted}, {first[1]:.1f} at {first[0]}, "
+                     f"{last[1]:.1f} at {last[0]}")
 
         taps = read_taps(folder / "taps.txt")
         missing = [name for name in inputs["partitions"] if name not in taps]

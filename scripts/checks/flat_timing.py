@@ -227,24 +227,29 @@ def run_sessions(inputs, modes, out, threads):
 
 
 def judge_clocked(checks, inputs, folder, label, open_gates):
-    # A flop that no clock reaches has no setup or hold check, so its paths drop out of the slacks.
-    path = folder / "clock_arrivals.txt"
-    if not path.exists():
-        checks.fail(f"{label} clock at every flop", f"no clock_arrivals.txt in {folder.relative_to(ROOT)}")
+    # A flop or register file that no clock reaches has no setup or hold check, so its paths drop
+    # out of the slacks, and its pin drops out of the skew.
+    label = f"{label} clock at every flop and register-file clock pin"
+    files = {"flops": "clock_arrivals.txt", "register-file clock pins": "register_file_arrivals.txt"}
+    missing = [name for name in files.values() if not (folder / name).exists()]
+    if missing:
+        checks.fail(label, f"no {' or '.join(missing)} in {folder.relative_to(ROOT)}")
         return
-    lines = path.read_text().splitlines()
+    counts = []
     levels = {}
-    for line in lines:
-        if len(line.split()) != 3:
-            name = line.split()[0]
-            level = next((instance for instance in inputs["partitions"] if name.startswith(f"{instance}/")),
+    for kind, name in files.items():
+        lines = (folder / name).read_text().splitlines()
+        unclocked = [line.split()[0] for line in lines if len(line.split()) != 3]
+        for pin in unclocked:
+            level = next((instance for instance in inputs["partitions"] if pin.startswith(f"{instance}/")),
                          inputs["top"])
             levels[level] = levels.get(level, 0) + 1
-    detail = f"{sum(levels.values())} of {len(lines)} flops without a clock arrival"
+        counts.append((kind, len(unclocked), len(lines)))
+    detail = ", ".join(f"{bad} of {total} {kind}" for kind, bad, total in counts) + " without a clock arrival"
     if levels:
         detail += " (" + ", ".join(f"{level} {count}" for level, count in levels.items()) + ")"
     detail += f", {open_gates} clock gates held open by SE at 0"
-    checks.check(bool(lines) and not levels, f"{label} clock at every flop", detail)
+    checks.check(counts[0][2] > 0 and not levels, label, detail)
 
 
 def judge_buses(checks, inputs, mode, out, excerpts, table):

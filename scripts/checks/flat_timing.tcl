@@ -168,7 +168,8 @@ if {$sections == 2} {
 }
 
 # CLOCK ARRIVALS
-# Rise arrival, early and late, at every flop's clock pin. Clock gates and macros are no flops.
+# Rise arrival, early and late, at every flop's clock pin and at every clock pin of a register
+# file. Clock gates are no sinks.
 set clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   if {![regexp {^(DFF|SDF)} [[[$pin instance] cell] name]]} {
@@ -176,6 +177,22 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   lappend clock_pins $pin
 }
+
+# all_registers finds a register file by its read clock alone, so the write clock would be
+# missed. Every pin that the macro's Liberty marks as a clock is taken instead.
+set file_pins {}
+foreach file [get_cells -hierarchical -quiet -filter {ref_name =~ fakeregfile_*}] {
+  set clocks {}
+  foreach port [get_lib_pins -quiet -of_objects [get_lib_cells -of_objects $file] -filter is_clock] {
+    lappend clocks [get_property $port name]
+  }
+  foreach pin [get_pins -quiet -of_objects $file] {
+    if {[get_property $pin lib_pin_name] in $clocks} {
+      lappend file_pins $pin
+    }
+  }
+}
+
 proc arrival {pin side} {
   set vertex [lindex [$pin vertices] 0]
   set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
@@ -187,6 +204,11 @@ proc arrival {pin side} {
 
 set arrivals [open $out/clock_arrivals.txt w]
 foreach pin $clock_pins {
+  puts $arrivals "[get_full_name $pin] [arrival $pin min] [arrival $pin max]"
+}
+close $arrivals
+set arrivals [open $out/register_file_arrivals.txt w]
+foreach pin $file_pins {
   puts $arrivals "[get_full_name $pin] [arrival $pin min] [arrival $pin max]"
 }
 close $arrivals
@@ -289,6 +311,7 @@ foreach instance $partitions {
 close $bus_lines
 
 figure flops [llength $clock_pins]
+figure register_file_clock_pins [llength $file_pins]
 figure nets [llength [get_nets -hierarchical *]]
 figure tree_built $tree_built
 close $figures

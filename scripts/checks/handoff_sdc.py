@@ -35,18 +35,14 @@ def session(job):
 
     # Every warning while the SDC is read counts, since a constraint that matches nothing is
     # one that the package does not hand over.
-    # The clock gates' SE pins are held at 0 by the session itself, so scan_enable's 1 meeting
-    # them is expected.
     problems = [line for line in lines if re.match(r"^(Error|\[ERROR)", line)]
-    held = {line.split()[1] for line in lines if line.startswith("HELD ")}
     reading = False
     for line in lines:
-        conflict = re.search(r"STA-1521\] propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$", line)
         if line == "SDC READ":
             reading = True
         elif line == "SDC DONE":
             reading = False
-        elif reading and re.match(r"^(Warning|\[WARNING)", line) and not (conflict and conflict.group(1) in held):
+        elif reading and re.match(r"^(Warning|\[WARNING)", line):
             problems.append(line)
     if code and not problems:
         problems.append(f"exit {code}: " + " / ".join(lines[-2:]))

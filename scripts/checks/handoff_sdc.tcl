@@ -13,17 +13,6 @@ if {[file extension $design] eq ".odb"} {
 }
 read_spef $spef
 
-# CLOCK GATES
-# The kit's clock gate passes a rising edge only through an arc that OpenSTA drops while the
-# gate's SE is held at 1, so in shift no flop behind a gate would be clocked. Each gate's SE is
-# held at 0 before the SDC is read, which times the gates as sign-off does in both modes. In shift
-# the timer warns that scan_enable's 1 meets the 0 at each of these pins.
-foreach gate [get_cells -hierarchical -quiet -filter {ref_name =~ ICGx*}] {
-  set pin [get_pins [get_full_name $gate]/SE]
-  set_case_analysis 0 $pin
-  puts "HELD [get_full_name $pin]"
-}
-
 # CONSTRAINTS
 # A hand-off SDC is read as a timer without the sign-off command would read it, so any source
 # fails. The constraints/ SDC measures the mean clock arrival only once the tree is built.

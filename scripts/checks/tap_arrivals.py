@@ -12,7 +12,7 @@ TOLERANCE = 3.0
 CORNERS = ("SS", "FF")
 HEADING = re.compile(r"^Tap arrivals at (\w+),")
 FIGURES = {
-    "insertion": ("insertion to any flop", re.compile(r"^insertion to any flop (\d+\.\d) ps")),
+    "insertion": ("insertion to any flop", re.compile(r"^insertion to any flop or register file (\d+\.\d) ps")),
     "skew": ("skew across the subsystem", re.compile(r"^skew across the subsystem (\d+\.\d) ps")),
 }
 
@@ -36,21 +36,29 @@ def report_figures(path):
     return figures
 
 
-def flat_figures(path):
+def flat_figures(folder):
     # Insertion is the latest late arrival, skew the span of the arrivals midway between early
-    # and late, both over every flop. A flop without an arrival makes both unreadable.
+    # and late, both over every flop and every register-file clock pin. A pin without an arrival
+    # makes both unreadable.
     middles = []
     latest = None
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 3:
-            return None, f"no clock arrival on '{line}'"
-        early, late = float(fields[1]), float(fields[2])
-        middles.append((early + late) / 2)
-        latest = late if latest is None else max(latest, late)
-    if not middles:
+    counts = []
+    for kind, name in (("flops", "clock_arrivals.txt"), ("register-file clock pins", "register_file_arrivals.txt")):
+        path = folder / name
+        if not path.exists():
+            return None, f"{path.relative_to(ROOT)} is missing"
+        lines = path.read_text().splitlines()
+        for line in lines:
+            fields = line.split()
+            if len(fields) != 3:
+                return None, f"{path.relative_to(ROOT)}: no clock arrival on '{line}'"
+            early, late = float(fields[1]), float(fields[2])
+            middles.append((early + late) / 2)
+            latest = late if latest is None else max(latest, late)
+        counts.append(f"{len(lines)} {kind}")
+    if counts[0].startswith("0 "):
         return None, "no flop"
-    return {"insertion": latest, "skew": max(middles) - min(middles)}, f"{len(middles)} flops"
+    return {"insertion": latest, "skew": max(middles) - min(middles)}, " and ".join(counts)
 
 
 def main():
@@ -66,13 +74,9 @@ def main():
         return checks.finish()
     found = report_figures(report)
     for corner in CORNERS:
-        arrivals = ROOT / args.flat / f"func_{corner}/clock_arrivals.txt"
-        if not arrivals.exists():
-            checks.fail(f"{corner} flat clock arrivals", f"{arrivals.relative_to(ROOT)} is missing")
-            continue
-        flat, detail = flat_figures(arrivals)
+        flat, detail = flat_figures(ROOT / args.flat / f"func_{corner}")
         if flat is None:
-            checks.fail(f"{corner} flat clock arrivals", f"{arrivals.relative_to(ROOT)}: {detail}")
+            checks.fail(f"{corner} flat clock arrivals", detail)
             continue
         for name in FIGURES:
             label = f"{corner} {name} within {TOLERANCE:.0f} ps of flat timing"

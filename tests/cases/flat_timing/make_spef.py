@@ -21,6 +21,7 @@ FLOP = "DFFHQNx1_ASAP7_75t_R"
 AND = "AND2x2_ASAP7_75t_R"
 GATE = "ICGx2_ASAP7_75t_R"
 INVERTER = "INVx2_ASAP7_75t_R"
+FILE = "fakeregfile_64x64"
 
 
 def port(name, direction):
@@ -74,8 +75,26 @@ gated += net("launch_q", pin("u_launch:QN", "O", FLOP), [pin("u_part:d", "I")])
 gated += net("part_q", pin("u_part:q", "O"), [pin("u_blocked:D", "I", FLOP)])
 gated += net("q", pin("u_blocked:QN", "O", FLOP), [port("q", "O")])
 
+file_top = HEADER.format(design="case_file_top")
+file_top += net("core_clk", port("core_clk", "I"), [pin("u_launch:CLK", "I", FLOP), pin("u_part:core_clk", "I")])
+file_top += net("d", port("d", "I"), [pin("u_launch:D", "I", FLOP)])
+file_top += net("launch_q", pin("u_launch:QN", "O", FLOP), [pin("u_part:d", "I")])
+file_top += net("q", pin("u_part:q", "O"), [port("q", "O")])
+
+file_part = HEADER.format(design="file_part")
+file_part += net("core_clk", port("core_clk", "I"),
+                 [pin("u_flop:CLK", "I", FLOP), pin("u_write_1:A", "I", BUFFER), pin("u_file:rclk", "I", FILE)])
+for stage in range(1, 8):
+    file_part += net(f"write_{stage}", pin(f"u_write_{stage}:Y", "O", BUFFER),
+                     [pin(f"u_write_{stage + 1}:A", "I", BUFFER)])
+file_part += net("write_8", pin("u_write_8:Y", "O", BUFFER), [pin("u_file:wclk", "I", FILE)])
+file_part += net("d", port("d", "I"), [pin("u_flop:D", "I", FLOP)])
+file_part += net("q", pin("u_flop:QN", "O", FLOP), [port("q", "O")])
+
 folder = pathlib.Path(__file__).resolve().parent
 (folder / "top.spef").write_text(top)
 (folder / "top_missing_net.spef").write_text(top.replace(far_clock, ""))
 (folder / "part.spef").write_text(part)
 (folder / "gated.spef").write_text(gated)
+(folder / "file_top.spef").write_text(file_top)
+(folder / "file_part.spef").write_text(file_part)
