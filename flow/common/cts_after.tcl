@@ -15,8 +15,9 @@ set ungated [clock_walk [clock_port_net]]
 # Placed at the pins, or midway to a leaf, the buffers of a lane's two macros landed together at
 # the west end of a row beside the tag engine's inner column, where the rail reaches its first
 # strap 2.8 um away, and drew 1.02% of static drop there. Each buffer is then fed from the net up
-# the tree that brings its macro's clock nearest the registers' mean arrival, but not ahead of the
-# earliest register, since the register files count in the subsystem's skew like any flop.
+# the tree that brings its macro's clock nearest the registers' mean arrival, since the register
+# files count in the subsystem's skew like any flop. One tree level is 30 to 50 ps, so delay cells
+# below finish the match.
 set macro_buffers {}
 set macros [dict create]
 foreach iterm $::macro_clock_pins {
@@ -86,9 +87,6 @@ if {[llength $macro_buffers]} {
       [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
       estimate_parasitics -placement
       set arrival [macro_arrival $index]
-      if {$arrival < $registers_first} {
-        break
-      }
       if {abs($arrival - $registers_mean) < abs($best - $registers_mean)} {
         set best $arrival
         set best_net [[$buffer findITerm A] getNet]
