@@ -58,14 +58,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure +seed=3",
-      "+test=insert_race",
-      "+test=search",
-      "+test=laps",
+      "+test=insert_race+straddle_insert+reopen_full_queue",
+      "+test=search+far_inserts+lookahead_inserts+skipped_insert",
+      "+test=laps+backlog_groups",
       "+test=old_tags",
       "+test=mapping",
       "+test=weights",
-      "+test=config",
-      "+test=reset"
+      "+test=config+weight_then_shift+flow_behind_weight",
+      "+test=reset+short_reset"
     ],
     "instance": "dut.u_tag_engine"
   },

@@ -298,3 +298,59 @@ change to the architecture goes through the same review, and its cases are added
      - No change. The pads belong to the chip's bump array, which overlaps the block's edge.
        The analysis feeds only points on the M9 straps, all inside the die.
      - static drop in the top's sign-off
+   * - W1
+     - The plan's words for a late insert ("between C and the newest bucket handed on") leave out
+       empty buckets that the leaf stage scanned past without handing them on. With C at 100
+       holding two flows and nothing else filed, an insert into 101 after the walk has wrapped,
+       or a flow clamped at horizon 2,047 into 99 one lap ahead, matched no rule.
+     - critical (plan text)
+     - The plan now classes an insert by the leaf stage's frontier, as the design does: behind
+       it the insert is queued, ahead of it in passed-over space it rewinds the walk.
+     - bench ``skipped_insert`` (bucket 101, the clamped flow, and an insert into 105 behind a
+       full queue), passed
+   * - W2
+     - A bucket that the leaf stage hands on in the cycle of a rewind, or whose head is still being
+       read, is not held by a stage and is not dropped, so it could join the queue ahead of the
+       insert's bucket (60 flows at 50, a flow at 300 handed on while 200 is filed).
+     - major
+     - No change. A rewound insert lies ahead of the leaf frontier and outside the leaf item, so
+       every bucket handed on in that cycle lies below it. The insert at 200 is queued when the
+       leaf stage has passed it.
+     - bench ``lookahead_inserts`` (14 timings of the insert at 200 against the flow at 300),
+       passed
+   * - W3
+     - One-entry buckets at 10 and 30 and an insert into 20 whose two insert stages straddle the
+       decisions of 10 and 30: the plan names no rule once C has passed the bucket between the
+       stages, and C could then move back.
+     - major
+     - No change. The design files such an insert in C (Interface specification, Calendar
+       order), and C never moves back.
+     - bench ``straddle_insert`` (12 offsets, then a flow clamped at horizon 2,047), passed
+   * - W4
+     - A bucket that closes while the queue is full is reopened by an insert one cycle later, with
+       ``decision<p>_ready`` low for a cycle, and six buckets compete for four entries.
+     - minor
+     - No change. The reopened bucket is sent first and no flow is lost.
+     - bench ``reopen_full_queue`` (8 offsets, 2 ready-low timings), passed
+   * - W5
+     - The Interface specification still said that a late insert can cost a cycle, the plan said
+       two, and neither defined which inserts are behind the search.
+     - minor
+     - The Interface specification (Throughput) defines an insert behind the search by the
+       nonempty buckets between C and it and gives up to two cycles; the plan agrees.
+     - bench ``far_inserts`` and ``backlog_groups`` (exact limits), sustained workload, passed
+   * - W6
+     - The event-to-decision figures (15 cycles into C, 21 into another bucket) are not derived in
+       the plan.
+     - minor
+     - Measured over every offset from 0 to 2,047: 15 into C and 22 into another bucket, the 22
+       for a bucket behind C in C's own group. The Interface specification gives 22.
+     - bench idle-port event trials (limits 15 and 22), passed
+   * - W7
+     - A flow event behind a weight write that waits behind a read: the specification did not
+       say when the flow event is passed on, so the stall of a following shift write was not
+       fixed.
+     - minor
+     - The Interface specification now says that a waiting word is passed on in the cycle after
+       the response ahead of it crossed the port (18 cycles in this case).
+     - bench ``flow_behind_weight`` (``FIGURE flow_behind_weight_ready_low_cycles 18``), passed

@@ -170,13 +170,13 @@ the backlog flag set or weight write was passed on to the tag engine. Each such 
 restarts the settle. When the write is decided, every earlier word has left the lane and every
 earlier flow event has reached the calendar, so a weight write never makes the write fail. A word
 is passed on in the cycle after its acceptance, unless it waits behind a configuration packet
-whose response has not left (see Response ordering). A weight write that waits in this way is
-passed on in the cycle after the response ahead of it crossed the port. After the settle, the
+whose response has not left (see Response ordering). A word that waits in this way is passed on
+in the cycle after the response of the configuration packet just ahead of it crossed the port. After the settle, the
 write also waits until every earlier response of the port has crossed the port.
 
 With ``decision<p>_ready`` high and every earlier word of the port passed on by the cycle in which
-the write is accepted, ``event<p>_ready`` is low for exactly 16 cycles. A weight write passed on
-``x`` cycles after that cycle makes it 16 + ``x`` cycles.
+the write is accepted, ``event<p>_ready`` is low for exactly 16 cycles. A flow event or weight write passed
+on ``x`` cycles after that cycle makes it 16 + ``x`` cycles.
 
 When ``SHIFT`` is applied, the port's virtual time keeps its bucket number and is rescaled to the new
 shift (the new virtual time is the 12-bit bucket number shifted left by the new shift), and the last

@@ -86,6 +86,10 @@ stream, decides the transfers and drives the next inputs with nonblocking assign
 sequence runs on the falling edge, so it never races the monitor. The bench writes no file, uses no
 DPI and overrides no parameter.
 
+The sign-off command takes at most twelve runs, so one run can chain several tests joined by plus
+signs. ``+test=search+far_inserts`` runs ``search`` and then ``far_inserts``, and each test after
+the first starts from a reset of its own, as every run does.
+
 The checks:
 
 .. list-table::
@@ -141,16 +145,21 @@ The checks:
      - On an idle port (empty calendar, no flow owed a decision, one or more credits held, no
        response due, ``decision<p>_ready`` high, no word accepted in the 32 cycles before), a flow
        event with the backlog flag set must give its decision within 15 cycles of its acceptance
-       when it is filed in the current bucket, and within 21 cycles otherwise.
+       when it is filed in the current bucket, and within 22 cycles otherwise (the specification's
+       limit, reached only for a bucket behind C in C's own group, one lap ahead).
        A trial whose port misses one of these conditions is itself an error, so no trial is
        skipped.
    * - one decision per cycle
      - Through runs of one-entry buckets with credits enough and ``decision<p>_ready`` high, the
-       decisions of a run leave in as many cycles as there are flows.
+       decisions of a run leave in as many cycles as there are flows, also while further flows are
+       filed 257 buckets or more ahead of V. On a backlogged port in steady state, every 1,000
+       consecutive cycles hold 1,000 decisions.
    * - reset
      - While ``core_rst_n`` is low, from the fourth cycle after it fell on, ``event<p>_ready`` and
        ``credit<p>_ready`` are low and ``decision<p>_valid`` is low. Transfers in those first cycles
-       are not counted, and a decision may be withdrawn then. ``event<p>_ready`` rises within
+       are not counted, and a decision may be withdrawn then. The three stay low in the 4 cycles
+       after ``core_rst_n`` rises, while the levels are still in reset, which matters after a
+       reset of one to three cycles. ``event<p>_ready`` rises within
        160 cycles and ``credit<p>_ready`` within 8 cycles after ``core_rst_n`` rises.
 
 The bench counts every error, prints the first 40, and ends with a summary per port (events,
@@ -186,7 +195,7 @@ Runs
        meets the walk soon after the calendar has run empty.
      - one decision per cycle in every round, ``FIGURE decisions_per_kcycle`` (lowest port, must be
        1,000), ``FIGURE credit_to_decision_cycles`` (largest trial, at most 12),
-       ``FIGURE event_to_decision_cycles`` (largest trial, at most 21), ``COUNT_HIGH`` nonzero, C
+       ``FIGURE event_to_decision_cycles`` (largest trial, at most 22), ``COUNT_HIGH`` nonzero, C
        moved by at least 2,048 buckets in the event trials. The window is printed as
        ``FIGURE steady_start_ns`` and ``steady_end_ns`` for the power run.
      - throughput, latency
@@ -222,7 +231,7 @@ Runs
      - exact tags and buckets; fails with the fold-before-clamp, no-saturation and early-clamp
        faults
      - R4, S6
-   * - ``+test=laps``
+   * - ``+test=laps+backlog_groups``, first part
      - Horizons 1,500 and 2,047 at shifts 0, 4, 7 and 10 through 16 rounds of about 2,000 buckets
        each (shift 10 becomes the largest shift where that is lower), then the largest shift with a
        flow of saturated product that moves ``V`` by 2,047 buckets (two quarters) per decision,
@@ -245,20 +254,20 @@ Runs
        flow's marking follows its own tag, and a weight write leaves it alone; fails with the
        neighbour-quarter and weight-write faults
      - R5
-   * - ``+test=search``
+   * - ``+test=search+far_inserts+lookahead_inserts+skipped_insert``, first part
      - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
        of three flows, with inserts into it and behind it. Three geometries of inserts behind the
        leaf, middle and root stages while the search has run ahead, then late inserts while
        decisions stream at horizon 63.
      - exact order for the settled inserts, order bound while streaming
      - R2, R6, S1
-   * - ``+test=insert_race``
+   * - ``+test=insert_race+straddle_insert+reopen_full_queue``, first part
      - The current bucket holds its last flow. Its credit and an insert into the same bucket are
        applied at every offset from 20 cycles before to 14 cycles after one another (35 cases),
        first with no later bucket (exact), then with a flow in a later bucket (order bound).
      - exactly once, order of inserted flow and later bucket printed per offset
      - R1, S3
-   * - ``+test=config``
+   * - ``+test=config+weight_then_shift+flow_behind_weight``, first part
      - Every register read and written on every port, every refusal, kind 3, shift and horizon
        writes with flows present, with flow events just ahead of them and with flow events right
        behind them (applied and refused), shift changes after traffic that has run into the
@@ -267,7 +276,7 @@ Runs
        requests behind a waiting response, and 6,000 cycles of random traffic with requests.
      - exact responses, bucket numbering kept across shift changes
      - R8, S2, S5
-   * - ``+test=reset``
+   * - ``+test=reset+short_reset``, first part
      - Reset in mid-traffic three times, while a shift write settles, and again during the
        initialization after reset. An event and a credit are offered through reset and taken in
        the first cycle their ready is high, and the decision waits for ``decision<p>_ready`` to
@@ -281,6 +290,84 @@ Runs
        bytes, and 5:1, one credit every 100 cycles for 120 decisions.
      - exact, and the decision ratio within one packet of the weights
      - S1
+   * - ``far_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+     - Two rounds on all four ports, each from reset, at shift 0 with horizon 2,047, inverse weight
+       1 and no credit held. Flows 0 to 119 fill buckets 10 to 248 one each, and after 40 quiet
+       cycles credits come one per cycle. From the first credit one more flow is filed every 8
+       cycles in the first round (flows 128 to 135, 300 bytes, about 300 buckets ahead of V), and
+       every 4 cycles in the second (flows 128 to 157, 257 to 750 bytes in steps of 17).
+     - The 120 decisions leave in exact order in exactly 120 cycles, and the far flows follow in
+       the order of their events. Their buckets depend on the V that each event meets, so they
+       are not checked. Inserts behind the successor search are not part of this test.
+     - none
+   * - ``backlog_groups``, in ``+test=laps+backlog_groups``
+     - Three rounds on all four ports, each from reset, at shift 4: all 256 flows backlogged, each
+       filed again as soon as it is decided with 512 to 1,511 bytes (32 to 94 buckets ahead),
+       credits every cycle and ``decision<p>_ready`` high. After 1,000 cycles a window of 4,000
+       cycles follows, in which C moves about 1,000 buckets and so crosses about four groups of
+       256 buckets.
+     - Every 1,000 consecutive cycles of the window hold 1,000 decisions on every port, and the
+       calendar order holds. The lengths come from the run's random stream, so the three rounds
+       stand in for three seeds.
+     - none
+   * - ``short_reset``, in ``+test=reset+short_reset``
+     - Port 0 first holds inverse weight 3 for flow 7, a last tag far ahead for flow 3, V away
+       from zero and one error. A ``SHIFT`` write of 5 is accepted in cycle t with the port idle,
+       and ``core_rst_n`` is low for one or two cycles from cycle t + 13, t + 14 or t + 15 (six
+       cases), close to the write's apply. A credit and a read of every readable register are
+       offered as reset ends. Five flows are then filed and sent, and ``SHIFT`` is written and read
+       back.
+     - Ready and valid low until every level has left reset, each transfer taken in the first
+       cycle its ready is high, every register at its reset value (``SHIFT`` 4, ``HORIZON`` 2,047,
+       counters 0, ``CREDIT_COUNT`` 1 for the offered credit), decisions exact from V = 0 with
+       inverse weight 1 and old last tags, the later ``SHIFT`` writes applied, and no assertion of
+       the RTL failing. Other ports see the reset but carry no traffic.
+     - none
+   * - ``weight_then_shift``, in ``+test=config+weight_then_shift+flow_behind_weight``
+     - Port 0 with no flow on any port, no credit held and ``decision0_ready`` low. A read of
+       ``EVENT_COUNT``, a ``WEIGHT`` write and a ``SHIFT`` write are accepted back to back, the
+       last in cycle t, and ``decision0_ready`` is first high in cycle t + 16 - k, for k from 0
+       to 24 (for k above 18 before the read is accepted). ``SHIFT`` alternates between 5 and 4.
+       Then ``SHIFT`` and ``ERROR_COUNT`` are read, and the flow of the weight write is filed and
+       sent.
+     - The ``SHIFT`` write is answered 0x8000, ``SHIFT`` reads the new value, ``ERROR_COUNT`` counts
+       no error, and the bucket model of the bench predicts the flow's bucket from the new weight
+       and shift and finds it in the decision. A ``SHIFT`` write that is not accepted right behind
+       the other two is an error of the sequence, so no case passes untested.
+     - none
+   * - ``lookahead_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+     - Port 0 at shift 0 and horizon 2,047, each case from reset with no credit held. C = 100 keeps
+       two flows after one decision, and 40 quiet cycles later a flow is filed in bucket 101, then
+       sent by single credits and by three back to back. The same with a flow at 900 and a flow
+       clamped to bucket 99 one lap ahead. Last, C = 96 with 97, 98, 99 and 101 filed and a flow at
+       900, and an insert into 105.
+     - exact order, each single credit decided within 12 cycles
+     - R6, S1
+   * - ``skipped_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+     - C = 50 holds 60 flows and a flow waits at 300 when a flow is filed in the empty bucket 200:
+       once after the walk has settled, 8 times 1 to 8 cycles behind the flow at 300 on a calendar
+       that was empty, and 5 times 0 to 60 cycles after credits start to come every cycle.
+     - exact order where no decision is due, else the order bound
+     - R6
+   * - ``straddle_insert``, in ``+test=insert_race+straddle_insert+reopen_full_queue``
+     - One-entry buckets 10 and 30 get three credits back to back, and an insert into bucket 20
+       is accepted 14 to 3 cycles before the first credit. Buckets 60 and 70 then wait while a
+       flow clamped at horizon 2,047 is filed one lap ahead in the leaf word of C.
+     - order bound on buckets unwrapped from the case, clamped flow after 60 and 70
+     - R1, S3, D2
+   * - ``reopen_full_queue``, in ``+test=insert_race+straddle_insert+reopen_full_queue``
+     - One-entry buckets 10 to 20 (every other bucket) with credits every cycle,
+       ``decision0_ready`` low for one cycle 4 or 7 cycles after the first credit is offered, and
+       an insert into bucket 10 accepted 11 to 4 cycles before the first credit (16 cases).
+     - exactly once, order bound
+     - R7, S3
+   * - ``flow_behind_weight``, in ``+test=config+weight_then_shift+flow_behind_weight``
+     - With ``decision0_ready`` low, a read, a ``WEIGHT`` write, a flow event and a ``SHIFT``
+       write are offered back to back. ``decision0_ready`` rises 10 or 30 cycles after the read
+       is accepted, and no credit is held.
+     - ``SHIFT`` refused with the flow in the calendar, ``FIGURE
+       flow_behind_weight_ready_low_cycles`` printed
+     - R8
 
 The reset behaviour of unknown values is checked apart from the testbench in Icarus, below.
 
@@ -328,7 +415,7 @@ stage, while any other bucket is found by the walk from C through the root, midd
 and the lookahead queue, which adds six cycles. The first version of the rule gave 15 cycles for
 every bucket, and the check failed on it with
 ``port 0: event of flow 193 on an idle port decided after 21 cycles, limit 15``. The
-specification now gives 15 cycles into the current bucket and 21 into any other. The insert-race offsets, counted from an event into the current bucket (15
+specification gives 15 cycles into the current bucket and 22 into any other. The insert-race offsets, counted from an event into the current bucket (15
 cycles to its decision), cover inserts from about 12 cycles before to 22 cycles after the dequeue
 they race.
 

@@ -8,7 +8,7 @@ module packet_scheduler_tb;
   localparam int REORDER_BOUND = 40;      // cycles without a decision stall, calendar order rule
   localparam int LATENCY_LIMIT = 12;
   localparam int EVENT_LATENCY_CURRENT = 15;  // idle port, flow filed in the current bucket
-  localparam int EVENT_LATENCY_OTHER = 21;    // idle port, any other bucket
+  localparam int EVENT_LATENCY_OTHER = 22;    // idle port, any other bucket
   localparam int EVENT_QUIET = 32;        // cycles before an idle-port event with no other event
   localparam int EVENT_READY_LIMIT = 160; // cycles after core_rst_n rises
   localparam int CREDIT_READY_LIMIT = 8;
@@ -19,6 +19,9 @@ module packet_scheduler_tb;
   localparam int COUNT_WINDOW = 8;        // cycles around a counter read in which a crossing is free
   localparam int QUIET_BEFORE = 16;       // cycles without a decision due, before and after an event
   localparam int QUIET_AFTER = 24;        // whose bucket is predicted
+  localparam int RESEND_LENGTH_LOW = 512;
+  localparam int RESEND_LENGTH_SPAN = 1000;
+  localparam int RATE_WINDOW = 1000;
   localparam longint PRODUCT_LIMIT = (64'd1 << (scheduler_pkg::TAG_WIDTH - 1)) - 1;
   localparam int NO_BUCKET = -(1 << 30);
 
@@ -177,6 +180,7 @@ module packet_scheduler_tb;
   bit          workload_on = 0;
   int          workload_flows = 192;
   int          idle_flows [PORTS][$];
+  bit          resend_on = 0;              // each decided flow is filed again at once
 
   // scoreboard
   int          filed_count [PORTS][FLOWS];
@@ -275,6 +279,17 @@ module packet_scheduler_tb;
   int          event_latency_samples = 0;
   bit          window_on = 0;
   longint      window_decisions [PORTS];
+  bit          log_on = 0;
+  longint      logged_cycle [PORTS][$];
+  int          logged_flow [PORTS][$];
+  longint      decision_totals [PORTS][$];  // decisions seen, sampled once per cycle
+  longint      logged_clock [PORTS][$];
+  logic [6:0]  logged_bits [PORTS][$];
+
+  // successor search cases on port 0 at shift 0, in absolute buckets
+  longint      case_bucket [FLOWS];        // exact effective bucket, or -1 when the insert races a decision
+  int          case_lead [FLOWS];          // buckets ahead of V, after the clamp
+  longint      case_found [$];             // effective bucket of each logged decision, -1 when unmatched
 
   // ERRORS AND RANDOM NUMBERS
   function automatic void fail(string message);
@@ -341,6 +356,10 @@ module packet_scheduler_tb;
       settle_exact[p] = 0;
       last_word_cycle[p] = 0;
       idle_flows[p].delete();
+      logged_cycle[p].delete();
+      logged_flow[p].delete();
+      logged_clock[p].delete();
+      logged_bits[p].delete();
       for (int i = 0; i < 64; i++) begin
         decision_ring[p][i] = 0;
         credit_ring[p][i] = 0;
@@ -366,6 +385,8 @@ module packet_scheduler_tb;
       for (int i = 0; i < 64; i++) busy_ring[p][i] = 0;
     end
     workload_on = 0;
+    resend_on = 0;
+    log_on = 0;
   endfunction
 
   // FLOW EVENTS AND CREDITS AT THE PORT
@@ -727,6 +748,12 @@ module packet_scheduler_tb;
     if (window_on) begin
       window_decisions[p]++;
     end
+    if (log_on) begin
+      logged_cycle[p].push_back(cycle);
+      logged_flow[p].push_back(flow);
+      logged_clock[p].push_back(port_clock[p]);
+      logged_bits[p].push_back(word[14:8]);
+    end
     if (decisions_seen[p] > credits_accepted[p]) begin
       fail($sformatf("port %0d: decision %0d without a credit (%0d credits accepted)", p, decisions_seen[p],
                      credits_accepted[p]));
@@ -769,6 +796,9 @@ module packet_scheduler_tb;
     end
     if (workload_on) begin
       workload_next(p, flow);
+    end
+    if (resend_on) begin
+      queue_event(p, flow_event_word(flow, RESEND_LENGTH_LOW + int'(pick(RESEND_LENGTH_SPAN)), 1), 1);
     end
   endfunction
 
@@ -852,11 +882,22 @@ module packet_scheduler_tb;
   function automatic void monitor();
     bit in_reset = !core_rst_n;
     bit settled_reset = in_reset && (cycle - reset_assert_cycle >= RESET_ALLOWANCE);
+    // every level leaves reset 4 cycles after core_rst_n rises
+    bit levels_in_reset = !in_reset && reset_release_cycle > reset_assert_cycle
+                          && (cycle - reset_release_cycle < RESET_ALLOWANCE);
     for (int p = 0; p < PORTS; p++) begin
       if (settled_reset) begin
         if (event_ready[p]) fail($sformatf("port %0d: event_ready high in reset", p));
         if (credit_ready[p]) fail($sformatf("port %0d: credit_ready high in reset", p));
         if (decision_valid[p]) fail($sformatf("port %0d: decision_valid high in reset", p));
+      end
+      if (levels_in_reset) begin
+        if (event_ready[p]) fail($sformatf("port %0d: event_ready high in cycle %0d after core_rst_n rose, while a level is still in reset",
+                                           p, cycle - reset_release_cycle + 1));
+        if (credit_ready[p]) fail($sformatf("port %0d: credit_ready high in cycle %0d after core_rst_n rose, while a level is still in reset",
+                                            p, cycle - reset_release_cycle + 1));
+        if (decision_valid[p]) fail($sformatf("port %0d: decision_valid high in cycle %0d after core_rst_n rose, while a level is still in reset",
+                                              p, cycle - reset_release_cycle + 1));
       end
       if (!in_reset && !last_sample_in_reset && last_decision_valid[p] && !last_decision_ready[p]) begin
         if (!decision_valid[p]) fail($sformatf("port %0d: decision_valid fell before its transfer", p));
@@ -1562,6 +1603,649 @@ module packet_scheduler_tb;
     end
   endtask
 
+  // RUNS OF ONE-ENTRY BUCKETS WITH FLOWS FILED FAR AHEAD
+  // At shift 0 right after reset, flows 0 to 119 fill buckets 10 to 248 one each. Credits then
+  // come one per cycle, and from the first of them one more flow is filed every interval cycles,
+  // 257 buckets or more ahead of V. Lengths rise by step, so the far flows leave in the order of
+  // their events, after the whole run.
+  task automatic run_far_round(int interval, int far_count, int far_length, int step);
+    int far_flow;
+    longint span;
+    longint started;
+    bit busy;
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, REG_SHIFT, 0, 0);
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int flow = 0; flow < 120; flow++) begin
+        queue_event(p, flow_event_word(flow, 10 + 2 * flow, 1), 1);
+      end
+    end
+    settle(40);
+
+    // credits and far inserts
+    for (int p = 0; p < PORTS; p++) begin
+      for (int flow = 0; flow < 120; flow++) begin
+        expect_queue[p].push_back({1'b0, 7'(10 + 2 * flow), 8'(flow)});
+      end
+      credit_owed[p] = 120 + far_count + 2;
+    end
+    log_on = 1;
+    for (int i = 0; i < far_count * interval; i++) begin
+      if (i % interval == 0) begin
+        far_flow = 128 + i / interval;
+        for (int p = 0; p < PORTS; p++) begin
+          queue_event(p, flow_event_word(far_flow, far_length + step * (i / interval), 1), 1);
+        end
+      end
+      @(negedge core_clk);
+    end
+    started = cycle;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (pending_flows[p] != 0) busy = 1;
+    end while (busy && cycle - started < 2000);
+    log_on = 0;
+
+    // one decision per cycle, far flows after the run in order
+    for (int p = 0; p < PORTS; p++) begin
+      if (logged_cycle[p].size() != 120 + far_count) begin
+        fail($sformatf("port %0d: %0d decisions, expected %0d", p, logged_cycle[p].size(), 120 + far_count));
+        continue;
+      end
+      span = logged_cycle[p][119] - logged_cycle[p][0] + 1;
+      $display("port %0d: 120 decisions through one-entry buckets with a far insert every %0d cycles took %0d cycles",
+               p, interval, span);
+      if (span != 120) begin
+        fail($sformatf("port %0d: 120 decisions through one-entry buckets with a far insert every %0d cycles took %0d cycles, expected 120",
+                       p, interval, span));
+      end
+      for (int i = 0; i < far_count; i++) begin
+        if (logged_flow[p][120 + i] != 128 + i) begin
+          fail($sformatf("port %0d: decision %0d is flow %0d, expected far flow %0d", p, 121 + i,
+                         logged_flow[p][120 + i], 128 + i));
+        end
+      end
+    end
+    quiesce();
+  endtask
+
+  task automatic run_far_inserts();
+    phase = 1;
+    run_far_round(8, 8, 300, 0);
+    reset_design();
+    phase = 2;
+    run_far_round(4, 30, 257, 17);
+  endtask
+
+  // BACKLOGGED PORT ACROSS GROUPS OF 256 BUCKETS
+  // Every flow of every port is backlogged at shift 4 and filed again as soon as it is decided,
+  // 512 to 1,511 bytes on (32 to 94 buckets ahead), so C crosses a group of 256 buckets about
+  // every 1,000 decisions. Each round starts from reset with new lengths.
+  task automatic run_backlog_groups(int rounds, int warmup, int window_length);
+    longint window_start;
+    longint lowest;
+    longint lowest_end;
+    longint count;
+    longint first_bucket [PORTS];
+    for (int round = 0; round < rounds; round++) begin
+      phase = round + 1;
+      if (round != 0) reset_design();
+      for (int p = 0; p < PORTS; p++) begin
+        order_on[p] = 1;
+        have_last_bucket[p] = 0;
+        for (int flow = 0; flow < FLOWS; flow++) begin
+          queue_event(p, flow_event_word(flow, RESEND_LENGTH_LOW + int'(pick(RESEND_LENGTH_SPAN)), 1), 1);
+        end
+      end
+      settle(24);
+      resend_on = 1;
+      for (int p = 0; p < PORTS; p++) credit_flood[p] = 1;
+      wait_cycles(warmup);
+
+      // decisions in every window of 1,000 cycles
+      for (int p = 0; p < PORTS; p++) begin
+        decision_totals[p].delete();
+        first_bucket[p] = model_current[p];
+      end
+      window_start = cycle;
+      for (int i = 0; i <= window_length; i++) begin
+        for (int p = 0; p < PORTS; p++) decision_totals[p].push_back(decisions_seen[p]);
+        @(negedge core_clk);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        lowest = RATE_WINDOW + 1;
+        lowest_end = 0;
+        for (int i = RATE_WINDOW; i <= window_length; i++) begin
+          count = decision_totals[p][i] - decision_totals[p][i - RATE_WINDOW];
+          if (count < lowest) begin
+            lowest = count;
+            lowest_end = window_start + i;
+          end
+        end
+        $display("port %0d: at least %0d decisions in every %0d cycles of %0d, C moved %0d buckets", p, lowest,
+                 RATE_WINDOW, window_length, model_current[p] - first_bucket[p]);
+        if (lowest < RATE_WINDOW) begin
+          fail($sformatf("port %0d: %0d decisions in the %0d cycles to cycle %0d, expected %0d", p, lowest,
+                         RATE_WINDOW, lowest_end, RATE_WINDOW));
+        end
+      end
+      resend_on = 0;
+      for (int p = 0; p < PORTS; p++) credit_flood[p] = 0;
+      quiesce();
+    end
+  endtask
+
+  // SHORT RESETS AROUND A SHIFT APPLY
+  // Port 0 is idle when a SHIFT write of 5 is accepted in cycle t, and core_rst_n is low for one
+  // or two cycles from cycle t + 13, t + 14 or t + 15, close to the cycle in which the write is
+  // applied. Before that the port leaves a weight, a last tag far ahead, V, counters and an error
+  // for the reset to clear.
+  task automatic run_short_reset(int length, int offset);
+    longint accepted;
+
+    // state for the reset to clear
+    exact_on[0] = 0;
+    configure(0, REG_WEIGHT, 7, 3);
+    queue_config(0, config_request(2, 3, 0, 0), 1, 16'hC000);
+    queue_event(0, flow_event_word(3, 1000, 1), 1);
+    settle(24);
+    credit_owed[0] = 1;
+    settle(24);
+
+    // shift write, then reset
+    queue_config(0, config_request(1, REG_SHIFT, 0, 5), 0, '0);
+    while (requests[0].size() == 0) @(negedge core_clk);
+    accepted = longint'(requests[0][0].accepted);
+    while (cycle < accepted + offset - 1) @(negedge core_clk);
+    start_reset(length);
+
+    // A credit and the reads are offered as reset ends, and each is taken in the first cycle
+    // that its ready is high.
+    credit_owed[0] = 1;
+    queue_config(0, config_request(2, REG_COUNT_HIGH, 0, 0), 1, 16'h8000);
+    queue_config(0, config_request(2, REG_SHIFT, 0, 0), 1, 16'h8004);
+    queue_config(0, config_request(2, REG_HORIZON, 0, 0), 1, 16'h87FF);
+    queue_config(0, config_request(2, REG_EVENT_COUNT, 0, 0), 1, 16'h8000);
+    queue_config(0, config_request(2, REG_DECISION_COUNT, 0, 0), 1, 16'h8000);
+    queue_config(0, config_request(2, REG_CREDIT_COUNT, 0, 0), 1, 16'h8001);
+    queue_config(0, config_request(2, REG_ERROR_COUNT, 0, 0), 1, 16'h8000);
+    settle(24);
+
+    // Flow 5 lies in C, so the held credit sends it without moving V. Flow 7 has inverse
+    // weight 1 again, and flow 3 starts at V = 0.
+    exact_on[0] = 1;
+    expect_queue[0].push_back({1'b0, 7'd0, 8'd5});
+    expect_queue[0].push_back({1'b0, 7'd1, 8'd7});
+    expect_queue[0].push_back({1'b0, 7'd1, 8'd200});
+    expect_queue[0].push_back({1'b0, 7'd3, 8'd3});
+    expect_queue[0].push_back({1'b0, 7'd10, 8'd1});
+    queue_event(0, flow_event_word(5, 8, 1), 1);
+    queue_event(0, flow_event_word(7, 16, 1), 1);
+    queue_event(0, flow_event_word(200, 31, 1), 1);
+    queue_event(0, flow_event_word(3, 48, 1), 1);
+    queue_event(0, flow_event_word(1, 160, 1), 1);
+    while (event_words[0].size() != 0) @(negedge core_clk);
+    wait_cycles(24);
+    credit_owed[0] = 4;
+    settle(24);
+
+    // shift writes after reset
+    queue_config(0, config_request(1, REG_SHIFT, 0, 5), 1, 16'h8000);
+    queue_config(0, config_request(2, REG_SHIFT, 0, 0), 1, 16'h8005);
+    queue_config(0, config_request(1, REG_SHIFT, 0, 4), 1, 16'h8000);
+    settle(24);
+  endtask
+
+  task automatic run_short_resets();
+    for (int length = 1; length <= 2; length++) begin
+      for (int offset = 13; offset <= 15; offset++) begin
+        phase = 3 * length + offset - 15;
+        run_short_reset(length, offset);
+      end
+    end
+  endtask
+
+  // WEIGHT WRITE SHORTLY BEFORE A SHIFT WRITE
+  // With no flow on any port, no credit held and decision0_ready low, port 0 takes a read of
+  // EVENT_COUNT, a weight write and a SHIFT write back to back, the last in cycle t. The read's
+  // response waits until decision0_ready is first high in cycle t + 16 - k, which for k above 18
+  // comes before the read is accepted.
+  task automatic run_weight_then_shift_case(int k);
+    longint queued;
+    longint rise;
+    longint accepted;
+    longint checks;
+    int shift = (k % 2 == 0) ? 5 : 4;
+    int flow = 16 + k;
+    int weight = 2 + k % 4;
+    set_ready(0, READY_LOW, 0);
+    while (!event_ready[0]) @(negedge core_clk);
+    wait_cycles(24);
+
+    // three words back to back, and decision0_ready high from cycle t + 16 - k
+    queued = cycle + 10;
+    rise = queued + 18 - k;
+    accepted = -1;
+    while (cycle <= rise || accepted < 0) begin
+      if (cycle == rise) set_ready(0, READY_HIGH, 0);
+      if (cycle == queued) begin
+        queue_config(0, config_request(2, REG_EVENT_COUNT, 0, 0), 0, '0);
+        queue_config(0, config_request(1, REG_WEIGHT, flow, weight), 1, 16'h8000);
+        queue_config(0, config_request(1, REG_SHIFT, 0, shift), 1, 16'h8000);
+      end
+      @(negedge core_clk);
+      if (accepted < 0 && settle_left[0] == SHIFT_SETTLE) accepted = last_word_cycle[0];
+      if (cycle > queued + 40) break;
+    end
+    if (accepted != queued + 4) begin
+      fail($sformatf("port 0: SHIFT write accepted in cycle %0d, expected %0d, right behind the read and the weight write",
+                     accepted, queued + 4));
+      set_ready(0, READY_HIGH, 0);
+    end
+    settle(24);
+
+    // new shift, no error, and the weight through a later flow's bucket
+    queue_config(0, config_request(2, REG_SHIFT, 0, 0), 1, 16'h8000 | 16'(shift));
+    queue_config(0, config_request(2, REG_ERROR_COUNT, 0, 0), 0, '0);
+    settle(24);
+    checks = bucket_checks[0];
+    queue_event(0, flow_event_word(flow, 64, 1), 1);
+    settle(24);
+    credit_owed[0] = 1;
+    settle(24);
+    if (bucket_checks[0] != checks + 1) begin
+      fail($sformatf("port 0: the bucket of flow %0d after its weight write was not predicted", flow));
+    end
+  endtask
+
+  task automatic run_weight_then_shift();
+    for (int k = 0; k <= 24; k++) begin
+      phase = k;
+      run_weight_then_shift_case(k);
+    end
+  endtask
+
+  // SUCCESSOR SEARCH CASES
+  // Port 0 runs at shift 0 with inverse weight 1, so an event of length n files its flow n buckets
+  // ahead of V, clamped at HORIZON 2047. Every case starts from reset, logs the decisions of port 0
+  // and holds them to the buckets that the case filed. An insert that races a decision has no exact
+  // bucket, because it may meet any V reached so far or be filed in the C of its commit.
+  task automatic begin_search_case(bit exact);
+    reset_design();
+    configure(0, REG_SHIFT, 0, 0);
+    settle(24);
+    for (int f = 0; f < FLOWS; f++) begin
+      case_bucket[f] = -1;
+      case_lead[f] = -1;
+    end
+    exact_on[0] = exact;
+    log_on = 1;
+  endtask
+
+  // vtime -1 marks an insert that races a decision
+  task automatic file_case_flow(int flow, int length, longint vtime);
+    case_lead[flow] = (length > 2047) ? 2047 : length;
+    case_bucket[flow] = (vtime < 0) ? -1 : vtime + case_lead[flow];
+    queue_event(0, flow_event_word(flow, length, 1), 1);
+  endtask
+
+  task automatic expect_case(int flow);
+    expect_queue[0].push_back({1'b0, 7'(case_bucket[flow]), 8'(flow)});
+  endtask
+
+  // Credits one per cycle, giving the cycle in which the last was accepted
+  task automatic give_credits(int count, output longint last_accepted);
+    longint previous = credits_accepted[0];
+    credit_owed[0] += count;
+    while (credits_accepted[0] < previous + count) @(negedge core_clk);
+    last_accepted = cycle;
+  endtask
+
+  // Effective bucket of each logged decision, -1 when its bits match no bucket the flow can be in.
+  // Returns the V in buckets after the last decision.
+  function automatic longint resolve_case();
+    longint vtime = 0;
+    longint reached [$];
+    longint found;
+    int flow;
+    case_found.delete();
+    reached.push_back(0);
+    for (int i = 0; i < logged_flow[0].size(); i++) begin
+      flow = logged_flow[0][i];
+      found = -1;
+      if (case_bucket[flow] >= 0) begin
+        if (7'(case_bucket[flow]) == logged_bits[0][i]) found = case_bucket[flow];
+      end else if (case_lead[flow] >= 0) begin
+        foreach (reached[k]) begin
+          if (found < 0 && 7'(reached[k] + case_lead[flow]) == logged_bits[0][i]) found = reached[k] + case_lead[flow];
+        end
+        foreach (case_found[k]) begin
+          if (found < 0 && case_found[k] >= 0 && 7'(case_found[k]) == logged_bits[0][i]) found = case_found[k];
+        end
+      end
+      case_found.push_back(found);
+      if (found > vtime) begin
+        vtime = found;
+        reached.push_back(vtime);
+      end
+    end
+    return vtime;
+  endfunction
+
+  // Every filed flow sent once from a bucket it can be in, buckets in order within the reordering
+  // bound, and flows of one bucket in the order of their events.
+  function automatic void check_case(string name);
+    int flow;
+    int earlier;
+    int filed = 0;
+    string order = "";
+    void'(resolve_case());
+    for (int f = 0; f < FLOWS; f++) if (case_lead[f] >= 0) filed++;
+    if (logged_flow[0].size() != filed) begin
+      fail($sformatf("%s: %0d decisions for %0d filed flows", name, logged_flow[0].size(), filed));
+    end
+    for (int i = 0; i < logged_flow[0].size(); i++) begin
+      flow = logged_flow[0][i];
+      order = {order, $sformatf(" %0d:%0d", flow, case_found[i])};
+      if (case_lead[flow] < 0) begin
+        fail($sformatf("%s: decision of flow %0d, which the case did not file", name, flow));
+      end else if (case_found[i] < 0) begin
+        fail($sformatf("%s: flow %0d sent from bucket bits %0d, which match no bucket it can be filed in", name,
+                       flow, logged_bits[0][i]));
+      end
+      for (int j = 0; j < i; j++) begin
+        earlier = logged_flow[0][j];
+        if (case_found[i] < 0 || case_found[j] < 0) continue;
+        if (case_found[i] < case_found[j] && logged_clock[0][j] - accept_clock[0][flow] >= REORDER_BOUND) begin
+          fail($sformatf("%s: flow %0d (bucket %0d) sent after flow %0d (bucket %0d), which left %0d cycles after its event",
+                         name, flow, case_found[i], earlier, case_found[j], logged_clock[0][j] - accept_clock[0][flow]));
+        end
+        if (case_found[i] == case_found[j] && accept_sequence[0][flow] < accept_sequence[0][earlier]) begin
+          fail($sformatf("%s: flow %0d left bucket %0d behind the later event of flow %0d", name, flow, case_found[i],
+                         earlier));
+        end
+      end
+    end
+    $display("%s: flow:bucket in decision order%s", name, order);
+  endfunction
+
+  // C = 100 holds two flows and nothing else is filed, so the walk has run past bucket 101 when a
+  // flow is filed there. Credits come one at a time on an empty decision path, or back to back.
+  task automatic run_next_after_current(bit back_to_back);
+    longint credit_cycle;
+    begin_search_case(1);
+    for (int f = 0; f < 3; f++) file_case_flow(f, 100, 0);
+    settle(40);
+    expect_case(0);
+    give_credits(1, credit_cycle);
+    settle(40);
+    file_case_flow(3, 1, 100);
+    settle(40);
+    if (back_to_back) begin
+      for (int f = 1; f < 4; f++) expect_case(f);
+      give_credits(3, credit_cycle);
+      settle(0);
+      $display("current_then_next: credits back to back, flow 3 (bucket 101) sent %0d cycles after the last credit",
+               logged_cycle[0][3] - credit_cycle);
+    end else begin
+      for (int f = 1; f < 4; f++) begin
+        expect_case(f);
+        measure_latency[0] = 1;
+        give_credits(1, credit_cycle);
+        settle(24);
+        $display("current_then_next: flow %0d sent %0d cycles after its credit", f,
+                 logged_cycle[0][f] - credit_cycle);
+      end
+    end
+    quiesce();
+    check_case(back_to_back ? "current_then_next, credits back to back" : "current_then_next, single credits");
+  endtask
+
+  // As above with a flow at 900, then a flow clamped at HORIZON 2047, which lands in bucket 99 one
+  // lap ahead, in the leaf word of C.
+  task automatic run_clamped_behind_current();
+    longint credit_cycle;
+    begin_search_case(1);
+    for (int f = 0; f < 3; f++) file_case_flow(f, 100, 0);
+    file_case_flow(4, 900, 0);
+    settle(40);
+    expect_case(0);
+    give_credits(1, credit_cycle);
+    settle(40);
+    file_case_flow(5, 5000, 100);
+    settle(40);
+    expect_case(1);
+    expect_case(2);
+    expect_case(4);
+    expect_case(5);
+    give_credits(4, credit_cycle);
+    settle(24);
+    quiesce();
+    check_case("clamped_behind_current");
+  endtask
+
+  // C = 96 with 97, 98, 99 and 101 filling the lookahead queue and a flow at 900. An insert into 105
+  // must displace 900 and leave in its own place.
+  task automatic run_insert_full_queue();
+    longint credit_cycle;
+    int buckets [7] = '{96, 96, 97, 98, 99, 101, 900};
+    begin_search_case(1);
+    for (int f = 0; f < 7; f++) file_case_flow(f, buckets[f], 0);
+    settle(40);
+    expect_case(0);
+    give_credits(1, credit_cycle);
+    settle(40);
+    file_case_flow(7, 9, 96);
+    settle(40);
+    for (int f = 1; f < 6; f++) expect_case(f);
+    expect_case(7);
+    expect_case(6);
+    give_credits(7, credit_cycle);
+    settle(24);
+    quiesce();
+    check_case("insert_full_queue");
+  endtask
+
+  task automatic run_lookahead_inserts();
+    phase = 1;
+    run_next_after_current(0);
+    phase = 2;
+    run_next_after_current(1);
+    phase = 3;
+    run_clamped_behind_current();
+    phase = 4;
+    run_insert_full_queue();
+  endtask
+
+  // C = 50 holds 60 flows and the walk has handed on a flow at 300, when a flow is filed in the
+  // empty bucket 200. Mode 0 files it after the walk has settled. Mode 1 files it delay cycles after
+  // the flow at 300, which restarts the walk from C on an empty calendar. Mode 2 files it delay
+  // cycles after credits start to come every cycle.
+  task automatic run_skipped_insert(int mode, int delay);
+    longint credit_cycle;
+    begin_search_case(mode != 2);
+    if (mode == 1) begin
+      file_case_flow(0, 50, 0);
+      settle(40);
+      expect_case(0);
+      give_credits(1, credit_cycle);
+      settle(40);
+      file_case_flow(100, 250, 50);
+      wait_cycles(delay);
+      file_case_flow(101, 150, 50);
+      for (int f = 1; f <= 60; f++) file_case_flow(f, 0, 50);
+      settle(40);
+    end else begin
+      for (int f = 0; f <= 60; f++) file_case_flow(f, 50, 0);
+      file_case_flow(100, 300, 0);
+      settle(40);
+      expect_case(0);
+      give_credits(1, credit_cycle);
+      settle(40);
+    end
+    if (mode == 0) begin
+      file_case_flow(101, 150, 50);
+      settle(40);
+    end
+    if (mode == 2) begin
+      credit_owed[0] = 62;
+      wait_cycles(delay);
+      file_case_flow(101, 150, -1);
+    end else begin
+      for (int f = 1; f <= 60; f++) expect_case(f);
+      expect_case(101);
+      expect_case(100);
+      credit_owed[0] = 62;
+    end
+    settle(24);
+    quiesce();
+    check_case($sformatf("skipped_insert, mode %0d, delay %0d", mode, delay));
+  endtask
+
+  task automatic run_skipped_inserts();
+    int delays [5] = '{0, 16, 32, 48, 60};
+    phase = 1;
+    run_skipped_insert(0, 0);
+    for (int delay = 1; delay <= 8; delay++) begin
+      phase = 1 + delay;
+      run_skipped_insert(1, delay);
+    end
+    foreach (delays[i]) begin
+      phase = 10 + i;
+      run_skipped_insert(2, delays[i]);
+    end
+  endtask
+
+  // One-entry buckets 10 and 30 take three credits back to back. An insert into bucket 20 is
+  // accepted offset cycles from the first credit, so that its insert stages meet the decisions of
+  // 10 and 30 at some offset. Buckets 60 and 70 wait without credits while a flow clamped at
+  // HORIZON 2047 is filed behind C one lap ahead, and it must not pass them.
+  task automatic run_straddle_insert(int offset);
+    longint vtime;
+    longint first_credit = -1;
+    begin_search_case(0);
+    file_case_flow(10, 10, 0);
+    file_case_flow(30, 30, 0);
+    file_case_flow(60, 60, 0);
+    file_case_flow(70, 70, 0);
+    settle(40);
+    for (int step = -16; step <= 8; step++) begin
+      if (step == offset) file_case_flow(20, 20, -1);
+      if (step == 0) credit_owed[0] = 3;
+      @(negedge core_clk);
+      if (first_credit < 0 && credits_accepted[0] != 0) first_credit = cycle;
+    end
+    settle(40);
+    $display("straddle_insert: flow 20 accepted %0d cycles from the first credit", accept_cycle[0][20] - first_credit);
+    vtime = resolve_case();
+    file_case_flow(99, 5000, vtime);
+    settle(40);
+    quiesce();
+    check_case($sformatf("straddle_insert, offset %0d", offset));
+  endtask
+
+  task automatic run_straddle_inserts();
+    for (int offset = -14; offset <= -3; offset++) begin
+      phase = offset + 15;
+      run_straddle_insert(offset);
+    end
+  endtask
+
+  // One-entry buckets 10 to 20 (every other bucket) fill the lookahead queue, credits come every
+  // cycle, decision0_ready is low for one cycle near the decision of 10, and a flow is filed in
+  // bucket 10 close to the cycle in which it closes.
+  task automatic run_reopen_full_queue(int offset, int ready_step);
+    longint first_credit = -1;
+    begin_search_case(0);
+    for (int i = 0; i < 6; i++) file_case_flow(10 + 2 * i, 10 + 2 * i, 0);
+    settle(40);
+    for (int step = -16; step <= 12; step++) begin
+      if (step == offset) file_case_flow(50, 10, -1);
+      if (step == 0) credit_owed[0] = 7;
+      if (step == ready_step) set_ready(0, READY_LOW, 0);
+      if (step == ready_step + 1) set_ready(0, READY_HIGH, 0);
+      @(negedge core_clk);
+      if (first_credit < 0 && credits_accepted[0] != 0) first_credit = cycle;
+    end
+    settle(40);
+    $display("reopen_full_queue: flow 50 accepted %0d cycles from the first credit", accept_cycle[0][50] - first_credit);
+    quiesce();
+    check_case($sformatf("reopen_full_queue, offset %0d, ready low at step %0d", offset, ready_step));
+  endtask
+
+  task automatic run_reopen_full_queues();
+    for (int drop = 0; drop < 2; drop++) begin
+      for (int offset = -11; offset <= -4; offset++) begin
+        phase = 8 * drop + offset + 12;
+        run_reopen_full_queue(offset, 4 + 3 * drop);
+      end
+    end
+  endtask
+
+  // A read is accepted with decision0_ready low, so its response waits, then a WEIGHT write, a flow
+  // event and a SHIFT write. decision0_ready rises rise cycles after the read. The write must be
+  // refused, because the flow is in the calendar. The settle length is printed as a figure.
+  task automatic run_flow_behind_weight(int rise);
+    longint accepted [$];
+    longint crossed [$];
+    longint start;
+    longint write_cycle;
+    longint high_cycle = -1;
+    longint seen_responses;
+    longint seen_word;
+    reset_design();
+    exact_on[0] = 0;
+    set_ready(0, READY_LOW, 0);
+    while (!event_ready[0]) @(negedge core_clk);
+    wait_cycles(24);
+    queue_config(0, config_request(2, REG_EVENT_COUNT, 0, 0), 1, 16'h8000);
+    queue_config(0, config_request(1, REG_WEIGHT, 41, 3), 1, 16'h8000);
+    queue_event(0, flow_event_word(41, 64, 1), 1);
+    queue_config(0, config_request(1, REG_SHIFT, 0, 5), 1, 16'hC000);
+    start = cycle;
+    seen_word = last_word_cycle[0];
+    seen_responses = responses_seen[0];
+    while (cycle < start + 300 && (high_cycle < 0 || crossed.size() < 3)) begin
+      @(negedge core_clk);
+      if (last_word_cycle[0] != seen_word) begin
+        seen_word = last_word_cycle[0];
+        accepted.push_back(seen_word);
+      end
+      if (responses_seen[0] != seen_responses) begin
+        seen_responses = responses_seen[0];
+        crossed.push_back(cycle);
+      end
+      if (accepted.size() != 0 && cycle == accepted[0] + rise - 2) set_ready(0, READY_HIGH, 0);
+      if (accepted.size() == 4 && cycle >= accepted[3] && event_ready[0]) high_cycle = cycle + 1;
+    end
+    if (accepted.size() != 4 || high_cycle < 0 || crossed.size() != 3) begin
+      fail($sformatf("flow_behind_weight: %0d of 4 words accepted, %0d of 3 responses, event_ready high again: %0b",
+                     accepted.size(), crossed.size(), high_cycle >= 0));
+      set_ready(0, READY_HIGH, 0);
+    end else begin
+      write_cycle = accepted[3];
+      $display("flow_behind_weight, rise %0d: words accepted at a + 0, %0d, %0d, %0d; responses cross at a + %0d, %0d, %0d",
+               rise, accepted[1] - accepted[0], accepted[2] - accepted[0], accepted[3] - accepted[0],
+               crossed[0] - accepted[0], crossed[1] - accepted[0], crossed[2] - accepted[0]);
+      $display("FIGURE flow_behind_weight_ready_low_cycles %0d", high_cycle - write_cycle - 1);
+    end
+    settle(24);
+    if (pending_flows[0] != 1) begin
+      fail($sformatf("flow_behind_weight: %0d flows in the calendar after the SHIFT write, expected 1", pending_flows[0]));
+    end
+    quiesce();
+  endtask
+
+  task automatic run_flows_behind_weight();
+    phase = 1;
+    run_flow_behind_weight(10);
+    phase = 2;
+    run_flow_behind_weight(30);
+  endtask
+
   // SUMMARY AND VERDICT
   function automatic void finish_run();
     if (finished) return;
@@ -1586,7 +2270,32 @@ module packet_scheduler_tb;
     $finish;
   endfunction
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": begin
+        run_bucket_runs();
+        run_workload();
+      end
+      "random": run_random(3, 5000, PROFILE_CONFIG | PROFILE_READY | PROFILE_VALID, 0);
+      "backpressure": run_random(3, 4000, PROFILE_VALID, 25);
+      "far_inserts": run_far_inserts();
+      "backlog_groups": run_backlog_groups(3, 1000, 4000);
+      "short_reset": run_short_resets();
+      "weight_then_shift": run_weight_then_shift();
+      "lookahead_inserts": run_lookahead_inserts();
+      "skipped_insert": run_skipped_inserts();
+      "straddle_insert": run_straddle_inserts();
+      "reopen_full_queue": run_reopen_full_queues();
+      "flow_behind_weight": run_flows_behind_weight();
+      default: begin
+        for (int p = 0; p < PORTS; p++) exact_on[p] = 1;
+        run_program(name);
+      end
+    endcase
+  endtask
+
   initial begin
+    int first;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
@@ -1617,18 +2326,22 @@ module packet_scheduler_tb;
     end
     clear_state();
     reset_design();
-    case (test_name)
-      "workload": begin
-        run_bucket_runs();
-        run_workload();
+
+    // tests of the run, joined by plus signs, each from a reset of its own
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == "+") begin
+        if (first != 0) begin
+          for (int p = 0; p < PORTS; p++) begin
+            exact_on[p] = 0;
+            order_on[p] = 0;
+          end
+          reset_design();
+        end
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
       end
-      "random": run_random(3, 5000, PROFILE_CONFIG | PROFILE_READY | PROFILE_VALID, 0);
-      "backpressure": run_random(3, 4000, PROFILE_VALID, 25);
-      default: begin
-        for (int p = 0; p < PORTS; p++) exact_on[p] = 1;
-        run_program(test_name);
-      end
-    endcase
+    end
     finish_run();
   end
 
