@@ -547,7 +547,7 @@ module tag_lane
   // The checks rest in reset and for 8 cycles after every cycle of it, however short the reset,
   // since gate-level runs start from random states and the registered reset reaches this level
   // a few cycles after the pin.
-  logic [7:0] reset_history;
+  logic [7:0] reset_history = '0;
 
   always_ff @(posedge core_clk) begin
     reset_history <= {reset_history[6:0], rst_n};
