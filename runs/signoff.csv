@@ -37,17 +37,18 @@ port_scheduler,wire_length_um,180827
 tag_engine,bench_credit_to_decision_cycles,7
 tag_engine,bench_decisions_per_kcycle,1000
 tag_engine,bench_event_to_decision_cycles,21
+tag_engine,bench_flow_behind_weight_ready_low_cycles,18
 tag_engine,bench_steady_end_ns,21572
 tag_engine,bench_steady_start_ns,3222
 tag_engine,cell_area_um2,5465.25
 tag_engine,core_area_um2,12518.7
 tag_engine,die_area_um2,13287.6
 tag_engine,excepted_endpoints,0
-tag_engine,exceptions,2
-tag_engine,hold_slack_ns,0.010585
+tag_engine,exceptions,1
+tag_engine,hold_slack_ns,0.010744
 tag_engine,period_ns,1.1199
 tag_engine,power_mw,31.2307
-tag_engine,setup_slack_ns,0.035936
+tag_engine,setup_slack_ns,0.029926
 tag_engine,synth_cells,37789
-tag_engine,timed_endpoints,23544
+tag_engine,timed_endpoints,28880
 tag_engine,wire_length_um,169484
