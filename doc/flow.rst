@@ -361,13 +361,14 @@ them, and each ``signoff run`` gets ``-j`` equal to its group's cores.
 cores  threads  steps, in order
 =====  =======  ===================================================================================
 0-3    4        port scheduler through placement (``make port_scheduler-timing``), its floorplan
-                and scan check, its early run, the top's ``lock,design,bench,coverage``, the tag
-                engine's early run on its netlist, and ``lock,design,bench`` of both partitions
+                and scan check, its early run, the top's ``lock,design,bench,coverage``, and the
+                tag engine's early run on its netlist
 4-11   8        tag engine synthesis, tag engine through legal placement, the tag engine's four
                 abstract views side by side (``make -j4 abstracts-tag_engine``), top synthesis
                 (``make packet_scheduler-synth``), the top's early run on its netlist
 12-14  3        ``make test``, the top's mutants (``--only mutants``), then the port scheduler's
-                abstract views once its placement is checked (``make -j3 abstracts-port_scheduler``)
+                abstract views once its placement is checked (``make -j3 abstracts-port_scheduler``),
+                and ``lock,design,bench`` of both partitions
 =====  =======  ===================================================================================
 
 The top's synthesis binds the partitions to the Liberty views of their abstracts, and the

@@ -11,7 +11,7 @@ under Known limits.
 
 This note describes the package of release 1.1. Against release 1.0 the outline is 1.611:1
 (315.792 x 196.020 um, was 1.70:1), the top's clock is trimmed on the extraction so that skew
-across the subsystem is 81.3 ps at SS (was 92.3 ps), the package's SDCs are plain SDC, one per
+over every flop is 81.3 ps at SS (was 92.3 ps), the package's SDCs are plain SDC, one per
 mode and corner (Constraints), and its tap-arrival report times every flop in place and equals
 flat timing (Clock note, Measured arrivals).
 
@@ -240,6 +240,7 @@ tap spread                   11.7            12.9            25
 top's flops                  356.2 to 437.5  221.1 to 285.0
 insertion to any flop        468.1           304.4           595
 skew over every flop         81.3            63.9            100
+register-file clock pins     318.0 to 372.0  215.8 to 269.7
 flat insertion               468.1           304.4           595
 flat skew                    81.3            63.8            100
 flat spread at the           12.4            13.9            25
@@ -317,9 +318,19 @@ Known limits
 - The register files' cells are empty in the GDS, because the kit has no layout for them. The GDS
   references them (24 ``fakeregfile_128x64`` and 4 ``fakeregfile_64x64``) without a structure,
   and integration must supply the layout.
-- Skew across the subsystem is 81.3 ps at SS against 100 ps (aim 85 ps). Its late end is port
-  3's credit input register, whose leaf buffer in the east strip stands behind the tree builder's
-  own repair buffer (Clock note, Measured arrivals and the far-flop pass).
+- Skew across the subsystem misses its limit in this package. Over the flops alone it is 81.3 ps
+  at SS and 63.8 ps at FF, but the 28 register files are clocked elements too, and their read
+  clock pins arrive from 318.0 ps at SS (tap-arrival report), so the skew over every clocked
+  element is 119.5 ps at SS against 100 ps (69.2 ps at FF). The partitions' clock step let a
+  register file's buffer move a whole tree level ahead of the registers and bounded it on the late
+  side only. The step is repaired on main, and this package does not carry the repair. The write
+  clock pins were not measured in this package. The late end over the flops is port 3's credit
+  input register, whose leaf buffer in the east strip stands behind the tree builder's own repair
+  buffer (Clock note, Measured arrivals and the far-flop pass).
+- ``scan_enable`` is held constant in both modes of this package's SDCs, so its tree to the scan
+  flops and clock gates is not timed here. The scan protocol must give it one shift period
+  (10 ns at 100 MHz) to settle before the next ``core_clk`` edge. The SDCs on main time it in
+  ``shift`` against that period.
 - Mutants survive. Sign-off's draw leaves 3 of 30 uncaught in each partition (runs ps11 and te14,
   90% against a bar of 85%), and 1 in the top's (run top22b). The top's survivor holds
   ``set_valid`` at 1 in port scheduler 1's search, which delays a decision by a cycle only while
