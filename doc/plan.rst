@@ -588,7 +588,7 @@ Integration notes
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5d64798``, the last change to ``rtl/``. The first full pass built
+The RTL was frozen at commit ``5d64798``. The first full pass built
 every level from it to GDS and ran sign-off at each level, and no report of that pass calls for a
 change to the logic. Later RTL changes need a reason from a report, a review or a failing test,
 and each is listed here with that reason.
@@ -601,3 +601,12 @@ and each is listed here with that reason.
   to its own ``scan_in[3:0]`` and ``scan_out[3:0]``. The top's chains 0 and 1 are gone, and its
   scan flops are stitched as segments at the ends of the twelve chains. The functional logic is
   unchanged.
+- Successor search. An insert into an empty bucket that the root or middle stage had passed waited
+  in the lookahead queue until C reached it, and a few flows filed far ahead cost a run of
+  one-entry buckets up to a third of its decisions. Such an insert now rewinds the walk to its
+  bucket (Design review, cases W1 to W7; the testbench's ``far_inserts`` and ``backlog_groups``).
+- Reset of one to three cycles. The checks now rest for 8 cycles after every cycle of reset, and
+  the edge ready and valid registers stay low until the level reset that the pulse starts has
+  ended, since they had risen before the levels were reset (``short_reset``).
+- Settle of shift and horizon writes. It restarts on weight writes too, since a weight write just
+  before the decision refused the write or met its apply in the lane (``weight_then_shift``).
