@@ -112,6 +112,10 @@ te15   tag_engine      ``9600a07``           routed, release      +35.9     0   
                                              passed
 top23  top             ``9600a07``           routed, ECO, GDS,    +26.6     0           +5.0     0          0      2,020        13,687
                                              release passed
+te16   tag_engine      ``97bac24``           routed, sign-off     +29.9     0           +10.7    0          0      5,527        42,068
+                                             passed, recorded
+ps13   port_scheduler  ``97bac24``           routed, sign-off     -1.3      -1.3        +12.3    0          n/a    n/a          28,640
+                                             fails setup
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -133,3 +137,4 @@ Records, by title:
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
 - top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room
 - ps12, te15, top23: Release 1.1: make signoff from a clean checkout
+- te16, ps13: Repairs after release 1.1

@@ -15,13 +15,19 @@ not one pixel differs), with the partitions as abstracts; the top's cells are bl
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
 
-**Release 1.1 is signed off.** One `make signoff` from a clean clone of commit 9600a07 rebuilt
-every level to GDS and gave SIGNOFF PASS at the port scheduler (run ps12), the tag engine (te15)
-and the top (top23), and every project check passed. `signoff run --release` then passed at every
-level. The outline is 315.792 x 196.020 um (1.611:1), skew across the subsystem is 81.3 ps at SS,
-and flat timing with extracted parasitics across all three levels meets setup and hold at SS and FF
-in both modes. See "Release 1.1" below. Release 1.0 (commit dd85010) stays as it was released; see
-"Release 1.0".
+**Main is not signed off.** It carries repairs made after release 1.1 (see "Repairs after release
+1.1"): the RTL's successor search, reset and configuration settle, the partitions' clock step, the
+shift SDCs and the clock checks. Their new layout has reached the partitions only: the tag engine
+(run te16) passed its sign-off (SIGNOFF PASS, 29 checks), and the port scheduler (run ps13) misses
+setup by 1.3 ps at SS on one endpoint, listed in `signoff/pending`. The top has not been laid out
+again on them, so there is no flat timing of the repaired design yet.
+
+Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
+level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
+checks did not see: counted over every clocked element, flops and the 28 register files' clock
+pins, its skew across the subsystem is 119.5 ps at SS against 100 ps (flops alone 81.3 ps). Its
+SDCs also leave the `scan_enable` tree untimed. Release 1.0 (commit dd85010) stays as it was
+released; see "Release 1.0".
 
 ## Targets against measured results
 
@@ -39,7 +45,7 @@ so paths through them are estimates at SS and FF.
 | transmit credit to decision | at most 12 cycles | 7 cycles | 7 cycles | bench `workload`, `make check-latency` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
 | insertion delay, clock pin to any flop | at most 595 ps | 468.1 ps at SS, 304.4 ps at FF (flat, late arrival) | 473.1, 300.7 ps | `make check-clock` |
-| skew across the subsystem | at most 100 ps (aim 85 ps) | 81.3 ps at SS, 63.8 ps at FF (flat) | 92.3, 60.0 ps | `make check-clock` |
+| skew across the subsystem | at most 100 ps (aim 85 ps) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin (tap-arrival report), 69.2 ps at FF; over the flops alone 81.3 and 63.8 ps (flat) | 92.3, 60.0 ps over the flops alone | tap-arrival report, `make check-clock` |
 | arrival spread at the five taps, SS and FF | at most 25 ps | 11.7 ps at SS, 12.9 ps at FF (tap-arrival report, in place); 12.4 and 13.9 ps at the partitions' first clock buffers (flat) | 10.2, 10.8 ps (report); 11.1, 12.0 ps (flat) | tap-arrival report, `make check-clock` |
 | hold buffers | under 8% of cell area per level | port scheduler 1.24%, tag engine 5.15%, top 5.41% | 1.16%, 5.28%, 4.49% | `make check-cell-mix` |
 | SLVT cells | at most 25% per level | 0% at every level | 0% | `make check-cell-mix` |
@@ -49,6 +55,45 @@ so paths through them are estimates at SS and FF.
 | static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.53%, tag engine 0.61%, top 1.33% on VDD, 1.22% on VSS | 0.41%, 0.44%, 1.58% and 1.14% | `signoff` ir |
 | scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | twelve chains of 1,604 to 1,605 flops | `make check-scan` |
 | size | about 114,000 cells | 168,652 placed (port scheduler 28,346 x 4, tag engine 41,581, top 13,687) at `TAG_WIDTH` 20 | 168,552 | stage reports |
+
+## Repairs after release 1.1
+
+These changes are on main and are to be laid out once, at every level. The run record "Repairs
+after release 1.1" in runs/ gives the runs and their figures.
+
+- Decision rate. An insert into empty space that the successor search had passed waited in the
+  lookahead queue until C reached it, so a run of 120 one-entry buckets took 184 cycles when a few
+  flows were filed about 300 buckets ahead. Such an insert now rewinds the walk to its bucket
+  (Design plan, Port scheduler; Design review, cases W1 to W7). The run takes 120 cycles and every
+  1,000-cycle window of a backlogged port holds 1,000 decisions. The Interface specification
+  (Throughput) defines which inserts are behind the search and gives each up to two cycles. Credit
+  to decision stays at 7 cycles, and an event gives its decision by 15 cycles into C and 22 into
+  another bucket.
+- Short resets. The RTL's checks rest for 8 cycles after every cycle of reset, and the edge ready
+  and valid registers stay low until the level reset that a pulse of one to three cycles starts has
+  ended. A reset of one cycle resets the whole subsystem.
+- Shift and horizon writes. A weight write restarts the 16-cycle settle like a flow event, so it
+  neither refuses the write nor meets its apply in the lane.
+- Skew over every clocked element. The clock check, the tap-arrival report and flat timing count
+  the register files' read and write clock pins beside the flops. The partitions' clock step feeds
+  each register file's buffer from the net nearest the registers' mean and adds delay cells, so
+  the register files no longer run a tree level early (tag engine: 168.0 to 200.6 ps against its
+  flops' 175.7 to 219.6 ps at SS, run te16, where release 1.1 had them up to about 40 ps ahead).
+- `scan_enable`. The shift SDCs leave it free, so its tree is timed as data against one shift
+  period (Hand-off note, Constraints).
+- Tests. The testbench gained a test for each defect, which fails on release 1.1's RTL and passes
+  now, and tests for the review cases. The bench still runs in 12 runs, some of which chain
+  tests.
+
+| level | run | result |
+|---|---|---|
+| `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
+| `port_scheduler` | ps13 | routed to GDS, 28,640 cells; sign-off fails setup by 1.3 ps at SS on one endpoint of 6,427 (the search's leaf-word load, `buffer_position[0]` to `leaf_bits`, which the repairs left unchanged; +11.3 ps in ps12), hold +12.3 ps at FF in the final report; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
+| `packet_scheduler` | none | not laid out on the repairs; flat timing, the clock check over every clocked element and the top's sign-off are still to run |
+
+The last CI trial ran `.ci/run` on a clean clone of commit a30cb33 with an empty `HOME` while both
+partitions were being routed beside it, and passed all 15 steps in 2,148 s. The partitions'
+benches then moved to the mutants' cores, which this trial did not cover.
 
 ## Release 1.1
 
