@@ -436,6 +436,13 @@ about 70 s off it. ``.ci/run`` on a clean clone of commit a16dcc5 with an empty 
 views and synthesis 87 s and its early run 28 s, while the first group ended at 1,110 s and the
 mutants at 749 s.
 
+The repairs after release 1.1 lengthened the bench (about 85 s a run against 53 s), and the
+partitions' benches moved to cores 12 to 14, after the mutants and the port scheduler's views.
+``.ci/run`` on a clean clone of commit a0dd359 with an empty ``HOME`` passed all 15 steps in
+1,177 s (19.6 minutes) while a sign-off run used cores 0 to 7 beside it: the tag engine's
+synthesis and placement 194 and 874 s, the mutants 819 s, the partitions' benches 87 and 90 s, and
+the top's early run ended the chain at 1,177 s.
+
 Sign-off and hand-off
 ---------------------
 

@@ -91,9 +91,10 @@ after release 1.1" in runs/ gives the runs and their figures.
 | `port_scheduler` | ps13 | routed to GDS, 28,640 cells; sign-off fails setup by 1.3 ps at SS on one endpoint of 6,427 (the search's leaf-word load, `buffer_position[0]` to `leaf_bits`, which the repairs left unchanged; +11.3 ps in ps12), hold +12.3 ps at FF in the final report; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
 | `packet_scheduler` | none | not laid out on the repairs; flat timing, the clock check over every clocked element and the top's sign-off are still to run |
 
-The last CI trial ran `.ci/run` on a clean clone of commit a30cb33 with an empty `HOME` while both
-partitions were being routed beside it, and passed all 15 steps in 2,148 s. The partitions'
-benches then moved to the mutants' cores, which this trial did not cover.
+The partitions' benches now run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
+a0dd359 with an empty `HOME` passed all 15 steps in 1,177 s (19.6 minutes), with the port
+scheduler's sign-off running on eight of the cores beside it (Partition flow note, Continuous
+integration).
 
 ## Release 1.1
 
