@@ -83,20 +83,21 @@ figure                         te14 (release 1.1)      te16                    p
 =============================  ======================  ======================  ===============
 setup at global routing, SS    +24.8                   +18.4                   n/a
 setup, sign-off, SS            +35.9                   +29.9                   -1.3
-hold, sign-off, FF             +10.6                   +10.7                   +12.3 (final
-                                                                               report)
+hold, sign-off, FF             +10.6                   +10.7                   +12.3
 flops at SS, final, ps         188.6 to 229.6          175.7 to 219.6          189.0 to 216.9
 register files at SS, ps       not reported            168.0 to 200.6          196.3 to 214.6
 hold buffers, area             5.15%                   5.33%                   1.26%
 cells                          41,581                  42,068                  28,640
-sign-off                       PASS, 29                PASS, 29                slack fails
+sign-off                       PASS, 29                PASS, 29                FAIL, slack
+                                                                               only (27 pass)
 =============================  ======================  ======================  ===============
 
 The port scheduler's miss is the leaf-word load of the search (``u_search.buffer_position[0][4]``
 to ``u_search.leaf_bits[9]``), the path that set ps11 and ps12 at +11.3 ps. The rewind adds no
 logic to it, and a trial placement outside the build gave it more slack than before (+102.0
 against +87.0 ps), so the loss comes from this run's placement and routing. It is listed in
-``signoff/pending``; no ECO has been run on the routed database yet.
+``signoff/pending``; no ECO has been run on the routed database yet. The port scheduler's sign-off
+ran with ``--record``, so its figures in ``runs/signoff.csv`` are those of ps13.
 
 The tag engine's register files still reach 7.7 ps ahead of its earliest flop after routing
 (168.0 against 175.7 ps), where the tree step had them inside the flops' range. Its shift mode,

@@ -88,7 +88,7 @@ after release 1.1" in runs/ gives the runs and their figures.
 | level | run | result |
 |---|---|---|
 | `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
-| `port_scheduler` | ps13 | routed to GDS, 28,640 cells; sign-off fails setup by 1.3 ps at SS on one endpoint of 6,427 (the search's leaf-word load, `buffer_position[0]` to `leaf_bits`, which the repairs left unchanged; +11.3 ps in ps12), hold +12.3 ps at FF in the final report; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
+| `port_scheduler` | ps13 | **SIGNOFF FAIL** on one item, 27 checks pass: setup misses by 1.3 ps at SS on one endpoint of 6,427 (the search's leaf-word load, `buffer_position[0]` to `leaf_bits`, which the repairs left unchanged; +11.3 ps in ps12), now listed in `signoff/pending`; hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
 | `packet_scheduler` | none | not laid out on the repairs; flat timing, the clock check over every clocked element and the top's sign-off are still to run |
 
 The partitions' benches now run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
