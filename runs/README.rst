@@ -115,7 +115,8 @@ top23  top             ``9600a07``           routed, ECO, GDS,    +26.6     0   
 te16   tag_engine      ``97bac24``           routed, sign-off     +29.9     0           +10.7    0          0      5,527        42,068
                                              passed, recorded
 ps13   port_scheduler  ``97bac24``           routed, sign-off     -1.3      -1.3        +12.3    0          0      3,495        28,640
-                                             fails setup, recorded
+                                             fails setup,
+                                             recorded
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
