@@ -49,7 +49,7 @@ $(VIEWS) &: FORCE
 # A stage reruns when the key of its inputs changes: the content of the results it starts from,
 # of its scripts and views, and the values of the flow variables it reads.
 STAGES := synth floorplan macros taps grid stitch global_place resize detail_place cts global_route \
-  route finish
+  route eco finish
 
 steps.synth := do-yosys-canonicalize do-yosys do-1_synth
 steps.floorplan := do-2_1_floorplan
@@ -63,6 +63,7 @@ steps.detail_place := do-3_5_place_dp do-3_place do-3_place.sdc
 steps.cts := do-4_1_cts do-4_cts
 steps.global_route := do-5_1_grt
 steps.route := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+steps.eco := run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 steps.finish := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 previous.synth :=
@@ -77,8 +78,13 @@ previous.detail_place := resize
 previous.cts := detail_place
 previous.global_route := cts
 previous.route := global_route
-previous.finish := route
+previous.eco := route
+previous.finish := eco
 previous.timing := detail_place
+
+# The routed ECO starts from the router's database, kept apart, and writes 5_route.odb, so that it
+# can run again without routing again.
+after.route = cp $(call results,$1)/5_route.odb $(call results,$1)/5_route_dr.odb
 
 stamp = $(PYTHON) scripts/flow_stamp.py --stage $2 --vars $(call stamps,$1)/vars.sh \
   --results $(call results,$1) --root $(CURDIR) --out $(call stamps,$1)/$2.key
@@ -174,6 +180,7 @@ $(call stamps,$1)/$2.key: $(call stamps,$1)/vars.sh FORCE $(if $(previous.$2),| 
 
 $(call stamps,$1)/$2.done: $(call stamps,$1)/$2.key
 	$(call orfs,$1) $(steps.$2)
+	$(call after.$2,$1)
 	@touch $$@
 
 $1-$2: $(call stamps,$1)/$2.done

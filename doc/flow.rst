@@ -29,6 +29,7 @@ file                                      contents
 ``flow/common/global_route_after.tcl``    the global router's parasitics, for the stage report
 ``flow/common/report_stage.tcl``          timing at SS and FF, clock arrivals, hold buffers and cells
                                           after the tree, after global routing and at the end
+``flow/common/route_eco.tcl``             the routed ECO: RVT cells of near-critical paths to LVT
 ``flow/NAME/config.mk``                   a partition's sources, outline, pins, macros
 ``flow/NAME/pins.tcl``                    pin placement
 ``flow/NAME/macros.tcl``                  macro placement and keep-outs
@@ -70,7 +71,8 @@ target                 flow steps                       saved database
 ``NAME-timing``        placement report                 ``reports/.../placement_*``
 ``NAME-cts``           clock tree, repair, report       ``4_cts.odb``
 ``NAME-global_route``  global route, repair, report     ``5_1_grt.odb``
-``NAME-route``         detailed route, fillers          ``5_route.odb``
+``NAME-route``         detailed route, fillers          ``5_route.odb``, ``5_route_dr.odb``
+``NAME-eco``           threshold swap on the extraction ``5_route.odb``
 ``NAME-finish``        extraction, final report, GDS    ``6_final.odb``, ``6_final.gds``
 ``NAME-signoff``       ``signoff run`` on the GDS       ``build/signoff_NAME/``
 ``NAME-check``         floorplan and scan check         (none)
@@ -284,6 +286,22 @@ report, since the routes live only in that session. Detailed routing starts only
 routing ends with no overflow and setup and hold met at both corners. It runs up to 64 iterations
 and is followed by plain fillers (``FILLER`` and ``FILLERxp5`` in both thresholds). Decap cells
 are left out because their M1 shapes can break spacing to wires that are already routed.
+
+Routed ECO
+----------
+
+The router's database is kept as ``5_route_dr.odb``, and the ECO stage (``route_eco.tcl``)
+starts from it, so that it can run again without routing again. It extracts the layout with
+OpenRCX, times it at SS and FF with the ``func`` sign-off SDC, and moves every RVT cell on a
+path at SS that holds by less than ``ECO_SETUP_TARGET_PS`` (10 ps) to its LVT twin, in rounds,
+until no such path is left (eight rounds at most). An LVT cell has the RVT cell's footprint and
+pins, so the wires stand as they are and only the GDS is new. The cells it moved are listed in
+``reports/.../route_eco.txt``. The stage fails when setup at SS is still negative afterwards, or
+when hold at FF has fallen below ``ECO_HOLD_FLOOR_PS`` (8 ps) or, if lower, below its value
+before the swap. With nothing to swap, it copies the router's database unchanged, so the final
+stage's key stays as it was. On run ps13 its extraction read setup and hold as sign-off did
+(-1.3 ps and +12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps;
+on run te16 it swapped nothing (+31.6 ps).
 
 Finish
 ------

@@ -86,6 +86,9 @@ STAGES = {
         "VIA_IN_PIN_MAX_LAYER", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "FILL_CELLS",
         "PRE_FILLCELL_TCL", "POST_FILLCELL_TCL",
     ]),
+    "eco": (["5_route_dr.odb", "5_route.sdc"], [
+        "ECO_TCL", "ECO_SDC_FILE", "ECO_SETUP_TARGET_PS", "ECO_HOLD_FLOOR_PS", "RCX_RULES",
+    ]),
     "finish": (["5_route.odb", "5_route.sdc"], [
         "USE_FILL", "FILL_CONFIG", "PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL",
         "PRE_FINAL_REPORT_TCL", "POST_FINAL_REPORT_TCL", "RCX_RULES", "PWR_NETS_VOLTAGES",

@@ -23,3 +23,12 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 
 # STAGE REPORTS
 export STAGE_REPORT_TCL = $(COMMON_DIR)/report_stage.tcl
+
+# ROUTED ECO
+# RVT cells of the paths at SS that hold by less than the target become LVT (same footprint and
+# pins) on the router's database, timed on its extraction with the sign-off SDC. Setup there read
+# as sign-off's to 0.1 ps on run ps13. Hold at FF must not fall under the floor.
+export ECO_TCL = $(COMMON_DIR)/route_eco.tcl
+export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export ECO_SETUP_TARGET_PS = 10
+export ECO_HOLD_FLOOR_PS = 8

@@ -1,0 +1,113 @@
+# ROUTED ECO: THRESHOLD SWAP
+# Reads the router's database (5_route_dr.odb), extracts it, times it with the sign-off SDC at SS
+# and FF, and moves the RVT cells of every path at SS that holds by less than ECO_SETUP_TARGET_PS
+# to their LVT twins. An LVT cell has the RVT cell's footprint and pins, so the routing stands as
+# it is and only the GDS is new. The result is 5_route.odb. With nothing to swap, the router's
+# database is copied unchanged, so that the final stage's key stays as it was.
+source $::env(PLATFORM_TCL)
+
+set results $::env(RESULTS_DIR)
+set target $::env(ECO_SETUP_TARGET_PS)
+set hold_floor $::env(ECO_HOLD_FLOOR_PS)
+set rounds 8
+
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $results/5_route_dr.odb
+source $::env(SET_RC_TCL)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(REPORTS_DIR)/route_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPORTS_DIR)/route_eco.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC_FILE)
+
+proc slacks {} {
+  return [format "setup %.1f ps at SS, hold %.1f ps at FF" \
+    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+}
+set hold_before [worst_slack -corner fast -min]
+utl::info FLW 80 "before the ECO: [slacks]"
+
+# The LVT twin of an RVT cell, where the library has it and the flow may use it.
+proc lvt_twin {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L} twin]} {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [get_lib_cells -quiet */$twin] eq ""} {
+    return ""
+  }
+  return $twin
+}
+
+# Each round swaps the data-path cells of every path at SS that holds by less than the target,
+# from the launching register's output to the capturing register.
+set swapped {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  set paths [find_timing_paths -corner slow -path_delay max -slack_max $target \
+               -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set cells [dict create]
+  foreach path_end $paths {
+    foreach point [lrange [get_property $path_end points] 1 end] {
+      # A port's pin has no cell.
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lvt_twin $inst] ne ""} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  if {![dict size $cells]} {
+    break
+  }
+  dict for {name inst} $cells {
+    set twin [lvt_twin $inst]
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    lappend swapped "$name $twin"
+  }
+  utl::info FLW 81 "round $round: [llength $paths] paths under $target ps, [dict size $cells] cells to LVT, [slacks]"
+}
+
+set setup [worst_slack -corner slow -max]
+set hold [worst_slack -corner fast -min]
+utl::info FLW 82 "after the ECO: [llength $swapped] cells swapped, [slacks]"
+set file [open $::env(REPORTS_DIR)/route_eco.txt w]
+puts $file "# Cells moved from RVT to LVT by the routed ECO, and the slack after it ([slacks])."
+puts $file [join $swapped "\n"]
+close $file
+
+# The swap makes cells faster, so hold can only lose: it must stay at the floor, or where it was.
+if {$hold < min($hold_before, $hold_floor)} {
+  utl::error FLW 83 [format "the ECO left hold at %.1f ps at FF, under %.1f ps" $hold \
+    [expr {min($hold_before, $hold_floor)}]]
+}
+if {$setup < 0} {
+  utl::error FLW 84 [format "the ECO left setup at %.1f ps at SS: swapping is not enough" $setup]
+}
+if {$setup < $target} {
+  utl::warn FLW 85 [format "the ECO reached %.1f ps at SS, short of its target of %s ps" $setup $target]
+}
+
+if {[llength $swapped]} {
+  write_db $results/5_route.odb
+} else {
+  file copy -force $results/5_route_dr.odb $results/5_route.odb
+}
