@@ -301,7 +301,11 @@ when hold at FF has fallen below ``ECO_HOLD_FLOOR_PS`` (8 ps) or, if lower, belo
 before the swap. With nothing to swap, it copies the router's database unchanged, so the final
 stage's key stays as it was. On run ps13 its extraction read setup and hold as sign-off did
 (-1.3 ps and +12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps;
-on run te16 it swapped nothing (+31.6 ps).
+on run te16 it swapped nothing (+31.6 ps). Both of its checks were seen to fail on a bad input,
+each on ps13's routed database in a scratch folder: with the clock period cut to 1,000 ps, eight
+rounds swapped 1,330 cells, setup stayed at -31.6 ps and the stage stopped (FLW-0084); with the
+hold uncertainty raised to 30 ps and a target of 300 ps, 4,467 cells were swapped, hold at FF fell
+from -7.7 to -9.4 ps and the stage stopped (FLW-0083).
 
 Finish
 ------
