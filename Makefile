@@ -85,6 +85,8 @@ previous.timing := detail_place
 # The routed ECO starts from the router's database, kept apart, and writes 5_route.odb, so that it
 # can run again without routing again.
 after.route = cp $(call results,$1)/5_route.odb $(call results,$1)/5_route_dr.odb
+after.eco = $(call orfs,$1) run RUN_SCRIPT=$(CURDIR)/flow/common/route_eco_apply.tcl \
+  RUN_LOG_NAME_STEM=5_4_route_eco_apply
 
 stamp = $(PYTHON) scripts/flow_stamp.py --stage $2 --vars $(call stamps,$1)/vars.sh \
   --results $(call results,$1) --root $(CURDIR) --out $(call stamps,$1)/$2.key

@@ -290,22 +290,24 @@ are left out because their M1 shapes can break spacing to wires that are already
 Routed ECO
 ----------
 
-The router's database is kept as ``5_route_dr.odb``, and the ECO stage (``route_eco.tcl``)
-starts from it, so that it can run again without routing again. It extracts the layout with
-OpenRCX, times it at SS and FF with the ``func`` sign-off SDC, and moves every RVT cell on a
-path at SS that holds by less than ``ECO_SETUP_TARGET_PS`` (10 ps) to its LVT twin, in rounds,
-until no such path is left (eight rounds at most). An LVT cell has the RVT cell's footprint and
-pins, so the wires stand as they are and only the GDS is new. The cells it moved are listed in
-``reports/.../route_eco.txt``. The stage fails when setup at SS is still negative afterwards, or
-when hold at FF has fallen below ``ECO_HOLD_FLOOR_PS`` (8 ps) or, if lower, below its value
+The router's database is kept as ``5_route_dr.odb``, and the ECO stage (``route_eco.tcl``) starts
+from it, so that it can run again without routing again. It extracts the layout with OpenRCX, times
+it at SS and FF with the ``func`` sign-off SDC, and moves every RVT cell on a path at SS that holds
+by less than ``ECO_SETUP_TARGET_PS`` (10 ps) to its LVT twin, in rounds, until no such path is left
+(eight rounds at most). An LVT cell has the RVT cell's footprint and pins, so the wires stand as
+they are and only the GDS is new. The cells it moved are listed in ``results/.../route_eco.txt``,
+and a second session, which does not extract, swaps them on the router's database
+(``route_eco_apply.tcl``): extraction takes the wires' patches off a database, so the timing
+session's database is never written. The stage fails when setup at SS is still negative afterwards,
+or when hold at FF has fallen below ``ECO_HOLD_FLOOR_PS`` (8 ps) or, if lower, below its value
 before the swap. With nothing to swap, it copies the router's database unchanged, so the final
-stage's key stays as it was. On run ps13 its extraction read setup and hold as sign-off did
-(-1.3 ps and +12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps;
-on run te16 it swapped nothing (+31.6 ps). Both of its checks were seen to fail on a bad input,
-each on ps13's routed database in a scratch folder: with the clock period cut to 1,000 ps, eight
-rounds swapped 1,330 cells, setup stayed at -31.6 ps and the stage stopped (FLW-0084); with the
-hold uncertainty raised to 30 ps and a target of 300 ps, 4,467 cells were swapped, hold at FF fell
-from -7.7 to -9.4 ps and the stage stopped (FLW-0083).
+stage's key stays as it was. On run ps13 its extraction read setup and hold as sign-off did (-1.3
+ps and +12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps; on run
+te16 it swapped nothing (+31.6 ps). Both of its checks were seen to fail on a bad input, each on
+ps13's routed database in a scratch folder: with the clock period cut to 1,000 ps, eight rounds
+swapped 1,330 cells, setup stayed at -31.6 ps and the stage stopped (FLW-0084); with the hold
+uncertainty raised to 30 ps and a target of 300 ps, 4,467 cells were swapped, hold at FF fell from
+-7.7 to -9.4 ps and the stage stopped (FLW-0083).
 
 Finish
 ------

@@ -29,6 +29,7 @@ export STAGE_REPORT_TCL = $(COMMON_DIR)/report_stage.tcl
 # pins) on the router's database, timed on its extraction with the sign-off SDC. Setup there read
 # as sign-off's to 0.1 ps on run ps13. Hold at FF must not fall under the floor.
 export ECO_TCL = $(COMMON_DIR)/route_eco.tcl
+export ECO_APPLY_TCL = $(COMMON_DIR)/route_eco_apply.tcl
 export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
 export ECO_SETUP_TARGET_PS = 10
 export ECO_HOLD_FLOOR_PS = 8

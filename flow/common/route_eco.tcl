@@ -1,12 +1,15 @@
-# ROUTED ECO: THRESHOLD SWAP
+# ROUTED ECO: THRESHOLD SWAP, THE CHOICE
 # Reads the router's database (5_route_dr.odb), extracts it, times it with the sign-off SDC at SS
-# and FF, and moves the RVT cells of every path at SS that holds by less than ECO_SETUP_TARGET_PS
-# to their LVT twins. An LVT cell has the RVT cell's footprint and pins, so the routing stands as
-# it is and only the GDS is new. The result is 5_route.odb. With nothing to swap, the router's
-# database is copied unchanged, so that the final stage's key stays as it was.
+# and FF, and chooses the RVT cells of every path at SS that holds by less than
+# ECO_SETUP_TARGET_PS, to be moved to their LVT twins. An LVT cell has the RVT cell's footprint and
+# pins, so the routing stands as it is and only the GDS is new. The list goes to route_eco.txt,
+# and route_eco_apply.tcl makes the swap in a session of its own: extraction takes the wires'
+# patches off the database, so this session's database is never written.
 source $::env(PLATFORM_TCL)
 
 set results $::env(RESULTS_DIR)
+set list $results/route_eco.txt
+file delete $list
 set target $::env(ECO_SETUP_TARGET_PS)
 set hold_floor $::env(ECO_HOLD_FLOOR_PS)
 set rounds 8
@@ -89,10 +92,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set setup [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
 utl::info FLW 82 "after the ECO: [llength $swapped] cells swapped, [slacks]"
-set file [open $::env(REPORTS_DIR)/route_eco.txt w]
-puts $file "# Cells moved from RVT to LVT by the routed ECO, and the slack after it ([slacks])."
-puts $file [join $swapped "\n"]
-close $file
 
 # The swap makes cells faster, so hold can only lose: it must stay at the floor, or where it was.
 if {$hold < min($hold_before, $hold_floor)} {
@@ -106,8 +105,9 @@ if {$setup < $target} {
   utl::warn FLW 85 [format "the ECO reached %.1f ps at SS, short of its target of %s ps" $setup $target]
 }
 
-if {[llength $swapped]} {
-  write_db $results/5_route.odb
-} else {
-  file copy -force $results/5_route_dr.odb $results/5_route.odb
+set file [open $list w]
+puts $file "# Cells to move from RVT to LVT in the routed ECO, and the slack after it ([slacks])."
+foreach line $swapped {
+  puts $file $line
 }
+close $file
