@@ -30,8 +30,8 @@ port_scheduler,excepted_endpoints,0
 port_scheduler,exceptions,1
 port_scheduler,hold_slack_ns,0.012258
 port_scheduler,period_ns,1.1199
-port_scheduler,power_mw,13.1198
-port_scheduler,setup_slack_ns,-0.001273
+port_scheduler,power_mw,13.1199
+port_scheduler,setup_slack_ns,0.021504
 port_scheduler,synth_cells,29302
 port_scheduler,timed_endpoints,15805
 port_scheduler,wire_length_um,181274
