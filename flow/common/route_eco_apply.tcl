@@ -9,22 +9,21 @@ close $file
 if {![llength $lines]} {
   file copy -force $results/5_route_dr.odb $results/5_route.odb
   utl::info FLW 86 "nothing to swap: the router's database is the ECO's"
-  return
-}
-
-read_db $results/5_route_dr.odb
-set db [ord::get_db]
-set block [ord::get_db_block]
-foreach line $lines {
-  lassign $line name twin
-  set inst [$block findInst $name]
-  set master [$db findMaster $twin]
-  if {$inst eq "NULL" || $master eq "NULL"} {
-    utl::error FLW 87 "route_eco.txt names $name and $twin, which the database does not hold"
+} else {
+  read_db $results/5_route_dr.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach line $lines {
+    lassign $line name twin
+    set inst [$block findInst $name]
+    set master [$db findMaster $twin]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 87 "route_eco.txt names $name and $twin, which the database does not hold"
+    }
+    if {![$inst swapMaster $master]} {
+      utl::error FLW 88 "$name could not take $twin"
+    }
   }
-  if {![$inst swapMaster $master]} {
-    utl::error FLW 88 "$name could not take $twin"
-  }
+  utl::info FLW 89 "[llength $lines] cells swapped"
+  write_db $results/5_route.odb
 }
-utl::info FLW 89 "[llength $lines] cells swapped"
-write_db $results/5_route.odb
