@@ -153,15 +153,24 @@ box at the port's pins, between ``decision<p>_valid`` and ``decision<p>_ready`` 
 the pin register (``decision_valid``, ``decision_data``), ``decision_free``, ``decision_sent``,
 the FIFO's read and write pointers and count, and the response flags (``response_full``,
 ``response_turn``), 31 flops a port. The ready input arrives 450 ps into the cycle, and each of
-these registers takes it through the output select, push or pop. The FIFO's 120 entry flops and
-the response word stay with the placer, near the decision station that writes them; the pointers
-reach them in a whole cycle. ``release.tcl`` releases these registers before legalization too.
+these registers takes it through the output select, push or pop. The gates between
+``decision<p>_ready`` and these registers (104 to 109 a port, found by tracing the ready net
+forward to the first registers) stand in the same box; the script stops if the trace reaches any
+register or partition outside it. The FIFO's 120 entry flops and the response word stay with the
+placer, near the decision station that writes them; the pointers reach them in a whole cycle, and
+the FIFO's head comes back to the box in a whole cycle too. ``release.tcl`` releases every fixed
+cell but the partitions before legalization.
 
 Left to the placer, the pointers stood between the pins and the station, and in run top21 port 2's
 write pointer stood in the tag channel, 80 um from the ready logic, and missed setup by 3.3 ps
 after routing. With the pointers at the pins the longest path through them is the read: the read
 pointer selects the FIFO's head near the station and the head comes back to the pin register (port
 1's, +20.8 ps at global routing in run top22, a path of a whole cycle).
+
+With only the registers in the box, the placer put port 2's output select beside the FIFO's
+entries in the tag channel, so that the ready input crossed round the tag engine to it and the
+selected data came back the same way. After routing, five of port 2's ``decision_data`` bits missed
+setup at SS, the worst by 35.4 ps (run top24, whose routed ECO repaired the path from -43.6 ps).
 
 Synthesis merges a station with an equal register. The credit station of port 1 became the
 credit counter's input register (``g_port[1].u_config_decode.credit_counted``), and the placer

@@ -215,8 +215,50 @@ proc place_link {port kinds from to} {
 # stood in the tag channel, 80 um from the ready logic, and missed setup by 3.3 ps after
 # routing (run top21). The FIFO's entries stay with the placer, near the station that writes
 # them: the pointers reach them with a whole cycle.
+#
+# The gates between decision_ready and those registers stand in the box too. Left to the placer,
+# port 2's output select took the FIFO's head beside the station in the tag channel, so that
+# decision_ready went round the tag engine and back (two wires of about 180 um) and port 2's pin
+# register missed setup by 35.4 ps after routing (run top24). In the box, only the head, which
+# the read pointer selects a whole cycle ahead, makes that trip.
 set decision_registers {decision_* write_pointer* read_pointer* fifo_count* response_full* \
   response_turn*}
+
+# The gates that decision_ready reaches before any register or partition, and the registers and
+# partition pins where it ends.
+proc ready_cone {port} {
+  set block [ord::get_db_block]
+  set queue [list [[$block findBTerm decision${port}_ready] getNet]]
+  set seen [dict create]
+  set gates {}
+  set ends {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF|ICG)} [$master getName]]} {
+        lappend ends $inst
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      lappend gates $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $gates [lsort -unique $ends]]
+}
 for {set port 0} {$port < 4} {incr port} {
   set flops {}
   set area 0.0
@@ -237,11 +279,26 @@ for {set port 0} {$port < 4} {incr port} {
         * [ord::dbu_to_microns [$master getHeight]]}]
     }
   }
+  lassign [ready_cone $port] gates ends
+  set strays {}
+  foreach end $ends {
+    if {$end ni $flops} {
+      lappend strays [$end getName]
+    }
+  }
+  if {[llength $strays]} {
+    utl::error FLW 24 "decision${port}_ready reaches [join $strays {, }] outside the decision box"
+  }
+  foreach gate $gates {
+    set master [$gate getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] \
+      * [ord::dbu_to_microns [$master getHeight]]}]
+  }
   lassign [centre [list {} decision${port}_valid {} decision${port}_ready]] x y
   lassign [station_box $x $y $area] channel x1 y1 x2 y2
-  place_in_box $flops $x1 $y1 $x2 $y2
-  utl::info FLW 23 [format "decision       port %d %2d flops in the %-18s at %6.1f %6.1f %6.1f %6.1f" \
-    $port [llength $flops] $channel $x1 $y1 $x2 $y2]
+  place_in_box [concat $flops $gates] $x1 $y1 $x2 $y2
+  utl::info FLW 23 [format "decision       port %d %2d flops, %2d gates in the %-18s at %6.1f %6.1f %6.1f %6.1f" \
+    $port [llength $flops] [llength $gates] $channel $x1 $y1 $x2 $y2]
 }
 
 # STATIONS
