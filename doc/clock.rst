@@ -164,6 +164,16 @@ there would cost setup. Run top19 moved the FIFO gates to earlier nets and lost 
 global routing, though run top19r traced that loss to the repair of one decision-ready path rather
 than to the gates (run record "Outline of 1.6:1 and skew with room").
 
+One kind of late flop is moved instead. Before the trim, the ECO moves every top flop that
+arrives more than 80 ps after the partitions' mean at SS (``late_flops.tcl``), together with the
+leaf buffer of its own where it has one, beside the driver of the net that feeds them; the
+legalization and repair that follow place it and mend its data paths. The top's flops otherwise
+came up to 62 ps after that mean (runs top24 and top25), so the limit moves only a flop that the
+placer has left apart from the others. In run top25 that was the reset register that drives every
+partition's ``rst_n``: it stood in the rows south of port scheduler 0, and its own leaf buffer
+beside it was fed from the middle channel round the partition, 535 ps at SS at global routing,
+156 ps after the mean.
+
 
 Latency budget
 --------------

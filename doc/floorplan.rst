@@ -287,6 +287,8 @@ file                                         contents
                                              the ECO
 ``flow/packet_scheduler/route_eco.tcl``      the ECO on the routed top: clock trim, repair on
                                              the extraction, routing again
+``flow/packet_scheduler/late_flops.tcl``     the ECO's move of flops far later than the
+                                             partitions' mean
 ``flow/packet_scheduler/tap_report.tcl``     tap arrivals at one corner
 ``flow/packet_scheduler/layer_rc.tcl``       M8 and M9 resistance for the final report
 ``flow/packet_scheduler/picture.py``         pictures of the top and its H-tree for runs/

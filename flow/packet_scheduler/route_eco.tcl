@@ -80,6 +80,13 @@ foreach inst [$block getInsts] {
 }
 set partition_mean [expr {[tcl::mathop::+ {*}$partition_times] / [llength $partition_times]}]
 
+# Flops far later than the partitions' mean move beside the driver that feeds their clock, before
+# the trim and the repair below (late_flops.tcl). The top's own flops came up to 62 ps after that
+# mean in runs top24 and top25, so the limit lies above them.
+source $::env(DESIGN_DIR)/late_flops.tcl
+set late_moved [move_late_flops $partition_mean 80.0]
+utl::info FLW 79 "$late_moved late flops moved"
+
 # The early flops of each clock net move onto a delay buffer of their own, so that no other
 # flop on the net moves. A second buffer goes in front of the first where one is not enough.
 # An edge register whose path from its port holds by less than hold_room stays where it is. Those
