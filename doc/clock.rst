@@ -169,10 +169,14 @@ arrives more than 80 ps after the partitions' mean at SS (``late_flops.tcl``), t
 leaf buffer of its own where it has one, beside the driver of the net that feeds them; the
 legalization and repair that follow place it and mend its data paths. The top's flops otherwise
 came up to 62 ps after that mean (runs top24 and top25), so the limit moves only a flop that the
-placer has left apart from the others. In run top25 that was the reset register that drives every
-partition's ``rst_n``: it stood in the rows south of port scheduler 0, and its own leaf buffer
-beside it was fed from the middle channel round the partition, 535 ps at SS at global routing,
-156 ps after the mean.
+placer has left apart from the others. The rule was written for run top25's reset register, which
+drives every partition's ``rst_n``: it stood in the rows south of port scheduler 0, and its own
+leaf buffer beside it was fed from the middle channel round the partition, 535 ps at SS on the
+global router's estimate, 156 ps after the mean. On the extraction of the routed top, which the
+ECO reads, the same register came at 442.3 ps, 62 ps after the mean and 13 ps after the next
+flop, so the rule moved nothing in top25. It was run on top25's globally routed database in a
+scratch session, where it moved that register and its leaf buffer beside the east branch's
+buffer that feeds them.
 
 
 Latency budget
