@@ -16,6 +16,14 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_2_route_dr.spef
 write_spef $spef
+
+# A net that the repair below creates or changes is not in the extraction, so the repair must
+# estimate it. With only the extraction read, it took such nets to have no wire: in run top25 the
+# slew repair put a BUFx2 on core_rst_n's 53 fF net to the credit inputs, which was left driving
+# 44 fF, and the path went from +27.1 ps to -72.8 ps at SS. Placement estimates for every net
+# first, which the extraction then replaces, give the repair an estimate for the nets it makes: in
+# a trial on the same database that buffer became a BUFx16f and the path read +72.2 ps.
+estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
