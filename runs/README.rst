@@ -117,6 +117,16 @@ te16   tag_engine      ``97bac24``           routed, sign-off     +29.9     0   
 ps13   port_scheduler  ``97bac24``           routed, sign-off     -1.3      -1.3        +12.3    0          0      3,495        28,640
                                              fails setup,
                                              recorded
+ps13b  port_scheduler  ``97bac24``           ps13 with the        +21.5     0           +12.3    0          0      3,495        28,640
+                                             routed ECO, sign-off
+                                             passed, recorded
+top24  top             ``97bac24``           routed, ECO, GDS     -35.4     -115.0      +8.7     0          n/a    2,048        13,708
+top25  top             ``97bac24``           routed, ECO, GDS,    -70.3     -264.9      n/a      0          n/a    2,026        13,610
+                                             sign-off failed
+                                             (stopped before drc)
+top25b top             ``97bac24``           top25 with the       -9.6      -22.0       +5.5     0          n/a    2,025        13,601
+                                             mended ECO, GDS; no
+                                             sign-off yet
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:

@@ -1,5 +1,5 @@
-Repairs after release 1.1 (runs te16, ps13)
-============================================
+Repairs after release 1.1 (runs te16, ps13, ps13b, top24, top25)
+=================================================================
 
 Release 1.1 was laid out and signed off, and five defects were then found in it: a run of one-entry
 buckets lost up to a third of its decisions when a few flows were filed far ahead, a reset of one
@@ -8,7 +8,7 @@ before the levels were reset, a weight write shortly before a shift write's deci
 the write or met its apply in the lane, skew was measured over flops only, and the ``scan_enable``
 tree was timed in no mode. The repairs touch the RTL of every level, the partitions' clock step,
 the shift SDCs and the clock checks, so each level is laid out again. This record covers the
-partitions' runs. The top has not been laid out on the repairs yet.
+partitions' runs, the routed ECO of the port scheduler (ps13b) and the top's runs.
 
 
 Search rewind
@@ -107,6 +107,81 @@ was renewed from the bench and timing checks (``--only bench,timing --record``) 
 passed all 29 checks.
 
 
+Routed ECO of the port scheduler (ps13b)
+----------------------------------------
+
+ps13's miss was one endpoint at -1.3 ps, with the next at +15.5 ps, on a path of RVT gates behind
+three buffers that fan the search's ``buffer_position[0]`` out to the leaf word. The partitions'
+flow gained an ECO stage between detailed routing and the final stage (Partition flow note,
+Routed ECO): on the extraction of the router's database, the RVT cells of every path at SS under
+10 ps move to their LVT twins, which have the same footprint and pins, so no wire moves. On ps13 it
+chose the twelve RVT cells of that one path (four buffers and an inverter, seven gates); the
+extraction then read +21.5 ps at SS, and hold at FF stayed at +12.3 ps. On te16 it chose nothing
+and copied the database.
+
+Its first version wrote the database of its timing session. Extraction had taken the wires'
+patches off that database, and the sign-off of the result failed the routing check (7,799 M2
+minimum-area and 2,769 M3 corner-spacing markers, among others) and the layout-against-database
+check (four M2 shapes missing from the GDS). The swap now runs in a second session on the router's
+database as read; that result passed every check:
+
+=============================  ======================  ======================
+figure                         ps13                    ps13b
+=============================  ======================  ======================
+setup, sign-off, SS            -1.3                    +21.5
+hold, sign-off, FF             +12.3                   +12.3
+shift setup, SS                n/a                     +7,185.9
+cells, cell area               28,640, 3,494.8 um²     28,640, 3,494.8 um²
+static drop                    0.39%                   0.39%
+power (sign-off's workload)    13.12 mW                13.12 mW
+sign-off                       FAIL, slack only        PASS, 28 checks, and
+                               (27 pass)               the record written
+=============================  ======================  ======================
+
+The record check failed once on ps13b, since setup had moved by 22.8 ps against the 22.4 ps that
+2% of the period allows, so the sign-off ran again with ``--record`` and passed. The abstracts
+written from ps13b's final database equal, byte for byte, those that the top's run top24 had read
+from the first version's (LEF, the three Liberty views, clock latencies and scan lengths).
+
+
+The top (top24, top25, top25b)
+------------------------------
+
+The top was laid out on the repairs with the abstracts of te16 and ps13b, from synthesis, with
+eight threads on cores 4 to 11 (run top24, commit ``9481dff``). Global routing read +9.0 ps of
+setup at SS and +6.4 ps of hold at FF; after the ECO the final report read -35.4 ps at SS. Five
+of port 2's ``decision_data`` bits missed, on the path from ``decision2_ready``: the placer had
+put port 2's output select beside the FIFO's entries in the tag channel, so the ready input went
+round the tag engine to it (about 180 um) and the selected data came back the same way. The ECO's
+repair on the extraction moved it only from -43.6 to -35.4 ps.
+
+The gates between each ``decision<p>_ready`` pin and its decision registers now stand in the
+registers' box at the pins (Floorplan note, Decision output registers; 104 to 109 gates a port).
+Run top25 (commit ``9c51587``) placed again from the tap cells, and its global routing read +27.7
+ps at SS, the ready paths 55 ps or more. The worst path became the read of port 1's FIFO, whose
+head comes back from the station near the partition in a whole cycle (-7.4 ps on the extraction
+of the router's database, +32.9 ps after the ECO).
+
+Global routing also read one flop at 535 ps at SS, 156 ps after the partitions' mean: the reset
+register that drives every partition's ``rst_n`` stood in the rows south of port scheduler 0, with
+its own leaf buffer fed from the middle channel round the partition. The ECO gained a rule that
+moves such a flop beside the driver that feeds its clock (Clock note, Trim on the extraction). On
+the extraction of the routed database the register came at 442.3 ps, 62 ps after the mean, and
+the rule moved nothing.
+
+top25's final report read -72.8 ps at SS on ``core_rst_n`` to the four credit inputs'
+``credit_ready`` registers, the input that the short-reset repair added to their logic. The path
+had read +27.1 ps before the ECO. The ECO's slew repair had put a ``BUFx2`` on the net from the
+reset's OR gate, which it took to have no wire since the net was new and only the extraction had
+been read; the buffer was left driving 44 fF at a slew of 0.43 ns. top25's sign-off (run for its
+other checks while the ECO was mended) failed slack on those four endpoints and electrical on the
+slew of that net (0.426 ns against 0.32 ns at SS) and of one other pin (0.325 ns); its other
+checks that had ended passed. The ECO now estimates every net from the placement before it reads
+the extraction, so that the nets it makes have a wire. In a trial on the same database the buffer
+became a ``BUFx16f`` and the path read +72.2 ps. Run top25b is top25 with that ECO (commit
+``bdb3ee1``).
+
+
 Gate-level runs
 ---------------
 
@@ -117,8 +192,37 @@ were byte-identical before and after (compared for the tag engine), so no stage 
 ran again, and the gate-level check then passed 24 of 24.
 
 
+top25b's final report (stage report, extraction, sign-off SDC) reads -9.6 ps of setup at SS, on
+the same four paths from ``core_rst_n`` to the credit inputs' ``credit_ready`` registers (-9.6,
+-6.8, -3.6 and -2.1 ps, -22.0 ps in all); the next path is +29.7 ps. Hold at FF is +5.5 ps, there
+is no overflow and the router left no violation.
+
+=============================  ==============  ==============  ==============
+figure, final report           top24           top25           top25b
+=============================  ==============  ==============  ==============
+setup at SS, ps                -35.4           -72.8           -9.6
+hold at FF, ps                 +8.7            +7.3            +5.5
+top's flops at SS, ps          351.2 to 435.8  346.3 to 423.2  346.2 to 424.4
+partitions' clock pins, SS     166.2 to 173.9  167.4 to 179.3  167.4 to 179.6
+cells                          13,708          13,610          13,601
+hold buffers, area             4.97%           4.96%           4.92%
+=============================  ==============  ==============  ==============
+
+The top's ECO repairs on the flow SDC, which leaves ``scan_enable`` free and times it in
+``func``; its setup repair spent its last moves on the partitions' ``scan_enable`` pins (-13.8 ps
+there in top25b), which the sign-off SDC holds at 0, and did not reach the reset paths.
+
+
 Not run
 -------
 
-The top on the repairs: its layout, sign-off, flat timing and the clock check over every clocked
-element. The skew over every clocked element of the repaired design is therefore not known yet.
+- The top's sign-off on top25b, flat timing across the three levels and the clock check over every
+  clocked element on the repaired design. The skew over every clocked element of main's layout is
+  therefore not known; top25b's final report gives the top's flops only.
+- A repair of the four reset paths. They hold by -9.6 ps at worst, and are listed in
+  ``signoff/pending``.
+- top25's sign-off was stopped while its drc ran, to free the cores for top25b's routing; every
+  other check had ended, and all but slack and electrical passed. Its mutant draw left two
+  survivors: ``set_valid`` stuck at 1 in port scheduler 1's search (release 1.1's survivor), and a
+  new one, ``earlier`` stuck at 1 in ``pop_below_insert`` of port scheduler 0's dequeue (the
+  lookahead queue's order against an insert while a bucket pops). No test catches the second yet.

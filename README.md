@@ -17,10 +17,11 @@ of release 1.0's top.
 
 **Main is not signed off.** It carries repairs made after release 1.1 (see "Repairs after release
 1.1"): the RTL's successor search, reset and configuration settle, the partitions' clock step, the
-shift SDCs and the clock checks. Their new layout has reached the partitions only: the tag engine
-(run te16) passed its sign-off (SIGNOFF PASS, 29 checks), and the port scheduler (run ps13) misses
-setup by 1.3 ps at SS on one endpoint, listed in `signoff/pending`. The top has not been laid out
-again on them, so there is no flat timing of the repaired design yet.
+shift SDCs and the clock checks, and an ECO stage for the partitions. Both partitions passed their
+sign-off on it (tag engine run te16, port scheduler run ps13b, SIGNOFF PASS). The top's latest
+layout (run top25b) misses setup by 9.6 ps at SS on four reset paths in its final report, listed in
+`signoff/pending`, and the top's sign-off, flat timing and the clock check over every clocked
+element have not run on it.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -88,13 +89,28 @@ after release 1.1" in runs/ gives the runs and their figures.
 | level | run | result |
 |---|---|---|
 | `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
-| `port_scheduler` | ps13 | **SIGNOFF FAIL** on one item, 27 checks pass: setup misses by 1.3 ps at SS on one endpoint of 6,427 (the search's leaf-word load, `buffer_position[0]` to `leaf_bits`, which the repairs left unchanged; +11.3 ps in ps12), now listed in `signoff/pending`; hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
-| `packet_scheduler` | none | not laid out on the repairs; flat timing, the clock check over every clocked element and the top's sign-off are still to run |
+| `port_scheduler` | ps13b | **SIGNOFF PASS**, 28 checks, the record written: ps13's routed database after the new ECO stage, which moved the twelve RVT cells of the one path under 10 ps to LVT (ps13 had missed setup by 1.3 ps at SS on the search's leaf-word load); setup +21.5 ps at SS, hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
+| `packet_scheduler` | top25b | routed, ECO and GDS; final report: setup **-9.6 ps** at SS on `core_rst_n` to the four credit inputs' `credit_ready` registers (listed in `signoff/pending`), hold +5.5 ps at FF, no overflow, no router violation, 13,601 cells, top flops 346.2 to 424.4 ps at SS; sign-off, flat timing and the clock check over every clocked element not run |
+
+Layout changes on main, each with its cause in the run record:
+
+- Partitions: an ECO stage after detailed routing moves the RVT cells of every path at SS under
+  10 ps to their LVT twins on the router's database (Partition flow note, Routed ECO).
+- Top floorplan: the gates between each `decision<p>_ready` pin and its decision registers stand
+  in the registers' box at the pins (run top24 missed setup by 35.4 ps on port 2's, placed in the
+  tag channel).
+- Top ECO: placement estimates before the extraction, so that nets the repair makes get a wire
+  (run top25 fell to -72.8 ps on a `BUFx2` that the slew repair left driving 44 fF); a flop far
+  later than the partitions' mean moves beside the driver of its clock (it moved nothing in top25).
+
+Open on main: the top's four reset paths (-9.6 ps), its sign-off, flat timing and the skew over
+every clocked element; and a new mutant survivor in the top's draw of run top25 (`earlier` stuck
+at 1 in `pop_below_insert` of port scheduler 0's dequeue), which no test catches yet.
 
 The partitions' benches now run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
-a0dd359 with an empty `HOME` passed all 15 steps in 1,177 s (19.6 minutes), with the port
-scheduler's sign-off running on eight of the cores beside it (Partition flow note, Continuous
-integration).
+a0f7c37 with an empty `HOME` passed all 15 steps in 1,396 s (23.3 minutes), with the top's
+detailed routing running on eight of the cores beside it (Partition flow note, Continuous
+integration); the commits after it change the top's ECO script, documents and run records.
 
 ## Release 1.1
 
