@@ -351,6 +351,6 @@ change to the architecture goes through the same review, and its cases are added
        say when the flow event is passed on, so the stall of a following shift write was not
        fixed.
      - minor
-     - The Interface specification now says that a waiting word is passed on in the cycle after
-       the response ahead of it crossed the port (18 cycles in this case).
+     - The Interface specification now says when a waiting configuration packet, and a flow
+       event behind it, are passed on (18 cycles in this case).
      - bench ``flow_behind_weight`` (``FIGURE flow_behind_weight_ready_low_cycles 18``), passed

@@ -162,7 +162,8 @@ with an error response, ``ERROR_COUNT`` counts it, and the register keeps its va
 The port is busy while its tag engine lane holds a flow event with the backlog flag set or a
 weight write, and while its calendar holds a flow. A flow leaves the calendar with its decision.
 A write decided in cycle ``d`` is applied only when the decision of every flow filed before the
-write crossed the port by cycle ``d`` - 5, with ``decision<p>_ready`` high.
+write crossed the port by cycle ``d`` - 5, or would have crossed by then had it not waited in the
+decision FIFO (behind ``decision<p>_ready`` low or a response that took its turn).
 
 The write is decided after a settling time of 16 cycles, counted from the later of the cycle in
 which the write packet is accepted and the cycle in which the port's last earlier flow event with
@@ -170,9 +171,10 @@ the backlog flag set or weight write was passed on to the tag engine. Each such 
 restarts the settle. When the write is decided, every earlier word has left the lane and every
 earlier flow event has reached the calendar, so a weight write never makes the write fail. A word
 is passed on in the cycle after its acceptance, unless it waits behind a configuration packet
-whose response has not left (see Response ordering). A word that waits in this way is passed on
-in the cycle after the response of the configuration packet just ahead of it crossed the port. After the settle, the
-write also waits until every earlier response of the port has crossed the port.
+whose response has not left (see Response ordering). A configuration packet that waits in this
+way is passed on in the cycle after the response of the packet just ahead of it crossed the port,
+and a flow event behind it in the cycle after that packet. After the settle, the write also waits
+until every earlier response of the port has crossed the port.
 
 With ``decision<p>_ready`` high and every earlier word of the port passed on by the cycle in which
 the write is accepted, ``event<p>_ready`` is low for exactly 16 cycles. A flow event or weight write passed
@@ -243,10 +245,10 @@ the previous ``V``, plus one when ``d`` is below the previous ``V``'s 12-bit buc
 calendar has wrapped). A flow event uses the ``V`` in force when it reaches the tag engine, which
 can be long after its acceptance when it waits behind a configuration packet. A bucket ``d`` behind the previous ``V``'s bucket ((``d`` - ``Vb``) mod 4,096
 of 2,048 or more) leaves ``V`` unchanged, so virtual time never moves back. A decision that crosses the port in cycle ``T`` is in the ``V`` of every flow event of the port
-accepted from cycle ``T`` - 5 on. When the decision path was empty, so that the decision crossed
-the port as soon as the port scheduler sent it, it is in the ``V`` of no flow event accepted
-earlier. When it waited in the decision FIFO, which of the events accepted before ``T`` - 5 it
-affects is free.
+passed on to the tag engine from cycle ``T`` - 4 on (accepted from ``T`` - 5 on, when it does not
+wait). When the decision path was empty, so that the decision crossed the port as soon as the port
+scheduler sent it, it is in the ``V`` of no flow event passed on earlier. When it waited in the
+decision FIFO, which of the events passed on before ``T`` - 4 it affects is free.
 
 Calendar order
 ~~~~~~~~~~~~~~
