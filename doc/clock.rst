@@ -157,6 +157,13 @@ the port is 0 ps, and in run top21a the trim had moved port 1's event input regi
 at FF came out at +0.7 ps. The repair that
 follows mends the hold of the moved flops' inputs, and the whole top is routed again.
 
+The repair mends setup with ``scan_enable`` held at 0, as in ``func``, and hold with it free.
+Left free, ``scan_enable`` is data at the functional period into every scan flop and clock gate,
+a path that no mode times that way: in run top25b the setup repair stopped on port scheduler 3's
+``scan_enable`` pin at -13.8 ps and did not reach ``core_rst_n``'s path to the credit inputs. Shift
+mode times the ``scan_enable`` tree against the shift period. The routed result then gets the
+partitions' threshold swap (Partition flow note, Routed ECO).
+
 The stations have hundreds of ps of setup slack on both sides, so a later clock costs no setup.
 The late end is left as built. Its flops belong to the ports' decision output logic, which
 captures the decision-ready input paths, the top's most critical setup paths, so an earlier clock

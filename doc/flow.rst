@@ -298,16 +298,23 @@ by less than ``ECO_SETUP_TARGET_PS`` (10 ps) to its LVT twin, in rounds, until n
 they are and only the GDS is new. The cells it moved are listed in ``results/.../route_eco.txt``,
 and a second session, which does not extract, swaps them on the router's database
 (``route_eco_apply.tcl``): extraction takes the wires' patches off a database, so the timing
-session's database is never written. The stage fails when setup at SS is still negative afterwards,
-or when hold at FF has fallen below ``ECO_HOLD_FLOOR_PS`` (8 ps) or, if lower, below its value
-before the swap. With nothing to swap, it copies the router's database unchanged, so the final
-stage's key stays as it was. On run ps13 its extraction read setup and hold as sign-off did (-1.3
-ps and +12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps; on run
-te16 it swapped nothing (+31.6 ps). Both of its checks were seen to fail on a bad input, each on
-ps13's routed database in a scratch folder: with the clock period cut to 1,000 ps, eight rounds
-swapped 1,330 cells, setup stayed at -31.6 ps and the stage stopped (FLW-0084); with the hold
-uncertainty raised to 30 ps and a target of 300 ps, 4,467 cells were swapped, hold at FF fell from
--7.7 to -9.4 ps and the stage stopped (FLW-0083).
+session's database is never written. A swap that takes the worst hold slack at FF below
+``ECO_HOLD_FLOOR_PS`` (8 ps), or below its value before the stage where that is lower, is undone
+at once, and the cell is not tried again. The stage fails when setup at SS is still negative
+afterwards. With nothing to swap, it copies the router's database unchanged, so the final stage's
+key stays as it was. On run ps13 its extraction read setup and hold as sign-off did (-1.3 ps and
++12.3 ps), and twelve cells of the one endpoint under 10 ps took setup to +21.5 ps; on run te16 it
+swapped nothing (+31.6 ps). The setup check was seen to fail on a bad input, on ps13's routed
+database in a scratch folder: with the clock period cut to 1,000 ps, eight rounds swapped 1,330
+cells, setup stayed at -31.6 ps and the stage stopped (FLW-0084).
+
+The top runs the same stage after its own ECO (Clock note, Trim on the extraction), on the routed
+and filled database. That ECO routes every signal net again after its repair, which saw the nets
+it made on placement estimates only. In run top25b the net from ``core_rst_n``'s logic to the
+credit inputs was routed round the tag engine (252 um of wire, twice the estimate), and the path
+went from +72.2 ps on the estimate to -9.6 ps at SS. On that database the stage swapped nine of
+its cells and held the two hold buffers on ``core_rst_n`` back, whose swap had taken hold at FF
+from +5.5 to +3.3 ps: setup +29.7 ps at SS, hold +5.5 ps at FF.
 
 Finish
 ------

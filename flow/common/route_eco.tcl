@@ -36,6 +36,7 @@ proc slacks {} {
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 }
 set hold_before [worst_slack -corner fast -min]
+set hold_limit [expr {min($hold_before, $hold_floor)}]
 utl::info FLW 80 "before the ECO: [slacks]"
 
 # The LVT twin of an RVT cell, where the library has it and the flow may use it.
@@ -58,6 +59,7 @@ proc lvt_twin {inst} {
 # Each round swaps the data-path cells of every path at SS that holds by less than the target,
 # from the launching register's output to the capturing register.
 set swapped {}
+set skipped [dict create]
 for {set round 1} {$round <= $rounds} {incr round} {
   set paths [find_timing_paths -corner slow -path_delay max -slack_max $target \
                -group_path_count 1000 -endpoint_path_count 1]
@@ -73,7 +75,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
         continue
       }
       set inst [$iterm getInst]
-      if {[lvt_twin $inst] ne ""} {
+      if {[lvt_twin $inst] ne "" && ![dict exists $skipped [$inst getName]]} {
         dict set cells [$inst getName] $inst
       }
     }
@@ -81,23 +83,31 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {![dict size $cells]} {
     break
   }
+  # A swap that takes hold under its floor is undone. On the top's run top25b, the two hold
+  # buffers on core_rst_n were among the cells of its slowest path, and moving them to LVT took
+  # hold at FF from +5.5 to +3.3 ps.
+  set kept 0
   dict for {name inst} $cells {
+    set master [[$inst getMaster] getName]
     set twin [lvt_twin $inst]
     replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
+    if {[worst_slack -corner fast -min] < $hold_limit} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      dict set skipped $name 1
+      continue
+    }
     lappend swapped "$name $twin"
+    incr kept
   }
-  utl::info FLW 81 "round $round: [llength $paths] paths under $target ps, [dict size $cells] cells to LVT, [slacks]"
+  utl::info FLW 81 "round $round: [llength $paths] paths under $target ps, $kept cells to LVT, [slacks]"
+  if {!$kept} {
+    break
+  }
 }
 
 set setup [worst_slack -corner slow -max]
-set hold [worst_slack -corner fast -min]
 utl::info FLW 82 "after the ECO: [llength $swapped] cells swapped, [slacks]"
 
-# The swap makes cells faster, so hold can only lose: it must stay at the floor, or where it was.
-if {$hold < min($hold_before, $hold_floor)} {
-  utl::error FLW 83 [format "the ECO left hold at %.1f ps at FF, under %.1f ps" $hold \
-    [expr {min($hold_before, $hold_floor)}]]
-}
 if {$setup < 0} {
   utl::error FLW 84 [format "the ECO left setup at %.1f ps at SS: swapping is not enough" $setup]
 }

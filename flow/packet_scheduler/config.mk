@@ -94,3 +94,13 @@ export GDS_ALLOW_EMPTY = $(subst $(blank),|,$(strip fakeregfile.* $(no_gds)))
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/layer_rc.tcl
+
+# ROUTED ECO
+# The partitions' threshold swap, after the top's own ECO: RVT cells of the paths at SS under the
+# target become LVT on the routed database. The ECO routes every net again after its repair, and
+# in run top25b core_rst_n's new net to the credit inputs went round the tag engine (252 um of
+# wire for about 120 um between its pins), so that path read +72.2 ps on the repair's estimate
+# and -9.6 ps once routed. Swapping nine cells of it took it to +29.7 ps on that database.
+export ECO_SDC_FILE = $(PROJECT_ROOT)/constraints/packet_scheduler.func.sdc
+export ECO_SETUP_TARGET_PS = 10
+export ECO_HOLD_FLOOR_PS = 8

@@ -155,7 +155,15 @@ utl::info FLW 75 [format "partitions' mean %.1f ps at SS, %d delay buffers on ea
 # event inputs repaired to 8 ps of hold read -0.6 ps, and in run top21d port 2's write pointer,
 # repaired to 10 ps of setup, read -3.8 ps. So the ECO repairs with wider margins than the flow.
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup is repaired with scan_enable held at 0, as sign-off's func mode holds it. Left free, it
+# is data at the func period into every scan flop and clock gate, a path that no mode times: in
+# run top25b the setup repair stopped on port scheduler 3's scan_enable pin at -13.8 ps and left
+# core_rst_n to the credit inputs at -9.6 ps. Shift mode times that tree against 10 ns. Hold is
+# repaired with it free again, so that the shift paths keep their hold repair.
+set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 25
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
