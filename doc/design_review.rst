@@ -337,7 +337,7 @@ change to the architecture goes through the same review, and its cases are added
        two, and neither defined which inserts are behind the search.
      - minor
      - The Interface specification (Throughput) defines an insert behind the search by the
-       nonempty buckets between C and it and gives up to two cycles; the plan agrees.
+       nonempty buckets between C and it and gives it a cycle at most (see W8); the plan agrees.
      - bench ``far_inserts`` and ``backlog_groups`` (exact limits), sustained workload, passed
    * - W6
      - The event-to-decision figures (15 cycles into C, 21 into another bucket) are not derived in
@@ -354,3 +354,52 @@ change to the architecture goes through the same review, and its cases are added
      - The Interface specification now says when a waiting configuration packet, and a flow
        event behind it, are passed on (18 cycles in this case).
      - bench ``flow_behind_weight`` (``FIGURE flow_behind_weight_ready_low_cycles 18``), passed
+   * - W8
+     - A passed insert just ahead of the leaf stage, before an item that starts where an earlier
+       rewind left the root frontier (60 one-entry buckets 67 to 303, an insert into 129 four
+       cycles after the first credit), rewinds the walk and costs two cycles, against one in the
+       Interface specification before the rewind was added.
+     - major
+     - A passed insert joins the queue when the walk hands on one bucket at most before it, and
+       rewinds the walk otherwise; a rewind never drops the item that the leaf stage loads. The
+       Interface specification (Throughput) gives an insert behind the search a cycle again.
+     - bench ``behind_search_insert`` and ``behind_search_sweep`` (576 cases), each failing on
+       the earlier rule; ``far_inserts`` and ``backlog_groups``; all passed
+   * - W9
+     - Four passed inserts (500, 400, 300, 200) join a full queue one a cycle while the leaf
+       stage holds bucket 110 back, each taking the entry that the cycle's decision frees. All
+       four wait for 110, which cannot join a full queue, and the port stops.
+     - critical (plan text)
+     - The design already hands on into a full queue while the front entry waits, and the
+       overflow restart lets the walk pass it. The plan now states that rule.
+     - no directed test of this sequence; random and backpressure runs, passed
+   * - W10
+     - A displaced entry restarts the walk at its own bucket with every item dropped, which would
+       skip bucket 110 still held by the leaf item when the displaced insert is 500.
+     - minor (plan text)
+     - The plan now says that the walk restarts at the displaced bucket or the leaf frontier,
+       whichever is lower, as the design does.
+     - bench ``skipped_insert`` (an insert into 105 behind a full queue), passed
+   * - W11
+     - A passed insert that waits for the leaf item's one bucket could be sent before a later
+       insert into that leaf item, or wait for a bucket that is dropped as already queued.
+     - minor (plan text)
+     - The plan now says that a queue entry is sent only once the leaf frontier has passed its
+       bucket, as the design does.
+     - bench ``lookahead_inserts`` and ``late_insert_order``, passed
+   * - W12
+     - An insert inside a middle item that its stage has already walked past (group 1 held, its
+       frontier at 336, an insert into 300) matched no rule of the plan.
+     - minor (plan text)
+     - The plan now speaks of the part of each item that its stage has still to walk, which is
+       how the design bounds an item.
+     - bench ``search`` (inserts behind the leaf, middle and root stages while the search has run
+       ahead), passed
+   * - W13
+     - The plan said that a far insert never takes a queue place, but with the walk idle at
+       C + 2,048 an insert at C + 1,490 is late and is queued; and the six buckets of the
+       Interface specification were not derived.
+     - minor (plan text)
+     - The far-insert sentence is gone, and the plan derives the six from the walk's four-cycle
+       refill against the five buckets that C and the queue hold.
+     - bench ``far_inserts`` and ``behind_search_sweep``, passed

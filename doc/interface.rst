@@ -313,8 +313,8 @@ Throughput
 Each port takes one event per cycle and sends one decision per cycle, so a port with enough
 credits, ``decision<p>_ready`` high, no configuration packet and a calendar that does not run
 empty sends 1,000 decisions per 1,000 cycles. This holds through runs of one-entry buckets,
-whatever is filed ahead of them. Each insert behind the successor search can cost up to two
-cycles, so sparse traffic with many such inserts may stay slightly below.
+whatever is filed ahead of them. Each insert behind the successor search can cost a cycle, so
+sparse traffic with many such inserts may stay slightly below.
 
 An insert is behind the successor search when it is filed in an empty bucket after ``C`` with at
 most five nonempty buckets between ``C`` and it, so that its bucket becomes one of the first six

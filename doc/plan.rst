@@ -138,14 +138,23 @@ Inserts that miss the walk are handled as follows.
 
 - An insert into an empty bucket behind the leaf stage's frontier (a bucket that the leaf stage
   has handed on or scanned past) keeps its own bucket. It is placed in sorted order in the lookahead
-  queue. If the queue is full, its last entry is displaced and the walk restarts from that entry's
-  bucket, so the displaced bucket is found again.
-- An insert into an empty bucket ahead of the leaf stage's frontier, outside every item that a
-  stage holds and behind the root frontier (space that the root or middle stage passed as empty),
-  rewinds the walk. The root frontier moves back to the insert's bucket,
-  and the items that the stages hold beyond it are dropped and found again. The walk thus still
-  hands on every bucket once and in order, and the insert takes no place in the queue, however far
-  ahead of ``C`` it lies.
+  queue. If the queue is full, its last entry is displaced, every item that the stages hold is
+  dropped, and the walk restarts from the displaced bucket or from the leaf frontier, whichever is
+  lower, so no bucket is skipped and the displaced one is found again.
+- An insert into an empty bucket ahead of the leaf stage's frontier, in space that a stage has
+  passed as empty (outside the part of each item that its stage has still to walk, and behind the
+  root frontier), is passed. It joins the lookahead queue in sorted order, like a late insert,
+  when the walk hands on one bucket at most before reaching it: the leaf item holds one candidate
+  bucket at most, and the next item that a stage holds starts beyond the insert. Any other passed
+  insert rewinds the walk. The root frontier moves back to the insert's bucket, and the items
+  that the stages hold beyond it are dropped and found again. A rewind never drops the item that
+  the leaf stage loads in its cycle, so the leaf stage keeps handing on buckets. The walk thus
+  still hands on every bucket once and in order.
+- A queue entry is sent only once the leaf frontier has passed its bucket, since the walk may
+  still find a bucket before it. When the front entry waits in this way with the queue full, the
+  leaf stage hands on into the full queue anyway, and the overflow restart above lets the walk
+  pass the front. Queued inserts therefore never hold the port for good, though each can cost a
+  cycle.
 - An insert into a bucket that has just closed reopens it as the current bucket, ahead of the
   queue, with the new flow as its head.
 - An insert behind the current bucket ``C`` is filed in ``C`` (Interface specification, Calendar
@@ -232,10 +241,14 @@ could stall it, and each is covered:
 - Event input. ``event<p>_ready`` comes from a flop, and the two-entry skid buffer holds the word
   in the pin register and the one accepted in the cycle ready falls.
 
-An insert into an empty bucket among the first six nonempty buckets after ``C`` can cost up to
-two cycles, when it rewinds the walk just ahead of the leaf stage and the queue runs out before
-the walk has refilled. Sparse traffic with many such inserts may therefore stay slightly below
-1,000. An insert farther ahead costs nothing, and a backlogged port is not affected.
+An insert into an empty bucket among the first six nonempty buckets after ``C`` can cost a
+cycle, when the queue entry or the rewind comes just as the queue runs out. After a rewind or a
+restart the walk needs a cycle in each of the root, middle and leaf stages and one for the head
+read before a bucket enters the queue again, four cycles, while the four entries of the queue and
+``C`` hold up to five buckets to send. An insert with six or more nonempty buckets between ``C``
+and it therefore finds the walk refilled before the dequeue needs it, and costs nothing, however
+far ahead it lies. Sparse traffic with many inserts behind the search may stay slightly below
+1,000, and a backlogged port is not affected.
 The sustained workload of the testbench reports the lowest figure over the four ports, and the
 target is 1,000.
 

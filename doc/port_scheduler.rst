@@ -58,13 +58,17 @@ bucket only when the queue has room for it (four entries, counting the found reg
 The stages hold their items in bucket order, from the leaf item through the two leaf items waiting
 for the leaf stage and the two middle items to the root frontier. An insert that opens an empty
 bucket ahead of the leaf frontier, outside every item and behind the root frontier, lies in space
-that the walk has passed as empty. It rewinds the walk. The root frontier moves back to the
-insert's bucket, and every item that starts beyond that bucket is dropped, including a leaf item
-loaded in the same cycle. The dropped items follow every kept one, none of their buckets has been
-handed on, and the walk finds them again after the insert's bucket, so no bucket is handed on
-twice or out of order. Only valid bits and the root frontier change. A rewind costs no decision
-unless the insert's bucket is among the first six nonempty buckets after C. It then costs at most
-two, while the walk refills.
+that the walk has passed as empty. When the leaf item holds one candidate bucket at most and the
+next item (the first leaf item waiting, else the first middle item) starts beyond the insert or
+there is none, the walk hands on one bucket at most before the insert's, and the insert joins the
+queue in sorted order as a late insert does. Its entry waits for that bucket only. Otherwise it
+rewinds the walk. The root frontier moves back to the insert's bucket, and every item that starts
+beyond that bucket is dropped. The dropped items follow every kept one, none of their buckets has
+been handed on, and the walk finds them again after the insert's bucket, so no bucket is handed
+on twice or out of order. A leaf item loaded in the cycle of a rewind never starts beyond the
+insert, so the leaf stage keeps handing on buckets. Only valid bits and the root frontier change.
+A queued or rewound insert costs no decision unless its bucket is among the first six nonempty
+buckets after C, and then at most one.
 
 Dequeue
 ~~~~~~~
@@ -102,8 +106,9 @@ empty, behind the leaf frontier, first in the  the flow is sent directly and its
 queue, C closed and a decision armed
 empty, behind the leaf frontier                the bucket is opened and takes its sorted place in
                                                the queue with its head known
-empty, ahead of the leaf frontier in a word    the bucket is opened in the tree and the walk is
-that the walk has passed                       rewound to it (see Search)
+empty, ahead of the leaf frontier in a word    the bucket is opened in the tree, and it takes
+that the walk has passed                       its sorted place in the queue or the walk is
+                                               rewound to it (see Search)
 empty, ahead of the walk                       the bucket is opened in the tree only
 =============================================  =====================================================
 
@@ -144,8 +149,8 @@ restart                                         hand on into a full queue, and t
                                                 lets it pass
 rewind and restart in one cycle                 the restart wins; it starts at or before the
                                                 insert's bucket, so the walk still finds it
-rewind while the leaf stage loads an item       the loaded item is dropped with the others
-beyond the insert
+rewind while the leaf stage loads an item       cannot occur: the insert then joins the queue, and
+beyond the insert                               an assertion checks it
 insert's tree bits against the rewound walk     set in the cycle of the rewind, so the root stage
                                                 finds the bucket from the next cycle
 found bucket sorts before the queue front       the queue holds for a cycle, since its next pointer

@@ -254,14 +254,14 @@ Runs
        flow's marking follows its own tag, and a weight write leaves it alone; fails with the
        neighbour-quarter and weight-write faults
      - R5
-   * - ``+test=search+far_inserts+lookahead_inserts+skipped_insert``, first part
+   * - ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``, first part
      - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
        of three flows, with inserts into it and behind it. Three geometries of inserts behind the
        leaf, middle and root stages while the search has run ahead, then late inserts while
        decisions stream at horizon 63.
      - exact order for the settled inserts, order bound while streaming
      - R2, R6, S1
-   * - ``+test=insert_race+straddle_insert+reopen_full_queue``, first part
+   * - ``+test=insert_race+straddle_insert+reopen_full_queue+behind_search_sweep``, first part
      - The current bucket holds its last flow. Its credit and an insert into the same bucket are
        applied at every offset from 20 cycles before to 14 cycles after one another (35 cases),
        first with no later bucket (exact), then with a flow in a later bucket (order bound).
@@ -290,7 +290,7 @@ Runs
        bytes, and 5:1, one credit every 100 cycles for 120 decisions.
      - exact, and the decision ratio within one packet of the weights
      - S1
-   * - ``far_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+   * - ``far_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
      - Two rounds on all four ports, each from reset, at shift 0 with horizon 2,047, inverse weight
        1 and no credit held. Flows 0 to 119 fill buckets 10 to 248 one each, and after 40 quiet
        cycles credits come one per cycle. From the first credit one more flow is filed every 8
@@ -335,7 +335,7 @@ Runs
        and shift and finds it in the decision. A ``SHIFT`` write that is not accepted right behind
        the other two is an error of the sequence, so no case passes untested.
      - none
-   * - ``lookahead_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+   * - ``lookahead_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
      - Port 0 at shift 0 and horizon 2,047, each case from reset with no credit held. C = 100 keeps
        two flows after one decision, and 40 quiet cycles later a flow is filed in bucket 101, then
        sent by single credits and by three back to back. The same with a flow at 900 and a flow
@@ -343,19 +343,19 @@ Runs
        900, and an insert into 105.
      - exact order, each single credit decided within 12 cycles
      - R6, S1
-   * - ``skipped_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert``
+   * - ``skipped_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
      - C = 50 holds 60 flows and a flow waits at 300 when a flow is filed in the empty bucket 200:
        once after the walk has settled, 8 times 1 to 8 cycles behind the flow at 300 on a calendar
        that was empty, and 5 times 0 to 60 cycles after credits start to come every cycle.
      - exact order where no decision is due, else the order bound
      - R6
-   * - ``straddle_insert``, in ``+test=insert_race+straddle_insert+reopen_full_queue``
+   * - ``straddle_insert``, in ``+test=insert_race+straddle_insert+reopen_full_queue+behind_search_sweep``
      - One-entry buckets 10 and 30 get three credits back to back, and an insert into bucket 20
        is accepted 14 to 3 cycles before the first credit. Buckets 60 and 70 then wait while a
        flow clamped at horizon 2,047 is filed one lap ahead in the leaf word of C.
      - order bound on buckets unwrapped from the case, clamped flow after 60 and 70
      - R1, S3, D2
-   * - ``reopen_full_queue``, in ``+test=insert_race+straddle_insert+reopen_full_queue``
+   * - ``reopen_full_queue``, in ``+test=insert_race+straddle_insert+reopen_full_queue+behind_search_sweep``
      - One-entry buckets 10 to 20 (every other bucket) with credits every cycle,
        ``decision0_ready`` low for one cycle 4 or 7 cycles after the first credit is offered, and
        an insert into bucket 10 accepted 11 to 4 cycles before the first credit (16 cases).
@@ -368,6 +368,35 @@ Runs
      - ``SHIFT`` refused with the flow in the calendar, ``FIGURE
        flow_behind_weight_ready_low_cycles`` printed
      - R8
+
+   * - ``behind_search_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+     - All four ports from reset at shift 0, horizon 2,047 and inverse weight 1. Flow 0 is sent
+       from bucket 57 with no credit held afterwards, 60 flows of 10 to 246 bytes in steps of 4
+       fill one-entry buckets 67 to 303, and after 40 quiet cycles credits come one per cycle from
+       cycle c. Flow 200 of 54 bytes is accepted in cycle c + 4, meets V at bucket 75 and is filed
+       in the empty bucket 129.
+     - The 61 decisions leave within 62 cycles of the first, since the insert is behind the
+       successor search and may cost one cycle. The run's flows leave in order, and flow 200 is
+       sent from the bucket that its V gives.
+     - none
+   * - ``behind_search_sweep``, in ``+test=insert_race+straddle_insert+reopen_full_queue+behind_search_sweep``
+     - The same start with 64 one-entry buckets from 67 on, spaced 1 to 16 buckets apart, and one
+       flow of 40 buckets plus one to twelve spacings accepted 0, 2 or 6 cycles after the first
+       credit, 576 cases, a different one on each port.
+     - The V of the insert is the highest bucket of the decisions that crossed by five cycles
+       after its acceptance. C at its filing is the bucket of a decision that crossed in the 22
+       cycles after it. An insert that may be behind the search costs at most one cycle. One
+       filed in C or behind it, one that joins a bucket still holding its flow and one with six
+       or more nonempty buckets between the latest such C and it cost none.
+     - none
+   * - ``late_insert_order``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+     - All four ports from reset at shift 0. Bucket 100 holds one to three flows and one to five
+       one-entry buckets follow from 110 in steps of 10. One credit sends a flow of bucket 100, and
+       with no credit held a flow is filed in the empty bucket 105, 115, 125 or 135, behind the
+       buckets that the search has already found, each of the first four in turn.
+       Credits come 60 cycles later.
+     - Exact order, the insert between the buckets around it (eight cases)
+     - none
 
 The reset behaviour of unknown values is checked apart from the testbench in Icarus, below.
 

@@ -100,6 +100,7 @@ module port_scheduler
   logic [127:0] middle_bits;
   logic [11:0] leaf_front;
   logic        insert_covered;
+  logic        insert_next;
   logic        rewind;
   logic        hand;
   logic [10:0] hand_bucket;
@@ -162,6 +163,7 @@ module port_scheduler
     .leaf_front       (leaf_front),
     .insert_bucket    (stage_bucket),
     .insert_covered   (insert_covered),
+    .insert_next      (insert_next),
     .rewind           (rewind),
     .hand             (hand),
     .hand_bucket      (hand_bucket),
@@ -186,6 +188,7 @@ module port_scheduler
     .found_bucket       (found_bucket),
     .leaf_front         (leaf_front),
     .insert_covered     (insert_covered),
+    .insert_next        (insert_next),
     .rewind             (rewind),
     .send               (send),
     .send_flow          (send_flow),

@@ -16,6 +16,7 @@ module port_scheduler_dequeue (
   input  logic [11:0] found_bucket,
   input  logic [11:0] leaf_front,
   input  logic        insert_covered,       // the walk will still find the insert's bucket
+  input  logic        insert_next,          // the walk hands on one bucket at most before it
   output logic        rewind,               // the walk returns to the insert's bucket
   output logic        send,
   output logic [7:0]  send_flow,
@@ -162,11 +163,14 @@ module port_scheduler_dequeue (
   assign append = stage_valid && occupied && !reopen;
   assign direct = send && !current_open && front_insert;
   assign restore = front_insert && equal_current && !send;
-  // An empty bucket behind the leaf frontier takes its sorted place in the queue. One ahead of it,
-  // in a word that an upstream stage has passed as empty, rewinds the walk instead, since C may
-  // be hundreds of buckets away and a queue entry would hold a place that the walk needs.
-  assign to_queue = stage_valid && !occupied && !equal_current && late && !direct;
-  assign rewind = stage_valid && !occupied && !equal_current && !late && !insert_covered;
+  // An empty bucket behind the leaf frontier takes its sorted place in the queue, and so does a
+  // passed one that the walk reaches after one more bucket at most. Any other passed bucket
+  // rewinds the walk, since a queue entry that waits long holds a place that the walk needs.
+  logic passed;
+
+  assign passed = !late && !insert_covered;
+  assign to_queue = stage_valid && !occupied && !equal_current && (late || (passed && insert_next)) && !direct;
+  assign rewind = stage_valid && !occupied && !equal_current && passed && !insert_next;
   assign pop = send && !current_open && !front_insert;
 
   assign head_write = stage_valid && !append;

@@ -17,6 +17,7 @@ module port_scheduler_search (
   output logic [11:0]  leaf_front,          // no bucket below it is still to be handed on
   input  logic [11:0]  insert_bucket,
   output logic         insert_covered,      // the walk will still find this bucket
+  output logic         insert_next,         // the walk hands on one bucket at most before it
   input  logic         rewind,              // the insert opened a bucket that the walk passed
   output logic         hand,                // bucket found this cycle
   output logic [10:0]  hand_bucket,
@@ -217,9 +218,8 @@ module port_scheduler_search (
   // REWIND
   // An insert into an empty bucket that the walk has passed moves the root frontier back to that
   // bucket. The items are held in bucket order, so those that start beyond it form a suffix. They
-  // are dropped, with a leaf item loaded in this cycle, and the walk finds them again after the
-  // bucket. Only valid bits and the root frontier change, which keeps logic off the leaf word load,
-  // the tightest path of the partition.
+  // are dropped and found again after the bucket. Only valid bits and the root frontier change,
+  // which keeps logic off the leaf word load, the tightest path of the partition.
   logic [1:0] beyond_buffer;
   logic [1:0] beyond_middle;
   logic [1:0] keep_buffer;
@@ -236,6 +236,13 @@ module port_scheduler_search (
 
   assign root_pass = root_hand && !rewind;
   assign middle_pass = middle_hand && !(rewind && beyond_middle[0]);
+
+  // A passed bucket between the leaf item and the next item joins the queue instead while the
+  // leaf item holds one bucket at most. Its entry then waits for that bucket only, where a rewind
+  // would leave the leaf stage idle while the walk refills. A rewind thus never drops an item that
+  // the leaf stage loads in its cycle.
+  assign insert_next = (buffer_valid[0] ? beyond_buffer[0] : !middle_valid[0] || beyond_middle[0])
+                    && !(leaf_valid && several(leaf_candidates));
 
   // NEXT STATE
   always_ff @(posedge core_clk) begin
@@ -275,7 +282,7 @@ module port_scheduler_search (
       end
 
       if (leaf_load) begin
-        leaf_valid <= !(rewind && beyond_buffer[0]);
+        leaf_valid <= 1'b1;
       end else if (leaf_done) begin
         leaf_valid <= 1'b0;
       end
@@ -395,7 +402,7 @@ module port_scheduler_search (
   assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     12'(root_position - current) <= 12'd2048);
 
-  // Items stay in bucket order, which the rewind relies on.
+  // Items stay in bucket order, which the rewind relies on, and a rewind keeps the loaded item.
   logic [11:0] buffer_first;
   logic [11:0] buffer_latest;
   logic [11:0] middle_first;
@@ -416,5 +423,7 @@ module port_scheduler_search (
     !middle_valid[1] || earlier(middle_first, middle_latest));
   assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
     !middle_valid[0] || !earlier(root_position, middle_latest));
+  assert property (@(posedge core_clk) disable iff (!rst_n || reset_history != 8'hFF)
+    !(rewind && leaf_load) || !beyond_buffer[0]);
 
 endmodule

@@ -2246,6 +2246,262 @@ module packet_scheduler_tb;
     run_flow_behind_weight(30);
   endtask
 
+  // INSERTS BEHIND THE SUCCESSOR SEARCH
+  // At shift 0 from reset flow 0 is sent from bucket 57, which leaves V and C there with no credit
+  // held. A run of one-entry buckets is filed at 67 onward, spacing buckets apart, and after 40
+  // quiet cycles credits come one per cycle. Flow 200 is offered delay cycles after the first
+  // credit, and the V it meets is the highest bucket of the decisions that crossed by five cycles
+  // after its acceptance. Each port takes a case of its own.
+  localparam int NEAR_START = 57;
+  localparam int NEAR_FLOW = 200;
+
+  // Cycles that the case may lose, from the buckets that C can hold when the insert is filed. Its
+  // filing lies between its acceptance and 22 cycles later, so C is the bucket of a decision that
+  // crossed in that span. An insert filed in C or behind it costs nothing, and so does one that
+  // joins a bucket still holding its flow or opens a bucket with six or more nonempty buckets
+  // between C and it.
+  function automatic int near_allowance(longint target, longint early, longint late, int spacing, int count);
+    int between = 0;
+    longint bucket;
+    if (target <= early) return 0;
+    if (target <= late) return 1;
+    for (int i = 0; i < count; i++) begin
+      bucket = NEAR_START + 10 + spacing * i;
+      if (bucket == target) return 0;
+      if (bucket > late && bucket < target) between++;
+    end
+    return (between >= 6) ? 0 : 1;
+  endfunction
+
+  task automatic run_near_round(int count, int spacing [PORTS], int length [PORTS], int delay [PORTS],
+                                string name);
+    longint first_credit [PORTS];
+    longint accepted;
+    longint vtime;
+    longint early;
+    longint late;
+    longint target;
+    longint bucket;
+    longint span;
+    longint started;
+    int allowance;
+    int flow;
+    int run;
+    int gap_first;
+    int gap_last;
+    bit busy;
+    bit matched;
+    reset_design();
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, REG_SHIFT, 0, 0);
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      queue_event(p, flow_event_word(0, NEAR_START, 1), 1);
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_queue[p].push_back({1'b0, 7'(NEAR_START), 8'd0});
+      credit_owed[p] = 1;
+    end
+    wait_flows_sent();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < count; i++) begin
+        queue_event(p, flow_event_word(1 + i, 10 + spacing[p] * i, 1), 1);
+      end
+    end
+    settle(40);
+
+    // credits and the insert
+    log_on = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      first_credit[p] = -1;
+      credit_owed[p] = count + 1;
+    end
+    for (int step = 0; step < 12; step++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (step == delay[p]) queue_event(p, flow_event_word(NEAR_FLOW, length[p], 1), 1);
+      end
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (first_credit[p] < 0 && credits_accepted[p] > 1) first_credit[p] = cycle;
+      end
+    end
+    started = cycle;
+    do begin
+      @(negedge core_clk);
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) if (pending_flows[p] != 0) busy = 1;
+    end while (busy && cycle - started < 2000);
+    log_on = 0;
+
+    // one decision per cycle, but for the cycle that an insert behind the search may cost
+    for (int p = 0; p < PORTS; p++) begin
+      accepted = accept_cycle[p][NEAR_FLOW];
+      if (logged_cycle[p].size() != count + 1) begin
+        fail($sformatf("%s, port %0d: %0d decisions, expected %0d", name, p, logged_cycle[p].size(), count + 1));
+        continue;
+      end
+      if (accepted - first_credit[p] != delay[p]) begin
+        fail($sformatf("%s, port %0d: flow %0d accepted %0d cycles after the first credit, the case asks for %0d", name, p,
+                       NEAR_FLOW, accepted - first_credit[p], delay[p]));
+      end
+      vtime = NEAR_START;
+      early = NEAR_START;
+      late = NEAR_START;
+      run = 0;
+      for (int i = 0; i <= count; i++) begin
+        flow = logged_flow[p][i];
+        if (flow == NEAR_FLOW) continue;
+        run++;
+        if (flow != run) begin
+          fail($sformatf("%s, port %0d: decision %0d of the run is flow %0d, expected flow %0d", name, p, run, flow, run));
+          break;
+        end
+        bucket = NEAR_START + 10 + spacing[p] * (flow - 1);
+        if (logged_cycle[p][i] <= accepted + 5) vtime = bucket;
+        if (logged_cycle[p][i] <= accepted) early = bucket;
+        if (logged_cycle[p][i] <= accepted + EVENT_LATENCY_OTHER) late = bucket;
+      end
+      target = vtime + length[p];
+      allowance = near_allowance(target, early, late, spacing[p], count);
+      matched = 0;
+      for (int i = 0; i <= count; i++) begin
+        if (logged_flow[p][i] != NEAR_FLOW) continue;
+        if (logged_bits[p][i] == 7'(target)) matched = 1;
+        for (longint b = target; b <= late; b++) begin
+          if (logged_bits[p][i] == 7'(b)) matched = 1;
+        end
+        if (!matched) begin
+          fail($sformatf("%s, port %0d: flow %0d sent from bucket bits %0d, its event at V = %0d files it in bucket %0d",
+                         name, p, NEAR_FLOW, logged_bits[p][i], vtime, target));
+        end
+      end
+      span = logged_cycle[p][count] - logged_cycle[p][0] + 1;
+      if (span > count + 1 + allowance) begin
+        gap_first = -1;
+        gap_last = -1;
+        for (int i = 1; i <= count; i++) begin
+          if (logged_cycle[p][i] != logged_cycle[p][i - 1] + 1 && gap_first < 0) begin
+            gap_first = int'(logged_cycle[p][i - 1] + 1 - first_credit[p]);
+            gap_last = int'(logged_cycle[p][i] - 1 - first_credit[p]);
+          end
+        end
+        fail($sformatf("%s, port %0d: %0d decisions with flow %0d filed in bucket %0d (V %0d, offered at c + %0d) took %0d cycles, at most %0d; first gap c + %0d to c + %0d",
+                       name, p, count + 1, NEAR_FLOW, target, vtime, delay[p], span, count + 1 + allowance, gap_first,
+                       gap_last));
+      end
+      if (verbose) begin
+        $display("%s, port %0d: bucket %0d, allowance %0d, %0d decisions in %0d cycles", name, p, target, allowance,
+                 count + 1, span);
+      end
+    end
+    quiesce();
+  endtask
+
+  task automatic run_behind_search_insert();
+    int spacing [PORTS] = '{4, 4, 4, 4};
+    int length [PORTS] = '{54, 54, 54, 54};
+    int delay [PORTS] = '{4, 4, 4, 4};
+    phase = 1;
+    run_near_round(60, spacing, length, delay, "behind_search_insert");
+  endtask
+
+  // Spacings from 1 to 16 buckets, lengths of 40 buckets and one to twelve spacings, offered 0, 2
+  // or 6 cycles after the first credit, four cases to a round.
+  task automatic run_behind_search_sweep();
+    int offsets [3] = '{0, 2, 6};
+    int spacing [PORTS];
+    int length [PORTS];
+    int delay [PORTS];
+    int index = 0;
+    for (int s = 1; s <= 16; s++) begin
+      for (int j = 1; j <= 12; j++) begin
+        foreach (offsets[k]) begin
+          spacing[index % PORTS] = s;
+          length[index % PORTS] = 40 + s * j;
+          delay[index % PORTS] = offsets[k];
+          index++;
+          if (index % PORTS == 0) begin
+            phase = index / PORTS;
+            run_near_round(64, spacing, length, delay, $sformatf("behind_search_sweep, spacing %0d", s));
+          end
+        end
+      end
+    end
+  endtask
+
+  // LATE INSERTS AHEAD OF FOUND BUCKETS
+  // At shift 0 from reset, bucket 100 holds current flows and later holds one-entry buckets. One
+  // credit sends flow 0, so that C is 100 and the search has found the later buckets, and with no
+  // credit held flow 50 is filed in the empty bucket inserted. Credits come 60 cycles later, so
+  // every flow was accepted 40 or more cycles before any decision and the order is exact.
+  task automatic run_late_insert(int current_flows, int later [$], int inserted);
+    int order [$];
+    int buckets [$];
+    reset_design();
+    for (int p = 0; p < PORTS; p++) begin
+      configure(p, REG_SHIFT, 0, 0);
+      exact_on[p] = 1;
+    end
+    settle(24);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int f = 0; f < current_flows; f++) queue_event(p, flow_event_word(f, 100, 1), 1);
+      foreach (later[i]) queue_event(p, flow_event_word(10 + i, later[i], 1), 1);
+    end
+    settle(40);
+    for (int p = 0; p < PORTS; p++) begin
+      expect_queue[p].push_back({1'b0, 7'd100, 8'd0});
+      credit_owed[p] = 1;
+    end
+    settle(40);
+    for (int p = 0; p < PORTS; p++) queue_event(p, flow_event_word(50, inserted - 100, 1), 1);
+    settle(60);
+
+    // expected order
+    for (int f = 1; f < current_flows; f++) begin
+      order.push_back(f);
+      buckets.push_back(100);
+    end
+    foreach (later[i]) begin
+      if (later[i] > inserted && (i == 0 || later[i - 1] < inserted)) begin
+        order.push_back(50);
+        buckets.push_back(inserted);
+      end
+      order.push_back(10 + i);
+      buckets.push_back(later[i]);
+    end
+    if (later[later.size() - 1] < inserted) begin
+      order.push_back(50);
+      buckets.push_back(inserted);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (order[i]) expect_queue[p].push_back({1'b0, 7'(buckets[i]), 8'(order[i])});
+      credit_owed[p] = order.size();
+    end
+    settle(24);
+    quiesce();
+  endtask
+
+  task automatic run_late_inserts();
+    phase = 1;
+    run_late_insert(3, '{110, 120, 130}, 105);
+    phase = 2;
+    run_late_insert(3, '{110, 120, 130}, 125);
+    phase = 3;
+    run_late_insert(1, '{110, 120, 130}, 105);
+    phase = 4;
+    run_late_insert(1, '{110, 120, 130}, 115);
+    phase = 5;
+    run_late_insert(2, '{110}, 105);
+    phase = 6;
+    run_late_insert(1, '{110, 120}, 105);
+    phase = 7;
+    run_late_insert(2, '{110, 120, 130, 140, 150}, 105);
+    phase = 8;
+    run_late_insert(2, '{110, 120, 130, 140, 150}, 135);
+  endtask
+
   // SUMMARY AND VERDICT
   function automatic void finish_run();
     if (finished) return;
@@ -2287,6 +2543,9 @@ module packet_scheduler_tb;
       "straddle_insert": run_straddle_inserts();
       "reopen_full_queue": run_reopen_full_queues();
       "flow_behind_weight": run_flows_behind_weight();
+      "behind_search_insert": run_behind_search_insert();
+      "behind_search_sweep": run_behind_search_sweep();
+      "late_insert_order": run_late_inserts();
       default: begin
         for (int p = 0; p < PORTS; p++) exact_on[p] = 1;
         run_program(name);
