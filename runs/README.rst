@@ -127,6 +127,12 @@ top25  top             ``97bac24``           routed, ECO, GDS,    -70.3     -264
 top25b top             ``97bac24``           top25 with the       -9.6      -22.0       +5.5     0          n/a    2,025        13,601
                                              mended ECO, GDS; no
                                              sign-off yet
+top25c top             ``97bac24``           top25b with the      +29.7     0           +5.5     0          0      2,025        13,601
+                                             threshold swap;
+                                             sign-off 28 passed,
+                                             levels failed
+ps14   port_scheduler  ``1bb3abd`` with      global route;        +25.7     0           n/a      0          n/a    n/a          n/a
+                       the first rule        stopped in routing
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -148,4 +154,4 @@ Records, by title:
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
 - top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room
 - ps12, te15, top23: Release 1.1: make signoff from a clean checkout
-- te16, ps13: Repairs after release 1.1
+- te16, ps13, ps13b, top24 to top25c, ps14, ps15: Repairs after release 1.1

@@ -1,5 +1,5 @@
-Repairs after release 1.1 (runs te16, ps13, ps13b, top24, top25)
-=================================================================
+Repairs after release 1.1 (runs te16, ps13, ps13b, top24 to top25c, ps14, ps15)
+================================================================================
 
 Release 1.1 was laid out and signed off, and five defects were then found in it: a run of one-entry
 buckets lost up to a third of its decisions when a few flows were filed far ahead, a reset of one
@@ -213,16 +213,90 @@ The top's ECO repairs on the flow SDC, which leaves ``scan_enable`` free and tim
 there in top25b), which the sign-off SDC holds at 0, and did not reach the reset paths.
 
 
+top25c: the threshold swap on the routed top
+--------------------------------------------
+
+The top's ECO repaired on the flow SDC, where ``scan_enable`` is data at the functional period, and
+its setup repair stopped on port scheduler 3's ``scan_enable`` pin at -13.8 ps. A trial of the ECO's
+repair on top25b's routed database with ``scan_enable`` held at 0 found five endpoints under its
+25 ps margin instead of ten and ended at +29.9 ps, with ``core_rst_n``'s path to the credit inputs
+at +72.2 ps on the estimate. The same path read -9.6 ps once routed. Its net from the buffer
+after the reset's OR gate (``wire3208``, at the west edge) to the next buffer east of the tag
+engine was routed round the tag engine in 252 um of M3, M4 and M5 (about 120 um between its pins),
+44 fF against the estimate's 22 fF, and the buffer after it took 159 ps.
+
+The top's ECO now holds ``scan_enable`` at 0 for its setup repair, and the partitions' threshold
+swap runs on the routed and filled top. A first trial of the swap on top25b took setup to +29.7 ps
+and hold at FF from +5.5 to +3.3 ps, since the two hold buffers on ``core_rst_n`` lie on that path,
+and the stage stopped; a swap that takes hold under its floor is now undone. top25c is top25b with
+that swap (commit ``8a30f78``): nine cells moved to LVT.
+
+==========================  ==============  ==============
+figure                      top25b          top25c
+==========================  ==============  ==============
+setup at SS, final report   -9.6 ps         +29.7 ps
+hold at FF, final report    +5.5 ps         +5.5 ps
+sign-off slack, SS          n/a             +29.7 ps
+sign-off hold               n/a             +5.5 ps
+==========================  ==============  ==============
+
+Sign-off of top25c ran from a separate checkout of commit ``605756c`` with copies of the three
+levels' results, so that the new port scheduler layout could run in the build folder beside it
+(``signoff run signoff/packet_scheduler.toml -D results=... --record``). 28 checks passed,
+drc among them (4,096 s), and one failed: levels, since that checkout held no sign-off of the
+partitions. With ps13b's and te16's sign-off folders linked in, ``--only levels`` passed 2 of 2.
+No single run of top25c gave SIGNOFF PASS.
+
+The same run showed the top's power at 7.7 mW against 91.3 mW in release 1.1's record: the
+sign-off command now counts the partitions' power only from Liberty and ``power.macro_mw``, and the
+abstracts carry none. The top's configuration now gives each partition instance its own sign-off's
+figure, and ``--only power,ir`` on top25c then read 91.4 mW and a static drop of 1.33%.
+
+The project's own checks on top25c's sign-off outputs (``make check-clock check-flat-timing``)
+passed 8 of 8 and 172 of 172:
+
+=========================================  =============  =============
+figure                                     SS             FF
+=========================================  =============  =============
+skew, 19,263 flops and 56 register-file     78.2 ps        48.3 ps
+clock pins
+insertion, latest                          464.8 ps       293.3 ps
+tap arrival spread                         12.9 ps        14.4 ps
+register-file clock pins, midway           355.4 to       234.9 to
+                                           392.3 ps       269.9 ps
+flat setup (func)                          +21.5 ps       +256.9 ps
+flat hold (func)                           +20.8 ps       +5.1 ps
+=========================================  =============  =============
+
+The mutant draw left two survivors: ``set_valid`` stuck at 1 in port scheduler 1's search
+(release 1.1's survivor), and ``earlier`` stuck at 1 in ``pop_below_insert`` of port scheduler 0's
+dequeue. The bench's new ``late_insert_order`` kills that mutant where it reaches every queue slot;
+stuck at 1 for the fourth slot alone, the insert overflows, the walk restarts at it and the order
+at the ports comes out the same, and no bench run caught it.
+
+
+ps14 and ps15: the rule for passed inserts
+------------------------------------------
+
+The port scheduler's RTL changed after top25c: a passed insert joins the lookahead queue when the
+walk hands on one bucket at most before it, and rewinds the walk otherwise (Design plan, Port
+scheduler; Design review, cases W8 to W13). On the RTL before it, the bench's new
+``behind_search_insert`` took 63 cycles for its 61 decisions on every port, and four of the 576
+cases of ``behind_search_sweep`` lost two cycles; on the new RTL both pass, with the search, laps,
+insert race, random, backpressure, reset and configuration runs (Verilator, unoptimised builds).
+
+ps14 started on the first version of the rule and was stopped in detailed routing, after global
+routing had read +25.7 ps at SS with no overflow. That version counted the leaf item's candidates
+also while the leaf stage held no item. Its bits are then stale, and late inserts can set two of
+them; a passed insert in the cycle in which the leaf stage loads a waiting item would then have
+rewound the walk beyond the loaded item. This was found by reading the RTL; no bench run had
+met it. The condition now holds only with a leaf item. ps15 is
+that RTL (commit ``1bb3abd``).
+
 Not run
 -------
 
-- The top's sign-off on top25b, flat timing across the three levels and the clock check over every
-  clocked element on the repaired design. The skew over every clocked element of main's layout is
-  therefore not known; top25b's final report gives the top's flops only.
-- A repair of the four reset paths. They hold by -9.6 ps at worst, and are listed in
-  ``signoff/pending``.
-- top25's sign-off was stopped while its drc ran, to free the cores for top25b's routing; every
-  other check had ended, and all but slack and electrical passed. Its mutant draw left two
-  survivors: ``set_valid`` stuck at 1 in port scheduler 1's search (release 1.1's survivor), and a
-  new one, ``earlier`` stuck at 1 in ``pop_below_insert`` of port scheduler 0's dequeue (the
-  lookahead queue's order against an insert while a bucket pops). No test catches the second yet.
+- ps15's routing and sign-off, and any top layout on ps15's abstracts: see the runs table.
+- A directed test of design review case W9 (passed inserts filling the queue while the leaf stage
+  waits); the random and backpressure runs passed.
+- ``make signoff`` from a clean clone.

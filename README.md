@@ -17,11 +17,13 @@ of release 1.0's top.
 
 **Main is not signed off.** It carries repairs made after release 1.1 (see "Repairs after release
 1.1"): the RTL's successor search, reset and configuration settle, the partitions' clock step, the
-shift SDCs and the clock checks, and an ECO stage for the partitions. Both partitions passed their
-sign-off on it (tag engine run te16, port scheduler run ps13b, SIGNOFF PASS). The top's latest
-layout (run top25b) misses setup by 9.6 ps at SS on four reset paths in its final report, listed in
-`signoff/pending`, and the top's sign-off, flat timing and the clock check over every clocked
-element have not run on it.
+shift SDCs and the clock checks, and ECO stages for the partitions and the top. On the port
+scheduler RTL before its last change (commit 605756c), every level passed its checks: tag engine
+run te16 and port scheduler run ps13b with SIGNOFF PASS, and the top's run top25c with 28 checks
+passed and levels failed only because its separate checkout held no partition sign-off (passed
+alone with them linked in), so no single run of it gave SIGNOFF PASS. The port scheduler's RTL then
+changed (an insert behind the successor search costs a cycle at most again), and its new layout
+and the top on it are not yet signed off.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -64,11 +66,12 @@ after release 1.1" in runs/ gives the runs and their figures.
 
 - Decision rate. An insert into empty space that the successor search had passed waited in the
   lookahead queue until C reached it, so a run of 120 one-entry buckets took 184 cycles when a few
-  flows were filed about 300 buckets ahead. Such an insert now rewinds the walk to its bucket
-  (Design plan, Port scheduler; Design review, cases W1 to W7). The run takes 120 cycles and every
-  1,000-cycle window of a backlogged port holds 1,000 decisions. The Interface specification
-  (Throughput) defines which inserts are behind the search and gives each up to two cycles. Credit
-  to decision stays at 7 cycles, and an event gives its decision by 15 cycles into C and 22 into
+  flows were filed about 300 buckets ahead. Such an insert now rewinds the walk to its bucket,
+  unless the walk hands on one bucket at most before it, when it takes its sorted place in the
+  queue (Design plan, Port scheduler; Design review, cases W1 to W13). The run takes 120 cycles,
+  every 1,000-cycle window of a backlogged port holds 1,000 decisions, and an insert behind the
+  search costs a cycle at most, as the Interface specification (Throughput) defines it. Credit to
+  decision stays at 7 cycles, and an event gives its decision by 15 cycles into C and 22 into
   another bucket.
 - Short resets. The RTL's checks rest for 8 cycles after every cycle of reset, and the edge ready
   and valid registers stay low until the level reset that a pulse of one to three cycles starts has
@@ -90,7 +93,7 @@ after release 1.1" in runs/ gives the runs and their figures.
 |---|---|---|
 | `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
 | `port_scheduler` | ps13b | **SIGNOFF PASS**, 28 checks, the record written: ps13's routed database after the new ECO stage, which moved the twelve RVT cells of the one path under 10 ps to LVT (ps13 had missed setup by 1.3 ps at SS on the search's leaf-word load); setup +21.5 ps at SS, hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
-| `packet_scheduler` | top25b | routed, ECO and GDS; final report: setup **-9.6 ps** at SS on `core_rst_n` to the four credit inputs' `credit_ready` registers (listed in `signoff/pending`), hold +5.5 ps at FF, no overflow, no router violation, 13,601 cells, top flops 346.2 to 424.4 ps at SS; sign-off, flat timing and the clock check over every clocked element not run |
+| `packet_scheduler` | top25c | top25b (routed, ECO, GDS) with the threshold swap after the ECO: 28 checks passed and levels failed in one run from a separate checkout that held no partition sign-off, levels passed alone with ps13b's and te16's linked in; setup +29.7 ps at SS, hold +5.5 ps at FF, 13,601 cells, static drop 1.33% with each partition counted at its own sign-off's power; own checks: skew 78.2 ps at SS and 48.3 ps at FF over 19,263 flops and 56 register-file clock pins, insertion 464.8 ps, tap spread 12.9 ps, flat setup +21.5 ps, flat hold +5.1 ps at FF |
 
 Layout changes on main, each with its cause in the run record:
 
@@ -101,11 +104,18 @@ Layout changes on main, each with its cause in the run record:
   tag channel).
 - Top ECO: placement estimates before the extraction, so that nets the repair makes get a wire
   (run top25 fell to -72.8 ps on a `BUFx2` that the slew repair left driving 44 fF); a flop far
-  later than the partitions' mean moves beside the driver of its clock (it moved nothing in top25).
+  later than the partitions' mean moves beside the driver of its clock (it moved nothing in top25);
+  setup is repaired with `scan_enable` held at 0 as in `func`; and the partitions' threshold swap
+  runs on the routed top, where a swap that takes hold under its floor is undone (run top25b read
+  -9.6 ps on `core_rst_n` to the credit inputs, whose routed net went round the tag engine; top25c
+  reads +29.7 ps).
 
-Open on main: the top's four reset paths (-9.6 ps), its sign-off, flat timing and the skew over
-every clocked element; and a new mutant survivor in the top's draw of run top25 (`earlier` stuck
-at 1 in `pop_below_insert` of port scheduler 0's dequeue), which no test catches yet.
+Open on main: the port scheduler's new RTL is laid out in run ps15 (see the runs table in runs/),
+and the top on ps15's abstracts, both sign-offs and `make signoff` from a clean clone have not
+run. The mutant `earlier` stuck at 1 in `pop_below_insert` is caught by the bench's
+`late_insert_order` where it reaches every queue slot; stuck at 1 in the fourth slot alone it
+changes only where the walk restarts after an overflow, and no run catches it. The top's record
+in `runs/signoff.csv` is release 1.1's: top25c's sign-off wrote its figures in its own checkout.
 
 The partitions' benches now run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
 a0f7c37 with an empty `HOME` passed all 15 steps in 1,396 s (23.3 minutes), with the top's
