@@ -9,8 +9,8 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the routed top of release 1.1 (run top22b; drawn again from the release run top23,
-not one pixel differs), with the partitions as abstracts; the top's cells are blue, and red marks the densest spots.
+The picture is the routed top of run top25c, with the partitions as abstracts; the top's cells
+are blue, and red marks the densest spots.
 `runs/packet_scheduler_clock.png` shows its clock tree: the lead along the south edge, the H in the
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
