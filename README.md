@@ -117,10 +117,10 @@ run. The mutant `earlier` stuck at 1 in `pop_below_insert` is caught by the benc
 changes only where the walk restarts after an overflow, and no run catches it. The top's record
 in `runs/signoff.csv` is release 1.1's: top25c's sign-off wrote its figures in its own checkout.
 
-The partitions' benches now run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
-a0f7c37 with an empty `HOME` passed all 15 steps in 1,396 s (23.3 minutes), with the top's
-detailed routing running on eight of the cores beside it (Partition flow note, Continuous
-integration); the commits after it change the top's ECO script, documents and run records.
+The partitions' benches run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
+36cdedb with an empty `HOME` passed all 15 steps in 1,607 s (26.8 minutes), with the port
+scheduler's detailed routing running on eight of the cores beside it (Partition flow note,
+Continuous integration); the commits after it change documents, run records and pictures.
 
 ## Release 1.1
 
