@@ -144,12 +144,12 @@ Inserts that miss the walk are handled as follows.
 - An insert into an empty bucket ahead of the leaf stage's frontier, in space that a stage has
   passed as empty (outside the part of each item that its stage has still to walk, and behind the
   root frontier), is passed. It joins the lookahead queue in sorted order, like a late insert,
-  when the walk hands on one bucket at most before reaching it: the leaf item holds one candidate
-  bucket at most, and the next item that a stage holds starts beyond the insert. Any other passed
-  insert rewinds the walk. The root frontier moves back to the insert's bucket, and the items
-  that the stages hold beyond it are dropped and found again. A rewind never drops the item that
-  the leaf stage loads in its cycle, so the leaf stage keeps handing on buckets. The walk thus
-  still hands on every bucket once and in order.
+  when the walk hands on one bucket at most before reaching it, that is when the leaf item holds
+  one candidate bucket at most and the next item that a stage holds, if any, starts beyond the
+  insert. Any other passed insert rewinds the walk. The root frontier moves back to the insert's
+  bucket, and the items that the stages hold beyond it are dropped and found again. A rewind never
+  drops the item that the leaf stage loads in its cycle, so the leaf stage keeps handing on
+  buckets. The walk thus still hands on every bucket once and in order.
 - A queue entry is sent only once the leaf frontier has passed its bucket, since the walk may
   still find a bucket before it. When the front entry waits in this way with the queue full, the
   leaf stage hands on into the full queue anyway, and the overflow restart above lets the walk

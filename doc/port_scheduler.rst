@@ -112,7 +112,7 @@ that the walk has passed                       its sorted place in the queue or 
 empty, ahead of the walk                       the bucket is opened in the tree only
 =============================================  =====================================================
 
-When the queue overflows (four entries kept, counting the found bucket and a late insert), the
+When the queue overflows (four entries kept, counting the found bucket and a queued insert), the
 entry that sorts fifth leaves it. Its bucket stays in the tree, and in the next cycle the walk
 restarts at that bucket, or at the leaf frontier if that is lower by then. Until the restart no
 entry beyond the displaced bucket can be sent, because the four kept entries sort before it.
@@ -161,7 +161,8 @@ calendar empty                                  the walk parks at C; a late buck
 
 The RTL asserts that the queue stays sorted and ahead of C, that no walk bucket joins the queue
 twice, that no flow is linked in the cycle it is sent, that the walk stays within a lap of C, that
-the stages' items stay in bucket order, and that the credit and free-entry counts stay in range.
+the stages' items stay in bucket order, that a rewind keeps the item that the leaf stage loads, and
+that the credit and free-entry counts stay in range.
 
 
 Registers and memories

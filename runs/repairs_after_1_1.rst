@@ -286,12 +286,16 @@ cases of ``behind_search_sweep`` lost two cycles; on the new RTL both pass, with
 insert race, random, backpressure, reset and configuration runs (Verilator, unoptimised builds).
 
 ps14 started on the first version of the rule and was stopped in detailed routing, after global
-routing had read +25.7 ps at SS with no overflow. That version counted the leaf item's candidates
-also while the leaf stage held no item. Its bits are then stale, and late inserts can set two of
-them; a passed insert in the cycle in which the leaf stage loads a waiting item would then have
-rewound the walk beyond the loaded item. This was found by reading the RTL; no bench run had
-met it. The condition now holds only with a leaf item. ps15 is
-that RTL (commit ``1bb3abd``).
+routing had read +25.7 ps at SS with no overflow, for a term that looked missing: the rule counts
+the leaf item's candidates also while the leaf stage holds no item, whose bits are stale. ps15 is
+the RTL with the count taken only with a leaf item (commit ``1bb3abd``). A second reading showed
+the term to be redundant. With no leaf item, the leaf frontier is the start of the next item, so a
+passed insert lies beyond that item and rewinds the walk whatever the stale bits say, and the item
+loaded in that cycle starts before it. The term costs one gate and the 55 minutes of ps14's
+restart; the logic is unchanged. A sweep of 22,720 single inserts (60 one-entry buckets, spacings
+1 to 16, lengths of 1 to 12 spacings plus 40, offered 0 to 9 cycles after the first credit)
+measured the rule: before it, 46 of the 7,103 inserts behind the search lost two cycles and 40
+lost one; with it, 40 lose one and none two, and no other insert loses a cycle.
 
 Not run
 -------
