@@ -133,6 +133,9 @@ top25c top             ``97bac24``           top25b with the      +29.7     0   
                                              levels failed
 ps14   port_scheduler  ``1bb3abd`` with      global route;        +25.7     0           n/a      0          n/a    n/a          n/a
                        the first rule        stopped in routing
+ps15   port_scheduler  ``1bb3abd``           routed, sign-off     +42.7     0           +6.7     0          0      3,496        28,624
+                                             failed (slew, 9
+                                             pins), recorded
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:

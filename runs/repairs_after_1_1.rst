@@ -297,10 +297,54 @@ restart; the logic is unchanged. A sweep of 22,720 single inserts (60 one-entry 
 measured the rule: before it, 46 of the 7,103 inserts behind the search lost two cycles and 40
 lost one; with it, 40 lose one and none two, and no other insert loses a cycle.
 
+ps15 routed and signed off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ps15 ran from synthesis to GDS on eight cores in about 1 hour 18 minutes, beside the top's
+sign-off and a CI run, with no overflow and no router violation. The routed ECO found no path under its target and copied the database
+unchanged. Sign-off (``signoff run signoff/port_scheduler.toml -j 8 --record``) passed 27 checks
+and failed one, electrical:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 127 s
+           fail slew/func/SS: 9 pins over; worst _48268_/A 0.332 ns (at most 0.32), place3474/A 0.3318 ns (at most 0.32)
+           fail slew/shift/SS: 9 pins over; worst _48268_/A 0.332 ns (at most 0.32), place3474/A 0.3318 ns (at most 0.32)
+   SIGNOFF FAIL port_scheduler (not signed off): 27 passed; failed: electrical
+
+The two worst pins are loads of ``u_insert.stage_flow[5]``'s QN, an LVT flop with four loads, so
+the threshold swap has nothing to move there. The partitions' flow sets no slew margin for its
+repair, and the extraction of the routed block reads up to 3.7% over the limit on pins that the
+repair left just under it. Both rows stand in ``signoff/pending``. ps13 had passed electrical.
+
+=============================  ==============  ==============
+figure, sign-off               ps13b           ps15
+=============================  ==============  ==============
+setup at SS                    +21.5 ps        +42.7 ps
+hold at FF                     +12.3 ps        +6.7 ps
+slew, pins over 0.32 ns        0               9 (0.332 ns)
+cells                          28,640          28,624
+hold buffers, area             1.24%           1.28%
+power, TT                      13.12 mW        13.16 mW
+flops, SS                      189.0 to        188.2 to
+                               216.9 ps        218.9 ps
+register files, SS             196.3 to        198.9 to
+                               214.6 ps        212.7 ps
+=============================  ==============  ==============
+
+The mutant draw passed its bar and left three survivors: the register files' clock inverted at
+one clock gate's pin, the next-pointer macro's read enable stuck at 1 (a read that no one uses), and
+one bit of the leaf word's clear mask stuck at 1 in ``leaf_load_bits``.
+
+top26, the top on ps15's abstracts, was started to global routing only; see the runs table.
+
+
 Not run
 -------
 
-- ps15's routing and sign-off, and any top layout on ps15's abstracts: see the runs table.
+- The top's layout on ps15's abstracts past global routing, its sign-off, flat timing and the
+  clock check; and ``make signoff`` from a clean clone.
+- A repair of ps15's nine slew pins (a slew margin in the partitions' repair, or a buffer on the
+  flop's net by a routed ECO).
 - A directed test of design review case W9 (passed inserts filling the queue while the leaf stage
   waits); the random and backpressure runs passed.
-- ``make signoff`` from a clean clone.

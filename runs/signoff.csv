@@ -23,18 +23,18 @@ port_scheduler,bench_event_to_decision_cycles,21
 port_scheduler,bench_flow_behind_weight_ready_low_cycles,18
 port_scheduler,bench_steady_end_ns,21572
 port_scheduler,bench_steady_start_ns,3222
-port_scheduler,cell_area_um2,3494.78
+port_scheduler,cell_area_um2,3495.72
 port_scheduler,core_area_um2,8479.26
 port_scheduler,die_area_um2,9143.64
 port_scheduler,excepted_endpoints,0
 port_scheduler,exceptions,1
-port_scheduler,hold_slack_ns,0.012258
+port_scheduler,hold_slack_ns,0.006675
 port_scheduler,period_ns,1.1199
-port_scheduler,power_mw,13.1199
-port_scheduler,setup_slack_ns,0.021504
-port_scheduler,synth_cells,29302
+port_scheduler,power_mw,13.1573
+port_scheduler,setup_slack_ns,0.042729
+port_scheduler,synth_cells,29225
 port_scheduler,timed_endpoints,15805
-port_scheduler,wire_length_um,181274
+port_scheduler,wire_length_um,181866
 tag_engine,bench_credit_to_decision_cycles,7
 tag_engine,bench_decisions_per_kcycle,1000
 tag_engine,bench_event_to_decision_cycles,21

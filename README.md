@@ -93,6 +93,7 @@ after release 1.1" in runs/ gives the runs and their figures.
 |---|---|---|
 | `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
 | `port_scheduler` | ps13b | **SIGNOFF PASS**, 28 checks, the record written: ps13's routed database after the new ECO stage, which moved the twelve RVT cells of the one path under 10 ps to LVT (ps13 had missed setup by 1.3 ps at SS on the search's leaf-word load); setup +21.5 ps at SS, hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
+| `port_scheduler` | ps15 | the new rule for passed inserts (commit 1bb3abd), routed, the record written: 27 checks passed, electrical failed on slew, 9 pins up to 0.332 ns against 0.32 ns at SS (listed in `signoff/pending`); setup +42.7 ps at SS, hold +6.7 ps at FF, 28,624 cells, gate-level runs 24 of 24, mutants above the bar |
 | `packet_scheduler` | top25c | top25b (routed, ECO, GDS) with the threshold swap after the ECO: 28 checks passed and levels failed in one run from a separate checkout that held no partition sign-off, levels passed alone with ps13b's and te16's linked in; setup +29.7 ps at SS, hold +5.5 ps at FF, 13,601 cells, static drop 1.33% with each partition counted at its own sign-off's power; own checks: skew 78.2 ps at SS and 48.3 ps at FF over 19,263 flops and 56 register-file clock pins, insertion 464.8 ps, tap spread 12.9 ps, flat setup +21.5 ps, flat hold +5.1 ps at FF |
 
 Layout changes on main, each with its cause in the run record:
@@ -110,9 +111,10 @@ Layout changes on main, each with its cause in the run record:
   -9.6 ps on `core_rst_n` to the credit inputs, whose routed net went round the tag engine; top25c
   reads +29.7 ps).
 
-Open on main: the port scheduler's new RTL is laid out in run ps15 (see the runs table in runs/),
-and the top on ps15's abstracts, both sign-offs and `make signoff` from a clean clone have not
-run. The mutant `earlier` stuck at 1 in `pop_below_insert` is caught by the bench's
+Open on main: the port scheduler's new RTL is laid out in run ps15, whose sign-off fails on nine
+slew pins at SS (up to 3.7% over); the top on ps15's abstracts has run to global routing only (run
+top26, runs table), and its sign-off, flat timing, the clock check and `make signoff` from a clean
+clone have not run. The mutant `earlier` stuck at 1 in `pop_below_insert` is caught by the bench's
 `late_insert_order` where it reaches every queue slot; stuck at 1 in the fourth slot alone it
 changes only where the walk restarts after an overflow, and no run catches it. The top's record
 in `runs/signoff.csv` is release 1.1's: top25c's sign-off wrote its figures in its own checkout.
