@@ -136,6 +136,8 @@ ps14   port_scheduler  ``1bb3abd`` with      global route;        +25.7     0   
 ps15   port_scheduler  ``1bb3abd``           routed, sign-off     +42.7     0           +6.7     0          0      3,496        28,624
                                              failed (slew, 9
                                              pins), recorded
+top26  top             ``97bac24``           global route on      +15.6     0           +7.8     0          n/a    2,010        13,381
+                                             ps15's abstracts
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:

@@ -336,7 +336,10 @@ The mutant draw passed its bar and left three survivors: the register files' clo
 one clock gate's pin, the next-pointer macro's read enable stuck at 1 (a read that no one uses), and
 one bit of the leaf word's clear mask stuck at 1 in ``leaf_load_bits``.
 
-top26, the top on ps15's abstracts, was started to global routing only; see the runs table.
+top26, the top on ps15's abstracts, ran to global routing only. Its stage report (global
+router's estimate, sign-off SDC) reads setup +15.6 ps at SS on ``core_rst_n`` to port 2's
+``credit_ready`` register, hold +7.8 ps at FF, no overflow and 13,381 cells; the top's flops
+arrive at 368.2 to 466.9 ps at SS there, before the ECO's trim on the extraction.
 
 
 Not run
