@@ -15,6 +15,8 @@ SIGNOFF_CPUS.port_scheduler ?= 0-3,12-14
 SIGNOFF_CPUS.tag_engine ?= 0-3,12-14
 SIGNOFF_CPUS.$(TOP) ?= 0-14
 SIGNOFF_REPORTS := $(LEVELS:%=$(SIGNOFF_DIR)/%/report.json)
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff handoff
 
@@ -28,7 +30,7 @@ signoff:
 	exit $$status
 
 $(SIGNOFF_REPORTS): $(SIGNOFF_DIR)/%/report.json: FORCE
-	taskset -c $(SIGNOFF_CPUS.$*) signoff run signoff/$*.toml -j $(SIGNOFF_THREADS.$*) --out $(SIGNOFF_DIR)/$*
+	taskset -c $(SIGNOFF_CPUS.$*) signoff run signoff/$*.toml -j $(SIGNOFF_THREADS.$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/$*
 
 # HAND-OFF PACKAGE
 # Nothing here starts a flow stage, a sign-off run or a check, so every input must be there

@@ -27,6 +27,9 @@ export MACRO_ROWS_HALO_X = 4.6
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# Repair after placement and after global routing aims 20% under the slew limit, because the
+# extraction of the routed block has read up to 4% more slew than the estimate on short LVT nets.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # The tag engine's tree is the longer one (216 ps mean arrival at SS in its tree session), and the
