@@ -69,8 +69,8 @@ from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 # The partitions' abstracts carry no power, so each instance counts its own sign-off's figure
 # (runs/signoff.csv, power_mw of port_scheduler and tag_engine, at TT on the same workload).
-macro_mw.port_scheduler = 13.12
-macro_mw.tag_engine = 31.23
+macro_mw.port_scheduler = 13.14
+macro_mw.tag_engine = 31.39
 # Bumps at 50.4 um in both directions for each rail, one on the middle of every M9 strap in
 # rows centred on the die (the straps stand at that pitch in the top's grid). Each bump's pad,
 # taken as 16 um across, feeds its strap along its whole width, here at nine points 2 um apart.
