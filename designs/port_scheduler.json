@@ -59,7 +59,7 @@
       "+test=random +seed=2",
       "+test=backpressure +seed=3",
       "+test=insert_race+straddle_insert+reopen_full_queue+behind_search_sweep",
-      "+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order",
+      "+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions",
       "+test=laps+backlog_groups",
       "+test=old_tags",
       "+test=mapping",

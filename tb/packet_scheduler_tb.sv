@@ -1333,7 +1333,8 @@ module packet_scheduler_tb;
   // on one leaf word per decision. Round r ends every middle word at leaf word 2r + 1, on every
   // port. V is zero after reset and then the last bucket of each round, so the flows are placed by
   // absolute bucket, in the seven middle words that follow the one of V (all within the horizon).
-  task automatic run_bucket_runs();
+  // Every bucket stands at the same position in its leaf word.
+  task automatic run_bucket_runs(int position, int first_round, int last_round);
     int placed;
     int last_word;
     int first_word;
@@ -1348,13 +1349,13 @@ module packet_scheduler_tb;
       configure(p, REG_SHIFT, 0, 0);
     end
     settle(24);
-    for (int round = 0; round < 8; round++) begin
+    for (int round = first_round; round <= last_round; round++) begin
       last_word = 2 * round + 1;
       first_word = vtime_bucket / 256 + 1;
       placed = 0;
       for (int m = first_word; m < first_word + 7; m++) begin
         for (int w = 0; w <= last_word; w++) begin
-          target = 256 * m + 16 * w + 8;
+          target = 256 * m + 16 * w + position;
           for (int p = 0; p < PORTS; p++) begin
             queue_event(p, flow_event_word(placed, target - vtime_bucket, 1), 1);
           end
@@ -1381,12 +1382,22 @@ module packet_scheduler_tb;
       for (int p = 0; p < PORTS; p++) begin
         span = last_decision[p] - first_decision[p] + 1;
         if (span != placed) begin
-          fail($sformatf("port %0d: %0d decisions through one-entry buckets ending at leaf word %0d took %0d cycles, expected one per cycle",
-                         p, placed, last_word, span));
+          fail($sformatf("port %0d: %0d decisions through one-entry buckets at leaf position %0d ending at leaf word %0d took %0d cycles, expected one per cycle",
+                         p, placed, position, last_word, span));
         end
       end
-      $display("%0d decisions per port through one-entry buckets ending at leaf word %0d", placed, last_word);
+      $display("%0d decisions per port through one-entry buckets at leaf position %0d ending at leaf word %0d",
+               placed, position, last_word);
       settle(24);
+    end
+  endtask
+
+  // Full middle words of one-entry buckets at each position of the leaf word in turn, each from
+  // a reset of its own.
+  task automatic run_leaf_positions();
+    for (int position = 0; position < 16; position++) begin
+      if (position != 0) reset_design();
+      run_bucket_runs(position, 7, 7);
     end
   endtask
 
@@ -2529,7 +2540,7 @@ module packet_scheduler_tb;
   task automatic run_test(string name);
     case (name)
       "workload": begin
-        run_bucket_runs();
+        run_bucket_runs(8, 0, 7);
         run_workload();
       end
       "random": run_random(3, 5000, PROFILE_CONFIG | PROFILE_READY | PROFILE_VALID, 0);
@@ -2546,6 +2557,7 @@ module packet_scheduler_tb;
       "behind_search_insert": run_behind_search_insert();
       "behind_search_sweep": run_behind_search_sweep();
       "late_insert_order": run_late_inserts();
+      "leaf_positions": run_leaf_positions();
       default: begin
         for (int p = 0; p < PORTS; p++) exact_on[p] = 1;
         run_program(name);
