@@ -5,7 +5,8 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # MODE
 # The flow leaves scan_enable free, so that the top's shift paths (flop to scan input) get hold
-# repair at the functional period. Both sign-off modes hold it by case analysis.
+# repair at the functional period. Sign-off's func mode holds it at 0, and its shift mode times it
+# as data against the shift period.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -36,8 +37,8 @@ set_output_delay {*}$outside -max 450 [get_ports credit*_ready]
 set_output_delay {*}$outside -min 0 [get_ports credit*_ready]
 
 # reset and scan
-# scan_enable changes only between shift and capture, and sign-off never times it as data. Here it
-# gets the whole period so that repair leaves its fanout tree alone.
+# scan_enable changes only between shift and capture, and sign-off times it only in shift mode.
+# Here it gets the whole period so that repair leaves its fanout tree alone.
 set control_in [get_ports {core_rst_n scan_in[*]}]
 set_input_delay {*}$outside -max 450 $control_in
 set_input_delay {*}$outside -min 0 $control_in

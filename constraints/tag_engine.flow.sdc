@@ -5,7 +5,8 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # MODE
 # The flow leaves scan_enable free, so that the shift paths (flop to scan input) get hold repair
-# at the functional period. Both sign-off modes hold it by case analysis.
+# at the functional period. Sign-off's func mode holds it at 0, and its shift mode times it as
+# data against the shift period.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -56,8 +57,8 @@ set_input_delay {*}$outside -max 700 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # scan
-# scan_enable changes only between shift and capture, with cycles to spare, and sign-off never
-# times it as data. Here it gets the whole period so that repair leaves its fanout tree alone.
+# scan_enable changes only between shift and capture, with cycles to spare, and sign-off times it
+# only in shift mode. Here it gets the whole period so that repair leaves its fanout tree alone.
 set_input_delay {*}$outside -max 0 [get_ports scan_enable]
 set_input_delay {*}$outside -min 0 [get_ports scan_enable]
 set_input_delay {*}$outside -max 700 [get_ports scan_in*]

@@ -254,7 +254,7 @@ Runs
        flow's marking follows its own tag, and a weight write leaves it alone; fails with the
        neighbour-quarter and weight-write faults
      - R5
-   * - ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``, first part
+   * - ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``, first part
      - Shift 0 for exact placement. Slow credits (one per 100 to 300 cycles) on a current bucket
        of three flows, with inserts into it and behind it. Three geometries of inserts behind the
        leaf, middle and root stages while the search has run ahead, then late inserts while
@@ -290,7 +290,7 @@ Runs
        bytes, and 5:1, one credit every 100 cycles for 120 decisions.
      - exact, and the decision ratio within one packet of the weights
      - S1
-   * - ``far_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+   * - ``far_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
      - Two rounds on all four ports, each from reset, at shift 0 with horizon 2,047, inverse weight
        1 and no credit held. Flows 0 to 119 fill buckets 10 to 248 one each, and after 40 quiet
        cycles credits come one per cycle. From the first credit one more flow is filed every 8
@@ -335,7 +335,7 @@ Runs
        and shift and finds it in the decision. A ``SHIFT`` write that is not accepted right behind
        the other two is an error of the sequence, so no case passes untested.
      - none
-   * - ``lookahead_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+   * - ``lookahead_inserts``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
      - Port 0 at shift 0 and horizon 2,047, each case from reset with no credit held. C = 100 keeps
        two flows after one decision, and 40 quiet cycles later a flow is filed in bucket 101, then
        sent by single credits and by three back to back. The same with a flow at 900 and a flow
@@ -343,7 +343,7 @@ Runs
        900, and an insert into 105.
      - exact order, each single credit decided within 12 cycles
      - R6, S1
-   * - ``skipped_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+   * - ``skipped_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
      - C = 50 holds 60 flows and a flow waits at 300 when a flow is filed in the empty bucket 200:
        once after the walk has settled, 8 times 1 to 8 cycles behind the flow at 300 on a calendar
        that was empty, and 5 times 0 to 60 cycles after credits start to come every cycle.
@@ -369,7 +369,7 @@ Runs
        flow_behind_weight_ready_low_cycles`` printed
      - R8
 
-   * - ``behind_search_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+   * - ``behind_search_insert``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
      - All four ports from reset at shift 0, horizon 2,047 and inverse weight 1. Flow 0 is sent
        from bucket 57 with no credit held afterwards, 60 flows of 10 to 246 bytes in steps of 4
        fill one-entry buckets 67 to 303, and after 40 quiet cycles credits come one per cycle from
@@ -389,13 +389,19 @@ Runs
        filed in C or behind it, one that joins a bucket still holding its flow and one with six
        or more nonempty buckets between the latest such C and it cost none.
      - none
-   * - ``late_insert_order``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order``
+   * - ``late_insert_order``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
      - All four ports from reset at shift 0. Bucket 100 holds one to three flows and one to five
        one-entry buckets follow from 110 in steps of 10. One credit sends a flow of bucket 100, and
        with no credit held a flow is filed in the empty bucket 105, 115, 125 or 135, behind the
        buckets that the search has already found, each of the first four in turn.
        Credits come 60 cycles later.
      - Exact order, the insert between the buckets around it (eight cases)
+     - none
+   * - ``leaf_positions``, in ``+test=search+far_inserts+lookahead_inserts+skipped_insert+behind_search_insert+late_insert_order+leaf_positions``
+     - All four ports at shift 0, each position of the leaf word in turn from a reset of its own:
+       seven middle words with one bucket in every one of their 16 leaf words, all at that
+       position, credits given only after every flow is filed.
+     - One decision per cycle through the 112 buckets at every position
      - none
 
 The reset behaviour of unknown values is checked apart from the testbench in Icarus, below.
@@ -582,6 +588,38 @@ Showing that the checks fail
 
   The run after took 322 seconds at three threads. The four mutants that survive change nothing
   that a port can show, for the reasons under What is not checked.
+
+- The port scheduler's own mutant check (part of ``signoff run signoff/port_scheduler.toml``) draws
+  in ``port_scheduler`` alone. On the RTL with the rule for passed inserts (runs ps15 and ps16)
+  it caught 27 of 30 (two more proved equivalent) and 19 of 20 in control logic (one more proved
+  equivalent). The survivors:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 34 26
+
+     * - survivor (draw as it stood)
+       - what it changes at the ports
+       - caught by
+     * - control: in the leaf stage's count of candidates, one pair counts as a second
+         candidate whenever the next pair holds one
+       - a leaf word with a single candidate at position 2 or 3 (or 6 and 7, 10 and 11, 14 and
+         15) holds the leaf stage a second cycle, so such a run of one-entry buckets gives one
+         decision every two cycles (112 in 218)
+       - ``leaf_positions`` (each of the four forms, built by hand)
+     * - leaf group 3's clock gate clocked on the inverted clock
+       - not studied
+       - not caught
+     * - the next-pointer macro's read enable stuck at 1
+       - nothing: the reads it adds are never used
+       - cannot be caught at the ports
+     * - bit 10 of the mask that clears a bucket in the leaf word being loaded stuck at 1
+       - not studied; the bucket is cleared only when it was the current one, which the leaf
+         stage drops when it is handed on again
+       - not caught
+
+  With ``leaf_positions`` the check of run ps16 caught 20 of 20 in control logic (one proved
+  equivalent), and the same three survivors stand in the whole draw.
 
 
 Reset check in four-state simulation
