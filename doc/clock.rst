@@ -161,8 +161,16 @@ The repair mends setup with ``scan_enable`` held at 0, as in ``func``, and hold 
 Left free, ``scan_enable`` is data at the functional period into every scan flop and clock gate,
 a path that no mode times that way: in run top25b the setup repair stopped on port scheduler 3's
 ``scan_enable`` pin at -13.8 ps and did not reach ``core_rst_n``'s path to the credit inputs. Shift
-mode times the ``scan_enable`` tree against the shift period. The routed result then gets the
-partitions' threshold swap (Partition flow note, Routed ECO).
+mode times the ``scan_enable`` tree against the shift period.
+
+Before the hold repair the ECO reads the flow SDC again, so that the port budgets count from the
+flop nearest the mean arrival on the trimmed tree and the extraction, as sign-off takes them,
+and the inputs' hold is repaired 30 ps deeper than the rest. Flat timing takes the ports from the
+flop nearest the mean of every flop in the subsystem, which arrived 4.8 ps before the top's own
+at FF in run top27, and the repair's estimate of the nets it makes read up to 19 ps more hold than
+the extraction after routing. With 10 ps (run top27b) ``scan_enable``'s path to port 0's credit
+counter held -3.3 ps flat at FF in ``shift``; with 30 ps (run top27c) every flat path holds. The
+routed result then gets the partitions' threshold swap (Partition flow note, Routed ECO).
 
 The stations have hundreds of ps of setup slack on both sides, so a later clock costs no setup.
 The late end is left as built. Its flops belong to the ports' decision output logic, which

@@ -164,6 +164,22 @@ repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin 25
 unset_case_analysis [get_ports scan_enable]
+
+# PORT BUDGETS FOR HOLD
+# The port budgets still count from the flop that was nearest the mean arrival after the tree.
+# Read again, they count from the one nearest it on the trimmed tree and the extraction, as
+# sign-off takes them. The inputs' hold is then repaired 30 ps deeper than the rest. Flat timing
+# takes the ports from the flop nearest the mean of every flop in the subsystem, which in run
+# top27 arrived 4.8 ps before the top's own at FF, and this repair's estimate of the nets it
+# makes read up to 19 ps more hold than the extraction after routing: with 10 ps, scan_enable's
+# path to port 0's credit counter still held -3.3 ps flat in shift mode (run top27b).
+set inputs [delete_from_list [all_inputs] [get_ports core_clk]]
+unset_input_delay $inputs
+unset_output_delay [all_outputs]
+set ::clock_tree_built 1
+source $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_input_delay {*}$outside -min -30 $inputs
 repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 4}]
 
 # Cells that stand as before are locked, so that legalization moves only new and resized ones.
