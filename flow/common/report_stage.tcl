@@ -167,8 +167,13 @@ if {$stage in {global_route final}} {
   set line [last_line 5_1_grt.log {^Total\s.*/}]
   dict set summary overflow [string trim [lindex [split $line /] end]]
 }
+# The top's ECO routes again, and its router's count is then the last one.
 if {$stage eq "final"} {
-  set line [last_line 5_2_route.log {Number of violations}]
+  set log 5_2_route.log
+  if {[file exists $::env(LOG_DIR)/5_2_route_eco.log]} {
+    set log 5_2_route_eco.log
+  }
+  set line [last_line $log {Number of violations}]
   regexp {(\d+)\.?\s*$} $line -> violations
   dict set summary router_violations $violations
 }
