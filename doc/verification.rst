@@ -621,6 +621,15 @@ Showing that the checks fail
   With ``leaf_positions`` the check of run ps16 caught 20 of 20 in control logic (one proved
   equivalent), and the same three survivors stand in the whole draw.
 
+- The top-level draw of run top27c left two survivors. One is the leaf stage's ``set_valid`` in
+  port scheduler 1, described under What is not checked. The other, in control logic, is
+  ``earlier`` stuck at 1 in port scheduler 0's ``pop_below_insert`` for the fourth queue slot
+  alone. It decides only which of the insert and the fourth entry a full queue displaces, so it
+  moves where the walk restarts. By reasoning, not by a run, the displaced insert is then found
+  again and sorts ahead of the fourth entry, which waits until the leaf frontier has passed it,
+  so the order of decisions stays the same. ``late_insert_order`` catches the mutant where it
+  reaches every slot, and no run catches the fourth-slot form.
+
 
 Reset check in four-state simulation
 ------------------------------------

@@ -138,6 +138,22 @@ ps15   port_scheduler  ``1bb3abd``           routed, sign-off     +42.7     0   
                                              pins), recorded
 top26  top             ``97bac24``           global route on      +15.6     0           +7.8     0          n/a    2,010        13,381
                                              ps15's abstracts
+ps16   port_scheduler  ``1bb3abd``           routed, slew         +32.9     0           +8.1     0          0      3,500        28,657
+                                             margin, sign-off
+                                             passed, recorded
+te17   tag_engine      ``97bac24``           routed, sign-off     +29.9     0           +10.7    0          0      5,527        42,068
+                                             passed, recorded
+top27  top             ``97bac24``           routed, ECO, GDS,    +25.0     0           +3.4     0          0      2,030        13,724
+                                             sign-off passed;
+                                             flat hold -1.6
+top27b top             ``97bac24``           top27's ECO again,   +13.9     0           +1.9     0          0      2,039        13,854
+                                             inputs 10 ps deeper;
+                                             flat hold -3.3
+top27c top             ``97bac24``           top27's ECO again,   +9.4      0           +9.4     0          0      2,057        14,092
+                                             inputs 30 ps deeper;
+                                             sign-off and own
+                                             checks passed,
+                                             recorded
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -159,4 +175,4 @@ Records, by title:
 - top20a, ps10, te13, top20: Release 1.0: make signoff from a clean checkout
 - top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room
 - ps12, te15, top23: Release 1.1: make signoff from a clean checkout
-- te16, ps13, ps13b, top24 to top25c, ps14, ps15: Repairs after release 1.1
+- te16, ps13, ps13b, top24 to top25c, ps14 to ps16, te17, top27 to top27c: Repairs after release 1.1

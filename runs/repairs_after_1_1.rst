@@ -1,5 +1,5 @@
-Repairs after release 1.1 (runs te16, ps13, ps13b, top24 to top25c, ps14, ps15)
-================================================================================
+Repairs after release 1.1 (runs te16, ps13, ps13b, top24 to top25c, ps14 to ps16, te17, top27, top27b)
+======================================================================================================
 
 Release 1.1 was laid out and signed off, and five defects were then found in it: a run of one-entry
 buckets lost up to a third of its decisions when a few flows were filed far ahead, a reset of one
@@ -342,12 +342,143 @@ router's estimate, sign-off SDC) reads setup +15.6 ps at SS on ``core_rst_n`` to
 arrive at 368.2 to 466.9 ps at SS there, before the ECO's trim on the extraction.
 
 
+Every level rebuilt, and the slew margin (ps16, te17, top27, top27b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folders of ps15 and top26 were not kept, so every level was built again from synthesis
+with ``make signoff`` on commit ``77757d4``, from an empty build folder, the port scheduler on
+seven threads (cores 0 to 6) and the tag engine on eight (cores 7 to 14)::
+
+   make signoff NUM_CORES.port_scheduler=7 CPUS.port_scheduler=0-6 CPUS.tag_engine=7-14 SIGNOFF_ARGS=--record
+
+The port scheduler's flow now repairs slew after placement and after global routing with a
+margin of 20% (``SLEW_MARGIN``), so that the extraction of the routed block cannot read a pin over
+the limit that the estimate left just under it. The repair after placement buffered six nets
+(13 buffers, two cells resized) and the one after global routing two more (3 buffers). ps16 ran
+from synthesis to GDS in 38 minutes, te17 in 52 and the top (top27) in 49 after them.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 64 s
+   SIGNOFF PASS port_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tag_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==============  ==============  ==============
+figure, sign-off               ps15            ps16            te17
+=============================  ==============  ==============  ==============
+setup at SS                    +42.7 ps        +32.9 ps        +29.9 ps
+hold at FF                     +6.7 ps         +8.1 ps         +10.7 ps
+worst slew at SS               0.332 ns        0.291 ns        0.319 ns
+cells                          28,624          28,657          42,068
+hold buffers, area             1.28%           1.32%           5.33%
+power, TT                      13.16 mW        13.14 mW        31.39 mW
+flops, SS                      188.2 to        189.8 to        175.7 to
+                               218.9 ps        221.7 ps        219.6 ps
+register files, SS             198.9 to        199.9 to        168.0 to
+                               212.7 ps        214.0 ps        200.6 ps
+=============================  ==============  ==============  ==============
+
+te17 equals te16 in cells, slack, hold buffers and clock arrivals, as its inputs are te16's. The
+routed ECO swapped nothing in either partition or in the top.
+
+The partitions' own sign-off configurations still listed the bench runs as they stood before
+commit ``1bb3abd``, so their gate-level and mutant runs had left out ``behind_search_sweep``,
+``behind_search_insert`` and ``late_insert_order``. They now run the top's list. The port
+scheduler's mutant draw left one survivor in control logic that a test could reach: in the leaf
+stage's count of candidates, one pair counted as a second candidate whenever the next pair held
+one. Every run of one-entry buckets in the bench stood at position 8 of its leaf word, where the
+fault does not act. The new run ``leaf_positions`` puts full middle words of one-entry buckets at
+each of the 16 positions in turn. Each of the mutant's four forms, built by hand, fails it (112
+decisions in 218 cycles at position 2, 6, 10 or 14), and the RTL passes. Both partitions were
+signed off again with the new bench on the same databases, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS port_scheduler: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tag_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port scheduler's draw then caught 20 of 20 in control logic (one proved equivalent) and 27 of
+30 in all (two proved equivalent). The survivors are in the Verification note.
+
+top27 passed its sign-off (29 checks) with setup +25.0 ps at SS and hold +3.4 ps at FF, and the
+own checks passed except flat timing, which read -1.6 ps of hold at FF in ``shift`` on one path:
+
+.. code-block:: text
+
+   Startpoint: scan_enable (input port clocked by core_clk)
+   Endpoint: g_port[0].u_config_decode.u_credit_counter.count[14]$_SDFF_PN0_
+                         221.1  221.1   clock network delay (propagated)
+      12   24.1   27.9   41.5  275.7 v place1765/Y (BUFx5_ASAP7_75t_R)
+       1    2.5   10.8   25.0  300.7 v hold3243/Y (BUFx2_ASAP7_75t_R)
+                         289.3  289.3   clock network delay (propagated)
+                                 -1.6   slack (VIOLATED)
+
+The ports count from the flop nearest the mean arrival. Flat timing takes the mean over every flop
+of the subsystem, whose nearest flop arrives at 221.1 ps at FF, and the top's sign-off the mean
+over its own flops, 225.9 ps, where the path holds by 3.4 ps. Port 0's credit counter sits behind
+its clock gate at 289 ps, the latest flop at FF. The top's ECO had repaired this path to 12 ps of
+hold on its view, in which the new buffer's nets carry placement estimates, and routing then left
+3.4 ps.
+
+top27b ran the top's ECO again with its port budgets read again on the trimmed tree and the
+extraction (they had counted from the flop nearest the mean after the tree) and the inputs' hold
+repaired 10 ps deeper. It added 127 hold buffers (453 in the ECO against 326) and took setup at
+SS to +13.9 ps, but left this path as it was: the repair's view still read it above its margin
+with the one ``BUFx2``, and flat timing read -3.3 ps.
+
+top27c repaired the inputs' hold 30 ps deeper instead, from the estimate's error measured on this
+path: in the ECO's view it began at -41.9 ps and was repaired to its margin, with 281 hold buffers
+in the ECO. The threshold swap then moved 24 cells of two paths under 10 ps to LVT (setup +0.6 to
++10.8 ps at SS on the final extraction). Sign-off passed, and so did every own check. The top's
+setup fell to +9.4 ps at SS, on ``decision3_ready`` to port 3's decision FIFO count, whose path
+from the pin now runs through four ``BUFx2`` hold buffers: the deeper hold repair costs the input
+paths' setup.
+
+.. code-block:: text
+
+   SIGNOFF PASS packet_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS shift FF worst hold slack: 3.9 ps
+   flat timing: 172 passed, 0 failed
+   PASS SS skew across the subsystem at most 100 ps: 81.7 ps over 19263 flops and 56 register-file clock pins
+   clock targets: 8 passed, 0 failed
+
+=================================  ==============  ==============  ==============
+figure                             top27           top27b          top27c
+=================================  ==============  ==============  ==============
+setup at SS, sign-off              +25.0 ps        +13.9 ps        +9.4 ps
+hold, sign-off (shift, FF)         +3.4 ps         +1.9 ps         +9.4 ps
+flat setup at SS (func)            +25.0 ps        +25.4 ps        +20.4 ps
+flat hold at FF, func / shift      +4.7 / -1.6 ps  +5.5 / -3.3 ps  +3.9 / +3.9 ps
+skew at SS / FF, flat              80.6 / 48.1 ps  81.5 / 48.0 ps  81.7 / 47.8 ps
+insertion at SS, flat              460.9 ps        461.7 ps        462.1 ps
+tap spread at SS / FF, flat        8.1 / 8.5 ps    8.0 / 8.5 ps    8.1 / 8.5 ps
+cells                              13,724          13,854          14,092
+hold buffers, area                 5.46%           5.89%           6.69%
+static drop                        1.34%           1.34%           1.34%
+=================================  ==============  ==============  ==============
+
+The scan chains (12 of 1,605 to 1,606 flops, each shifted through), cell mix, floorplan targets
+and latency (7 cycles over 24 trials) passed on top27's build. top27b and top27c changed only the
+top's routed cells, so the cell mix and the top's scan check were run again on top27c and passed
+(hold buffers 6.69% of the top's cell area). The top's mutant draw left two survivors, both
+listed before: ``set_valid`` stuck at 1 in port scheduler 1's leaf stage, and the fourth-slot
+form of ``earlier`` stuck at 1 in ``pop_below_insert`` (control).
+
+A ``make`` of the top's picture after a comment in the top's flow SDC had changed started the top
+again from synthesis, since the SDC is an input of every stage. It was stopped in detailed
+routing. Before that it had written the synthesis netlist again, from the same inputs, and the
+floorplan, tree and global-route databases, which top27c's ECO does not read (it starts from the
+router's database, kept apart). The final report of top27c then failed on the stopped router's
+log, so it now takes the router's count from the top's ECO, which routes last.
+
+
 Not run
 -------
 
-- The top's layout on ps15's abstracts past global routing, its sign-off, flat timing and the
-  clock check; and ``make signoff`` from a clean clone.
-- A repair of ps15's nine slew pins (a slew margin in the partitions' repair, or a buffer on the
-  flop's net by a routed ECO).
+- ``make signoff`` from a clean clone of the final commit. The layouts were built by ``make
+  signoff`` from an empty build folder on commit ``77757d4``, the top's ECO was run again on its
+  changed script, and each level was signed off again on the bench and bench lists that followed.
+- The tap-arrival report (``make packet_scheduler-htree``) and the hand-off package were not made
+  from these layouts; the clock check's flat figures stand in above.
 - A directed test of design review case W9 (passed inserts filling the queue while the leaf stage
   waits); the random and backpressure runs passed.

@@ -9,21 +9,19 @@ between the partitions and the configuration decode. There are 28 register-file 
 
 ![Top level after routing](runs/packet_scheduler_routed.png)
 
-The picture is the routed top of run top25c, with the partitions as abstracts; the top's cells
+The picture is the routed top of run top27c, with the partitions as abstracts; the top's cells
 are blue, and red marks the densest spots.
 `runs/packet_scheduler_clock.png` shows its clock tree: the lead along the south edge, the H in the
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
 
-**Main is not signed off.** It carries repairs made after release 1.1 (see "Repairs after release
-1.1"): the RTL's successor search, reset and configuration settle, the partitions' clock step, the
-shift SDCs and the clock checks, and ECO stages for the partitions and the top. On the port
-scheduler RTL before its last change (commit 605756c), every level passed its checks: tag engine
-run te16 and port scheduler run ps13b with SIGNOFF PASS, and the top's run top25c with 28 checks
-passed and levels failed only because its separate checkout held no partition sign-off (passed
-alone with them linked in), so no single run of it gave SIGNOFF PASS. The port scheduler's RTL then
-changed (an insert behind the successor search costs a cycle at most again), and its new layout
-and the top on it are not yet signed off.
+**Main is signed off**: every level gives SIGNOFF PASS on the layouts of runs ps16, te17 and
+top27c, and the project's own checks pass on them, flat timing included. Main carries the repairs
+made after release 1.1 (see "Repairs after release 1.1"). The layouts were built from an empty build
+folder by `make signoff` on commit 77757d4, the top's ECO was then run again on changed ECO scripts
+(runs top27b and top27c), and each level was signed off on commit 60499da and later, whose changes
+against 77757d4 are the bench, the bench lists, the top's ECO and documents (run record "Repairs
+after release 1.1"). No `make signoff` has run from a clean clone of the final commit.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -34,35 +32,34 @@ released; see "Release 1.0".
 
 ## Targets against measured results
 
-Figures come from the release run of release 1.1 (run record "Release 1.1" in runs/): ps12 and te15
-for the partitions, top23 for the top, and flat timing on the sign-off outputs of all three. They
-equal those of the closure runs ps11, te14 and top22b in every figure compared. The last column
-gives release 1.0's (runs ps10, te13, top20). The register files have a typical timing view only,
-so paths through them are estimates at SS and FF.
+Figures for main come from the sign-off runs of ps16, te17 and top27c and the project's own checks
+on them (`make own-checks`, flat timing on every level's sign-off outputs). Release 1.1's come
+from its release run (ps12, te15, top23; run record "Release 1.1"). The register files have a
+typical timing view only, so paths through them are estimates at SS and FF.
 
-| target (specification) | limit | release 1.1 | release 1.0 | source |
+| target (specification) | limit | main | release 1.1 | source |
 |---|---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +11.3 ps, tag engine +35.9 ps, top +26.6 ps, flat across all levels +11.3 ps (SS, `func`) | +24.8, +42.9, +22.3, flat +24.8 ps | `signoff` slack, flat timing |
-| hold at SS and FF | slack >= 0 | port scheduler +11.9 ps, tag engine +10.6 ps, top +5.0 ps; flat +3.8 ps at FF in `func`, +3.3 ps in `shift` | +10.5, +11.2, +2.6; flat +1.0, +1.5 ps | `signoff` slack, flat timing |
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +32.9 ps, tag engine +29.9 ps, top +9.4 ps, flat across all levels +20.4 ps (SS, `func`) | +11.3, +35.9, +26.6, flat +11.3 ps | `signoff` slack, flat timing |
+| hold at SS and FF | slack >= 0 | port scheduler +8.1 ps, tag engine +10.7 ps, top +9.4 ps; flat +3.9 ps at FF in `func` and in `shift` | +11.9, +10.6, +5.0; flat +3.8, +3.3 ps | `signoff` slack, flat timing |
 | uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | same | `signoff` sdc |
 | transmit credit to decision | at most 12 cycles | 7 cycles | 7 cycles | bench `workload`, `make check-latency` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
-| insertion delay, clock pin to any flop | at most 595 ps | 468.1 ps at SS, 304.4 ps at FF (flat, late arrival) | 473.1, 300.7 ps | `make check-clock` |
-| skew across the subsystem | at most 100 ps (aim 85 ps) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin (tap-arrival report), 69.2 ps at FF; over the flops alone 81.3 and 63.8 ps (flat) | 92.3, 60.0 ps over the flops alone | tap-arrival report, `make check-clock` |
-| arrival spread at the five taps, SS and FF | at most 25 ps | 11.7 ps at SS, 12.9 ps at FF (tap-arrival report, in place); 12.4 and 13.9 ps at the partitions' first clock buffers (flat) | 10.2, 10.8 ps (report); 11.1, 12.0 ps (flat) | tap-arrival report, `make check-clock` |
-| hold buffers | under 8% of cell area per level | port scheduler 1.24%, tag engine 5.15%, top 5.41% | 1.16%, 5.28%, 4.49% | `make check-cell-mix` |
+| insertion delay, clock pin to any flop | at most 595 ps | 462.1 ps at SS, 290.9 ps at FF (flat, late arrival) | 468.1, 304.4 ps | `make check-clock` |
+| skew across the subsystem | at most 100 ps (aim 85 ps) | 81.7 ps at SS, 47.8 ps at FF over 19,263 flops and 56 register-file clock pins (flat) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin, 69.2 ps at FF; flops alone 81.3 and 63.8 ps | `make check-clock`; release 1.1's from the tap-arrival report |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 8.1 ps at SS, 8.5 ps at FF at the partitions' first clock buffers (flat) | 12.4, 13.9 ps (flat) | `make check-clock` |
+| hold buffers | under 8% of cell area per level | port scheduler 1.32%, tag engine 5.33%, top 6.69% | 1.24%, 5.15%, 5.41% | `make check-cell-mix` |
 | SLVT cells | at most 25% per level | 0% at every level | 0% | `make check-cell-mix` |
-| starting utilization | 53% per partition | port scheduler 52.74%, tag engine 52.86% | 53.06%, 52.81% | `make check-floorplan-targets` |
+| starting utilization | 53% per partition | port scheduler 53.14%, tag engine 53.43% | 52.74%, 52.86% | `make check-floorplan-targets` |
 | plain channels | at most 12 um | widest 11.976 um | 11.976 um | `make check-floorplan-targets` |
-| outline | about 1.6:1; goals 1.57 to 1.63:1 and 62,000 um² at the top, 9,200 and 13,430 um² for the partitions | 315.792 x 196.020 um, 1.611:1, 61,902 um²; port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | 323.136 x 190.080 um, 1.700:1; 9,107 and 13,292 um² | `signoff` goals |
-| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.53%, tag engine 0.61%, top 1.33% on VDD, 1.22% on VSS | 0.41%, 0.44%, 1.58% and 1.14% | `signoff` ir |
-| scan chains at the top pins | within 10% | twelve chains of 1,604 to 1,605 flops (0.1%), all shifting | twelve chains of 1,604 to 1,605 flops | `make check-scan` |
-| size | about 114,000 cells | 168,652 placed (port scheduler 28,346 x 4, tag engine 41,581, top 13,687) at `TAG_WIDTH` 20 | 168,552 | stage reports |
+| outline | about 1.6:1; goals 1.57 to 1.63:1 and 62,000 um² at the top, 9,200 and 13,430 um² for the partitions | 315.792 x 196.020 um, 1.611:1, 61,902 um²; port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | same | `signoff` goals |
+| static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.44%, top 1.34% | 0.53%, 0.61%, 1.33% | `signoff` ir |
+| scan chains at the top pins | within 10% | twelve chains of 1,605 to 1,606 flops (0.1%), all shifting | 1,604 to 1,605 flops | `make check-scan` |
+| size | about 114,000 cells | 170,788 placed (port scheduler 28,657 x 4, tag engine 42,068, top 14,092) at `TAG_WIDTH` 20 | 168,652 | stage reports |
 
 ## Repairs after release 1.1
 
-These changes are on main and are to be laid out once, at every level. The run record "Repairs
-after release 1.1" in runs/ gives the runs and their figures.
+These changes are on main and laid out at every level. The run record "Repairs after release 1.1"
+in runs/ gives the runs and their figures.
 
 - Decision rate. An insert into empty space that the successor search had passed waited in the
   lookahead queue until C reached it, so a run of 120 one-entry buckets took 184 cycles when a few
@@ -81,23 +78,26 @@ after release 1.1" in runs/ gives the runs and their figures.
 - Skew over every clocked element. The clock check, the tap-arrival report and flat timing count
   the register files' read and write clock pins beside the flops. The partitions' clock step feeds
   each register file's buffer from the net nearest the registers' mean and adds delay cells, so
-  the register files no longer run a tree level early (tag engine: 168.0 to 200.6 ps against its
-  flops' 175.7 to 219.6 ps at SS, run te16, where release 1.1 had them up to about 40 ps ahead).
+  the register files no longer run a tree level early.
 - `scan_enable`. The shift SDCs leave it free, so its tree is timed as data against one shift
   period (Hand-off note, Constraints).
 - Tests. The testbench gained a test for each defect, which fails on release 1.1's RTL and passes
-  now, and tests for the review cases. The bench still runs in 12 runs, some of which chain
-  tests.
+  now, tests for the review cases, and `leaf_positions` (runs of one-entry buckets at every
+  position of the leaf word), which catches a mutant that halved the rate at some positions. The
+  bench still runs in 12 runs, some of which chain tests, and the partitions' sign-off
+  configurations now run the same list as the top's.
 
 | level | run | result |
 |---|---|---|
-| `tag_engine` | te16 | **SIGNOFF PASS**, 29 checks: setup +29.9 ps at SS, hold +10.7 ps at FF, shift setup +7,214 ps with `scan_enable` timed, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 90% |
-| `port_scheduler` | ps13b | **SIGNOFF PASS**, 28 checks, the record written: ps13's routed database after the new ECO stage, which moved the twelve RVT cells of the one path under 10 ps to LVT (ps13 had missed setup by 1.3 ps at SS on the search's leaf-word load); setup +21.5 ps at SS, hold +12.3 ps at FF, 28,640 cells, static drop 0.39%, gate-level runs 24 of 24, mutants 90%; register files 196.3 to 214.6 ps against its flops' 189.0 to 216.9 ps at SS |
-| `port_scheduler` | ps15 | the new rule for passed inserts (commit 1bb3abd), routed, the record written: 27 checks passed, electrical failed on slew, 9 pins up to 0.332 ns against 0.32 ns at SS (listed in `signoff/pending`); setup +42.7 ps at SS, hold +6.7 ps at FF, 28,624 cells, gate-level runs 24 of 24, mutants above the bar |
-| `packet_scheduler` | top25c | top25b (routed, ECO, GDS) with the threshold swap after the ECO: 28 checks passed and levels failed in one run from a separate checkout that held no partition sign-off, levels passed alone with ps13b's and te16's linked in; setup +29.7 ps at SS, hold +5.5 ps at FF, 13,601 cells, static drop 1.33% with each partition counted at its own sign-off's power; own checks: skew 78.2 ps at SS and 48.3 ps at FF over 19,263 flops and 56 register-file clock pins, insertion 464.8 ps, tap spread 12.9 ps, flat setup +21.5 ps, flat hold +5.1 ps at FF |
+| `port_scheduler` | ps16 | **SIGNOFF PASS**, 28 checks, the record written: setup +32.9 ps at SS, hold +8.1 ps at FF, worst slew 0.291 ns at SS, 28,657 cells, static drop 0.41%, gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20 in control logic |
+| `tag_engine` | te17 | **SIGNOFF PASS**, 28 checks, the record written: setup +29.9 ps at SS, hold +10.7 ps at FF, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 27 of 30 and 19 of 20 |
+| `packet_scheduler` | top27c | **SIGNOFF PASS**, 29 checks with levels on ps16's and te17's sign-offs, the record written: setup +9.4 ps at SS, hold +9.4 ps at FF, 14,092 cells, static drop 1.34% with each partition counted at its own sign-off's power |
+| own checks | | all six pass: scan (12 chains of 1,605 to 1,606 flops), flat timing (172 of 172), clock (skew 81.7 ps at SS), cell mix, floorplan, latency (7 cycles) |
 
 Layout changes on main, each with its cause in the run record:
 
+- Port scheduler: repair after placement and after global routing aims 20% under the slew limit
+  (run ps15 had nine pins up to 0.332 ns against 0.32 ns at SS; ps16's worst is 0.291 ns).
 - Partitions: an ECO stage after detailed routing moves the RVT cells of every path at SS under
   10 ps to their LVT twins on the router's database (Partition flow note, Routed ECO).
 - Top floorplan: the gates between each `decision<p>_ready` pin and its decision registers stand
@@ -105,24 +105,22 @@ Layout changes on main, each with its cause in the run record:
   tag channel).
 - Top ECO: placement estimates before the extraction, so that nets the repair makes get a wire
   (run top25 fell to -72.8 ps on a `BUFx2` that the slew repair left driving 44 fF); a flop far
-  later than the partitions' mean moves beside the driver of its clock (it moved nothing in top25);
-  setup is repaired with `scan_enable` held at 0 as in `func`; and the partitions' threshold swap
-  runs on the routed top, where a swap that takes hold under its floor is undone (run top25b read
-  -9.6 ps on `core_rst_n` to the credit inputs, whose routed net went round the tag engine; top25c
-  reads +29.7 ps).
+  later than the partitions' mean moves beside the driver of its clock; setup is repaired with
+  `scan_enable` held at 0 as in `func`; the port budgets are read again before the hold repair and
+  the inputs' hold is repaired 30 ps deeper (run top27 held -1.6 ps flat at FF in `shift` on
+  `scan_enable` to port 0's credit counter); and the partitions' threshold swap runs on the routed
+  top, where a swap that takes hold under its floor is undone (Clock note, Trim on the extraction).
 
-Open on main: the port scheduler's new RTL is laid out in run ps15, whose sign-off fails on nine
-slew pins at SS (up to 3.7% over); the top on ps15's abstracts has run to global routing only (run
-top26, runs table), and its sign-off, flat timing, the clock check and `make signoff` from a clean
-clone have not run. The mutant `earlier` stuck at 1 in `pop_below_insert` is caught by the bench's
-`late_insert_order` where it reaches every queue slot; stuck at 1 in the fourth slot alone it
-changes only where the walk restarts after an overflow, and no run catches it. The top's record
-in `runs/signoff.csv` is release 1.1's: top25c's sign-off wrote its figures in its own checkout.
+Open on main: the mutants that survive (three in each partition's draw, two in the top's) are in
+the Verification note; two of the port scheduler's were not studied, and the top's draw
+left the fourth-slot form of `earlier` stuck at 1 in `pop_below_insert`, which no run catches. Design review case W9 has no
+directed test. No `make signoff` has run from a clean clone of the final commit, and no hand-off
+package or `--release` run has been made from main.
 
-The partitions' benches run in CI on the mutants' cores. `.ci/run` on a clean clone of commit
-36cdedb with an empty `HOME` passed all 15 steps in 1,607 s (26.8 minutes), with the port
-scheduler's detailed routing running on eight of the cores beside it (Partition flow note,
-Continuous integration); the commits after it change documents, run records and pictures.
+`.ci/run` on a clean clone of commit eae0c3a with an empty `HOME` passed all 15 steps in 906 s
+(15.1 minutes), with the top's ECO running on eight of the cores beside it (Partition flow note,
+Continuous integration); the commits after it change the top's ECO script, documents, run records
+and pictures.
 
 ## Release 1.1
 
@@ -260,7 +258,7 @@ integration).
 | `make packet_scheduler-finish`, `make packet_scheduler-htree` | the top through its clock tree, routing and GDS, and the tap-arrival report |
 | `make own-checks` | the project's checks of the targets that sign-off does not measure |
 | `signoff run signoff/NAME.toml --out build/signoff/NAME` | sign-off of a level |
-| `make signoff` | every level rebuilt to GDS, sign-off of each into `build/signoff/NAME`, then the own checks (hours, outside CI) |
+| `make signoff` | every level rebuilt to GDS, sign-off of each into `build/signoff/NAME`, then the own checks (hours, outside CI); `SIGNOFF_ARGS=--record` also renews `runs/signoff.csv` |
 | `make handoff HANDOFF_RUNS=...` | the hand-off package in `build/handoff/` with its manifest and check (Hand-off note) |
 
 `build/` is the build folder; a link to a folder under /var/cache keeps it out of the checkout.
