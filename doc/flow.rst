@@ -49,9 +49,10 @@ Running it
 ----------
 
 ``make NAME-STAGE`` runs a partition up to that stage, ``make NAME`` up to the placement
-report. Both partitions may run side by side (``make -j2 partitions``). Each run uses
-``NUM_CORES=4`` and is pinned with ``taskset`` to cores 0 to 3 (port scheduler) or 4 to 7 (tag
-engine), and a lock per partition keeps a second make out of a build folder in use. Builds go to
+report. Both partitions may run side by side (``make -j2 partitions``). The port scheduler runs
+four threads on cores 0 to 3 and the tag engine eight on cores 4 to 11 (``NUM_CORES.NAME`` and
+``CPUS.NAME`` on make's command line change them), each pinned with ``taskset``, and a lock per
+partition keeps a second make out of a build folder in use. Builds go to
 ``build/port_scheduler/``, ``build/tag_engine/`` and ``build/views/``, and each sign-off run of
 ``make NAME-signoff`` to ``build/signoff_NAME/``. The stages from the clock tree on print their
 report when they end (``make NAME-cts``, ``NAME-global_route``, ``NAME-finish``).
