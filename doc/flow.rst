@@ -73,7 +73,7 @@ target                 flow steps                       saved database
 ``NAME-cts``           clock tree, repair, report       ``4_cts.odb``
 ``NAME-global_route``  global route, repair, report     ``5_1_grt.odb``
 ``NAME-route``         detailed route, fillers          ``5_route.odb``, ``5_route_dr.odb``
-``NAME-eco``           threshold swap on the extraction ``5_route.odb``
+``NAME-eco``           threshold swap, extracted        ``5_route.odb``
 ``NAME-finish``        extraction, final report, GDS    ``6_final.odb``, ``6_final.gds``
 ``NAME-signoff``       ``signoff run`` on the GDS       ``build/signoff_NAME/``
 ``NAME-check``         floorplan and scan check         (none)

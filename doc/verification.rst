@@ -410,30 +410,32 @@ The reset behaviour of unknown values is checked apart from the testbench in Ica
 Results
 -------
 
-Results from the bench check of the top-level sign-off run (``signoff run
-signoff/packet_scheduler.toml --only lock,design,bench,coverage,mutants -j 3``), ``TAG_WIDTH`` 20,
-Verilator 5.046, one run each:
+Results from the bench check of run top27c's sign-off (``signoff run
+signoff/packet_scheduler.toml``), ``TAG_WIDTH`` 20, Verilator 5.046, one run each. A run of
+chained tests is named by its first two tests (the Runs table gives them all) and gives the sum
+of their cycles:
 
-=======================  =======  ======  =======  =======================================
-run                      cycles   result  seconds  notes
-=======================  =======  ======  =======  =======================================
-workload                 23,963   pass    0.48     1,000 decisions per 1,000 cycles, 7 cycles,
-                                                   events 21 cycles (limits 15 and 21)
-random, seed 1           17,430   pass    0.26     3,555 buckets predicted
-random, seed 2           17,430   pass    0.31     2,371 buckets predicted
-backpressure, seed 3     14,430   pass    0.17     778 buckets predicted
-mapping                  41,185   pass    0.69
-laps                     4,161    pass    0.07
-old_tags                 150,296  pass    2.19
-search                   3,416    pass    0.03
-insert_race              8,204    pass    0.10     inserted flow first at every offset
-config                   26,492   pass    0.39
-reset                    6,120    pass    0.08
-weights                  11,997   pass    0.16
-total                    325,124          4.9
-=======================  =======  ======  =======  =======================================
+=======================================================  =======  ======  =======  ============================
+run                                                      cycles   result  seconds  notes
+=======================================================  =======  ======  =======  ============================
+workload                                                 23,963   pass    0.31     1,000 decisions per 1,000
+                                                                                   cycles, 7 cycles, events 21
+                                                                                   cycles (limits 15 and 22)
+random, seed 1                                           17,427   pass    0.34     3,941 buckets predicted
+random, seed 2                                           17,430   pass    0.31     2,844 buckets predicted
+backpressure, seed 3                                     14,430   pass    0.17     869 buckets predicted
+insert_race+straddle_insert, and two more                81,943   pass    0.72
+search+far_inserts, and five more                        24,486   pass    0.21
+laps+backlog_groups                                      21,327   pass    0.34
+old_tags                                                 150,296  pass    1.43
+mapping                                                  41,185   pass    0.58
+weights                                                  11,997   pass    0.19
+config+weight_then_shift+flow_behind_weight              31,485   pass    0.45
+reset+short_reset                                        8,558    pass    0.15
+total                                                    444,527          5.2
+=======================================================  =======  ======  =======  ============================
 
-The same run passed the coverage check with 794 of 794 lines and 348 of 350 branches. The two
+The same run passed the coverage check with 824 of 824 lines and 349 of 351 branches. The two
 branches never taken are the forwarding of a last tag between two events of one flow
 (``rtl/tag_lane.sv`` lines 386 and 440), which the backlog rule keeps out of reach (see below).
 

@@ -118,12 +118,14 @@ ps13   port_scheduler  ``97bac24``           routed, sign-off     -1.3      -1.3
                                              fails setup,
                                              recorded
 ps13b  port_scheduler  ``97bac24``           ps13 with the        +21.5     0           +12.3    0          0      3,495        28,640
-                                             routed ECO, sign-off
-                                             passed, recorded
+                                             routed ECO,
+                                             sign-off passed,
+                                             recorded
 top24  top             ``97bac24``           routed, ECO, GDS     -35.4     -115.0      +8.7     0          n/a    2,048        13,708
 top25  top             ``97bac24``           routed, ECO, GDS,    -70.3     -264.9      n/a      0          n/a    2,026        13,610
                                              sign-off failed
-                                             (stopped before drc)
+                                             (stopped before
+                                             drc)
 top25b top             ``97bac24``           top25 with the       -9.6      -22.0       +5.5     0          n/a    2,025        13,601
                                              mended ECO, GDS; no
                                              sign-off yet
@@ -147,10 +149,12 @@ top27  top             ``97bac24``           routed, ECO, GDS,    +25.0     0   
                                              sign-off passed;
                                              flat hold -1.6
 top27b top             ``97bac24``           top27's ECO again,   +13.9     0           +1.9     0          0      2,039        13,854
-                                             inputs 10 ps deeper;
-                                             flat hold -3.3
+                                             inputs 10 ps
+                                             deeper; flat hold
+                                             -3.3
 top27c top             ``97bac24``           top27's ECO again,   +9.4      0           +9.4     0          0      2,057        14,092
-                                             inputs 30 ps deeper;
+                                             inputs 30 ps
+                                             deeper;
                                              sign-off and own
                                              checks passed,
                                              recorded

@@ -127,9 +127,8 @@ bus              from                                    to                     
 virtual time in  ``g_port[0].u_vtime_station.bus_out``   ``u_tag_engine/...input_step_bucket[2]``    +44.8
 insert out       ``u_tag_engine/...insert_bucket[0]``    ``g_port[2].u_insert_station.bus_out[9]``   +30.3
 insert in        ``g_port[0].u_insert_station.bus_out``  ``u_port_scheduler_0/insert_bucket_in[1]``  +58.1
-virtual time     ``u_port_scheduler_2/...clear_bucket``  ``g_port[2].u_vtime_station.bus_out[9]``    +64.7
-out
-decision out     ``u_port_scheduler_2/decision_flow[0]`` ``g_port[2].u_decision_station.bus_out``    +50.3
+time out         ``u_port_scheduler_2/...clear_bucket``  ``g_port[2].u_vtime_station.bus_out[9]``    +64.7
+decision out     ``u_port_scheduler_2/decision_flow``    ``g_port[2].u_decision_station.bus_out``    +50.3
 credit ready     ``u_port_scheduler_1/credit_ready``     ``g_port[1].u_credit_ready_station``        +43.0
 ===============  ======================================  ==========================================  =======
 
