@@ -464,6 +464,11 @@ top's routed cells, so the cell mix and the top's scan check were run again on t
 listed before: ``set_valid`` stuck at 1 in port scheduler 1's leaf stage, and the fourth-slot
 form of ``earlier`` stuck at 1 in ``pop_below_insert`` (control).
 
+The tap-arrival report of top27c, written by the two sessions of ``make packet_scheduler-htree``
+run by hand (the target would first have run the top's ECO again, whose script had changed in a
+comment since), gives a tap spread of 7.1 ps at SS and 7.3 ps at FF and estimates the skew at
+84.6 ps at SS from each partition's tap and its own latency range.
+
 A ``make`` of the top's picture after a comment in the top's flow SDC had changed started the top
 again from synthesis, since the SDC is an input of every stage. It was stopped in detailed
 routing. Before that it had written the synthesis netlist again, from the same inputs, and the
@@ -478,7 +483,6 @@ Not run
 - ``make signoff`` from a clean clone of the final commit. The layouts were built by ``make
   signoff`` from an empty build folder on commit ``77757d4``, the top's ECO was run again on its
   changed script, and each level was signed off again on the bench and bench lists that followed.
-- The tap-arrival report (``make packet_scheduler-htree``) and the hand-off package were not made
-  from these layouts; the clock check's flat figures stand in above.
+- The hand-off package and ``signoff run --release`` were not made from these layouts.
 - A directed test of design review case W9 (passed inserts filling the queue while the leaf stage
   waits); the random and backpressure runs passed.

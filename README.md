@@ -46,7 +46,7 @@ typical timing view only, so paths through them are estimates at SS and FF.
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
 | insertion delay, clock pin to any flop | at most 595 ps | 462.1 ps at SS, 290.9 ps at FF (flat, late arrival) | 468.1, 304.4 ps | `make check-clock` |
 | skew across the subsystem | at most 100 ps (aim 85 ps) | 81.7 ps at SS, 47.8 ps at FF over 19,263 flops and 56 register-file clock pins (flat) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin, 69.2 ps at FF; flops alone 81.3 and 63.8 ps | `make check-clock`; release 1.1's from the tap-arrival report |
-| arrival spread at the five taps, SS and FF | at most 25 ps | 8.1 ps at SS, 8.5 ps at FF at the partitions' first clock buffers (flat) | 12.4, 13.9 ps (flat) | `make check-clock` |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 7.1 ps at SS, 7.3 ps at FF (tap-arrival report); 8.1 and 8.5 ps at the partitions' first clock buffers (flat) | 11.7, 12.9 ps (report); 12.4, 13.9 ps (flat) | tap-arrival report, `make check-clock` |
 | hold buffers | under 8% of cell area per level | port scheduler 1.32%, tag engine 5.33%, top 6.69% | 1.24%, 5.15%, 5.41% | `make check-cell-mix` |
 | SLVT cells | at most 25% per level | 0% at every level | 0% | `make check-cell-mix` |
 | starting utilization | 53% per partition | port scheduler 53.14%, tag engine 53.43% | 52.74%, 52.86% | `make check-floorplan-targets` |
@@ -115,7 +115,9 @@ Open on main: the mutants that survive (three in each partition's draw, two in t
 the Verification note; two of the port scheduler's were not studied, and the top's draw
 left the fourth-slot form of `earlier` stuck at 1 in `pop_below_insert`, which no run catches. Design review case W9 has no
 directed test. No `make signoff` has run from a clean clone of the final commit, and no hand-off
-package or `--release` run has been made from main.
+package or `--release` run has been made from main. In the build folder that made these layouts,
+the top's ECO script has changed since in its comments only, so a `make` of the top reruns its ECO
+first.
 
 `.ci/run` on a clean clone of commit eae0c3a with an empty `HOME` passed all 15 steps in 906 s
 (15.1 minutes), with the top's ECO running on eight of the cores beside it (Partition flow note,
