@@ -15,13 +15,14 @@ are blue, and red marks the densest spots.
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
 
-**Main is signed off**: every level gives SIGNOFF PASS on the layouts of runs ps16, te17 and
-top27c, and the project's own checks pass on them, flat timing included. Main carries the repairs
-made after release 1.1 (see "Repairs after release 1.1"). The layouts were built from an empty build
+**Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps16, te17 and top27c,
+and the project's own checks pass on them, flat timing included. Main carries the repairs made
+after release 1.1 (see "Repairs after release 1.1"). The layouts were built from an empty build
 folder by `make signoff` on commit 77757d4, the top's ECO was then run again on changed ECO scripts
 (runs top27b and top27c), and each level was signed off on commit 60499da and later, whose changes
 against 77757d4 are the bench, the bench lists, the top's ECO and documents (run record "Repairs
-after release 1.1"). No `make signoff` has run from a clean clone of the final commit.
+after release 1.1"). Main counts as signed off only once one `make signoff` from a clean clone
+gives this result, and none has run on the final commit.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
