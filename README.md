@@ -120,10 +120,9 @@ package or `--release` run has been made from main. In the build folder that mad
 the top's ECO script has changed since in its comments only, so a `make` of the top reruns its ECO
 first.
 
-`.ci/run` on a clean clone of commit eae0c3a with an empty `HOME` passed all 15 steps in 906 s
-(15.1 minutes), with the top's ECO running on eight of the cores beside it (Partition flow note,
-Continuous integration); the commits after it change the top's ECO script, documents, run records
-and pictures.
+`.ci/run` on a clean clone of commit ab1cd3b with an empty `HOME` passed all 15 steps in 880 s
+(14.7 minutes), on an idle machine (Partition flow note, Continuous integration); the commits
+after it change only the README.
 
 ## Release 1.1
 
