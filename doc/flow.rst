@@ -30,6 +30,8 @@ file                                      contents
 ``flow/common/report_stage.tcl``          timing at SS and FF, clock arrivals, hold buffers and cells
                                           after the tree, after global routing and at the end
 ``flow/common/route_eco.tcl``             the routed ECO: RVT cells of near-critical paths to LVT
+``flow/common/route_eco_apply.tcl``       the routed ECO applied, and the grid's M3 landings grown
+``flow/common/supply_vias.tcl``           M3 landings of the grid's via stacks grown to 37 nm
 ``flow/NAME/config.mk``                   a partition's sources, outline, pins, macros
 ``flow/NAME/pins.tcl``                    pin placement
 ``flow/NAME/macros.tcl``                  macro placement and keep-outs
@@ -73,7 +75,7 @@ target                 flow steps                       saved database
 ``NAME-cts``           clock tree, repair, report       ``4_cts.odb``
 ``NAME-global_route``  global route, repair, report     ``5_1_grt.odb``
 ``NAME-route``         detailed route, fillers          ``5_route.odb``, ``5_route_dr.odb``
-``NAME-eco``           threshold swap, extracted        ``5_route.odb``
+``NAME-eco``           threshold swap, M3 landings      ``5_route.odb``
 ``NAME-finish``        extraction, final report, GDS    ``6_final.odb``, ``6_final.gds``
 ``NAME-signoff``       ``signoff run`` on the GDS       ``build/signoff_NAME/``
 ``NAME-check``         floorplan and scan check         (none)
@@ -189,6 +191,17 @@ M6 straps are the partition's supply pins, where the top's M7 lands. Over each m
 puts M5 straps at a 2.7 um pitch onto the macros' M4 supply bars and ties them to the M6 straps.
 The partition has no strap above M6, so the cut pitches that the kit needs between M6 and M7
 (``-cut_pitch``) belong to the top's connections.
+
+The stacks from the M2 rails to the M5 straps leave a landing on M3 of 90 by 34 nm. The design rule
+manual takes an edge of 36 nm or less as a tip, and a tip needs 25 nm to the side of another shape
+(M3.S.2), while the router keeps the 18 nm of the technology LEF. So a signal wire on the track
+beside a stack, 21 nm away, breaks the rule (1,173 places in run ps17's routing before the ECO,
+none after it). The kit's deck does not report it, and our own rules (``signoff/short_edges.drc``)
+do. In the
+routed ECO, ``flow/common/supply_vias.tcl`` grows each landing to 37 nm, so that all its edges
+are sides. It grows 2 nm toward the farther M3 shape above or below and 1 nm toward the nearer,
+and leaves a landing as it is, with a warning, where either gap would fall under 25 nm. The
+router's wires then stand as they are.
 
 Scan
 ----

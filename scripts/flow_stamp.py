@@ -87,7 +87,8 @@ STAGES = {
         "PRE_FILLCELL_TCL", "POST_FILLCELL_TCL",
     ]),
     "eco": (["5_route_dr.odb", "5_route.sdc"], [
-        "ECO_TCL", "ECO_APPLY_TCL", "ECO_SDC_FILE", "ECO_SETUP_TARGET_PS", "ECO_HOLD_FLOOR_PS", "RCX_RULES",
+        "ECO_TCL", "ECO_APPLY_TCL", "SUPPLY_VIAS_TCL", "ECO_SDC_FILE", "ECO_SETUP_TARGET_PS",
+        "ECO_HOLD_FLOOR_PS", "RCX_RULES",
     ]),
     "finish": (["5_route.odb", "5_route.sdc"], [
         "USE_FILL", "FILL_CONFIG", "PRE_DENSITY_FILL_TCL", "POST_DENSITY_FILL_TCL",

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import filecmp
+import os
 import pathlib
+import re
 import subprocess
 import sys
 import tempfile
@@ -50,6 +52,24 @@ def bumps_reject_moved_point():
     return code != 0, tail
 
 
+def short_edge_deck():
+    # Each gap 1 nm short of its limit is reported once, and none at the limit.
+    out = ROOT / "build/tests/short_edges"
+    python = os.environ.get("PYTHON_EXE") or sys.executable
+    code, tail = run([python, "tests/cases/drc/make_case.py", "--out", str(out)])
+    if code:
+        return False, tail
+    report = out / "short_edges.lyrdb"
+    report.unlink(missing_ok=True)
+    code, tail = run(["klayout", "-b", "-r", "signoff/short_edges.drc", "-rd", f"input={out / 'short_edges.gds'}",
+                      "-rd", "top_cell=short_edges", "-rd", f"report={report}"])
+    if code or not report.exists():
+        return False, tail + [f"klayout exit {code}"]
+    found = sorted(re.findall(r"<item>.*?<category>'?([^<']+?)'?</category>", report.read_text(), re.S))
+    expected = sorted((out / "expected.txt").read_text().split())
+    return found == expected, [f"reported {found}", f"expected {expected}"]
+
+
 def main():
     checks = [
         ("scenario files match the model", vectors_current),
@@ -57,6 +77,7 @@ def main():
         ("reset check rejects a design held in reset", reset_check_rejects_bad_input),
         ("bump list follows the outline and the M9 straps", bumps_current),
         ("bump check rejects a point off its strap", bumps_reject_moved_point),
+        ("short-edge deck reports each gap under its limit", short_edge_deck),
     ]
     passed = 0
     failed = 0

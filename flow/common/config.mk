@@ -38,3 +38,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # PLACEMENT REPORT
 export TIMING_REPORT_TCL = $(COMMON_DIR)/report_placement.tcl
 export TIMING_SDC_FILES = $(PROJECT_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+
+# ROUTED ECO
+# The grid's M3 landings grow once the signal wires around them are known.
+export SUPPLY_VIAS_TCL = $(COMMON_DIR)/supply_vias.tcl

@@ -44,7 +44,7 @@ export POST_TAPCELL_TCL = $(DESIGN_DIR)/stations.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
-export POST_PDN_TCL = $(DESIGN_DIR)/grid_check.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/grid_vias.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55

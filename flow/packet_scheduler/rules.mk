@@ -110,7 +110,7 @@ $(top_results)/5_2_route_dr.odb: $(call top_done,route)
 # (5_route_dr.odb), since the ECO's repair saw new nets on placement estimates only.
 $(call top_done,eco): $(top_results)/5_2_route_dr.odb flow/$(TOP)/route_eco.tcl \
   flow/$(TOP)/clock_buffer.tcl flow/$(TOP)/late_flops.tcl flow/common/route_eco.tcl \
-  flow/common/route_eco_apply.tcl
+  flow/common/route_eco_apply.tcl flow/common/supply_vias.tcl
 	$(call orfs,$(TOP)) run RUN_SCRIPT=$(CURDIR)/flow/$(TOP)/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$(call orfs,$(TOP)) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(top_results)/5_route.odb $(top_results)/5_route_dr.odb

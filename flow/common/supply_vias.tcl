@@ -1,0 +1,130 @@
+# SUPPLY VIA STACKS ON M3
+# The grid's stacks from the M2 rails to the M5 straps leave an M3 landing 34 nm tall, and the
+# design rule manual takes its 34 nm sides as tips, which need 25 nm to a signal wire's side on
+# the next track (M3.S.2), where the router keeps 18. Each landing grows to 37 nm, so that every
+# edge is a side. It grows 2 nm toward the farther M3 shape above or below and 1 nm toward the
+# nearer, and stays as it is where that would bring either within 25 nm.
+proc grow_supply_landings {} {
+  set block [ord::get_db_block]
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set tall [ord::microns_to_dbu 0.037]
+  set tip_space [ord::microns_to_dbu 0.025]
+  set bin [ord::microns_to_dbu 1.0]
+
+  # Landings: the M3 boxes of each stack, joined where they share a place.
+  set landings [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $m3} {
+            continue
+          }
+          set key [list $swire $x $y]
+          set rect [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+          if {[dict exists $landings $key]} {
+            lassign [dict get $landings $key] x1 y1 x2 y2
+            lassign $rect rx1 ry1 rx2 ry2
+            set rect [list [expr {min($x1, $rx1)}] [expr {min($y1, $ry1)}] \
+              [expr {max($x2, $rx2)}] [expr {max($y2, $ry2)}]]
+          }
+          dict set landings $key $rect
+        }
+      }
+    }
+  }
+
+  # Every other M3 shape, filed by the 1 um columns that it spans.
+  set shapes [dict create]
+  set add_shape {{x1 y1 x2 y2} {
+    upvar shapes shapes bin bin
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+      dict lappend shapes $column [list $x1 $y1 $x2 $y2]
+    }
+  }}
+  dict for {key rect} $landings {
+    apply $add_shape {*}$rect
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} {
+      continue
+    }
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m3} {
+              apply $add_shape [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $m3} {
+          apply $add_shape [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+        }
+      }
+    }
+  }
+
+  # The nearest shape above and below each landing, over its width.
+  set grown 0
+  set kept 0
+  dict for {key rect} $landings {
+    lassign $rect x1 y1 x2 y2
+    if {$y2 - $y1 >= $tall} {
+      continue
+    }
+    set above 1000000
+    set below 1000000
+    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+      if {![dict exists $shapes $column]} {
+        continue
+      }
+      foreach shape [dict get $shapes $column] {
+        lassign $shape sx1 sy1 sx2 sy2
+        if {$sx2 <= $x1 || $sx1 >= $x2 || ($sy1 <= $y1 && $sy2 >= $y2)} {
+          continue
+        }
+        if {$sy1 >= $y2} {
+          set above [expr {min($above, $sy1 - $y2)}]
+        } elseif {$sy2 <= $y1} {
+          set below [expr {min($below, $y1 - $sy2)}]
+        }
+      }
+    }
+    set growth [expr {$tall - ($y2 - $y1)}]
+    set up [expr {$above >= $below ? ($growth + 1) / 2 : $growth / 2}]
+    set down [expr {$growth - $up}]
+    if {$above - $up < $tip_space || $below - $down < $tip_space} {
+      incr kept
+      utl::warn FLW 90 [format "supply landing at %.3f %.3f kept at %.3f um: %.3f um above, %.3f below" \
+        [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns [expr {$y2 - $y1}]] \
+        [ord::dbu_to_microns $above] [ord::dbu_to_microns $below]]
+      continue
+    }
+    odb::dbSBox_create [lindex $key 0] $m3 $x1 [expr {$y1 - $down}] $x2 [expr {$y2 + $up}] NONE
+    incr grown
+  }
+  utl::info FLW 91 "$grown supply landings on M3 grown to [ord::dbu_to_microns $tall] um, $kept kept"
+}
