@@ -3,7 +3,9 @@
 # design rule manual takes its 34 nm sides as tips, which need 25 nm to a signal wire's side on
 # the next track (M3.S.2), where the router keeps 18. Each landing grows to 37 nm, so that every
 # edge is a side. It grows 2 nm toward the farther M3 shape above or below and 1 nm toward the
-# nearer, and stays as it is where that would bring either within 25 nm.
+# nearer, and stays as it is where that would bring either within 25 nm. The stack's via onto M4
+# is replaced by a copy with the grown M3 box: the router's checker reads a plain supply box on M3
+# as a wire along M3's direction, with its ends extended by half its width.
 proc grow_supply_landings {} {
   set block [ord::get_db_block]
   set m3 [[ord::get_db_tech] findLayer M3]
@@ -13,6 +15,7 @@ proc grow_supply_landings {} {
 
   # Landings: the M3 boxes of each stack, joined where they share a place.
   set landings [dict create]
+  set stack_via [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       continue
@@ -41,6 +44,9 @@ proc grow_supply_landings {} {
               [expr {max($x2, $rx2)}] [expr {max($y2, $ry2)}]]
           }
           dict set landings $key $rect
+          if {[$via getBottomLayer] eq $m3 || ![dict exists $stack_via $key]} {
+            dict set stack_via $key $sbox
+          }
         }
       }
     }
@@ -90,6 +96,7 @@ proc grow_supply_landings {} {
   # The nearest shape above and below each landing, over its width.
   set grown 0
   set kept 0
+  set copies [dict create]
   dict for {key rect} $landings {
     lassign $rect x1 y1 x2 y2
     if {$y2 - $y1 >= $tall} {
@@ -123,8 +130,32 @@ proc grow_supply_landings {} {
         [ord::dbu_to_microns $above] [ord::dbu_to_microns $below]]
       continue
     }
-    odb::dbSBox_create [lindex $key 0] $m3 $x1 [expr {$y1 - $down}] $x2 [expr {$y2 + $up}] NONE
+    set sbox [dict get $stack_via $key]
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL"} {
+      set via [$sbox getTechVia]
+    }
+    lassign [$sbox getViaXY] x y
+    set boxes {}
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $m3} {
+        lappend boxes [list $m3 [expr {$x1 - $x}] [expr {$y1 - $down - $y}] [expr {$x2 - $x}] [expr {$y2 + $up - $y}]]
+      } else {
+        lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set shape [list [$via getName] $boxes]
+    if {![dict exists $copies $shape]} {
+      set copy [odb::dbVia_create $block "[$via getName]_landing[dict size $copies]"]
+      foreach box $boxes {
+        odb::dbBox_create $copy {*}$box
+      }
+      dict set copies $shape $copy
+    }
+    set type [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    odb::dbSBox_create [lindex $key 0] [dict get $copies $shape] $x $y $type
     incr grown
   }
-  utl::info FLW 91 "$grown supply landings on M3 grown to [ord::dbu_to_microns $tall] um, $kept kept"
+  utl::info FLW 91 "$grown supply landings on M3 grown to [ord::dbu_to_microns $tall] um by [dict size $copies] vias, $kept kept"
 }
