@@ -146,7 +146,7 @@ proc grow_supply_landings {} {
     }
     set shape [list [$via getName] $boxes]
     if {![dict exists $copies $shape]} {
-      set copy [odb::dbVia_create $block "[$via getName]_landing[dict size $copies]"]
+      set copy [odb::dbVia_create $block "[$block getName]_landing[dict size $copies]"]
       foreach box $boxes {
         odb::dbBox_create $copy {*}$box
       }
