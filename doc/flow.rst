@@ -195,13 +195,16 @@ The partition has no strap above M6, so the cut pitches that the kit needs betwe
 The stacks from the M2 rails to the M5 straps leave a landing on M3 of 90 by 34 nm. The design rule
 manual takes an edge of 36 nm or less as a tip, and a tip needs 25 nm to the side of another shape
 (M3.S.2), while the router keeps the 18 nm of the technology LEF. So a signal wire on the track
-beside a stack, 21 nm away, breaks the rule (1,173 places in run ps17's routing before the ECO,
-none after it). The kit's deck does not report it, and our own rules (``signoff/short_edges.drc``)
-do. In the
-routed ECO, ``flow/common/supply_vias.tcl`` grows each landing to 37 nm, so that all its edges
-are sides. It grows 2 nm toward the farther M3 shape above or below and 1 nm toward the nearer,
-and leaves a landing as it is, with a warning, where either gap would fall under 25 nm. The
-router's wires then stand as they are.
+beside a stack, 21 nm away, breaks the rule (1,173 places in run ps17's routing before the ECO, none
+after it). The kit's deck does not report it, and our own rules (``signoff/short_edges.drc``) do. In
+the routed ECO, ``flow/common/supply_vias.tcl`` grows each landing to 37 nm, so that all its edges
+are sides. The 3 nm are split between the top and the bottom so as to leave the most room to the M3
+shapes there: 25 nm to a shape over the landing's width, and 31 nm to a wire end up to 12.5 nm
+beside it, whose end-of-line keepout in the technology LEF reaches that far. A landing without that
+room would stay as it is, with a warning. The grown box goes into a copy of the stack's via onto M4,
+named after the design (``port_scheduler_landing0``), because the router's checker reads a plain
+supply box on M3 as a wire along M3 with its ends extended by half its width, and because the top's
+GDS merges the partitions' via cells by name. The router's wires stand as they are.
 
 Scan
 ----

@@ -2,8 +2,8 @@
 # The grid's stacks from the M2 rails to the M5 straps leave an M3 landing 34 nm tall, and the
 # design rule manual takes its 34 nm sides as tips, which need 25 nm to a signal wire's side on
 # the next track (M3.S.2), where the router keeps 18. Each landing grows to 37 nm, so that every
-# edge is a side. It grows 2 nm toward the farther M3 shape above or below and 1 nm toward the
-# nearer, and stays as it is where that would bring either within 25 nm. The stack's via onto M4
+# edge is a side. The growth is split between the top and the bottom so as to leave the most room
+# to the M3 shapes there, and a landing that would leave too little stays as it is. The stack's via onto M4
 # is replaced by a copy with the grown M3 box: the router's checker reads a plain supply box on M3
 # as a wire along M3's direction, with its ends extended by half its width.
 proc grow_supply_landings {} {
@@ -93,7 +93,10 @@ proc grow_supply_landings {} {
     }
   }
 
-  # The nearest shape above and below each landing, over its width.
+  # The room above and below each landing: to shapes over its width, which may come to 25 nm of
+  # it, and to wire ends beside it, within 12.5 nm, whose end-of-line keepout reaches 31 nm.
+  set side [ord::microns_to_dbu 0.0125]
+  set keepout [ord::microns_to_dbu 0.031]
   set grown 0
   set kept 0
   set copies [dict create]
@@ -102,32 +105,41 @@ proc grow_supply_landings {} {
     if {$y2 - $y1 >= $tall} {
       continue
     }
-    set above 1000000
-    set below 1000000
-    for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
+    set room [dict create above 1000000 below 1000000]
+    for {set column [expr {($x1 - $side) / $bin}]} {$column <= ($x2 + $side) / $bin} {incr column} {
       if {![dict exists $shapes $column]} {
         continue
       }
       foreach shape [dict get $shapes $column] {
         lassign $shape sx1 sy1 sx2 sy2
-        if {$sx2 <= $x1 || $sx1 >= $x2 || ($sy1 <= $y1 && $sy2 >= $y2)} {
+        if {$sx2 <= $x1 - $side || $sx1 >= $x2 + $side || ($sy1 <= $y1 && $sy2 >= $y2)} {
           continue
         }
+        set space [expr {$sx2 <= $x1 || $sx1 >= $x2 ? $keepout : $tip_space}]
         if {$sy1 >= $y2} {
-          set above [expr {min($above, $sy1 - $y2)}]
+          dict set room above [expr {min([dict get $room above], $sy1 - $y2 - $space)}]
         } elseif {$sy2 <= $y1} {
-          set below [expr {min($below, $y1 - $sy2)}]
+          dict set room below [expr {min([dict get $room below], $y1 - $sy2 - $space)}]
         }
       }
     }
+
+    # The split of the growth that leaves the most room.
     set growth [expr {$tall - ($y2 - $y1)}]
-    set up [expr {$above >= $below ? ($growth + 1) / 2 : $growth / 2}]
-    set down [expr {$growth - $up}]
-    if {$above - $up < $tip_space || $below - $down < $tip_space} {
+    set best {}
+    foreach up [list [expr {($growth + 1) / 2}] [expr {$growth / 2}] $growth 0] {
+      set down [expr {$growth - $up}]
+      set margin [expr {min([dict get $room above] - $up, [dict get $room below] - $down)}]
+      if {![llength $best] || $margin > [lindex $best 0]} {
+        set best [list $margin $up $down]
+      }
+    }
+    lassign $best margin up down
+    if {$margin < 0} {
       incr kept
-      utl::warn FLW 90 [format "supply landing at %.3f %.3f kept at %.3f um: %.3f um above, %.3f below" \
+      utl::warn FLW 90 [format "supply landing at %.3f %.3f kept at %.3f um: room %.3f um above, %.3f below" \
         [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] [ord::dbu_to_microns [expr {$y2 - $y1}]] \
-        [ord::dbu_to_microns $above] [ord::dbu_to_microns $below]]
+        [ord::dbu_to_microns [dict get $room above]] [ord::dbu_to_microns [dict get $room below]]]
       continue
     }
     set sbox [dict get $stack_via $key]
