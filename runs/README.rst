@@ -158,6 +158,22 @@ top27c top             ``97bac24``           top27's ECO again,   +9.4      0   
                                              sign-off and own
                                              checks passed,
                                              recorded
+ps17   port_scheduler  ``1bb3abd``           ps16 again, M3       +32.9     0           +8.1     0          0      3,500        28,657
+                                             landings grown;
+                                             sign-off passed
+te18   tag_engine      ``97bac24``           te17 again, M3       +29.9     0           +10.7    0          0      5,527        42,068
+                                             landings grown;
+                                             sign-off passed
+top28a top             ``97bac24``           top27c again,        +10.8     0           +9.4     0          n/a    2,057        14,092
+                                             GDS; M6 bend at
+                                             202.28, 93.25
+top28b top             ``97bac24``           routed, ECO, GDS,    +17.2     0           +9.2     0          n/a    2,057        14,031
+                                             grid vias renamed;
+                                             stale abstracts
+top28  top             ``97bac24``           routed, ECO, GDS,    +8.8      0           +9.4     0          0      2,057        14,091
+                                             on ps17 and te18;
+                                             sign-off passed,
+                                             recorded
 ====== ==============  ====================  ===================  ========  ==========  =======  =========  =====  ===========  =======
 
 Records, by title:
@@ -180,3 +196,4 @@ Records, by title:
 - top19r, ps11, te14, top21t, top21a to top22b: Outline of 1.6:1 and skew with room
 - ps12, te15, top23: Release 1.1: make signoff from a clean checkout
 - te16, ps13, ps13b, top24 to top25c, ps14 to ps16, te17, top27 to top27c: Repairs after release 1.1
+- ps17, te18, top28a, top28b, top28: Layout faults outside sign-off's DRC windows

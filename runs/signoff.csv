@@ -5,19 +5,19 @@ packet_scheduler,bench_event_to_decision_cycles,21
 packet_scheduler,bench_flow_behind_weight_ready_low_cycles,18
 packet_scheduler,bench_steady_end_ns,21572
 packet_scheduler,bench_steady_start_ns,3222
-packet_scheduler,cell_area_um2,2056.76
+packet_scheduler,cell_area_um2,2056.68
 packet_scheduler,core_area_um2,60800.7
 packet_scheduler,die_area_um2,61901.5
 packet_scheduler,die_aspect_ratio,1.61102
 packet_scheduler,excepted_endpoints,0
 packet_scheduler,exceptions,1
-packet_scheduler,hold_slack_ns,0.009449
+packet_scheduler,hold_slack_ns,0.009369
 packet_scheduler,period_ns,1.1199
-packet_scheduler,power_mw,91.6011
-packet_scheduler,setup_slack_ns,0.009366
+packet_scheduler,power_mw,91.599
+packet_scheduler,setup_slack_ns,0.008845
 packet_scheduler,synth_cells,11626
 packet_scheduler,timed_endpoints,13593
-packet_scheduler,wire_length_um,117095
+packet_scheduler,wire_length_um,117108
 port_scheduler,bench_credit_to_decision_cycles,7
 port_scheduler,bench_decisions_per_kcycle,1000
 port_scheduler,bench_event_to_decision_cycles,21
