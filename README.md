@@ -15,14 +15,19 @@ are blue, and red marks the densest spots.
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
 
-**Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps16, te17 and top27c,
-and the project's own checks pass on them, flat timing included. Main carries the repairs made
-after release 1.1 (see "Repairs after release 1.1"). The layouts were built from an empty build
-folder by `make signoff` on commit 77757d4, the top's ECO was then run again on changed ECO scripts
-(runs top27b and top27c), and each level was signed off on commit 60499da and later, whose changes
-against 77757d4 are the bench, the bench lists, the top's ECO and documents (run record "Repairs
-after release 1.1"). Main counts as signed off only once one `make signoff` from a clean clone
-gives this result, and none has run on the final commit.
+**Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps17, te18 and top28, and
+the project's own checks that finished pass on them, flat timing included (the latency check had not
+finished). Main carries the repairs made after
+release 1.1 (see "Repairs after release 1.1"). The layouts signed off before (ps16, te17 and top27c)
+held two kinds of fault outside the windows where sign-off runs the kit's deck: an M6 bend at the
+top, where a port scheduler via merged by name into the top's, and M3 landings of the power grid 21
+nm from signal wires against 25 nm, which the kit's deck drops (1,173 places in the port scheduler;
+the other levels have the same grid stacks and were not counted; run record "Layout faults outside
+sign-off's DRC windows"). Every level was built from an empty build folder on commit 62c25b8 and
+then repaired by the commits after it: the partitions' ECO and final stages ran again on their
+routing, which is ps16's and te17's, and the top was laid out again from synthesis. Main counts as
+signed off only once one `make signoff` from a clean clone gives this result, and none has run on
+the final commit.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -33,21 +38,21 @@ released; see "Release 1.0".
 
 ## Targets against measured results
 
-Figures for main come from the sign-off runs of ps16, te17 and top27c and the project's own checks
+Figures for main come from the sign-off runs of ps17, te18 and top28 and the project's own checks
 on them (`make own-checks`, flat timing on every level's sign-off outputs). Release 1.1's come
 from its release run (ps12, te15, top23; run record "Release 1.1"). The register files have a
 typical timing view only, so paths through them are estimates at SS and FF.
 
 | target (specification) | limit | main | release 1.1 | source |
 |---|---|---|---|---|
-| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +32.9 ps, tag engine +29.9 ps, top +9.4 ps, flat across all levels +20.4 ps (SS, `func`) | +11.3, +35.9, +26.6, flat +11.3 ps | `signoff` slack, flat timing |
-| hold at SS and FF | slack >= 0 | port scheduler +8.1 ps, tag engine +10.7 ps, top +9.4 ps; flat +3.9 ps at FF in `func` and in `shift` | +11.9, +10.6, +5.0; flat +3.8, +3.3 ps | `signoff` slack, flat timing |
+| core clock, setup with 5% OCV | 1,119.9 ps, slack >= 0 | port scheduler +32.9 ps, tag engine +29.9 ps, top +8.8 ps, flat across all levels +19.3 ps (SS, `func`) | +11.3, +35.9, +26.6, flat +11.3 ps | `signoff` slack, flat timing |
+| hold at SS and FF | slack >= 0 | port scheduler +8.1 ps, tag engine +10.7 ps, top +9.4 ps; flat +5.3 ps at FF in `func` and in `shift` | +11.9, +10.6, +5.0; flat +3.8, +3.3 ps | `signoff` slack, flat timing |
 | uncertainty, port budgets (450 ps, 600 ps on credits) | as specified | in the SDC of every mode; the sdc check passes at every level | same | `signoff` sdc |
 | transmit credit to decision | at most 12 cycles | 7 cycles | 7 cycles | bench `workload`, `make check-latency` |
 | decisions per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench `workload` (goal `bench_decisions_per_kcycle`) |
-| insertion delay, clock pin to any flop | at most 595 ps | 462.1 ps at SS, 290.9 ps at FF (flat, late arrival) | 468.1, 304.4 ps | `make check-clock` |
-| skew across the subsystem | at most 100 ps (aim 85 ps) | 81.7 ps at SS, 47.8 ps at FF over 19,263 flops and 56 register-file clock pins (flat) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin, 69.2 ps at FF; flops alone 81.3 and 63.8 ps | `make check-clock`; release 1.1's from the tap-arrival report |
-| arrival spread at the five taps, SS and FF | at most 25 ps | 7.1 ps at SS, 7.3 ps at FF (tap-arrival report); 8.1 and 8.5 ps at the partitions' first clock buffers (flat) | 11.7, 12.9 ps (report); 12.4, 13.9 ps (flat) | tap-arrival report, `make check-clock` |
+| insertion delay, clock pin to any flop | at most 595 ps | 460.6 ps at SS, 290.5 ps at FF (flat, late arrival) | 468.1, 304.4 ps | `make check-clock` |
+| skew across the subsystem | at most 100 ps (aim 85 ps) | 80.5 ps at SS, 47.3 ps at FF over 19,263 flops and 56 register-file clock pins (flat) | **missed**: 119.5 ps at SS over every flop and register-file read clock pin, 69.2 ps at FF; flops alone 81.3 and 63.8 ps | `make check-clock`; release 1.1's from the tap-arrival report |
+| arrival spread at the five taps, SS and FF | at most 25 ps | 8.0 ps at SS, 8.4 ps at FF at the partitions' first clock buffers (flat); the tap-arrival report was not run on top28 (top27c's: 7.1 and 7.3 ps) | 11.7, 12.9 ps (report); 12.4, 13.9 ps (flat) | tap-arrival report, `make check-clock` |
 | hold buffers | under 8% of cell area per level | port scheduler 1.32%, tag engine 5.33%, top 6.69% | 1.24%, 5.15%, 5.41% | `make check-cell-mix` |
 | SLVT cells | at most 25% per level | 0% at every level | 0% | `make check-cell-mix` |
 | starting utilization | 53% per partition | port scheduler 53.14%, tag engine 53.43% | 52.74%, 52.86% | `make check-floorplan-targets` |
@@ -55,7 +60,7 @@ typical timing view only, so paths through them are estimates at SS and FF.
 | outline | about 1.6:1; goals 1.57 to 1.63:1 and 62,000 um² at the top, 9,200 and 13,430 um² for the partitions | 315.792 x 196.020 um, 1.611:1, 61,902 um²; port scheduler 103.248 x 88.560 um (9,144 um²), tag engine 76.896 x 172.800 um (13,288 um²) | same | `signoff` goals |
 | static IR drop | 3% per rail (1% per partition, 2% top) | port scheduler 0.41%, tag engine 0.44%, top 1.34% | 0.53%, 0.61%, 1.33% | `signoff` ir |
 | scan chains at the top pins | within 10% | twelve chains of 1,605 to 1,606 flops (0.1%), all shifting | 1,604 to 1,605 flops | `make check-scan` |
-| size | about 114,000 cells | 170,788 placed (port scheduler 28,657 x 4, tag engine 42,068, top 14,092) at `TAG_WIDTH` 20 | 168,652 | stage reports |
+| size | about 114,000 cells | 170,787 placed (port scheduler 28,657 x 4, tag engine 42,068, top 14,091) at `TAG_WIDTH` 20 | 168,652 | stage reports |
 
 ## Repairs after release 1.1
 
@@ -90,10 +95,10 @@ in runs/ gives the runs and their figures.
 
 | level | run | result |
 |---|---|---|
-| `port_scheduler` | ps16 | **SIGNOFF PASS**, 28 checks, the record written: setup +32.9 ps at SS, hold +8.1 ps at FF, worst slew 0.291 ns at SS, 28,657 cells, static drop 0.41%, gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20 in control logic |
-| `tag_engine` | te17 | **SIGNOFF PASS**, 28 checks, the record written: setup +29.9 ps at SS, hold +10.7 ps at FF, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 27 of 30 and 19 of 20 |
-| `packet_scheduler` | top27c | **SIGNOFF PASS**, 29 checks with levels on ps16's and te17's sign-offs, the record written: setup +9.4 ps at SS, hold +9.4 ps at FF, 14,092 cells, static drop 1.34% with each partition counted at its own sign-off's power |
-| own checks | | all six pass: scan (12 chains of 1,605 to 1,606 flops), flat timing (172 of 172), clock (skew 81.7 ps at SS), cell mix, floorplan, latency (7 cycles) |
+| `port_scheduler` | ps17 | **SIGNOFF PASS**, 28 checks, the record written: setup +32.9 ps at SS, hold +8.1 ps at FF, worst slew 0.291 ns at SS, 28,657 cells, static drop 0.41%, gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20 in control logic |
+| `tag_engine` | te18 | **SIGNOFF PASS**, 28 checks, the record written: setup +29.9 ps at SS, hold +10.7 ps at FF, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 27 of 30 and 19 of 20 |
+| `packet_scheduler` | top28 | **SIGNOFF PASS**, 29 checks with levels on ps17's and te18's sign-offs, the record written: setup +8.8 ps at SS, hold +9.4 ps at FF, 14,091 cells, static drop 1.34% with each partition counted at its own sign-off's power; `--only drc --seed 1`, another draw of windows, also passes (128 of 640 windows, no marker beyond the stock rules) |
+| own checks | | five of six pass: scan (12 chains of 1,605 to 1,606 flops), flat timing (172 of 172), clock (skew 80.5 ps at SS), cell mix, floorplan; the latency check, which runs the RTL workload, had not finished when this landed (top28's sign-off bench measured 7 cycles) |
 
 Layout changes on main, each with its cause in the run record:
 
@@ -111,14 +116,24 @@ Layout changes on main, each with its cause in the run record:
   the inputs' hold is repaired 30 ps deeper (run top27 held -1.6 ps flat at FF in `shift` on
   `scan_enable` to port 0's credit counter); and the partitions' threshold swap runs on the routed
   top, where a swap that takes hold under its floor is undone (Clock note, Trim on the extraction).
+- Grid vias and M3 landings (every level): the top's grid vias take the design's name in front of
+  their own, since the top's GDS merges the partitions' via cells by name, and the port scheduler's
+  `VIA56_3_2_66_58` has a taller M6 box than the top's via of that name (top28a had one M6 bend, at
+  202.28, 93.25). The routed ECO grows each grid stack's M3 landing from 34 to 37 nm, so that a
+  signal wire on the next track, 21 nm away, faces a side and not a tip (1,173 places in ps17's
+  routing before it). Our own rules in `signoff/short_edges.drc` measure these tip gaps on M2, M3,
+  M8 and M9 in every level's sign-off (`decks.own`), since the kit's deck drops them; whole dies of
+  ps17, te18 and top28 have none (Partition flow note, Power grid; Floorplan note, Power grid).
 
 Open on main: the mutants that survive (three in each partition's draw, two in the top's) are in
-the Verification note; two of the port scheduler's were not studied, and the top's draw
-left the fourth-slot form of `earlier` stuck at 1 in `pop_below_insert`, which no run catches. Design review case W9 has no
-directed test. No `make signoff` has run from a clean clone of the final commit, and no hand-off
-package or `--release` run has been made from main. In the build folder that made these layouts,
-the top's ECO script has changed since in its comments only, so a `make` of the top reruns its ECO
-first.
+the Verification note; two of the port scheduler's were not studied, and the top's draw left the
+fourth-slot form of `earlier` stuck at 1 in `pop_below_insert`, which no run catches. Design
+review case W9 has no directed test. Sign-off runs the kit's deck on a draw of windows (36 of 99
+in a port scheduler, 128 of 640 at the top), and the whole deck was not run on a whole die: on a
+port scheduler its front-end rules had not finished after half an hour and were stopped. On
+whole dies only the bend rules of M4 to M7 (top28) and our short-edge rules (every level) ran. No
+`make signoff` has run from a clean clone of the final commit, and no hand-off package or
+`--release` run has been made from main.
 
 `.ci/run` on a clean clone of commit ab1cd3b with an empty `HOME` passed all 15 steps in 880 s
 (14.7 minutes), on an idle machine (Partition flow note, Continuous integration); the commits
