@@ -57,8 +57,8 @@ lef = "build/abstracts/port_scheduler.lef"
 gds = "build/port_scheduler/results/asap7/port_scheduler/base/6_final.gds"
 lib = { slow = "build/abstracts/port_scheduler_slow.lib", typical = "build/abstracts/port_scheduler_typical.lib", fast = "build/abstracts/port_scheduler_fast.lib" }
 
-# The kit's deck misses tip gaps on M2, M3, M8 and M9 (short_edges.drc says which), so our own
-# rules measure them.
+# The kit's deck drops most markers between short edges, so our own rules measure the spacing
+# classes by edge length.
 [decks]
 own = ["signoff/short_edges.drc"]
 

@@ -44,8 +44,8 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { typical = "build/views/fakeregfile_64x64.lib" }
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# The kit's deck misses tip gaps on M2, M3, M8 and M9 (short_edges.drc says which), so our own
-# rules measure them.
+# The kit's deck drops most markers between short edges, so our own rules measure the spacing
+# classes by edge length.
 [decks]
 own = ["signoff/short_edges.drc"]
 
