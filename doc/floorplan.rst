@@ -226,19 +226,18 @@ pitch the mesh between the bump columns held most of the static drop, 2.41% on V
 engine's centre (run top16), and at 10.8 um the drop is 1.58% (run top18). M7 gives up a tenth of its tracks, which
 the top can spare because its signals use M7 only for long vertical runs and the clock's drops.
 
-The vias follow the closing notes of the sign-off tool. The V6 arrays between M6 and M7, both in
-the channels and on the partitions' pins, use a cut pitch of 0.078, because the default arrays
-stand 34 nm apart against a 45 nm rule. The V8 arrays between M8 and M9 use 0.114. The platform
-gives M8 and M9 no resistance, so ``layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm/um for the drop
-analysis and before the final report. After the grid, ``grid_vias.tcl`` renames the top's grid
-vias (``packet_scheduler_VIA56_3_2_66_58`` for ``VIA56_3_2_66_58``). The GDS merge joins cells by
-name, and the port scheduler's grid has a via of that name whose M6 enclosure is 246 nm tall
-against the top's 194 nm. Under a shared name every such via of the top would take the taller
-enclosure too, which stands 26 nm out of an M6 strap where the via sits off the strap's centre,
-and M6 may not bend (M6.AUX.3, seen in run top28a). ``grid_check.tcl`` then runs
-``check_power_grid`` on both nets and stops the flow on any unconnected shape or pin, the
-partitions' M6 pins included. The stacks' M3 landings grow in the routed ECO, as in the
-partitions (Partition flow note, Power grid).
+The vias follow the closing notes of the sign-off tool. The V6 arrays between M6 and M7, both in the
+channels and on the partitions' pins, use a cut pitch of 0.078, because the default arrays stand 34
+nm apart against a 45 nm rule. The V8 arrays between M8 and M9 use 0.114. The platform gives M8 and
+M9 no resistance, so ``layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 ohm/um for the drop analysis and before
+the final report. After the grid, ``grid_vias.tcl`` renames the top's grid vias
+(``packet_scheduler_VIA56_3_2_66_58`` for ``VIA56_3_2_66_58``). The GDS merge joins cells by name,
+and the port scheduler's grid has a via of that name whose M6 enclosure is 246 nm tall against the
+top's 194 nm. Under a shared name every such via of the top would take the taller enclosure too,
+which stands 26 nm out of an M6 strap where the via sits off the strap's centre, and M6 may not bend
+(M6.AUX.3). ``grid_check.tcl`` then runs ``check_power_grid`` on both nets and stops the flow on any
+unconnected shape or pin, the partitions' M6 pins included. The stacks' M3 landings grow in the
+routed ECO, as in the partitions (Partition flow note, Power grid).
 
 ``make packet_scheduler-drop`` estimates the static drop at placement, at the slow corner with
 the default activity, fed over the M9 straps. The abstracts carry no power, so only the top's own

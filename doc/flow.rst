@@ -195,16 +195,25 @@ The partition has no strap above M6, so the cut pitches that the kit needs betwe
 The stacks from the M2 rails to the M5 straps leave a landing on M3 of 90 by 34 nm. The design rule
 manual takes an edge of 36 nm or less as a tip, and a tip needs 25 nm to the side of another shape
 (M3.S.2), while the router keeps the 18 nm of the technology LEF. So a signal wire on the track
-beside a stack, 21 nm away, breaks the rule (1,173 places in run ps17's routing before the ECO, none
-after it). The kit's deck does not report it, and our own rules (``signoff/short_edges.drc``) do. In
-the routed ECO, ``flow/common/supply_vias.tcl`` grows each landing to 37 nm, so that all its edges
-are sides. The 3 nm are split between the top and the bottom so as to leave the most room to the M3
-shapes there: 25 nm to a shape over the landing's width, and 31 nm to a wire end up to 12.5 nm
-beside it, whose end-of-line keepout in the technology LEF reaches that far. A landing without that
-room would stay as it is, with a warning. The grown box goes into a copy of the stack's via onto M4,
-named after the design (``port_scheduler_landing0``), because the router's checker reads a plain
-supply box on M3 as a wire along M3 with its ends extended by half its width, and because the top's
-GDS merges the partitions' via cells by name. The router's wires stand as they are.
+beside a stack, 21 nm away, would break the rule. In the routed ECO, ``flow/common/supply_vias.tcl``
+grows each landing to 37 nm, so that all its edges are sides. The 3 nm are split between the top and
+the bottom so as to leave the most room to the M3 shapes there: 25 nm to a shape over the landing's
+width, and 31 nm to a wire end up to 12.5 nm beside it, whose end-of-line keepout in the technology
+LEF reaches that far. A landing without that room would stay as it is, with a warning. The grown box
+goes into a copy of the stack's via onto M4, named after the design (``port_scheduler_landing0``),
+because the router's checker reads a plain supply box on M3 as a wire along M3 with its ends
+extended by half its width, and because the top's GDS merges the partitions' via cells by name. The
+router's wires stand as they are.
+
+The kit's deck removes every spacing marker on LIG, LISD and M1 to M3 that touches an edge of
+another length class, and every S.2 marker on M8 and M9 that touches a long edge. A marker between
+two wire ends touches the wires' sides at its corners, and one between two sides touches their ends
+where these line up. So the deck reports S.1 only between shapes whose ends are over 36 nm long,
+never reports S.2, and misses S.3 to S.5 at every wire end. Our own rules
+(``signoff/short_edges.drc``), which every level's sign-off runs over the whole die, sort the edges
+by length and measure each class that sign-off judges: S.1 to S.5 on M2 and M3, S.1 and S.3 on M1,
+S.1 to S.3 on LIG, S.1, S.2 and S.3-4 on LISD, and S.2 on M8 and M9. ``make test`` holds them to a
+layout with one gap 1 nm under each limit and one at it.
 
 Scan
 ----

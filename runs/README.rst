@@ -197,3 +197,4 @@ Records, by title:
 - ps12, te15, top23: Release 1.1: make signoff from a clean checkout
 - te16, ps13, ps13b, top24 to top25c, ps14 to ps16, te17, top27 to top27c: Repairs after release 1.1
 - ps17, te18, top28a, top28b, top28: Layout faults outside sign-off's DRC windows
+- ps17, te18, top28: Own rules for every spacing class (sign-off of ps17, te18 and top28 again)

@@ -34,15 +34,17 @@ the grid, 29,451 vias of 16 kinds). The landings' vias below are named after eac
 Tip gaps that the kit's deck drops
 ----------------------------------
 
-The design rule manual sets the M1 to M3 gaps by the lengths of both facing edges (M*.S.1 to S.6),
-and M8 and M9 likewise. The kit's deck removes every marker that touches an edge of the other length
-class, so it never reports a tip of 36 nm or less against a longer side (S.2, 25 nm), or a tip of 24
-to 36 nm against a shorter one (S.5, 31 nm). Our own rules (``signoff/short_edges.drc``, run by
-sign-off as ``decks.own`` at every level) measure them on M2, M3, M8 and M9. M1 is left out, since
-the kit's cells break its rules themselves. On a test layout with one gap 1 nm under each limit and
-one at it, our rules reported each short gap once (``make test``). The kit's deck reported none of
-the M2 and M3 gaps. On M8 and M9 it marked both gaps under its tip-to-tip rule S.3 (46 nm), which
-sign-off does not judge, since stock blocks break it.
+The design rule manual sets the gaps on M1 to M3 by the lengths of both facing edges (S.1 to S.5),
+and on M8 and M9 likewise. The kit's deck removes every marker that touches an edge of another
+length class, which drops most markers of these classes (the Partition flow note, Power grid, says
+which). In these runs our own rules (``signoff/short_edges.drc``, run by sign-off as ``decks.own``
+at every level) measured two of the classes on M2 and M3, a tip of 36 nm or less against a longer
+side (S.2, 25 nm) and a tip of 24 to 36 nm against a shorter one (S.5, 31 nm), and S.2 on M8 and M9.
+The run record "Own rules for every spacing class" gives the rules that now measure every class that
+sign-off judges, and their runs on these layouts. On a test layout with one gap 1 nm under each
+limit and one at it, these first rules reported each short gap once (``make test``). The kit's deck
+reported none of the M2 and M3 gaps. On M8 and M9 it marked both gaps under its tip-to-tip rule S.3
+(46 nm), which sign-off does not judge, since stock blocks break it.
 
 On ps17's routing before the ECO, the rules gave 1,173 markers, all M3.S.2 and all of one kind:
 the grid's stack from an M2 rail to an M5 strap leaves an M3 landing of 90 by 34 nm, whose 34 nm

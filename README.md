@@ -15,19 +15,14 @@ are blue, and red marks the densest spots.
 channels and the arm to the tag engine. `runs/packet_scheduler_drop_top18.png` shows the static drop
 of release 1.0's top.
 
-**Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps17, te18 and top28, and
-the project's own checks that finished pass on them, flat timing included (the latency check had not
-finished). Main carries the repairs made after
-release 1.1 (see "Repairs after release 1.1"). The layouts signed off before (ps16, te17 and top27c)
-held two kinds of fault outside the windows where sign-off runs the kit's deck: an M6 bend at the
-top, where a port scheduler via merged by name into the top's, and M3 landings of the power grid 21
-nm from signal wires against 25 nm, which the kit's deck drops (1,173 places in the port scheduler;
-the other levels have the same grid stacks and were not counted; run record "Layout faults outside
-sign-off's DRC windows"). Every level was built from an empty build folder on commit 62c25b8 and
-then repaired by the commits after it: the partitions' ECO and final stages ran again on their
-routing, which is ps16's and te17's, and the top was laid out again from synthesis. Main counts as
-signed off only once one `make signoff` from a clean clone gives this result, and none has run on
-the final commit.
+**Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps17, te18 and top28, with
+our own rules for the spacing classes that the kit's deck drops run over each whole die, and the
+project's own checks that finished pass on them, flat timing included (the latency check had not
+finished). Main carries the repairs made after release 1.1 (see "Repairs after release 1.1"). Every
+level was built from an empty build folder on commit 62c25b8 and then repaired by the commits after
+it: the partitions' ECO and final stages ran again on their routing, which is ps16's and te17's, and
+the top was laid out again from synthesis. Main counts as signed off only once one `make signoff`
+from a clean clone gives this result, and none has run on the final commit.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -118,12 +113,13 @@ Layout changes on main, each with its cause in the run record:
   top, where a swap that takes hold under its floor is undone (Clock note, Trim on the extraction).
 - Grid vias and M3 landings (every level): the top's grid vias take the design's name in front of
   their own, since the top's GDS merges the partitions' via cells by name, and the port scheduler's
-  `VIA56_3_2_66_58` has a taller M6 box than the top's via of that name (top28a had one M6 bend, at
-  202.28, 93.25). The routed ECO grows each grid stack's M3 landing from 34 to 37 nm, so that a
-  signal wire on the next track, 21 nm away, faces a side and not a tip (1,173 places in ps17's
-  routing before it). Our own rules in `signoff/short_edges.drc` measure these tip gaps on M2, M3,
-  M8 and M9 in every level's sign-off (`decks.own`), since the kit's deck drops them; whole dies of
-  ps17, te18 and top28 have none (Partition flow note, Power grid; Floorplan note, Power grid).
+  `VIA56_3_2_66_58` has a taller M6 box than the top's via of that name. The routed ECO grows each
+  grid stack's M3 landing from 34 to 37 nm, so that a signal wire on the next track, 21 nm away,
+  faces a side and not a tip. Our own rules in `signoff/short_edges.drc` measure every spacing class
+  that sign-off judges by the lengths of both facing edges, in every level's sign-off (`decks.own`),
+  since the kit's deck drops most of their markers; whole dies of ps17, te18 and top28 have none
+  (Partition flow note, Power grid; Floorplan note, Power grid; run record "Own rules for every
+  spacing class").
 
 Open on main: the mutants that survive (three in each partition's draw, two in the top's) are in
 the Verification note; two of the port scheduler's were not studied, and the top's draw left the
@@ -262,7 +258,8 @@ OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3.11.
 The test command is `make test`: the project's quick checks (scenario files equal to what the
 reference model writes, the four-state reset simulation in Icarus, and that simulation seen to fail
 on a design held in reset, and the bump list of the top's sign-off configuration against the outline
-and its M9 straps, seen to fail on a point moved off its strap). CI (`.ci/run`) also runs the sign-off command's function checks at every
+and its M9 straps, seen to fail on a point moved off its strap, and our own short-edge rules on a
+layout with one gap 1 nm under each limit and one at it). CI (`.ci/run`) also runs the sign-off command's function checks at every
 level, the port scheduler's flow through placement with its floorplan and scan check, and the early
 checks of every level, in three groups side by side on pinned cores (Partition flow, Continuous
 integration).
