@@ -131,9 +131,9 @@ whole dies only the bend rules of M4 to M7 (top28) and our short-edge rules (eve
 `make signoff` has run from a clean clone of the final commit, and no hand-off package or
 `--release` run has been made from main.
 
-`.ci/run` on a clean clone of commit ab1cd3b with an empty `HOME` passed all 15 steps in 880 s
-(14.7 minutes), on an idle machine (Partition flow note, Continuous integration); the commits
-after it change only the README.
+`.ci/run` on a clean clone of commit 47a4436 with an empty `HOME` passed all 15 steps in 754 s
+(12.6 minutes), beside one compile of the latency check (Partition flow note, Continuous
+integration); the commits after it change only the README.
 
 ## Release 1.1
 
