@@ -17,12 +17,12 @@ of release 1.0's top.
 
 **Every level passes sign-off on main's layouts**: SIGNOFF PASS on runs ps17, te18 and top28, with
 our own rules for the spacing classes that the kit's deck drops run over each whole die, and the
-project's own checks that finished pass on them, flat timing included (the latency check had not
-finished). Main carries the repairs made after release 1.1 (see "Repairs after release 1.1"). Every
-level was built from an empty build folder on commit 62c25b8 and then repaired by the commits after
-it: the partitions' ECO and final stages ran again on their routing, which is ps16's and te17's, and
-the top was laid out again from synthesis. Main counts as signed off only once one `make signoff`
-from a clean clone gives this result, and none has run on the final commit.
+project's own checks pass on them, flat timing included. Main carries the repairs made after release
+1.1 (see "Repairs after release 1.1"). Every level was built from an empty build folder on commit
+62c25b8 and then repaired by the commits after it: the partitions' ECO and final stages ran again on
+their routing, which is ps16's and te17's, and the top was laid out again from synthesis. Main
+counts as signed off only once one `make signoff` from a clean clone gives this result, and none has
+run on the final commit.
 
 Release 1.1 (commit 9600a07) passed `make signoff` from a clean clone with SIGNOFF PASS at every
 level (runs ps12, te15 and top23) and `signoff run --release`. It misses one target, which its
@@ -93,7 +93,7 @@ in runs/ gives the runs and their figures.
 | `port_scheduler` | ps17 | **SIGNOFF PASS**, 28 checks, the record written: setup +32.9 ps at SS, hold +8.1 ps at FF, worst slew 0.291 ns at SS, 28,657 cells, static drop 0.41%, gate-level runs 24 of 24, mutants 27 of 30 and 20 of 20 in control logic |
 | `tag_engine` | te18 | **SIGNOFF PASS**, 28 checks, the record written: setup +29.9 ps at SS, hold +10.7 ps at FF, 42,068 cells, static drop 0.44%, gate-level runs 24 of 24, mutants 27 of 30 and 19 of 20 |
 | `packet_scheduler` | top28 | **SIGNOFF PASS**, 29 checks with levels on ps17's and te18's sign-offs, the record written: setup +8.8 ps at SS, hold +9.4 ps at FF, 14,091 cells, static drop 1.34% with each partition counted at its own sign-off's power; `--only drc --seed 1`, another draw of windows, also passes (128 of 640 windows, no marker beyond the stock rules) |
-| own checks | | five of six pass: scan (12 chains of 1,605 to 1,606 flops), flat timing (172 of 172), clock (skew 80.5 ps at SS), cell mix, floorplan; the latency check, which runs the RTL workload, had not finished when this landed (top28's sign-off bench measured 7 cycles) |
+| own checks | | all six pass: scan (12 chains of 1,605 to 1,606 flops), flat timing (172 of 172), clock (skew 80.5 ps at SS), cell mix, floorplan, and the latency check on the RTL of 47a4436 (7 cycles over 24 trials) |
 
 Layout changes on main, each with its cause in the run record:
 
